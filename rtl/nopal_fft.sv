@@ -1,0 +1,609 @@
+module nopal_fft
+  import nopal_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        rx_valid,
+  input  logic        rx_first,
+  input  logic [15:0] rx_re,
+  input  logic [15:0] rx_im,
+
+  input  logic        eq_valid,
+  input  logic        eq_first,
+  input  logic [15:0] eq_re,
+  input  logic [15:0] eq_im,
+  input  logic [1:0]  eq_tag,
+
+  input  logic        sm_valid,
+  input  logic        sm_first,
+  input  logic [55:0] sm_data,
+
+  input  logic        pl_valid,
+  input  logic        pl_first,
+  input  logic [15:0] pl_re,
+  input  logic [15:0] pl_im,
+
+  output logic        out_valid,
+  output logic        out_first,
+  output logic [7:0]  out_index,
+  output logic [15:0] out_re,
+  output logic [15:0] out_im,
+  output logic [3:0]  out_tag,
+
+  output logic        eo_valid,
+  output logic        eo_first,
+  output logic [1:0]  eo_kind,
+  output logic [55:0] eo_data
+);
+
+  // soft-mean bus gateway register
+  logic        sm_valid_q;
+  logic        sm_first_q;
+  logic        sm_second_q;
+  logic [9:0]  sm0_re_q;
+  logic [9:0]  sm0_im_q;
+  logic [9:0]  sm1_re_q;
+  logic [9:0]  sm1_im_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sm_valid_q <= 1'b0;
+      sm_first_q <= 1'b0;
+      sm_second_q <= 1'b0;
+    end else begin
+      sm_valid_q <= sm_valid;
+      sm_first_q <= sm_valid && sm_first;
+      sm_second_q <= sm_valid_q;
+    end
+  end
+
+  // the parts are sign-extended soft means, so bits 13:10 of each part carry no information
+  always_ff @(posedge clk) begin
+    if (sm_valid) begin
+      sm0_re_q <= sm_data[9:0];
+      sm0_im_q <= sm_data[23:14];
+      sm1_re_q <= sm_data[37:28];
+      sm1_im_q <= sm_data[51:42];
+    end
+  end
+
+  // soft-mean word into two engine words
+  logic [15:0] sm0_re;
+  logic [15:0] sm0_im;
+  logic [15:0] sm1_re;
+  logic [15:0] sm1_im;
+
+  assign sm0_re = {sm0_re_q, 6'd0};
+  assign sm0_im = {sm0_im_q, 6'd0};
+  assign sm1_re = {sm1_re_q, 6'd0};
+  assign sm1_im = {sm1_im_q, 6'd0};
+
+  // input select
+  // rx, eq and pl feed stage 1 without a register and must be driven from registers.
+  logic        in_first;
+  logic [15:0] in_re;
+  logic [15:0] in_im;
+  logic [3:0]  in_tag;
+
+  assign in_first = (rx_valid & rx_first) | (eq_valid & eq_first) | (pl_valid & pl_first) | sm_first_q;
+  assign in_re = ({16{rx_valid}} & rx_re) | ({16{eq_valid}} & eq_re) | ({16{pl_valid}} & pl_re) | ({16{sm_valid_q}} & sm0_re) | ({16{sm_second_q}} & sm1_re);
+  assign in_im = ({16{rx_valid}} & rx_im) | ({16{eq_valid}} & eq_im) | ({16{pl_valid}} & pl_im) | ({16{sm_valid_q}} & sm0_im) | ({16{sm_second_q}} & sm1_im);
+  assign in_tag = ({4{rx_valid}} & {2'b00, SOURCE_RX}) | ({4{eq_valid}} & {eq_tag, SOURCE_EQ}) | ({4{pl_valid}} & {2'b00, SOURCE_PILOT}) | ({4{sm_valid_q}} & {2'b00, SOURCE_SM});
+
+  // input position, valid in the cycle of the first word
+  logic [7:0] in_count;
+  logic [7:0] in_position;
+  logic       in_pending;
+  logic [3:0] in_tag_q;
+  logic       stage2_arm;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_count <= 8'd0;
+      in_pending <= 1'b0;
+      in_tag_q <= 4'd0;
+    end else begin
+      in_count <= in_position + 8'd1;
+      if (in_first) begin
+        in_pending <= 1'b1;
+        in_tag_q <= in_tag;
+      end else if (stage2_arm) begin
+        in_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign in_position = in_first ? 8'd0 : in_count;
+  assign stage2_arm = in_pending && !in_first && in_position == 8'd128;
+
+  // control points down the pipeline, in cycles after the input:
+  // stage 2 at 129, twiddle 1 at 192, stage 3 at 196, stage 4 at 228,
+  // twiddle 2 at 243, stage 5 at 247, stage 6 at 255, twiddle 3 at 258,
+  // stage 7 at 262, stage 8 at 265, output at 267
+  localparam int POINTS = 11;
+  localparam int GAPS [POINTS] = '{63, 4, 32, 15, 4, 8, 3, 4, 3, 2, 1};
+
+  logic [7:0] position [POINTS];
+  logic [3:0] tag [POINTS];
+  logic       arm [POINTS + 1];
+
+  assign arm[0] = stage2_arm;
+
+  for (genvar point = 0; point < POINTS; point++) begin : g_track
+    logic [3:0] arm_tag;
+
+    if (point == 0) begin : g_from_input
+      assign arm_tag = in_tag_q;
+    end else begin : g_from_point
+      assign arm_tag = tag[point - 1];
+    end
+
+    nopal_fft_track #(
+      .GAP (GAPS[point])
+    ) u_track (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .arm      (arm[point]),
+      .arm_tag  (arm_tag),
+      .position (position[point]),
+      .tag      (tag[point]),
+      .next_arm (arm[point + 1])
+    );
+  end
+
+  localparam int STAGE2 = 0;
+  localparam int TWIDDLE1 = 1;
+  localparam int STAGE3 = 2;
+  localparam int STAGE4 = 3;
+  localparam int TWIDDLE2 = 4;
+  localparam int STAGE5 = 5;
+  localparam int STAGE6 = 6;
+  localparam int TWIDDLE3 = 7;
+  localparam int STAGE7 = 8;
+  localparam int STAGE8 = 9;
+  localparam int OUTPUT = 10;
+
+  // mode at each point
+  logic pair_mode [POINTS];
+  logic inverse [POINTS];
+
+  for (genvar point = 0; point < POINTS; point++) begin : g_mode
+    assign pair_mode[point] = tag[point][1:0] != SOURCE_RX;
+    assign inverse[point] = tag[point][1:0] == SOURCE_EQ;
+  end
+
+  // delay-line addresses, shared by both memories
+  logic [7:0] line_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_address <= 8'd0;
+    end else begin
+      line_address <= line_address + 8'd1;
+    end
+  end
+
+  // stage 1, 128 words in fftdl0
+  logic signed [15:0] line1_re;
+  logic signed [15:0] line1_im;
+  logic signed [15:0] stage1_re;
+  logic signed [15:0] stage1_im;
+  logic signed [15:0] store1_re;
+  logic signed [15:0] store1_im;
+  logic [31:0]        line1_rdata;
+
+  nopal_sram_2p_256x32 u_fftdl0 (
+    .clk     (clk),
+    .wr_en   (1'b1),
+    .wr_addr (line_address),
+    .wdata   ({store1_im, store1_re}),
+    .rd_en   (1'b1),
+    .rd_addr (line_address - 8'd126),
+    .rdata   (line1_rdata)
+  );
+
+  assign line1_re = line1_rdata[15:0];
+  assign line1_im = line1_rdata[31:16];
+
+  nopal_fft_butterfly u_stage1 (
+    .line_re  (line1_re),
+    .line_im  (line1_im),
+    .in_re    (in_re),
+    .in_im    (in_im),
+    .combine  (in_position[7]),
+    .rotate   (1'b0),
+    .inverse  (1'b0),
+    .out_re   (stage1_re),
+    .out_im   (stage1_im),
+    .store_re (store1_re),
+    .store_im (store1_im)
+  );
+
+  logic signed [15:0] stage1_re_q;
+  logic signed [15:0] stage1_im_q;
+
+  always_ff @(posedge clk) begin
+    stage1_re_q <= stage1_re;
+    stage1_im_q <= stage1_im;
+  end
+
+  // stage 2, 64 words in fftdl1
+  logic signed [15:0] line2_re;
+  logic signed [15:0] line2_im;
+  logic signed [15:0] stage2_re;
+  logic signed [15:0] stage2_im;
+  logic signed [15:0] store2_re;
+  logic signed [15:0] store2_im;
+  logic [31:0]        line2_rdata;
+
+  nopal_sram_2p_256x32 u_fftdl1 (
+    .clk     (clk),
+    .wr_en   (1'b1),
+    .wr_addr (line_address),
+    .wdata   ({store2_im, store2_re}),
+    .rd_en   (1'b1),
+    .rd_addr (line_address - 8'd62),
+    .rdata   (line2_rdata)
+  );
+
+  assign line2_re = line2_rdata[15:0];
+  assign line2_im = line2_rdata[31:16];
+
+  nopal_fft_butterfly u_stage2 (
+    .line_re  (line2_re),
+    .line_im  (line2_im),
+    .in_re    (stage1_re_q),
+    .in_im    (stage1_im_q),
+    .combine  (position[STAGE2][6]),
+    .rotate   (position[STAGE2][7] & position[STAGE2][6]),
+    .inverse  (inverse[STAGE2]),
+    .out_re   (stage2_re),
+    .out_im   (stage2_im),
+    .store_re (store2_re),
+    .store_im (store2_im)
+  );
+
+  // twiddle exponents, lowest index bit cleared in the pair mode
+  logic [5:0] index1;
+  logic [3:0] index2;
+  logic [1:0] index3;
+  logic [7:0] exponent1;
+  logic [7:0] exponent2;
+  logic [7:0] exponent3;
+
+  assign index1 = {position[TWIDDLE1][5:1], position[TWIDDLE1][0] & ~pair_mode[TWIDDLE1]};
+  assign index2 = {position[TWIDDLE2][3:1], position[TWIDDLE2][0] & ~pair_mode[TWIDDLE2]};
+  assign index3 = {position[TWIDDLE3][1], position[TWIDDLE3][0] & ~pair_mode[TWIDDLE3]};
+  assign exponent1 = 8'(index1 * {position[TWIDDLE1][6], position[TWIDDLE1][7]});
+  assign exponent2 = 8'(index2 * {position[TWIDDLE2][4], position[TWIDDLE2][5]} * 4);
+  assign exponent3 = 8'(index3 * {position[TWIDDLE3][2], position[TWIDDLE3][3]} * 16);
+
+  // twiddle 1
+  logic signed [15:0] twiddle1_re;
+  logic signed [15:0] twiddle1_im;
+  logic signed [15:0] product1_re;
+  logic signed [15:0] product1_im;
+
+  nopal_fft_twiddle u_twiddle1 (
+    .clk      (clk),
+    .exponent (exponent1),
+    .inverse  (inverse[TWIDDLE1]),
+    .w_re     (twiddle1_re),
+    .w_im     (twiddle1_im)
+  );
+
+  nopal_cmul #(
+    .A_WIDTH   (16),
+    .B_WIDTH   (16),
+    .OUT_WIDTH (16),
+    .SHIFT     (14)
+  ) u_multiply1 (
+    .clk  (clk),
+    .a_re (stage2_re),
+    .a_im (stage2_im),
+    .b_re (twiddle1_re),
+    .b_im (twiddle1_im),
+    .p_re (product1_re),
+    .p_im (product1_im)
+  );
+
+  // stages 3 and 4 share a cycle to hold the latency at 267
+  logic signed [15:0] stage3_re;
+  logic signed [15:0] stage3_im;
+  logic signed [15:0] store3_re;
+  logic signed [15:0] store3_im;
+  logic [31:0]        line3;
+  logic signed [15:0] stage4_re;
+  logic signed [15:0] stage4_im;
+  logic signed [15:0] store4_re;
+  logic signed [15:0] store4_im;
+  logic [31:0]        line4;
+
+  nopal_fft_delay #(
+    .DEPTH (32)
+  ) u_line3 (
+    .clk (clk),
+    .d   ({store3_im, store3_re}),
+    .q   (line3)
+  );
+
+  nopal_fft_butterfly u_stage3 (
+    .line_re  (line3[15:0]),
+    .line_im  (line3[31:16]),
+    .in_re    (product1_re),
+    .in_im    (product1_im),
+    .combine  (position[STAGE3][5]),
+    .rotate   (1'b0),
+    .inverse  (1'b0),
+    .out_re   (stage3_re),
+    .out_im   (stage3_im),
+    .store_re (store3_re),
+    .store_im (store3_im)
+  );
+
+  nopal_fft_delay #(
+    .DEPTH (16)
+  ) u_line4 (
+    .clk (clk),
+    .d   ({store4_im, store4_re}),
+    .q   (line4)
+  );
+
+  nopal_fft_butterfly u_stage4 (
+    .line_re  (line4[15:0]),
+    .line_im  (line4[31:16]),
+    .in_re    (stage3_re),
+    .in_im    (stage3_im),
+    .combine  (position[STAGE4][4]),
+    .rotate   (position[STAGE4][5] & position[STAGE4][4]),
+    .inverse  (inverse[STAGE4]),
+    .out_re   (stage4_re),
+    .out_im   (stage4_im),
+    .store_re (store4_re),
+    .store_im (store4_im)
+  );
+
+  // twiddle 2
+  logic signed [15:0] twiddle2_re;
+  logic signed [15:0] twiddle2_im;
+  logic signed [15:0] product2_re;
+  logic signed [15:0] product2_im;
+
+  nopal_fft_twiddle u_twiddle2 (
+    .clk      (clk),
+    .exponent (exponent2),
+    .inverse  (inverse[TWIDDLE2]),
+    .w_re     (twiddle2_re),
+    .w_im     (twiddle2_im)
+  );
+
+  nopal_cmul #(
+    .A_WIDTH   (16),
+    .B_WIDTH   (16),
+    .OUT_WIDTH (16),
+    .SHIFT     (14)
+  ) u_multiply2 (
+    .clk  (clk),
+    .a_re (stage4_re),
+    .a_im (stage4_im),
+    .b_re (twiddle2_re),
+    .b_im (twiddle2_im),
+    .p_re (product2_re),
+    .p_im (product2_im)
+  );
+
+  // stages 5 and 6 share a cycle to hold the latency at 267
+  logic signed [15:0] stage5_re;
+  logic signed [15:0] stage5_im;
+  logic signed [15:0] store5_re;
+  logic signed [15:0] store5_im;
+  logic [31:0]        line5;
+  logic signed [15:0] stage6_re;
+  logic signed [15:0] stage6_im;
+  logic signed [15:0] store6_re;
+  logic signed [15:0] store6_im;
+  logic [31:0]        line6;
+
+  nopal_fft_delay #(
+    .DEPTH (8)
+  ) u_line5 (
+    .clk (clk),
+    .d   ({store5_im, store5_re}),
+    .q   (line5)
+  );
+
+  nopal_fft_butterfly u_stage5 (
+    .line_re  (line5[15:0]),
+    .line_im  (line5[31:16]),
+    .in_re    (product2_re),
+    .in_im    (product2_im),
+    .combine  (position[STAGE5][3]),
+    .rotate   (1'b0),
+    .inverse  (1'b0),
+    .out_re   (stage5_re),
+    .out_im   (stage5_im),
+    .store_re (store5_re),
+    .store_im (store5_im)
+  );
+
+  nopal_fft_delay #(
+    .DEPTH (4)
+  ) u_line6 (
+    .clk (clk),
+    .d   ({store6_im, store6_re}),
+    .q   (line6)
+  );
+
+  nopal_fft_butterfly u_stage6 (
+    .line_re  (line6[15:0]),
+    .line_im  (line6[31:16]),
+    .in_re    (stage5_re),
+    .in_im    (stage5_im),
+    .combine  (position[STAGE6][2]),
+    .rotate   (position[STAGE6][3] & position[STAGE6][2]),
+    .inverse  (inverse[STAGE6]),
+    .out_re   (stage6_re),
+    .out_im   (stage6_im),
+    .store_re (store6_re),
+    .store_im (store6_im)
+  );
+
+  // twiddle 3
+  logic signed [15:0] twiddle3_re;
+  logic signed [15:0] twiddle3_im;
+  logic signed [15:0] product3_re;
+  logic signed [15:0] product3_im;
+
+  nopal_fft_twiddle u_twiddle3 (
+    .clk      (clk),
+    .exponent (exponent3),
+    .inverse  (inverse[TWIDDLE3]),
+    .w_re     (twiddle3_re),
+    .w_im     (twiddle3_im)
+  );
+
+  nopal_cmul #(
+    .A_WIDTH   (16),
+    .B_WIDTH   (16),
+    .OUT_WIDTH (16),
+    .SHIFT     (14)
+  ) u_multiply3 (
+    .clk  (clk),
+    .a_re (stage6_re),
+    .a_im (stage6_im),
+    .b_re (twiddle3_re),
+    .b_im (twiddle3_im),
+    .p_re (product3_re),
+    .p_im (product3_im)
+  );
+
+  // stage 7
+  logic signed [15:0] stage7_re;
+  logic signed [15:0] stage7_im;
+  logic signed [15:0] store7_re;
+  logic signed [15:0] store7_im;
+  logic [31:0]        line7;
+
+  nopal_fft_delay #(
+    .DEPTH (2)
+  ) u_line7 (
+    .clk (clk),
+    .d   ({store7_im, store7_re}),
+    .q   (line7)
+  );
+
+  nopal_fft_butterfly u_stage7 (
+    .line_re  (line7[15:0]),
+    .line_im  (line7[31:16]),
+    .in_re    (product3_re),
+    .in_im    (product3_im),
+    .combine  (position[STAGE7][1]),
+    .rotate   (1'b0),
+    .inverse  (1'b0),
+    .out_re   (stage7_re),
+    .out_im   (stage7_im),
+    .store_re (store7_re),
+    .store_im (store7_im)
+  );
+
+  logic signed [15:0] stage7_re_q;
+  logic signed [15:0] stage7_im_q;
+
+  always_ff @(posedge clk) begin
+    stage7_re_q <= stage7_re;
+    stage7_im_q <= stage7_im;
+  end
+
+  // stage 8, held as a plain one-word delay in the pair mode
+  logic signed [15:0] stage8_re;
+  logic signed [15:0] stage8_im;
+  logic signed [15:0] store8_re;
+  logic signed [15:0] store8_im;
+  logic [31:0]        line8;
+
+  nopal_fft_delay #(
+    .DEPTH (1)
+  ) u_line8 (
+    .clk (clk),
+    .d   ({store8_im, store8_re}),
+    .q   (line8)
+  );
+
+  nopal_fft_butterfly u_stage8 (
+    .line_re  (line8[15:0]),
+    .line_im  (line8[31:16]),
+    .in_re    (stage7_re_q),
+    .in_im    (stage7_im_q),
+    .combine  (position[STAGE8][0] & ~pair_mode[STAGE8]),
+    .rotate   (position[STAGE8][1] & position[STAGE8][0]),
+    .inverse  (inverse[STAGE8]),
+    .out_re   (stage8_re),
+    .out_im   (stage8_im),
+    .store_re (store8_re),
+    .store_im (store8_im)
+  );
+
+  always_ff @(posedge clk) begin
+    out_re <= stage8_re;
+    out_im <= stage8_im;
+  end
+
+  // output marks
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_first <= 1'b0;
+    end else begin
+      out_first <= arm[OUTPUT];
+      if (arm[OUTPUT]) begin
+        out_valid <= 1'b1;
+      end else if (position[OUTPUT] == 8'd255) begin
+        out_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign out_index = position[OUTPUT];
+  assign out_tag = tag[OUTPUT];
+
+  // engine-out bus, one word per output pair
+  function automatic logic [13:0] narrow(input logic signed [15:0] value);
+    if (value > 16'sd8191) begin
+      return 14'h1fff;
+    end
+    if (value < -16'sd8192) begin
+      return 14'h2000;
+    end
+    return value[13:0];
+  endfunction
+
+  logic [27:0] narrow_word;
+  logic [27:0] even_word;
+  logic        to_region;
+  logic [1:0]  kind;
+
+  assign narrow_word = {narrow(out_im), narrow(out_re)};
+  assign to_region = (out_tag[1:0] == SOURCE_EQ && !out_tag[TAG_SBS]) || out_tag[1:0] == SOURCE_SM;
+  assign kind = out_tag[1:0] == SOURCE_SM ? KIND_SPECTRA : (out_tag[TAG_PASS2] ? KIND_PASS2 : KIND_PASS1);
+
+  always_ff @(posedge clk) begin
+    if (!out_index[0]) begin
+      even_word <= narrow_word;
+    end
+    eo_data <= {narrow_word, even_word};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eo_valid <= 1'b0;
+      eo_first <= 1'b0;
+      eo_kind <= KIND_PASS1;
+    end else begin
+      eo_valid <= out_valid && out_index[0] && to_region;
+      eo_first <= out_valid && out_index == 8'd1 && to_region;
+      eo_kind <= kind;
+    end
+  end
+
+endmodule

@@ -1,0 +1,111 @@
+module nopal_fft_twiddle (
+  input  logic               clk,
+  input  logic [7:0]         exponent,
+  input  logic               inverse,
+  output logic signed [15:0] w_re,
+  output logic signed [15:0] w_im
+);
+
+  // cos(2 pi index / 256) in steps of 2^-14
+  function automatic logic [14:0] cosine(input logic [6:0] index);
+    case (index)
+      7'd0: cosine = 15'd16384;
+      7'd1: cosine = 15'd16379;
+      7'd2: cosine = 15'd16364;
+      7'd3: cosine = 15'd16340;
+      7'd4: cosine = 15'd16305;
+      7'd5: cosine = 15'd16261;
+      7'd6: cosine = 15'd16207;
+      7'd7: cosine = 15'd16143;
+      7'd8: cosine = 15'd16069;
+      7'd9: cosine = 15'd15986;
+      7'd10: cosine = 15'd15893;
+      7'd11: cosine = 15'd15791;
+      7'd12: cosine = 15'd15679;
+      7'd13: cosine = 15'd15557;
+      7'd14: cosine = 15'd15426;
+      7'd15: cosine = 15'd15286;
+      7'd16: cosine = 15'd15137;
+      7'd17: cosine = 15'd14978;
+      7'd18: cosine = 15'd14811;
+      7'd19: cosine = 15'd14635;
+      7'd20: cosine = 15'd14449;
+      7'd21: cosine = 15'd14256;
+      7'd22: cosine = 15'd14053;
+      7'd23: cosine = 15'd13842;
+      7'd24: cosine = 15'd13623;
+      7'd25: cosine = 15'd13395;
+      7'd26: cosine = 15'd13160;
+      7'd27: cosine = 15'd12916;
+      7'd28: cosine = 15'd12665;
+      7'd29: cosine = 15'd12406;
+      7'd30: cosine = 15'd12140;
+      7'd31: cosine = 15'd11866;
+      7'd32: cosine = 15'd11585;
+      7'd33: cosine = 15'd11297;
+      7'd34: cosine = 15'd11003;
+      7'd35: cosine = 15'd10702;
+      7'd36: cosine = 15'd10394;
+      7'd37: cosine = 15'd10080;
+      7'd38: cosine = 15'd9760;
+      7'd39: cosine = 15'd9434;
+      7'd40: cosine = 15'd9102;
+      7'd41: cosine = 15'd8765;
+      7'd42: cosine = 15'd8423;
+      7'd43: cosine = 15'd8076;
+      7'd44: cosine = 15'd7723;
+      7'd45: cosine = 15'd7366;
+      7'd46: cosine = 15'd7005;
+      7'd47: cosine = 15'd6639;
+      7'd48: cosine = 15'd6270;
+      7'd49: cosine = 15'd5897;
+      7'd50: cosine = 15'd5520;
+      7'd51: cosine = 15'd5139;
+      7'd52: cosine = 15'd4756;
+      7'd53: cosine = 15'd4370;
+      7'd54: cosine = 15'd3981;
+      7'd55: cosine = 15'd3590;
+      7'd56: cosine = 15'd3196;
+      7'd57: cosine = 15'd2801;
+      7'd58: cosine = 15'd2404;
+      7'd59: cosine = 15'd2006;
+      7'd60: cosine = 15'd1606;
+      7'd61: cosine = 15'd1205;
+      7'd62: cosine = 15'd804;
+      7'd63: cosine = 15'd402;
+      7'd64: cosine = 15'd0;
+      default: cosine = 15'd0;
+    endcase
+  endfunction
+
+  logic [7:0] exponent_q;
+  logic       inverse_q;
+
+  always_ff @(posedge clk) begin
+    exponent_q <= exponent;
+    inverse_q <= inverse;
+  end
+
+  // quarter-wave fold
+  logic [1:0]  quadrant;
+  logic [5:0]  offset;
+  logic [14:0] cos_magnitude;
+  logic [14:0] sin_magnitude;
+  logic [14:0] re_magnitude;
+  logic [14:0] im_magnitude;
+  logic        re_negative;
+  logic        im_negative;
+
+  assign quadrant = exponent_q[7:6];
+  assign offset = exponent_q[5:0];
+  assign cos_magnitude = cosine({1'b0, offset});
+  assign sin_magnitude = cosine(7'd64 - {1'b0, offset});
+  assign re_magnitude = quadrant[0] ? sin_magnitude : cos_magnitude;
+  assign im_magnitude = quadrant[0] ? cos_magnitude : sin_magnitude;
+  assign re_negative = quadrant[0] ^ quadrant[1];
+  assign im_negative = ~quadrant[1] ^ inverse_q;
+
+  assign w_re = re_negative ? -$signed({1'b0, re_magnitude}) : $signed({1'b0, re_magnitude});
+  assign w_im = im_negative ? -$signed({1'b0, im_magnitude}) : $signed({1'b0, im_magnitude});
+
+endmodule
