@@ -1,0 +1,200 @@
+Estimator and equalizer
+-----------------------
+
+The estimator ``u_est`` (``nopal_est``) turns the pilot into a channel
+estimate and pair weights once per frame, and streams the component channels
+to the canceller in pass 2. The equalizer ``u_eq`` (``nopal_eq``) owns rxspec,
+forms the engine input of every pass sweep, and gives the symbol-by-symbol
+decisions when the region is off. Both are built for one component. The
+arithmetic is defined by ``est.py`` and ``eq.py`` of the reference model, and
+the two agree bit for bit.
+
+Pseudo-symbols are those of the signal model, with ``|rho0| = 1``. "Per unit of
+Bk" below means per unit of the 128-point DFT of such pseudo-symbols, and the
+pulse table holds Pk(f), the DFT of the component pulse, at 2^13 per unit.
+
+Formats and scales
+~~~~~~~~~~~~~~~~~~
+
+===============  =====================  ================================================
+Quantity         Parts                  Scale
+===============  =====================  ================================================
+pilot feed       16-bit signed          16384 per unit of rho (rho0 parts are 11585)
+Xp               16-bit signed          64 per unit of sum_k Pk Bpk
+Rp(f)            16-bit signed          2^14 per unit of 1/Xp, chest 63:32
+H(f)             16-bit signed          128 per unit of Y over sum_k Pk Bk, chest 31:0
+Gk(f)            16-bit signed inside   64 times Y per unit of Bk, 14-bit saturated on the bus
+Wk(f)            16-bit signed          2^18 per unit of Bk per unit of Y, weights
+Ak(f')           16-bit signed          256 per unit of Bk (256 per unit of rho after the inverse)
+mu_k             16-bit unsigned        16384 per unit
+decision LLR     16-bit signed          362 for a noiseless bit
+===============  =====================  ================================================
+
+With the nominal input gain, H is 45.25 (5792) on a flat channel of unit gain,
+so a 16-bit H leaves 15 dB of headroom. Ak is 256 per unit of Bk, which puts
+a unit pseudo-symbol at 256 after the inverse transform instead of the 2048
+per unit of the detector input. A block whose symbols all add up in one bin
+(``|Bk| = 128``) just reaches full scale. At 2048 per unit the engine input of an
+ordinary block, whose ``|Bk|`` is about 11 rms, would be 22,500 rms and clip.
+
+Registers
+~~~~~~~~~
+
+``SIGMA2`` and ``DELTA`` share one 16-bit format: a 12-bit mantissa in bits
+11:0 and a 4-bit exponent in bits 15:12, for a value of mantissa times
+2^exponent (0 to 134,184,960).
+
+========  ==============================================================
+Register  Meaning
+========  ==============================================================
+SIGMA2    sigma^2 added to the pair power of G, in G units squared
+DELTA     delta added to the power of Xp, in Xp units squared
+========  ==============================================================
+
+A noise variance s^2 per bin of Y gives SIGMA2 = 4096 s^2 / 128 = 32 s^2,
+because G is 64 per unit and E|Bk|^2 is 128. DELTA sets the smallest ``|Xp|``
+that is still inverted. Because rho0 repeats each bit for two symbols, every
+block has B0(64) = 0 and little energy near f' = 64, so the pilot observes
+these bins weakly. A large DELTA shrinks H there and biases the weights of
+every nearby pair, so DELTA should be near the noise level (a value of 40 to
+400 suits the nominal gain). Rp saturates where ``|Xp|`` falls below 0.5.
+
+Reciprocal
+~~~~~~~~~~
+
+``nopal_est_recip`` returns, seven cycles after its input, a 16-bit r and the
+leading-zero count k of a 32-bit value D, with 1/D close to r 2^(k-47). D is
+shifted left by k, the top 16 bits d are kept, a 64-entry table on the six
+bits after the leading one gives a 9-bit seed y0 = round(2^24 / (32768 + 512 i
++ 256)), and one Newton step y1 = y0 ((2^25 - d y0) >> 8) is rounded to r =
+(y1 + 256) >> 9, held at 65535. The relative error is below 2^-13. D = 0
+gives k = 31 and r = 65535.
+
+A result conj(X) / D is formed as the product of each part with r, rounded
+half up by 2^(base - k) and saturated to 16 bits. The base is 27 for Rp and
+23 for W. When k reaches the base the result saturates unless the part is
+zero.
+
+Initialization
+~~~~~~~~~~~~~~
+
+``init_start`` clears ``init_done`` and starts the pilot feed on the engine's
+pilot port: 256 consecutive words with ``pl_first`` on the first, rho0(m) at
+position 2m and zero at the odd positions. The engine's output with source
+pilot is parked in the weights memory at the even engine indices. After the
+last of the 256 outputs the estimator reads each parked word twice, for bins
+f' and f'+128, and computes
+
+- Xp(f) = round(P0(f) Bp0(f') / 2^14), saturated,
+- ``D = |Xp|^2 + DELTA``,
+- Rp(f) = conj(Xp) r 2^(k-27),
+
+writing Rp into chest with the upper mask. ``init_done`` rises with the last
+write, 536 cycles after the last pilot output, and ``init_done_ev`` pulses in
+the same cycle. Initialization overwrites the weights and leaves H undefined,
+so it must be followed by a pilot sweep.
+
+Pilot sweep
+~~~~~~~~~~~
+
+``sweep_start`` runs the sweep over the pairs in address order, four cycles a
+pair. In the first two cycles chest (Rp) and rxspec (Yp) are read for bins f'
+and f'+128, in the last two H is written back. Per bin
+
+- H = round(Yp Rp / 2^7), saturated (the shared complex multiplier),
+- G0 = round(P0 H / 2^14), saturated to 16 bits,
+
+and per pair ``D = |G0(f')|^2 + |G0(f'+128)|^2 + SIGMA2`` (held at 2^32 - 1),
+then W0 = conj(G0) r 2^(k-23) for both bins, written to weights. Each bin adds
+(Re(W0 G0)) >> 10 to a sum, and mu0 = (sum + 64) >> 7, held to 0 to 65535.
+mu0 is the centre tap of the folded response, (1/128) of the sum of W0 G0 over
+all 256 bins, and it changes only when ``sweep_done`` pulses. mu1 is zero.
+
+The first rxspec read is issued one cycle after ``sweep_start`` and the last
+510 cycles after it. ``sweep_done`` pulses 539 cycles after ``sweep_start``.
+The received transform of the next block may therefore write rxspec from
+cycle 511 on.
+
+Channel stream
+~~~~~~~~~~~~~~
+
+``chan_start`` reads H at addresses 2 bitrev7(f') and 2 bitrev7(f') + 1 for
+f' = 0..127, one a cycle, and sends G0 = round(P0 H / 2^14) saturated to 14
+bits on the channel bus from its gateway register: real part in 13:0,
+imaginary part in 27:14, and G1 (zero) in 55:28. The 256 words are consecutive
+with ``ch_first`` on the first, and the first word leaves 6 cycles after
+``chan_start``.
+
+Pass sweeps
+~~~~~~~~~~~
+
+The equalizer writes every engine output with source rx into rxspec at
+``eng_index``. ``sweep_start`` latches ``sweep_pass2`` and ``sweep_sbs`` into
+``eq_tag`` and processes the pairs f' = 0..127. For each pair, Y is read at
+addresses 2 bitrev7(f') and its successor, W one cycle later, and
+
+    A0(f') = sat16(round(W0(f') R(f') / 2^10) + round(W0(f'+128) R(f'+128) / 2^10))
+
+with each product saturated to 17 bits and R = Y in pass 1. In pass 2 the
+interference word is registered at the port, and R(f) = sat16(Y(f) - I(f))
+with I(f') from bits 27:0 and I(f'+128) from bits 55:28. The engine gets
+A0(f') and then a zero word for A1, so the 256 words are consecutive while
+the pairs arrive every two cycles.
+
+Pass 1 starts one cycle after ``sweep_start`` and its first engine word
+appears 9 cycles after ``sweep_start``. In pass 2 the first engine word
+appears 9 cycles after its interference word is on the bus, and each later
+pair follows its own word by the same 9 cycles.
+
+Symbol-by-symbol decisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An engine output with source eq and the symbol-by-symbol tag bit set is stored
+in rxspec, component 0 only, with a0(m) at address m. Bit a(m) is carried by
+rho0(m) and rho0(m+1) in the same part (the real part for even m, the
+imaginary part for odd m), so
+
+    LLR(m) = sat16(part(a0(m)) + part(a0(m+1 mod 128)))
+
+and its sign is the decision on d(m). ``drain_start`` reads the words in
+symbol order and sends LLR(0) to LLR(127) on ``dec_valid``/``dec_data`` with
+``dec_last`` on the last. The output is a registered valid/ready handshake,
+and reads stop while four words are queued or in flight. A noiseless bit gives
+a magnitude of 362, comparable with a confident detector LLR in 1/16 nat.
+
+Latencies
+~~~~~~~~~
+
+=================================================  ======
+Path                                               Cycles
+=================================================  ======
+``chan_start`` to first channel-bus word           6
+interference word to engine input (pass 2)         9
+``sweep_start`` to engine input (pass 1)           9
+pilot sweep, ``sweep_start`` to last rxspec read   510
+pilot sweep, ``sweep_start`` to ``sweep_done``     539
+last pilot output to ``init_done``                 536
+=================================================  ======
+
+Resources
+~~~~~~~~~
+
+The pipeline holds the shared complex multiplier for H and one for the pass
+sweep, a real-by-complex product for P H, two squarers, the reciprocal, a
+real-by-complex product for conj(G) r and two products for mu, each split
+into 8-bit halves of one operand so that one half product and one add fit a
+cycle. X is kept in four pair slots until its reciprocal returns. The path for
+two components (the 2 x 2 adjugate solution in ``est.py``) is not built.
+
+Verification
+~~~~~~~~~~~~
+
+``model/tests/test_est.py`` and ``test_eq.py`` hold the model to floating
+point: mu against the centre tap of the folded response, the one-component
+weights against the exact LMMSE solution, the two-component solution against
+the case G0 = (1, 0), G1 = (1, 1), which must give W0 = (1, -1), and each check
+against a deliberately wrong formula that it must reject. The bench in
+``tests/unit/est_eq`` (``make run``) drives both units with model vectors
+through initialization, a pilot sweep, the channel stream, both pass sweeps
+and a drain with a stalling reader, and compares every memory word and output
+bit for bit. ``make fail-check`` confirms that it fails on one altered weight.

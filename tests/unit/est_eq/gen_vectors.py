@@ -1,0 +1,100 @@
+"""Vectors for the estimator and equalizer bench, from the reference model.
+
+Writes hex files into the output folder.
+With --corrupt one expected weight is altered, so the bench must fail.
+"""
+
+import argparse
+import pathlib
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "model" / "tests"))
+
+from nopal_model import eq, est, fixed, modem  # noqa: E402
+from test_est import pilot_engine_output, received_spectrum  # noqa: E402
+
+
+def word32(re, im):
+    return fixed.pack_complex(int(re), int(im), 16)
+
+
+def write(folder, name, values, digits):
+    with open(folder / name, "w") as handle:
+        for value in values:
+            handle.write(f"{int(value):0{digits}x}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--noise", type=float, default=20.0)
+    parser.add_argument("--corrupt", action="store_true")
+    args = parser.parse_args()
+    folder = pathlib.Path(args.folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    rng = np.random.default_rng(args.seed)
+
+    tables = modem.pulse_table(1)
+    bits = modem.pilot_bits()
+    sigma2 = est.config_word(4096.0 * args.noise**2 / 128.0)
+    delta = est.config_word(4096.0 * 0.01)
+    write(folder, "pilot_bits.hex", [modem.bits_to_word(bits)], 32)
+    write(folder, "config.hex", [sigma2, delta], 4)
+
+    # init
+    feed_re, feed_im = est.pilot_feed(bits)
+    write(folder, "pilot_feed.hex", [word32(r, i) for r, i in zip(feed_re, feed_im)], 8)
+    pilot_re, pilot_im = pilot_engine_output(bits)
+    write(folder, "pilot_out.hex", [word32(r, i) for r, i in zip(pilot_re, pilot_im)], 8)
+    rp_re, rp_im = est.init_reciprocal(pilot_re, pilot_im, tables, delta)
+    write(folder, "rp.hex", [word32(r, i) for r, i in zip(rp_re, rp_im)], 8)
+
+    # pilot sweep
+    y_re, y_im = received_spectrum(bits, tables, args.noise, rng)
+    write(folder, "y_pilot.hex", [word32(r, i) for r, i in zip(y_re, y_im)], 8)
+    sweep = est.pilot_sweep(y_re, y_im, rp_re, rp_im, tables, sigma2)
+    h_re, h_im = sweep["h"]
+    w_re, w_im = sweep["w"]
+    write(folder, "h.hex", [word32(r, i) for r, i in zip(h_re, h_im)], 8)
+    weights = [word32(r, i) for r, i in zip(w_re[0], w_im[0])]
+    if args.corrupt:
+        weights[77] ^= 1
+    write(folder, "w.hex", weights, 8)
+    write(folder, "mu.hex", [sweep["mu"][0]], 4)
+    write(folder, "chan.hex", est.channel_stream(h_re, h_im, tables), 14)
+
+    # data block, pass 1 and pass 2
+    data_bits = rng.integers(0, 2, 128)
+    d_re, d_im = received_spectrum(data_bits, tables, args.noise, rng)
+    write(folder, "y_data.hex", [word32(r, i) for r, i in zip(d_re, d_im)], 8)
+    a_re, a_im = eq.pass_sweep(d_re, d_im, w_re, w_im)
+    write(folder, "eq1.hex", [word32(r, i) for r, i in zip(a_re, a_im)], 8)
+    parts = rng.integers(-8192, 8192, (128, 4))
+    parts[5] = [8191, -8192, -8192, 8191]
+    interference = [fixed.pack_complex(p[0], p[1], 14) | (fixed.pack_complex(p[2], p[3], 14) << 28) for p in parts]
+    write(folder, "if.hex", interference, 14)
+    b_re, b_im = eq.pass_sweep(d_re, d_im, w_re, w_im, interference)
+    write(folder, "eq2.hex", [word32(r, i) for r, i in zip(b_re, b_im)], 8)
+
+    # symbol-by-symbol block: the pass-1 inverse as the engine gives it
+    symbols = np.fft.ifft(a_re[0::2] + 1j * a_im[0::2])
+    engine_re = rng.integers(-32768, 32768, 256)
+    engine_im = rng.integers(-32768, 32768, 256)
+    for i in range(128):
+        m = fixed.bitrev7(i)
+        engine_re[2 * i] = int(np.floor(symbols[m].real + 0.5))
+        engine_im[2 * i] = int(np.floor(symbols[m].imag + 0.5))
+    engine_re[0] = 32767
+    engine_re[2 * fixed.bitrev7(1)] = 32767
+    write(folder, "sbs_out.hex", [word32(r, i) for r, i in zip(engine_re, engine_im)], 8)
+    llr = eq.decisions(*eq.decision_store(engine_re, engine_im))
+    write(folder, "llr.hex", [fixed.to_unsigned(v, 16) for v in llr], 4)
+
+
+if __name__ == "__main__":
+    main()
