@@ -54,6 +54,7 @@ module nopal_fde #(
   logic [1:0]   st_region_state;
   logic         st_busy;
   logic [15:0]  st_block_count;
+  logic [15:0]  st_loop_cycles;
   logic         ev_input_error;
   logic         ev_frame_error;
   logic         ev_ack_fall;
@@ -114,6 +115,7 @@ module nopal_fde #(
   logic        out_push;
   logic        out_push_sbs;
   logic        out_block_done;
+  logic        out_flush;
 
   // region control
   logic clk_it;
@@ -150,6 +152,8 @@ module nopal_fde #(
   logic        sm_first;
   logic [55:0] sm_data;
   logic        if_valid;
+  logic        if_flush;
+  logic        eq_if_valid;
   logic [55:0] if_data;
   logic        llr_valid;
   logic [15:0] llr_data;
@@ -193,6 +197,7 @@ module nopal_fde #(
     .st_mu0             (mu0),
     .st_mu1             (mu1),
     .st_block_count     (st_block_count),
+    .st_loop_cycles     (st_loop_cycles),
     .ev_input_error     (ev_input_error),
     .ev_frame_error     (ev_frame_error),
     .ev_ack_fall        (ev_ack_fall),
@@ -233,13 +238,28 @@ module nopal_fde #(
     .in_rd_start        (in_rd_start),
     .est_init_start     (est_init_start),
     .est_init_done      (est_init_done),
+    .est_init_event     (ev_init_done),
     .est_sweep_start    (est_sweep_start),
     .est_sweep_done     (est_sweep_done),
     .est_chan_start     (est_chan_start),
+    .mu0                (mu0),
+    .mu1                (mu1),
     .eq_sweep_start     (eq_sweep_start),
     .eq_sweep_pass2     (eq_sweep_pass2),
     .eq_sweep_sbs       (eq_sweep_sbs),
     .eq_drain_start     (eq_drain_start),
+    .rx_valid           (rx_valid),
+    .rx_first           (rx_first),
+    .eq_valid           (eq_valid),
+    .eq_first           (eq_first),
+    .eq_tag             (eq_tag),
+    .sm_valid           (sm_valid),
+    .sm_first           (sm_first),
+    .pl_valid           (pl_valid),
+    .pl_first           (pl_first),
+    .eng_valid          (eng_valid),
+    .eng_index          (eng_index),
+    .eng_tag            (eng_tag),
     .it_det_start       (it_det_start),
     .it_det_pass2       (it_det_pass2),
     .it_det_half        (it_det_half),
@@ -247,8 +267,10 @@ module nopal_fde #(
     .it_drain_start     (it_drain_start),
     .it_drain_half      (it_drain_half),
     .region_busy        (region_busy),
+    .if_flush           (if_flush),
     .out_push           (out_push),
     .out_push_sbs       (out_push_sbs),
+    .out_flush          (out_flush),
     .out_block_done     (out_block_done),
     .clk_it             (clk_it),
     .rst_it_n           (rst_it_n),
@@ -258,6 +280,7 @@ module nopal_fde #(
     .st_region_state    (st_region_state),
     .st_busy            (st_busy),
     .st_block_count     (st_block_count),
+    .st_loop_cycles     (st_loop_cycles),
     .ev_frame_error     (ev_frame_error),
     .ev_ack_fall        (ev_ack_fall),
     .ev_power_up_done   (ev_power_up_done),
@@ -352,7 +375,7 @@ module nopal_fde #(
     .y_rd_en      (y_rd_en),
     .y_rd_addr    (y_rd_addr),
     .y_rd_data    (y_rd_data),
-    .if_valid     (if_valid),
+    .if_valid     (eq_if_valid),
     .if_data      (if_data),
     .eq_valid     (eq_valid),
     .eq_first     (eq_first),
@@ -371,6 +394,7 @@ module nopal_fde #(
     .rst_n         (rst_sync_n),
     .push          (out_push),
     .push_sbs      (out_push_sbs),
+    .flush         (out_flush),
     .block_done    (out_block_done),
     .llr_valid     (llr_valid),
     .llr_data      (llr_data),
@@ -441,6 +465,9 @@ module nopal_fde #(
     .llr_last       (llr_last),
     .busy           (region_busy)
   );
+
+  // after a lost acknowledge the sequencer supplies the interference words of an unfinished pass-2 sweep
+  assign eq_if_valid = if_valid | if_flush;
 
   // chains are stitched after placement; until then the outputs are tied low
   assign scan_out = 16'd0;

@@ -1,0 +1,192 @@
+module nopal_out #(
+  parameter int FIFO_DEPTH = 8,
+  parameter int ROUND_TRIP = 6
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        push,
+  input  logic        push_sbs,
+  input  logic        flush,
+  output logic        block_done,
+
+  input  logic        llr_valid,
+  input  logic [15:0] llr_data,
+  input  logic        llr_last,
+  output logic        llr_ready,
+
+  input  logic        dec_valid,
+  input  logic [15:0] dec_data,
+  input  logic        dec_last,
+  output logic        dec_ready,
+
+  output logic [15:0] m_axis_tdata,
+  output logic        m_axis_tvalid,
+  input  logic        m_axis_tready,
+  output logic        m_axis_tlast,
+  output logic        m_axis_tuser
+);
+
+  localparam int POINTER_WIDTH = $clog2(FIFO_DEPTH);
+  localparam int COUNT_WIDTH = $clog2(FIFO_DEPTH + 1);
+
+  // block queue, in output order
+  logic [3:0] queue_sbs;
+  logic [3:0] queue_void;
+  logic [1:0] queue_write;
+  logic [1:0] queue_read;
+  logic [2:0] queue_count;
+  logic       head_valid;
+  logic       head_sbs;
+  logic       head_void;
+
+  // filling
+  logic [6:0]  fill_count;
+  logic        take;
+  logic [15:0] take_data;
+  logic        block_end;
+
+  // word buffer: data, last, user
+  logic [17:0]              fifo [FIFO_DEPTH];
+  logic [POINTER_WIDTH-1:0] fifo_write;
+  logic [POINTER_WIDTH-1:0] fifo_read;
+  logic [COUNT_WIDTH-1:0]   fifo_count;
+  logic [COUNT_WIDTH-1:0]   count_hold;
+  logic [COUNT_WIDTH-1:0]   count_pop;
+  logic                     fifo_nonempty;
+  logic                     load;
+  logic                     pop;
+
+  assign head_valid = queue_count != 3'd0;
+  assign head_sbs = queue_sbs[queue_read];
+  assign head_void = queue_void[queue_read];
+
+  always_comb begin
+    take = 1'b0;
+    take_data = '0;
+    if (head_valid) begin
+      if (head_sbs) begin
+        take = dec_valid;
+        take_data = dec_data;
+      end else if (head_void) begin
+        take = fifo_count < COUNT_WIDTH'(FIFO_DEPTH);
+      end else begin
+        take = llr_valid;
+        take_data = llr_data;
+      end
+    end
+  end
+
+  assign block_end = take & (fill_count == 7'd127);
+
+  // a flush voids every iterative block already queued, the one being filled included
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_sbs <= '0;
+      queue_void <= '0;
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+    end else begin
+      if (flush) begin
+        queue_void <= queue_void | ~queue_sbs;
+      end
+      if (push) begin
+        queue_sbs[queue_write] <= push_sbs;
+        queue_void[queue_write] <= 1'b0;
+        queue_write <= queue_write + 2'd1;
+      end
+      if (block_end) begin
+        queue_read <= queue_read + 2'd1;
+      end
+      queue_count <= queue_count + 3'(push) - 3'(block_end);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_count <= '0;
+      block_done <= 1'b0;
+    end else begin
+      if (take) begin
+        fill_count <= fill_count + 7'd1;
+      end
+      block_done <= block_end;
+    end
+  end
+
+  // buffer
+  always_ff @(posedge clk) begin
+    if (take) begin
+      fifo[fifo_write] <= {head_sbs, block_end, take_data};
+    end
+  end
+
+  assign fifo_nonempty = fifo_count != '0;
+  assign count_hold = fifo_count + COUNT_WIDTH'(take);
+  assign count_pop = count_hold - COUNT_WIDTH'(1);
+
+  // m_axis_tready reaches the flops through the load term and one mux level only
+  assign load = ~m_axis_tvalid | m_axis_tready;
+  assign pop = load & fifo_nonempty;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_write <= '0;
+      fifo_read <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (take) begin
+        fifo_write <= fifo_write + POINTER_WIDTH'(1);
+      end
+      if (pop) begin
+        fifo_read <= fifo_read + POINTER_WIDTH'(1);
+      end
+      fifo_count <= pop ? count_pop : count_hold;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tvalid <= 1'b0;
+      m_axis_tdata <= '0;
+      m_axis_tlast <= 1'b0;
+      m_axis_tuser <= 1'b0;
+    end else if (load) begin
+      m_axis_tvalid <= fifo_nonempty;
+      m_axis_tdata <= fifo[fifo_read][15:0];
+      m_axis_tlast <= fifo[fifo_read][16];
+      m_axis_tuser <= fifo[fifo_read][17];
+    end
+  end
+
+  // credit for the words still on their way once ready falls; the count ignores this cycle's pop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      llr_ready <= 1'b0;
+      dec_ready <= 1'b0;
+    end else begin
+      llr_ready <= count_hold <= COUNT_WIDTH'(FIFO_DEPTH - ROUND_TRIP - 1);
+      dec_ready <= count_hold <= COUNT_WIDTH'(FIFO_DEPTH - ROUND_TRIP - 1);
+    end
+  end
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(llr_valid && !(head_valid && !head_sbs && !head_void)))
+        else $error("llr word without an iterative block at the head");
+      assert (!(dec_valid && !(head_valid && head_sbs)))
+        else $error("decision without a symbol-by-symbol block at the head");
+      assert (!(take && fifo_count == COUNT_WIDTH'(FIFO_DEPTH)))
+        else $error("output buffer overflow");
+      assert (!(push && queue_count == 3'd4 && !block_end))
+        else $error("block queue overflow");
+      assert (!(take && !head_sbs && !head_void && (llr_last != (fill_count == 7'd127))))
+        else $error("llr last mark out of place");
+      assert (!(take && head_sbs && (dec_last != (fill_count == 7'd127))))
+        else $error("decision last mark out of place");
+    end
+  end
+
+endmodule
