@@ -116,12 +116,12 @@ Quantity               Parts               Scale
 input sample           12-bit signed       as received
 engine word            16-bit signed       input sample shifted left by 4
 Y(f), rxspec           16-bit signed       engine output of the 256-point transform
-H(f), Rp(f), chest     16-bit signed       set by the estimator (its unit section)
-Wk(f), weights         16-bit signed       set by the estimator (its unit section)
+H(f), Rp(f), chest     16-bit signed       see the estimator's unit section
+Wk(f), weights         16-bit signed       see the estimator's unit section
 Gk(f), channel bus     14-bit signed       64 times Y per unit of Bk
 S_k(f'), smspec        14-bit signed       engine output, saturated to 14 bits
 interference bus       14-bit signed       same scale as Y
-ak(m), detin           14-bit signed       engine output, saturated; 2048 per unit
+ak(m), detin           14-bit signed       engine output, saturated; 256 per unit
 soft means, smean      8-bit signed        127 per unit
 mu_k                   16-bit unsigned     16384 per unit
 LLR, llr               16-bit signed       set by the detector and ``LLR_SCALE``

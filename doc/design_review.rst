@@ -1,0 +1,188 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+again later against the specification, by working concrete cases through it.
+Each row gives the failing case, its severity, the fix taken or the reason for
+none, and the test or run that covers it. Bench runs are named by their
+``+test`` argument (``doc/testbench.rst``), model tests by their pytest file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - L = 1, H = 1, noise 20 dB below the peak of abs(P0)^2. The folded
+       pair response has a centre tap of 0.944, but mu taken as the mean over
+       256 bins is 0.472, so a confident soft mean re-enters pass 2 6 dB low.
+     - serious
+     - mu_k = (1/128) sum over 256 bins of Wk Gk.
+     - ``model/tests/test_est.py`` (mu equals the centre tap of the folded
+       response); bench ``workload`` bit-exact against the model
+   * - R2
+     - Block b+1 starts at about 2,120 while block b's pass 2 and drain run
+       until about 2,810. Stopping the region at that block boundary loses
+       block b's 128 LLRs.
+     - serious
+     - Each block's mode is fixed when its pass-1 sweep starts. After a
+       power-down request later blocks go symbol-by-symbol, and the region
+       stops only once the output stage has taken the last iterative block's
+       final LLR.
+     - bench ``power``; the isolation run on the final netlist
+   * - R3
+     - The pilot's weight sweep reads Rp and writes H in the single-port chest,
+       two cycles a bin, and Yp must be read before the next spectrum
+       overwrites it. Counting output blocks only, K = 4 averaged 2,650
+       cycles a block.
+     - serious
+     - The pilot has its own slot. Throughput counts every block of the
+       stream, pilots included, and a new mu is loaded only when the sweep
+       ends.
+     - bench ``workload`` (cycles_per_block over whole frames), bench
+       ``one_block``
+   * - R4
+     - rst_n pulses while the region is on. The sequencer resets with
+       pctl_req low, the controller removes VDD_IT, the sequencer raises
+       pctl_req again, sees the old pctl_ack high and opens the clamps on a
+       collapsing rail.
+     - serious
+     - The sequencer resets to the off state and raises pctl_req only after
+       the synchronized pctl_ack has been seen low. A fall of pctl_ack while
+       on clamps at once and raises an error.
+     - bench ``reset_clk`` against a power-controller model with a rail
+       delay
+   * - R5
+     - The master starts a NONSEQ transfer in the first cycle after hresetn
+       rises. Behind a release synchronizer the slave is still in reset and
+       drops the write while answering OKAY.
+     - serious
+     - hresetn resets the hclk domain directly. Its synchronous release is
+       timed by recovery and removal.
+     - bench ``reset_hclk`` (write and read-back in the first cycle after
+       each reset; hclk reset alone in mid-traffic)
+   * - R6
+     - After power-up the region's reset is released, then the clamps. A
+       crossing register without a reset still holds X and passes it into
+       the always-on registers.
+     - serious
+     - Every region flop whose output leaves the region is reset by
+       rst_it_n. Always-on boundary registers load only on a clamped valid.
+       Per-frame values used by the region are held on the always-on side.
+     - the isolation run (X check on every always-on flop through a power
+       cycle, first block after power-up bit-exact)
+   * - R7
+     - in0/in1, fftdl0, fftdl1, chest, weights and rxspec on the north edge
+       need 3,212 um on a 2,083 um core, and the AHB pins had no window.
+     - serious
+     - chest and weights lie along the always-on side of the region boundary
+       west of the gateway, pins north. The north edge keeps a 200 um AHB
+       window.
+     - floorplan check in CI (macro positions, orientations, pin sides,
+       gateway width); first placement's run record and picture
+   * - R8
+     - 862,186 um^2 of macros and 872,850 um^2 of cells over a 2,000 by
+       1,540 um core is 56% utilization.
+     - serious
+     - The core is derived from the synthesized area at 52% and 1.3:1, and
+       fixed at RTL freeze.
+     - floorplan check in CI (utilization and aspect ratio)
+   * - R9
+     - With no full-adder cell in the kit, the engine's three twiddle
+       multipliers and the equalizer's, canceller's and estimator's products
+       alone need about 27,400 cells at L = 2, against 19,500 planned.
+     - serious
+     - Lower bounds restated (about 40,000 cells at L = 2, 33,000 at L = 1).
+       The first synthesis sets L and the floorplan.
+     - cell count per unit and domain in ``runs/``
+   * - R10
+     - The cell limit of 66,000 is twice the estimate, so with the size
+       check's factor of 1.5 a netlist of 99,000 cells passes.
+     - minor
+     - No change. The limit is a ceiling against a runaway netlist. The
+       estimate is held by the project's own count per unit and domain at
+       every synthesis.
+     - that count in ``runs/`` and the README's target table
+   * - R11
+     - llr is single-port, so a half cannot be drained and written at once.
+     - minor
+     - Pass-2 writes have priority over the drain. A block's received
+       transform starts only after the block before the previous one has
+       been drained, so pass 2 always finds its half free.
+     - bench ``stalls``
+   * - R12
+     - At f' = 64 the per-bin denominator gave a pair response of 0.772
+       against 0.557 for the exact LMMSE.
+     - minor
+     - One denominator per bin pair, summed over both bins.
+     - ``model/tests/test_est.py`` (pair weights against the exact LMMSE
+       for L = 1)
+   * - R13
+     - pctl_req followed the scan pattern during shift.
+     - minor
+     - A gate after the flop holds pctl_req high while scan_mode is 1, and
+       pctl_ack is ignored.
+     - scan shift simulation (pctl_req high through every shift)
+   * - R14
+     - A two-entry output buffer is shallower than the tready round trip to
+       the llr reader, about six words.
+     - minor
+     - The output stage holds a FIFO of the round-trip depth.
+     - bench ``stalls`` with its scoreboard
+   * - R15
+     - SRAM input hold is about 1 ns at the slow corner (0.85 ns on
+       addresses).
+     - minor
+     - Masks are tied high except on chest, and one or two delay cells a pin
+       are budgeted beside the capture rows.
+     - hold slack at both corners at sign-off, with the hold-cell count in
+       the run records
+   * - R16
+     - On an upright macro the Metal4 supply stripes run horizontally, like
+       Metal5, so Metal5 straps cannot cross them.
+     - minor
+     - TopMetal1 straps reach them through stacked vias.
+     - sign-off checks macros, grid and ir
+   * - S1
+     - L = 2, negligible noise, one pair with G0 = (1, 0) and G1 = (1, 1).
+       The scalar denominator gives W0 = (1/3, 0), so component 1 leaks into
+       A0 as strongly as the wanted one. The MMSE solution is W0 = (1, -1).
+     - serious
+     - For L = 2 the weights are G^H (G G^H + sigma^2 I)^-1 per pair, by the
+       adjugate and the reciprocal of the real determinant. The scalar form
+       stays for L = 1, where it is exact.
+     - ``model/tests/test_est.py`` (the case above, and random pairs against
+       a floating-point MMSE solution)
+   * - S2
+     - After a decoder stall of two block times, the last block of a frame
+       would run pass 2 after the next pilot's sweep had loaded a new mu,
+       adding the new mu to residuals made with the old weights.
+     - serious
+     - Pass 2 never waits: a block's received transform starts only once the
+       block before the previous one has been drained, so its llr half is
+       free when pass 2 comes. The sequencer asserts that a new mu follows
+       the previous frame's last pass 2.
+     - bench ``long_stall``; sequencer assertion
+   * - S3
+     - pctl_ack falls while an iterative block has sent 60 of its LLRs. The
+       clamped LLR valid stays low, the output waits forever, and the
+       power-down that software requests waits for an LLR that never comes.
+     - serious
+     - On that fall the sequencer enters the off state (pctl_req low), the
+       output stage completes every iterative block in flight with zero
+       words and tlast, and later blocks go symbol-by-symbol.
+     - bench ``ack_fall``
+   * - S4
+     - The next received transform starting about 530 cycles after a pilot's
+       writes rxspec from about 794 while the pilot's sweep still reads Yp
+       until about 1,040.
+     - serious
+     - The block after a pilot starts only when the pilot's sweep has
+       finished. A frame of K data blocks then takes about 2,120 K + 1,050
+       cycles, within 2,400 a block for every K of 1 or more.
+     - bench ``workload`` (input back to back behind every pilot); sequencer
+       assertion that rxspec is not written while a sweep reads it
