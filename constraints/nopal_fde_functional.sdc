@@ -64,10 +64,10 @@ set_output_delay {*}$clk_outside -max 4.9 $decoder_outputs
 set_output_delay {*}$clk_outside -min 0.0 $decoder_outputs
 
 # clk: power controller and test (west)
-set_output_delay {*}$clk_outside -max 3.0 [get_ports pctl_req]
-set_output_delay {*}$clk_outside -min 0.0 [get_ports pctl_req]
-set_input_delay {*}$clk_outside -max 3.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$clk_outside -min 0.0 [get_ports {scan_in[*]}]
+# pctl_req is a level of an asynchronous handshake that the power controller synchronizes, so only its wire is bounded
+set_max_delay -ignore_clock_latency 7.5 -to [get_ports pctl_req]
+# the power controller samples pctl_req asynchronously, so it has no hold relation to clk
+set_false_path -hold -to [get_ports pctl_req]
 # the chains only shift with scan_en high, which these modes hold low
 set_false_path -to [get_ports {scan_out[*]}]
 

@@ -1,0 +1,349 @@
+Floorplan and clocking
+----------------------
+
+The block is one flat rectangle, 1.3 times as wide as it is high, with the
+switched region as a band along the whole south edge. Twelve SRAMs stand on
+the edges and along the region boundary, placed by data flow so that each pin
+edge faces the logic that uses it. The boundary's east part carries no macro on
+either side and serves as the gateway for every signal that crosses between
+the domains. All sizes below are derived from the synthesized netlist by
+``flow/floorplan.tcl``, which finds every macro by its instance name and every
+region cell by the ``u_it`` prefix.
+
+The layout stages run through detailed placement from ``make place``, and the
+stage commands are in ``flow/``. The make include in ``tools/`` runs them,
+names the router and keeps one database per stage in ``build/pnr``. A stage is
+run again only when the content of one of its inputs changes.
+
+
+Outline
+~~~~~~~
+
+The core is sized for 52% utilization at the end of the flow, counted as
+standard cells and macros over the core. The standard-cell area is taken from
+the netlist and then grown in two steps:
+
+- every flop is later swapped for its scan twin (``sg13g2_dfrbpq_1`` at
+  48.99 um2 becomes ``sg13g2_sdfrbpq_1`` at 63.50 um2), and the growth is
+  summed flop by flop from the Liberty areas;
+- the clock tree, hold cells and repair buffers add 15 to 20% on this kit, so
+  the scanned area is multiplied by 1.20.
+
+=================================  ==============
+Quantity                           Value
+=================================  ==============
+Netlist cells                      70,104
+Netlist standard-cell area         986,086 um2
+Flops swapped for scan             8,309
+Scan growth                        120,607 um2
+Growth factor for tree and repair  1.20
+Macro area (12 SRAMs)              862,186 um2
+Core area target                   4,211,957 um2
+Core width by height               2340.00 by 1799.28 um
+Die width by height                2380.32 by 1844.64 um
+Die area                           4.39 mm2
+=================================  ==============
+
+The core area is ((986,086 + 120,607) x 1.20 + 862,186) / 0.52. Its width is
+the square root of 1.3 times the area, rounded to the 0.48 um site, and its
+height is rounded to the 3.78 um row (476 rows). The die margin is the
+smallest multiple of the site and the row above 20 um (20.16 um at the sides,
+22.68 um at the top and bottom), which leaves room for the pins and the strap
+ends of the supply taps. The outline is recomputed whenever the netlist
+changes, until it is fixed at RTL freeze.
+
+
+Switched region
+~~~~~~~~~~~~~~~
+
+The canceller and detector (``u_it``) sit in an exclusive fence along the whole
+south edge. Its height follows the same rule as the core, applied to the
+region alone, so that both domains have the same utilization:
+
+  height = ((168,841 + 21,773) x 1.20 + 334,827) / (0.52 x 2340.00) = 463.2 um
+
+This is rounded up to 123 rows (464.94 um), so the boundary lies at
+y = 487.62 um. The region's standard cells are smaller than planned (168,841 um2
+against about 250,000), which is why the band is lower than the 600 um first
+estimated. The fence box ends 0.7 um above the boundary row edge, because the
+grid generator leaves the first always-on rail without vias when a domain ends
+exactly on a row edge. The first always-on row above the boundary shares its
+supply rail with the region's top row, and the fence's extra 0.7 um keeps it
+free of cells.
+
+Every cell whose name starts with ``u_it/`` is a member of the fence and is
+powered from VDD_IT. Buffers that placement and repair add carry no unit name,
+so they are assigned by the side they serve. A buffer driven by a region cell
+joins the fence and VDD_IT, because its input floats while the region is off.
+A buffer that drives region cells only joins the fence if it was placed inside
+it, and otherwise stays always-on, where it may drive into the region. Every
+other buffer is always-on and is kept outside the fence. The assignment is
+repeated after each step that adds cells, before the next legalization.
+
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+In a flat macro, Metal1 to Metal4 are blocked and the Metal4 supply stripes run
+vertically, so a row of flat macros blocks all vertical routing below Metal5.
+Flat macros therefore stand against the north and south edges or on the
+region boundary, which no signal crosses outside the gateway, and a macro on
+the core's west or east edge is turned upright so that Metal5 crosses it. All pins of these SRAMs lie
+on one long edge.
+
+===================  ======  =========  ========================  ====================
+Macro                Orient  Pins face  Lower-left corner (um)    Rule
+===================  ======  =========  ========================  ====================
+u_in/u_in0           R90     east       20.16, 1402.38            west edge, top
+u_in/u_in1           R90     east       20.16, 982.80             below in0
+u_fft/u_fftdl0       R0      south      339.36, 1682.10           north edge
+u_fft/u_fftdl1       R0      south      1082.40, 1682.10          north edge
+u_eq/u_rxspec        R270    west       2241.12, 1402.38          north-east corner
+u_est/u_chest        MX      north      20.16, 487.62             on the boundary
+u_est/u_weights      MX      north      804.96, 487.62            on the boundary
+u_it/u_det/u_fwdmet  R0      south      20.16, 366.66             under the boundary
+u_it/u_det/u_smean   R0      south      656.64, 366.66            under the boundary
+u_it/u_det/u_llr     R0      south      1113.60, 366.66           under the boundary
+u_it/u_det/u_detin   MX      north      20.16, 22.68              south edge
+u_it/u_ic/u_smspec   MX      north      844.80, 22.68             south edge
+===================  ======  =========  ========================  ====================
+
+The input buffers in0 and in1 stand upright in the north-west corner, facing
+the input logic. The delay lines fftdl0 and fftdl1 face the engine from the
+north edge, east of a 200 um window for the AHB pins beside in0. rxspec stands
+upright in the north-east corner, facing the equalizer and the output stage.
+chest and weights lie flat on the always-on side of the boundary, with their
+pins towards the estimator and equalizer. They start at the west edge when the
+input buffers end above the chest row with a channel to spare (as they do
+here), and east of the input buffers otherwise. In the region, detin and
+smspec lie on the south edge facing north, and fwdmet, smean and llr lie
+back to back with chest and weights under the boundary, facing south into the
+detector.
+
+Each macro is snapped to the site in x and to the row in y. The rows are cut
+1 um around every macro, a hard placement blockage 6 um deep runs along every
+pin edge so that the pins stay reachable, and a soft blockage fills each
+channel between two macros to keep the placer out of its mouth.
+
+
+Channels and gateway
+~~~~~~~~~~~~~~~~~~~~
+
+Two macros that face each other are either abutted (less than one row apart)
+or at least 40 um apart, and the same holds between a macro and the core edge.
+
+=============================  ==========
+Gap                            Width (um)
+=============================  ==========
+in0 to in1                     abutted
+chest to weights               abutted
+in1 to the chest row           376
+AHB window (in0 to fftdl0)     200
+fftdl0 to fftdl1               40
+fftdl1 to rxspec               456
+fwdmet to smean, smean to llr  40
+detin to smspec                40
+gateway                        771
+=============================  ==========
+
+The gateway is the stretch of the boundary east of the last macro within
+200 um of it on either side. On the always-on side that is weights (ending at
+x = 1589.44 um), and on the region side llr (ending at x = 1350.40 um), so the
+gateway spans 771 um of the core's 2340 um. It must be at least 400 um wide.
+
+The clamps in ``u_iso`` are held in an inclusive band on the always-on side of
+the gateway, from 40 um east of weights to the east edge and from one row
+above the boundary to 150 um above it. The registers at both ends of the four
+crossing buses and of the LLR bus are pulled towards them by placement.
+
+
+Pins
+~~~~
+
+Signal pins stand on Metal5 on the west and east edges and on Metal4 on the
+north edge. No signal pin is on the south edge, because a net from there to
+always-on logic would cross the region, where it cannot be buffered.
+
+======================================================  =====  ===============================
+Ports                                                   Edge   Window (um from the die origin)
+======================================================  =====  ===============================
+clk, rst_n, s_axis_*, pctl_req, pctl_ack, scan_*        west   y 616.4 to 1812.0
+m_axis_*                                                east   y 527.6 to 787.6
+hclk, hresetn, AHB-Lite ports, irq                      north  x 138.9 to 338.9
+======================================================  =====  ===============================
+
+The west pins begin above the chest row. Where they lie in front of in0 and
+in1, their Metal5 wires pass over the upright macros, which block only Metal1
+to Metal4. The decoder port sits just north of the gateway, next to the output
+stage and the end of the LLR bus.
+
+
+Power grid and taps
+~~~~~~~~~~~~~~~~~~~
+
+VDD and VDD_IT are both 1.2 V with a common VSS. The grid is built by
+``flow/grid.tcl`` in two passes: first the domain grids, then the macro grids
+on top of them, because the grid generator builds macro grids ahead of a
+region domain and would find no straps to join there.
+
+=====================  ==========  ====================  =========================================
+Layer                  Direction   Width, pitch (um)     Nets
+=====================  ==========  ====================  =========================================
+Metal1 rails           horizontal  0.44, one row         VDD and VSS, in the region VDD_IT and VSS
+Metal5 macro straps    horizontal  2.0, 15               the supplies of each flat macro
+TopMetal1 straps       vertical    4.0, 80               VDD at 20 and VSS at 40, VDD_IT at 60 and
+                                                         80 in the region
+TopMetal2 straps       horizontal  4.0, 80               VDD and VSS, in the region VDD_IT and VSS
+=====================  ==========  ====================  =========================================
+
+Strap offsets are measured from the core's lower-left corner within each
+80 um pitch. Metal1 rails reach TopMetal1 by stacked vias. The Metal5 straps
+over each flat macro cross its vertical Metal4 supply stripes and join
+TopMetal1 above them. On the upright macros the Metal4 stripes run
+horizontally, parallel to Metal5, so TopMetal1 lands on them directly by
+stacked vias.
+
+The region's TopMetal1 VSS straps lie in line with the always-on ones and are
+joined across the boundary, so VSS is one net in metal. VDD_IT straps use
+positions that always-on straps never take, so no VDD strap ends against a
+VDD_IT strap at the boundary. The domain grids are left untrimmed so that
+their straps reach the macros along the boundary.
+
+The only supply pins are the taps, 10 um long pieces of TopMetal1 straps at
+the die edge. The south VDD taps use two always-on VDD straps that are carried
+over the region, where no other strap takes their place. Taps are chosen on
+straps at least 200 um long, nearest to equal spacing along the edge.
+
+======  =====  =====  ======================
+Net     Edge   Count  x of the straps (um)
+======  =====  =====  ======================
+VDD     north  2      760.16, 1560.16
+VSS     north  2      780.16, 1580.16
+VDD     south  2      760.16, 1560.16
+VSS     south  2      780.16, 1580.16
+VDD_IT  south  4      480.16, 960.16, 1440.16, 1920.16
+======  =====  =====  ======================
+
+The grid stage ends with a connectivity check of every supply net.
+
+
+Scan
+~~~~
+
+Right after the floorplan, ``flow/scan.tcl`` replaces every flop by its scan
+twin in the same place and under the same name (``sg13g2_dfrbpq_1`` by
+``sg13g2_sdfrbpq_1``, and likewise for the ``_2`` and ``dfrbp`` cells). The
+library's twins have extra pins, so the flop is rebuilt and reconnected
+rather than given a new master. SCD and SCE stay open until the chains are
+stitched by location after a first global placement, together with
+``scan_en`` and ``scan_mode``. The clock gate in ``u_seq`` is the kit's
+test-enabled gate already and is left alone.
+
+
+Placement
+~~~~~~~~~
+
+``flow/place.tcl`` runs timing-driven global placement at a target density of
+0.60, electrical repair and detailed placement, with signal and clock routing
+limited to Metal2 to Metal5. Placed timing is reported in mode ``func`` at the
+slow corner (1.08 V, 125 C) from ``constraints/nopal_fde_func.sdc``, with ideal
+clocks, 5% early and late derates and the SDC's setup uncertainty of 3% of the
+period. The stage writes the database and a DEF of the placed design, which
+the early sign-off run and the floorplan check read.
+
+
+Clocking
+~~~~~~~~
+
+``clk`` enters on the west edge and feeds the always-on logic. ``clk_it`` is
+``clk`` behind the test-enabled gate ``u_seq/u_it_gate/u_icg``, which stays on
+the always-on side and drives only region flops and region macros. ``hclk``
+enters with the AHB pins on the north edge and clocks ``u_regs``, which the
+placer puts next to the AHB window.
+
+The clock tree is built after placement. The kit's Liberty limits fanout to
+8, so clusters hold at most 8 sinks. Tree buffers on ``clk_it`` drive region
+loads only, so by the rule above those placed in the fence join it and VDD_IT,
+and those outside it stay always-on. No always-on buffer may stay inside the
+fence.
+
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``flow/checks/floorplan_check.tcl`` reads the placed DEF in a fresh session
+and fails on any item below. ``make pnr-check`` runs it. Its limits are read
+from ``flow/settings.tcl``.
+
+==================  ============================================================
+Item                Rule
+==================  ============================================================
+aspect ratio        core width over height 1.30 within 0.02
+utilization         cells and macros over the core from 45% to 54% before the
+                    clock tree (52% once tree and repair are in)
+macro pins          each macro's signal pins face the side in the table above
+macro place         each macro stands on its edge, corner or boundary side
+macro domain        region macros inside the fence, the others outside
+channels            facing macros, and macro to core edge, abutted or at least
+                    40 um apart
+gateway             at least 400 um
+clamps              every ``u_iso`` cell in the band at the gateway
+keep-outs           no cell on a macro or a hard blockage
+region membership   every ``u_it`` cell inside the fence, every other unit's
+                    cell outside it, every cell inside a member of it, and no
+                    standard cell across the fence edge
+cell supply         every cell inside the fence on VDD_IT, every other on VDD
+pins                signal pins on their edge, on Metal2 to Metal5
+supply taps         exactly the taps in the table above, on TopMetal1 or
+                    TopMetal2
+routing layers      the placement stage limits signals and clocks to Metal2 to
+                    Metal5, and no signal wire lies above Metal5
+scan flops          no flop without its scan twin
+==================  ============================================================
+
+
+Figures at placement
+~~~~~~~~~~~~~~~~~~~~
+
+These figures come from the synthesized netlist at ``NUM_COMPONENTS`` = 1, with
+ideal clocks and wires estimated from placement. The four stages take about
+17 s together with 8 threads. Placement is repeatable at a fixed thread count
+(the same DEF in two runs).
+
+=========================================  ===================
+Figure                                     Value
+=========================================  ===================
+Utilization (cells and macros)             47.7%
+Cells in the fence on VDD_IT               13,280
+Cells outside on VDD                       62,657
+Buffers added by repair                    596
+Global placement overflow                  0.099
+Cells moved over 50 um by legalization     7 (largest 112 um)
+WNS, func, slow corner                     +0.523 ns
+TNS                                        0 ns
+Floorplan check                            0 failed
+=========================================  ===================
+
+A trial global route of the placed design (not a stage of the flow, no layer
+adjustment) ended without overflow, using 8 to 12% of the tracks on Metal2 to
+Metal5. Cells that legalization moves more than 50 um are listed in
+``build/pnr/reports/place_moves.txt``.
+
+The worst setup paths at placement lie in one of the engine's twiddle
+multipliers:
+
+=========  ==================================  ==================================
+Slack, ns  Startpoint                          Endpoint
+=========  ==================================  ==================================
+0.523      u_fft/u_multiply2/a_re_q[2]         u_fft/u_multiply2/re_low[20]
+0.540      u_fft/u_multiply2/a_re_q[2]         u_fft/u_multiply2/re_low[24]
+0.542      u_fft/u_multiply2/a_re_q[2]         u_fft/u_multiply2/re_low[23]
+0.550      u_fft/u_multiply2/b_im_q[3]         u_fft/u_multiply2/im_low[24]
+0.561      u_fft/u_multiply2/a_re_q[2]         u_fft/u_multiply2/re_low[22]
+=========  ==================================  ==================================
+
+.. image:: layout.png
+   :width: 100%
+
+The picture shows the placed design with the macros, the fence and the clamp
+band at the gateway (shaded), the TopMetal1 straps and the supply taps.

@@ -1,0 +1,62 @@
+source [file dirname [info script]]/settings.tcl
+read_libraries
+read_db $results/3_grid.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use $dont_use_cells
+set_timing_derate -early [expr {1.0 - $timing_derate}]
+set_timing_derate -late [expr {1.0 + $timing_derate}]
+
+# global placement
+global_placement -timing_driven -density $place_density
+global_connect
+puts "region members after global placement: [join_region]"
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+global_connect
+puts "region members after repair: [join_region]"
+
+# detailed placement
+# cells that legalization carries far, mostly across the fence edge, are listed for review
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before $inst [$inst getLocation]
+}
+detailed_placement
+set report [open $reports/place_moves.txt w]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+dict for {inst location} $before {
+  set moved [expr {(abs([lindex [$inst getLocation] 0] - [lindex $location 0]) + abs([lindex [$inst getLocation] 1] - [lindex $location 1])) / double($dbu)}]
+  if {$moved > $far_move} {
+    puts $report [format "%9.1f %s %s" $moved [$inst getName] [[$inst getMaster] getName]]
+  }
+}
+close $report
+optimize_mirroring
+check_placement -verbose
+
+# placed timing, mode func at the slow corner
+estimate_parasitics -placement
+set report [open $reports/place_timing.txt w]
+puts $report [format "wns %.3f" [sta::worst_slack -max]]
+puts $report [format "tns %.3f" [sta::total_negative_slack -max]]
+set worst {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count $worst_paths -sort_by_slack] {
+  lappend worst [list [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]] \
+    [get_full_name [get_property $path_end endpoint]]]
+}
+foreach path [lrange [lsort -real -index 0 $worst] 0 [expr {$worst_paths - 1}]] {
+  puts $report [format "path %7.3f %s -> %s" {*}$path]
+}
+close $report
+report_checks -path_delay max -group_path_count $worst_paths -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 >> $reports/place_timing.txt
+report_worst_slack -max
+report_tns
+report_design_area
+
+write_db $results/4_place.odb
+write_def $results/4_place.def
