@@ -31,7 +31,9 @@ The transmitter sends 144 bits per block: the block's 128 bits preceded by a
 copy of its last 16 bits. The modulated signal is continuous across blocks.
 Because the pulses are shorter than the prefix, the 256 samples that remain
 after prefix removal are a cyclic convolution of the block's pseudo-symbols
-with the pulses.
+with the pulses, provided the front end aligns its timing so that the window
+of 256 samples starts with the block's first symbol. The model does this by
+delaying the modulated signal by 10 samples, the delay of its pulses.
 
 
 Signal model
@@ -124,7 +126,7 @@ interference bus       14-bit signed       same scale as Y
 ak(m), detin           14-bit signed       engine output, saturated; 256 per unit
 soft means, smean      8-bit signed        127 per unit
 mu_k                   16-bit unsigned     16384 per unit
-LLR, llr               16-bit signed       set by the detector and ``LLR_SCALE``
+LLR, llr               16-bit signed       1/16 nat at the ``LLR_SCALE`` of the region section
 forward metrics        12-bit modulo       four per step
 =====================  ==================  ============================================
 
@@ -243,6 +245,8 @@ places than the round trip, so no word is lost. Decisions of a
 symbol-by-symbol block come from rxspec to the output stage the same way.
 
 
+.. include:: units/model.rst
+
 .. include:: units/schedule.rst
 
 .. include:: units/fft.rst
@@ -252,3 +256,5 @@ symbol-by-symbol block come from rxspec to the output stage the same way.
 .. include:: units/region.rst
 
 .. include:: units/control.rst
+
+.. include:: floorplan.rst

@@ -30,7 +30,7 @@ module nopal_det #(
 
   // the second component costs a bit of metric precision and two front-end stages
   localparam int PART_WIDTH = 9 - NUM_COMPONENTS;
-  localparam int SHIFT = 3 + NUM_COMPONENTS;
+  localparam int SHIFT = NUM_COMPONENTS;
   localparam int GAMMA_WIDTH = 10;
   localparam int FRONT_EXTRA = (NUM_COMPONENTS > 1) ? 2 : 0;
   localparam int LAST = 6 + FRONT_EXTRA;

@@ -1,6 +1,6 @@
 module nopal_det_front #(
   parameter int PART_WIDTH = 8,
-  parameter int SHIFT = 4,
+  parameter int SHIFT = 1,
   parameter bit ROOT2 = 1'b0,
   parameter int EXTRA_STAGES = 0
 ) (
@@ -60,19 +60,22 @@ module nopal_det_front #(
   end
 
   // round half up to the detector input scale; pass 1 adds nothing
+  localparam int MU_SHIFT = 13;
+  localparam logic signed [24:0] MU_HALF = 25'sd1 <<< (MU_SHIFT - 1);
+
   logic signed [24:0] re_sum;
   logic signed [24:0] im_sum;
   logic signed [13:0] re_added;
   logic signed [13:0] im_added;
 
   assign re_sum = 25'(re_digit[0]) + (25'(re_digit[1]) <<< 2) + (25'(re_digit[2]) <<< 4)
-                + (25'($signed(re_top)) <<< 6) + (25'(re_negative) <<< 6) + 25'sd512;
+                + (25'($signed(re_top)) <<< 6) + (25'(re_negative) <<< 6) + MU_HALF;
   assign im_sum = 25'(im_digit[0]) + (25'(im_digit[1]) <<< 2) + (25'(im_digit[2]) <<< 4)
-                + (25'($signed(im_top)) <<< 6) + (25'(im_negative) <<< 6) + 25'sd512;
+                + (25'($signed(im_top)) <<< 6) + (25'(im_negative) <<< 6) + MU_HALF;
 
   always_ff @(posedge clk) begin
-    re_added <= use_soft_mean ? re_sum[23:10] : 14'sd0;
-    im_added <= use_soft_mean ? im_sum[23:10] : 14'sd0;
+    re_added <= use_soft_mean ? 14'($signed(re_sum[23:MU_SHIFT])) : 14'sd0;
+    im_added <= use_soft_mean ? 14'($signed(im_sum[23:MU_SHIFT])) : 14'sd0;
   end
 
   // add back, scale, round and saturate to a metric part

@@ -287,7 +287,7 @@ module nopal_eq
   assign drain_read = draining && !store_valid && !y_rd_en && !pair_issue && !ptok[0]
                       && (drain_count == 8'd0 || fifo_count + in_flight < 3'd4);
   assign fifo_push = drain_token[1] && drain_return != 8'd0;
-  assign fifo_pop = fifo_count != 3'd0 && (!dec_valid || dec_ready);
+  assign fifo_pop = fifo_count != 3'd0 && dec_ready;
   assign decision_sum = drain_return[0]
                       ? 17'($signed(previous_word[15:0])) + 17'($signed(rx_rdata[15:0]))
                       : 17'($signed(previous_word[31:16])) + 17'($signed(rx_rdata[31:16]));
@@ -329,12 +329,10 @@ module nopal_eq
         fifo_read <= fifo_read + 2'd1;
       end
       fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
+      dec_valid <= fifo_pop;
       if (fifo_pop) begin
-        dec_valid <= 1'b1;
         dec_data <= fifo_data[fifo_read][15:0];
         dec_last <= fifo_data[fifo_read][16];
-      end else if (dec_ready) begin
-        dec_valid <= 1'b0;
       end
     end
   end

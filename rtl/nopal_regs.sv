@@ -42,7 +42,8 @@ module nopal_regs (
 
   // address phase
   logic        data_write;
-  logic [11:0] data_addr;
+  logic [11:2] data_addr;
+  logic [11:0] word_addr;
 
   // software copies
   logic         run;
@@ -105,19 +106,22 @@ module nopal_regs (
       data_addr <= '0;
     end else if (hready) begin
       data_write <= hsel & htrans[1] & hwrite & (hsize == 3'b010);
-      data_addr <= haddr;
+      data_addr <= haddr[11:2];
     end
   end
 
+  // haddr bits 1:0 are ignored
+  assign word_addr = {data_addr, 2'b00};
+
   // write decode
   assign write_word = hwdata;
-  assign write_ctrl = data_write & (data_addr == ADDR_CTRL);
-  assign write_irq_status = data_write & (data_addr == ADDR_IRQ_STATUS);
+  assign write_ctrl = data_write & (word_addr == ADDR_CTRL);
+  assign write_irq_status = data_write & (word_addr == ADDR_IRQ_STATUS);
 
   always_comb begin
     written = '0;
     if (data_write) begin
-      case (data_addr)
+      case (word_addr)
         ADDR_FRAME_BLOCKS: written[CFG_FRAME_BLOCKS] = 1'b1;
         ADDR_SIGMA2: written[CFG_SIGMA2] = 1'b1;
         ADDR_DELTA: written[CFG_DELTA] = 1'b1;
@@ -143,7 +147,7 @@ module nopal_regs (
       pilot_bits <= '0;
       irq_enable <= '0;
     end else if (data_write) begin
-      case (data_addr)
+      case (word_addr)
         ADDR_CTRL: begin
           run <= write_word[CTRL_RUN];
           region_on <= write_word[CTRL_REGION_ON];
@@ -164,7 +168,7 @@ module nopal_regs (
 
   // read mux
   always_comb begin
-    case (data_addr)
+    case (word_addr)
       ADDR_ID: hrdata = ID_VALUE;
       ADDR_CTRL: hrdata = {30'd0, region_on, run};
       ADDR_STATUS: hrdata = {27'd0, |dirty | cfg_req | need_refresh_sync, init_done, busy, region_state};

@@ -32,10 +32,10 @@ decision LLR     16-bit signed          362 for a noiseless bit
 
 With the nominal input gain, H is 45.25 (5792) on a flat channel of unit gain,
 so a 16-bit H leaves 15 dB of headroom. Ak is 256 per unit of Bk, which puts
-a unit pseudo-symbol at 256 after the inverse transform instead of the 2048
-per unit of the detector input. A block whose symbols all add up in one bin
-(``|Bk| = 128``) just reaches full scale. At 2048 per unit the engine input of an
-ordinary block, whose ``|Bk|`` is about 11 rms, would be 22,500 rms and clip.
+a unit pseudo-symbol at 256 after the inverse transform, the scale of the
+detector input. A block whose symbols all add up in one bin (``|Bk| = 128``)
+just reaches full scale. At 2048 per unit the engine input of an ordinary
+block, whose ``|Bk|`` is about 11 rms, would be 22,500 rms and clip.
 
 Registers
 ~~~~~~~~~
@@ -158,8 +158,10 @@ imaginary part for odd m), so
 
 and its sign is the decision on d(m). ``drain_start`` reads the words in
 symbol order and sends LLR(0) to LLR(127) on ``dec_valid``/``dec_data`` with
-``dec_last`` on the last. The output is a registered valid/ready handshake,
-and reads stop while four words are queued or in flight. A noiseless bit gives
+``dec_last`` on the last. The output stage takes them like the LLR bus: a
+word leaves the queue only in a cycle in which ``dec_ready`` is high, and
+``dec_valid`` is then high for that one word in the next cycle. Reads stop
+while four words are queued or in flight. A noiseless bit gives
 a magnitude of 362, comparable with a confident detector LLR in 1/16 nat.
 
 Latencies

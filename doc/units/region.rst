@@ -103,9 +103,9 @@ Front end and branch metrics
 
 In pass 2 the front end adds the soft means back:
 
-    z_k(m) = a_k(m) + round(mu_k sm_k(m) / 2^10)
+    z_k(m) = a_k(m) + round(mu_k sm_k(m) / 2^13)
 
-where a is at 2048 per unit, mu at 16384 per unit and the soft mean at 127
+where a is at 256 per unit, mu at 16384 per unit and the soft mean at 127
 per unit, so the added term is mu times the soft mean with the soft mean
 taken as 128 per unit. The canceller removes the same 127/128 of a unit,
 because S = 64 B in its scale. In pass 1, z = a. Each part is then
@@ -114,9 +114,12 @@ quantized, rounding half up:
 =========== ====== ====== ================================================
 Components  Shift  Bits   Metric unit
 =========== ====== ====== ================================================
-1           4      8      1/128 of a unit of the detector input
-2           5      7      1/64 of a unit; z1 is first multiplied by 181/128
+1           1      8      1/128 of a unit of the detector input
+2           2      7      1/64 of a unit; z1 is first multiplied by 181/128
 =========== ====== ====== ================================================
+
+The added term is rounded to 1/256 of a unit, finer than the metric unit, so
+the quantization of the parts alone sets the metric precision.
 
 With the quantized parts (x, y) of z0, swapped for odd m, and w taken from
 z1 (the imaginary part for even m, the real part for odd m), the metric of
@@ -194,7 +197,9 @@ where U is the number of metric units per unit (128 for one component, 64 for
 two), which is about 11.3 mu / N0 for one component. A larger value must be
 written as 255. The LLRs are then smaller than the true ones and the soft
 means less confident, which costs some of the gain of pass 2 at high
-signal-to-noise ratios.
+signal-to-noise ratios. The generated test cases need 83 (``workload``) to
+252 (``init``) for one component, so none is limited. For two components
+``framing`` and ``init`` would need about 390 and 570 and are written as 255.
 
 Soft means
 ^^^^^^^^^^

@@ -62,24 +62,32 @@ cycles for the stages on the way.
 ==============================================================  ======  ==================
 Stage                                                           Budget  Measured
 ==============================================================  ======  ==================
-region, smean read to soft-mean bus register                    4       not yet measured
-engine pipeline beyond the natural delay, soft-mean transform   12      not yet measured
+region, smean read to soft-mean bus register                    4       3
+engine pipeline beyond the natural delay, soft-mean transform   12      12
 engine-out bus and smspec write (sequencer allowance)           3       3 (by design)
-sequencer reaction to the complete smspec                       3       1
-estimator, ``chan_start`` to first channel-bus word             8       not yet measured
-canceller, channel-bus word to interference-bus word            8       not yet measured
-equalizer, interference word to engine input                    10      not yet measured
-engine pipeline beyond the natural delay, pass-2 inverse        12      not yet measured
+sequencer reaction to the complete smspec                       3       2
+estimator, ``chan_start`` to first channel-bus word             8       6
+canceller, channel-bus word to interference-bus word            8       7
+equalizer, interference word to engine input                    10      9
+engine pipeline beyond the natural delay, pass-2 inverse        12      12
 engine-out bus and detin write                                  3       3 (by design)
 crossing registers (one each side of the soft-mean, channel     8       counted with the
 and interference buses)                                                 stages above
-total                                                           71      not yet measured
+total                                                           71      57
 ==============================================================  ======  ==================
 
-The sequencer's own share is 4 cycles (the allowance and its start flop).
-The loop turn is measured on silicon and in the testbench as LOOP_CYCLES,
-from ``it_sm_start`` to detin half 1 complete, so it includes the sequencer's
-share and one cycle more than the loop defined above.
+The sequencer's own share is 5 cycles: the allowance, the flag that records
+the complete smspec and the start flop. The loop turn is measured on silicon
+and in the testbench as LOOP_CYCLES, from ``it_sm_start`` to detin half 1
+complete, so it includes the sequencer's share and one cycle more than the
+loop defined above.
+
+The measured column is taken from the whole-block simulation of the
+``workload`` case, in which every one of the 24 loop turns is the same. The
+canceller figure counts from the second channel word of a pair, and the
+region figure leaves out the gateway register of ``sm_start``. The stages add
+up to 57 cycles, and LOOP_CYCLES reads 1,081 (1,024 + 57) against the limit
+of 1,100. The same run gives 2,037 cycles per block against 2,400.
 
 In the control unit testbench, with an engine model of 522 cycles from first
 input to last output and stage models of its own, LOOP_CYCLES reads 1,086.

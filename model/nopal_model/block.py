@@ -11,7 +11,6 @@ SYMBOLS = modem.BLOCK_BITS
 LLR_BITS = 16
 BUS_BITS = 14
 INPUT_SHIFT = 4
-DETIN_UNIT = 256
 
 
 @dataclass
@@ -496,7 +495,7 @@ def llr_scale_for(mu, noise, num_components=1):
     leaves out the 1/sqrt(2) of rho0, so one raw step is
     2 mu / noise / (sqrt(2) part_unit) nats.
     """
-    part_unit = DETIN_UNIT / 2.0 ** det.metric_shift(num_components)
+    part_unit = det.DETIN_UNIT / 2.0 ** det.metric_shift(num_components)
     words_per_raw = 16.0 * (2.0 * mu / noise) / (np.sqrt(2.0) * part_unit)
     return int(np.clip(np.floor(64.0 * words_per_raw + 0.5), 1, 255))
 

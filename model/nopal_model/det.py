@@ -21,9 +21,10 @@ SYMBOLS = 128
 STATES = 4
 METRIC_BITS = 12
 DETIN_BITS = 14
+DETIN_UNIT = 256
 SOFT_MEAN_BITS = 8
 LLR_BITS = 16
-MU_SHIFT = 10
+MU_SHIFT = 13
 LLR_SCALE_SHIFT = 6
 SOFT_MEAN_UNIT = 127
 # sqrt(2) of the second component, because the 1/sqrt(2) of rho0 is left out
@@ -33,7 +34,7 @@ ROOT2_SHIFT = 7
 
 def metric_shift(num_components):
     """Right shift from the detector input to a branch-metric part."""
-    return 4 + (num_components - 1)
+    return num_components
 
 
 def metric_part_bits(num_components):
@@ -92,8 +93,8 @@ def branch_metrics(x0, y0, x1, y1, m, num_components):
 def front_end(a_re, a_im, soft_mean_re, soft_mean_im, mu, pass2, num_components, component=0):
     """Quantized branch-metric parts of one component, for every symbol.
 
-    In pass 2, z = a + round(mu * soft_mean / 2^10), which is mu times the
-    soft mean at 2048 per unit when the soft mean is taken as 128 per unit.
+    In pass 2, z = a + round(mu * soft_mean / 2^13), which is mu times the
+    soft mean at 256 per unit when the soft mean is taken as 128 per unit.
     Component 1 is multiplied by 181/128 before the shift.
     """
     a_re = np.asarray(a_re, dtype=np.int64)
@@ -202,7 +203,7 @@ def soft_means(llr, num_components):
 def detect(a0, a1, soft_mean, mu, llr_scale, pass2, num_components=1):
     """One detector pass.
 
-    a0 and a1 are (re, im) pairs of detector-input arrays at 2048 per unit in
+    a0 and a1 are (re, im) pairs of detector-input arrays at 256 per unit in
     symbol order, soft_mean the four soft-mean arrays of pass 1 (rho0 re, rho0
     im, rho1 re, rho1 im), mu the pair (mu0, mu1) at 16384 per unit. Returns
     the LLR words and the four soft-mean arrays.

@@ -4,11 +4,11 @@ import pytest
 from nopal_model import det, modem
 from nopal_model.fixed import quantize
 
-AMPLITUDE = 2048
+AMPLITUDE = det.DETIN_UNIT
 
 
 def detector_input(bits, mu=(0.94, 0.9), noise=0.0, seed=1, num_components=1):
-    """Equalizer outputs a_k(m) at 2048 per unit for the given bits."""
+    """Equalizer outputs a_k(m) at 256 per unit for the given bits."""
     rng = np.random.default_rng(seed)
     rho0, rho1 = modem.block_pseudo_symbols(bits)
     symbols = [rho0, rho1]

@@ -368,7 +368,7 @@ module tb_est_eq;
     llr_count = 0;
     while (llr_count < 128) begin
       @(posedge clk);
-      if (dec_valid && dec_ready) begin
+      if (dec_valid) begin
         check("llr", llr_count, {48'd0, dec_data}, {48'd0, llr_expected[llr_count]});
         if (dec_last != (llr_count == 127)) begin
           errors++;

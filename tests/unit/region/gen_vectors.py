@@ -56,7 +56,7 @@ def main():
             for k in range(2):
                 value = mu[k] / 16384.0 * symbols[k]
                 value = value + noise * (rng.standard_normal(det.SYMBOLS) + 1j * rng.standard_normal(det.SYMBOLS))
-                parts.append((quantize(value.real, 2048, 14), quantize(value.imag, 2048, 14)))
+                parts.append((quantize(value.real, det.DETIN_UNIT, 14), quantize(value.imag, det.DETIN_UNIT, 14)))
             return parts
 
         a_pass1 = noisy()
