@@ -65,9 +65,38 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "nopal_fde_tb",
+    "files": [
+      "tb/nopal_axis_source.sv",
+      "tb/nopal_axis_sink.sv",
+      "tb/nopal_scoreboard.sv",
+      "tb/nopal_ahb_master.sv",
+      "tb/nopal_power_model.sv",
+      "tb/nopal_fde_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=sbs",
+      "+test=power",
+      "+test=power +seed=2",
+      "+test=reset_clk",
+      "+test=reset_hclk",
+      "+test=stalls",
+      "+test=long_stall",
+      "+test=ack_fall",
+      "+test=one_block",
+      "+test=framing",
+      "+test=registers"
+    ]
+  },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/nopal_model/block.py",
   "macros": [
     "RM_IHPSG13_1P_256x16_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",

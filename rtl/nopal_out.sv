@@ -152,11 +152,16 @@ module nopal_out #(
       m_axis_tdata <= '0;
       m_axis_tlast <= 1'b0;
       m_axis_tuser <= 1'b0;
-    end else if (load) begin
-      m_axis_tvalid <= fifo_nonempty;
-      m_axis_tdata <= fifo[fifo_read][15:0];
-      m_axis_tlast <= fifo[fifo_read][16];
-      m_axis_tuser <= fifo[fifo_read][17];
+    end else begin
+      if (load) begin
+        m_axis_tvalid <= fifo_nonempty;
+      end
+      // data moves only with a word, so an empty buffer never reaches the port
+      if (pop) begin
+        m_axis_tdata <= fifo[fifo_read][15:0];
+        m_axis_tlast <= fifo[fifo_read][16];
+        m_axis_tuser <= fifo[fifo_read][17];
+      end
     end
   end
 

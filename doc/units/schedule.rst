@@ -77,8 +77,8 @@ total                                                           71      57
 ==============================================================  ======  ==================
 
 The sequencer's own share is 5 cycles: the allowance, the flag that records
-the complete smspec and the start flop. The loop turn is measured on silicon
-and in the testbench as LOOP_CYCLES, from ``it_sm_start`` to detin half 1
+the complete smspec and the start flop. The sequencer measures the loop turn into
+the LOOP_CYCLES register, from ``it_sm_start`` to detin half 1
 complete, so it includes the sequencer's share and one cycle more than the
 loop defined above.
 
