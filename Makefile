@@ -41,7 +41,7 @@ early: $(PNR_DIR)/4_place.def
 
 # what every landing runs
 
-ci: model signoff-quick place pnr-check equiv early
+ci: tools-check model signoff-quick place pnr-check equiv early
 
 test: ci
 
