@@ -41,3 +41,10 @@ counts: $(SYNTH_NETLIST)
 	python3 scripts/unit_counts.py --netlist $(SYNTH_NETLIST) --top $(DESIGN_TOP) \
 	  $(addprefix --liberty ,$(COUNT_LIBS)) --parameter NUM_COMPONENTS=$(NUM_COMPONENTS) > $(SYNTH_COUNTS)
 	cat $(SYNTH_COUNTS)
+
+# the design tools come with the machine and cannot be installed by the project
+.PHONY: tools-check
+
+tools-check:
+	@missing=0; for tool in gatesyn laypnr eqcheck poppy openroad verilator signoff; do \
+	  command -v $$tool > /dev/null || { echo "not installed: $$tool"; missing=1; }; done; exit $$missing
