@@ -42,7 +42,7 @@ module nopal_eq
 );
 
   initial begin
-    assert (NUM_COMPONENTS == 1);
+    assert (NUM_COMPONENTS == 1 || NUM_COMPONENTS == 2);
   end
 
   // interference bus gateway register
@@ -248,7 +248,43 @@ module nopal_eq
     first_im <= product_im;
   end
 
-  // engine input: A0(f') then A1(f'), which is zero with one component
+  // A1(f') from W1, held one cycle behind A0(f')
+  logic signed [15:0] second_re;
+  logic signed [15:0] second_im;
+
+  if (NUM_COMPONENTS == 2) begin : g_two
+    logic signed [16:0] product1_re;
+    logic signed [16:0] product1_im;
+    logic signed [16:0] first1_re;
+    logic signed [16:0] first1_im;
+
+    nopal_cmul #(
+      .A_WIDTH   (16),
+      .B_WIDTH   (16),
+      .OUT_WIDTH (17),
+      .SHIFT     (10)
+    ) u_weight_mul1 (
+      .clk  (clk),
+      .a_re (r_re),
+      .a_im (r_im),
+      .b_re (w_rd_data[47:32]),
+      .b_im (w_rd_data[63:48]),
+      .p_re (product1_re),
+      .p_im (product1_im)
+    );
+
+    always_ff @(posedge clk) begin
+      first1_re <= product1_re;
+      first1_im <= product1_im;
+      second_re <= saturate16(18'(first1_re) + 18'(product1_re));
+      second_im <= saturate16(18'(first1_im) + 18'(product1_im));
+    end
+  end else begin : g_one
+    assign second_re = 16'sd0;
+    assign second_im = 16'sd0;
+  end
+
+  // engine input: A0(f') then A1(f')
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eq_valid <= 1'b0;
@@ -261,6 +297,9 @@ module nopal_eq
       if (ptok[6]) begin
         eq_re <= saturate16(18'(first_re) + 18'(product_re));
         eq_im <= saturate16(18'(first_im) + 18'(product_im));
+      end else if (ptok[7]) begin
+        eq_re <= second_re;
+        eq_im <= second_im;
       end else begin
         eq_re <= 16'd0;
         eq_im <= 16'd0;

@@ -46,10 +46,11 @@ module nopal_est
 );
 
   initial begin
-    assert (NUM_COMPONENTS == 1);
+    assert (NUM_COMPONENTS == 1 || NUM_COMPONENTS == 2);
   end
 
   localparam logic signed [15:0] PILOT_PART = 16'sd11585;
+  localparam logic signed [15:0] PILOT_ONE = 16'sd16384;
   localparam logic signed [15:0] UNITY = 16'sd128;
   localparam logic signed [6:0]  RP_BASE = 7'sd27;
   localparam logic signed [6:0]  W_BASE = 7'sd23;
@@ -58,6 +59,7 @@ module nopal_est
   logic       feeding;
   logic [7:0] feed_count;
   logic       previous_bit;
+  logic       before_bit;
   logic       current_bit;
   logic       even_bit;
   logic       odd_bit;
@@ -65,6 +67,31 @@ module nopal_est
   assign current_bit = cfg_pilot_bits[feed_count[7:1]];
   assign even_bit = feed_count[1] ? previous_bit : current_bit;
   assign odd_bit = feed_count[1] ? current_bit : previous_bit;
+
+  // rho1: the phase state before the symbol turned by alpha pi/4 onto an axis
+  logic              before_even;
+  logic              before_odd;
+  logic              alpha_positive;
+  logic              same_sign;
+  logic signed [15:0] rho1_re;
+  logic signed [15:0] rho1_im;
+
+  assign before_even = feed_count[1] ? previous_bit : before_bit;
+  assign before_odd = feed_count[1] ? before_bit : previous_bit;
+  assign alpha_positive = feed_count[1] ? previous_bit == current_bit : previous_bit != current_bit;
+  assign same_sign = before_even == before_odd;
+
+  always_comb begin
+    rho1_re = 16'sd0;
+    rho1_im = 16'sd0;
+    if (current_bit != before_bit) begin
+      if (alpha_positive == same_sign) begin
+        rho1_im = (alpha_positive ? before_even : before_odd) ? -PILOT_ONE : PILOT_ONE;
+      end else begin
+        rho1_re = before_even ? -PILOT_ONE : PILOT_ONE;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,6 +121,9 @@ module nopal_est
       if (feeding && !feed_count[0]) begin
         pl_re <= even_bit ? -PILOT_PART : PILOT_PART;
         pl_im <= odd_bit ? -PILOT_PART : PILOT_PART;
+      end else if (feeding && NUM_COMPONENTS == 2) begin
+        pl_re <= rho1_re;
+        pl_im <= rho1_im;
       end else begin
         pl_re <= 16'd0;
         pl_im <= 16'd0;
@@ -133,9 +163,17 @@ module nopal_est
     end
   end
 
+  // with two components the odd output joins its even one in one word
+  logic [31:0] capture_even;
+  logic        park_write;
+  logic [63:0] park_data;
+
   always_ff @(posedge clk) begin
     capture_data <= {eng_im, eng_re};
   end
+
+  assign park_write = capture_valid && capture_index[0] == (NUM_COMPONENTS == 2);
+  assign park_data = NUM_COMPONENTS == 2 ? {capture_data, capture_even} : {32'd0, capture_data};
 
   // sweep control: a pair every four cycles, reads in the first two
   logic       running;
@@ -298,24 +336,27 @@ module nopal_est
   logic [7:0]  weights_addr;
   logic [63:0] weights_wdata;
   logic [63:0] weights_rdata;
+  logic        weight_write;
+  logic [7:0]  weight_address;
+  logic [63:0] weight_data;
 
   always_comb begin
     weights_en = w_rd_en;
     weights_we = 1'b0;
     weights_addr = w_rd_addr;
-    weights_wdata = {32'd0, out_word};
-    if (capture_valid && !capture_index[0]) begin
+    weights_wdata = weight_data;
+    if (park_write) begin
       weights_en = 1'b1;
       weights_we = 1'b1;
-      weights_addr = capture_index;
-      weights_wdata = {32'd0, capture_data};
+      weights_addr = {capture_index[7:1], 1'b0};
+      weights_wdata = park_data;
     end else if (issue_read && solving) begin
       weights_en = 1'b1;
       weights_addr = read_address;
-    end else if (out_write && !solving) begin
+    end else if (weight_write) begin
       weights_en = 1'b1;
       weights_we = 1'b1;
-      weights_addr = out_count;
+      weights_addr = weight_address;
     end
   end
 
@@ -429,10 +470,8 @@ module nopal_est
   assign pz_re_kept = pz_re[31:14];
   assign pz_im_kept = pz_im[31:14];
 
-  always_ff @(posedge clk) begin
-    x_re <= saturate16(pz_re_kept);
-    x_im <= saturate16(pz_im_kept);
-  end
+  logic signed [15:0] x1_re;
+  logic signed [15:0] x1_im;
 
   function automatic logic signed [15:0] saturate16(input logic signed [17:0] value);
     if (value > 18'sd32767) begin
@@ -472,7 +511,7 @@ module nopal_est
         stream_first <= 1'b1;
       end
       if (stream_mode && stage[1]) begin
-        ch_data <= {28'd0, saturate14(x_im), saturate14(x_re)};
+        ch_data <= {saturate14(x1_im), saturate14(x1_re), saturate14(x_im), saturate14(x_re)};
       end
     end
   end
@@ -522,11 +561,14 @@ module nopal_est
   logic [30:0]        square_im;
   logic [31:0]        power;
 
+  logic signed [15:0] square_in_re;
+  logic signed [15:0] square_in_im;
+
   always_ff @(posedge clk) begin
-    square_re_high <= x_re * $signed(x_re[15:8]);
-    square_re_low <= x_re * $signed({1'b0, x_re[7:0]});
-    square_im_high <= x_im * $signed(x_im[15:8]);
-    square_im_low <= x_im * $signed({1'b0, x_im[7:0]});
+    square_re_high <= square_in_re * $signed(square_in_re[15:8]);
+    square_re_low <= square_in_re * $signed({1'b0, square_in_re[7:0]});
+    square_im_high <= square_in_im * $signed(square_in_im[15:8]);
+    square_im_low <= square_in_im * $signed({1'b0, square_in_im[7:0]});
     square_re <= 31'((32'(square_re_high) <<< 8) + 32'(square_re_low));
     square_im <= 31'((32'(square_im_high) <<< 8) + 32'(square_im_low));
     power <= 32'(square_re) + 32'(square_im);
@@ -572,9 +614,11 @@ module nopal_est
   logic [15:0] recip_q;
   logic [4:0]  recip_shift_q;
 
+  logic [31:0] recip_value;
+
   nopal_est_recip u_recip (
     .clk      (clk),
-    .value    (denominator),
+    .value    (recip_value),
     .mantissa (recip),
     .shift    (recip_shift)
   );
@@ -592,10 +636,7 @@ module nopal_est
   logic signed [16:0] w_x_nim;
 
   assign use_direct = !solving && !slot_w_count[0];
-  assign scale = use_direct ? recip : recip_q;
   assign scale_shift = use_direct ? recip_shift : recip_shift_q;
-  assign w_x_re = slot_re[slot_w_count[2:1]][slot_w_count[0]];
-  assign w_x_nim = slot_nim[slot_w_count[2:1]][slot_w_count[0]];
 
   logic signed [24:0] scaled_re_high;
   logic signed [24:0] scaled_re_low;
@@ -677,14 +718,14 @@ module nopal_est
   logic signed [22:0] mu_term;
   logic signed [30:0] mu_sum;
 
-  assign mu_g_re = slot_re[slot_mu_count[2:1]][slot_mu_count[0]];
-  assign mu_g_nim = slot_nim[slot_mu_count[2:1]][slot_mu_count[0]];
+  logic signed [15:0] mu_w_re;
+  logic signed [15:0] mu_w_im;
 
   always_ff @(posedge clk) begin
-    mu_re_high <= out_re * $signed(mu_g_re[15:8]);
-    mu_re_low <= out_re * $signed({1'b0, mu_g_re[7:0]});
-    mu_im_high <= out_im * $signed(mu_g_nim[16:8]);
-    mu_im_low <= out_im * $signed({1'b0, mu_g_nim[7:0]});
+    mu_re_high <= mu_w_re * $signed(mu_g_re[15:8]);
+    mu_re_low <= mu_w_re * $signed({1'b0, mu_g_re[7:0]});
+    mu_im_high <= mu_w_im * $signed(mu_g_nim[16:8]);
+    mu_im_low <= mu_w_im * $signed({1'b0, mu_g_nim[7:0]});
     mu_re <= (32'(mu_re_high) <<< 8) + 32'(mu_re_low);
     mu_im <= (33'(mu_im_high) <<< 8) + 33'(mu_im_low);
     mu_term <= 23'((34'(mu_re) + 34'(mu_im)) >>> 10);
@@ -692,6 +733,8 @@ module nopal_est
 
   logic [8:0] mu_count;
   logic       mu_last;
+  logic       mu_add;
+  logic       mu_add_second;
   logic signed [30:0] mu_rounded;
 
   assign mu_rounded = (mu_sum + 31'sd64) >>> 7;
@@ -712,10 +755,12 @@ module nopal_est
       if (sweep_start) begin
         mu_sum <= 31'sd0;
         mu_count <= 9'd0;
-      end else if (stage[20] && !solving && !stream_mode) begin
-        mu_sum <= mu_sum + 31'(mu_term);
+      end else if (mu_add) begin
+        if (!mu_add_second) begin
+          mu_sum <= mu_sum + 31'(mu_term);
+        end
         mu_count <= mu_count + 9'd1;
-        mu_last <= mu_count == 9'd255;
+        mu_last <= mu_count == 9'(256 * NUM_COMPONENTS - 1);
       end
       if (mu_last) begin
         sweep_done <= 1'b1;
@@ -736,6 +781,612 @@ module nopal_est
     end
   end
 
-  assign mu1 = 16'd0;
+  if (NUM_COMPONENTS == 1) begin : g_one
+
+    assign before_bit = 1'b0;
+    assign capture_even = 32'd0;
+
+    always_ff @(posedge clk) begin
+      x_re <= saturate16(pz_re_kept);
+      x_im <= saturate16(pz_im_kept);
+    end
+
+    assign x1_re = 16'sd0;
+    assign x1_im = 16'sd0;
+    assign square_in_re = x_re;
+    assign square_in_im = x_im;
+    assign recip_value = denominator;
+    assign scale = use_direct ? recip : recip_q;
+    assign w_x_re = slot_re[slot_w_count[2:1]][slot_w_count[0]];
+    assign w_x_nim = slot_nim[slot_w_count[2:1]][slot_w_count[0]];
+    assign weight_write = out_write && !solving;
+    assign weight_address = out_count;
+    assign weight_data = {32'd0, out_word};
+    assign mu_w_re = out_re;
+    assign mu_w_im = out_im;
+    assign mu_g_re = slot_re[slot_mu_count[2:1]][slot_mu_count[0]];
+    assign mu_g_nim = slot_nim[slot_mu_count[2:1]][slot_mu_count[0]];
+    assign mu_add = stage[20] && !solving && !stream_mode;
+    assign mu_add_second = 1'b0;
+    assign mu1 = 16'd0;
+
+  end else begin : g_two
+
+    // pilot feed: the bit two symbols back
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        before_bit <= 1'b0;
+      end else if (init_start) begin
+        before_bit <= cfg_pilot_bits[126];
+      end else if (feeding && feed_count[0]) begin
+        before_bit <= previous_bit;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (capture_valid && !capture_index[0]) begin
+        capture_even <= capture_data;
+      end
+    end
+
+    // component 1 of the parked pilot spectrum, delayed like Z0 through the H multiplier
+    logic [31:0] parked [4];
+
+    always_ff @(posedge clk) begin
+      parked[0] <= weights_rdata[63:32];
+      parked[1] <= parked[0];
+      parked[2] <= parked[1];
+      parked[3] <= parked[2];
+    end
+
+    // P1 Z: Z1 in init, H in a sweep or the stream
+    logic signed [15:0] z1_re;
+    logic signed [15:0] z1_im;
+    logic signed [23:0] pz1_re_high;
+    logic signed [24:0] pz1_re_low;
+    logic signed [23:0] pz1_im_high;
+    logic signed [24:0] pz1_im_low;
+
+    assign z1_re = solving ? parked[3][15:0] : z_re;
+    assign z1_im = solving ? parked[3][31:16] : z_im;
+
+    always_ff @(posedge clk) begin
+      pz1_re_high <= pulse1 * $signed(z1_re[15:8]);
+      pz1_re_low <= pulse1 * $signed({1'b0, z1_re[7:0]});
+      pz1_im_high <= pulse1 * $signed(z1_im[15:8]);
+      pz1_im_low <= pulse1 * $signed({1'b0, z1_im[7:0]});
+    end
+
+    // init rounds the sum of both products once
+    logic signed [31:0] pz1_re;
+    logic signed [31:0] pz1_im;
+    logic signed [32:0] pilot_re;
+    logic signed [32:0] pilot_im;
+
+    assign pz1_re = (32'(pz1_re_high) <<< 8) + 32'(pz1_re_low) + 32'sd8192;
+    assign pz1_im = (32'(pz1_im_high) <<< 8) + 32'(pz1_im_low) + 32'sd8192;
+    assign pilot_re = 33'(pz_re) + 33'(pz1_re) - 33'sd8192;
+    assign pilot_im = 33'(pz_im) + 33'(pz1_im) - 33'sd8192;
+
+    always_ff @(posedge clk) begin
+      if (solving) begin
+        x_re <= saturate19(pilot_re[32:14]);
+        x_im <= saturate19(pilot_im[32:14]);
+      end else begin
+        x_re <= saturate16(pz_re_kept);
+        x_im <= saturate16(pz_im_kept);
+      end
+      x1_re <= saturate16(pz1_re[31:14]);
+      x1_im <= saturate16(pz1_im[31:14]);
+    end
+
+    // pair solver timing: due[n] is set n cycles after bin f' of a pair sits in x
+    logic        pair_first;
+    logic [42:1] due;
+    logic [1:0]  phase;
+    logic        tick;
+
+    assign pair_first = stage[1] && !stage[2] && !solving && !stream_mode;
+    assign tick = phase == 2'd1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        due <= '0;
+        phase <= 2'd0;
+      end else begin
+        due <= {due[41:1], pair_first};
+        phase <= pair_first ? 2'd1 : phase + 2'd1;
+      end
+    end
+
+    // G0 and G1 of both bins; the store moves one place a pair and is read at place 7
+    logic [31:0]  g0a;
+    logic [31:0]  g1a;
+    logic [127:0] store [8];
+    logic [31:0]  g0b;
+    logic [31:0]  g1b;
+
+    assign g0b = store[0][95:64];
+    assign g1b = store[0][127:96];
+
+    always_ff @(posedge clk) begin
+      if (pair_first) begin
+        g0a <= {x_im, x_re};
+        g1a <= {x1_im, x1_re};
+      end
+      if (tick) begin
+        store[0] <= {x1_im, x1_re, x_im, x_re, g1a, g0a};
+        for (int i = 1; i < 8; i++) begin
+          store[i] <= store[i - 1];
+        end
+      end
+    end
+
+    // the shared squarer takes G1 in the two free cycles of a pair
+    always_comb begin
+      square_in_re = x_re;
+      square_in_im = x_im;
+      if (due[2]) begin
+        square_in_re = g1a[15:0];
+        square_in_im = g1a[31:16];
+      end else if (due[3]) begin
+        square_in_re = g1b[15:0];
+        square_in_im = g1b[31:16];
+      end
+    end
+
+    // E = sum of |G|^2 + sigma^2
+    logic [33:0] energy;
+
+    always_ff @(posedge clk) begin
+      if (due[3]) begin
+        energy <= 34'(power) + 34'(config_value);
+      end else if (due[4] || due[5] || due[6]) begin
+        energy <= energy + 34'(power);
+      end
+    end
+
+    // exact complex products, shared: det(G) in two halves, |Dm|^2 and Dn r
+    logic signed [15:0] cm_a_re;
+    logic signed [15:0] cm_a_im;
+    logic signed [16:0] cm_b_re;
+    logic signed [16:0] cm_b_im;
+    logic signed [33:0] cm_re;
+    logic signed [33:0] cm_im;
+    logic signed [15:0] dm_re;
+    logic signed [15:0] dm_im;
+    logic signed [15:0] dn_re [4];
+    logic signed [15:0] dn_im [4];
+
+    always_comb begin
+      cm_a_re = dn_re[3];
+      cm_a_im = dn_im[3];
+      cm_b_re = {1'b0, recip};
+      cm_b_im = 17'sd0;
+      if (due[1]) begin
+        cm_a_re = g0a[15:0];
+        cm_a_im = g0a[31:16];
+        cm_b_re = 17'(x1_re);
+        cm_b_im = 17'(x1_im);
+      end else if (due[2]) begin
+        cm_a_re = g1a[15:0];
+        cm_a_im = g1a[31:16];
+        cm_b_re = 17'($signed(g0b[15:0]));
+        cm_b_im = 17'($signed(g0b[31:16]));
+      end else if (due[12]) begin
+        cm_a_re = dm_re;
+        cm_a_im = dm_im;
+        cm_b_re = 17'(dm_re);
+        cm_b_im = -17'(dm_im);
+      end
+    end
+
+    // the shared multiplier rounds by 2^1, so a doubled operand gives the exact product
+    nopal_cmul #(
+      .A_WIDTH   (17),
+      .B_WIDTH   (17),
+      .OUT_WIDTH (34),
+      .SHIFT     (1)
+    ) u_pair_mul (
+      .clk  (clk),
+      .a_re ({cm_a_re, 1'b0}),
+      .a_im ({cm_a_im, 1'b0}),
+      .b_re (cm_b_re),
+      .b_im (cm_b_im),
+      .p_re (cm_re),
+      .p_im (cm_im)
+    );
+
+    // D = G0(f') G1(f'+128) - G1(f') G0(f'+128)
+    logic signed [33:0] first_re;
+    logic signed [33:0] first_im;
+    logic signed [33:0] det_re;
+    logic signed [33:0] det_im;
+
+    always_ff @(posedge clk) begin
+      if (due[4]) begin
+        first_re <= cm_re;
+        first_im <= cm_im;
+      end
+      if (due[5]) begin
+        det_re <= first_re - cm_re;
+        det_im <= first_im - cm_im;
+      end
+    end
+
+    // b brings D within 16 bits
+    logic [32:0] det_bits;
+    logic [5:0]  det_length;
+    logic [4:0]  det_shift [5];
+
+    assign det_bits = 33'(det_re ^ {34{det_re[33]}}) | 33'(det_im ^ {34{det_im[33]}});
+
+    always_comb begin
+      det_length = 6'd0;
+      for (int i = 0; i < 33; i++) begin
+        if (det_bits[i]) begin
+          det_length = 6'(i + 1);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (due[6]) begin
+        det_shift[0] <= det_length > 6'd15 ? 5'(det_length - 6'd15) : 5'd0;
+      end
+      if (due[7]) begin
+        dn_re[0] <= 16'(det_re >>> det_shift[0]);
+        dn_im[0] <= 16'(det_im >>> det_shift[0]);
+      end
+      if (due[10]) begin
+        det_shift[1] <= det_shift[0];
+      end
+      if (due[14]) begin
+        det_shift[2] <= det_shift[1];
+      end
+      if (due[18]) begin
+        det_shift[3] <= det_shift[2];
+      end
+      if (due[22]) begin
+        det_shift[4] <= det_shift[3];
+      end
+      if (due[11]) begin
+        dn_re[1] <= dn_re[0];
+        dn_im[1] <= dn_im[0];
+      end
+      if (due[15]) begin
+        dn_re[2] <= dn_re[1];
+        dn_im[2] <= dn_im[1];
+      end
+      if (due[19]) begin
+        dn_re[3] <= dn_re[2];
+        dn_im[3] <= dn_im[2];
+      end
+    end
+
+    // sigma^2 mantissa times E, or times r; E is split into 17-bit halves
+    logic [33:0] mm_b;
+    logic [28:0] mm_low;
+    logic [28:0] mm_high;
+    logic [45:0] mm_product;
+
+    assign mm_b = due[7] ? energy : 34'(recip);
+
+    always_ff @(posedge clk) begin
+      mm_low <= cfg_sigma2[11:0] * mm_b[16:0];
+      mm_high <= cfg_sigma2[11:0] * mm_b[33:17];
+      mm_product <= (46'(mm_high) << 17) + 46'(mm_low);
+    end
+
+    // s keeps sigma^2 E / 2^2s below 2^31
+    logic [5:0]  product_length;
+    logic [6:0]  noise_length;
+    logic [4:0]  noise_shift;
+    logic [60:0] noise;
+
+    always_comb begin
+      product_length = 6'd0;
+      for (int i = 0; i < 46; i++) begin
+        if (mm_product[i]) begin
+          product_length = 6'(i + 1);
+        end
+      end
+    end
+
+    assign noise_length = product_length == 6'd0 ? 7'd0 : 7'(product_length) + 7'(cfg_sigma2[15:12]);
+
+    always_ff @(posedge clk) begin
+      if (due[9]) begin
+        noise_shift <= noise_length > 7'd31 ? 5'((noise_length - 7'd30) >> 1) : 5'd0;
+        noise <= 61'(mm_product) << cfg_sigma2[15:12];
+      end
+    end
+
+    logic [4:0]        shift_next;
+    logic [4:0]        shift;
+    logic [4:0]        shift_gap;
+    logic signed [7:0] amount_base [5];
+
+    assign shift_next = noise_shift > det_shift[0] ? noise_shift : det_shift[0];
+
+    always_ff @(posedge clk) begin
+      if (due[10]) begin
+        shift <= shift_next;
+        shift_gap <= shift_next - det_shift[0];
+        amount_base[0] <= 8'sd23 + 8'({shift_next, 1'b0}) - 8'(det_shift[0]);
+      end
+      if (due[14]) begin
+        amount_base[1] <= amount_base[0];
+      end
+      if (due[18]) begin
+        amount_base[2] <= amount_base[1];
+      end
+      if (due[22]) begin
+        amount_base[3] <= amount_base[2];
+      end
+      if (due[26]) begin
+        amount_base[4] <= amount_base[3];
+      end
+    end
+
+    // scaled determinant |Dm|^2 + sigma^2 E / 2^2s
+    logic [30:0] noise_scaled;
+    logic [31:0] pair_denominator;
+
+    always_ff @(posedge clk) begin
+      if (due[11]) begin
+        dm_re <= dn_re[0] >>> shift_gap;
+        dm_im <= dn_im[0] >>> shift_gap;
+        noise_scaled <= 31'(noise >> {shift, 1'b0});
+      end
+      if (due[15]) begin
+        pair_denominator <= 32'(cm_re) + 32'(noise_scaled);
+      end
+    end
+
+    assign recip_value = solving ? denominator : pair_denominator;
+
+    // q = Dn r and t = sigma^2 r / 2^b, then both within 16 bits
+    logic signed [31:0] q_re;
+    logic signed [31:0] q_im;
+    logic [42:0]        t_full;
+    logic [4:0]         k_held;
+    logic [5:0]         q_bits;
+    logic [5:0]         t_bits;
+    logic [4:0]         unit_shift;
+    logic [31:0]        q_magnitude;
+
+    assign q_magnitude = 32'(q_re ^ {32{q_re[31]}}) | 32'(q_im ^ {32{q_im[31]}});
+
+    always_comb begin
+      q_bits = 6'd0;
+      for (int i = 0; i < 31; i++) begin
+        if (q_magnitude[i]) begin
+          q_bits = 6'(i + 1);
+        end
+      end
+      t_bits = 6'd0;
+      for (int i = 0; i < 43; i++) begin
+        if (t_full[i]) begin
+          t_bits = 6'(i + 1);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (due[26]) begin
+        q_re <= 32'(cm_re);
+        q_im <= 32'(cm_im);
+        t_full <= (43'(mm_product) << cfg_sigma2[15:12]) >> det_shift[4];
+        k_held <= recip_shift;
+      end
+      if (due[27]) begin
+        unit_shift <= (q_bits > t_bits ? q_bits : t_bits) > 6'd16 ? 5'((q_bits > t_bits ? q_bits : t_bits) - 6'd16) : 5'd0;
+      end
+    end
+
+    logic signed [16:0] qn_re;
+    logic signed [16:0] qn_im;
+    logic [15:0]        tn;
+    logic signed [7:0]  amount;
+
+    always_ff @(posedge clk) begin
+      if (due[29]) begin
+        qn_re <= 17'(q_re >>> unit_shift);
+        qn_im <= 17'(q_im >>> unit_shift);
+        tn <= 16'(t_full >> unit_shift);
+        amount <= amount_base[4] - 8'(unit_shift) - 8'(k_held);
+      end
+    end
+
+    // weights W0(f'), W1(f'), W0(f'+128), W1(f'+128): c conj(q) +- and conj(g) t
+    logic               weight_slot;
+    logic [31:0]        c_word;
+    logic [31:0]        own_word;
+    logic               negate;
+
+    assign weight_slot = due[30] || due[31] || due[32] || due[33];
+
+    always_comb begin
+      c_word = store[7][127:96];
+      own_word = store[7][31:0];
+      negate = 1'b0;
+      if (due[31]) begin
+        c_word = store[7][95:64];
+        own_word = store[7][63:32];
+        negate = 1'b1;
+      end else if (due[32]) begin
+        c_word = store[7][63:32];
+        own_word = store[7][95:64];
+        negate = 1'b1;
+      end else if (due[33]) begin
+        c_word = store[7][31:0];
+        own_word = store[7][127:96];
+      end
+    end
+
+    logic signed [34:0] cq_re;
+    logic signed [34:0] cq_im;
+
+    nopal_cmul #(
+      .A_WIDTH   (17),
+      .B_WIDTH   (18),
+      .OUT_WIDTH (35),
+      .SHIFT     (1)
+    ) u_weight_mul (
+      .clk  (clk),
+      .a_re ({c_word[15:0], 1'b0}),
+      .a_im ({c_word[31:16], 1'b0}),
+      .b_re (18'(qn_re)),
+      .b_im (-18'(qn_im)),
+      .p_re (cq_re),
+      .p_im (cq_im)
+    );
+
+    // conj(g) t on the init scaling multipliers, one cycle behind
+    logic [31:0]       own [6];
+    logic [15:0]       tn_held;
+    logic [3:0]        negate_delay;
+    logic signed [7:0] amount_delay [5];
+
+    always_ff @(posedge clk) begin
+      own[0] <= own_word;
+      for (int i = 1; i < 6; i++) begin
+        own[i] <= own[i - 1];
+      end
+      tn_held <= tn;
+      negate_delay <= {negate_delay[2:0], negate};
+      amount_delay[0] <= amount;
+      for (int i = 1; i < 5; i++) begin
+        amount_delay[i] <= amount_delay[i - 1];
+      end
+    end
+
+    assign scale = solving ? (use_direct ? recip : recip_q) : tn_held;
+    assign w_x_re = solving ? slot_re[slot_w_count[2:1]][slot_w_count[0]] : $signed(own[0][15:0]);
+    assign w_x_nim = solving ? slot_nim[slot_w_count[2:1]][slot_w_count[0]] : -17'($signed(own[0][31:16]));
+
+    logic signed [35:0] sum_re;
+    logic signed [35:0] sum_im;
+
+    always_ff @(posedge clk) begin
+      sum_re <= (negate_delay[2] ? -36'(cq_re) : 36'(cq_re)) + 36'(scaled_re);
+      sum_im <= (negate_delay[2] ? -36'(cq_im) : 36'(cq_im)) + 36'(scaled_im);
+    end
+
+    // round by 2^amount, or scale up by 2^-amount, keeping one bit for rounding
+    function automatic logic signed [35:0] place(input logic signed [35:0] value, input logic signed [7:0] places);
+      logic signed [17:0] clipped;
+      if (places >= 8'sd1) begin
+        return value >>> (places - 8'sd1);
+      end
+      if (value == 36'sd0) begin
+        return 36'sd0;
+      end
+      if (places <= -8'sd16 || value > 36'sd65535 || value < -36'sd65536) begin
+        return value[35] ? -36'sd1048576 : 36'sd1048576;
+      end
+      clipped = value[17:0];
+      return 36'(clipped) <<< (8'sd1 - places);
+    endfunction
+
+    logic signed [35:0] placed_re;
+    logic signed [35:0] placed_im;
+    logic signed [35:0] weight_rounded_re;
+    logic signed [35:0] weight_rounded_im;
+    logic signed [15:0] weight_re;
+    logic signed [15:0] weight_im;
+    logic [31:0]        weight_first;
+
+    always_ff @(posedge clk) begin
+      placed_re <= place(sum_re, amount_delay[3]);
+      placed_im <= place(sum_im, amount_delay[3]);
+    end
+
+    assign weight_rounded_re = (placed_re + 36'sd1) >>> 1;
+    assign weight_rounded_im = (placed_im + 36'sd1) >>> 1;
+
+    always_ff @(posedge clk) begin
+      weight_re <= saturate36(weight_rounded_re);
+      weight_im <= saturate36(weight_rounded_im);
+      if (due[36] || due[38]) begin
+        weight_first <= {weight_im, weight_re};
+      end
+    end
+
+    function automatic logic signed [15:0] saturate36(input logic signed [35:0] value);
+      if (value > 36'sd32767) begin
+        return 16'sh7fff;
+      end
+      if (value < -36'sd32768) begin
+        return 16'sh8000;
+      end
+      return value[15:0];
+    endfunction
+
+    // {W1, W0} of a bin in one write
+    logic [6:0] weight_pair;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        weight_pair <= 7'd0;
+      end else if (sweep_start) begin
+        weight_pair <= 7'd0;
+      end else if (due[39]) begin
+        weight_pair <= weight_pair + 7'd1;
+      end
+    end
+
+    assign weight_write = due[37] || due[39];
+    assign weight_address = {weight_pair, due[39]};
+    assign weight_data = {weight_im, weight_re, weight_first};
+
+    // mu terms on the weight just written and its own G
+    assign mu_w_re = weight_re;
+    assign mu_w_im = weight_im;
+    assign mu_g_re = $signed(own[5][15:0]);
+    assign mu_g_nim = -17'($signed(own[5][31:16]));
+    assign mu_add = due[39] || due[40] || due[41] || due[42];
+    assign mu_add_second = due[40] || due[42];
+
+    function automatic logic signed [15:0] saturate19(input logic signed [18:0] value);
+      if (value > 19'sd32767) begin
+        return 16'sh7fff;
+      end
+      if (value < -19'sd32768) begin
+        return 16'sh8000;
+      end
+      return value[15:0];
+    endfunction
+
+    // mu of component 1
+    logic signed [30:0] mu1_sum;
+    logic signed [30:0] mu1_rounded;
+
+    assign mu1_rounded = (mu1_sum + 31'sd64) >>> 7;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mu1_sum <= 31'sd0;
+        mu1 <= 16'd0;
+      end else begin
+        if (sweep_start) begin
+          mu1_sum <= 31'sd0;
+        end else if (mu_add && mu_add_second) begin
+          mu1_sum <= mu1_sum + 31'(mu_term);
+        end
+        if (mu_last) begin
+          if (mu1_rounded < 31'sd0) begin
+            mu1 <= 16'd0;
+          end else if (mu1_rounded > 31'sd65535) begin
+            mu1 <= 16'hffff;
+          end else begin
+            mu1 <= mu1_rounded[15:0];
+          end
+        end
+      end
+    end
+
+  end
 
 endmodule

@@ -5,9 +5,10 @@ The estimator ``u_est`` (``nopal_est``) turns the pilot into a channel
 estimate and pair weights once per frame, and streams the component channels
 to the canceller in pass 2. The equalizer ``u_eq`` (``nopal_eq``) owns rxspec,
 forms the engine input of every pass sweep, and gives the symbol-by-symbol
-decisions when the region is off. Both are built for one component. The
-arithmetic is defined by ``est.py`` and ``eq.py`` of the reference model, and
-the two agree bit for bit.
+decisions when the region is off. Both are built for one or two components
+(``NUM_COMPONENTS``), and one component behaves exactly as before the second
+was added. The arithmetic is defined by ``est.py`` and ``eq.py`` of the
+reference model, and the two agree bit for bit at both sizes.
 
 Pseudo-symbols are those of the signal model, with ``|rho0| = 1``. "Per unit of
 Bk" below means per unit of the 128-point DFT of such pseudo-symbols, and the
@@ -80,12 +81,15 @@ Initialization
 
 ``init_start`` clears ``init_done`` and starts the pilot feed on the engine's
 pilot port: 256 consecutive words with ``pl_first`` on the first, rho0(m) at
-position 2m and zero at the odd positions. The engine's output with source
-pilot is parked in the weights memory at the even engine indices. After the
-last of the 256 outputs the estimator reads each parked word twice, for bins
-f' and f'+128, and computes
+position 2m and, at position 2m + 1, rho1(m) at 16384 per unit with two
+components or zero with one. The engine's output with source pilot is parked
+in the weights memory at the even engine indices, with the odd output (Bp1)
+in bits 63:32 of the same word when there are two components. After the last
+of the 256 outputs the estimator reads each parked word twice, for bins f'
+and f'+128, and computes
 
-- Xp(f) = round(P0(f) Bp0(f') / 2^14), saturated,
+- Xp(f) = round(sum_k Pk(f) Bpk(f') / 2^14), saturated, with one rounding of
+  the sum,
 - ``D = |Xp|^2 + DELTA``,
 - Rp(f) = conj(Xp) r 2^(k-27),
 
@@ -108,12 +112,57 @@ and per pair ``D = |G0(f')|^2 + |G0(f'+128)|^2 + SIGMA2`` (held at 2^32 - 1),
 then W0 = conj(G0) r 2^(k-23) for both bins, written to weights. Each bin adds
 (Re(W0 G0)) >> 10 to a sum, and mu0 = (sum + 64) >> 7, held to 0 to 65535.
 mu0 is the centre tap of the folded response, (1/128) of the sum of W0 G0 over
-all 256 bins, and it changes only when ``sweep_done`` pulses. mu1 is zero.
+all 256 bins, and it changes only when ``sweep_done`` pulses. With one
+component mu1 is zero. With two, G1 = round(P1 H / 2^14) is formed beside G0,
+the pair is solved as described next, and mu1 is summed from W1 G1 in the same
+way.
 
 The first rxspec read is issued one cycle after ``sweep_start`` and the last
-510 cycles after it. ``sweep_done`` pulses 539 cycles after ``sweep_start``.
-The received transform of the next block may therefore write rxspec from
-cycle 511 on.
+510 cycles after it. ``sweep_done`` pulses 539 cycles after ``sweep_start``
+with one component and 561 with two. The received transform of the next
+block may write rxspec from cycle 511 on.
+
+Two-component pair solution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With G the 2 x 2 matrix of the pair and D = G0(f') G1(f'+128) - G1(f')
+G0(f'+128) its determinant, the adjugate solution reduces to
+
+    Wk(f) = (c conj(D) + sigma^2 conj(Gk(f))) / (|D|^2 + sigma^2 E)
+
+with E the sum of |G|^2 over the four values plus sigma^2, and c equal to
+G1(f'+128), -G1(f'), -G0(f'+128) and G0(f') for W0(f'), W0(f'+128),
+W1(f') and W1(f'+128). Every term of the denominator is positive, so a near
+singular pair loses no precision to cancellation. D and E are exact. D is
+shifted right by b until its parts fit 16 bits (Dn). The scaled denominator
+|Dm|^2 + sigma^2 E / 2^2s, with Dm = D / 2^s, is below 2^32, because s is at
+least b and large enough to keep sigma^2 E / 2^2s below 2^31. It goes
+through the shared reciprocal (r, k) once a pair. q = Dn r and
+t = sigma^2 r / 2^b are then brought within 16 bits by a common shift u, and
+each weight is
+
+    W = round((c conj(q) + conj(Gk(f)) t) 2^(k + u + b - 23 - 2s))
+
+saturated to 16 bits, where a non-positive exponent multiplies before the
+saturation. Every shift other than the final one truncates. The exact
+order of operations is that of ``est.py``. Against the floating-point LMMSE
+solution the weights are within one LSB plus 2^-10 of the pair's largest
+weight over the whole 16-bit range of G, including nearly singular pairs and
+SIGMA2 of zero.
+
+Component 1 is weak, so W1 can exceed the 16-bit format. In the estimator
+test frame (noise 20 per bin of Y at the nominal gain) the floating-point W1
+is out of range in 93 of 256 bins and the stored W1 is saturated there. At a
+noise of 60 no weight is out of range.
+
+The solver takes one pair every four cycles. One complex multiplier forms
+the two halves of D, |Dm|^2 and Dn r in the four cycles of a pair, and one
+multiplier forms the SIGMA2 mantissa times E and times r.
+The squarer of the single-component path takes G1 in the two cycles in which
+no bin arrives, and the reciprocal, the conj(G) t products and the mu products
+are those of that path. The four G values of a pair wait 30 cycles for their
+reciprocal in an eight-place store. Weights leave one a cycle and are written
+as {W1, W0} per address, 37 and 39 cycles after the pair's first bin is formed.
 
 Channel stream
 ~~~~~~~~~~~~~~
@@ -121,7 +170,7 @@ Channel stream
 ``chan_start`` reads H at addresses 2 bitrev7(f') and 2 bitrev7(f') + 1 for
 f' = 0..127, one a cycle, and sends G0 = round(P0 H / 2^14) saturated to 14
 bits on the channel bus from its gateway register: real part in 13:0,
-imaginary part in 27:14, and G1 (zero) in 55:28. The 256 words are consecutive
+imaginary part in 27:14, and G1 in 55:28 (zero with one component). The 256 words are consecutive
 with ``ch_first`` on the first, and the first word leaves 6 cycles after
 ``chan_start``.
 
@@ -135,11 +184,12 @@ addresses 2 bitrev7(f') and its successor, W one cycle later, and
 
     A0(f') = sat16(round(W0(f') R(f') / 2^10) + round(W0(f'+128) R(f'+128) / 2^10))
 
-with each product saturated to 17 bits and R = Y in pass 1. In pass 2 the
-interference word is registered at the port, and R(f) = sat16(Y(f) - I(f))
-with I(f') from bits 27:0 and I(f'+128) from bits 55:28. The engine gets
-A0(f') and then a zero word for A1, so the 256 words are consecutive while
-the pairs arrive every two cycles.
+with each product saturated to 17 bits and R = Y in pass 1. A1(f') is formed
+the same way from W1 by a second multiplier, or is zero with one component.
+In pass 2 the interference word is registered at the port, and
+R(f) = sat16(Y(f) - I(f)) with I(f') from bits 27:0 and I(f'+128) from bits
+55:28. The engine gets A0(f') and then A1(f'), so the 256 words are
+consecutive while the pairs arrive every two cycles.
 
 Pass 1 starts one cycle after ``sweep_start`` and its first engine word
 appears 9 cycles after ``sweep_start``. In pass 2 the first engine word
@@ -174,7 +224,7 @@ Path                                               Cycles
 interference word to engine input (pass 2)         9
 ``sweep_start`` to engine input (pass 1)           9
 pilot sweep, ``sweep_start`` to last rxspec read   510
-pilot sweep, ``sweep_start`` to ``sweep_done``     539
+pilot sweep, ``sweep_start`` to ``sweep_done``     539 (561 with two components)
 last pilot output to ``init_done``                 536
 =================================================  ======
 
@@ -185,8 +235,20 @@ The pipeline holds the shared complex multiplier for H and one for the pass
 sweep, a real-by-complex product for P H, two squarers, the reciprocal, a
 real-by-complex product for conj(G) r and two products for mu, each split
 into 8-bit halves of one operand so that one half product and one add fit a
-cycle. X is kept in four pair slots until its reciprocal returns. The path for
-two components (the 2 x 2 adjugate solution in ``est.py``) is not built.
+cycle. X is kept in four pair slots until its reciprocal returns. Two
+components add a second real-by-complex product for P1 H, the pair solver
+with its two multipliers and store, and in the equalizer a second complex
+multiplier for W1.
+
+==========  =================  =================
+Unit        Cells, L = 1       Cells, L = 2
+==========  =================  =================
+``u_est``   22,489             53,421
+``u_eq``    6,968              12,231
+==========  =================  =================
+
+These are counts of the synthesized netlist (``make counts``) at the slow
+corner, before scan, tree and repair.
 
 Verification
 ~~~~~~~~~~~~
@@ -199,4 +261,8 @@ against a deliberately wrong formula that it must reject. The bench in
 ``tests/unit/est_eq`` (``make run``) drives both units with model vectors
 through initialization, a pilot sweep, the channel stream, both pass sweeps
 and a drain with a stalling reader, and compares every memory word and output
-bit for bit. ``make fail-check`` confirms that it fails on one altered weight.
+bit for bit, once with one component and once with two. ``make run`` also
+runs ``check_pair_weights.py``, which holds the two-component weights of the
+model to the floating-point solution as stated above. ``make fail-check``
+confirms that the bench fails on one altered weight at each size and that the
+accuracy check rejects zero-forcing weights.

@@ -203,45 +203,83 @@ def _weights_one(g_re, g_im, sigma2):
     return w_re, w_im
 
 
-def _weights_two(g_re, g_im, sigma2):
-    """Exact 2 x 2 adjugate solution, rounded once (no RTL yet)."""
+def _signed_length(value):
+    """Bits of a signed value without its sign bit."""
+    value = int(value)
+    return (value if value >= 0 else ~value).bit_length()
+
+
+def _weights_two(g_re, g_im, sigma2_word):
+    """2 x 2 solution per pair through det(G) and one reciprocal per pair.
+
+    With D = det(G), the adjugate numerators reduce to c conj(D) + sigma^2 conj(g)
+    and the determinant of G G^H + sigma^2 I to |D|^2 + sigma^2 E, with
+    E = sum |g|^2 + sigma^2. D is exact. Its parts are brought within 16 bits
+    by a shift of b (Dn), and the determinant is scaled by 2^-2s, with s at
+    least b and large enough that sigma^2 E / 2^2s stays below 2^31. The scaled
+    determinant is inverted once, and each weight is
+    (c conj(q) + conj(g) t) 2^(k + u + b - 23 - 2s) with q = Dn r / 2^u and
+    t = sigma^2 r / 2^(b + u), where u brings q and t within 16 bits and every
+    shift truncates.
+    """
+    mantissa = int(sigma2_word) & 0xFFF
+    exponent = (int(sigma2_word) >> 12) & 0xF
+    sigma2 = mantissa << exponent
     w_re = np.zeros((2, BINS), dtype=np.int64)
     w_im = np.zeros((2, BINS), dtype=np.int64)
     for pair in range(PAIRS):
         first, second = 2 * pair, 2 * pair + 1
-        a = sum(int(g_re[k, first]) ** 2 + int(g_im[k, first]) ** 2 for k in range(2)) + sigma2
-        d = sum(int(g_re[k, second]) ** 2 + int(g_im[k, second]) ** 2 for k in range(2)) + sigma2
-        b_re = 0
-        b_im = 0
-        for k in range(2):
-            b_re += int(g_re[k, first]) * int(g_re[k, second]) + int(g_im[k, first]) * int(g_im[k, second])
-            b_im += int(g_im[k, first]) * int(g_re[k, second]) - int(g_re[k, first]) * int(g_im[k, second])
-        determinant = a * d - b_re * b_re - b_im * b_im
-        for k in range(2):
-            ca_re, ca_im = int(g_re[k, first]), -int(g_im[k, first])
-            cb_re, cb_im = int(g_re[k, second]), -int(g_im[k, second])
-            # row k of G^H adj(M): [conj(ga) d - conj(gb) conj(b), -conj(ga) b + conj(gb) a]
-            n_first_re = ca_re * d - (cb_re * b_re + cb_im * b_im)
-            n_first_im = ca_im * d - (cb_im * b_re - cb_re * b_im)
-            n_second_re = -(ca_re * b_re - ca_im * b_im) + cb_re * a
-            n_second_im = -(ca_re * b_im + ca_im * b_re) + cb_im * a
-            for address, n_re, n_im in ((first, n_first_re, n_first_im), (second, n_second_re, n_second_im)):
-                w_re[k, address] = fixed.saturate(_round_ratio(n_re << 24, determinant), WORD_BITS)
-                w_im[k, address] = fixed.saturate(_round_ratio(n_im << 24, determinant), WORD_BITS)
+        g = [[(int(g_re[k, address]), int(g_im[k, address])) for address in (first, second)] for k in range(2)]
+        (g0a, g0b), (g1a, g1b) = g
+        d_re = (g0a[0] * g1b[0] - g0a[1] * g1b[1]) - (g1a[0] * g0b[0] - g1a[1] * g0b[1])
+        d_im = (g0a[0] * g1b[1] + g0a[1] * g1b[0]) - (g1a[0] * g0b[1] + g1a[1] * g0b[0])
+        power = sum(re * re + im * im for re, im in (g0a, g0b, g1a, g1b))
+        noise = (mantissa * (power + sigma2)) << exponent
+        noise_shift = (max(0, noise.bit_length() - 31) + 1) >> 1
+        det_shift = max(0, max(_signed_length(d_re), _signed_length(d_im)) - 15)
+        shift = max(noise_shift, det_shift)
+        dn_re = d_re >> det_shift
+        dn_im = d_im >> det_shift
+        dm_re = dn_re >> (shift - det_shift)
+        dm_im = dn_im >> (shift - det_shift)
+        denominator = dm_re * dm_re + dm_im * dm_im + (noise >> (2 * shift))
+        r, k = reciprocal(denominator)
+        q_re = dn_re * r
+        q_im = dn_im * r
+        t = ((mantissa * r) << exponent) >> det_shift
+        scale_shift = max(0, max(_signed_length(q_re), _signed_length(q_im), t.bit_length()) - 16)
+        q_re >>= scale_shift
+        q_im >>= scale_shift
+        t >>= scale_shift
+        amount = 23 + 2 * shift - det_shift - scale_shift - k
+        # weight (component, address): c, its sign, and g
+        terms = (
+            (0, first, g1b, 1, g0a),
+            (0, second, g1a, -1, g0b),
+            (1, first, g0b, -1, g1a),
+            (1, second, g0a, 1, g1b),
+        )
+        for k_out, address, c, sign, own in terms:
+            v_re = sign * (c[0] * q_re + c[1] * q_im) + own[0] * t
+            v_im = sign * (c[1] * q_re - c[0] * q_im) - own[1] * t
+            w_re[k_out, address] = _align(v_re, amount)
+            w_im[k_out, address] = _align(v_im, amount)
     return w_re, w_im
 
 
-def _round_ratio(numerator, denominator):
-    return (2 * numerator + denominator) // (2 * denominator)
+def _align(value, amount):
+    """round(value / 2^amount), or value * 2^-amount for a non-positive amount, saturated."""
+    if amount >= 1:
+        return fixed.saturate((value + (1 << (amount - 1))) >> amount, WORD_BITS)
+    return fixed.saturate(value << -amount, WORD_BITS)
 
 
 def pair_weights(g_re, g_im, sigma2_word, num_components=1):
     """Wk by address at 2^18 per unit (symbol per unit of Y), 16-bit parts."""
-    sigma2 = config_value(sigma2_word)
     if num_components == 1:
-        w_re, w_im = _weights_one(g_re[0], g_im[0], sigma2)
+        w_re, w_im = _weights_one(g_re[0], g_im[0], config_value(sigma2_word))
         return w_re[np.newaxis, :], w_im[np.newaxis, :]
-    return _weights_two(g_re, g_im, sigma2)
+    return _weights_two(g_re, g_im, sigma2_word)
 
 
 def own_gain(w_re, w_im, g_re, g_im):

@@ -1,25 +1,32 @@
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/est_eq
-VECTORS := $(BUILD)/vectors
 GEN_FLAGS ?=
 
 RTL := $(ROOT)/rtl/nopal_pkg.sv $(ROOT)/rtl/nopal_cmul.sv $(ROOT)/rtl/nopal_est_recip.sv \
        $(ROOT)/rtl/nopal_est.sv $(ROOT)/rtl/nopal_eq.sv $(ROOT)/rtl/nopal_pulse_table.sv
 BENCH := sram_1p_model.sv nopal_sram_1p_256x32.sv nopal_sram_1p_256x64.sv tb_est_eq.sv
 
-.PHONY: run vectors fail-check clean
+.PHONY: run run-1 run-2 accuracy fail-check clean
 
-run: vectors
+# both sizes of the sizing parameter
+run: accuracy run-1 run-2
+
+accuracy:
+	python3 check_pair_weights.py
+
+run-1 run-2: run-%:
+	python3 gen_vectors.py $(BUILD)/l$*/vectors --components $* $(GEN_FLAGS)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_est_eq \
-	  --Mdir $(BUILD)/obj $(RTL) $(BENCH) -o tb_est_eq
-	$(BUILD)/obj/tb_est_eq +vectors=$(VECTORS)
+	  -GNUM_COMPONENTS=$* --Mdir $(BUILD)/l$*/obj $(RTL) $(BENCH) -o tb_est_eq > $(BUILD)/l$*.build.log 2>&1 \
+	  || (tail -20 $(BUILD)/l$*.build.log; false)
+	$(BUILD)/l$*/obj/tb_est_eq +vectors=$(BUILD)/l$*/vectors
 
-vectors:
-	python3 gen_vectors.py $(VECTORS) $(GEN_FLAGS)
-
-# the bench must fail on a corrupted expected weight
+# the bench must fail on one corrupted expected weight at each size, and the
+# accuracy check on zero-forcing weights
 fail-check:
-	! $(MAKE) run GEN_FLAGS=--corrupt VECTORS=$(BUILD)/corrupt
+	! $(MAKE) run-1 GEN_FLAGS=--corrupt BUILD=$(BUILD)/corrupt
+	! $(MAKE) run-2 GEN_FLAGS=--corrupt BUILD=$(BUILD)/corrupt
+	! python3 check_pair_weights.py --zero-sigma2
 
 clean:
 	rm -rf $(BUILD)

@@ -34,12 +34,14 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--noise", type=float, default=20.0)
     parser.add_argument("--corrupt", action="store_true")
+    parser.add_argument("--components", type=int, choices=(1, 2), default=1)
     args = parser.parse_args()
     folder = pathlib.Path(args.folder)
     folder.mkdir(parents=True, exist_ok=True)
     rng = np.random.default_rng(args.seed)
 
-    tables = modem.pulse_table(1)
+    count = args.components
+    tables = modem.pulse_table(count)
     bits = modem.pilot_bits()
     sigma2 = est.config_word(4096.0 * args.noise**2 / 128.0)
     delta = est.config_word(4096.0 * 0.01)
@@ -47,38 +49,40 @@ def main():
     write(folder, "config.hex", [sigma2, delta], 4)
 
     # init
-    feed_re, feed_im = est.pilot_feed(bits)
+    feed_re, feed_im = est.pilot_feed(bits, count)
     write(folder, "pilot_feed.hex", [word32(r, i) for r, i in zip(feed_re, feed_im)], 8)
-    pilot_re, pilot_im = pilot_engine_output(bits)
+    pilot_re, pilot_im = pilot_engine_output(bits, count)
     write(folder, "pilot_out.hex", [word32(r, i) for r, i in zip(pilot_re, pilot_im)], 8)
-    rp_re, rp_im = est.init_reciprocal(pilot_re, pilot_im, tables, delta)
+    rp_re, rp_im = est.init_reciprocal(pilot_re, pilot_im, tables, delta, count)
     write(folder, "rp.hex", [word32(r, i) for r, i in zip(rp_re, rp_im)], 8)
 
     # pilot sweep
-    y_re, y_im = received_spectrum(bits, tables, args.noise, rng)
+    y_re, y_im = received_spectrum(bits, tables, args.noise, rng, count)
     write(folder, "y_pilot.hex", [word32(r, i) for r, i in zip(y_re, y_im)], 8)
-    sweep = est.pilot_sweep(y_re, y_im, rp_re, rp_im, tables, sigma2)
+    sweep = est.pilot_sweep(y_re, y_im, rp_re, rp_im, tables, sigma2, count)
     h_re, h_im = sweep["h"]
     w_re, w_im = sweep["w"]
     write(folder, "h.hex", [word32(r, i) for r, i in zip(h_re, h_im)], 8)
-    weights = [word32(r, i) for r, i in zip(w_re[0], w_im[0])]
+    weights = [word32(w_re[0][a], w_im[0][a]) for a in range(256)]
+    if count == 2:
+        weights = [word | (word32(w_re[1][a], w_im[1][a]) << 32) for a, word in enumerate(weights)]
     if args.corrupt:
-        weights[77] ^= 1
-    write(folder, "w.hex", weights, 8)
-    write(folder, "mu.hex", [sweep["mu"][0]], 4)
-    write(folder, "chan.hex", est.channel_stream(h_re, h_im, tables), 14)
+        weights[77] ^= 1 << (32 * (count - 1))
+    write(folder, "w.hex", weights, 16)
+    write(folder, "mu.hex", sweep["mu"], 4)
+    write(folder, "chan.hex", est.channel_stream(h_re, h_im, tables, count), 14)
 
     # data block, pass 1 and pass 2
     data_bits = rng.integers(0, 2, 128)
-    d_re, d_im = received_spectrum(data_bits, tables, args.noise, rng)
+    d_re, d_im = received_spectrum(data_bits, tables, args.noise, rng, count)
     write(folder, "y_data.hex", [word32(r, i) for r, i in zip(d_re, d_im)], 8)
-    a_re, a_im = eq.pass_sweep(d_re, d_im, w_re, w_im)
+    a_re, a_im = eq.pass_sweep(d_re, d_im, w_re, w_im, None, count)
     write(folder, "eq1.hex", [word32(r, i) for r, i in zip(a_re, a_im)], 8)
     parts = rng.integers(-8192, 8192, (128, 4))
     parts[5] = [8191, -8192, -8192, 8191]
     interference = [fixed.pack_complex(p[0], p[1], 14) | (fixed.pack_complex(p[2], p[3], 14) << 28) for p in parts]
     write(folder, "if.hex", interference, 14)
-    b_re, b_im = eq.pass_sweep(d_re, d_im, w_re, w_im, interference)
+    b_re, b_im = eq.pass_sweep(d_re, d_im, w_re, w_im, interference, count)
     write(folder, "eq2.hex", [word32(r, i) for r, i in zip(b_re, b_im)], 8)
 
     # symbol-by-symbol block: the pass-1 inverse as the engine gives it

@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 
-module tb_est_eq;
+module tb_est_eq #(
+  parameter int NUM_COMPONENTS = 1
+);
   import nopal_pkg::*;
 
   logic clk = 1'b0;
@@ -54,7 +56,7 @@ module tb_est_eq;
   logic         dec_last;
   logic         dec_ready = 1'b0;
 
-  nopal_est #(.NUM_COMPONENTS(1)) u_est (
+  nopal_est #(.NUM_COMPONENTS(NUM_COMPONENTS)) u_est (
     .clk            (clk),
     .rst_n          (rst_n),
     .cfg_pilot_bits (cfg_pilot_bits),
@@ -89,7 +91,7 @@ module tb_est_eq;
     .mu1            (mu1)
   );
 
-  nopal_eq #(.NUM_COMPONENTS(1)) u_eq (
+  nopal_eq #(.NUM_COMPONENTS(NUM_COMPONENTS)) u_eq (
     .clk         (clk),
     .rst_n       (rst_n),
     .eng_valid   (eng_valid),
@@ -129,8 +131,8 @@ module tb_est_eq;
   logic [31:0]  rp_expected [256];
   logic [31:0]  y_pilot [256];
   logic [31:0]  h_expected [256];
-  logic [31:0]  w_expected [256];
-  logic [15:0]  mu_expected [1];
+  logic [63:0]  w_expected [256];
+  logic [15:0]  mu_expected [2];
   logic [55:0]  chan_expected [256];
   logic [31:0]  y_data [256];
   logic [31:0]  eq1_expected [256];
@@ -291,10 +293,14 @@ module tb_est_eq;
     $display("pilot sweep: sweep_done %0d cycles after sweep_start, last rxspec read at %0d", cycle - start, last_y_read - start);
     for (int a = 0; a < 256; a++) begin
       check("h", a, {32'd0, u_est.u_chest.u_macro.memory[a][31:0]}, {32'd0, h_expected[a]});
-      check("w", a, {32'd0, u_est.u_weights.u_macro.memory[a][31:0]}, {32'd0, w_expected[a]});
+      check("w0", a, {32'd0, u_est.u_weights.u_macro.memory[a][31:0]}, {32'd0, w_expected[a][31:0]});
+      if (NUM_COMPONENTS == 2) begin
+        check("w1", a, {32'd0, u_est.u_weights.u_macro.memory[a][63:32]}, {32'd0, w_expected[a][63:32]});
+      end
     end
     @(posedge clk);
     check("mu0", 0, {48'd0, mu0}, {48'd0, mu_expected[0]});
+    check("mu1", 0, {48'd0, mu1}, {48'd0, mu_expected[1]});
 
     // channel stream
     repeat (3) @(posedge clk);
