@@ -9,6 +9,7 @@ all: place
 
 include tools/tools.mk
 include tools/flow.mk
+include tools/route.mk
 include tools/equiv.mk
 
 # reference model

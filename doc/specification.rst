@@ -258,3 +258,5 @@ symbol-by-symbol block come from rxspec to the output stage the same way.
 .. include:: units/control.rst
 
 .. include:: floorplan.rst
+
+.. include:: clocks.rst

@@ -1,0 +1,179 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/late_stages.tcl
+read_corner_libraries
+set input_db $results/4_place.odb
+if {[info exists ::env(CTS_INPUT_DB)]} {
+  set input_db $::env(CTS_INPUT_DB)
+}
+read_db $input_db
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set started [clock seconds]
+
+# sram clock pins
+# The clock pins are taken off before the tree is built and hung on the register tree below, so
+# that each SRAM is clocked with its capture flops and not on a macro tree of its own.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend sram_clocks $iterm [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+}
+
+# region clock gate
+# The gate is a size-1 cell, and from its placed spot it drove the region's root buffer over a
+# long wire (1.4 ns at the slow corner). It is moved to the west end of the gateway, the always-on
+# spot nearest the middle of the fence that no macro covers.
+foreach inst [$block getInsts] {
+  if {[hier_name $inst] eq "u_seq/u_it_gate/u_icg"} {
+    set gate $inst
+  }
+}
+set gateway [lindex [[$block findRegion gateway_clamps] getBoundaries] 0]
+$gate setLocation [$gateway xMin] [$gateway yMin]
+detailed_placement
+
+# trees for clk, clk_it behind the gate, and hclk
+# Leaves take 7 sinks, one under the fanout limit of 8, so that every SRAM clock pin finds
+# room on a nearby leaf.
+set fanout_limit 8
+set cluster_size 7
+set cts_args {}
+if {[info exists ::env(CTS_ARGS)]} {
+  set cts_args $::env(CTS_ARGS)
+}
+clock_tree_synthesis -sink_clustering_size $cluster_size {*}$cts_args
+
+# leaf nets of a tree: those that a tree cell drives into register clock pins
+proc clock_leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set is_leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[$master isSequential] && ![string match *lgcp* [$master getName]]} {
+        set is_leaf 1
+      }
+    }
+    if {$is_leaf && $net ne $root} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# each sram clock pin joins the nearest leaf of its own tree that has room under the fanout limit
+set hung {}
+foreach {iterm root} $sram_clocks {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best NULL
+  set best_distance 1e30
+  foreach net [clock_leaf_nets $root] {
+    if {[net_loads $net] >= $fanout_limit} {
+      continue
+    }
+    lassign [[net_driver $net] getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no leaf of [$root getName] has room for [hier_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect $best
+  lappend hung [format "%-36s %-6s %-24s %8.1f" [hier_name [$iterm getInst]] [[$iterm getMTerm] getName] \
+    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# port budgets follow the tree once it is built
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+global_connect
+puts "region members after the tree: [join_region]"
+detailed_placement
+estimate_parasitics -placement
+set report [open $reports/cts.txt w]
+puts $report "input $input_db"
+puts $report "\nsram clock pins on the register tree"
+puts $report [join $hung \n]
+puts $report "\nclock arrival after the tree, slow corner (ns)"
+write_clock_figures $report slow
+puts $report "\nclock arrival after the tree, fast corner (ns)"
+write_clock_figures $report fast
+puts $report ""
+write_slack_figures $report tree
+flush $report
+
+# setup at the slow corner, hold at both
+repair_design
+repair_timing -setup -setup_margin 0.05
+set before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin 0.1
+set hold_cells [expr {[llength [$block getInsts]] - $before_hold}]
+
+global_connect
+puts "region members after repair: [join_region]"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+puts $report ""
+write_slack_figures $report repaired
+puts $report "hold cells $hold_cells"
+puts $report "\nclock arrival after repair, slow corner (ns)"
+write_clock_figures $report slow
+puts $report "\nclock arrival after repair, fast corner (ns)"
+write_clock_figures $report fast
+puts $report "\nrun time [expr {[clock seconds] - $started}] s"
+close $report
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+
+write_db $results/5_1_cts.odb
