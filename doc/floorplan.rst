@@ -32,24 +32,25 @@ the netlist and then grown in two steps:
 =================================  ==============
 Quantity                           Value
 =================================  ==============
-Netlist cells                      70,104
-Netlist standard-cell area         986,086 um2
-Flops swapped for scan             8,309
-Scan growth                        120,607 um2
+Netlist cells                      70,174
+Netlist standard-cell area         987,846 um2
+Flops swapped for scan             8,307
+Scan growth                        120,578 um2
 Growth factor for tree and repair  1.20
 Macro area (12 SRAMs)              862,186 um2
-Core area target                   4,211,957 um2
-Core width by height               2340.00 by 1799.28 um
-Die width by height                2380.32 by 1844.64 um
+Core area target                   4,215,952 um2
+Core width by height               2340.96 by 1799.28 um
+Die width by height                2381.28 by 1844.64 um
 Die area                           4.39 mm2
 =================================  ==============
 
-The core area is ((986,086 + 120,607) x 1.20 + 862,186) / 0.52. Its width is
-the square root of 1.3 times the area, rounded to the 0.48 um site, and its
-height is rounded to the 3.78 um row (476 rows). The die margin is the
-smallest multiple of the site and the row above 20 um (20.16 um at the sides,
-22.68 um at the top and bottom), which leaves room for the pins and the strap
-ends of the supply taps. The outline is recomputed whenever the netlist
+The figures are those of the netlist placed in run place-3 (see the run
+records). The core area is ((987,846 + 120,578) x 1.20 + 862,186) / 0.52.
+Its width is the square root of 1.3 times the area, rounded to the 0.48 um
+site, and its height is rounded to the 3.78 um row (476 rows). The die margin
+is the smallest multiple of the site and the row above 20 um (20.16 um at the
+sides, 22.68 um at the top and bottom), which leaves room for the pins and the
+strap ends of the supply taps. The outline is recomputed whenever the netlist
 changes, until it is fixed at RTL freeze.
 
 
@@ -60,10 +61,10 @@ The canceller and detector (``u_it``) sit in an exclusive fence along the whole
 south edge. Its height follows the same rule as the core, applied to the
 region alone, so that both domains have the same utilization:
 
-  height = ((168,841 + 21,773) x 1.20 + 334,827) / (0.52 x 2340.00) = 463.2 um
+  height = ((168,981 + 21,773) x 1.20 + 334,827) / (0.52 x 2340.96) = 463.1 um
 
 This is rounded up to 123 rows (464.94 um), so the boundary lies at
-y = 487.62 um. The region's standard cells are smaller than planned (168,841 um2
+y = 487.62 um. The region's standard cells are smaller than planned (168,981 um2
 against about 250,000), which is why the band is lower than the 600 um first
 estimated. The fence box ends 0.7 um above the boundary row edge, because the
 grid generator leaves the first always-on rail without vias when a domain ends
@@ -98,7 +99,7 @@ u_in/u_in0           R90     east       20.16, 1402.38            west edge, top
 u_in/u_in1           R90     east       20.16, 982.80             below in0
 u_fft/u_fftdl0       R0      south      339.36, 1682.10           north edge
 u_fft/u_fftdl1       R0      south      1082.40, 1682.10          north edge
-u_eq/u_rxspec        R270    west       2241.12, 1402.38          north-east corner
+u_eq/u_rxspec        R270    west       2242.08, 1402.38          north-east corner
 u_est/u_chest        MX      north      20.16, 487.62             on the boundary
 u_est/u_weights      MX      north      804.96, 487.62            on the boundary
 u_it/u_det/u_fwdmet  R0      south      20.16, 366.66             under the boundary
@@ -140,16 +141,16 @@ chest to weights               abutted
 in1 to the chest row           376
 AHB window (in0 to fftdl0)     200
 fftdl0 to fftdl1               40
-fftdl1 to rxspec               456
+fftdl1 to rxspec               457
 fwdmet to smean, smean to llr  40
 detin to smspec                40
-gateway                        771
+gateway                        772
 =============================  ==========
 
 The gateway is the stretch of the boundary east of the last macro within
 200 um of it on either side. On the always-on side that is weights (ending at
 x = 1589.44 um), and on the region side llr (ending at x = 1350.40 um), so the
-gateway spans 771 um of the core's 2340 um. It must be at least 400 um wide.
+gateway spans 772 um of the core's 2341 um. It must be at least 400 um wide.
 
 The clamps in ``u_iso`` are held in an inclusive band on the always-on side of
 the gateway, from 40 um east of weights to the east edge and from one row
@@ -182,26 +183,52 @@ Power grid and taps
 ~~~~~~~~~~~~~~~~~~~
 
 VDD and VDD_IT are both 1.2 V with a common VSS. The grid is built by
-``flow/grid.tcl`` in two passes: first the domain grids, then the macro grids
-on top of them, because the grid generator builds macro grids ahead of a
-region domain and would find no straps to join there.
+``flow/grid.tcl`` in two passes. The first builds the domain grids together
+with the grids of the upright macros, and the second builds the grids of the
+flat macros on top of them, because the grid generator builds macro grids
+ahead of a region domain and would find no straps to join there.
 
-=====================  ==========  ====================  =========================================
-Layer                  Direction   Width, pitch (um)     Nets
-=====================  ==========  ====================  =========================================
-Metal1 rails           horizontal  0.44, one row         VDD and VSS, in the region VDD_IT and VSS
-Metal5 macro straps    horizontal  2.0, 15               the supplies of each flat macro
-TopMetal1 straps       vertical    4.0, 80               VDD at 20 and VSS at 40, VDD_IT at 60 and
-                                                         80 in the region
-TopMetal2 straps       horizontal  4.0, 80               VDD and VSS, in the region VDD_IT and VSS
-=====================  ==========  ====================  =========================================
+=========================  ==========  ==================  =========================================
+Layer                      Direction   Width, pitch (um)   Nets
+=========================  ==========  ==================  =========================================
+Metal1 rails               horizontal  0.44, one row       VDD and VSS, in the region VDD_IT and VSS
+Metal5 macro straps        horizontal  2.0, 15             the supplies of each flat macro
+TopMetal1 straps           vertical    4.0, 80             VDD at 20 and VSS at 40, VDD_IT at 60 and
+                                                           80 in the region
+TopMetal1 upright straps   vertical    4.0, 40             VDD at 12 and VSS at 32 over each upright
+                                                           macro
+TopMetal2 straps           horizontal  4.0, 80             VDD and VSS, in the region VDD_IT and VSS
+=========================  ==========  ==================  =========================================
 
-Strap offsets are measured from the core's lower-left corner within each
-80 um pitch. Metal1 rails reach TopMetal1 by stacked vias. The Metal5 straps
-over each flat macro cross its vertical Metal4 supply stripes and join
-TopMetal1 above them. On the upright macros the Metal4 stripes run
-horizontally, parallel to Metal5, so TopMetal1 lands on them directly by
-stacked vias.
+Offsets give the centre line of a strap. Those of the core straps are
+measured from the core's lower-left corner, and those of the upright straps
+from the macro's west edge. Metal1 rails reach TopMetal1 by stacked vias.
+The Metal5 straps over each flat macro cross its vertical Metal4 supply
+stripes and join TopMetal1 above them.
+
+On an upright macro the Metal4 stripes run horizontally, parallel to Metal5,
+so they can only be reached from TopMetal1 by stacked vias. The core straps
+cannot be relied on for this, because their 80 um pitch is counted from the
+core corner and lands on a macro at the east edge wherever the core width puts
+it. Each upright macro carries TopMetal1 straps of its own instead, placed
+from its outline and joined to the TopMetal2 straps above it, and the core
+straps stop 1 um short of the macro.
+
+Upright, a single-port SRAM of 256 words is 118.78 um wide. VDD! covers the
+38.8 um next to the pin edge, apart from four stripes across the whole width,
+VDDARRAY! covers the far 73.3 um (from 45.5 um off the pin edge), and VSS!
+runs across the whole width. Both VDD pins are on net VDD. The upright straps
+lie at 12, 52 and 92 um (VDD) and at 32, 72 and 112 um (VSS) from the west
+edge, so each VDD pin takes a strap whichever way the macro faces:
+
+===========  ================  ======================
+Orientation  VDD! strap (um)   VDDARRAY! straps (um)
+===========  ================  ======================
+R270         12                52, 92
+R90          92                12, 52
+===========  ================  ======================
+
+Every region macro lies flat, so VDD_IT has no upright straps.
 
 The region's TopMetal1 VSS straps lie in line with the always-on ones and are
 joined across the boundary, so VSS is one net in metal. VDD_IT straps use
@@ -284,6 +311,8 @@ utilization         cells and macros over the core from 45% to 54% before the
 macro pins          each macro's signal pins face the side in the table above
 macro place         each macro stands on its edge, corner or boundary side
 macro domain        region macros inside the fence, the others outside
+macro supply        every Metal4 stripe of every macro supply pin takes a via
+                    of its own net from the grid above
 channels            facing macros, and macro to core edge, abutted or at least
                     40 um apart
 gateway             at least 400 um
@@ -301,49 +330,54 @@ routing layers      the placement stage limits signals and clocks to Metal2 to
 scan flops          no flop without its scan twin
 ==================  ============================================================
 
+The macro supply item is stricter than the connectivity check of the grid
+stage, which passes as soon as one stripe of each pin is joined to the grid.
+
 
 Figures at placement
 ~~~~~~~~~~~~~~~~~~~~
 
-These figures come from the synthesized netlist at ``NUM_COMPONENTS`` = 1, with
-ideal clocks and wires estimated from placement. The four stages take about
-17 s together with 8 threads. Placement is repeatable at a fixed thread count
-(the same DEF in two runs).
+These figures come from run place-3, on the synthesized netlist at
+``NUM_COMPONENTS`` = 1, with ideal clocks and wires estimated from placement.
+The four stages take about 20 s together with 8 threads. Placement is
+repeatable at a fixed thread count (the same DEF in two runs).
 
 =========================================  ===================
 Figure                                     Value
 =========================================  ===================
 Utilization (cells and macros)             47.7%
-Cells in the fence on VDD_IT               13,280
-Cells outside on VDD                       62,657
-Buffers added by repair                    596
-Global placement overflow                  0.099
-Cells moved over 50 um by legalization     7 (largest 112 um)
-WNS, func, slow corner                     +0.523 ns
+Cells in the fence on VDD_IT               13,314
+Cells outside on VDD                       62,849
+Buffers added by repair                    621
+Global placement overflow                  0.098
+Cells moved over 50 um by legalization     7 (largest 127 um)
+WNS, func, slow corner                     +0.540 ns
 TNS                                        0 ns
 Floorplan check                            0 failed
 =========================================  ===================
 
 A trial global route of the placed design (not a stage of the flow, no layer
 adjustment) ended without overflow, using 8 to 12% of the tracks on Metal2 to
-Metal5. Cells that legalization moves more than 50 um are listed in
+Metal5. Its tightest spot lies at the east end of weights, next to the
+gateway. Cells that legalization moves more than 50 um are listed in
 ``build/pnr/reports/place_moves.txt``.
 
-The worst setup paths at placement lie in one of the engine's twiddle
-multipliers:
+The worst setup paths at placement lie in the twiddle and weight multipliers
+and in the capture row of rxspec:
 
 =========  ==================================  ==================================
 Slack, ns  Startpoint                          Endpoint
 =========  ==================================  ==================================
-0.523      u_fft/u_multiply2/a_re_q[2]         u_fft/u_multiply2/re_low[20]
-0.540      u_fft/u_multiply2/a_re_q[2]         u_fft/u_multiply2/re_low[24]
-0.542      u_fft/u_multiply2/a_re_q[2]         u_fft/u_multiply2/re_low[23]
-0.550      u_fft/u_multiply2/b_im_q[3]         u_fft/u_multiply2/im_low[24]
-0.561      u_fft/u_multiply2/a_re_q[2]         u_fft/u_multiply2/re_low[22]
+0.540      u_eq/u_weight_mul/b_im_q[2]         u_eq/u_weight_mul/im_low[24]
+0.600      u_fft/u_multiply3/a_im_q[7]         u_fft/u_multiply3/re_high[23]
+0.601      u_eq/u_weight_mul/b_re_q[10]        u_eq/u_weight_mul/re_high[23]
+0.605      u_fft/u_multiply1/a_im_q[3]         u_fft/u_multiply1/im_high[24]
+0.606      u_eq/u_rxspec/u_macro/A_DOUT[4]     u_eq/u_rxspec/rdata[4]
 =========  ==================================  ==================================
 
 .. image:: layout.png
    :width: 100%
 
-The picture shows the placed design with the macros, the fence and the clamp
-band at the gateway (shaded), the TopMetal1 straps and the supply taps.
+The picture of run place-3 shows the placed design with the macros, the fence
+and the clamp band at the gateway (shaded), the TopMetal1 straps with the
+closer straps over the three upright macros, and the supply taps.

@@ -41,8 +41,19 @@ add_pdn_stripe -grid region_grid -layer TopMetal2 -width $strap_width -pitch $st
 add_pdn_connect -grid region_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid region_grid -layers {TopMetal1 TopMetal2}
 
+# upright macros
+# their Metal4 stripes run horizontally, so each macro gets TopMetal1 straps placed from its own outline,
+# where no change of core width can move them off. They are built with the domain grids so that the core
+# straps stop at the halo, which may not be wider than the 1 um of rows cut around the macro.
+define_pdn_grid -macro -name upright_macros -voltage_domains CORE -instances {^(?!u_it).*u_macro$} \
+  -orient {R90 R270 MXR90 MYR90} -halo 1.0
+add_pdn_stripe -grid upright_macros -layer TopMetal1 -width $strap_width -pitch $upright_strap_pitch \
+  -offset $upright_strap_offset -spacing [expr {$strap_spacing - $strap_width}] -nets {VDD VSS}
+add_pdn_connect -grid upright_macros -layers {Metal4 TopMetal1}
+add_pdn_connect -grid upright_macros -layers {TopMetal1 TopMetal2}
+
 # the domain grids stay untrimmed, so that their straps reach the macro rows along the boundary.
-# The macro grids are built afterwards on top of them, because pdngen builds macro grids ahead
+# The flat macro grids are built afterwards on top of them, because pdngen builds macro grids ahead
 # of a region domain and would find no straps to join there.
 pdngen -dont_add_pins -skip_trim
 pdngen -reset
@@ -61,10 +72,6 @@ add_pdn_stripe -grid region_macros -layer Metal5 -width $macro_strap_width -pitc
   -offset [expr {$macro_strap_pitch / 2}]
 add_pdn_connect -grid region_macros -layers {Metal4 Metal5}
 add_pdn_connect -grid region_macros -layers {Metal5 TopMetal1}
-
-# upright macros: their Metal4 stripes run horizontally, so TopMetal1 lands on them by stacked vias
-define_pdn_grid -macro -name upright_macros -voltage_domains CORE -instances {^(?!u_it).*u_macro$} -orient {R90 R270 MXR90 MYR90}
-add_pdn_connect -grid upright_macros -layers {Metal4 TopMetal1}
 
 pdngen -dont_add_pins
 

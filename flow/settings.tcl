@@ -57,6 +57,8 @@ set strap_offset 20.0
 set strap_spacing 20.0
 set macro_strap_width 2.0
 set macro_strap_pitch 15.0
+set upright_strap_pitch 40.0
+set upright_strap_offset 12.0
 
 # placement
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

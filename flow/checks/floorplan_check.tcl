@@ -107,6 +107,89 @@ foreach {path pin_side anchor} $rules {
   verdict [expr {$inside == [string match u_it/* $path]}] macro_domain:$path [expr {$inside ? "inside the fence" : "outside the fence"}]
 }
 
+# macro supply: every shape of every supply pin takes a via of its own net from above
+proc bottom_layer {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return [[$via getBottomLayer] getName]
+}
+
+set landings [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] || [bottom_layer $box] ne "Metal4"} {
+        continue
+      }
+      foreach macro $macros {
+        set outline [$macro getBBox]
+        if {[$box xMin] < [$outline xMax] && [$box xMax] > [$outline xMin] && [$box yMin] < [$outline yMax] && [$box yMax] > [$outline yMin]} {
+          dict lappend landings "$macro [$net getName]" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          break
+        }
+      }
+    }
+  }
+}
+set supply_pins 0
+set bare {}
+foreach macro $macros {
+  set transform [$macro getTransform]
+  foreach iterm [$macro getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    incr supply_pins
+    set pin "[hier_name $macro]/[$mterm getName]"
+    if {[$iterm getNet] eq "NULL"} {
+      lappend bare "$pin unconnected"
+      continue
+    }
+    set key "$macro [[$iterm getNet] getName]"
+    set vias [expr {[dict exists $landings $key] ? [dict get $landings $key] : {}}]
+    set shapes 0
+    set missed 0
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[$geometry getTechLayer] eq "NULL" || [[$geometry getTechLayer] getName] ne "Metal4"} {
+          continue
+        }
+        set corner [odb::new_Point [$geometry xMin] [$geometry yMin]]
+        set opposite [odb::new_Point [$geometry xMax] [$geometry yMax]]
+        $transform apply $corner
+        $transform apply $opposite
+        set left [expr {min([$corner x], [$opposite x])}]
+        set right [expr {max([$corner x], [$opposite x])}]
+        set bottom [expr {min([$corner y], [$opposite y])}]
+        set top [expr {max([$corner y], [$opposite y])}]
+        incr shapes
+        set reached 0
+        foreach via $vias {
+          lassign $via x_min y_min x_max y_max
+          if {$x_min < $right && $x_max > $left && $y_min < $top && $y_max > $bottom} {
+            set reached 1
+            break
+          }
+        }
+        if {!$reached} {
+          incr missed
+        }
+      }
+    }
+    if {$shapes == 0 || $missed > 0} {
+      lappend bare "$pin $missed of $shapes stripes"
+    }
+  }
+}
+verdict [expr {$supply_pins > 0 && [llength $bare] == 0}] macro_supply \
+  "$supply_pins supply pins, [llength $bare] with stripes off the grid [lrange $bare 0 4]"
+
 # channels between macros and to the core edge: abutted (under one row) or at least the channel width
 set row [expr {round(3.78 * $dbu)}]
 set least [expr {round($channel * $dbu)}]
