@@ -9,6 +9,7 @@ all: place
 
 include tools/tools.mk
 include tools/flow.mk
+include tools/scan.mk
 include tools/route.mk
 include tools/equiv.mk
 
@@ -37,12 +38,12 @@ bench:
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/quick
 
-early: $(PNR_DIR)/4_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/4_place.def
+early: $(PNR_DIR)/5_stitch.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_stitch.def
 
 # what every landing runs
 
-ci: tools-check model signoff-quick place pnr-check equiv early
+ci: tools-check model signoff-quick place pnr-check stitch scan-sim equiv early
 
 test: ci
 

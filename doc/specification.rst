@@ -261,4 +261,6 @@ symbol-by-symbol block come from rxspec to the output stage the same way.
 
 .. include:: floorplan.rst
 
+.. include:: scan.rst
+
 .. include:: clocks.rst

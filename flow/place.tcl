@@ -8,6 +8,12 @@ set_dont_use $dont_use_cells
 set_timing_derate -early [expr {1.0 - $timing_derate}]
 set_timing_derate -late [expr {1.0 + $timing_derate}]
 
+# port buffers
+# buffer_ports leaves out inputs that the case analysis holds, so scan_mode gets its buffer by hand;
+# scan_en gets its tree when the chains are stitched
+buffer_ports -inputs -outputs
+insert_buffer -net scan_mode -buffer_cell sg13g2_buf_2 -buffer_name scan_mode_port -net_name scan_mode_buffered
+
 # global placement
 global_placement -timing_driven -density $place_density
 global_connect

@@ -1,0 +1,183 @@
+Scan
+----
+
+The block is full scan. Every flop is replaced by its scan twin right after
+the floorplan, and the twins are stitched into 16 chains after placement by
+``flow/stitch.tcl`` (``make stitch``). Each chain holds flops of one clock and
+one power domain, starts at its own ``scan_in`` port and ends at the
+``scan_out`` port of the same number. In shift mode ``scan_mode`` and
+``scan_en`` are high and both clock ports run at 20 MHz (50 ns).
+
+
+Chains
+~~~~~~
+
+The domain of a flop is found from the clock net at its ``CLK`` pin, traced
+back through buffers, inverters and the region clock gate
+``u_seq/u_it_gate/u_icg`` to a clock port. A flop behind the gate is on
+``clk_it``. The stage stops if a flop on ``clk_it`` is not a ``u_it`` cell, or
+a ``u_it`` flop is on another clock.
+
+==========  ========  ================  ===============  =========
+Chains      Clock     Domain            Flops in all     Length
+==========  ========  ================  ===============  =========
+0 to 11     clk       always-on (VDD)   6,454            537, 538
+12 to 14    clk_it    region (VDD_IT)   1,500            500
+15          hclk      always-on (VDD)   353              353
+==========  ========  ================  ===============  =========
+
+The figures are from the netlist at ``NUM_COMPONENTS`` = 1 and are
+recomputed on every run. Chain 15 holds every ``hclk`` flop, all of them in
+``u_regs``, which is why the shift constraints time ``scan_in[15]`` and
+``scan_out[15]`` on ``hclk``. The other 15 chains are shared between ``clk``
+and ``clk_it`` so that the longest chain is as short as possible. With 6,454
+and 1,500 flops, three region chains give max(6,454 / 12, 1,500 / 3) = 538
+flops, against 750 with two and 587 with four. The limit is about 550 flops
+a chain.
+
+
+Order
+~~~~~
+
+Within a domain the flops are cut by height into bands of equal count, one a
+chain, numbered from north to south. A band is walked in columns 20 um wide,
+alternately up and down.
+
+- A ``clk`` or ``hclk`` chain runs east through the upper half of its band
+  and back west through the lower half, so both ends lie near the scan pins on
+  the west edge.
+- A region chain runs east only and ends near the clamp band at the gateway.
+
+No chain ends on the first stage of a synchronizer (the ``meta`` flop of a
+``nopal_sync`` or ``nopal_reset_sync`` instance). When a walk ends on one,
+the last flop that is not a first stage is moved to the end of the chain.
+
+Adjacent flops of a chain are on average 19 um apart, and the scan wiring
+comes to about 156 mm (Manhattan distance at placement). A link longer than
+100 um gets an ``sg13g2_buf_2`` beside its driving flop (``scan_hop_*``, 112
+of them), so that the long wire does not load the flop's functional output.
+Without these buffers the worst functional path lost 0.35 ns, on a
+multiplier input register whose ``Q`` carried a 0.12 pF scan wire.
+
+
+Ports and clamps
+~~~~~~~~~~~~~~~~
+
+``scan_in[n]`` drives the ``SCD`` pin of the first flop of chain n directly.
+The netlist drives each ``scan_out`` port through a buffer whose input is
+tied low. The stitch cuts that tie, removes the constant cells that no longer
+drive anything, and connects the buffer to the chain's last flop.
+
+A region chain leaves the region through an AND clamp of its own on the
+always-on side, as every other region output does. The clamps are
+``sg13g2_and2_1`` cells named ``u_iso/u_clamp_scan/gen_bit[j].u_and``, where j
+is the chain number less 12. Input A takes the chain's last flop, input B is
+``iso_en_n`` and the output drives the ``scan_out`` buffer. They are placed
+next to the clamp bank of ``u_iso`` and are members of its band at the
+gateway. Scan mode holds ``iso_en_n`` high, so the clamps pass the chain. With
+the region off in functional mode they hold ``scan_out[12]`` to
+``scan_out[14]`` low.
+
+
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` reaches every ``SCE`` pin through a tree of ``sg13g2_buf_2``
+cells with at most 8 loads each (the Liberty fanout limit). The tree is built
+by location, with one subtree for the region flops and one for the always-on
+flops, joined in the levels above. Region buffers thus drive region loads
+only, sit inside the fence and are powered from VDD_IT. The tree has 1,189
+buffers in 5 levels. Electrical repair alone gave chains of buffers 34 levels
+deep.
+
+After the tree the stage runs electrical repair for the remaining scan wires
+and legalizes the placement. The extra ``SCD`` load takes 18 ``Q`` nets over
+the fanout limit.
+
+===========================================  =================
+Figure at the stitch stage                   Value
+===========================================  =================
+scan_en tree buffers, levels                 1,189, 5
+Buffers on long scan links                   112
+Buffers added by repair                      183 on 182 nets
+Largest legalization move                    82 um
+WNS, func, slow corner, before the stitch    +0.540 ns
+WNS, func, slow corner, after the stitch     +0.470 ns
+Utilization (cells and macros)               48.4%
+===========================================  =================
+
+The figures are from a placement with two threads. In shift mode at the slow
+corner with ideal clocks every ``SCD`` input meets hold with at least 0.28 ns
+to spare, and setup has 33 ns of slack. The hold misses of the SRAM inputs are
+unchanged by the stitch.
+
+
+Outputs
+~~~~~~~
+
+The stage writes ``build/pnr/5_stitch.odb``, ``5_stitch.def`` and the netlist
+``5_stitch.v``, the chain table ``5_stitch.chains`` (number, clock, length)
+and the report ``reports/scan_chains.txt`` with each chain's last flop.
+
+The table is not taken from the plan of the chains. Each chain is traced back
+from its ``scan_out`` port through the netlist as built, and the stage stops if
+a chain does not start at the ``scan_in`` of its own number, holds flops of
+more than one clock, ends on a synchronizer's first stage, or passes a number
+of clamps other than one for a region chain and none for the others. A
+version of the stage without the region clamps stopped at chain 12, and one
+that put a first stage last stopped at chain 15.
+
+
+Shift simulation
+~~~~~~~~~~~~~~~~
+
+``make scan-sim`` runs ``tests/scan/scan_tb.sv`` on the stitched netlist with
+the PDK's cell and SRAM models, in four states from unknown, with zero delays.
+The testbench holds ``scan_mode``, ``scan_en`` and ``pctl_ack`` at 1, 1 and 0,
+drives ``clk`` and ``hclk`` in phase at 50 ns, asserts ``rst_n`` and
+``hresetn`` for four cycles and leaves every other input at 0.
+
+1. Every chain is flushed with zeros for the longest chain plus 8 shifts.
+2. Each chain then receives a 64-bit pattern followed by zeros. The first bit
+   is 1 and the others are pseudo-random, with a different seed for each chain.
+3. Each ``scan_out`` is sampled at the falling edge before every rising edge.
+   The bit applied at shift s must be seen at shift s + L, where L is the
+   chain's length from the chain table, and 0 is expected everywhere else.
+
+Any other value, unknown ones included, fails the chain. Because the chains
+hold zeros ahead of the first 1, a chain one flop longer or shorter than its
+length also fails. The testbench also checks that the chain lengths add up to
+the number of scan flops in the netlist, so every flop is on a chain, and that
+``pctl_req`` is 1 at every sample, since scan mode must hold the request to the
+power controller high while the sequencer's flops shift.
+
+The testbench prints one line a check and ends with ``N passed, N failed``.
+``make scan-sim`` passes only on ``18 passed, 0 failed``.
+
+======================================  ======================
+Check                                   Result
+======================================  ======================
+16 chains, length and content           16 passed
+every scan flop on a chain (8,307)      passed
+``pctl_req`` high through 1,156 shifts  passed
+Simulation time                         1.5 s
+======================================  ======================
+
+``make scan-negative`` runs the simulation on three bad inputs, each of which
+must fail.
+
+========================================  ====================================
+Bad input                                 Result
+========================================  ====================================
+chain 3 expected one flop longer          chain 3 failed, first 1 after 538
+                                          shifts
+``SCD`` of chain 7's first flop tied low  chain 7 failed, no 1 seen
+``pctl_req`` left undriven                ``pctl_req`` check failed in every
+                                          shift
+========================================  ====================================
+
+The simulation runs on the netlist before the clock tree. With zero delays a
+buffered clock tree can let a flop take its neighbour's new value, so a run on
+the routed netlist needs delays on ``Q`` or an annotated netlist. The
+testbench builds in Verilator, but with the PDK's cell models no flop shifted
+there (every ``scan_out`` stayed 0), so the four-state simulator runs it.
