@@ -9,7 +9,7 @@ EQUIV_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_
   $(foreach macro,1P_256x16 1P_256x32 1P_256x48 1P_256x64 2P_256x32, \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
 # last layout stage of the CI flow
-EQUIV_LAYOUT ?= $(PNR_DIR)/4_place
+EQUIV_LAYOUT ?= $(PNR_DIR)/5_stitch
 EQUIV_PLACED_NETLIST := $(EQUIV_DIR)/$(DESIGN_TOP)_place.v
 
 EQUIV_ENV = DESIGN_TOP="$(DESIGN_TOP)" DESIGN_FILES="$(DESIGN_FILES)" NUM_COMPONENTS=$(NUM_COMPONENTS) \

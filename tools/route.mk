@@ -2,7 +2,7 @@
 # included from the top Makefile after tools/flow.mk, whose stamps and stage call it reuses
 
 # the scan-stitched database takes the place of the placed one once that stage exists
-PNR_CTS_INPUT ?= $(PNR_DIR)/4_place.odb
+PNR_CTS_INPUT ?= $(PNR_DIR)/5_stitch.odb
 KLAYOUT ?= klayout
 PNR_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 PNR_SRAM_KINDS := 1P_256x16 1P_256x32 1P_256x48 1P_256x64 2P_256x32
