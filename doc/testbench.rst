@@ -45,7 +45,9 @@ stays low until the next rise of the request.
 
 The AHB-Lite master samples the slave's outputs in an always block at each
 ``hclk`` edge, and the transfer tasks read those samples, as a clocking block
-would.
+would. It drives ``hready`` from ``hreadyout`` and can hold it low for one
+cycle, as another slave's wait state would, while it presents an address
+phase that it then withdraws.
 
 
 Clocks and resets
@@ -53,7 +55,11 @@ Clocks and resets
 
 ``clk`` toggles at ``+period_ns`` (7.5 ns by default). ``hclk`` has a period
 of 15.013 to 15.065 ns, set by the seed, and a random phase of 0.5 to 14.5 ns,
-so the two clocks pass through every relative phase during a run.
+so the two clocks pass through every relative phase during a run. The
+``registers`` run stretches ``clk`` to 20 ns after its access checks, because
+the crossings must not depend on which clock is faster. At the nominal ratio a
+request level always lasts two ``clk`` samples, which would hide a handshake
+that does not wait for the other side.
 
 Both resets are asserted at time zero, and no output is judged until they
 have acted. After 16 ``clk`` cycles every output must hold its reset value
@@ -185,11 +191,20 @@ The review findings are those of the design review table.
      - R3
    * - ``ack_fall``
      - workload
-     - ``pctl_ack`` drops at word 40 of an iterative block. ``irq`` within
-       200 cycles, ``pctl_req`` low and ACK_FALL set. That block ends in zero
-       words, any cut blocks follow it directly, and the rest are
-       symbol-by-symbol. ``pctl_req`` stays low for three input blocks, until REGION_ON
-       is written 0 and 1, and iterative blocks follow.
+     - ``pctl_ack`` drops three times: 2,900 cycles after the first data
+       block's input ends (in its pass-2 sweep, before any loop turn has
+       completed), 620 cycles after an iterative block has left (in the next
+       block's soft-mean transform), and at word 40 of an iterative block.
+       Each time ``irq`` within 200 cycles, ``pctl_req`` low and ACK_FALL set.
+       The block next to leave ends in zero words, any cut blocks follow it
+       directly, and the rest are symbol-by-symbol. ``pctl_req`` stays low for
+       three input blocks, until REGION_ON is written 0 and 1, and iterative
+       blocks follow. LOOP_CYCLES does not change while the region is lost.
+       After the second loss the input is held at sample 250 of a block until
+       the output is empty and BUSY reads 0, and completed when ``pctl_ack``
+       rises, so that its transform enters the engine as the clamps open. That
+       block must be exact, which fails if the region resumes work left over
+       from the loss instead of starting from reset.
      - R4, R6
    * - ``one_block``
      - single
@@ -201,19 +216,23 @@ The review findings are those of the design review table.
      - The bench finds the framing errors in the stimulus by the interface's
        rules. After each it expects ``irq``, then exactly the events that the
        rules give (INPUT_ERROR, and FRAME_ERROR at a pilot that ends a short
-       frame), clears them and sees ``irq`` fall. Every block that is not
-       dropped is exact.
+       frame), clears them and sees ``irq`` fall. The source stops before the
+       next damaged word until then. Every block that is not dropped is
+       exact.
      - framing case
    * - ``registers``
      - init
      - Reset value of every register, writes to read-only and unmapped
        addresses ignored, every read-write register with ones, a pattern and
        zeros, IRQ_STATUS write-one-to-clear, byte and halfword writes
-       ignored, INIT reads 0, INIT_DONE raises ``irq`` once enabled and
-       clears. The case's own pilot must then give exact blocks, MU0 must be
-       nonzero and BLOCK_COUNT right. Byte and halfword reads at unaligned
-       addresses return the whole ID word.
-     - init case
+       ignored, a write address phase withdrawn while ``hready`` is low
+       ignored. With ``clk`` at 20 ns from there on: INIT reads 0, a second
+       INIT written once the first has reached ``clk`` ends with INIT_DONE at
+       1 and BUSY at 0, INIT_DONE raises ``irq`` once enabled and clears. The
+       case's own pilot must then give exact blocks, MU0 must be nonzero and
+       BLOCK_COUNT right. Byte and halfword reads at unaligned addresses return
+       the whole ID word.
+     - init case, R5
 
 
 Figures
@@ -232,6 +251,48 @@ Figure                 Measurement                                              
 
 A LOOP_CYCLES of 0 fails the run, since a two-pass stream must have measured a
 loop turn.
+
+
+Mutants and coverage
+--------------------
+
+The sign-off mutants check draws 30 mutants over every module and 20 more in
+control logic. The bench catches 27 of the 30 and 17 of the 20. The remaining
+survivors change no decoder word, register read or handshake that the
+specification defines:
+
+========================================================  ===============================================================
+Mutant                                                    Reason it cannot be seen
+========================================================  ===============================================================
+``fwdmet`` never written (``nopal_det``)                  With one component the branch metric of step m depends on the
+                                                          state only through d(m-1), so every backward metric of a state
+                                                          pair (d(m), d(m-1)) is the same for both values of d(m-1). The
+                                                          forward metrics then add the same amount to both bit
+                                                          hypotheses and cancel from every LLR. An unwritten macro reads
+                                                          equal words in simulation.
+``need_refresh`` without reset (``nopal_regs_clk``)       The flag is set at the first ``clk`` edge of the reset instead
+                                                          of at its assertion. CONFIG_PENDING can rise one ``hclk`` cycle
+                                                          later, and the event mask still covers the toggles, which pass
+                                                          one more flop.
+``u_snap_ack_sync`` first stage without reset             After an ``hresetn`` shorter than the snapshot handshake the
+                                                          status fields load the last snapshot taken before the reset. It
+                                                          is consistent and within the stated age of a snapshot.
+spectra also written into ``detin`` (``nopal_it``)        They land in the pass-1 half, which the next block's pass-1
+                                                          transform rewrites completely before detector pass 1 reads it.
+``table_count`` without reset (``nopal_est``)             Every operation that reads the pulse table clears the counter
+                                                          when it starts.
+``sm1_im_q`` loaded on the wrong cycles (``nopal_fft``)   With one component the upper half of the soft-mean bus is
+                                                          always zero, so the register holds zero whenever it is used.
+========================================================  ===============================================================
+
+Coverage over all runs is 99.4 % of lines and 98.9 % of branches. Five case
+defaults are excluded in the sign-off configuration, because their selectors
+cannot take an unlisted value. Not reached are the scan-mode multiplexers of
+the reset synchronizer and the region reset, the saturation of the loop and
+frame counters, two entries of the soft-mean table, the saturation of the
+weight denominator and of mu, a frame with one data block too many, a
+symbol-by-symbol drain that waits for an earlier block, and a region loss
+while the newest block is symbol-by-symbol.
 
 
 Running

@@ -60,13 +60,16 @@ def expected_words(stream, settings, region_on):
 
 
 def framing_words(link):
-    """A well-formed stream with two damaged blocks spliced in.
+    """A well-formed stream with two damaged blocks spliced in and one tlast removed.
 
     Frame 1 gets an extra block of 200 samples with its tlast on the last one
     (dropped as too short). Frame 2 is cut after its second data block by a
     run of 88 samples without tlast, whose tuser-marked successor is the pilot
     of frame 3. The two damaged runs add up to one block, so the stream stays
-    a whole number of blocks long.
+    a whole number of blocks long. The second data block of frame 3 has no
+    tlast on its 288th sample, so it and the block after it are discarded up
+    to that block's tlast. Returns the words and the indices of the data
+    blocks that are lost.
     """
     words = list(block.stream_words(link.samples, link.frame_blocks))
     stride = block.STRIDE
@@ -84,8 +87,11 @@ def framing_words(link):
     head = words[: per_frame * stride + 2 * stride]
     middle = words[per_frame * stride + 2 * stride : frame2_end]
     tail = words[frame3_start:]
-    dropped = (frame3_start - frame2_end) // stride
-    return head + short + middle + cut + tail, dropped
+    tail[3 * stride - 1] &= ~(1 << 24)
+    cut_blocks = (frame3_start - frame2_end) // stride
+    lost = list(range(2 * link.frame_blocks + 2, 2 * link.frame_blocks + 2 + cut_blocks))
+    lost += [3 * link.frame_blocks + 1, 3 * link.frame_blocks + 2]
+    return head + short + middle + cut + tail, lost
 
 
 CASES = {
@@ -105,10 +111,10 @@ def generate(name, parameters, num_components, directory):
     settings = link.settings(num_components)
 
     if name == "framing":
-        words, dropped = framing_words(link)
+        words, lost = framing_words(link)
     else:
         words = list(block.stream_words(link.samples, link.frame_blocks))
-        dropped = 0
+        lost = []
     stream = block.parse_stream(words)
 
     iterative, results = expected_words(stream, settings, True)
@@ -122,10 +128,7 @@ def generate(name, parameters, num_components, directory):
     write_registers(directory / "registers.hex", register_pairs)
 
     # bits of the blocks that survive, for the error counts
-    bits = list(link.bits)
-    if dropped:
-        first_lost = 2 * link.frame_blocks + 2
-        del bits[first_lost : first_lost + dropped]
+    bits = [block_bits for index, block_bits in enumerate(link.bits) if index not in lost]
     errors = block.bit_errors(results, bits)
     errors_pass1 = block.bit_errors(results, bits, pass1=True)
     errors_sbs = block.bit_errors(results_sbs, bits)

@@ -79,3 +79,28 @@ reason = "the configuration word, its index and the init command are held while 
 scheme = "qualified"
 from = ["u_regs.u_clk_side.snap_word"]
 reason = "the status snapshot is held while its request toggle crosses to hclk"
+
+[[coverage.exclude]]
+module = "nopal_seq"
+text = ["default: front <= F_IDLE;"]
+reason = "front is only ever assigned one of its eleven named states, and every one has its own case item"
+
+[[coverage.exclude]]
+module = "nopal_seq_power"
+text = ["default: next_state = OFF;"]
+reason = "state is only ever assigned one of its ten named states, and every one has its own case item"
+
+[[coverage.exclude]]
+module = "nopal_regs_clk"
+text = ["default: ;"]
+reason = "cfg_index is sampled only under cfg_load, after the register side has launched one of the nine word indices"
+
+[[coverage.exclude]]
+module = "nopal_fft_twiddle"
+text = ["default: cosine = 15'd0;"]
+reason = "the table index is a 6-bit offset or 64 minus that offset, so it never exceeds 64, the last case item"
+
+[[coverage.exclude]]
+module = "nopal_pulse_table"
+text = ["default: p0 <= 16'sd0;"]
+reason = "the folded bin is at most 128, the last case item, because bins above 128 read 256 minus the bin"

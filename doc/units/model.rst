@@ -197,7 +197,7 @@ Case          Frames x K     Channel          Es/N0     Blocks  Use
 ``workload``  3 x 8          ground_bounce    14 dB     24      sustained two-pass throughput and activity
 ``sbs``       2 x 4          three_ray        16 dB     8       symbol-by-symbol output with the region off
 ``single``    4 x 1          ground_bounce    16 dB     4       one data block per frame
-``framing``   4 x 4          flat             16 dB     14      damaged blocks in the input stream
+``framing``   4 x 4          flat             16 dB     12      damaged blocks in the input stream
 ``init``      1 x 2          flat             20 dB     2       register and pilot initialization
 ============  =============  ===============  ========  ======  =============================================
 
@@ -221,8 +221,10 @@ In the ``framing`` case, frame 1 holds an extra run of 200 samples with
 tlast on its last sample, which the input buffer drops as too short. Frame 2
 is cut after its second data block by 88 samples without tlast, followed by
 the tuser of frame 3's pilot, so the partial block is dropped and frame 2 has
-two data blocks instead of four. The expected output holds every other data
-block in order, and frame 2's blocks use frame 2's pilot.
+two data blocks instead of four. The second data block of frame 3 has no
+tlast on its 288th sample, so it and the block after it are discarded up to
+that block's tlast. The expected output holds every other data block in
+order, and frame 2's blocks use frame 2's pilot.
 
 ``model/tests/test_block.py`` regenerates every case into a temporary
 directory and fails if a committed file differs.
