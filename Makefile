@@ -12,6 +12,7 @@ include tools/flow.mk
 include tools/scan.mk
 include tools/route.mk
 include tools/equiv.mk
+include tools/checks.mk
 
 # reference model
 

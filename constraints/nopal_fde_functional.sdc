@@ -68,8 +68,15 @@ set_output_delay {*}$clk_outside -min 0.0 $decoder_outputs
 set_max_delay -ignore_clock_latency 7.5 -to [get_ports pctl_req]
 # the power controller samples pctl_req asynchronously, so it has no hold relation to clk
 set_false_path -hold -to [get_ports pctl_req]
-# the chains only shift with scan_en high, which these modes hold low
-set_false_path -to [get_ports {scan_out[*]}]
+# the chains shift only with scan_en high, which these modes hold low, so the scan ports carry
+# no functional data and only their wires are bounded
+set_max_delay -ignore_clock_latency 7.5 -from [get_ports {scan_in[*]}]
+# scan data has no hold relation to clk while the chains are held
+set_false_path -hold -from [get_ports {scan_in[*]}]
+# the last flop of each chain reaches its scan output in every mode, but shifts only with scan_en high
+set_max_delay -ignore_clock_latency 7.5 -to [get_ports {scan_out[*]}]
+# the tester samples the scan outputs only while shifting
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # clk: asynchronous inputs (west)
 set_input_delay {*}$clk_outside 0.0 [get_ports {pctl_ack rst_n}]

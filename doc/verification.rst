@@ -1,0 +1,324 @@
+Power, reset and layout checks
+==============================
+
+Besides the testbench and sign-off, the project runs four checks of its own:
+the isolation run on a netlist, the four-state reset check, and two
+measurements of the layout (utilization with aspect ratio, and clock skew with
+insertion delay). Each prints one line per item, starting with PASS or FAIL,
+and exits non-zero when an item fails or the check cannot run.
+
+==============================  ==========================================  =================
+Target                          Check                                       Run time
+==============================  ==========================================  =================
+``isolation``                   isolation run on ``ISOLATION_NETLIST``      about 4 minutes
+``isolation-faults``            the isolation run with each fault below,    about 5 minutes
+                                every one of which must fail                with two jobs
+``isolation-second-simulator``  the isolation run in the team's simulator   about 2 minutes
+``reset-check``                 four-state reset check on the RTL and on    a few seconds
+                                ``RESET_NETLIST``
+``reset-check-fault``           the reset check on a copy of the output     a few seconds
+                                stage without the ``m_axis_tlast`` reset,
+                                which must fail
+``utilization``                 utilization and aspect ratio of             about 1 second
+                                ``MEASURE_DEF``
+``clock-skew``                  insertion delay and skew of ``CLOCK_DEF``   under a minute
+==============================  ==========================================  =================
+
+Both netlist variables default to the synthesized netlist. For hand-off they
+are set to the routed netlist ``build/pnr/6_final.v``. The simulators used
+for each target are listed in ``tools/README.rst``.
+
+
+Isolation run
+-------------
+
+The isolation run simulates the whole block as a gate-level netlist in Icarus
+Verilog, with the kit's cell models and the SRAM behavioral models
+(``FUNCTIONAL``). It processes the workload case, cycles VDD_IT in mid-stream
+through the real ``pctl_req``/``pctl_ack`` handshake, and checks that nothing
+unknown leaves the region while it is off or after it returns, and that the
+first block detected after the return is bit-exact. The testbench is
+``tests/isolation/isolation_tb.sv``. ``tests/isolation/prepare.py`` reads the
+netlist and writes the netlist-specific parts into
+``build/isolation/<netlist>/``. Cells belong to the region when their instance
+name starts with ``u_it/``.
+
+Region supply
+~~~~~~~~~~~~~
+
+The testbench's power controller answers each change of ``pctl_req`` with
+``pctl_ack`` after 2 us (267 ``clk`` cycles, ``+rail_delay_ns``). The rail
+is off from the fall of ``pctl_ack`` until its next rise, and the region
+starts with the rail off.
+
+When the rail goes off, every flop and latch output in the region is forced
+to unknown, and every region SRAM has its 256 words and its read register set
+to unknown and its read data forced to unknown. When the rail returns, the
+internal state of every region flop is first made unknown by an edge on its
+timing-check notifier, and then the forces are released. A flop whose reset
+is asserted at that moment reads 0 at once. Every other region flop and every
+SRAM word stays unknown until the design writes it. Combinational region cells
+are not forced and follow their inputs.
+
+Always-on state
+~~~~~~~~~~~~~~~
+
+Most always-on flops have no reset, and the kit's flops come out of time zero
+unknown whatever their inputs. Unknown values from the start would then flow
+through the data path and hide any that come from the region. Every always-on
+flop is therefore cleared through its internal reset net for 0.5 ns at time
+zero, and the always-on SRAMs are filled with zeros. After that, any unknown
+in the always-on domain comes from the region or from a port. Whether the
+resets alone bring the block to a known state is judged by the reset check
+below.
+
+Flop output delay
+~~~~~~~~~~~~~~~~~
+
+The kit's models have zero delay. A flop behind clock buffers or the region's
+clock gate therefore sees its clock edge a few delta cycles after a flop on
+the bare clock, and a simulator may let it capture data that the other flop
+launched on the same edge. To avoid this, ``prepare.py`` writes a copy of the
+standard-cell models into the build folder in which the buffer driving Q and
+Q_N of every flop and latch has a delay of 0.1 ns (``Q_DELAY``). The clock
+gate has no Q pin and keeps zero delay, as do all combinational cells, so
+clock edges still arrive everywhere in the same time step and every flop
+output changes 0.1 ns later.
+
+
+Sequence
+~~~~~~~~
+
+1. Both resets are held for 8 ``clk`` cycles and released (``hresetn`` at an
+   ``hclk`` edge, then ``rst_n``).
+2. The registers of ``registers.hex`` are written, initialization runs to
+   INIT_DONE, and CTRL is written with RUN and REGION_ON. The first power-up
+   completes before any sample is sent.
+3. The stimulus is sent back to back with the decoder always ready.
+4. LOOP_CYCLES is polled until it is non-zero, so the first data block has
+   reached pass 2 and the region holds live state. CTRL is then written with
+   RUN alone, and REGION_STATE is polled until it reads 0.
+5. 300 cycles later, CTRL is written with RUN and REGION_ON again, and
+   REGION_STATE is polled until it reads 2.
+6. The run ends 200 cycles after the first iterative block that follows a
+   symbol-by-symbol block has left the decoder port.
+
+The run stops 200 cycles after the first unknown value is seen, and after
+60,000 cycles in any case.
+
+Checks
+~~~~~~
+
+====================================  =====================================================================
+Item                                  Pass rule
+====================================  =====================================================================
+first iterative block after           every word of the first iterative block after a symbol-by-symbol
+power-up                              block equals its block of ``expected.hex``, all 18 bits
+rail cycled in mid-stream             one rail-off and two rail-on events (the first at configuration)
+region boundary unknown while off     the input of the ``sm_valid`` clamp is unknown at every ``clk`` edge
+                                      while the rail is off, which shows that the forces act
+power events                          IRQ_STATUS holds POWER_DOWN_DONE and POWER_UP_DONE, not ACK_FALL
+no unknown in always-on flops         every output of every flop outside ``u_it/`` is known at every
+                                      ``clk`` and ``hclk`` edge from the first ``clk`` edge on
+no unknown on an output port          every output port is known at every edge of its clock from the first
+                                      ``clk`` edge on
+every output block bit-exact          every block leaving the decoder port equals its block of
+                                      ``expected.hex`` or, with ``m_axis_tuser`` high,
+                                      ``expected_sbs.hex``
+====================================  =====================================================================
+
+The always-on check reduces the flop outputs in groups of 64 to one parity bit
+each, so that it costs little per clock edge, and names up to ten flops at the
+first edge that shows an unknown.
+
+Faults
+~~~~~~
+
+``+fault=NAME`` injects one fault, and ``make isolation-faults`` runs all of
+them and fails if any run passes.
+
+================  ==================================================================  ==============================
+Fault             Injection                                                           Result
+================  ==================================================================  ==============================
+``clamp``         from the power-down request on, the output of the ``sm_valid``      caught one cycle after the
+                  clamp follows its input                                             rail went off
+``late_release``  at the mid-stream power-up, the region stays forced unknown until   caught one cycle after the
+                  the clamps have been open for 20 cycles, as it would be without a   clamps opened
+                  working region reset
+``sample``        one sample bit is changed in every block from the second data       caught, 32 words of data
+                  block on                                                            block 2 wrong
+================  ==================================================================  ==============================
+
+On the synthesized netlist the clamp fault showed ``u_fft/sm_valid_q`` and
+eight soft-mean data flops of ``u_fft`` unknown, and the reset fault showed
+``u_eq/if_data_q`` unknown.
+
+Results
+~~~~~~~
+
+The run on the synthesized netlist (``NUM_COMPONENTS`` = 1) and on the routed
+netlist gave the same events, in ``clk`` cycles from time zero:
+
+==========================================  ==========  ===================================
+Event                                       Cycle       Note
+==========================================  ==========  ===================================
+rail on at configuration                    1,517
+clamps open                                 1,532       938 of 1,500 region flops unknown
+stream starts                               1,544
+power-down requested                        5,343
+data block 0 leaves, iterative              5,844       exact
+rail off                                    6,114
+data block 1 leaves, symbol-by-symbol       6,348       exact
+rail on                                     6,704
+clamps open                                 6,719       1,040 of 1,500 region flops unknown
+data block 2 leaves, iterative              9,287       exact
+==========================================  ==========  ===================================
+
+The region flops still unknown when the clamps open are those without a reset.
+None of them reached an always-on flop or a port. All seven items passed on
+both netlists. The region has 1,500 flops and 5 SRAMs, and 6,807 always-on
+flop outputs are checked.
+
+A run takes about 3 minutes on the synthesized netlist and about 6 minutes on
+the routed one, on one core, with another 20 seconds to prepare and compile.
+The same run in the team's simulator took 2.5 minutes on two threads and gave
+the same events and results. The routed netlist used here was a copy of
+``build/pnr/6_final.v`` with SCD and SCE of every scan flop tied low, because
+the flow did not yet stitch the chains and left those pins open, which makes
+every flop unknown. On that copy the run also passed with ``Q_DELAY=0``, so
+the loss of data behind a clock tree was not reproduced. The delay is kept as
+a guard, since it changes no result.
+
+Limits
+~~~~~~
+
+The run does not cover the following:
+
+- Timing. The netlist runs without SDF, so a glitch on a clamp at the edge of
+  ``iso_en_n`` and the delay of the clamp enable are not seen.
+- A lost rail (``pctl_ack`` falling while the region is on) and power cycles at
+  other offsets in a block. The testbench's ``ack_fall`` and ``power`` runs
+  cover them on the RTL.
+- Reset coverage of the always-on domain, because its state starts at zero.
+- Scan mode, in which the clamps are open. ``scan_mode`` and ``scan_en`` are
+  held low.
+- Unknown outputs of combinational region cells whose inputs all come from
+  the always-on side. Those reach only the clamps, which are closed while the
+  rail is off.
+
+
+Four-state reset check
+----------------------
+
+``tests/reset/reset_tb.sv`` starts the block with every register and memory
+unknown, holds ``rst_n`` and ``hresetn`` for 8 ``clk`` cycles with every
+input idle and known (``pctl_ack`` low, scan off), releases ``hresetn`` at an
+``hclk`` edge and ``rst_n`` 2 ns after a ``clk`` edge, and runs 64 more
+``clk`` cycles. The simulator runs in four states. The netlist runs with the
+kit's cell models without specify blocks.
+
+========================  =======  =============================================================
+Output                    Clock    Pass rule
+========================  =======  =============================================================
+``s_axis_tready``         clk      known at every ``clk`` edge from the eighth reset cycle on
+``m_axis_tvalid``         clk      as above
+``m_axis_tlast``          clk      as above
+``m_axis_tuser``          clk      as above
+``pctl_req``              clk      as above
+``hreadyout``             hclk     known at every ``hclk`` edge from the eighth ``clk`` cycle on
+``hresp``                 hclk     as above
+``irq``                   hclk     as above
+========================  =======  =============================================================
+
+A further item requires that a variable that is never assigned reads as
+unknown. It fails in a two-state simulator, in which the check would prove
+nothing.
+
+Data outputs (``m_axis_tdata``, ``hrdata``, ``scan_out``) are not judged, and
+inputs stay idle, so the check says nothing about states that traffic reaches.
+
+==========================================  ==============================================
+Design                                      Result
+==========================================  ==============================================
+RTL                                         9 passed
+synthesized netlist                         9 passed
+routed netlist ``6_final.v`` as written     fails on every ``clk`` output and ``irq``,
+                                            because SCD and SCE of the scan flops are open
+routed netlist with SCD and SCE tied low    9 passed
+RTL without the ``m_axis_tlast`` reset      fails on ``m_axis_tlast`` (``reset-check-fault``)
+==========================================  ==============================================
+
+A netlist synthesized before the output stage was changed to move its data
+registers only with a word failed on ``m_axis_tlast`` and ``m_axis_tuser``,
+which loaded an unknown buffer entry while idle. The RTL and later netlists
+pass. The check also fails in a two-state simulator, on its first item.
+
+
+Utilization and aspect ratio
+----------------------------
+
+``scripts/utilization.py`` reads a DEF and the LEF of the technology, cells
+and macros. The core is the bounding box of the rows. Utilization is the
+area of every placed cell and macro over the core area. Fill cells and other
+cells of LEF class CORE SPACER or CORE ANTENNACELL are left out, as in the
+floorplan check. The aspect ratio is core width over core height, and the
+die's ratio is printed beside it. The area of each domain is also given, with
+the region fence (``it_region``) as VDD_IT and the rest of the core as VDD,
+and cells assigned to a domain by the ``u_it/`` prefix.
+
+``--utilization LOW:HIGH`` and ``--aspect-ratio LOW:HIGH`` turn the figures
+into PASS or FAIL items. ``make utilization`` applies 0.45 to 0.54 and 1.28 to
+1.32 (``UTILIZATION_RANGE``, ``ASPECT_RATIO_RANGE``).
+
+===========================  ==============  ==============
+Figure                       Placed          Routed
+===========================  ==============  ==============
+core width                   2,340.96 um     2,340.96 um
+core height                  1,799.28 um     1,799.28 um
+aspect ratio (core)          1.301           1.301
+aspect ratio (die)           1.291           1.291
+cells                        76,151          78,774
+cell area                    1,147,958 um2   1,178,720 um2
+macro area                   862,186 um2     862,186 um2
+utilization                  0.477           0.485
+utilization in the fence     0.485           0.484
+utilization outside it       0.475           0.485
+===========================  ==============  ==============
+
+The routed layout stays below the outline's 52%. A range of 0.50 to 0.54 makes
+the check fail on the placed layout, which shows that the range acts.
+
+
+Clock skew and insertion delay
+------------------------------
+
+``scripts/clock_skew.tcl`` runs in OpenROAD. It reads the layout as DEF with
+the kit views that the flow uses, the Liberty of one corner (``CLOCK_CORNER``,
+``slow`` or ``fast``), the mode's constraints and, when given, the extracted
+parasitics (``CLOCK_SPEF``, by default the routed layout's file of that
+corner). Without parasitics, wires are estimated from the placement. Clocks
+are propagated.
+
+For each clock and domain the script lists the sinks (register and SRAM clock
+pins), their earliest, latest and mean arrival of a rising clock edge, and
+the spread between earliest and latest, and it names the two extreme sinks.
+It then prints the worst setup and hold skew between registers that are timed
+against each other, from the timing engine. It fails when no buffer or
+inverter drives a clock net, because the figures would then describe the bare
+net from the port, and when a sink has no arrival.
+
+On the routed layout with extracted parasitics the figures are as follows
+(times in ns).
+
+======  ======  =====  ========  ========  =========  ===========  ========  ========  ===========
+Clock   Domain  Sinks  Slow min  Slow max  Slow mean  Slow spread  Fast min  Fast max  Fast spread
+======  ======  =====  ========  ========  =========  ===========  ========  ========  ===========
+clk     VDD     6,463  1.596     1.734     1.660      0.138        0.664     0.704     0.040
+clk     VDD_IT  1,505  1.671     1.729     1.697      0.058        0.700     0.725     0.026
+hclk    VDD     353    0.540     0.556     0.547      0.016        0.226     0.232     0.006
+======  ======  =====  ========  ========  =========  ===========  ========  ========  ===========
+
+The worst setup skew of ``clk`` (1.228 ns at the slow corner, uncertainty
+included) lies between ``u_seq/u_power/gate_enable`` and the region's clock
+gate, whose clock pin sits near the root of the tree by design. The script
+fails on the placed layout, which has no tree.
