@@ -11,6 +11,7 @@ include tools/tools.mk
 include tools/flow.mk
 include tools/scan.mk
 include tools/route.mk
+include tools/handoff.mk
 include tools/equiv.mk
 include tools/checks.mk
 
@@ -47,6 +48,39 @@ early: $(PNR_DIR)/5_stitch.def
 ci: tools-check model signoff-quick place pnr-check stitch scan-sim equiv early
 
 test: ci
+
+# release: the level rebuilt to GDS, the whole sign-off run, then the project's own checks
+
+RELEASE_LAYOUT ?= synth place stitch finish $(if $(PNR_ECO_EDITS),eco)
+RELEASE_CHECKS ?= signoff-run scan-sim isolation reset-check
+RELEASE_NETLIST ?= $(PNR_DIR)/6_final.v
+SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
+SIGNOFF_RUN_ARGS ?=
+SIGNOFF_ACCEPT ?= PASS
+
+.PHONY: release-layout signoff-run
+
+release-layout:
+	$(MAKE) $(RELEASE_LAYOUT)
+
+# exit 0 with a verdict outside SIGNOFF_ACCEPT (OPEN or PARTIAL) still fails here
+signoff-run:
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "signoff run $(SIGNOFF_CONFIG), log in $(SIGNOFF_OUT).log"
+	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_RUN_ARGS) > $(SIGNOFF_OUT).log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|ERROR|SIGNOFF) ' $(SIGNOFF_OUT).log; \
+	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_OUT)/report.json 2>/dev/null); \
+	  echo "verdict $${verdict:-missing}, exit code $$status, accepted $(SIGNOFF_ACCEPT)"; \
+	  test $$status -eq 0 -a -n "$$verdict" && echo " $(SIGNOFF_ACCEPT) " | grep -q " $$verdict "
+
+signoff:
+	@$(MAKE) -q isolation reset-check > /dev/null 2>&1; test $$? -ne 2 \
+	  || { echo "signoff: no rule for isolation or reset-check; tools/checks.mk must be included"; exit 1; }
+	$(MAKE) release-layout
+	@failed=""; for target in $(RELEASE_CHECKS); do \
+	  $(MAKE) $$target ISOLATION_NETLIST=$(RELEASE_NETLIST) RESET_NETLIST=$(RELEASE_NETLIST) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff passed: $(RELEASE_CHECKS)"
 
 clean:
 	rm -rf build/*

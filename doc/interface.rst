@@ -49,11 +49,13 @@ pctl_ack          in    1      async                VDD_IT on and settled
 scan_en           in    1                           scan shift enable
 scan_mode         in    1                           scan mode
 scan_in           in    16                          scan chain inputs
-scan_out          out   16             0            scan chain outputs
+scan_out          out   16             none         scan chain outputs, defined only in scan mode
 ================  ====  =====  ======  ===========  ==============================================
 
 ``hrdata`` is driven from the register addressed by the last address phase,
-so during reset it shows the ID register.
+so during reset it shows the ID register. Each ``scan_out`` carries the last
+flop of its chain, so outside scan mode it follows that flop and has no
+defined value, not even in reset.
 
 
 Sample input

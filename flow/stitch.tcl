@@ -183,9 +183,25 @@ proc scan_link {flop load} {
   $load connect $net
 }
 
+# each scan input reaches its chain through a buffer beside the port
+proc port_buffer {port} {
+  set block [ord::get_db_block]
+  set name scan_in_port_[incr ::port_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  [$buffer findITerm A] connect [$port getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm X] connect $net
+  set pin [$port getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [$core xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+set port_count 0
 set number 0
 foreach chain $chains {
-  [[lindex $chain 0] findITerm SCD] connect [[$block findBTerm "scan_in\[$number\]"] getNet]
+  [[lindex $chain 0] findITerm SCD] connect [port_buffer [$block findBTerm "scan_in\[$number\]"]]
   for {set index 1} {$index < [llength $chain]} {incr index} {
     scan_link [lindex $chain [expr {$index - 1}]] [[lindex $chain $index] findITerm SCD]
   }

@@ -104,9 +104,3 @@ reason = "the table index is a 6-bit offset or 64 minus that offset, so it never
 module = "nopal_pulse_table"
 text = ["default: p0 <= 16'sd0;"]
 reason = "the folded bin is at most 128, the last case item, because bins above 128 read 256 minus the bin"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_in*"]
-modes = ["func", "func_off"]
-reason = "scan data enters a flop only while scan_en is high, which the functional modes hold low"
