@@ -32,9 +32,10 @@ add_pst_state func -pst nopal_states -state {ON ON GND}
 add_pst_state func_off -pst nopal_states -state {ON OFF GND}
 
 # isolation
-# the strategy is built in the RTL: 134 sg13g2_and2_1 clamps in u_iso (u_clamp_sm, u_clamp_if,
-# u_clamp_llr and u_clamp_busy) on the always-on side, enabled low by iso_en_n from u_seq,
-# so implementation tools must map it to those cells and insert none
+# the strategy is built in: 131 sg13g2_and2_1 clamps of the RTL in u_iso (u_clamp_sm, u_clamp_if,
+# u_clamp_llr and u_clamp_busy) and 3 on the region's scan outputs (u_iso/u_clamp_scan, added when
+# the chains are stitched), all on the always-on side, enabled low by iso_en_n from u_seq, so
+# implementation tools must map the strategy to those cells and insert none
 set_isolation iso_it_outputs -domain PD_IT -applies_to outputs \
   -clamp_value 0 -isolation_signal iso_en_n -isolation_sense low \
   -isolation_supply SS_TOP -location parent

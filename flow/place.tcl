@@ -8,11 +8,31 @@ set_dont_use $dont_use_cells
 set_timing_derate -early [expr {1.0 - $timing_derate}]
 set_timing_derate -late [expr {1.0 + $timing_derate}]
 
+# the clamps stay the cells that the power intent names, so repair may not resize them
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_iso/* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_and2_1"} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # port buffers
 # buffer_ports leaves out inputs that the case analysis holds, so scan_mode gets its buffer by hand;
 # scan_en gets its tree when the chains are stitched
 buffer_ports -inputs -outputs
 insert_buffer -net scan_mode -buffer_cell sg13g2_buf_2 -buffer_name scan_mode_port -net_name scan_mode_buffered
+
+# timing repair removes buffers that no slack needs, so the port buffers are held
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach pin [$net getITerms] {
+    if {[string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} {
+      [$pin getInst] setDoNotTouch 1
+    }
+  }
+}
 
 # global placement
 global_placement -timing_driven -density $place_density

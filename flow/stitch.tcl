@@ -195,6 +195,7 @@ proc port_buffer {port} {
   set core [$block getCoreArea]
   $buffer setLocation [$core xMin] [$pin yMin]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   return $net
 }
 
@@ -243,6 +244,8 @@ for {set number 0} {$number < $chain_count} {incr number} {
   set buffer [$driver getInst]
   set input [$buffer findITerm A]
   set tie [$input getNet]
+  # the port buffer is held against repair, and released here only to be rewired
+  $buffer setDoNotTouch 0
   $input disconnect
   remove_unloaded $tie
   lappend port_buffers $buffer
@@ -274,9 +277,11 @@ for {set number 0} {$number < $chain_count} {incr number} {
     $clamp_band addInst $clamp
     $buffer_input connect $clamped
     scan_link $last [$clamp findITerm A]
+    $clamp setDoNotTouch 1
   } else {
     scan_link $last $buffer_input
   }
+  [$buffer_input getInst] setDoNotTouch 1
 }
 puts "scan links buffered: $hop_count"
 
