@@ -193,18 +193,23 @@ Layer                      Direction   Width, pitch (um)   Nets
 =========================  ==========  ==================  =========================================
 Metal1 rails               horizontal  0.44, one row       VDD and VSS, in the region VDD_IT and VSS
 Metal5 macro straps        horizontal  2.0, 15             the supplies of each flat macro
-TopMetal1 straps           vertical    4.0, 80             VDD at 20 and VSS at 40, VDD_IT at 60 and
+TopMetal1 straps           vertical    8.0, 80             VDD at 20 and VSS at 40, VDD_IT at 60 and
                                                            80 in the region
-TopMetal1 upright straps   vertical    4.0, 40             VDD at 12 and VSS at 32 over each upright
+TopMetal1 upright straps   vertical    8.0, 40             VDD at 12 and VSS at 32 over each upright
                                                            macro
-TopMetal2 straps           horizontal  4.0, 80             VDD and VSS, in the region VDD_IT and VSS
+TopMetal2 straps           horizontal  14.0, 80            VDD at 20 and VSS at 40, in the region
+                                                           VDD_IT at 20 and VSS at 40
 =========================  ==========  ==================  =========================================
 
 Offsets give the centre line of a strap. Those of the core straps are
 measured from the core's lower-left corner, and those of the upright straps
 from the macro's west edge. Metal1 rails reach TopMetal1 by stacked vias.
 The Metal5 straps over each flat macro cross its vertical Metal4 supply
-stripes and join TopMetal1 above them.
+stripes and join TopMetal1 above them. Where a core strap ends by the halo
+of an upright macro, the grid generator can leave the via stack of the top
+row's rail with a TopMetal1 piece no larger than the via, which is below the
+layer's minimum width and feeds nothing. The grid stage removes such pieces
+with the vias and Metal5 beneath them, and keeps the rail.
 
 On an upright macro the Metal4 stripes run horizontally, parallel to Metal5,
 so they can only be reached from TopMetal1 by stacked vias. The core straps
@@ -238,8 +243,11 @@ their straps reach the macros along the boundary.
 
 The only supply pins are the taps, 10 um long pieces of TopMetal1 straps at
 the die edge. The south VDD taps use two always-on VDD straps that are carried
-over the region, where no other strap takes their place. Taps are chosen on
-straps at least 200 um long, nearest to equal spacing along the edge.
+over the region, where no other strap takes their place. The carried pieces,
+from the die edge to the boundary, and their pins are 24 um wide. Between the
+neighbouring VDD_IT and VSS straps, 40 um apart from centre to centre, this
+leaves 4 um to each. Taps are chosen on straps at least 200 um long, nearest to
+equal spacing along the edge.
 
 ======  =====  =====  ======================
 Net     Edge   Count  x of the straps (um)
@@ -252,6 +260,56 @@ VDD_IT  south  4      480.16, 960.16, 1440.16, 1920.16
 ======  =====  =====  ======================
 
 The grid stage ends with a connectivity check of every supply net.
+
+
+Grid sizing
+~~~~~~~~~~~
+
+At the workload's power (145 mW) the block draws about 100 mA from VDD, the
+SRAMs included, and 21 mA from VDD_IT. All of it returns through VSS. The
+static drop may reach 1.6% of 1.2 V (19.2 mV) on each net. The grid is sized
+for 1.2% (14.4 mV) so that a later netlist or workload has room.
+
+Each net is fed only at its four taps, so nearly all of the drop lies in the
+top metals. Almost half of the VDD current enters at each north tap, because
+the south taps reach the always-on grid only through the two carried straps.
+In the first grid, whose straps were 4 um wide on both layers, the first
+150 um of the strap below a north tap dropped 13 to 15 mV. A crossing of two
+such straps held four TopVia2 cuts (0.55 ohm). The table compares the first
+layout (netlist of 08:42) with the layout of run ir-1 on the same netlist, both
+at the per-instance power that sign-off found for the first layout.
+
+===================================  =============  =============
+Quantity                             4 um straps    Present grid
+===================================  =============  =============
+TopMetal1 strap (mohm per um)        5.3            2.6
+TopMetal2 strap (mohm per um)        3.6            1.0
+TopVia2 cuts at a crossing           4              28
+Current of a north VDD tap (mA)      40.5, 43.5     34.6, 36.4
+Current of a south VDD tap (mA)      7.8, 8.0       12.3, 12.8
+Worst drop VDD (mV)                  25.2           8.8
+Worst drop VSS (mV)                  20.8           8.8
+Worst drop VDD_IT (mV)               3.2            1.5
+===================================  =============  =============
+
+The TopMetal2 straps carry no vias to the rails, so they are as wide as the
+spacing allows. TopMetal2 lines wider than 5 um need 5 um of space over a
+parallel run of more than 50 um, and the VDD and VSS straps are 20 um apart
+from centre to centre, which gives 14 um with 6 um of space. The TopMetal1
+straps are limited by routing instead. Every Metal1 rail reaches them through
+a via stack as wide as the strap, and these stacks block the vertical tracks
+of Metal2 and Metal4 under every strap. At 8 um the VDD and VSS straps take
+20% of those tracks in the always-on part, against 10% at 4 um. Global
+routing then finds 13 edges over their adjusted capacity, against 3 at 4 um
+and 37 at 10 um, and the detailed route closes. On the first layout's
+placement, straps of 10 um lowered the worst drop only from 0.77% to 0.72%.
+The carried straps have no vias to the rails below them, so they are made as
+wide as the neighbouring region straps allow.
+
+Every strap stays below 30 um, the widest TopMetal1 or TopMetal2 line that
+needs no slits. The closest shapes of different nets on TopMetal1 are 2.12 um
+apart (1.64 um required), where a core VDD strap ends above a VDD_IT macro
+strap at the boundary, and on TopMetal2 they are 6 um apart.
 
 
 Scan

@@ -23,8 +23,8 @@ define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
   -offset $strap_offset -spacing [expr {$strap_spacing - $strap_width}] -nets {VDD VSS}
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
-  -offset $strap_offset -spacing [expr {$strap_spacing - $strap_width}] -nets {VDD VSS}
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $horizontal_strap_width -pitch $strap_pitch \
+  -offset $strap_offset -spacing [expr {$strap_spacing - $horizontal_strap_width}] -nets {VDD VSS}
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
@@ -36,8 +36,8 @@ add_pdn_stripe -grid region_grid -layer TopMetal1 -width $strap_width -pitch $st
 add_pdn_stripe -grid region_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
   -offset [expr {$strap_offset + 2 * $strap_spacing}] -spacing [expr {$strap_spacing - $strap_width}] \
   -nets {VDD_IT VDD_IT}
-add_pdn_stripe -grid region_grid -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
-  -offset $strap_offset -spacing [expr {$strap_spacing - $strap_width}] -nets {VDD_IT VSS}
+add_pdn_stripe -grid region_grid -layer TopMetal2 -width $horizontal_strap_width -pitch $strap_pitch \
+  -offset $strap_offset -spacing [expr {$strap_spacing - $horizontal_strap_width}] -nets {VDD_IT VSS}
 add_pdn_connect -grid region_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid region_grid -layers {TopMetal1 TopMetal2}
 
@@ -74,6 +74,33 @@ add_pdn_connect -grid region_macros -layers {Metal4 Metal5}
 add_pdn_connect -grid region_macros -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
+
+# strap remnants
+# where a core strap stops at the halo of an upright macro, pdngen can leave the top rail's via stack
+# under a TopMetal1 piece below the minimum width that joins nothing, so both go and the rail stays
+set top_layer [[ord::get_db_tech] findLayer TopMetal1]
+foreach net {VDD VSS VDD_IT} {
+  set remnants {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $top_layer && min([$box getDX], [$box getDY]) < [$top_layer getWidth]} {
+        lappend remnants [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach remnant $remnants {
+    lassign $remnant x_min y_min x_max y_max
+    foreach wire [[$block findNet $net] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box xMin] >= $x_min && [$box xMax] <= $x_max && [$box yMin] >= $y_min && [$box yMax] <= $y_max
+            && ([$box isVia] || [[$box getTechLayer] getName] ne "Metal1")} {
+          odb::dbSBox_destroy $box
+        }
+      }
+    }
+  }
+  puts "$net: [llength $remnants] strap remnants removed"
+}
 
 # TopMetal1 strap pieces of a net, keyed by their west edge
 proc strap_pieces {net} {
@@ -115,6 +142,8 @@ dict for {x pieces} [strap_pieces VSS] {
 # supply taps
 # the taps are the only supply pins. Chosen main straps (200 um or longer) run on to the die edge,
 # and the south VDD taps carry always-on straps over the region, which has no wire at their place.
+# Those carried pieces are drawn wider than a strap, because they alone join the south taps to the
+# always-on grid and would otherwise leave those taps almost idle.
 proc add_taps {net edge count} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -151,6 +180,12 @@ proc add_taps {net edge count} {
       }
     }
     lassign $best x_min x_max end
+    if {$edge eq "south" && $end > $region_top} {
+      set centre [expr {($x_min + $x_max) / 2}]
+      set half [expr {round($::carried_strap_width * [$block getDbUnitsPerMicron] / 2)}]
+      set x_min [expr {$centre - $half}]
+      set x_max [expr {$centre + $half}]
+    }
     set term [odb::dbBTerm_create [$block findNet $net] ${net}_${edge}_$tap]
     $term setSigType [[$block findNet $net] getSigType]
     $term setIoType INOUT

@@ -51,10 +51,12 @@ set pin_edge_halo 6.0
 
 # power grid
 set rail_width 0.44
-set strap_width 4.0
+set strap_width 8.0
+set horizontal_strap_width 14.0
 set strap_pitch 80.0
 set strap_offset 20.0
 set strap_spacing 20.0
+set carried_strap_width 24.0
 set macro_strap_width 2.0
 set macro_strap_pitch 15.0
 set upright_strap_pitch 40.0

@@ -25,6 +25,8 @@ place-2  2026-12-21  synth-2, fixed grid   placement       +0.415     0         
 synth-3  2026-12-21  netlist of 08:42      synthesis       -1.072     -388.6     not run  not run   not run  70,174  1,849,740
                      (110ab21)
 place-3  2026-12-21  synth-3, fixed grid   placement       +0.540     0          not run  0.098     not run  76,163  2,010,145
+ir-1     2026-12-21  synth-3, flow of      routed layout   +0.659     0          +0.058   0.098     0        80,208  not kept
+                     7d1bcb6, wider grid
 =======  ==========  ====================  ==============  =========  =========  =======  ========  =======  ======  =========
 
 Records
@@ -41,3 +43,5 @@ The runs that decided something have a record of their own:
   runs with the core width perturbed.
 - ``place-3.rst``: the layout stages on the netlist of 08:42, with timing,
   floorplan check and a trial global route.
+- ``ir-1.rst``: the static drop of VDD and VSS over the limit in the first
+  sign-off run, its cause at the taps and the wider straps that fix it.
