@@ -111,7 +111,7 @@ proc put_macro {path orient x y} {
 # hang under the boundary facing south
 set east [put_macro u_it/u_det/u_detin MX $x0 $y0]
 put_macro u_it/u_ic/u_smspec MX [expr {$east + $channel}] $y0
-set row_top [expr {$boundary - [lindex [footprint u_it/u_det/u_fwdmet R0] 1]}]
+set row_top [expr {$boundary - $domain_gap_rows * $row_height - [lindex [footprint u_it/u_det/u_fwdmet R0] 1]}]
 set east [put_macro u_it/u_det/u_fwdmet R0 $x0 $row_top]
 set east [put_macro u_it/u_det/u_smean R0 [expr {$east + $channel}] $row_top]
 set region_row_east [put_macro u_it/u_det/u_llr R0 [expr {$east + $channel}] $row_top]
@@ -140,7 +140,7 @@ put_macro u_fft/u_fftdl1 R0 [expr {$east + $channel}] $north_y
 # received spectrum upright in the north-east corner facing west
 put_macro u_eq/u_rxspec R270 [expr {$x1 - $upright_width}] [expr {$y1 - $upright_height}]
 
-cut_rows -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width 10.0
+cut_rows -halo_width_x $macro_well_halo -halo_width_y $macro_well_halo -row_min_width 10.0
 
 # soft blockages keep the placer out of channels between macros
 set macro_boxes {}

@@ -36,7 +36,7 @@ set scan_twins {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
-set growth_factor 1.20
+set growth_factor 1.08
 set placed_utilization_range_low 0.45
 set placed_utilization_range_high 0.54
 set core_margin 20.0
@@ -48,6 +48,11 @@ set east_window 260.0
 set gateway_min 400.0
 set clamp_band 150.0
 set pin_edge_halo 6.0
+# wells near a macro edge: the kit's DRC deck sees a macro's wells as a net of their own and
+# asks 3.2 um between nBuLay regions of different nets (NBL.c), so rows stop short of every
+# macro and the macros of the two supplies stand two rows apart at the region boundary
+set macro_well_halo 4.0
+set domain_gap_rows 2
 
 # power grid
 set rail_width 0.44

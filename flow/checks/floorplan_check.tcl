@@ -190,9 +190,11 @@ foreach macro $macros {
 verdict [expr {$supply_pins > 0 && [llength $bare] == 0}] macro_supply \
   "$supply_pins supply pins, [llength $bare] with stripes off the grid [lrange $bare 0 4]"
 
-# channels between macros and to the core edge: abutted (under one row) or at least the channel width
+# channels between macros and to the core edge: abutted (under one row) or at least the channel width;
+# macros of the two supplies stand back to back across the region boundary, with the supply gap between them
 set row [expr {round(3.78 * $dbu)}]
 set least [expr {round($channel * $dbu)}]
+set supply_gap [expr {($domain_gap_rows + 1) * $row}]
 set narrow {}
 foreach first $macros {
   set a [$first getBBox]
@@ -205,7 +207,11 @@ foreach first $macros {
     set gap_y [expr {[$b yMin] - [$a yMax]}]
     set facing_y [expr {min([$a yMax], [$b yMax]) > max([$a yMin], [$b yMin])}]
     set facing_x [expr {min([$a xMax], [$b xMax]) > max([$a xMin], [$b xMin])}]
+    set across [expr {[$a yMax] <= $boundary && [$b yMin] >= $boundary - $row}]
     foreach {gap facing} [list $gap_x $facing_y $gap_y $facing_x] {
+      if {$across && $gap == $gap_y && $gap < $supply_gap} {
+        continue
+      }
       if {$facing && $gap >= $row && $gap < $least} {
         lappend narrow "[hier_name $first]-[hier_name $second] [um $gap]"
       }
