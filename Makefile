@@ -38,7 +38,7 @@ bench:
 # sign-off groups that need only the sources, then the early checks on the placed design
 
 signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/quick
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/quick
 
 early: $(PNR_DIR)/5_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_stitch.def
