@@ -1,0 +1,98 @@
+# Nopal-FDE
+
+Nopal-FDE is the frequency-domain equalizer and iterative detector of an
+airborne telemetry modem for SOQPSK-TG, built as one flat block in IHP SG13G2
+at 133 MHz. It removes the cyclic prefix of each 128-symbol block, transforms
+the block with a shared 256-point engine, equalizes it per bin pair against a
+channel estimate made once per frame from a pilot block, and detects it in two
+passes of a max-log SISO detector with soft interference cancellation between
+them. The canceller and detector sit in a region on the switched rail VDD_IT;
+with that rail off the block sends the equalizer's symbol-by-symbol decisions.
+
+![Layout](doc/layout.png)
+
+The switched region is the band along the south edge. The SRAMs stand on the
+edges and along the region boundary, each with its pins towards its logic, and
+the free east part of the boundary is the gateway for the crossing buses.
+
+## Targets and results
+
+The block is **not signed off**. Figures below come from the commit named in
+each row's run; the runs are recorded in [runs/](runs/runs.rst).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| clk, slow corner with 5% OCV, setup | 7.5 ns | WNS +0.492 ns after routing | route-7 |
+| hold, fast corner | 0 ns | WNS +0.060 ns after routing | route-7 |
+| throughput | at most 2,400 cycles a block | 2,037 | bench `workload` |
+| loop turn | at most 1,100 cycles | 1,081 | bench `workload` |
+| cells, always-on and switched | about 22,000 and 11,000 | 58,495 and 11,667 (70,162) | synth-4 |
+| cell ceiling of the limits | 66,000, netlist up to 1.5 times | 70,162, passes the size check | synth-4 |
+| Laurent components | planned 2, accepted 1 to 3 | 1 built (2 gives 114,965 cells) | synth-4 |
+| outline | rectangle 1.3:1 at 52% | 1.299:1, 52.0% | route-7 |
+| static IR drop at the workload's power | 1.6% per rail | 0.53% VDD, 0.52% VSS, 0.08% VDD_IT | ir-1 |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 | route-7 |
+| supply taps | 2 VDD and 2 VSS north and south, 4 VDD_IT south | as specified | route-7 |
+| sign-off in func, func_off and shift | SIGNOFF PASS | see Status | signoff-2 |
+
+## Status
+
+RTL is frozen at commit `4eda78e`: every later change is in the layout flow,
+the constraints, the tests or the documents. The outline that 52% utilization
+gives at 1.3:1 is a die of 2,309.28 by 1,791.72 um (4,137,583 um2) around a
+core of 2,268.96 by 1,746.36 um (3,962,421 um2), with the switched region the
+south band of the core (route-7).
+
+Closed: the RTL is bit-exact against the reference model in every testbench
+run (twelve runs, RTL and both netlists); coverage is 99.4% of lines and
+98.9% of branches, and the mutant bars pass; the synthesized and placed
+netlists are proved equal to the RTL; the scan chains shift in simulation;
+the isolation run and the four-state reset check pass on the synthesized
+netlist; timing, electrical rules, crossings and the IR drop pass on the
+routed layout.
+
+Open: the whole sign-off of the current layout (signoff-2) and its DRC; the
+cell count, which is twice the specification's estimate (the engine and the
+estimator alone are 46,600 cells, against 16,800 planned); the isolation run
+on the routed netlist. Every open item stands in `signoff/pending` with its
+figure.
+
+## Building and testing
+
+`make test` runs what CI runs: the reference model's tests, the sign-off
+command's lock, design, bench, mutant and coverage checks, synthesis, the
+layout through placement and scan stitching, the floorplan check, the scan
+shift simulation, equivalence of the stitched netlist with the RTL, and the
+early sign-off of the stitched design. `.ci/run` installs what these need and
+calls `make test`.
+
+The flow needs the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow platform
+for IHP SG13G2 in `$FLOW_HOME`, Verilator, OpenROAD, KLayout, Icarus Verilog,
+and the sign-off command `signoff`, which judges every result and is not part
+of this repository. The synthesis, layout, simulation and equivalence tools,
+their versions and the step each one runs are listed in
+[tools/](tools/README.rst), which holds everything that names them.
+
+| Target | What it does |
+|---|---|
+| `make model` | reference model tests |
+| `make cases` | regenerates `tests/cases/` from the model |
+| `make unit` | unit testbenches |
+| `make bench` | every run of the top-level testbench |
+| `make synth counts` | synthesis, cells per unit and domain |
+| `make place stitch finish` | layout to the final database, netlist, SPEF and GDS |
+| `make pnr-check utilization clock-skew` | floorplan, utilization and clock checks |
+| `make scan-sim isolation reset-check` | scan shift, isolation and reset checks |
+| `make equiv early` | equivalence with the RTL, early sign-off |
+| `make handoff` | GDS, LEF, Liberty per power state and corner, netlist, SPEF, SDC, UPF |
+| `make signoff` | the whole level from a clean checkout, then the sign-off and own checks |
+
+## Documents
+
+- [Specification](doc/specification.rst), with the unit sections, floorplan,
+  scan and clocks
+- [Interface](doc/interface.rst): ports, registers, resets and the power
+  handshake
+- [Integration notes](doc/integration.rst)
+- [Design review](doc/design_review.rst)
+- [Testbench](doc/testbench.rst) and [own checks](doc/verification.rst)
