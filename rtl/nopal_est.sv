@@ -240,51 +240,12 @@ module nopal_est
     end
   end
 
-  // stage[n] marks x(n - 1), the stage after z0, z1
-  logic [20:0] stage;
-  logic        z0_valid;
-
-  assign z0_valid = stream_mode ? token[1] : token[5];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage <= 21'd0;
-    end else begin
-      stage <= {stage[19:0], z0_valid};
-    end
-  end
-
   // memory addresses
   logic [7:0] read_address;
   logic [7:0] stream_address;
-  logic [7:0] h_count;
-  logic [7:0] out_count;
-  logic       h_write;
-  logic       out_write;
 
   assign read_address = solving ? {issue_count[8:2], 1'b0} : {issue_count[8:2], issue_count[0]};
   assign stream_address = {bitrev7(stream_count[7:1]), stream_count[0]};
-  assign h_write = token[5] && !solving && !stream_mode;
-  assign out_write = stage[17] && !stream_mode;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      h_count <= 8'd0;
-      out_count <= 8'd0;
-    end else begin
-      if (solve_start || sweep_start) begin
-        h_count <= 8'd0;
-        out_count <= 8'd0;
-      end else begin
-        if (h_write) begin
-          h_count <= h_count + 8'd1;
-        end
-        if (out_write) begin
-          out_count <= out_count + 8'd1;
-        end
-      end
-    end
-  end
 
   // chest: H in 31:0, Rp in 63:32
   logic        chest_en;
@@ -293,14 +254,18 @@ module nopal_est
   logic [63:0] chest_wdata;
   logic [63:0] chest_wmask;
   logic [63:0] chest_rdata;
-  logic [31:0] h_word;
-  logic [31:0] out_word;
+  logic        h_write;
+  logic [7:0]  h_address;
+  logic [31:0] h_data;
+  logic        rp_write;
+  logic [7:0]  rp_address;
+  logic [31:0] rp_data;
 
   always_comb begin
     chest_en = 1'b0;
     chest_we = 1'b0;
     chest_addr = read_address;
-    chest_wdata = {out_word, h_word};
+    chest_wdata = {rp_data, h_data};
     chest_wmask = {64{1'b1}};
     if (streaming) begin
       chest_en = 1'b1;
@@ -310,12 +275,12 @@ module nopal_est
     end else if (h_write) begin
       chest_en = 1'b1;
       chest_we = 1'b1;
-      chest_addr = h_count;
+      chest_addr = h_address;
       chest_wmask = {{32{1'b0}}, {32{1'b1}}};
-    end else if (out_write && solving) begin
+    end else if (rp_write) begin
       chest_en = 1'b1;
       chest_we = 1'b1;
-      chest_addr = out_count;
+      chest_addr = rp_address;
       chest_wmask = {{32{1'b1}}, {32{1'b0}}};
     end
   end
@@ -376,47 +341,13 @@ module nopal_est
   assign y_rd_en = issue_read && !solving;
   assign y_rd_addr = read_address;
 
-  // H = Yp Rp; during init the parked pilot spectrum passes through at unity
-  logic signed [15:0] h_a_re;
-  logic signed [15:0] h_a_im;
-  logic signed [15:0] h_b_re;
-  logic signed [15:0] h_b_im;
-  logic signed [15:0] h_re;
-  logic signed [15:0] h_im;
-
-  assign h_a_re = solving ? weights_rdata[15:0] : y_rd_data[15:0];
-  assign h_a_im = solving ? weights_rdata[31:16] : y_rd_data[31:16];
-  assign h_b_re = solving ? UNITY : chest_rdata[47:32];
-  assign h_b_im = solving ? 16'sd0 : chest_rdata[63:48];
-
-  nopal_cmul #(
-    .A_WIDTH   (16),
-    .B_WIDTH   (16),
-    .OUT_WIDTH (16),
-    .SHIFT     (7)
-  ) u_h_mul (
-    .clk  (clk),
-    .a_re (h_a_re),
-    .a_im (h_a_im),
-    .b_re (h_b_re),
-    .b_im (h_b_im),
-    .p_re (h_re),
-    .p_im (h_im)
-  );
-
-  always_ff @(posedge clk) begin
-    h_word <= {h_im, h_re};
-  end
-
   // pulse table, registered inside
   logic [7:0]         table_count;
   logic [7:0]         table_bin;
   logic               table_request;
   logic signed [15:0] pulse0;
   logic signed [15:0] pulse1;
-  logic signed [15:0] pulse_q;
 
-  assign table_request = stream_mode ? token[0] : token[4];
   assign table_bin = stream_mode ? {table_count[0], table_count[7:1]} : {table_count[0], bitrev7(table_count[7:1])};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -438,41 +369,6 @@ module nopal_est
     .p1  (pulse1)
   );
 
-  assign pulse_q = pulse0;
-
-  // X or G = P Z, two half products then 2^14 down
-  logic signed [15:0] z_re;
-  logic signed [15:0] z_im;
-  logic signed [23:0] pz_re_high;
-  logic signed [24:0] pz_re_low;
-  logic signed [23:0] pz_im_high;
-  logic signed [24:0] pz_im_low;
-
-  assign z_re = stream_mode ? chest_rdata[15:0] : h_word[15:0];
-  assign z_im = stream_mode ? chest_rdata[31:16] : h_word[31:16];
-
-  always_ff @(posedge clk) begin
-    pz_re_high <= pulse_q * $signed(z_re[15:8]);
-    pz_re_low <= pulse_q * $signed({1'b0, z_re[7:0]});
-    pz_im_high <= pulse_q * $signed(z_im[15:8]);
-    pz_im_low <= pulse_q * $signed({1'b0, z_im[7:0]});
-  end
-
-  logic signed [31:0] pz_re;
-  logic signed [31:0] pz_im;
-  logic signed [17:0] pz_re_kept;
-  logic signed [17:0] pz_im_kept;
-  logic signed [15:0] x_re;
-  logic signed [15:0] x_im;
-
-  assign pz_re = (32'(pz_re_high) <<< 8) + 32'(pz_re_low) + 32'sd8192;
-  assign pz_im = (32'(pz_im_high) <<< 8) + 32'(pz_im_low) + 32'sd8192;
-  assign pz_re_kept = pz_re[31:14];
-  assign pz_im_kept = pz_im[31:14];
-
-  logic signed [15:0] x1_re;
-  logic signed [15:0] x1_im;
-
   function automatic logic signed [15:0] saturate16(input logic signed [17:0] value);
     if (value > 18'sd32767) begin
       return 16'sh7fff;
@@ -493,202 +389,6 @@ module nopal_est
     return value[13:0];
   endfunction
 
-  // channel bus gateway register
-  logic stream_first;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ch_valid <= 1'b0;
-      ch_first <= 1'b0;
-      ch_data <= 56'd0;
-      stream_first <= 1'b0;
-    end else begin
-      ch_valid <= stream_mode && stage[1];
-      ch_first <= stream_mode && stage[1] && !stream_first;
-      if (chan_start) begin
-        stream_first <= 1'b0;
-      end else if (stream_mode && stage[1]) begin
-        stream_first <= 1'b1;
-      end
-      if (stream_mode && stage[1]) begin
-        ch_data <= {saturate14(x1_im), saturate14(x1_re), saturate14(x_im), saturate14(x_re)};
-      end
-    end
-  end
-
-  // pair slots hold X or G until the reciprocal is back
-  logic [7:0]         slot_in_count;
-  logic [7:0]         slot_w_count;
-  logic [7:0]         slot_mu_count;
-  logic signed [15:0] slot_re [4][2];
-  logic signed [16:0] slot_nim [4][2];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot_in_count <= 8'd0;
-      slot_w_count <= 8'd0;
-      slot_mu_count <= 8'd0;
-    end else if (solve_start || sweep_start) begin
-      slot_in_count <= 8'd0;
-      slot_w_count <= 8'd0;
-      slot_mu_count <= 8'd0;
-    end else begin
-      if (stage[1] && !stream_mode) begin
-        slot_in_count <= slot_in_count + 8'd1;
-      end
-      if (stage[13] && !stream_mode) begin
-        slot_w_count <= slot_w_count + 8'd1;
-      end
-      if (out_write) begin
-        slot_mu_count <= slot_mu_count + 8'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stage[1] && !stream_mode) begin
-      slot_re[slot_in_count[2:1]][slot_in_count[0]] <= x_re;
-      slot_nim[slot_in_count[2:1]][slot_in_count[0]] <= -17'(x_im);
-    end
-  end
-
-  // |X|^2 from half products
-  logic signed [23:0] square_re_high;
-  logic signed [24:0] square_re_low;
-  logic signed [23:0] square_im_high;
-  logic signed [24:0] square_im_low;
-  logic [30:0]        square_re;
-  logic [30:0]        square_im;
-  logic [31:0]        power;
-
-  logic signed [15:0] square_in_re;
-  logic signed [15:0] square_in_im;
-
-  always_ff @(posedge clk) begin
-    square_re_high <= square_in_re * $signed(square_in_re[15:8]);
-    square_re_low <= square_in_re * $signed({1'b0, square_in_re[7:0]});
-    square_im_high <= square_in_im * $signed(square_in_im[15:8]);
-    square_im_low <= square_in_im * $signed({1'b0, square_in_im[7:0]});
-    square_re <= 31'((32'(square_re_high) <<< 8) + 32'(square_re_low));
-    square_im <= 31'((32'(square_im_high) <<< 8) + 32'(square_im_low));
-    power <= 32'(square_re) + 32'(square_im);
-  end
-
-  // denominator: |X|^2 + delta per bin in init, pair sum + sigma^2 in a sweep
-  logic [26:0] config_value;
-  logic [15:0] config_word;
-  logic [31:0] pair_base;
-  logic [32:0] denominator_sum;
-  logic [31:0] denominator;
-  logic        power_second;
-
-  assign config_word = solving ? cfg_delta : cfg_sigma2;
-  assign denominator_sum = 33'(power) + 33'(pair_base);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      power_second <= 1'b0;
-    end else if (solve_start || sweep_start) begin
-      power_second <= 1'b0;
-    end else if (stage[4]) begin
-      power_second <= !power_second;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    config_value <= 27'(config_word[11:0]) << config_word[15:12];
-    if (solving) begin
-      pair_base <= 32'(config_value);
-    end else if (stage[4] && !power_second) begin
-      pair_base <= power + 32'(config_value);
-    end
-    if (denominator_sum[32]) begin
-      denominator <= 32'hffff_ffff;
-    end else begin
-      denominator <= denominator_sum[31:0];
-    end
-  end
-
-  logic [15:0] recip;
-  logic [4:0]  recip_shift;
-  logic [15:0] recip_q;
-  logic [4:0]  recip_shift_q;
-
-  logic [31:0] recip_value;
-
-  nopal_est_recip u_recip (
-    .clk      (clk),
-    .value    (recip_value),
-    .mantissa (recip),
-    .shift    (recip_shift)
-  );
-
-  always_ff @(posedge clk) begin
-    recip_q <= recip;
-    recip_shift_q <= recip_shift;
-  end
-
-  // conj(X) times the reciprocal; a sweep's first bin waits for its pair's reciprocal
-  logic               use_direct;
-  logic [15:0]        scale;
-  logic [4:0]         scale_shift;
-  logic signed [15:0] w_x_re;
-  logic signed [16:0] w_x_nim;
-
-  assign use_direct = !solving && !slot_w_count[0];
-  assign scale_shift = use_direct ? recip_shift : recip_shift_q;
-
-  logic signed [24:0] scaled_re_high;
-  logic signed [24:0] scaled_re_low;
-  logic signed [25:0] scaled_im_high;
-  logic signed [25:0] scaled_im_low;
-  logic signed [6:0]  amount_1;
-
-  always_ff @(posedge clk) begin
-    scaled_re_high <= w_x_re * $signed({1'b0, scale[15:8]});
-    scaled_re_low <= w_x_re * $signed({1'b0, scale[7:0]});
-    scaled_im_high <= w_x_nim * $signed({1'b0, scale[15:8]});
-    scaled_im_low <= w_x_nim * $signed({1'b0, scale[7:0]});
-    amount_1 <= (solving ? RP_BASE : W_BASE) - $signed({2'b00, scale_shift});
-  end
-
-  logic signed [33:0] scaled_re;
-  logic signed [33:0] scaled_im;
-  logic signed [6:0]  amount_2;
-
-  always_ff @(posedge clk) begin
-    scaled_re <= (34'(scaled_re_high) <<< 8) + 34'(scaled_re_low);
-    scaled_im <= (34'(scaled_im_high) <<< 8) + 34'(scaled_im_low);
-    amount_2 <= amount_1;
-  end
-
-  // shift by base - k, keeping one bit for rounding; a non-positive shift always saturates
-  function automatic logic signed [33:0] align(input logic signed [33:0] value, input logic signed [6:0] amount);
-    if (amount >= 7'sd1) begin
-      return value >>> (amount - 7'sd1);
-    end
-    if (value == 34'sd0) begin
-      return 34'sd0;
-    end
-    return value[33] ? -34'sd1048576 : 34'sd1048576;
-  endfunction
-
-  logic signed [33:0] aligned_re;
-  logic signed [33:0] aligned_im;
-
-  always_ff @(posedge clk) begin
-    aligned_re <= align(scaled_re, amount_2);
-    aligned_im <= align(scaled_im, amount_2);
-  end
-
-  logic signed [33:0] rounded_re;
-  logic signed [33:0] rounded_im;
-  logic signed [15:0] out_re;
-  logic signed [15:0] out_im;
-
-  assign rounded_re = (aligned_re + 34'sd1) >>> 1;
-  assign rounded_im = (aligned_im + 34'sd1) >>> 1;
-
   function automatic logic signed [15:0] saturate_wide(input logic signed [33:0] value);
     if (value > 34'sd32767) begin
       return 16'sh7fff;
@@ -699,43 +399,58 @@ module nopal_est
     return value[15:0];
   endfunction
 
-  always_ff @(posedge clk) begin
-    out_re <= saturate_wide(rounded_re);
-    out_im <= saturate_wide(rounded_im);
+  // channel bus gateway register
+  logic               channel_valid;
+  logic signed [15:0] x_re;
+  logic signed [15:0] x_im;
+  logic signed [15:0] x1_re;
+  logic signed [15:0] x1_im;
+  logic               stream_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ch_valid <= 1'b0;
+      ch_first <= 1'b0;
+      ch_data <= 56'd0;
+      stream_first <= 1'b0;
+    end else begin
+      ch_valid <= channel_valid;
+      ch_first <= channel_valid && !stream_first;
+      if (chan_start) begin
+        stream_first <= 1'b0;
+      end else if (channel_valid) begin
+        stream_first <= 1'b1;
+      end
+      if (channel_valid) begin
+        ch_data <= {saturate14(x1_im), saturate14(x1_re), saturate14(x_im), saturate14(x_re)};
+      end
+    end
   end
 
-  assign out_word = {out_im, out_re};
+  // init_done rises with the last Rp write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_done <= 1'b0;
+      init_done_ev <= 1'b0;
+    end else begin
+      init_done_ev <= 1'b0;
+      if (init_start) begin
+        init_done <= 1'b0;
+      end else if (rp_write && rp_address == 8'd255) begin
+        init_done <= 1'b1;
+        init_done_ev <= 1'b1;
+      end
+    end
+  end
 
   // mu = sum of Re(W G) >> 10, rounded by 2^7 at the end
-  logic signed [15:0] mu_g_re;
-  logic signed [16:0] mu_g_nim;
-  logic signed [23:0] mu_re_high;
-  logic signed [24:0] mu_re_low;
-  logic signed [24:0] mu_im_high;
-  logic signed [24:0] mu_im_low;
-  logic signed [31:0] mu_re;
-  logic signed [32:0] mu_im;
   logic signed [22:0] mu_term;
   logic signed [30:0] mu_sum;
-
-  logic signed [15:0] mu_w_re;
-  logic signed [15:0] mu_w_im;
-
-  always_ff @(posedge clk) begin
-    mu_re_high <= mu_w_re * $signed(mu_g_re[15:8]);
-    mu_re_low <= mu_w_re * $signed({1'b0, mu_g_re[7:0]});
-    mu_im_high <= mu_w_im * $signed(mu_g_nim[16:8]);
-    mu_im_low <= mu_w_im * $signed({1'b0, mu_g_nim[7:0]});
-    mu_re <= (32'(mu_re_high) <<< 8) + 32'(mu_re_low);
-    mu_im <= (33'(mu_im_high) <<< 8) + 33'(mu_im_low);
-    mu_term <= 23'((34'(mu_re) + 34'(mu_im)) >>> 10);
-  end
-
-  logic [8:0] mu_count;
-  logic       mu_last;
-  logic       mu_add;
-  logic       mu_add_second;
   logic signed [30:0] mu_rounded;
+  logic [8:0]         mu_count;
+  logic               mu_last;
+  logic               mu_add;
+  logic               mu_add_second;
 
   assign mu_rounded = (mu_sum + 31'sd64) >>> 7;
 
@@ -746,12 +461,9 @@ module nopal_est
       mu_last <= 1'b0;
       mu0 <= 16'd0;
       sweep_done <= 1'b0;
-      init_done <= 1'b0;
-      init_done_ev <= 1'b0;
     end else begin
       mu_last <= 1'b0;
       sweep_done <= 1'b0;
-      init_done_ev <= 1'b0;
       if (sweep_start) begin
         mu_sum <= 31'sd0;
         mu_count <= 9'd0;
@@ -772,45 +484,661 @@ module nopal_est
           mu0 <= mu_rounded[15:0];
         end
       end
-      if (init_start) begin
-        init_done <= 1'b0;
-      end else if (out_write && solving && out_count == 8'd255) begin
-        init_done <= 1'b1;
-        init_done_ev <= 1'b1;
-      end
     end
   end
 
   if (NUM_COMPONENTS == 1) begin : g_one
 
+    // every product of a bin is taken in two halves, so each multiplier below
+    // is busy in all four cycles of a pair
     assign before_bit = 1'b0;
     assign capture_even = 32'd0;
-
-    always_ff @(posedge clk) begin
-      x_re <= saturate16(pz_re_kept);
-      x_im <= saturate16(pz_im_kept);
-    end
-
+    assign table_request = stream_mode ? token[0] : token[5];
     assign x1_re = 16'sd0;
     assign x1_im = 16'sd0;
-    assign square_in_re = x_re;
-    assign square_in_im = x_im;
-    assign recip_value = denominator;
-    assign scale = use_direct ? recip : recip_q;
-    assign w_x_re = slot_re[slot_w_count[2:1]][slot_w_count[0]];
-    assign w_x_nim = slot_nim[slot_w_count[2:1]][slot_w_count[0]];
-    assign weight_write = out_write && !solving;
-    assign weight_address = out_count;
-    assign weight_data = {32'd0, out_word};
-    assign mu_w_re = out_re;
-    assign mu_w_im = out_im;
-    assign mu_g_re = slot_re[slot_mu_count[2:1]][slot_mu_count[0]];
-    assign mu_g_nim = slot_nim[slot_mu_count[2:1]][slot_mu_count[0]];
-    assign mu_add = stage[20] && !solving && !stream_mode;
-    assign mu_add_second = 1'b0;
     assign mu1 = 16'd0;
+    assign mu_add_second = 1'b0;
+
+    // due[n] is set n cycles after the read of bin f' of a pair
+    logic        pair_read;
+    logic [28:1] due;
+
+    assign pair_read = running && issue_count[1:0] == 2'd0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        due <= '0;
+      end else if (solve_start || sweep_start) begin
+        due <= '0;
+      end else begin
+        due <= {due[27:1], pair_read};
+      end
+    end
+
+    // H operands: Y and R of bin f' in one cycle, those of f'+128 held for two
+    logic [31:0]        raw_y;
+    logic [31:0]        raw_r;
+    logic [31:0]        held_y;
+    logic [31:0]        held_r;
+    logic [31:0]        load_y;
+    logic [31:0]        load_r;
+    logic signed [15:0] hu_y_re;
+    logic signed [15:0] hu_y_im;
+    logic signed [16:0] hu_r0;
+    logic signed [16:0] hu_r1;
+
+    assign raw_y = solving ? weights_rdata[31:0] : y_rd_data;
+    assign raw_r = solving ? {16'd0, UNITY} : chest_rdata[63:32];
+    assign load_y = due[4] ? held_y : raw_y;
+    assign load_r = due[4] ? held_r : raw_r;
+
+    always_ff @(posedge clk) begin
+      if (due[3]) begin
+        held_y <= raw_y;
+        held_r <= raw_r;
+      end
+    end
+
+    // real part from (R_re, -R_im), then the imaginary part from the swapped (R_im, R_re)
+    always_ff @(posedge clk) begin
+      if (due[2] || due[4]) begin
+        hu_y_re <= load_y[15:0];
+        hu_y_im <= load_y[31:16];
+        hu_r0 <= 17'($signed(load_r[15:0]));
+        hu_r1 <= -17'($signed(load_r[31:16]));
+      end else begin
+        hu_r0 <= -hu_r1;
+        hu_r1 <= hu_r0;
+      end
+    end
+
+    logic signed [25:0] hu_high;
+    logic signed [25:0] hu_low;
+    logic signed [33:0] hu_sum;
+    logic signed [15:0] h_next;
+    logic signed [15:0] h_part;
+    logic signed [15:0] h_real;
+
+    always_ff @(posedge clk) begin
+      hu_high <= hu_y_re * $signed(hu_r0[16:8]) + hu_y_im * $signed(hu_r1[16:8]);
+      hu_low <= hu_y_re * $signed({1'b0, hu_r0[7:0]}) + hu_y_im * $signed({1'b0, hu_r1[7:0]});
+    end
+
+    assign hu_sum = (34'(hu_high) <<< 8) + 34'(hu_low) + 34'sd64;
+    assign h_next = saturate_wide(hu_sum >>> 7);
+
+    always_ff @(posedge clk) begin
+      h_part <= h_next;
+      if (due[5]) begin
+        h_real <= h_part;
+      end
+    end
+
+    // P H for both bins, then |G|^2 for both; the stream feeds H from chest
+    logic [31:0]        g_select;
+    logic [31:0]        h_second;
+    logic               squaring;
+    logic [31:0]        gu_b;
+    logic signed [15:0] gu_a_re;
+    logic signed [15:0] gu_a_im;
+
+    assign gu_b = stream_mode ? chest_rdata[31:0] : g_select;
+    assign gu_a_re = squaring ? g_select[15:0] : pulse0;
+    assign gu_a_im = squaring ? g_select[31:16] : pulse0;
+
+    logic signed [23:0] gu_re_high;
+    logic signed [24:0] gu_re_low;
+    logic signed [23:0] gu_im_high;
+    logic signed [24:0] gu_im_low;
+
+    always_ff @(posedge clk) begin
+      gu_re_high <= gu_a_re * $signed(gu_b[15:8]);
+      gu_re_low <= gu_a_re * $signed({1'b0, gu_b[7:0]});
+      gu_im_high <= gu_a_im * $signed(gu_b[31:24]);
+      gu_im_low <= gu_a_im * $signed({1'b0, gu_b[23:16]});
+    end
+
+    logic signed [31:0] gu_re;
+    logic signed [31:0] gu_im;
+    logic signed [31:0] gu_re_rounded;
+    logic signed [31:0] gu_im_rounded;
+    logic signed [15:0] g_re_next;
+    logic signed [15:0] g_im_next;
+
+    assign gu_re = (32'(gu_re_high) <<< 8) + 32'(gu_re_low);
+    assign gu_im = (32'(gu_im_high) <<< 8) + 32'(gu_im_low);
+    assign gu_re_rounded = gu_re + 32'sd8192;
+    assign gu_im_rounded = gu_im + 32'sd8192;
+    assign g_re_next = saturate16(gu_re_rounded[31:14]);
+    assign g_im_next = saturate16(gu_im_rounded[31:14]);
+
+    always_ff @(posedge clk) begin
+      squaring <= due[8] || due[9];
+      if (due[6]) begin
+        g_select <= {h_part, h_real};
+      end else if (due[7]) begin
+        g_select <= {h_next, h_part};
+      end else begin
+        g_select <= {g_im_next, g_re_next};
+      end
+      if (due[8]) begin
+        h_second <= g_select;
+      end
+      if (stream_mode || due[8] || due[9]) begin
+        x_re <= g_re_next;
+        x_im <= g_im_next;
+      end
+    end
+
+    assign channel_valid = stream_mode && token[3];
+
+    // H of bin f' is written from the operand register, that of f'+128 two cycles after it
+    logic [6:0] h_pair;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        h_pair <= 7'd0;
+      end else if (sweep_start) begin
+        h_pair <= 7'd0;
+      end else if (due[10] && !solving) begin
+        h_pair <= h_pair + 7'd1;
+      end
+    end
+
+    assign h_write = (due[7] || due[10]) && !solving;
+    assign h_address = {h_pair, due[10]};
+    assign h_data = due[10] ? h_second : g_select;
+
+    // denominator: |X|^2 + delta per bin in init, pair sum + sigma^2 in a sweep
+    logic [26:0] config_value;
+    logic [15:0] config_word;
+    logic [31:0] power;
+    logic [31:0] denominator;
+    logic [32:0] denominator_sum;
+
+    assign config_word = solving ? cfg_delta : cfg_sigma2;
+    assign denominator_sum = 33'(power) + 33'(due[12] && !solving ? denominator : 32'(config_value));
+
+    always_ff @(posedge clk) begin
+      config_value <= 27'(config_word[11:0]) << config_word[15:12];
+      power <= 32'(gu_re) + 32'(gu_im);
+      if (denominator_sum[32]) begin
+        denominator <= 32'hffff_ffff;
+      end else begin
+        denominator <= denominator_sum[31:0];
+      end
+    end
+
+    logic [15:0] recip;
+    logic [4:0]  recip_shift;
+
+    nopal_est_recip u_recip (
+      .clk      (clk),
+      .value    (denominator),
+      .mantissa (recip),
+      .shift    (recip_shift)
+    );
+
+    // G parts in the order Re G(f'), -Im G(f'), Re G(f'+128), -Im G(f'+128), one a cycle
+    logic signed [15:0] g_stash;
+    logic signed [16:0] line_in;
+    logic signed [16:0] line [14];
+
+    assign line_in = due[10] || due[12] ? -17'(g_stash) : 17'(x_re);
+
+    always_ff @(posedge clk) begin
+      if (due[9] || due[11]) begin
+        g_stash <= x_im;
+      end
+      line[0] <= line_in;
+      for (int i = 1; i < 14; i++) begin
+        line[i] <= line[i - 1];
+      end
+    end
+
+    // conj(G) r 2^(k - base), one part a cycle; init takes r per bin, a sweep per pair
+    logic               direct;
+    logic               hold_recip;
+    logic [15:0]        recip_held;
+    logic [4:0]         shift_held;
+    logic [15:0]        scale;
+    logic [4:0]         scale_shift;
+    logic signed [16:0] wu_g;
+
+    assign direct = solving ? due[19] : due[20];
+    assign hold_recip = solving ? due[19] || due[20] : due[20];
+    assign scale = direct ? recip : recip_held;
+    assign scale_shift = direct ? recip_shift : shift_held;
+    assign wu_g = solving ? line[9] : line[10];
+
+    always_ff @(posedge clk) begin
+      if (hold_recip) begin
+        recip_held <= recip;
+        shift_held <= recip_shift;
+      end
+    end
+
+    logic signed [25:0] wu_high;
+    logic signed [25:0] wu_low;
+    logic signed [6:0]  amount;
+    logic signed [33:0] scaled;
+    logic [4:0]         shift;
+    logic               shift_positive;
+
+    always_ff @(posedge clk) begin
+      wu_high <= wu_g * $signed({1'b0, scale[15:8]});
+      wu_low <= wu_g * $signed({1'b0, scale[7:0]});
+      amount <= (solving ? RP_BASE : W_BASE) - $signed({2'b00, scale_shift});
+      scaled <= (34'(wu_high) <<< 8) + 34'(wu_low);
+      shift <= 5'(amount - 7'sd1);
+      shift_positive <= amount >= 7'sd1;
+    end
+
+    // shift by base - k keeping one bit for rounding; a non-positive shift saturates
+    // unless the product is zero; the range is checked before the rounding add, so that
+    // the add stays 17 bits wide
+    logic signed [33:0] aligned;
+    logic [16:0]        rounded;
+    logic               above;
+    logic               below;
+    logic signed [15:0] w_out;
+    logic signed [15:0] w_real;
+
+    always_comb begin
+      if (shift_positive) begin
+        aligned = scaled >>> shift;
+      end else if (scaled == 34'sd0) begin
+        aligned = 34'sd0;
+      end else begin
+        aligned = scaled[33] ? -34'sd1048576 : 34'sd1048576;
+      end
+    end
+
+    assign rounded = aligned[16:0] + 17'd1;
+    assign above = !aligned[33] && (|aligned[32:16] || &aligned[15:0]);
+    assign below = aligned[33] && (!(&aligned[32:17]) || !(aligned[16] || &aligned[15:0]));
+
+    always_ff @(posedge clk) begin
+      if (above) begin
+        w_out <= 16'sh7fff;
+      end else if (below) begin
+        w_out <= 16'sh8000;
+      end else begin
+        w_out <= rounded[16:1];
+      end
+    end
+
+    // Rp into chest in init, W0 into weights in a sweep
+    logic       part_real;
+    logic       write_first;
+    logic       write_second;
+    logic [6:0] write_pair;
+
+    assign part_real = solving ? due[22] || due[24] : due[23] || due[25];
+    assign write_first = solving ? due[23] : due[24];
+    assign write_second = solving ? due[25] : due[26];
+
+    always_ff @(posedge clk) begin
+      if (part_real) begin
+        w_real <= w_out;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_pair <= 7'd0;
+      end else if (solve_start || sweep_start) begin
+        write_pair <= 7'd0;
+      end else if (write_second) begin
+        write_pair <= write_pair + 7'd1;
+      end
+    end
+
+    assign rp_write = solving && (write_first || write_second);
+    assign rp_address = {write_pair, write_second};
+    assign rp_data = {w_out, w_real};
+    assign weight_write = !solving && (write_first || write_second);
+    assign weight_address = {write_pair, write_second};
+    assign weight_data = {32'd0, w_out, w_real};
+
+    // mu terms: each W part times its own G part as it leaves the scaling
+    logic signed [24:0] mu_high;
+    logic signed [24:0] mu_low;
+    logic signed [32:0] mu_product;
+    logic signed [32:0] mu_real;
+
+    always_ff @(posedge clk) begin
+      mu_high <= w_out * $signed(line[13][16:8]);
+      mu_low <= w_out * $signed({1'b0, line[13][7:0]});
+    end
+
+    assign mu_product = (33'(mu_high) <<< 8) + 33'(mu_low);
+
+    always_ff @(posedge clk) begin
+      if (due[24] || due[26]) begin
+        mu_real <= mu_product;
+      end
+      mu_term <= 23'((34'(mu_real) + 34'(mu_product)) >>> 10);
+    end
+
+    assign mu_add = (due[26] || due[28]) && !solving;
 
   end else begin : g_two
+    // stage[n] marks x(n - 1), the stage after z0, z1
+    logic [20:0] stage;
+    logic        z0_valid;
+
+    assign z0_valid = stream_mode ? token[1] : token[5];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage <= 21'd0;
+      end else begin
+        stage <= {stage[19:0], z0_valid};
+      end
+    end
+
+    logic [31:0] h_word;
+    logic [31:0] out_word;
+    logic [7:0]  h_count;
+    logic [7:0]  out_count;
+    logic        out_write;
+
+    assign h_write = token[5] && !solving && !stream_mode;
+    assign out_write = stage[17] && !stream_mode;
+    assign h_address = h_count;
+    assign h_data = h_word;
+    assign rp_write = out_write && solving;
+    assign rp_address = out_count;
+    assign rp_data = out_word;
+    assign table_request = stream_mode ? token[0] : token[4];
+    assign channel_valid = stream_mode && stage[1];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        h_count <= 8'd0;
+        out_count <= 8'd0;
+      end else begin
+        if (solve_start || sweep_start) begin
+          h_count <= 8'd0;
+          out_count <= 8'd0;
+        end else begin
+          if (h_write) begin
+            h_count <= h_count + 8'd1;
+          end
+          if (out_write) begin
+            out_count <= out_count + 8'd1;
+          end
+        end
+      end
+    end
+
+    // H = Yp Rp; during init the parked pilot spectrum passes through at unity
+    logic signed [15:0] h_a_re;
+    logic signed [15:0] h_a_im;
+    logic signed [15:0] h_b_re;
+    logic signed [15:0] h_b_im;
+    logic signed [15:0] h_re;
+    logic signed [15:0] h_im;
+
+    assign h_a_re = solving ? weights_rdata[15:0] : y_rd_data[15:0];
+    assign h_a_im = solving ? weights_rdata[31:16] : y_rd_data[31:16];
+    assign h_b_re = solving ? UNITY : chest_rdata[47:32];
+    assign h_b_im = solving ? 16'sd0 : chest_rdata[63:48];
+
+    nopal_cmul #(
+      .A_WIDTH   (16),
+      .B_WIDTH   (16),
+      .OUT_WIDTH (16),
+      .SHIFT     (7)
+    ) u_h_mul (
+      .clk  (clk),
+      .a_re (h_a_re),
+      .a_im (h_a_im),
+      .b_re (h_b_re),
+      .b_im (h_b_im),
+      .p_re (h_re),
+      .p_im (h_im)
+    );
+
+    always_ff @(posedge clk) begin
+      h_word <= {h_im, h_re};
+    end
+
+    logic signed [15:0] pulse_q;
+
+    assign pulse_q = pulse0;
+
+    // X or G = P Z, two half products then 2^14 down
+    logic signed [15:0] z_re;
+    logic signed [15:0] z_im;
+    logic signed [23:0] pz_re_high;
+    logic signed [24:0] pz_re_low;
+    logic signed [23:0] pz_im_high;
+    logic signed [24:0] pz_im_low;
+
+    assign z_re = stream_mode ? chest_rdata[15:0] : h_word[15:0];
+    assign z_im = stream_mode ? chest_rdata[31:16] : h_word[31:16];
+
+    always_ff @(posedge clk) begin
+      pz_re_high <= pulse_q * $signed(z_re[15:8]);
+      pz_re_low <= pulse_q * $signed({1'b0, z_re[7:0]});
+      pz_im_high <= pulse_q * $signed(z_im[15:8]);
+      pz_im_low <= pulse_q * $signed({1'b0, z_im[7:0]});
+    end
+
+    logic signed [31:0] pz_re;
+    logic signed [31:0] pz_im;
+    logic signed [17:0] pz_re_kept;
+    logic signed [17:0] pz_im_kept;
+
+    assign pz_re = (32'(pz_re_high) <<< 8) + 32'(pz_re_low) + 32'sd8192;
+    assign pz_im = (32'(pz_im_high) <<< 8) + 32'(pz_im_low) + 32'sd8192;
+    assign pz_re_kept = pz_re[31:14];
+    assign pz_im_kept = pz_im[31:14];
+
+    // pair slots hold X or G until the reciprocal is back
+    logic [7:0]         slot_in_count;
+    logic [7:0]         slot_w_count;
+    logic [7:0]         slot_mu_count;
+    logic signed [15:0] slot_re [4][2];
+    logic signed [16:0] slot_nim [4][2];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_in_count <= 8'd0;
+        slot_w_count <= 8'd0;
+        slot_mu_count <= 8'd0;
+      end else if (solve_start || sweep_start) begin
+        slot_in_count <= 8'd0;
+        slot_w_count <= 8'd0;
+        slot_mu_count <= 8'd0;
+      end else begin
+        if (stage[1] && !stream_mode) begin
+          slot_in_count <= slot_in_count + 8'd1;
+        end
+        if (stage[13] && !stream_mode) begin
+          slot_w_count <= slot_w_count + 8'd1;
+        end
+        if (out_write) begin
+          slot_mu_count <= slot_mu_count + 8'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (stage[1] && !stream_mode) begin
+        slot_re[slot_in_count[2:1]][slot_in_count[0]] <= x_re;
+        slot_nim[slot_in_count[2:1]][slot_in_count[0]] <= -17'(x_im);
+      end
+    end
+
+    // |X|^2 from half products
+    logic signed [23:0] square_re_high;
+    logic signed [24:0] square_re_low;
+    logic signed [23:0] square_im_high;
+    logic signed [24:0] square_im_low;
+    logic [30:0]        square_re;
+    logic [30:0]        square_im;
+    logic [31:0]        power;
+
+    logic signed [15:0] square_in_re;
+    logic signed [15:0] square_in_im;
+
+    always_ff @(posedge clk) begin
+      square_re_high <= square_in_re * $signed(square_in_re[15:8]);
+      square_re_low <= square_in_re * $signed({1'b0, square_in_re[7:0]});
+      square_im_high <= square_in_im * $signed(square_in_im[15:8]);
+      square_im_low <= square_in_im * $signed({1'b0, square_in_im[7:0]});
+      square_re <= 31'((32'(square_re_high) <<< 8) + 32'(square_re_low));
+      square_im <= 31'((32'(square_im_high) <<< 8) + 32'(square_im_low));
+      power <= 32'(square_re) + 32'(square_im);
+    end
+
+    // denominator: |X|^2 + delta per bin in init, pair sum + sigma^2 in a sweep
+    logic [26:0] config_value;
+    logic [15:0] config_word;
+    logic [31:0] pair_base;
+    logic [32:0] denominator_sum;
+    logic [31:0] denominator;
+    logic        power_second;
+
+    assign config_word = solving ? cfg_delta : cfg_sigma2;
+    assign denominator_sum = 33'(power) + 33'(pair_base);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        power_second <= 1'b0;
+      end else if (solve_start || sweep_start) begin
+        power_second <= 1'b0;
+      end else if (stage[4]) begin
+        power_second <= !power_second;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      config_value <= 27'(config_word[11:0]) << config_word[15:12];
+      if (solving) begin
+        pair_base <= 32'(config_value);
+      end else if (stage[4] && !power_second) begin
+        pair_base <= power + 32'(config_value);
+      end
+      if (denominator_sum[32]) begin
+        denominator <= 32'hffff_ffff;
+      end else begin
+        denominator <= denominator_sum[31:0];
+      end
+    end
+
+    logic [15:0] recip;
+    logic [4:0]  recip_shift;
+    logic [15:0] recip_q;
+    logic [4:0]  recip_shift_q;
+
+    logic [31:0] recip_value;
+
+    nopal_est_recip u_recip (
+      .clk      (clk),
+      .value    (recip_value),
+      .mantissa (recip),
+      .shift    (recip_shift)
+    );
+
+    always_ff @(posedge clk) begin
+      recip_q <= recip;
+      recip_shift_q <= recip_shift;
+    end
+
+    // conj(X) times the reciprocal; a sweep's first bin waits for its pair's reciprocal
+    logic               use_direct;
+    logic [15:0]        scale;
+    logic [4:0]         scale_shift;
+    logic signed [15:0] w_x_re;
+    logic signed [16:0] w_x_nim;
+
+    assign use_direct = !solving && !slot_w_count[0];
+    assign scale_shift = use_direct ? recip_shift : recip_shift_q;
+
+    logic signed [24:0] scaled_re_high;
+    logic signed [24:0] scaled_re_low;
+    logic signed [25:0] scaled_im_high;
+    logic signed [25:0] scaled_im_low;
+    logic signed [6:0]  amount_1;
+
+    always_ff @(posedge clk) begin
+      scaled_re_high <= w_x_re * $signed({1'b0, scale[15:8]});
+      scaled_re_low <= w_x_re * $signed({1'b0, scale[7:0]});
+      scaled_im_high <= w_x_nim * $signed({1'b0, scale[15:8]});
+      scaled_im_low <= w_x_nim * $signed({1'b0, scale[7:0]});
+      amount_1 <= (solving ? RP_BASE : W_BASE) - $signed({2'b00, scale_shift});
+    end
+
+    logic signed [33:0] scaled_re;
+    logic signed [33:0] scaled_im;
+    logic signed [6:0]  amount_2;
+
+    always_ff @(posedge clk) begin
+      scaled_re <= (34'(scaled_re_high) <<< 8) + 34'(scaled_re_low);
+      scaled_im <= (34'(scaled_im_high) <<< 8) + 34'(scaled_im_low);
+      amount_2 <= amount_1;
+    end
+
+    // shift by base - k, keeping one bit for rounding; a non-positive shift always saturates
+    function automatic logic signed [33:0] align(input logic signed [33:0] value, input logic signed [6:0] amount);
+      if (amount >= 7'sd1) begin
+        return value >>> (amount - 7'sd1);
+      end
+      if (value == 34'sd0) begin
+        return 34'sd0;
+      end
+      return value[33] ? -34'sd1048576 : 34'sd1048576;
+    endfunction
+
+    logic signed [33:0] aligned_re;
+    logic signed [33:0] aligned_im;
+
+    always_ff @(posedge clk) begin
+      aligned_re <= align(scaled_re, amount_2);
+      aligned_im <= align(scaled_im, amount_2);
+    end
+
+    logic signed [33:0] rounded_re;
+    logic signed [33:0] rounded_im;
+    logic signed [15:0] out_re;
+    logic signed [15:0] out_im;
+
+    assign rounded_re = (aligned_re + 34'sd1) >>> 1;
+    assign rounded_im = (aligned_im + 34'sd1) >>> 1;
+
+    always_ff @(posedge clk) begin
+      out_re <= saturate_wide(rounded_re);
+      out_im <= saturate_wide(rounded_im);
+    end
+
+    assign out_word = {out_im, out_re};
+
+    // mu = sum of Re(W G) >> 10, rounded by 2^7 at the end
+    logic signed [15:0] mu_g_re;
+    logic signed [16:0] mu_g_nim;
+    logic signed [23:0] mu_re_high;
+    logic signed [24:0] mu_re_low;
+    logic signed [24:0] mu_im_high;
+    logic signed [24:0] mu_im_low;
+    logic signed [31:0] mu_re;
+    logic signed [32:0] mu_im;
+
+    logic signed [15:0] mu_w_re;
+    logic signed [15:0] mu_w_im;
+
+    always_ff @(posedge clk) begin
+      mu_re_high <= mu_w_re * $signed(mu_g_re[15:8]);
+      mu_re_low <= mu_w_re * $signed({1'b0, mu_g_re[7:0]});
+      mu_im_high <= mu_w_im * $signed(mu_g_nim[16:8]);
+      mu_im_low <= mu_w_im * $signed({1'b0, mu_g_nim[7:0]});
+      mu_re <= (32'(mu_re_high) <<< 8) + 32'(mu_re_low);
+      mu_im <= (33'(mu_im_high) <<< 8) + 33'(mu_im_low);
+      mu_term <= 23'((34'(mu_re) + 34'(mu_im)) >>> 10);
+    end
 
     // pilot feed: the bit two symbols back
     always_ff @(posedge clk or negedge rst_n) begin

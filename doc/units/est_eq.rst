@@ -105,7 +105,7 @@ Pilot sweep
 pair. In the first two cycles chest (Rp) and rxspec (Yp) are read for bins f'
 and f'+128, in the last two H is written back. Per bin
 
-- H = round(Yp Rp / 2^7), saturated (the shared complex multiplier),
+- H = round(Yp Rp / 2^7), saturated,
 - G0 = round(P0 H / 2^14), saturated to 16 bits,
 
 and per pair ``D = |G0(f')|^2 + |G0(f'+128)|^2 + SIGMA2`` (held at 2^32 - 1),
@@ -231,20 +231,45 @@ last pilot output to ``init_done``                 536
 Resources
 ~~~~~~~~~
 
-The pipeline holds the shared complex multiplier for H and one for the pass
-sweep, a real-by-complex product for P H, two squarers, the reciprocal, a
-real-by-complex product for conj(G) r and two products for mu, each split
-into 8-bit halves of one operand so that one half product and one add fit a
-cycle. X is kept in four pair slots until its reciprocal returns. Two
-components add a second real-by-complex product for P1 H, the pair solver
-with its two multipliers and store, and in the equalizer a second complex
-multiplier for W1.
+With one component every product of a bin is taken in two halves on
+consecutive cycles, and the two bins of a pair follow each other two cycles
+apart, so each multiplier below is busy in all four cycles of a pair. Each
+product is split into 8-bit halves of one operand so that one half product
+and one add fit a cycle.
+
+=============  ===========  ======================================================
+Multiplier     Products     Work per pair
+=============  ===========  ======================================================
+H              two 16 x 17  real part of Yp Rp, then the imaginary part
+P Z, squares   two 16 x 16  P H of both bins, then |G|^2 of both
+scaling        one 17 x 16  conj(G) r, one part a cycle
+mu             one 16 x 17  each W part times its own G part
+=============  ===========  ======================================================
+
+In init the H multiplier passes the parked spectrum at unity, so X reaches
+the squares at the same time as G does in a sweep. The channel stream uses
+the P Z multiplier alone, one bin a cycle. The parts Re G and -Im G of both
+bins enter a 14-place delay line one a cycle. The scaling takes each part 11
+cycles after it enters (10 in init, where r arrives per bin) and the mu
+product 14 cycles after it enters.
+
+H of bin f' is written to chest seven cycles after its read and H of bin
+f'+128 nine cycles after its read, because its imaginary part leaves the H
+multiplier two cycles after that of bin f'. Rp and W of a bin are written
+once their imaginary part leaves the scaling. The latencies above are those
+of the earlier design, in which every product had its own multiplier.
+
+Two components keep that earlier structure: the shared complex multiplier
+for H, real-by-complex products for P0 H and P1 H, two squarers, the
+reciprocal, a real-by-complex product for conj(G) r, two products for mu and
+the pair solver with its two multipliers and store. In the equalizer a second
+complex multiplier forms the W1 products.
 
 ==========  =================  =================
 Unit        Cells, L = 1       Cells, L = 2
 ==========  =================  =================
-``u_est``   22,489             53,421
-``u_eq``    6,968              12,231
+``u_est``   14,927             53,421
+``u_eq``    6,984              12,231
 ==========  =================  =================
 
 These are counts of the synthesized netlist (``make counts``) at the slow
@@ -263,6 +288,8 @@ through initialization, a pilot sweep, the channel stream, both pass sweeps
 and a drain with a stalling reader, and compares every memory word and output
 bit for bit, once with one component and once with two. ``make run`` also
 runs ``check_pair_weights.py``, which holds the two-component weights of the
-model to the floating-point solution as stated above. ``make fail-check``
-confirms that the bench fails on one altered weight at each size and that the
-accuracy check rejects zero-forcing weights.
+model to the floating-point solution as stated above. The bench also holds every latency of the table above to its value and fails
+on any other. ``make fail-check``
+confirms that the bench fails on one altered weight at each size and on
+latencies expected one cycle later, and that the accuracy check rejects
+zero-forcing weights.

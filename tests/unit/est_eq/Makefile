@@ -1,6 +1,7 @@
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/est_eq
 GEN_FLAGS ?=
+RUN_FLAGS ?=
 
 RTL := $(ROOT)/rtl/nopal_pkg.sv $(ROOT)/rtl/nopal_cmul.sv $(ROOT)/rtl/nopal_est_recip.sv \
        $(ROOT)/rtl/nopal_est.sv $(ROOT)/rtl/nopal_eq.sv $(ROOT)/rtl/nopal_pulse_table.sv
@@ -19,13 +20,14 @@ run-1 run-2: run-%:
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_est_eq \
 	  -GNUM_COMPONENTS=$* --Mdir $(BUILD)/l$*/obj $(RTL) $(BENCH) -o tb_est_eq > $(BUILD)/l$*.build.log 2>&1 \
 	  || (tail -20 $(BUILD)/l$*.build.log; false)
-	$(BUILD)/l$*/obj/tb_est_eq +vectors=$(BUILD)/l$*/vectors
+	$(BUILD)/l$*/obj/tb_est_eq +vectors=$(BUILD)/l$*/vectors $(RUN_FLAGS)
 
-# the bench must fail on one corrupted expected weight at each size, and the
-# accuracy check on zero-forcing weights
+# the bench must fail on one corrupted expected weight at each size, on a latency
+# one cycle off, and the accuracy check on zero-forcing weights
 fail-check:
 	! $(MAKE) run-1 GEN_FLAGS=--corrupt BUILD=$(BUILD)/corrupt
 	! $(MAKE) run-2 GEN_FLAGS=--corrupt BUILD=$(BUILD)/corrupt
+	! $(MAKE) run-1 RUN_FLAGS=+latency_skew=1 BUILD=$(BUILD)/skew
 	! python3 check_pair_weights.py --zero-sigma2
 
 clean:

@@ -149,6 +149,16 @@ module tb_est_eq #(
     cycle <= cycle + 1;
   end
 
+  // latencies that the schedule relies on; latency_skew moves every expected value, to see the check fail
+  int latency_skew = 0;
+
+  task automatic check_latency(input string what, input int got, input int want);
+    if (got != want + latency_skew) begin
+      errors++;
+      $display("MISMATCH %s latency: got %0d cycles, want %0d", what, got, want + latency_skew);
+    end
+  endtask
+
   task automatic check(input string what, input int index, input logic [63:0] got, input logic [63:0] want);
     if (got !== want) begin
       errors++;
@@ -238,6 +248,7 @@ module tb_est_eq #(
     if (!$value$plusargs("vectors=%s", folder)) begin
       folder = ".";
     end
+    void'($value$plusargs("latency_skew=%d", latency_skew));
     $readmemh({folder, "/pilot_bits.hex"}, pilot_bits_file);
     $readmemh({folder, "/config.hex"}, config_file);
     $readmemh({folder, "/pilot_feed.hex"}, pilot_feed);
@@ -273,6 +284,7 @@ module tb_est_eq #(
     while (!init_done_ev) @(posedge clk);
     done_cycle = cycle;
     $display("init: %0d cycles from the last pilot word to init_done", done_cycle - start);
+    check_latency("init_done", done_cycle - start, 536);
     if (feed_count != 256) begin
       errors++;
       $display("MISMATCH pilot feed count %0d", feed_count);
@@ -291,6 +303,8 @@ module tb_est_eq #(
     est_sweep_start <= 1'b0;
     while (!sweep_done) @(posedge clk);
     $display("pilot sweep: sweep_done %0d cycles after sweep_start, last rxspec read at %0d", cycle - start, last_y_read - start);
+    check_latency("sweep_done", cycle - start, NUM_COMPONENTS == 2 ? 561 : 539);
+    check_latency("last rxspec read", last_y_read - start, 510);
     for (int a = 0; a < 256; a++) begin
       check("h", a, {32'd0, u_est.u_chest.u_macro.memory[a][31:0]}, {32'd0, h_expected[a]});
       check("w0", a, {32'd0, u_est.u_weights.u_macro.memory[a][31:0]}, {32'd0, w_expected[a][31:0]});
@@ -311,6 +325,7 @@ module tb_est_eq #(
     chan_start <= 1'b0;
     repeat (270) @(posedge clk);
     $display("channel stream: first word %0d cycles after chan_start, %0d words", ch_first_cycle - start, ch_count);
+    check_latency("channel stream", ch_first_cycle - start, 6);
     if (ch_count != 256) begin
       errors++;
     end
@@ -331,6 +346,7 @@ module tb_est_eq #(
     eq_sweep_start <= 1'b0;
     repeat (300) @(posedge clk);
     $display("pass 1: first engine word %0d cycles after sweep_start, %0d words", eq_first_cycle - start, eq_count);
+    check_latency("pass 1", eq_first_cycle - start, 9);
     if (eq_count != 256) begin
       errors++;
     end
@@ -356,6 +372,7 @@ module tb_est_eq #(
     end
     repeat (20) @(posedge clk);
     $display("pass 2: first engine word %0d cycles after the first interference word, %0d words", eq_first_cycle - if_cycle, eq_count);
+    check_latency("pass 2", eq_first_cycle - if_cycle, 9);
     if (eq_count != 256 || eq_tag != 2'b01) begin
       errors++;
       $display("MISMATCH pass 2 count %0d tag %b", eq_count, eq_tag);
