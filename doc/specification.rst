@@ -86,7 +86,7 @@ W0(f) = conj(G0(f)) / D(f'), with the common denominator
 D(f') = |G0(f')|^2 + |G0(f'+128)|^2 + sigma^2. For L = 2 the same solution is
 formed from det(G) with one reciprocal per pair, as the estimator's unit
 section derives. The block is built with L = 1, because two components take
-114,965 cells against 70,162 for one (the run records give both counts).
+114,965 cells against 62,557 for one (the run records give both counts).
 
 The own-symbol gain is mu_k = (1/128) sum over f = 0..255 of Wk(f) Gk(f), the
 centre tap of component k's folded response in the scale of the inverse

@@ -22,26 +22,26 @@ each row's run; the runs are recorded in [runs/](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk, slow corner with 5% OCV, setup | 7.5 ns | WNS +0.492 ns after routing | route-7 |
-| hold, fast corner | 0 ns | WNS +0.060 ns after routing | route-7 |
+| clk, slow corner with 5% OCV, setup | 7.5 ns | WNS +0.381 ns after routing | route-8 |
+| hold, fast corner | 0 ns | WNS +0.062 ns after routing | route-8 |
 | throughput | at most 2,400 cycles a block | 2,037 | bench `workload` |
 | loop turn | at most 1,100 cycles | 1,081 | bench `workload` |
-| cells, always-on and switched | about 22,000 and 11,000 | 58,495 and 11,667 (70,162) | synth-4 |
-| cell ceiling of the limits | 66,000, netlist up to 1.5 times | 70,162, passes the size check | synth-4 |
+| cells, always-on and switched | about 22,000 and 11,000 | 50,890 and 11,667 (62,557) | synth-5 |
+| cell ceiling of the limits | 66,000, netlist up to 1.5 times | 62,557 | synth-5 |
 | Laurent components | planned 2, accepted 1 to 3 | 1 built (2 gives 114,965 cells) | synth-4 |
-| outline | rectangle 1.3:1 at 52% | 1.299:1, 52.0% | route-7 |
+| outline | rectangle 1.3:1 at 52% | 1.300:1, 52.2% | route-8 |
 | static IR drop at the workload's power | 1.6% per rail | 0.53% VDD, 0.52% VSS, 0.08% VDD_IT | ir-1 |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 | route-7 |
-| supply taps | 2 VDD and 2 VSS north and south, 4 VDD_IT south | as specified | route-7 |
-| sign-off in func, func_off and shift | SIGNOFF PASS | see Status | signoff-2 |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 | route-8 |
+| supply taps | 2 VDD and 2 VSS north and south, 4 VDD_IT south | as specified | route-8 |
+| sign-off in func, func_off and shift | SIGNOFF PASS | see Status | signoff-3 |
 
 ## Status
 
-RTL is frozen at commit `4eda78e`: every later change is in the layout flow,
+RTL is frozen at commit `30b3025`: every later change is in the layout flow,
 the constraints, the tests or the documents. The outline that 52% utilization
-gives at 1.3:1 is a die of 2,309.28 by 1,791.72 um (4,137,583 um2) around a
-core of 2,268.96 by 1,746.36 um (3,962,421 um2), with the switched region the
-south band of the core (route-7).
+gives at 1.3:1 is a die of 2,251.68 by 1,746.36 um (3,932,244 um2) around a
+core of 2,211.36 by 1,701.00 um (3,761,523 um2), with the switched region the
+south band of the core (route-8).
 
 Closed: the RTL is bit-exact against the reference model in every testbench
 run (twelve runs, RTL and both netlists); coverage is 99.4% of lines and
@@ -52,8 +52,8 @@ netlist; timing, electrical rules, crossings and the IR drop pass on the
 routed layout.
 
 Open: the whole sign-off of the current layout (signoff-2) and its DRC; the
-cell count, which is twice the specification's estimate (the engine and the
-estimator alone are 46,600 cells, against 16,800 planned); the isolation run
+cell count, which is nearly twice the specification's estimate (the engine and the
+estimator alone are 39,000 cells, against 16,800 planned); the isolation run
 on the routed netlist. Every open item stands in `signoff/pending` with its
 figure.
 
