@@ -10,9 +10,9 @@ and exits non-zero when an item fails or the check cannot run.
 ==============================  ==========================================  =================
 Target                          Check                                       Run time
 ==============================  ==========================================  =================
-``isolation``                   isolation run on ``ISOLATION_NETLIST``      about 4 minutes
-``isolation-faults``            the isolation run with each fault below,    about 5 minutes
-                                every one of which must fail                with two jobs
+``isolation``                   isolation run on ``ISOLATION_NETLIST``      about 5 minutes
+``isolation-faults``            the isolation run with each fault below,    about 9 minutes
+                                every one of which must fail                with three jobs
 ``isolation-second-simulator``  the isolation run in the team's simulator   about 2 minutes
 ``reset-check``                 four-state reset check on the RTL and on    a few seconds
                                 ``RESET_NETLIST``
@@ -36,7 +36,8 @@ The isolation run simulates the whole block as a gate-level netlist in Icarus
 Verilog, with the kit's cell models and the SRAM behavioral models
 (``FUNCTIONAL``). It processes the workload case, cycles VDD_IT in mid-stream
 through the real ``pctl_req``/``pctl_ack`` handshake, and checks that nothing
-unknown leaves the region while it is off or after it returns, and that the
+unknown leaves the region while it is off or after it returns, that the clamps
+of the region's scan chains hold their ports low while it is off, and that the
 first block detected after the return is bit-exact. The testbench is
 ``tests/isolation/isolation_tb.sv``. ``tests/isolation/prepare.py`` reads the
 netlist and writes the netlist-specific parts into
@@ -71,6 +72,24 @@ zero, and the always-on SRAMs are filled with zeros. After that, any unknown
 in the always-on domain comes from the region or from a port. Whether the
 resets alone bring the block to a known state is judged by the reset check
 below.
+
+Watched clamp
+~~~~~~~~~~~~~
+
+The boundary is watched at the clamp of the region flop ``u_it/u_det/sm_valid``.
+``prepare.py`` finds that clamp as the one always-on gate driven by the flop,
+and takes the gate's other input as the clamp enable (``iso_en_n``). The gate
+is normally the AND2 cell ``u_iso/u_clamp_sm/gen_bit[56].u_and``. Timing repair
+can remap it into a NAND2 cell whose output is inverted further on, which
+isolates as well. ``prepare.py`` accepts both, prints the cell when it is not
+an AND2 cell of ``u_iso`` because the power intent names only those, and stops
+when the flop drives no such gate or more than one.
+
+The region chains leave through the scan clamps
+``u_iso/u_clamp_scan/gen_bit[0..2].u_and``. ``prepare.py`` traces each of
+them through buffers to its port and stops unless clamp j drives
+``scan_out[12 + j]``. A netlist whose chains are not yet stitched has no scan
+clamps, and its ``scan_out`` ports are tied low.
 
 Flop output delay
 ~~~~~~~~~~~~~~~~~
@@ -120,8 +139,9 @@ region boundary unknown while off     the input of the ``sm_valid`` clamp is unk
 power events                          IRQ_STATUS holds POWER_DOWN_DONE and POWER_UP_DONE, not ACK_FALL
 no unknown in always-on flops         every output of every flop outside ``u_it/`` is known at every
                                       ``clk`` and ``hclk`` edge from the first ``clk`` edge on
-no unknown on an output port          every output port is known at every edge of its clock from the first
-                                      ``clk`` edge on
+region scan outputs low while off     ``scan_out[14:12]`` reads 0 at every ``clk`` edge while the rail is off
+no unknown on an output port          every output port except ``scan_out`` is known at every edge of its
+                                      clock from the first ``clk`` edge on
 every output block bit-exact          every block leaving the decoder port equals its block of
                                       ``expected.hex`` or, with ``m_axis_tuser`` high,
                                       ``expected_sbs.hex``
@@ -131,33 +151,54 @@ The always-on check reduces the flop outputs in groups of 64 to one parity bit
 each, so that it costs little per clock edge, and names up to ten flops at the
 first edge that shows an unknown.
 
+``scan_out`` is left out of the port check because the interface document
+(Ports) defines it in scan mode only. Outside scan mode each port follows the
+last flop of its chain. The region chains end on multiplier registers of
+``u_it/u_ic`` that have no reset, so ``scan_out[12]`` to ``scan_out[14]``
+are unknown from the moment the clamps open until known data reaches those
+registers. The three ports are judged instead while the rail is off,
+when their clamps must hold them low.
+
 Faults
 ~~~~~~
 
 ``+fault=NAME`` injects one fault, and ``make isolation-faults`` runs all of
-them and fails if any run passes.
+them and fails if any run passes. A force in the hooks names a plain net on its
+right side, because Icarus Verilog evaluates any other expression once, when
+the force is applied. The bypass of a NAND2 clamp is therefore a wire that
+carries the inverted input, and the build stops when the compiler warns of a
+force evaluated once.
 
 ================  ==================================================================  ==============================
 Fault             Injection                                                           Result
 ================  ==================================================================  ==============================
-``clamp``         from the power-down request on, the output of the ``sm_valid``      caught one cycle after the
-                  clamp follows its input                                             rail went off
+``clamp``         from the power-down request on, the ``sm_valid`` clamp passes its    caught one cycle after the
+                  input as if it were open                                            rail went off
 ``late_release``  at the mid-stream power-up, the region stays forced unknown until   caught one cycle after the
                   the clamps have been open for 20 cycles, as it would be without a   clamps opened
                   working region reset
-``sample``        one sample bit is changed in every block from the second data       caught, 32 words of data
-                  block on                                                            block 2 wrong
+``sample``        one sample bit is changed in every block from the second data       caught, 31 words of data
+                  block on                                                            block 1 and 32 of block 2
+                                                                                      wrong
+``scan_clamp``    from the power-down request on, the output of the scan clamp of     caught at the first ``clk``
+                  chain 12 follows its input. Only run on a netlist with scan         edge with the rail off,
+                  clamps.                                                             ``scan_out[12]`` unknown
 ================  ==================================================================  ==============================
 
 On the synthesized netlist the clamp fault showed ``u_fft/sm_valid_q`` and
 eight soft-mean data flops of ``u_fft`` unknown, and the reset fault showed
-``u_eq/if_data_q`` unknown.
+``u_eq/if_data_q`` unknown. The final routed netlist showed the same flops.
+There the clamp fault at first raised no leak, because its force had the
+inverted input as an expression on the right side. The run stalled, reached the
+cycle limit and counted as caught. With the wire, the leak shows at cycle
+6,115, one cycle after the rail went off, as in the team's simulator.
 
 Results
 ~~~~~~~
 
-The run on the synthesized netlist (``NUM_COMPONENTS`` = 1) and on the routed
-netlist gave the same events, in ``clk`` cycles from time zero:
+The run on the synthesized netlist, on the first routed netlist with stitched
+chains and on the final routed netlist gave the same events, in ``clk``
+cycles from time zero:
 
 ==========================================  ==========  ===================================
 Event                                       Cycle       Note
@@ -175,19 +216,52 @@ data block 2 leaves, iterative              9,287       exact
 ==========================================  ==========  ===================================
 
 The region flops still unknown when the clamps open are those without a reset.
-None of them reached an always-on flop or a port. All seven items passed on
-both netlists. The region has 1,500 flops and 5 SRAMs, and 6,807 always-on
-flop outputs are checked.
+None of them reached an always-on flop or a port other than ``scan_out``. The
+region has 1,500 flops and 5 SRAMs. The final netlist has 6,441 always-on flop
+outputs to check, the first stitched one 6,807.
 
-A run takes about 3 minutes on the synthesized netlist and about 6 minutes on
-the routed one, on one core, with another 20 seconds to prepare and compile.
-The same run in the team's simulator took 2.5 minutes on two threads and gave
-the same events and results. The routed netlist used here was a copy of
-``build/pnr/6_final.v`` with SCD and SCE of every scan flop tied low, because
-the flow did not yet stitch the chains and left those pins open, which makes
-every flop unknown. On that copy the run also passed with ``Q_DELAY=0``, so
-the loss of data behind a clock tree was not reproduced. The delay is kept as
-a guard, since it changes no result.
+The first stitched netlist failed three items while ``scan_out`` was still
+part of the port check. At the second opening of the clamps its log showed:
+
+.. code-block:: text
+
+   cycle 6719: unknown on an output: tready 1 tvalid 0 tdata ff9a tlast 1 tuser 1 pctl_req 1 scan_out 1xxx110110010100
+   cycle 6920: run stopped after an unknown value
+
+The unknown bits are ``scan_out[14:12]``, the ends of the region chains. The
+run stopped 200 cycles later, before data block 2 left and before IRQ_STATUS
+was read, which failed the first-block and power-event items as well. Every
+other port, ``hrdata`` included, stayed known.
+
+==========================================  ======================  ======================
+Item                                        First stitched netlist  Final netlist
+                                            (old port check)        (current testbench)
+==========================================  ======================  ======================
+first iterative block after power-up        FAIL, never reached     PASS, data block 2
+rail cycled in mid-stream                   PASS                    PASS
+region boundary unknown while off           PASS, 590 of 590        PASS, 590 of 590
+region scan outputs low while off           not judged              PASS, 0 of 590 wrong
+power events                                FAIL, not read          PASS, 0x38
+no unknown in always-on flops               PASS                    PASS
+no unknown on an output port                FAIL, 201 edges         PASS
+every output block bit-exact                PASS, 2 blocks          PASS, 3 blocks
+==========================================  ======================  ======================
+
+The current testbench passes all eight items on the synthesized netlist (with
+no scan clamps), on the first stitched netlist and on the final one. On the
+final netlist ``prepare.py`` reports that the clamp of ``sm_valid`` is
+``remap12664`` (``sg13g2_nand2_1``). The clamps of ``u_iso`` carry no
+do-not-touch mark in the placed database, so repair after the clock tree
+remapped that clamp and placement repair resized three others to
+``sg13g2_and2_2``. Isolation still holds, as the run shows, but the cells no
+longer match the power intent.
+
+A run takes about 3 minutes on the synthesized netlist and about 5 minutes on
+a routed one, on one core, with another 20 seconds to prepare and compile.
+The same run in the team's simulator took 3 minutes on two threads on the
+final netlist and gave the same events and results.
+The delay on ``Q`` is kept as a guard. An earlier routed netlist with its scan
+pins tied low also passed with ``Q_DELAY=0``.
 
 Limits
 ~~~~~~
@@ -200,8 +274,9 @@ The run does not cover the following:
   other offsets in a block. The testbench's ``ack_fall`` and ``power`` runs
   cover them on the RTL.
 - Reset coverage of the always-on domain, because its state starts at zero.
-- Scan mode, in which the clamps are open. ``scan_mode`` and ``scan_en`` are
-  held low.
+- Scan mode, in which the clamps are open. ``scan_mode``, ``scan_en`` and
+  ``scan_in`` are held low.
+- ``scan_out`` outside the time the rail is off.
 - Unknown outputs of combinational region cells whose inputs all come from
   the always-on side. Those reach only the clamps, which are closed while the
   rail is off.

@@ -130,7 +130,8 @@ if {$in1_y < $boundary + $chest_height + $channel} {
   set chest_x [expr {$x0 + $upright_width + $channel}]
 }
 set east [put_macro u_est/u_chest MX $chest_x $boundary]
-set boundary_row_east [put_macro u_est/u_weights MX $east $boundary]
+# they stand a well gap apart, not abutted, because the DRC deck sees each macro's wells as a net of its own
+set boundary_row_east [put_macro u_est/u_weights MX [expr {$east + $macro_well_gap}] $boundary]
 
 # delay lines on the north edge facing south, east of the AHB window
 set north_y [expr {$y1 - [lindex [footprint u_fft/u_fftdl0 R0] 1]}]

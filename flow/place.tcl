@@ -10,7 +10,7 @@ set_timing_derate -late [expr {1.0 + $timing_derate}]
 
 # the clamps stay the cells that the power intent names, so repair may not resize them
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match u_iso/* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_and2_1"} {
+  if {[string match u_iso/* [string map {\\ {}} [$inst getName]]] && [[$inst getMaster] getName] eq "sg13g2_and2_1"} {
     $inst setDoNotTouch 1
   }
 }

@@ -53,6 +53,8 @@ set pin_edge_halo 6.0
 # macro and the macros of the two supplies stand two rows apart at the region boundary
 set macro_well_halo 4.0
 set domain_gap_rows 2
+# side by side, macros without pins on the facing edges keep 3.2 um and stay under a row apart
+set macro_well_gap 3.36
 
 # power grid
 set rail_width 0.44

@@ -12,7 +12,8 @@ SRAM_MODELS := $(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(foreach macro,1P_256x16 1P_256x32 1P_256x48 1P_256x64 2P_256x32, \
                  $(SRAM)/RM_IHPSG13_$(macro)_c2_bm_bist.v)
 
-FAULTS := clamp late_release sample
+# the scan clamp exists once the chains are stitched
+FAULTS := clamp late_release sample $(if $(shell grep -q u_clamp_scan $(NETLIST) && echo stitched),scan_clamp)
 
 .PHONY: all faults prepare $(addprefix fault-,$(FAULTS))
 
@@ -37,7 +38,9 @@ $(BUILD)/hooks.sv: $(NETLIST) prepare.py
 
 # the compiler reports every edge-sensitive ifnone path of the kit's models as unsupported, so those lines are
 # left out of the error output
+# a force whose right side the compiler evaluates only once would leave a fault stuck at its first value
 $(BUILD)/sim.vvp: $(BUILD)/hooks.sv isolation_tb.sv
 	iverilog -g2012 -DFUNCTIONAL -I$(BUILD) -s isolation_tb -o $@ \
 	  $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(BUILD)/cells.v $(SRAM_MODELS) $(NETLIST) isolation_tb.sv \
 	  > $(BUILD)/compile.log 2>&1 || (grep -v 'ifnone with an edge' $(BUILD)/compile.log | tail -20; false)
+	@if grep 'evaluated once' $(BUILD)/compile.log; then rm -f $@; false; fi

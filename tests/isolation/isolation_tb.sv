@@ -373,10 +373,12 @@ module isolation_tb;
     end
   endtask
 
+  // scan_out is left out: outside scan mode it follows the last flop of its chain and has no defined value.
+  // the region chains are judged below, while their clamps hold them low
   always @(posedge clk) begin
     if (x_check_on) begin
       check_always_on("clk");
-      if (^{s_axis_tready, m_axis_tvalid, m_axis_tdata, m_axis_tlast, m_axis_tuser, pctl_req, scan_out} === 1'bx) begin
+      if (^{s_axis_tready, m_axis_tvalid, m_axis_tdata, m_axis_tlast, m_axis_tuser, pctl_req} === 1'bx) begin
         if (port_x_edges == 0) begin
           $display("cycle %0d: unknown on an output: tready %b tvalid %b tdata %h tlast %b tuser %b pctl_req %b",
                    cycle, s_axis_tready, m_axis_tvalid, m_axis_tdata, m_axis_tlast, m_axis_tuser, pctl_req);
@@ -402,12 +404,19 @@ module isolation_tb;
   // whether the region shows unknown at its boundary while the rail is off
   int  off_samples = 0;
   int  off_unknown = 0;
+  int  scan_off_wrong = 0;
 
   always @(posedge clk) begin
     if (!rail_on && rail_offs > 0) begin
       off_samples++;
       if (clamp_input === 1'bx) begin
         off_unknown++;
+      end
+      if (scan_out[14:12] !== 3'b000) begin
+        if (scan_off_wrong == 0) begin
+          $display("cycle %0d: region scan outputs %b while the rail is off", cycle, scan_out[14:12]);
+        end
+        scan_off_wrong++;
       end
     end
   end
@@ -459,6 +468,13 @@ module isolation_tb;
     if (fault == "clamp") begin
       break_clamp();
     end
+    if (fault == "scan_clamp") begin
+      if (SCAN_CLAMPS == 0) begin
+        judge(0, "scan clamp fault needs a netlist with stitched chains");
+        finish_run();
+      end
+      break_scan_clamp();
+    end
     late_release = (fault == "late_release");
     ahb_write(REG_CTRL, CTRL_RUN);
     wait_status(-1, REGION_OFF, "region powered down");
@@ -501,6 +517,9 @@ module isolation_tb;
     judge(off_samples > 0 && off_unknown == off_samples,
           $sformatf("region boundary unknown while the rail was off (%0d of %0d cycles)", off_unknown,
                     off_samples));
+    judge(off_samples > 0 && scan_off_wrong == 0,
+          $sformatf("region scan outputs low while the rail was off (%0d of %0d cycles wrong, %0d clamps)",
+                    scan_off_wrong, off_samples, SCAN_CLAMPS));
     judge(events[ACK_FALL_BIT] === 1'b0 && events[POWER_DOWN_DONE_BIT] === 1'b1 && events[POWER_UP_DONE_BIT] === 1'b1,
           $sformatf("power events without ACK_FALL (IRQ_STATUS 0x%02h)", events));
     judge(leak_edges == 0, $sformatf("no unknown reached an always-on flop (%0d flop outputs, %0d clock edges with a leak)",

@@ -15,6 +15,7 @@ SRAM_CORE = {
     "RM_IHPSG13_2P": ("i_SRAM_2P_behavioral_bm_bist", ("dr_a_r", "dr_b_r"), "mem_arr", ("A_DOUT", "B_DOUT")),
 }
 CHUNK_BITS = 64
+CELL_OUTPUTS = ("X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "A_DOUT", "B_DOUT")
 
 
 def sequential_cells(cell_text):
@@ -54,6 +55,43 @@ def delayed_cell_models(cell_text, cells, delay_ns):
     return MODULE.sub(rewrite, cell_text)
 
 
+def find_clamp(options, instances, loads, boundary_q, state_cells):
+    """The always-on gate that takes the boundary flop and the clamp enable, whatever cell repair left there."""
+    if not boundary_q:
+        sys.exit(f"prepare: region flop {options.boundary_flop} is not in the netlist")
+    gates = [(name, pin) for name, pin in loads.get(boundary_q, [])
+             if not name.startswith(options.region) and instances[name][0] not in state_cells]
+    if len(gates) != 1:
+        sys.exit(f"prepare: {options.boundary_flop} reaches {len(gates)} always-on gates, expected its clamp alone")
+    name, data_pin = gates[0]
+    cell, pins = instances[name]
+    kind = re.match(r"sg13g2_(n?and2)_\d+$", cell)
+    if not kind or data_pin not in ("A", "B"):
+        sys.exit(f"prepare: the clamp of {options.boundary_flop} is {name} ({cell}), neither an AND2 nor a NAND2 cell")
+    enable_pin = "B" if data_pin == "A" else "A"
+    output_pin = "Y" if kind.group(1) == "nand2" else "X"
+    return name, cell, data_pin, enable_pin, output_pin, kind.group(1) == "nand2"
+
+
+def find_scan_clamps(options, instances, loads):
+    """Scan clamps in chain order, each checked to reach the scan_out port of its region chain."""
+    clamps = sorted((name for name in instances if name.startswith(options.scan_clamps)),
+                    key=lambda name: int(re.search(r"\[(\d+)\]", name[len(options.scan_clamps):]).group(1)))
+    for number, name in enumerate(clamps):
+        net = instances[name][1].get("X")
+        for _ in range(16):
+            port = re.fullmatch(r"scan_out\[(\d+)\]", net or "")
+            if port:
+                break
+            buffers = [load for load, pin in loads.get(net, []) if instances[load][0].startswith("sg13g2_buf_")]
+            if len(buffers) != 1:
+                break
+            net = instances[buffers[0]][1].get("X")
+        if not port or int(port.group(1)) != options.first_region_chain + number:
+            sys.exit(f"prepare: {name} does not drive scan_out[{options.first_region_chain + number}] through buffers")
+    return clamps
+
+
 def escaped(name):
     return name if re.fullmatch(r"\w+", name) else f"\\{name} "
 
@@ -83,8 +121,10 @@ def main():
     parser.add_argument("--cells", required=True, help="the kit's standard-cell models")
     parser.add_argument("--region", default="u_it/")
     parser.add_argument("--q-delay", default="0.1", help="ns added to every flop and latch output")
-    parser.add_argument("--clamp", default="u_iso/u_clamp_sm/gen_bit[56].u_and",
-                        help="clamp watched at the region boundary and bypassed by the clamp fault")
+    parser.add_argument("--boundary-flop", default="u_it/u_det/sm_valid",
+                        help="region flop whose clamp is watched at the boundary and bypassed by the clamp fault")
+    parser.add_argument("--scan-clamps", default="u_iso/u_clamp_scan/")
+    parser.add_argument("--first-region-chain", type=int, default=12)
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
@@ -101,12 +141,18 @@ def main():
     always_on_srams = []
     always_on_cells = []
     unknown_start = []
-    clamp_found = False
     unknown_cells = set()
+    instances = {}
+    loads = {}
+    boundary_q = None
     for cell, name, pins in read_instances(Path(options.netlist).read_text()):
         in_region = name.startswith(options.region)
-        if name == options.clamp:
-            clamp_found = True
+        instances[name] = (cell, pins)
+        for pin, net in pins.items():
+            if pin not in CELL_OUTPUTS:
+                loads.setdefault(net, []).append((name, pin))
+        if cell in cells and (name == options.boundary_flop or name.startswith(options.boundary_flop + "$")):
+            boundary_q = pins.get("Q")
         if cell in cells:
             outputs = [port for port in cells[cell] if port in pins and pins[port]]
             if not outputs:
@@ -132,8 +178,10 @@ def main():
     if not region_flops or not region_srams or not always_on:
         sys.exit(f"prepare: {len(region_flops)} region flops, {len(region_srams)} region SRAMs, "
                  f"{len(always_on)} always-on flop outputs; the region prefix matches nothing useful")
-    if not clamp_found:
-        sys.exit(f"prepare: clamp {options.clamp} is not in the netlist")
+    clamp, clamp_cell, data_pin, enable_pin, output_pin, invert = find_clamp(options, instances, loads, boundary_q, cells)
+    if not (clamp.startswith("u_iso/") and clamp_cell.startswith("sg13g2_and2_")):
+        print(f"prepare: the clamp of {options.boundary_flop} is {clamp} ({clamp_cell}), not an AND cell of u_iso")
+    scan_clamps = find_scan_clamps(options, instances, loads)
 
     lines = []
     add = lines.append
@@ -184,12 +232,23 @@ def main():
     add("endfunction")
     add("")
 
-    add(f"wire clamp_input = dut.{escaped(options.clamp)}.A;")
-    add(f"wire clamp_enable = dut.{escaped(options.clamp)}.B;")
+    add(f"wire clamp_input = dut.{escaped(clamp)}.{data_pin};")
+    add(f"wire clamp_enable = dut.{escaped(clamp)}.{enable_pin};")
+    add("")
+    # icarus evaluates the right side of a force once unless it is a plain net, so the bypass value is a wire
+    add(f"wire clamp_bypass = {'~' if invert else ''}dut.{escaped(clamp)}.{data_pin};")
     add("")
     add("task automatic break_clamp();")
-    add(f"  force dut.{escaped(options.clamp)}.X = dut.{escaped(options.clamp)}.A;")
-    add(f"  $display(\"clamp {options.clamp} bypassed\");")
+    add(f"  force dut.{escaped(clamp)}.{output_pin} = clamp_bypass;")
+    add(f"  $display(\"clamp {clamp} bypassed\");")
+    add("endtask")
+    add("")
+
+    add(f"localparam int SCAN_CLAMPS = {len(scan_clamps)};")
+    add("task automatic break_scan_clamp();")
+    if scan_clamps:
+        add(f"  force dut.{escaped(scan_clamps[0])}.X = dut.{escaped(scan_clamps[0])}.A;")
+        add(f"  $display(\"clamp {scan_clamps[0]} bypassed\");")
     add("endtask")
     add("")
 
