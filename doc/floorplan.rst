@@ -10,8 +10,9 @@ the domains. All sizes below are derived from the synthesized netlist by
 ``flow/floorplan.tcl``, which finds every macro by its instance name and every
 region cell by the ``u_it`` prefix.
 
-The layout stages run through detailed placement from ``make place``, and the
-stage commands are in ``flow/``. The make include in ``tools/`` runs them,
+The layout stages run through detailed placement from ``make place`` and on
+through routing and the merged GDS from ``make finish``. The stage commands
+are in ``flow/``. The make include in ``tools/`` runs them,
 names the router and keeps one database per stage in ``build/pnr``. A stage is
 run again only when the content of one of its inputs changes.
 
@@ -25,33 +26,41 @@ the netlist and then grown in two steps:
 
 - every flop is later swapped for its scan twin (``sg13g2_dfrbpq_1`` at
   48.99 um2 becomes ``sg13g2_sdfrbpq_1`` at 63.50 um2), and the growth is
-  summed flop by flop from the Liberty areas;
-- the clock tree, hold cells and repair buffers add 15 to 20% on this kit, so
-  the scanned area is multiplied by 1.20.
+  summed flop by flop from the cell outlines;
+- the clock tree, hold cells, repair buffers, scan buffers and antenna diodes
+  add 8% to the scanned area, so it is multiplied by 1.08.
 
-=================================  ==============
+The factor of 1.08 is the growth measured on the routed layout of run route-5,
+whose standard cells (without fill and decap cells) take 1,199,257 um2
+against the 1,108,424 um2 of the scanned netlist. The layouts of runs ir-1 and
+route-4 grew by 7.7% and 7.9%. The earlier allowance of 1.20 had left route-5
+at 48.9% utilization.
+
+=================================  =======================================
 Quantity                           Value
-=================================  ==============
+=================================  =======================================
 Netlist cells                      70,174
 Netlist standard-cell area         987,846 um2
 Flops swapped for scan             8,307
 Scan growth                        120,578 um2
-Growth factor for tree and repair  1.20
+Growth factor for tree and repair  1.08
 Macro area (12 SRAMs)              862,186 um2
-Core area target                   4,215,952 um2
-Core width by height               2340.96 by 1799.28 um
-Die width by height                2381.28 by 1844.64 um
-Die area                           4.39 mm2
-=================================  ==============
+Core area target                   3,960,161 um2
+Core width by height               2268.96 by 1746.36 um (462 rows)
+Die width by height                2309.28 by 1791.72 um
+Die area                           4.14 mm2
+Utilization after routing          52.0%
+=================================  =======================================
 
-The figures are those of the netlist placed in run place-3 (see the run
-records). The core area is ((987,846 + 120,578) x 1.20 + 862,186) / 0.52.
-Its width is the square root of 1.3 times the area, rounded to the 0.48 um
-site, and its height is rounded to the 3.78 um row (476 rows). The die margin
-is the smallest multiple of the site and the row above 20 um (20.16 um at the
-sides, 22.68 um at the top and bottom), which leaves room for the pins and the
-strap ends of the supply taps. The outline is recomputed whenever the netlist
-changes, until it is fixed at RTL freeze.
+The figures are those of run route-7 (see the run records). The core area is
+((987,846 + 120,578) x 1.08 + 862,186) / 0.52. Its width is the square root
+of 1.3 times the area, rounded to the 0.48 um site, and its height is the
+area over the width, rounded to the 3.78 um row. The core then spans x from
+20.16 to 2289.12 um and y from 22.68 to 1769.04 um. The die margin is the
+smallest multiple of the site and the row above 20 um (20.16 um at the
+sides, 22.68 um at the top and bottom), which leaves room for the pins and
+the strap ends of the supply taps. The outline is recomputed whenever the
+netlist changes, until it is fixed at RTL freeze.
 
 
 Switched region
@@ -61,10 +70,10 @@ The canceller and detector (``u_it``) sit in an exclusive fence along the whole
 south edge. Its height follows the same rule as the core, applied to the
 region alone, so that both domains have the same utilization:
 
-  height = ((168,981 + 21,773) x 1.20 + 334,827) / (0.52 x 2340.96) = 463.1 um
+  height = ((168,981 + 21,773) x 1.08 + 334,827) / (0.52 x 2268.96) = 458.4 um
 
-This is rounded up to 123 rows (464.94 um), so the boundary lies at
-y = 487.62 um. The region's standard cells are smaller than planned (168,981 um2
+This is rounded up to 122 rows (461.16 um), so the boundary lies at
+y = 483.84 um. The region's standard cells are smaller than planned (168,981 um2
 against about 250,000), which is why the band is lower than the 600 um first
 estimated. The fence box ends 0.7 um above the boundary row edge, because the
 grid generator leaves the first always-on rail without vias when a domain ends
@@ -92,22 +101,24 @@ region boundary, which no signal crosses outside the gateway, and a macro on
 the core's west or east edge is turned upright so that Metal5 crosses it. All pins of these SRAMs lie
 on one long edge.
 
-===================  ======  =========  ========================  ====================
+===================  ======  =========  ========================  ============================
 Macro                Orient  Pins face  Lower-left corner (um)    Rule
-===================  ======  =========  ========================  ====================
-u_in/u_in0           R90     east       20.16, 1402.38            west edge, top
-u_in/u_in1           R90     east       20.16, 982.80             below in0
-u_fft/u_fftdl0       R0      south      339.36, 1682.10           north edge
-u_fft/u_fftdl1       R0      south      1082.40, 1682.10          north edge
-u_eq/u_rxspec        R270    west       2242.08, 1402.38          north-east corner
-u_est/u_chest        MX      north      20.16, 487.62             on the boundary
-u_est/u_weights      MX      north      804.96, 487.62            on the boundary
-u_it/u_det/u_fwdmet  R0      south      20.16, 366.66             under the boundary
-u_it/u_det/u_smean   R0      south      656.64, 366.66            under the boundary
-u_it/u_det/u_llr     R0      south      1113.60, 366.66           under the boundary
+===================  ======  =========  ========================  ============================
+u_in/u_in0           R90     east       20.16, 1349.46            west edge, top
+u_in/u_in1           R90     east       20.16, 929.88             below in0
+u_fft/u_fftdl0       R0      south      339.36, 1629.18           north edge
+u_fft/u_fftdl1       R0      south      1082.40, 1629.18          north edge
+u_eq/u_rxspec        R270    west       2170.08, 1349.46          north-east corner
+u_est/u_chest        MX      north      20.16, 483.84             on the boundary
+u_est/u_weights      MX      north      804.96, 483.84            on the boundary
+u_it/u_det/u_fwdmet  R0      south      20.16, 355.32             two rows under the boundary
+u_it/u_det/u_smean   R0      south      656.64, 355.32            two rows under the boundary
+u_it/u_det/u_llr     R0      south      1113.60, 355.32           two rows under the boundary
 u_it/u_det/u_detin   MX      north      20.16, 22.68              south edge
 u_it/u_ic/u_smspec   MX      north      844.80, 22.68             south edge
-===================  ======  =========  ========================  ====================
+===================  ======  =========  ========================  ============================
+
+The positions are those of run route-7.
 
 The input buffers in0 and in1 stand upright in the north-west corner, facing
 the input logic. The delay lines fftdl0 and fftdl1 face the engine from the
@@ -117,14 +128,43 @@ chest and weights lie flat on the always-on side of the boundary, with their
 pins towards the estimator and equalizer. They start at the west edge when the
 input buffers end above the chest row with a channel to spare (as they do
 here), and east of the input buffers otherwise. In the region, detin and
-smspec lie on the south edge facing north, and fwdmet, smean and llr lie
-back to back with chest and weights under the boundary, facing south into the
+smspec lie on the south edge facing north, and fwdmet, smean and llr stand
+under chest and weights, two rows below the boundary, facing south into the
 detector.
 
 Each macro is snapped to the site in x and to the row in y. The rows are cut
-1 um around every macro, a hard placement blockage 6 um deep runs along every
+4 um around every macro, a hard placement blockage 6 um deep runs along every
 pin edge so that the pins stay reachable, and a soft blockage fills each
 channel between two macros to keep the placer out of its mouth.
+
+
+Wells at macro edges
+~~~~~~~~~~~~~~~~~~~~
+
+The DRC deck treats the wells inside an SRAM as a net of their own. The wells
+of the cell rows beside a macro, and those of a neighbouring macro on the
+other supply, are therefore wells of a different net, and three rules set the
+least PWell width between them:
+
+=======  =======================================  ============
+Rule     Between wells of different nets          Minimum (um)
+=======  =======================================  ============
+NBL.c    two nBuLay regions                       3.2
+NBL.d    nBuLay and NWell                         2.2
+NW.b1    two NWell regions                        1.8
+=======  =======================================  ============
+
+The rows are cut 4 um around every macro, which is more than the largest of
+these. At the boundary, chest and weights on VDD face fwdmet, smean and llr
+on VDD_IT. The region's macros stand two rows (7.56 um) below the boundary,
+which leaves 9.74 um between the two macro rows. With a row cut of 1 um and
+the region's macros against the boundary, 2.18 um below chest and weights,
+the first sign-off DRC found 37 NBL.c, 125 NBL.d and 224 NW.b1 violations
+along the east edges of the flat macros and between the two macro rows
+(runs route-1 and route-7). With the present cut and gap, the only well
+violations left lie in the 0.32 um joint between chest and weights, which
+abut, because the deck sees the wells of the two macros as different nets
+(run route-7).
 
 
 Channels and gateway
@@ -132,25 +172,29 @@ Channels and gateway
 
 Two macros that face each other are either abutted (less than one row apart)
 or at least 40 um apart, and the same holds between a macro and the core edge.
+The only exception is the supply gap between the two macro rows at the
+boundary.
 
-=============================  ==========
-Gap                            Width (um)
-=============================  ==========
-in0 to in1                     abutted
-chest to weights               abutted
-in1 to the chest row           376
-AHB window (in0 to fftdl0)     200
-fftdl0 to fftdl1               40
-fftdl1 to rxspec               457
-fwdmet to smean, smean to llr  40
-detin to smspec                40
-gateway                        772
-=============================  ==========
+==================================  ==========
+Gap                                 Width (um)
+==================================  ==========
+in0 to in1                          abutted
+chest to weights                    abutted
+in1 to the chest row                327
+AHB window (in0 to fftdl0)          200
+fftdl0 to fftdl1                    40
+fftdl1 to rxspec                    385
+fwdmet to smean, smean to llr       40
+detin to smspec                     40
+chest and weights to the row below  9.74 (supply gap)
+gateway                             700
+==================================  ==========
 
 The gateway is the stretch of the boundary east of the last macro within
 200 um of it on either side. On the always-on side that is weights (ending at
 x = 1589.44 um), and on the region side llr (ending at x = 1350.40 um), so the
-gateway spans 772 um of the core's 2341 um. It must be at least 400 um wide.
+gateway spans 700 um of the core's 2269 um. It must be at least 400 um wide.
+The widths are those of run route-7.
 
 The clamps in ``u_iso`` are held in an inclusive band on the always-on side of
 the gateway, from 40 um east of weights to the east edge and from one row
@@ -168,10 +212,12 @@ always-on logic would cross the region, where it cannot be buffered.
 ======================================================  =====  ===============================
 Ports                                                   Edge   Window (um from the die origin)
 ======================================================  =====  ===============================
-clk, rst_n, s_axis_*, pctl_req, pctl_ack, scan_*        west   y 616.4 to 1812.0
-m_axis_*                                                east   y 527.6 to 787.6
+clk, rst_n, s_axis_*, pctl_req, pctl_ack, scan_*        west   y 612.6 to 1759.0
+m_axis_*                                                east   y 523.8 to 783.8
 hclk, hresetn, AHB-Lite ports, irq                      north  x 138.9 to 338.9
 ======================================================  =====  ===============================
+
+The windows are those of run route-7.
 
 The west pins begin above the chest row. Where they lie in front of in0 and
 in1, their Metal5 wires pass over the upright macros, which block only Metal1
@@ -256,8 +302,12 @@ VDD     north  2      760.16, 1560.16
 VSS     north  2      780.16, 1580.16
 VDD     south  2      760.16, 1560.16
 VSS     south  2      780.16, 1580.16
-VDD_IT  south  4      480.16, 960.16, 1440.16, 1920.16
+VDD_IT  south  4      480.16, 900.16, 1380.16, 1860.16
 ======  =====  =====  ======================
+
+The tap positions are those of run route-7. The VDD_IT taps follow the core
+width, and stood at 480.16, 960.16, 1440.16 and 1920.16 um on the wider core
+of the earlier runs.
 
 The grid stage ends with a connectivity check of every supply net.
 
@@ -366,13 +416,16 @@ Item                Rule
 aspect ratio        core width over height 1.30 within 0.02
 utilization         cells and macros over the core from 45% to 54% before the
                     clock tree (52% once tree and repair are in)
+macro count         12 macros
 macro pins          each macro's signal pins face the side in the table above
-macro place         each macro stands on its edge, corner or boundary side
+macro place         each macro stands within four rows of its edge, corner or
+                    boundary side
 macro domain        region macros inside the fence, the others outside
 macro supply        every Metal4 stripe of every macro supply pin takes a via
                     of its own net from the grid above
 channels            facing macros, and macro to core edge, abutted or at least
-                    40 um apart
+                    40 um apart, apart from a gap of less than three rows
+                    between the macro rows across the boundary
 gateway             at least 400 um
 clamps              every ``u_iso`` cell in the band at the gateway
 keep-outs           no cell on a macro or a hard blockage
@@ -384,58 +437,83 @@ pins                signal pins on their edge, on Metal2 to Metal5
 supply taps         exactly the taps in the table above, on TopMetal1 or
                     TopMetal2
 routing layers      the placement stage limits signals and clocks to Metal2 to
-                    Metal5, and no signal wire lies above Metal5
+                    Metal5
+signal wires        no signal wire lies above Metal5
 scan flops          no flop without its scan twin
 ==================  ============================================================
 
 The macro supply item is stricter than the connectivity check of the grid
 stage, which passes as soon as one stripe of each pin is joined to the grid.
+The check does not measure the 4 um row cut or the supply gap at the
+boundary. Those are verified by the DRC of sign-off.
+
+On the placed design of run route-7 every item passes (one line per macro
+and item left out):
+
+.. code-block:: text
+
+   PASS aspect_ratio: 1.299, target 1.30
+   PASS utilization: 50.8% of the core, allowed 45 to 54% before the clock tree
+   PASS macro_count: 12 macros
+   PASS macro_place:u_it/u_det/u_fwdmet: boundary-below, at (20.16 355.32)
+   PASS macro_supply: 36 supply pins, 0 with stripes off the grid
+   PASS channels: 0 below 40.0 um
+   PASS gateway: 699.68 um, at least 400.0 um
+   PASS clamps: 136 cells of u_iso, 0 outside the gateway band
+   PASS keep_outs: 0 cells on a macro or a hard blockage
+   PASS region_membership: 0 cells on the wrong side
+   PASS cell_supply: 13457 cells on VDD_IT, 62871 on VDD, 0 pins wrong
+   PASS pins: 0 on a wrong side or layer
+   PASS supply_taps: {VDD_IT south} 4 {VDD north} 2 {VDD south} 2 {VSS north} 2 {VSS south} 2
+   PASS routing_layers: signals and clocks on Metal2 to Metal5
+   PASS signal_wires: 0 signal wire shapes above Metal5
+   PASS scan_flops: 8307 scan flops, 0 plain
+   floorplan check: 0 failed
 
 
 Figures at placement
 ~~~~~~~~~~~~~~~~~~~~
 
-These figures come from run place-3, on the synthesized netlist at
+These figures come from run route-7, on the synthesized netlist at
 ``NUM_COMPONENTS`` = 1, with ideal clocks and wires estimated from placement.
-The four stages take about 20 s together with 8 threads. Placement is
-repeatable at a fixed thread count (the same DEF in two runs).
+Placement was repeatable at a fixed thread count in run place-3 (the same DEF
+in two runs).
 
 =========================================  ===================
 Figure                                     Value
 =========================================  ===================
-Utilization (cells and macros)             47.7%
-Cells in the fence on VDD_IT               13,314
-Cells outside on VDD                       62,849
-Buffers added by repair                    621
+Utilization (cells and macros)             50.8%
+Cells in the fence on VDD_IT               13,457
+Cells outside on VDD                       62,871
+Buffers added by repair                    659
 Global placement overflow                  0.098
-Cells moved over 50 um by legalization     7 (largest 127 um)
-WNS, func, slow corner                     +0.540 ns
+Cells moved over 50 um by legalization     15 (largest 119 um)
+WNS, func, slow corner                     +0.584 ns
 TNS                                        0 ns
 Floorplan check                            0 failed
 =========================================  ===================
 
-A trial global route of the placed design (not a stage of the flow, no layer
-adjustment) ended without overflow, using 8 to 12% of the tracks on Metal2 to
-Metal5. Its tightest spot lies at the east end of weights, next to the
-gateway. Cells that legalization moves more than 50 um are listed in
-``build/pnr/reports/place_moves.txt``.
+The global route of the same layout ended without overflow, with 2 gcell
+edges over their adjusted capacity. Cells that legalization moves more than
+50 um are listed in ``reports/place_moves.txt`` of the layout folder. All 15
+in route-7 are port buffers or repair buffers and inverters.
 
-The worst setup paths at placement lie in the twiddle and weight multipliers
-and in the capture row of rxspec:
+The worst setup paths at placement lie in the capture rows of smspec and
+detin and in the estimator's channel multiplier:
 
-=========  ==================================  ==================================
-Slack, ns  Startpoint                          Endpoint
-=========  ==================================  ==================================
-0.540      u_eq/u_weight_mul/b_im_q[2]         u_eq/u_weight_mul/im_low[24]
-0.600      u_fft/u_multiply3/a_im_q[7]         u_fft/u_multiply3/re_high[23]
-0.601      u_eq/u_weight_mul/b_re_q[10]        u_eq/u_weight_mul/re_high[23]
-0.605      u_fft/u_multiply1/a_im_q[3]         u_fft/u_multiply1/im_high[24]
-0.606      u_eq/u_rxspec/u_macro/A_DOUT[4]     u_eq/u_rxspec/rdata[4]
-=========  ==================================  ==================================
+=========  ======================================  ==============================
+Slack, ns  Startpoint                              Endpoint
+=========  ======================================  ==============================
+0.584      u_it/u_ic/u_smspec/u_macro/A_DOUT[0]    u_it/u_ic/u_smspec/rdata[0]
+0.591      u_it/u_ic/u_smspec/u_macro/A_DOUT[8]    u_it/u_ic/u_smspec/rdata[8]
+0.600      u_it/u_ic/u_smspec/u_macro/A_DOUT[4]    u_it/u_ic/u_smspec/rdata[4]
+0.606      u_est/u_h_mul/a_re_q[2]                 u_est/u_h_mul/im_high[23]
+0.607      u_it/u_det/u_detin/u_macro/A_DOUT[10]   u_it/u_det/u_detin/rdata[10]
+=========  ======================================  ==============================
 
 .. image:: layout.png
    :width: 100%
 
-The picture of run place-3 shows the placed design with the macros, the fence
+The picture of run route-7 shows the placed design with the macros, the fence
 and the clamp band at the gateway (shaded), the TopMetal1 straps with the
 closer straps over the three upright macros, and the supply taps.

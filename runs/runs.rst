@@ -5,29 +5,54 @@ This table lists the synthesis and layout runs of ``nopal_fde`` in order. All
 runs are at ``NUM_COMPONENTS`` = 1. Timing is setup in mode func at the slow
 corner (1.08 V, 125 C). For synthesis it is the synthesis estimate, with ideal
 clocks and wires by fan-out, before any repair, and for placement it is taken
-with ideal clocks and wires estimated from placement. Overflow is that of
-global placement. Cells count every instance, macros included, and area is
-that of cells and macros.
+with ideal clocks and wires estimated from placement. For a routed layout it
+is that of the final database with extracted parasitics, and hold is the
+worst hold slack at the fast corner (1.32 V, -40 C). Overflow is that of
+global placement. DRC counts the violations left by the detailed router, and
+the findings of the sign-off DRC are in the records. Cells count every
+instance, macros included, apart from fill and decap cells, and area is that
+of cells and macros. The routed layouts route-1 to route-7 were each made by
+``make finish`` in a folder of their own (``build/snap1`` to
+``build/snap7``), and every netlist from synth-3 on is the same file.
 
-=======  ==========  ====================  ==============  =========  =========  =======  ========  =======  ======  =========
-Run      Date        Commit or netlist     Stage reached   WNS (ns)   TNS (ns)   Hold     Overflow  DRC      Cells   Area
-                                                                                                                     (um2)
-=======  ==========  ====================  ==============  =========  =========  =======  ========  =======  ======  =========
-synth-1  2026-12-21  netlist of 08:04      synthesis       not kept   not kept   not run  not run   not run  70,092  1,847,979
+=======  ==========  ====================  ==============  =========  =========  =========  ========  =======  ======  =========
+Run      Date        Commit or netlist     Stage reached   WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC      Cells   Area
+                                                                                                                       (um2)
+=======  ==========  ====================  ==============  =========  =========  =========  ========  =======  ======  =========
+synth-1  2026-12-21  netlist of 08:04      synthesis       not kept   not kept   not run    not run   not run  70,092  1,847,979
                      (after af2ac71)
-place-1  2026-12-21  synth-1, flow of      placement       +0.523     0          not run  0.099     not run  75,937  not kept
+place-1  2026-12-21  synth-1, flow of      placement       +0.523     0          not run    0.099     not run  75,937  not kept
                      5c2d588
-synth-2  2026-12-21  netlist of 08:14      synthesis       -1.196     -470.8     not run  not run   not run  70,042  1,846,782
+synth-2  2026-12-21  netlist of 08:14      synthesis       -1.196     -470.8     not run    not run   not run  70,042  1,846,782
                      (edf1355)
-grid-2   2026-12-21  synth-2, flow of      grid (failed)   not run    not run    not run  not run   not run  70,042  not run
+grid-2   2026-12-21  synth-2, flow of      grid (failed)   not run    not run    not run    not run   not run  70,042  not run
                      31605a0
-place-2  2026-12-21  synth-2, fixed grid   placement       +0.415     0          not run  0.099     not run  75,856  2,006,966
-synth-3  2026-12-21  netlist of 08:42      synthesis       -1.072     -388.6     not run  not run   not run  70,174  1,849,740
+place-2  2026-12-21  synth-2, fixed grid   placement       +0.415     0          not run    0.099     not run  75,856  2,006,966
+synth-3  2026-12-21  netlist of 08:42      synthesis       -1.072     -388.6     not run    not run   not run  70,174  1,849,740
                      (110ab21)
-place-3  2026-12-21  synth-3, fixed grid   placement       +0.540     0          not run  0.098     not run  76,163  2,010,145
-ir-1     2026-12-21  synth-3, flow of      routed layout   +0.659     0          +0.058   0.098     0        80,208  not kept
+place-3  2026-12-21  synth-3, fixed grid   placement       +0.540     0          not run    0.098     not run  76,163  2,010,145
+route-1  2026-12-21  synth-3, flow of      routed layout   +0.587     0          +0.040     0.098     1        78,797  2,040,966
+                     26fb3a8, chains
+                     not stitched
+route-2  2026-12-21  synth-3, flow of      routed layout   +0.693     0          +0.060     0.098     1        80,213  2,056,054
+                     6d97f1b
+synth-4  2026-12-21  netlist of 09:25      synthesis       -1.072     -388.6     not run    not run   not run  70,174  1,849,740
+                     (RTL of 110ab21)
+route-3  2026-12-21  synth-4, flow of      routed layout   +0.812     0          +0.038     0.098     1        80,208  2,060,004
+                     6649c22
+route-4  2026-12-21  synth-4, flow of      routed layout   +0.731     0          +0.067     0.098     1        80,216  2,058,215
+                     ebd8aa2, 10 um
+                     grid
+ir-1     2026-12-21  synth-3, flow of      routed layout   +0.659     0          +0.058     0.098     0        80,208  2,055,815
                      7d1bcb6, wider grid
-=======  ==========  ====================  ==============  =========  =========  =======  ========  =======  ======  =========
+route-5  2026-12-21  synth-4, flow of      routed layout   +0.419     0          +0.017     0.097     0        80,973  2,061,443
+                     678ef7f
+route-6  2026-12-21  synth-4, flow of      routed layout   +0.687     0          +0.055     0.099     0        80,073  2,055,588
+                     678ef7f, growth
+                     1.08
+route-7  2026-12-21  synth-4, flow of      routed layout   +0.492     0          +0.060     0.098     0        80,592  2,060,467
+                     7a00b85
+=======  ==========  ====================  ==============  =========  =========  =========  ========  =======  ======  =========
 
 Records
 -------
@@ -43,5 +68,18 @@ The runs that decided something have a record of their own:
   runs with the core width perturbed.
 - ``place-3.rst``: the layout stages on the netlist of 08:42, with timing,
   floorplan check and a trial global route.
+- ``route-1.rst``: the first layout through routing and GDS, without scan
+  chains, and the first whole sign-off on it, check by check, with what
+  followed each failure.
 - ``ir-1.rst``: the static drop of VDD and VSS over the limit in the first
   sign-off run, its cause at the taps and the wider straps that fix it.
+- ``synth-4.rst``: the netlist of every later layout, its count against the
+  plan and the count at two components, which is why one component is built.
+- ``route-5.rst``: the stitched chains of route-2 to route-5, the scan input
+  buffers that repair removed in route-4, and the sign-off runs that passed
+  once they were held.
+- ``route-6.rst``: the growth of scan, tree and repair measured on the routed
+  layouts (8%, not 20%), and the outline sized from it.
+- ``route-7.rst``: the well findings of the first sign-off DRC, the 4 um row
+  cut around every macro, the two-row gap between the macros of the two
+  supplies, and the joint between chest and weights that still fails.
