@@ -22,18 +22,18 @@ each row's run; the runs are recorded in [runs/](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk, slow corner with 5% OCV, setup | 7.5 ns | WNS +0.381 ns after routing | route-8 |
-| hold, fast corner | 0 ns | WNS +0.062 ns after routing | route-8 |
+| clk, slow corner with 5% OCV, setup | 7.5 ns | WNS +0.551 ns after routing | route-9 |
+| hold, fast corner | 0 ns | WNS +0.057 ns after routing | route-9 |
 | throughput | at most 2,400 cycles a block | 2,037 | bench `workload` |
 | loop turn | at most 1,100 cycles | 1,081 | bench `workload` |
 | cells, always-on and switched | about 22,000 and 11,000 | 50,890 and 11,667 (62,557) | synth-5 |
 | cell ceiling of the limits | 66,000, netlist up to 1.5 times | 62,557 | synth-5 |
 | Laurent components | planned 2, accepted 1 to 3 | 1 built (2 gives 114,965 cells) | synth-4 |
-| outline | rectangle 1.3:1 at 52% | 1.300:1, 52.2% | route-8 |
+| outline | rectangle 1.3:1 at 52% | 1.300:1, 52.2% | route-9 |
 | static IR drop at the workload's power | 1.6% per rail | 0.53% VDD, 0.52% VSS, 0.08% VDD_IT | ir-1 |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 | route-8 |
-| supply taps | 2 VDD and 2 VSS north and south, 4 VDD_IT south | as specified | route-8 |
-| sign-off in func, func_off and shift | SIGNOFF PASS | see Status | signoff-3 |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 | route-9 |
+| supply taps | 2 VDD and 2 VSS north and south, 4 VDD_IT south | as specified | route-9 |
+| sign-off in func, func_off and shift | SIGNOFF PASS | see Status | route-9 |
 
 ## Status
 
@@ -41,7 +41,7 @@ RTL is frozen at commit `30b3025`: every later change is in the layout flow,
 the constraints, the tests or the documents. The outline that 52% utilization
 gives at 1.3:1 is a die of 2,251.68 by 1,746.36 um (3,932,244 um2) around a
 core of 2,211.36 by 1,701.00 um (3,761,523 um2), with the switched region the
-south band of the core (route-8).
+south band of the core (route-8, route-9).
 
 Closed: the RTL is bit-exact against the reference model in every testbench
 run (twelve runs, RTL and both netlists); coverage is 99.4% of lines and
