@@ -17,23 +17,26 @@ the free east part of the boundary is the gateway for the crossing buses.
 
 ## Targets and results
 
-The block is **not signed off**. Figures below come from the commit named in
-each row's run; the runs are recorded in [runs/](runs/runs.rst).
+The block is signed off: the whole sign-off run `full4` on the layout of
+route-9 (flow of commit `708835b`, RTL of `30b3025`) ended with SIGNOFF PASS
+in the modes func, func_off and shift, and the project's own checks pass on
+its final netlist. Figures below name their run; the runs are recorded in
+[runs/](runs/runs.rst), and `runs/signoff.csv` holds the sign-off figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk, slow corner with 5% OCV, setup | 7.5 ns | WNS +0.551 ns after routing | route-9 |
-| hold, fast corner | 0 ns | WNS +0.057 ns after routing | route-9 |
+| clk, slow corner with 5% OCV, setup | 7.5 ns | slack +0.709 ns (func), +0.760 ns (func_off) | full4 |
+| hold, every mode and corner | 0 ns | slack +0.015 ns (shift, fast), +0.083 ns (func, fast) | full4 |
 | throughput | at most 2,400 cycles a block | 2,037 | bench `workload` |
 | loop turn | at most 1,100 cycles | 1,081 | bench `workload` |
 | cells, always-on and switched | about 22,000 and 11,000 | 50,890 and 11,667 (62,557) | synth-5 |
 | cell ceiling of the limits | 66,000, netlist up to 1.5 times | 62,557 | synth-5 |
 | Laurent components | planned 2, accepted 1 to 3 | 1 built (2 gives 114,965 cells) | synth-4 |
 | outline | rectangle 1.3:1 at 52% | 1.300:1, 52.2% | route-9 |
-| static IR drop at the workload's power | 1.6% per rail | 0.53% VDD, 0.52% VSS, 0.08% VDD_IT | ir-1 |
+| static IR drop at the workload's power (97.5 mW) | 1.6% per rail | 0.48% VDD, 0.52% VSS, 0.08% VDD_IT | full4 |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 | route-9 |
 | supply taps | 2 VDD and 2 VSS north and south, 4 VDD_IT south | as specified | route-9 |
-| sign-off in func, func_off and shift | SIGNOFF PASS | see Status | route-9 |
+| sign-off in func, func_off and shift | SIGNOFF PASS | SIGNOFF PASS, 29 checks | full4 |
 
 ## Status
 
@@ -44,18 +47,20 @@ core of 2,211.36 by 1,701.00 um (3,761,523 um2), with the switched region the
 south band of the core (route-8, route-9).
 
 Closed: the RTL is bit-exact against the reference model in every testbench
-run (twelve runs, RTL and both netlists); coverage is 99.4% of lines and
-98.9% of branches, and the mutant bars pass; the synthesized and placed
-netlists are proved equal to the RTL; the scan chains shift in simulation;
-the isolation run and the four-state reset check pass on the synthesized
-netlist; timing, electrical rules, crossings and the IR drop pass on the
-routed layout.
+run (twelve runs, on the RTL and on the synthesized and final netlists from
+random starts); coverage is 98.9% of lines and 98.3% of branches, and the
+mutant bars pass (27 of 30 and 16 of 20 caught); the final netlist is proved equal to the synthesized one
+and matched to the RTL; timing, electrical rules, crossings, routing,
+antennas, the grid, IR drop, DRC and LVS pass on route-9. The scan shift
+simulation (18 passed), the isolation run (8 passed) and the four-state reset
+check (9 passed) pass on route-9's final netlist.
 
-Open: the whole sign-off of the current layout (signoff-2) and its DRC; the
-cell count, which is nearly twice the specification's estimate (the engine and the
-estimator alone are 39,000 cells, against 16,800 planned); the isolation run
-on the routed netlist. Every open item stands in `signoff/pending` with its
-figure.
+Open: the cell count is nearly twice the specification's estimate (the engine
+and the estimator alone are 39,000 cells, against 16,800 planned), which
+`runs/synth-5.rst` records; metal density, which the sign-off's DRC leaves
+out, and the stricter antenna deck have not been run; `make signoff` as one
+command from a clean checkout was started at the end of this work and its
+result is not recorded here. No item stands in a pending list.
 
 ## Building and testing
 
