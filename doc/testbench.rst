@@ -257,7 +257,9 @@ Mutants and coverage
 --------------------
 
 The sign-off mutants check draws 30 mutants over every module and 20 more in
-control logic. The bench catches 27 of the 30 and 17 of the 20. The remaining
+control logic. In the sign-off run full4 (RTL of commit 30b3025) the bench
+catches 27 of the 30 and 16 of the 20, and two more of each set are proved to
+change no output. The remaining
 survivors change no decoder word, register read or handshake that the
 specification defines:
 
@@ -285,7 +287,9 @@ spectra also written into ``detin`` (``nopal_it``)        They land in the pass-
                                                           always zero, so the register holds zero whenever it is used.
 ========================================================  ===============================================================
 
-Coverage over all runs is 99.4 % of lines and 98.9 % of branches. Five case
+Coverage over all runs in full4 is 98.9 % of lines and 98.3 % of branches;
+the lines left out include the saturation branches of the shared complex
+multiplier, which no test drives to full scale. Five case
 defaults are excluded in the sign-off configuration, because their selectors
 cannot take an unlisted value. Not reached are the scan-mode multiplexers of
 the reset synchronizer and the region reset, the saturation of the loop and
