@@ -285,6 +285,11 @@ spectra also written into ``detin`` (``nopal_it``)        They land in the pass-
                                                           when it starts.
 ``sm1_im_q`` loaded on the wrong cycles (``nopal_fft``)   With one component the upper half of the soft-mean bus is
                                                           always zero, so the register holds zero whenever it is used.
+snapshot load condition held true (``nopal_regs``)        Not analysed to the end and not yet caught: the hclk side then
+                                                          loads the status snapshot in every cycle, not only when its
+                                                          handshake completes. A run that reads STATUS while a snapshot
+                                                          is being updated would be needed to show it. Drawn first in
+                                                          full4.
 ========================================================  ===============================================================
 
 Coverage over all runs in full4 is 98.9 % of lines and 98.3 % of branches;
