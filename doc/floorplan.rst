@@ -34,33 +34,37 @@ The factor of 1.08 is the growth measured on the routed layout of run route-5,
 whose standard cells (without fill and decap cells) take 1,199,257 um2
 against the 1,108,424 um2 of the scanned netlist. The layouts of runs ir-1 and
 route-4 grew by 7.7% and 7.9%. The earlier allowance of 1.20 had left route-5
-at 48.9% utilization.
+at 48.9% utilization. The factor was kept for the smaller netlist of synth-5.
+In route-9 the standard cells take 1,097,378 um2 against the 1,012,725 um2 of
+the scanned netlist, a growth of 8.4%, and the routed layouts came out at
+52.2% (route-8) and 52.1% (route-9).
 
 =================================  =======================================
 Quantity                           Value
 =================================  =======================================
-Netlist cells                      70,174
-Netlist standard-cell area         987,846 um2
-Flops swapped for scan             8,307
-Scan growth                        120,578 um2
+Netlist cells                      62,569
+Netlist standard-cell area         897,460 um2
+Flops swapped for scan             7,941
+Scan growth                        115,265 um2
 Growth factor for tree and repair  1.08
 Macro area (12 SRAMs)              862,186 um2
-Core area target                   3,960,161 um2
-Core width by height               2268.96 by 1746.36 um (462 rows)
-Die width by height                2309.28 by 1791.72 um
-Die area                           4.14 mm2
-Utilization after routing          52.0%
+Core area target                   3,761,402 um2
+Core width by height               2211.36 by 1701.00 um (450 rows)
+Die width by height                2251.68 by 1746.36 um
+Die area                           3.93 mm2
+Utilization after routing          52.1%
 =================================  =======================================
 
-The figures are those of run route-7 (see the run records). The core area is
-((987,846 + 120,578) x 1.08 + 862,186) / 0.52. Its width is the square root
-of 1.3 times the area, rounded to the 0.48 um site, and its height is the
-area over the width, rounded to the 3.78 um row. The core then spans x from
-20.16 to 2289.12 um and y from 22.68 to 1769.04 um. The die margin is the
-smallest multiple of the site and the row above 20 um (20.16 um at the
-sides, 22.68 um at the top and bottom), which leaves room for the pins and
-the strap ends of the supply taps. The outline is recomputed whenever the
-netlist changes, until it is fixed at RTL freeze.
+The figures are those of run route-9 (see the run records), on the netlist of
+synth-5. The core area is ((897,460 + 115,265) x 1.08 + 862,186) / 0.52. Its
+width is the square root of 1.3 times the area (2211.29 um), rounded to the
+0.48 um site, and its height is the area over the width (1700.95 um), rounded
+to the 3.78 um row. The core then spans x from 20.16 to 2231.52 um and y from
+22.68 to 1723.68 um. The die margin is the smallest multiple of the site and
+the row above 20 um (20.16 um at the sides, 22.68 um at the top and bottom),
+which leaves room for the pins and the strap ends of the supply taps. The die
+area is 3,932,244 um2. The outline was fixed at RTL freeze (commit 30b3025),
+and sign-off holds the die area to at most 3,932,300 um2.
 
 
 Switched region
@@ -70,16 +74,16 @@ The canceller and detector (``u_it``) sit in an exclusive fence along the whole
 south edge. Its height follows the same rule as the core, applied to the
 region alone, so that both domains have the same utilization:
 
-  height = ((168,981 + 21,773) x 1.08 + 334,827) / (0.52 x 2268.96) = 458.4 um
+  height = ((168,443 + 21,773) x 1.08 + 334,827) / (0.52 x 2211.36) = 469.8 um
 
-This is rounded up to 122 rows (461.16 um), so the boundary lies at
-y = 483.84 um. The region's standard cells are smaller than planned (168,981 um2
-against about 250,000), which is why the band is lower than the 600 um first
-estimated. The fence box ends 0.7 um above the boundary row edge, because the
-grid generator leaves the first always-on rail without vias when a domain ends
-exactly on a row edge. The first always-on row above the boundary shares its
-supply rail with the region's top row, and the fence's extra 0.7 um keeps it
-free of cells.
+This is rounded up to 125 rows (472.50 um), so the boundary lies at
+y = 495.18 um. The region's standard cells are smaller than planned
+(168,443 um2 against about 250,000), which is why the band is lower than the
+600 um first estimated. The fence box ends 0.7 um above the boundary row edge,
+because the grid generator leaves the first always-on rail without vias when a
+domain ends exactly on a row edge. The first always-on row above the boundary
+shares its supply rail with the region's top row, and the fence's extra 0.7 um
+keeps it free of cells.
 
 Every cell whose name starts with ``u_it/`` is a member of the fence and is
 powered from VDD_IT. Buffers that placement and repair add carry no unit name,
@@ -96,41 +100,45 @@ Macro placement
 
 In a flat macro, Metal1 to Metal4 are blocked and the Metal4 supply stripes run
 vertically, so a row of flat macros blocks all vertical routing below Metal5.
-Flat macros therefore stand against the north and south edges or on the
-region boundary, which no signal crosses outside the gateway, and a macro on
-the core's west or east edge is turned upright so that Metal5 crosses it. All pins of these SRAMs lie
-on one long edge.
+Flat macros therefore stand against the north and south edges or on the region
+boundary, which no signal crosses outside the gateway, and a macro on the
+core's west or east edge is turned upright so that Metal5 crosses it. All pins
+of these SRAMs lie on one long edge.
 
 ===================  ======  =========  ========================  ============================
 Macro                Orient  Pins face  Lower-left corner (um)    Rule
 ===================  ======  =========  ========================  ============================
-u_in/u_in0           R90     east       20.16, 1349.46            west edge, top
-u_in/u_in1           R90     east       20.16, 929.88             below in0
-u_fft/u_fftdl0       R0      south      339.36, 1629.18           north edge
-u_fft/u_fftdl1       R0      south      1082.40, 1629.18          north edge
-u_eq/u_rxspec        R270    west       2170.08, 1349.46          north-east corner
-u_est/u_chest        MX      north      20.16, 483.84             on the boundary
-u_est/u_weights      MX      north      804.96, 483.84            on the boundary
-u_it/u_det/u_fwdmet  R0      south      20.16, 355.32             two rows under the boundary
-u_it/u_det/u_smean   R0      south      656.64, 355.32            two rows under the boundary
-u_it/u_det/u_llr     R0      south      1113.60, 355.32           two rows under the boundary
+u_in/u_in0           R90     east       20.16, 1304.10            west edge, top
+u_in/u_in1           R90     east       20.16, 884.52             below in0
+u_fft/u_fftdl0       R0      south      339.36, 1583.82           north edge
+u_fft/u_fftdl1       R0      south      1082.40, 1583.82          north edge
+u_eq/u_rxspec        R270    west       2112.48, 1304.10          north-east corner
+u_est/u_chest        MX      north      20.16, 495.18             on the boundary
+u_est/u_weights      MX      north      808.32, 495.18            on the boundary, well gap
+u_it/u_det/u_fwdmet  R0      south      20.16, 366.66             two rows under the boundary
+u_it/u_det/u_smean   R0      south      656.64, 366.66            two rows under the boundary
+u_it/u_det/u_llr     R0      south      1113.60, 366.66           two rows under the boundary
 u_it/u_det/u_detin   MX      north      20.16, 22.68              south edge
 u_it/u_ic/u_smspec   MX      north      844.80, 22.68             south edge
 ===================  ======  =========  ========================  ============================
 
-The positions are those of run route-7.
+The positions are those of run route-9. The x positions of route-7 still
+hold, apart from those of rxspec, which follows the east edge, and weights,
+which stands 3.36 um further east. The macros on the north edge moved down
+with the lower core, and those at the boundary moved up with the taller
+region, while detin and smspec stayed on the south edge.
 
 The input buffers in0 and in1 stand upright in the north-west corner, facing
 the input logic. The delay lines fftdl0 and fftdl1 face the engine from the
 north edge, east of a 200 um window for the AHB pins beside in0. rxspec stands
 upright in the north-east corner, facing the equalizer and the output stage.
 chest and weights lie flat on the always-on side of the boundary, with their
-pins towards the estimator and equalizer. They start at the west edge when the
-input buffers end above the chest row with a channel to spare (as they do
-here), and east of the input buffers otherwise. In the region, detin and
-smspec lie on the south edge facing north, and fwdmet, smean and llr stand
-under chest and weights, two rows below the boundary, facing south into the
-detector.
+pins towards the estimator and equalizer, one well gap apart. They start at the
+west edge when the input buffers end above the chest row with a channel to
+spare (as they do here), and east of the input buffers otherwise. In the
+region, detin and smspec lie on the south edge facing north, and fwdmet, smean
+and llr stand under chest and weights, two rows below the boundary, facing
+south into the detector.
 
 Each macro is snapped to the site in x and to the row in y. The rows are cut
 4 um around every macro, a hard placement blockage 6 um deep runs along every
@@ -142,9 +150,9 @@ Wells at macro edges
 ~~~~~~~~~~~~~~~~~~~~
 
 The DRC deck treats the wells inside an SRAM as a net of their own. The wells
-of the cell rows beside a macro, and those of a neighbouring macro on the
-other supply, are therefore wells of a different net, and three rules set the
-least PWell width between them:
+of the cell rows beside a macro, and those of any neighbouring macro, are
+therefore wells of a different net, and three rules set the least PWell width
+between them:
 
 =======  =======================================  ============
 Rule     Between wells of different nets          Minimum (um)
@@ -157,14 +165,22 @@ NW.b1    two NWell regions                        1.8
 The rows are cut 4 um around every macro, which is more than the largest of
 these. At the boundary, chest and weights on VDD face fwdmet, smean and llr
 on VDD_IT. The region's macros stand two rows (7.56 um) below the boundary,
-which leaves 9.74 um between the two macro rows. With a row cut of 1 um and
-the region's macros against the boundary, 2.18 um below chest and weights,
-the first sign-off DRC found 37 NBL.c, 125 NBL.d and 224 NW.b1 violations
-along the east edges of the flat macros and between the two macro rows
-(runs route-1 and route-7). With the present cut and gap, the only well
-violations left lie in the 0.32 um joint between chest and weights, which
-abut, because the deck sees the wells of the two macros as different nets
-(run route-7).
+which leaves 9.74 um between the two macro rows.
+
+Both chest and weights are on VDD, but the deck still treats the wells of each
+macro as a net of its own, so the two must not abut. The weights macro is
+placed 3.36 um (seven sites, ``macro_well_gap``) east of chest, and the site
+grid rounds this up to 3.68 um, because chest is not a whole number of sites
+wide. The gap is wider than the 3.2 um of NBL.c and narrower than a row, so no
+cell row starts in it.
+
+With a row cut of 1 um and the region's macros against the boundary, 2.18 um
+below chest and weights, the first sign-off DRC found 37 NBL.c, 125 NBL.d
+and 224 NW.b1 violations along the east edges of the flat macros and between
+the two macro rows (runs route-1 and route-7). With the present cut and
+supply gap, the DRC of route-8 found only ten, all in the 0.32 um joint where
+chest and weights then abutted. With the well gap, the DRC of route-9 found
+no violation.
 
 
 Channels and gateway
@@ -172,34 +188,43 @@ Channels and gateway
 
 Two macros that face each other are either abutted (less than one row apart)
 or at least 40 um apart, and the same holds between a macro and the core edge.
-The only exception is the supply gap between the two macro rows at the
-boundary.
+The well gap between chest and weights is less than a row, so it counts as
+abutted. The only exception is the supply gap between the two macro rows at
+the boundary.
 
 ==================================  ==========
 Gap                                 Width (um)
 ==================================  ==========
 in0 to in1                          abutted
-chest to weights                    abutted
-in1 to the chest row                327
+chest to weights                    3.68 (well gap)
+in1 to the chest row                271
 AHB window (in0 to fftdl0)          200
 fftdl0 to fftdl1                    40
-fftdl1 to rxspec                    385
+fftdl1 to rxspec                    327
 fwdmet to smean, smean to llr       40
 detin to smspec                     40
 chest and weights to the row below  9.74 (supply gap)
-gateway                             700
+gateway                             639
 ==================================  ==========
 
 The gateway is the stretch of the boundary east of the last macro within
 200 um of it on either side. On the always-on side that is weights (ending at
-x = 1589.44 um), and on the region side llr (ending at x = 1350.40 um), so the
-gateway spans 700 um of the core's 2269 um. It must be at least 400 um wide.
-The widths are those of run route-7.
+x = 1592.80 um), and on the region side llr (ending at x = 1350.40 um), so the
+gateway spans 639 um of the core's 2211 um. It must be at least 400 um wide.
+The widths are those of run route-9. The well gap took 3.36 um from the
+gateway (642.08 um in route-8).
 
 The clamps in ``u_iso`` are held in an inclusive band on the always-on side of
 the gateway, from 40 um east of weights to the east edge and from one row
 above the boundary to 150 um above it. The registers at both ends of the four
 crossing buses and of the LLR bus are pulled towards them by placement.
+
+Every clamp must stay the ``sg13g2_and2_1`` cell that the power intent names,
+so the placement stage holds each one against repair. It finds them by their
+names with the escape characters of the database removed, because a match on
+the raw names found none (route-8). The three clamps on the region's scan
+outputs are added and held when the chains are stitched. In route-9 all 137
+clamps are ``sg13g2_and2_1`` cells.
 
 
 Pins
@@ -212,12 +237,15 @@ always-on logic would cross the region, where it cannot be buffered.
 ======================================================  =====  ===============================
 Ports                                                   Edge   Window (um from the die origin)
 ======================================================  =====  ===============================
-clk, rst_n, s_axis_*, pctl_req, pctl_ack, scan_*        west   y 612.6 to 1759.0
-m_axis_*                                                east   y 523.8 to 783.8
-hclk, hresetn, AHB-Lite ports, irq                      north  x 138.9 to 338.9
+clk, rst_n, s_axis_*, pctl_req, pctl_ack, scan_*        west   y 623.96 to 1713.68
+m_axis_*                                                east   y 535.18 to 795.18
+hclk, hresetn, AHB-Lite ports, irq                      north  x 138.94 to 338.94
 ======================================================  =====  ===============================
 
-The windows are those of run route-7.
+The windows are those of run route-9. The west window runs from 10 um above
+chest to 10 um below the top of the core, and the east window, 260 um long,
+starts 40 um above the boundary. The north window is the AHB window east of
+in0 and is the same as in route-7.
 
 The west pins begin above the chest row. Where they lie in front of in0 and
 in1, their Metal5 wires pass over the upright macros, which block only Metal1
@@ -298,16 +326,16 @@ equal spacing along the edge.
 ======  =====  =====  ======================
 Net     Edge   Count  x of the straps (um)
 ======  =====  =====  ======================
-VDD     north  2      760.16, 1560.16
-VSS     north  2      780.16, 1580.16
-VDD     south  2      760.16, 1560.16
-VSS     south  2      780.16, 1580.16
-VDD_IT  south  4      480.16, 900.16, 1380.16, 1860.16
+VDD     north  2      760.16, 1480.16
+VSS     north  2      780.16, 1500.16
+VDD     south  2      760.16, 1480.16
+VSS     south  2      780.16, 1500.16
+VDD_IT  south  4      480.16, 900.16, 1360.16, 1780.16
 ======  =====  =====  ======================
 
-The tap positions are those of run route-7. The VDD_IT taps follow the core
-width, and stood at 480.16, 960.16, 1440.16 and 1920.16 um on the wider core
-of the earlier runs.
+The tap positions are those of run route-9. They follow the core width. On
+the wider core of route-7 the eastern VDD and VSS taps stood at 1560.16 and
+1580.16 um, and the VDD_IT taps at 480.16, 900.16, 1380.16 and 1860.16 um.
 
 The grid stage ends with a connectivity check of every supply net.
 
@@ -360,6 +388,9 @@ Every strap stays below 30 um, the widest TopMetal1 or TopMetal2 line that
 needs no slits. The closest shapes of different nets on TopMetal1 are 2.12 um
 apart (1.64 um required), where a core VDD strap ends above a VDD_IT macro
 strap at the boundary, and on TopMetal2 they are 6 um apart.
+
+The static drop check of sign-off passed on the layouts of route-8 and
+route-9, whose grid is built by the same rules on the smaller core.
 
 
 Scan
@@ -444,76 +475,84 @@ scan flops          no flop without its scan twin
 
 The macro supply item is stricter than the connectivity check of the grid
 stage, which passes as soon as one stripe of each pin is joined to the grid.
-The check does not measure the 4 um row cut or the supply gap at the
-boundary. Those are verified by the DRC of sign-off.
+The check does not measure the 4 um row cut, the well gap between chest and
+weights or the supply gap at the boundary. Those are verified by the DRC of
+sign-off.
 
-On the placed design of run route-7 every item passes (one line per macro
+On the placed design of run route-9 every item passes (one line per macro
 and item left out):
 
 .. code-block:: text
 
-   PASS aspect_ratio: 1.299, target 1.30
+   PASS aspect_ratio: 1.300, target 1.30
    PASS utilization: 50.8% of the core, allowed 45 to 54% before the clock tree
    PASS macro_count: 12 macros
-   PASS macro_place:u_it/u_det/u_fwdmet: boundary-below, at (20.16 355.32)
+   PASS macro_place:u_est/u_weights: boundary-above, at (808.32 495.18)
+   PASS macro_place:u_it/u_det/u_fwdmet: boundary-below, at (20.16 366.66)
    PASS macro_supply: 36 supply pins, 0 with stripes off the grid
    PASS channels: 0 below 40.0 um
-   PASS gateway: 699.68 um, at least 400.0 um
-   PASS clamps: 136 cells of u_iso, 0 outside the gateway band
+   PASS gateway: 638.72 um, at least 400.0 um
+   PASS clamps: 154 cells of u_iso, 0 outside the gateway band
    PASS keep_outs: 0 cells on a macro or a hard blockage
    PASS region_membership: 0 cells on the wrong side
-   PASS cell_supply: 13457 cells on VDD_IT, 62871 on VDD, 0 pins wrong
+   PASS cell_supply: 13339 cells on VDD_IT, 54737 on VDD, 0 pins wrong
    PASS pins: 0 on a wrong side or layer
    PASS supply_taps: {VDD_IT south} 4 {VDD north} 2 {VDD south} 2 {VSS north} 2 {VSS south} 2
    PASS routing_layers: signals and clocks on Metal2 to Metal5
    PASS signal_wires: 0 signal wire shapes above Metal5
-   PASS scan_flops: 8307 scan flops, 0 plain
+   PASS scan_flops: 7941 scan flops, 0 plain
    floorplan check: 0 failed
+
+The 154 cells of ``u_iso`` at placement are 134 clamps and 20 buffers on the
+clamp enable. The three scan output clamps come later, with the chains.
 
 
 Figures at placement
 ~~~~~~~~~~~~~~~~~~~~
 
-These figures come from run route-7, on the synthesized netlist at
+These figures come from run route-9, on the netlist of synth-5 at
 ``NUM_COMPONENTS`` = 1, with ideal clocks and wires estimated from placement.
 Placement was repeatable at a fixed thread count in run place-3 (the same DEF
-in two runs).
+in two runs), and in route-9 a second run of the stages up to stitching gave
+the same stitched database, byte for byte.
 
 =========================================  ===================
 Figure                                     Value
 =========================================  ===================
 Utilization (cells and macros)             50.8%
-Cells in the fence on VDD_IT               13,457
-Cells outside on VDD                       62,871
-Buffers added by repair                    659
-Global placement overflow                  0.098
-Cells moved over 50 um by legalization     15 (largest 119 um)
-WNS, func, slow corner                     +0.584 ns
+Cells in the fence on VDD_IT               13,339
+Cells outside on VDD                       54,737
+Buffers added by repair                    510
+Global placement overflow                  0.099
+Cells moved over 50 um by legalization     17 (largest 258 um)
+WNS, func, slow corner                     +0.487 ns
 TNS                                        0 ns
 Floorplan check                            0 failed
 =========================================  ===================
 
-The global route of the same layout ended without overflow, with 2 gcell
+The global route of the same layout ended without overflow, with 5 gcell
 edges over their adjusted capacity. Cells that legalization moves more than
-50 um are listed in ``reports/place_moves.txt`` of the layout folder. All 15
-in route-7 are port buffers or repair buffers and inverters.
+50 um are listed in ``reports/place_moves.txt`` of the layout folder. Of the
+17 in route-9, 15 are port buffers or repair buffers and inverters, and two
+are region flops (``u_it/sm_start_q`` by 78 um and ``u_it/drain_start_q`` by
+50 um).
 
-The worst setup paths at placement lie in the capture rows of smspec and
-detin and in the estimator's channel multiplier:
+The worst setup paths at placement lie in the engine's multipliers and in the
+capture row of smspec:
 
 =========  ======================================  ==============================
 Slack, ns  Startpoint                              Endpoint
 =========  ======================================  ==============================
-0.584      u_it/u_ic/u_smspec/u_macro/A_DOUT[0]    u_it/u_ic/u_smspec/rdata[0]
-0.591      u_it/u_ic/u_smspec/u_macro/A_DOUT[8]    u_it/u_ic/u_smspec/rdata[8]
-0.600      u_it/u_ic/u_smspec/u_macro/A_DOUT[4]    u_it/u_ic/u_smspec/rdata[4]
-0.606      u_est/u_h_mul/a_re_q[2]                 u_est/u_h_mul/im_high[23]
-0.607      u_it/u_det/u_detin/u_macro/A_DOUT[10]   u_it/u_det/u_detin/rdata[10]
+0.487      u_fft/u_multiply2/a_re_q[0]             u_fft/u_multiply2/re_high[21]
+0.513      u_fft/u_multiply2/a_re_q[0]             u_fft/u_multiply2/re_high[23]
+0.555      u_fft/u_multiply2/a_re_q[0]             u_fft/u_multiply2/re_high[24]
+0.561      u_it/u_ic/u_smspec/u_macro/A_DOUT[4]    u_it/u_ic/u_smspec/rdata[4]
+0.578      u_fft/u_multiply3/a_re_q[3]             u_fft/u_multiply3/re_low[24]
 =========  ======================================  ==============================
 
 .. image:: layout.png
    :width: 100%
 
-The picture of run route-7 shows the placed design with the macros, the fence
+The picture of run route-9 shows the placed design with the macros, the fence
 and the clamp band at the gateway (shaded), the TopMetal1 straps with the
 closer straps over the three upright macros, and the supply taps.

@@ -1,5 +1,5 @@
 route-8: the smaller estimator and the third whole sign-off
-==========================================================
+===========================================================
 
 The estimator was rebuilt at one component so that each product of a bin is
 taken in two halves on consecutive cycles (commit 30b3025). Six multipliers
@@ -14,9 +14,12 @@ Figure                      synth-4      synth-5
 u_est cells                 22,489       14,927
 u_est registers             1,953        1,587
 block cells                 70,162       62,557
-always-on / switched        58,495 /     50,890 /
-                            11,667       11,667
-synthesis slack estimate    +0.23 ns     +0.11 ns
+always-on cells             58,495       50,862
+switched cells              11,667       11,695
+synthesis WNS, ideal        -1.072 ns    -1.165 ns
+clocks
+synthesis estimate of the   +0.23 ns     +0.11 ns
+laid-out slack
 ==========================  ===========  ===========
 
 The outline follows the netlist, so the core shrank to 2,211.36 by 1,701.00 um
@@ -53,12 +56,14 @@ found along the macro edges and between the two macro rows. The ten that
 remain stand on x = 804.80 um, the joint where chest and weights abutted. Both
 are always-on, but the deck treats each macro as a black box whose wells are a
 net of their own, so the joint is a different-net spacing to it. route-9 puts
-3.36 um between the two.
+3.68 um between the two.
 
 The isolation run, first run on this routed netlist, found that repair after
-the clock tree had replaced the ``sm_valid`` clamp with a NAND gate and an
-inverter: the hold on the clamps in ``flow/place.tcl`` matched their names
-without the escape characters that the database keeps, so no clamp was held.
+the clock tree had replaced the ``sm_valid`` clamp (``u_clamp_sm`` bit 56)
+with a NAND gate and an inverter and had upsized three other clamps to
+``sg13g2_and2_2``. The hold on the clamps in ``flow/place.tcl`` compared a
+plain pattern with the escaped names that the database keeps, so no clamp was
+held.
 Isolation still worked, but the layout no longer matched the power intent.
 route-9 matches the plain names.
 

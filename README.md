@@ -29,10 +29,10 @@ its final netlist. Figures below name their run; the runs are recorded in
 | hold, every mode and corner | 0 ns | slack +0.015 ns (shift, fast), +0.083 ns (func, fast) | full4 |
 | throughput | at most 2,400 cycles a block | 2,037 | bench `workload` |
 | loop turn | at most 1,100 cycles | 1,081 | bench `workload` |
-| cells, always-on and switched | about 22,000 and 11,000 | 50,890 and 11,667 (62,557) | synth-5 |
+| cells, always-on and switched | about 22,000 and 11,000 | 50,862 and 11,695 (62,557) | synth-5 |
 | cell ceiling of the limits | 66,000, netlist up to 1.5 times | 62,557 | synth-5 |
 | Laurent components | planned 2, accepted 1 to 3 | 1 built (2 gives 114,965 cells) | synth-4 |
-| outline | rectangle 1.3:1 at 52% | 1.300:1, 52.2% | route-9 |
+| outline | rectangle 1.3:1 at 52% | 1.300:1, 52.1% | route-9 |
 | static IR drop at the workload's power (97.5 mW) | 1.6% per rail | 0.48% VDD, 0.52% VSS, 0.08% VDD_IT | full4 |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 | route-9 |
 | supply taps | 2 VDD and 2 VSS north and south, 4 VDD_IT south | as specified | route-9 |
