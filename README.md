@@ -58,9 +58,13 @@ check (9 passed) pass on route-9's final netlist.
 Open: the cell count is nearly twice the specification's estimate (the engine
 and the estimator alone are 39,000 cells, against 16,800 planned), which
 `runs/synth-5.rst` records; metal density, which the sign-off's DRC leaves
-out, and the stricter antenna deck have not been run; `make signoff` as one
-command from a clean checkout was started at the end of this work and its
-result is not recorded here. No item stands in a pending list.
+out, and the stricter antenna deck have not been run. `make signoff` from a
+clean checkout of commit `1539462` rebuilt the level to the same figures as
+full4 and passed its own checks (scan 18, isolation 8, reset 9 passed); its
+sign-off ended SIGNOFF FAIL on the record check alone, because that checkout
+still held the figures of full3 (power 99.5 mW against 97.5 mW), which
+`runs/signoff.csv` has since been updated from. No item stands in a pending
+list.
 
 ## Building and testing
 
