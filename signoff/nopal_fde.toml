@@ -104,8 +104,3 @@ reason = "the table index is a 6-bit offset or 64 minus that offset, so it never
 module = "nopal_pulse_table"
 text = ["default: p0 <= 16'sd0;"]
 reason = "the folded bin is at most 128, the last case item, because bins above 128 read 256 minus the bin"
-
-# the outline fixed at RTL freeze: 52% utilization at 1.3:1 on the frozen netlist
-[[goal]]
-figure = "die_area_um2"
-max = 3932300
