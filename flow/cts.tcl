@@ -6,7 +6,8 @@ if {[info exists ::env(CTS_INPUT_DB)]} {
   set input_db $::env(CTS_INPUT_DB)
 }
 read_db $input_db
-read_sdc $sdc_file
+read_modes
+define_flow_scenes
 source $platform_dir/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use $dont_use_cells
@@ -129,8 +130,7 @@ foreach {iterm root} $sram_clocks {
 
 # port budgets follow the tree once it is built
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_modes
 
 global_connect
 puts "region members after the tree: [join_region]"
@@ -148,7 +148,7 @@ puts $report ""
 write_slack_figures $report tree
 flush $report
 
-# setup at the slow corner, hold at both
+# setup at the slow corner, hold at both, in every mode
 repair_design
 repair_timing -setup -setup_margin 0.05
 set before_hold [llength [$block getInsts]]

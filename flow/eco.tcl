@@ -3,13 +3,13 @@ source [file dirname [info script]]/late_stages.tcl
 read_corner_libraries
 read_db $results/6_final.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_modes
 source $platform_dir/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use $dont_use_cells
-read_spef -corner slow $results/6_final_slow.spef
-read_spef -corner fast $results/6_final_fast.spef
+read_spef -name slow $results/6_final_slow.spef
+read_spef -name fast $results/6_final_fast.spef
+define_flow_scenes 1
 set block [ord::get_db_block]
 set started [clock seconds]
 set report [open $reports/eco.txt w]

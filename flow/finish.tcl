@@ -3,8 +3,7 @@ source [file dirname [info script]]/late_stages.tcl
 read_corner_libraries
 read_db $results/5_3_route.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_modes
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 set started [clock seconds]
@@ -45,6 +44,7 @@ write_def $results/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $results/6_final.v
 
 write_corner_spefs $results/6_final
+define_flow_scenes 1
 
 write_slack_figures $report routed
 puts $report "\nclock arrival after routing, slow corner (ns)"
@@ -95,8 +95,15 @@ dict for {side cells} $ends {
 }
 puts $report "\nrun time [expr {[clock seconds] - $started}] s"
 close $report
-report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 3 \
-  > $reports/finish_setup.txt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 3 \
-  > $reports/finish_hold.txt
+# worst paths of every mode, setup at the slow corner and hold at the fast one
+foreach {delay corner file} {max slow finish_setup.txt min fast finish_hold.txt} {
+  set output [open $reports/$file w]
+  foreach mode $flow_modes {
+    puts $output "mode $mode, corner $corner\n"
+    with_output_to_variable text {report_checks -path_delay $delay -scenes [scene_name $mode $corner] \
+      -group_path_count 5 -format full_clock_expanded -digits 3}
+    puts $output $text
+  }
+  close $output
+}
 report_clock_skew

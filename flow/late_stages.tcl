@@ -1,21 +1,63 @@
 set fast_corner fast_1p32V_m40C
-set fast_sram_corner fast_1p32V_m55C
 
-# slow corner for setup, fast corner for hold, SRAM views at both
+# modes and corners as sign-off times them
+# Each mode of the sign-off configuration is timed at the slow corner for setup and at both for
+# hold, in scenes of its own, so that repair and reports see the shift paths from the scan inputs
+# and the clamped paths of func_off too. Mode func keeps the scene names slow and fast.
+set flow_modes {func func_off shift}
+set flow_corners {slow fast}
+
+proc scene_name {mode corner} {
+  if {$mode eq "func"} {
+    return $corner
+  }
+  return ${mode}_$corner
+}
+
+proc mode_sdc {mode} {
+  return [file join [file dirname $::sdc_file] ${::design}_$mode.sdc]
+}
+
+# Liberty of both corners, SRAM views included, read as sign-off reads them
 proc read_corner_libraries {} {
-  global tech_lef cell_lef sram_lefs pdk_ref sram_kinds slow_corner fast_corner fast_sram_corner
-  define_corners slow fast
+  global tech_lef cell_lef sram_lefs slow_corner fast_corner corner_files
   read_lef $tech_lef
   read_lef $cell_lef
   foreach lef $sram_lefs {
     read_lef $lef
   }
-  read_liberty -corner slow $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_${slow_corner}.lib
-  read_liberty -corner fast $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_${fast_corner}.lib
-  foreach kind $sram_kinds {
-    read_liberty -corner slow $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_${kind}_c2_bm_bist_${slow_corner}.lib
-    read_liberty -corner fast $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_${kind}_c2_bm_bist_${fast_sram_corner}.lib
+  set corner_files [dict create slow [corner_liberty $slow_corner] fast [corner_liberty $fast_corner]]
+  dict for {corner files} $corner_files {
+    foreach file $files {
+      read_liberty $file
+    }
   }
+}
+
+# every mode's constraints; behind the tree the clocks are propagated and the port budgets follow it
+proc read_modes {} {
+  foreach mode $::flow_modes {
+    read_sdc -mode $mode [mode_sdc $mode]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode func
+}
+
+# one scene for each mode and corner, on the parasitics read under the corner's name where given
+proc define_flow_scenes {{with_spef 0}} {
+  foreach mode $::flow_modes {
+    foreach corner $::flow_corners {
+      set spef {}
+      if {$with_spef} {
+        set spef [list -spef $corner]
+      }
+      define_scene [scene_name $mode $corner] -mode $mode -liberty [dict get $::corner_files $corner] {*}$spef
+    }
+  }
+  set_mode func
 }
 
 # worst slack, total negative slack and failing endpoints of one corner
@@ -83,12 +125,23 @@ proc write_clock_figures {file corner} {
 }
 
 proc write_slack_figures {file label} {
-  lassign [corner_slack slow max] worst total failing
-  puts $file [format "%-12s setup slow  wns %8.3f  tns %10.3f  failing %6d" $label $worst $total $failing]
-  lassign [corner_slack fast min] worst total failing
-  puts $file [format "%-12s hold  fast  wns %8.3f  tns %10.3f  failing %6d" $label $worst $total $failing]
-  lassign [corner_slack slow min] worst total failing
-  puts $file [format "%-12s hold  slow  wns %8.3f  tns %10.3f  failing %6d" $label $worst $total $failing]
+  foreach mode $::flow_modes {
+    lassign [corner_slack [scene_name $mode slow] max] worst total failing
+    puts $file [format "%-12s %-8s setup slow  wns %8.3f  tns %10.3f  failing %6d" $label $mode $worst $total $failing]
+    lassign [corner_slack [scene_name $mode fast] min] worst total failing
+    puts $file [format "%-12s %-8s hold  fast  wns %8.3f  tns %10.3f  failing %6d" $label $mode $worst $total $failing]
+    lassign [corner_slack [scene_name $mode slow] min] worst total failing
+    puts $file [format "%-12s %-8s hold  slow  wns %8.3f  tns %10.3f  failing %6d" $label $mode $worst $total $failing]
+  }
+}
+
+# worst setup slack at the slow corner over the modes
+proc setup_wns {} {
+  set worst 1e30
+  foreach mode $::flow_modes {
+    set worst [expr {min($worst, [lindex [corner_slack [scene_name $mode slow] max] 0])}]
+  }
+  return $worst
 }
 
 # Fillers inside the fence join it and VDD_IT, because the region rule of global_connect leaves
@@ -126,9 +179,51 @@ proc fence_fillers {prefix} {
   return [list $joined $removed]
 }
 
+# resistance of each cut layer as the technology LEF states it
+# The platform's setRC.tcl sets the vias to a tenth of the LEF's figure for estimates, and the
+# database keeps that; sign-off extracts with the LEF's, so the extraction here does too.
+proc lef_cut_resistances {lef} {
+  set found {}
+  set layer ""
+  set cut 0
+  set file [open $lef]
+  while {[gets $file line] >= 0} {
+    regsub {#.*} $line {} line
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+      continue
+    }
+    if {$layer eq ""} {
+      continue
+    }
+    if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      lappend found $layer $ohms
+    } elseif {[regexp "^\\s*END\\s+$layer\\s*\$" $line]} {
+      set layer ""
+    }
+  }
+  close $file
+  if {![llength $found]} {
+    error "no cut layer resistance found in $lef"
+  }
+  return $found
+}
+
+proc set_lef_cut_resistances {} {
+  set tech [ord::get_db_tech]
+  foreach {name ohms} [lef_cut_resistances $::tech_lef] {
+    [$tech findLayer $name] setResistance $ohms
+  }
+}
+
 # The kit's rules hold one nominal model. The slow corner takes its capacitance 12% up and the
-# fast corner 12% down, through the unit in the SPEF header.
+# fast corner 12% down, through the unit in the SPEF header. Each file is read under its
+# corner's name, for the scenes that define_flow_scenes 1 then makes.
 proc write_corner_spefs {stem} {
+  set_lef_cut_resistances
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef ${stem}_nominal.spef
   foreach {corner scale} {slow 1.12 fast 0.88} {
@@ -144,7 +239,7 @@ proc write_corner_spefs {stem} {
     }
     close $input
     close $output
-    read_spef -corner $corner ${stem}_$corner.spef
+    read_spef -name $corner ${stem}_$corner.spef
   }
   file delete ${stem}_nominal.spef
 }

@@ -3,8 +3,8 @@ source [file dirname [info script]]/late_stages.tcl
 read_corner_libraries
 read_db $results/5_1_cts.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_modes
+define_flow_scenes
 source $platform_dir/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use $dont_use_cells
@@ -69,7 +69,7 @@ if {[file exists $reports/congestion_final.rpt]} {
 }
 puts $report "antenna nets on the final global route [check_antennas]"
 puts $report "global route overflow $overflow, edges over the adjusted capacity $tight_edges"
-lassign [corner_slack slow max] setup_wns
+set setup_wns [setup_wns]
 puts $report "global route time [expr {[clock seconds] - $started}] s"
 flush $report
 write_db $results/5_2_global.odb

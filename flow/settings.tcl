@@ -76,16 +76,34 @@ set timing_derate 0.05
 set worst_paths 5
 set far_move 50.0
 
+# Liberty of one corner, chosen as sign-off chooses it: the flow platform's copy where it has one,
+# else the kit's. The two differ in about a sixth of the standard cells' tables, so a flow on the
+# kit's copies reported hold up to 25 ps away from sign-off's.
+proc kit_liberty {folder name} {
+  if {[file exists $::platform_dir/lib/$name]} {
+    return $::platform_dir/lib/$name
+  }
+  return $::pdk_ref/$folder/lib/$name
+}
+
+proc corner_liberty {corner} {
+  set sram_corner [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
+  set files [list [kit_liberty sg13g2_stdcell sg13g2_stdcell_${corner}.lib]]
+  foreach kind $::sram_kinds {
+    lappend files [kit_liberty sg13g2_sram RM_IHPSG13_${kind}_c2_bm_bist_${sram_corner}.lib]
+  }
+  return $files
+}
+
 proc read_libraries {} {
-  global tech_lef cell_lef sram_lefs pdk_ref sram_kinds slow_corner
+  global tech_lef cell_lef sram_lefs slow_corner
   read_lef $tech_lef
   read_lef $cell_lef
   foreach lef $sram_lefs {
     read_lef $lef
   }
-  read_liberty $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_${slow_corner}.lib
-  foreach kind $sram_kinds {
-    read_liberty $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_${kind}_c2_bm_bist_${slow_corner}.lib
+  foreach file [corner_liberty $slow_corner] {
+    read_liberty $file
   }
 }
 

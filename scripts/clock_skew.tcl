@@ -6,7 +6,6 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   set corner $::env(CLOCK_CORNER)
 }
 set cell_corner [dict get [dict create slow $slow_corner fast $fast_corner] $corner]
-set sram_corner [dict get [dict create slow $slow_corner fast $fast_sram_corner] $corner]
 
 # views
 read_lef $tech_lef
@@ -14,9 +13,8 @@ read_lef $cell_lef
 foreach lef $sram_lefs {
   read_lef $lef
 }
-read_liberty $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_${cell_corner}.lib
-foreach kind $sram_kinds {
-  read_liberty $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_${kind}_c2_bm_bist_${sram_corner}.lib
+foreach file [corner_liberty $cell_corner] {
+  read_liberty $file
 }
 read_def $::env(CLOCK_DEF)
 
