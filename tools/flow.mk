@@ -4,7 +4,8 @@
 PNR_DIR ?= build/pnr
 PNR_NETLIST ?= build/synth/nopal_fde.v
 PNR_SDC ?= constraints/nopal_fde_func.sdc
-PNR_SDC_SOURCES ?= constraints/nopal_fde_functional.sdc
+# the late stages time every mode of the sign-off configuration
+PNR_SDC_SOURCES ?= constraints/nopal_fde_functional.sdc constraints/nopal_fde_func_off.sdc constraints/nopal_fde_shift.sdc
 # placement repeats exactly only at a fixed thread count
 PNR_THREADS := 8
 LAYPNR ?= laypnr
