@@ -179,43 +179,49 @@ proc fence_fillers {prefix} {
   return [list $joined $removed]
 }
 
-# resistance of each cut layer as the technology LEF states it
-# The platform's setRC.tcl sets the vias to a tenth of the LEF's figure for estimates, and the
-# database keeps that; sign-off extracts with the LEF's, so the extraction here does too.
-proc lef_cut_resistances {lef} {
+# resistance and capacitance of each layer as the technology LEF states them
+# The platform's setRC.tcl writes its estimate figures into the database's layers (vias at a
+# tenth of the LEF's resistance, Metal2 at five times), and the extraction reads them there.
+# Sign-off extracts from the LEF's figures, so the extraction here does too.
+proc lef_layer_rc {lef} {
   set found {}
   set layer ""
-  set cut 0
   set file [open $lef]
   while {[gets $file line] >= 0} {
     regsub {#.*} $line {} line
     if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
       set layer $name
-      set cut 0
       continue
     }
     if {$layer eq ""} {
       continue
     }
-    if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-      set cut 1
-    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-      lappend found $layer $ohms
+    if {[regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> value]} {
+      dict set found $layer resistance $value
+    } elseif {[regexp {^\s*CAPACITANCE\s+CPERSQDIST\s+([0-9.eE+-]+)\s*;} $line -> value]} {
+      dict set found $layer capacitance $value
+    } elseif {[regexp {^\s*EDGECAPACITANCE\s+([0-9.eE+-]+)\s*;} $line -> value]} {
+      dict set found $layer edge $value
     } elseif {[regexp "^\\s*END\\s+$layer\\s*\$" $line]} {
       set layer ""
     }
   }
   close $file
-  if {![llength $found]} {
-    error "no cut layer resistance found in $lef"
+  if {![dict size $found]} {
+    error "no layer resistance found in $lef"
   }
   return $found
 }
 
-proc set_lef_cut_resistances {} {
+proc set_lef_layer_rc {} {
   set tech [ord::get_db_tech]
-  foreach {name ohms} [lef_cut_resistances $::tech_lef] {
-    [$tech findLayer $name] setResistance $ohms
+  dict for {name figures} [lef_layer_rc $::tech_lef] {
+    set layer [$tech findLayer $name]
+    foreach {key setter} {resistance setResistance capacitance setCapacitance edge setEdgeCapacitance} {
+      if {[dict exists $figures $key]} {
+        $layer $setter [dict get $figures $key]
+      }
+    }
   }
 }
 
@@ -223,7 +229,7 @@ proc set_lef_cut_resistances {} {
 # fast corner 12% down, through the unit in the SPEF header. Each file is read under its
 # corner's name, for the scenes that define_flow_scenes 1 then makes.
 proc write_corner_spefs {stem} {
-  set_lef_cut_resistances
+  set_lef_layer_rc
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef ${stem}_nominal.spef
   foreach {corner scale} {slow 1.12 fast 0.88} {
