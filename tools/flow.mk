@@ -59,13 +59,17 @@ $(PNR_DIR)/place.sum: $(PNR_DIR)/grid.sum $(PNR_SDC) FORCE
 $(PNR_DIR)/4_place.def: $(PNR_DIR)/place.sum $(PNR_DIR)/3_grid.odb
 	$(call pnr_stage,4_place,place)
 
-# the router draws no pictures; the open viewer reads the placed DEF
-pnr-picture: $(PNR_DIR)/4_place.def
+# the router draws no pictures; KLayout draws the cells of a DEF by unit, sized from the LEF
+# views of the GDS merge
+PICTURE_DEF ?= $(PNR_DIR)/4_place.def
+
+pnr-picture: $(PICTURE_DEF)
 	rm -f $(PNR_DIR)/layout.png
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $(PNR_DIR))/layout.png PICTURE_WIDTH=900 \
-	  $(PNR_VIEWER) -exit -no_init -no_splash flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 \
-	  || (tail -20 $(PNR_DIR)/logs/picture.log; false)
-	test -s $(PNR_DIR)/layout.png || (grep -i image $(PNR_DIR)/logs/picture.log; false)
+	mkdir -p $(PNR_DIR)/logs
+	$(KLAYOUT) -zz -rd def_file=$(abspath $<) -rd lef_files="$(PNR_GDS_LEFS)" \
+	  -rd picture_file=$(abspath $(PNR_DIR))/layout.png -rd picture_width=900 \
+	  -r flow/picture.py > $(PNR_DIR)/logs/picture.log 2>&1 || (tail -20 $(PNR_DIR)/logs/picture.log; false)
+	test -s $(PNR_DIR)/layout.png
 	cp $(PNR_DIR)/layout.png doc/layout.png
 
 pnr-check: $(PNR_DIR)/4_place.def
