@@ -49,10 +49,10 @@ ci: tools-check model signoff-quick place pnr-check stitch scan-sim equiv early
 
 test: ci
 
-# release: the level rebuilt to GDS, the whole sign-off run, then the project's own checks
+# release: the level rebuilt to GDS, its hand-off views, the whole sign-off run, then the project's own checks
 
 RELEASE_LAYOUT ?= synth place stitch finish $(if $(PNR_ECO_EDITS),eco)
-RELEASE_CHECKS ?= signoff-run scan-sim isolation reset-check
+RELEASE_CHECKS ?= signoff-run handoff-check scan-sim isolation reset-check
 RELEASE_NETLIST ?= $(PNR_DIR)/6_final.v
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
 SIGNOFF_RUN_ARGS ?=
@@ -77,6 +77,7 @@ signoff:
 	@$(MAKE) -q isolation reset-check > /dev/null 2>&1; test $$? -ne 2 \
 	  || { echo "signoff: no rule for isolation or reset-check; tools/checks.mk must be included"; exit 1; }
 	$(MAKE) release-layout
+	$(MAKE) handoff-views
 	@failed=""; for target in $(RELEASE_CHECKS); do \
 	  $(MAKE) $$target ISOLATION_NETLIST=$(RELEASE_NETLIST) RESET_NETLIST=$(RELEASE_NETLIST) || failed="$$failed $$target"; \
 	done; \

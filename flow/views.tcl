@@ -1,17 +1,16 @@
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/late_stages.tcl
 
 # one corner per session
 # with the slow and fast corners loaded together, the fast view took the slow corner's minimum period
 set corner $::env(VIEWS_CORNER)
-set sram_corner [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $sram_lefs {
   read_lef $lef
 }
-read_liberty $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}.lib
-foreach kind $sram_kinds {
-  read_liberty $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_${kind}_c2_bm_bist_${sram_corner}.lib
+foreach file [corner_liberty $corner] {
+  read_liberty $file
 }
 read_db $::env(VIEWS_DATABASE)
 
@@ -26,7 +25,9 @@ if {[info exists ::env(VIEWS_LEF)]} {
 
 # typical parasitics
 # the layout stages keep only the scaled slow and fast files, so the nominal extraction is repeated
+# from the same layer figures
 if {[info exists ::env(VIEWS_SPEF_OUT)]} {
+  set_lef_layer_rc
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $::env(VIEWS_SPEF_OUT)
 }
