@@ -52,7 +52,7 @@ test: ci
 # release: the level rebuilt to GDS, its hand-off views, the whole sign-off run, then the project's own checks
 
 RELEASE_LAYOUT ?= synth place stitch finish $(if $(PNR_ECO_EDITS),eco)
-RELEASE_CHECKS ?= signoff-run handoff-check scan-sim isolation reset-check
+RELEASE_CHECKS ?= signoff-run handoff-check density scan-sim isolation reset-check
 RELEASE_NETLIST ?= $(PNR_DIR)/6_final.v
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
 SIGNOFF_RUN_ARGS ?=
@@ -82,6 +82,20 @@ signoff:
 	  $(MAKE) $$target ISOLATION_NETLIST=$(RELEASE_NETLIST) RESET_NETLIST=$(RELEASE_NETLIST) || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff passed: $(RELEASE_CHECKS)"
+
+# metal density of the final GDS, which the sign-off DRC leaves out
+# exit code 1 only for a layer above a maximum, 2 when the GDS cannot be measured
+DENSITY_GDS ?= $(PNR_DIR)/6_final.gds
+DENSITY_REPORT ?= $(PNR_DIR)/reports/density.txt
+DENSITY_PYTHON ?= $(or $(PYTHON_EXE),python3)
+DENSITY_THREADS ?= 4
+
+.PHONY: density
+
+density: $(DENSITY_GDS)
+	@mkdir -p $(dir $(DENSITY_REPORT))
+	@$(DENSITY_PYTHON) scripts/density.py --gds $(DENSITY_GDS) --top $(DESIGN_TOP) --kit $(PDK_ROOT)/ihp-sg13g2 \
+	  --threads $(DENSITY_THREADS) > $(DENSITY_REPORT); status=$$?; cat $(DENSITY_REPORT); exit $$status
 
 clean:
 	rm -rf build/*
