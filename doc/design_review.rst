@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work began, and
 again later against the specification, by working concrete cases through it.
-Each row gives the failing case, its severity, the fix taken or the reason for
-none, and the test or run that covers it. Bench runs are named by their
+Row S5 comes from the mutation check of the sign-off run full4. Each row
+gives the failing case, its severity, the fix taken or the reason for none,
+and the test or run that covers it. Bench runs are named by their
 ``+test`` argument (``doc/testbench.rst``), model tests by their pytest file.
 
 .. list-table::
@@ -186,3 +187,19 @@ none, and the test or run that covers it. Bench runs are named by their
        cycles, within 2,400 a block for every K of 1 or more.
      - bench ``workload`` (input back to back behind every pilot); sequencer
        assertion that rxspec is not written while a sweep reads it
+   * - S5
+     - Surviving mutants reachable from the ports. Three mutants of the
+       register crossings passed every run of full4: the status load held
+       enabled, ``need_refresh`` without reset and the first stage of the
+       snapshot acknowledge synchronizer without reset. No run read the
+       status fields while ``clk`` was held in reset, asserted ``rst_n``
+       at its latest phase against ``hclk``, or gave ``hresetn`` for less
+       than one cycle.
+     - minor
+     - No RTL change. Directed checks were added to the bench, and the
+       working run mutM catches the first two. The third loads the same
+       snapshot one cycle earlier, which the register section of the
+       specification and the interface allow.
+     - bench ``registers`` (both reset orders, ``rst_n`` alone at its
+       latest phase), ``reset_clk`` (no event from the reset),
+       ``reset_hclk`` (short ``hresetn``)

@@ -188,9 +188,10 @@ Address  Name            Access  Reset        Fields
 REGION_STATE is 0 for off, 1 for powering up, 2 for on and 3 for powering
 down. BUSY is 1 while any block, drain or initialization is in flight.
 CONFIG_PENDING is 1 from a write to a configuration register until the
-``clk`` domain holds the written value. LOOP_CYCLES counts ``clk`` cycles from
-the start of a block's soft-mean transform to the completion of its pass-2
-detector input.
+``clk`` domain holds the written value. It also reads 1 from a few ``hclk``
+cycles after ``rst_n`` falls until every configuration register has been sent
+again after the release. LOOP_CYCLES counts ``clk`` cycles from the start of
+a block's soft-mean transform to the completion of its pass-2 detector input.
 
 ``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, registered in ``hclk``.
 
@@ -209,7 +210,12 @@ before relying on a new value.
 Status fields (STATUS, MU0, MU1, BLOCK_COUNT, LOOP_CYCLES) are snapshots
 taken in the ``clk`` domain and renewed continuously. A value read is at most
 about 250 ns old, and the fields of one snapshot belong to the same ``clk``
-cycle.
+cycle. No snapshot is taken while ``rst_n`` is asserted, and the fields keep
+the last one. After ``hresetn`` they read their reset values until the first
+snapshot arrives, which takes no longer than 250 ns once ``rst_n`` is high.
+After an ``hresetn`` of only a few ``hclk`` cycles that snapshot can be one
+taken shortly before the reset, and the cycle in which it arrives is not
+defined.
 
 Events cross as toggles. Two events of the same kind less than four ``clk``
 cycles apart set their IRQ_STATUS bit once.

@@ -166,9 +166,11 @@ The review findings are those of the design review table.
        raised. The front end resumes 100 samples into frame 0's last block
        while ``rst_n`` is low. The sample offered in the first cycle after
        the release must be refused and then taken within 16 cycles, and the
-       input must discard the rest of that block without an error. After INIT
-       the stream continues from frame 1 and every block is exact.
-     - R4, R6
+       input must discard the rest of that block without an error.
+       IRQ_STATUS reads 0 60 cycles after the release, before the region is
+       back. After INIT the stream continues from frame 1 and every block is
+       exact.
+     - R4, R6, S5
    * - ``reset_hclk``
      - workload
      - ``hresetn`` alone while block 2 is leaving. A write of IRQ_ENABLE in
@@ -177,7 +179,13 @@ The review findings are those of the design review table.
        powers down. Blocks in flight may end in zero words because LLR_SCALE
        is then 0. The software writes the settings again, and every later
        block is exact for its ``m_axis_tuser``, the last one iterative.
-     - R5
+       After the stream ``hresetn`` is asserted in mid-cycle and released at
+       the next edge. MU0 and BLOCK_COUNT, read in turn from the first cycle
+       after the release, give 0 until one of them gives its value from
+       before the pulse, within eight reads (about 250 ns), and every later
+       read gives the value from before. CTRL and IRQ_ENABLE read 0, the
+       region powers down, and POWER_DOWN_DONE is the only event.
+     - R5, S5
    * - ``stalls``
      - workload
      - Random decoder stalls and gaps in 10% of the input cycles, every
@@ -231,8 +239,18 @@ The review findings are those of the design review table.
        1 and BUSY at 0, INIT_DONE raises ``irq`` once enabled and clears. The
        case's own pilot must then give exact blocks, MU0 must be nonzero and
        BLOCK_COUNT right. Byte and halfword reads at unaligned addresses return
-       the whole ID word.
-     - init case, R5
+       the whole ID word. Three resets follow, still with ``clk`` at 20 ns.
+       First ``rst_n``, then ``hresetn``, released first: CONFIG_PENDING reads
+       1 while ``rst_n`` is held, every status field reads 0 in the 15 reads
+       from the first ``hclk`` cycle after the ``hresetn`` release, and the
+       settings written before ``rst_n`` rises power the region up through one
+       handshake with POWER_UP_DONE as the only event. Then ``hresetn``, then
+       ``rst_n``, released first, with the status fields at 0 after the
+       ``hresetn`` release and the region powered up again. Last, ``rst_n``
+       alone, falling just after a ``clk`` edge and 0.5 to 3.5 ns before an
+       ``hclk`` edge, with REGION_ON written 0 during it: ``pctl_req`` must
+       not rise, and IRQ_STATUS and ``irq`` must stay 0.
+     - init case, R5, S5
 
 
 Figures
@@ -257,11 +275,57 @@ Mutants and coverage
 --------------------
 
 The sign-off mutants check draws 30 mutants over every module and 20 more in
-control logic. In the sign-off run full4 (RTL of commit 30b3025) the bench
-catches 27 of the 30 and 16 of the 20, and two more of each set are proved to
-change no output. The remaining
-survivors change no decoder word, register read or handshake that the
-specification defines:
+control logic, besides those that it proves to change no output. In the
+sign-off run full4 (RTL of commit 30b3025) the bench caught 27 of the 30 and
+16 of the 20. The working run mutM (``signoff run signoff/nopal_fde.toml
+--only bench,mutants,coverage``) drew the same mutants from the same RTL,
+with the reset checks below added to the bench. It catches 28 of the 30 and
+17 of the 20, and two more of each set are proved equivalent.
+
+The checks were written for three mutants of the register crossings that
+full4 left alive, each from what the interface says about resets and
+snapshots:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Check
+     - Run
+     - Mutant in mutM
+   * - Status fields read 0 after ``hresetn`` while ``rst_n`` is still held
+     - ``registers``
+     - Snapshot load condition held true (``nopal_regs``). The fields load
+       the snapshot left from before ``rst_n`` in every cycle. Caught.
+   * - ``rst_n`` alone just after a ``clk`` edge and shortly before an
+       ``hclk`` edge, with ``clk`` at 20 ns, raises no event
+     - ``registers``
+     - ``need_refresh`` without reset (``nopal_regs_clk``). Set at a ``clk``
+       edge instead of by the reset, the flag reaches ``hclk`` a cycle after
+       the cleared event toggles, and POWER_UP_DONE is raised. Caught.
+   * - Status fields after an ``hresetn`` shorter than one ``hclk`` cycle go
+       from 0 to their old values and stay there
+     - ``reset_hclk``
+     - ``u_snap_ack_sync`` first stage without reset (``nopal_sync`` in
+       ``u_regs``). Survives, see below.
+
+Each check was seen to fail on a copy of the RTL built outside the repository.
+The first two fail on copies that carry their mutants. The short-``hresetn``
+check fails on copies that load the first snapshot no earlier than 40 ``hclk``
+cycles after the pulse, clear the fields again after showing them, or never
+raise POWER_DOWN_DONE. A first stage of ``u_snap_ack_sync`` without reset
+passes every run, whether it holds its value through the reset or goes on
+sampling, as the mutant does in mutM. Two further checks (CONFIG_PENDING at 1
+while ``rst_n`` is held, and IRQ_STATUS at 0 after the reset in the
+``reset_clk`` run) fail on a ``need_refresh`` that holds its value through the
+reset. On the copy with the snapshot load held true, the ``reset_clk`` run
+also failed in the INIT_DONE event check of its second initialization, because
+STATUS then showed INIT_DONE before the event had reached IRQ_STATUS. The
+specification does not order the two paths, so that check relies on the
+snapshot being the slower one.
+
+The survivors of mutM change no decoder word, register read or handshake
+that the specification defines:
 
 ========================================================  ===============================================================
 Mutant                                                    Reason it cannot be seen
@@ -272,29 +336,24 @@ Mutant                                                    Reason it cannot be se
                                                           forward metrics then add the same amount to both bit
                                                           hypotheses and cancel from every LLR. An unwritten macro reads
                                                           equal words in simulation.
-``need_refresh`` without reset (``nopal_regs_clk``)       The flag is set at the first ``clk`` edge of the reset instead
-                                                          of at its assertion. CONFIG_PENDING can rise one ``hclk`` cycle
-                                                          later, and the event mask still covers the toggles, which pass
-                                                          one more flop.
-``u_snap_ack_sync`` first stage without reset             After an ``hresetn`` shorter than the snapshot handshake the
-                                                          status fields load the last snapshot taken before the reset. It
-                                                          is consistent and within the stated age of a snapshot.
+``u_snap_ack_sync`` first stage without reset             On copies with that stage unreset the fields load one ``hclk``
+                                                          cycle earlier than in the RTL after an ``hresetn`` shorter than
+                                                          the snapshot handshake. It is the same whole snapshot, and the
+                                                          specification leaves that cycle open (interface, crossing to
+                                                          ``clk``, and the register section of the control units).
+                                                          Whether the earlier load can meet the ``clk`` side rewriting
+                                                          the snapshot in silicon was not analysed.
 spectra also written into ``detin`` (``nopal_it``)        They land in the pass-1 half, which the next block's pass-1
                                                           transform rewrites completely before detector pass 1 reads it.
 ``table_count`` without reset (``nopal_est``)             Every operation that reads the pulse table clears the counter
                                                           when it starts.
 ``sm1_im_q`` loaded on the wrong cycles (``nopal_fft``)   With one component the upper half of the soft-mean bus is
                                                           always zero, so the register holds zero whenever it is used.
-snapshot load condition held true (``nopal_regs``)        Not analysed to the end and not yet caught: the hclk side then
-                                                          loads the status snapshot in every cycle, not only when its
-                                                          handshake completes. A run that reads STATUS while a snapshot
-                                                          is being updated would be needed to show it. Drawn first in
-                                                          full4.
 ========================================================  ===============================================================
 
-Coverage over all runs in full4 is 98.9 % of lines and 98.3 % of branches;
-the lines left out include the saturation branches of the shared complex
-multiplier, which no test drives to full scale. Five case
+Coverage over all runs is 98.9 % of lines and 98.3 % of branches in full4
+and in mutM. The lines left out include the saturation branches of the
+shared complex multiplier, which no test drives to full scale. Five case
 defaults are excluded in the sign-off configuration, because their selectors
 cannot take an unlisted value. Not reached are the scan-mode multiplexers of
 the reset synchronizer and the region reset, the saturation of the loop and
@@ -312,8 +371,9 @@ Running
 run with seed 1 (``make -k`` goes on past a failing run). ``make -C tb NAME``
 runs one, and ``SEED=N`` changes the seed. The sign-off list holds every run
 with seed 1 and the ``power`` run again with seed 2.
-Logs are in ``build/tb/``. Every run takes under half a second on the RTL, and
-the build about 30 seconds. The four-state simulator takes the same files and
+Logs are in ``build/tb/``. Every run takes under half a second on the RTL
+(0.32 s at most and 2.1 s for all twelve in mutM), and the build about 30
+seconds. The four-state simulator takes the same files and
 plusargs, and is needed for the checks on unknown values.
 
 The bench's own checks were seen to fail against a behavioural stand-in of

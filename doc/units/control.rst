@@ -92,7 +92,16 @@ in ``hclk``, each finished pass sets every dirty bit again. A reset of either
 domain therefore always ends with the two copies equal.
 
 The status snapshot is a second four-phase handshake that runs without
-pause. Events are toggles, moved at most once every four ``clk`` cycles,
+pause. While ``rst_n`` is asserted the ``clk`` side takes no snapshot and
+gives no acknowledge, so the status fields keep the last snapshot loaded.
+``hresetn`` clears the fields, and they hold their reset values until a
+snapshot has completed the handshake after the release. After an ``hresetn``
+shorter than the handshake, that snapshot can be one that the ``clk`` side
+took before the reset, and the ``hclk`` cycle in which it loads is not
+defined. A first stage of the acknowledge synchronizer without reset would
+load the same snapshot one cycle earlier, which these rules allow.
+
+Events are toggles, moved at most once every four ``clk`` cycles,
 crossed by a seven-bit ``nopal_sync`` together with the refresh flag. The
 ``hclk`` side ignores toggle changes while the refresh flag is high and for
 four cycles after ``hresetn``, so the reset of either domain raises no
