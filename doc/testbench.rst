@@ -379,3 +379,10 @@ plusargs, and is needed for the checks on unknown values.
 The bench's own checks were seen to fail against a behavioural stand-in of
 the block on a wrong word, a lost word, a repeated word and a missing
 ``m_axis_tlast``.
+
+One weakness is open. With every variable drawn at random at the start
+(``+verilator+rand+reset+2``), the sequencer's assertion that the engine takes
+one input at a time fired at 4 ns, at the first ``clk`` edge, with seeds 2, 3,
+4 and 8. The bench holds ``rst_n`` low from time zero, so the assertion saw
+state from before the first reset took effect. The cause was not traced
+further, and the sign-off runs, which start from fixed values, do not show it.
