@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, and
 again later against the specification, by working concrete cases through it.
-Row S5 comes from the mutation check of the sign-off run full4. Each row
+Rows S5 and L1 to L3 come from a review of the landed design after the
+sign-off run full4, S5 from its mutation check and L1 to L3 from its layout. Each row
 gives the failing case, its severity, the fix taken or the reason for none,
 and the test or run that covers it. Bench runs are named by their
 ``+test`` argument (``doc/testbench.rst``), model tests by their pytest file.
@@ -203,3 +204,30 @@ and the test or run that covers it. Bench runs are named by their
      - bench ``registers`` (both reset orders, ``rst_n`` alone at its
        latest phase), ``reset_clk`` (no event from the reset),
        ``reset_hclk`` (short ``hresetn``)
+   * - L1
+     - Hold at sign-off against the flow. full4's worst hold was +0.015 ns
+       in mode shift at the fast corner (``scan_in[12]`` into the first flop
+       of its chain), while the flow's last figure was +0.057 ns in func. The
+       flow timed func alone, where the scan inputs' hold is cut, and read the
+       kit's Liberty and setRC's via resistance, a tenth of the LEF's.
+     - serious
+     - The layout stages time and repair func, func_off and shift at both
+       corners, read Liberty as sign-off does and extract with the LEF's
+       layer figures.
+     - run route-10 (flow +0.070 ns in each mode, sign-off full5 +0.069 ns)
+   * - L2
+     - Antennas into the SRAMs. The sign-off antenna check reads the
+       router's view, and the kit's deck passes a gate whose driver only a
+       higher metal joins, so an SRAM pin could exceed the ratio unseen.
+     - serious
+     - The stricter copy of the kit's deck was run on the GDS of route-10.
+       No net is at or above a ratio of 200 (the highest is 199.7), so no
+       diodes were added at the SRAMs.
+     - stricter antenna deck on route-10 (``runs/route-10.rst``)
+   * - L3
+     - Metal density is not judged by the sign-off DRC. Metal1 to Metal5
+       and TopMetal1 lie under the kit's minimum density on route-10.
+     - moderate
+     - No change in the block. ``make density`` measures every layer, and
+       the integration notes give the fill that the chip must add.
+     - ``make density`` in ``make signoff``; ``doc/integration.rst``

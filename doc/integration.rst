@@ -1,7 +1,7 @@
 Nopal-FDE integration notes
 ===========================
 
-``nopal_fde`` is delivered as a hard block of 2381.28 by 1844.64 um in IHP
+``nopal_fde`` is delivered as a hard block of 2251.68 by 1746.36 um in IHP
 SG13G2. It is one flat level with twelve SRAMs, clocked by ``clk`` (133 MHz)
 and ``hclk`` (66.7 MHz). The canceller and detector (``u_it``) sit in a band
 along the south edge on the switched supply VDD_IT, and the rest of the block
@@ -9,6 +9,10 @@ is on VDD. Both supplies are 1.2 V and share VSS. The block holds no power
 switch, so VDD_IT is switched outside the chip by a board regulator, under
 the control of the chip's power controller through ``pctl_req`` and
 ``pctl_ack``.
+
+Figures that depend on the layout name the run they come from. The layout is
+route-10, which the whole sign-off run full5 judged, and which has the outline,
+taps and pins of route-9 before it.
 
 
 Views
@@ -18,7 +22,7 @@ Views
 layout in ``build/pnr`` and then checks them. ``HANDOFF_FROM`` names another
 layout folder. Each view is written in a session of its own, about a minute
 in all on two threads. ``manifest.txt`` records the commit, the layout and a
-checksum of every view.
+checksum of every view. The file names are set in ``tools/handoff.mk``.
 
 ===================================  ==========================================================
 File                                 Content
@@ -40,6 +44,22 @@ The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``. The kit has no SRAM view at -40 C, so the fast corner
 reads the SRAMs at ``fast_1p32V_m55C``.
 
+Each mode belongs to one power state, and the two functional modes have a timing model
+at each corner:
+
+============  ===========  ================================  ========================================
+Mode          Power state  Constraints                       Timing model
+============  ===========  ================================  ========================================
+``func``      func         ``nopal_fde_func.sdc``            ``nopal_fde_func_<corner>.lib``
+``func_off``  func_off     ``nopal_fde_func_off.sdc``        ``nopal_fde_func_off_<corner>.lib``
+``shift``     func         ``nopal_fde_shift.sdc``           none, the final netlist with its SPEF
+============  ===========  ================================  ========================================
+
+The chip uses the ``func`` model while VDD_IT is on and the ``func_off``
+model while it is off. Both models hold ``scan_mode`` and ``scan_en`` at 0,
+so they carry no shift arcs. Scan shift is timed at chip level on the final
+netlist with the SPEF of the corner and ``nopal_fde_shift.sdc``.
+
 Timing models
 ~~~~~~~~~~~~~
 
@@ -60,7 +80,8 @@ budgets.
 Parasitics and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The layout is extracted once with the platform's nominal rules. The slow
+The layout is extracted once with the platform's nominal rules and the
+technology LEF's layer resistances, as the sign-off command extracts it. The slow
 corner takes that wire capacitance 12% up and the fast corner 12% down, and
 the typical corner takes it as extracted. The SDC files are written by the
 timer after it has read each mode's committed constraints on the routed
@@ -74,51 +95,65 @@ Abstract
 The abstract closes the block on every layer that it uses, Metal1 to
 TopMetal2, except for a band of 20.16 um along the die edge. That band is the
 narrowest margin between the die and the core, and its shapes are kept in
-detail, so the pins, their stubs and the tap ends stay open. Signal pins lie
-on Metal5 on the west and east edges and on Metal4 on the north edge, as the
-floorplan section of the specification gives them. The south edge has no
-signal pin.
+detail, so the pins, their stubs and the tap ends stay open. It holds 175
+signal pins and the 12 supply taps. Signal pins lie on Metal5 on the west and
+east edges and on Metal4 on the north edge, and the south edge has no signal
+pin.
 
-Committing views
-~~~~~~~~~~~~~~~~
+Committed views
+~~~~~~~~~~~~~~~
 
-The views are not committed. They come from committed scripts in about a
-minute, every layout changes them, and the GDS, SPEF and netlist are too
-large. A release copies ``build/handoff`` with its manifest.
+The abstract and the six timing models are committed under ``views/``. They
+are generated files, written by ``make handoff`` from the release layout, and
+are replaced whenever the release layout changes. The GDS, netlist and SPEF
+are too large to commit, and the SDC files follow from the committed
+constraints, so a release copies the whole of ``build/handoff`` with its
+manifest.
 
 
 Checks of the views
 -------------------
 
-``make handoff-check`` reads the LEF and the Liberty views back in the open
-timer rather than in the tool that wrote them, one session for each power
-state with the three corners defined. It builds a netlist with one instance
-of the block, propagates the clock from the port through the model's own
-tree, drives every input with a 0.1 ns slew and loads every output with
-10 fF. It fails on a pin off the
-outline, a routing layer without obstruction, a tap count other than 8 power
-and 4 ground, an arc missing at a corner, arcs that differ between corners,
-or a clock-to-output that does not fall from the slow to the fast corner.
-Given the slow view in place of the fast one, it fails on the last rule.
+``make handoff-check`` reads every view back in the open timer and KLayout
+rather than in the tool that wrote them. For each power state at each corner,
+and for ``shift`` at the slow corner, it first times the final netlist flat
+with that corner's SPEF and the mode's constraints without
+``set_driving_cell``, and fails on a driven net with loads but no parasitics.
+It then loads the three models of the state as corners, instantiates the
+block with the netlist's ports, applies the mode's clocks, uncertainty,
+derates and loads, and compares port by port: the setup and hold requirement
+of every input at its capturing clock and the late and early clock-to-output
+of every output. A model figure may be at most 2 ps optimistic and 15 ps
+pessimistic against the flat one. Ports under ``set_max_delay`` alone and
+untimed ports (held by case analysis, constant or unread) are left out and
+counted.
 
-The figures below are those of bit 0 of both buses, from the layout of the
-current RTL. Both power states give the same figures on these ports.
+The check also compares the LEF with the netlist's ports (every pin on the
+outline, obstructions on every layer, 8 power and 4 ground taps), the UPF
+with the power states (VDD_IT off only in ``func_off``, every tap a supply
+port), the GDS with the LEF (one top cell, the same outline, a label for every
+pin), and the manifest with the files. ``make handoff-check-damaged`` runs it
+on two damaged copies, one with the arcs of ``m_axis_tdata[0]`` in the slow
+``func`` model scaled by 0.8 and one with ``s_axis_tdata[0]`` dropped from the
+LEF, and passes only if both fail.
 
-================  =====================  =====================  ============  ===========
-Corner            clk to m_axis_tdata,   clk to m_axis_tdata,   s_axis_tdata  s_axis_tdata
-                  late (ns)              early (ns)             setup (ns)    hold (ns)
-================  =====================  =====================  ============  ===========
-slow_1p08V_125C   2.286                  2.223                  -0.573        0.998
-typ_1p20V_25C     1.429                  1.383                  -0.348        0.634
-fast_1p32V_m40C   0.942                  0.911                  -0.238        0.418
-================  =====================  =====================  ============  ===========
+The setup and hold arcs of the models include the block's 5% derate but not
+its clock uncertainty, and the clock-to-output arcs carry no derate, so the
+chip applies its own derate and uncertainty on top of them.
 
-The input checks are taken at the ``clk`` pin. The clock reaches the
-registers inside after the tree, so setup is negative and hold is positive by
-about that delay. As a second check, the final netlist with the slow SPEF and
-the ``func`` SDC was timed flat in the open timer. It gave a setup slack of
-+0.71 ns and a hold slack of +0.19 ns at the slow corner, where the layout's
-own report gave +0.693 ns and +0.186 ns.
+On the hand-off of route-10 the check compared 262 figures at each corner and
+power state:
+
+================  =====================  =====================  =================
+Corner            Most optimistic (ps)   Most pessimistic (ps)  Worst port
+================  =====================  =====================  =================
+slow_1p08V_125C   -0.3                   +7.5                   hold, hwdata[16]
+typ_1p20V_25C     -0.4                   +12.2                  hold, hready
+fast_1p32V_m40C   -0.2                   +3.5                   setup, hsel
+================  =====================  =====================  =================
+
+In ``func`` 35 figures and in ``func_off`` 32 are under ``set_max_delay``
+(``pctl_req``, ``pctl_ack``, ``rst_n`` and the scan ports) and were left out.
 
 
 Power domains
@@ -146,45 +181,158 @@ Isolation is built into the RTL. Every signal leaving the region passes an
 AND clamp in ``u_iso`` on the always-on side. The clamps are driven by
 ``iso_en_n`` from ``u_seq`` and hold their outputs at 0 while it is low. The
 UPF maps its isolation strategy onto these cells, and no tool may add
-isolation of its own. The final netlist holds 134 clamps, three of which are
-added at scan stitching for the outputs of the region's chains. Timing repair
-may size a clamp up to ``sg13g2_and2_2``. Both supplies are 1.2 V, so there
-are no level shifters. Every region flop whose output leaves the region is
-reset by the region reset, and the always-on registers behind the clamps load
-only on a clamped valid. No port connects to the region directly, so every
-signal pin is related to VDD and VSS and keeps its function with VDD_IT off.
+isolation of its own. The final netlist holds 137 clamps, all
+``sg13g2_and2_1``: 134 from the RTL and three on the region's scan outputs,
+added when the chains are stitched. The layout holds every clamp against
+resizing and remapping. Both supplies are 1.2 V, so there are no level
+shifters. Every region flop whose output leaves the region is reset by the
+region reset, and the always-on registers behind the clamps load only on a
+clamped valid. No port connects to the region directly, so every signal pin
+is related to VDD and VSS and keeps its function with VDD_IT off.
 
 
-Supply taps
------------
+Power sequencing
+----------------
 
-The only supply pins are twelve taps, each a 4 by 10 um piece of a TopMetal1
-strap at the die edge. Each tap is a pin of its own in the LEF, the Liberty
-and the GDS labels, and the chip connects it to the supply net in the table.
-VSS is one net in metal inside the block, joining both domains.
+The power controller answers a level handshake. It switches VDD_IT on after
+``pctl_req`` rises and raises ``pctl_ack`` once the rail has settled. It
+removes VDD_IT after ``pctl_req`` falls and lowers ``pctl_ack`` once the rail
+is off. The controller must synchronize ``pctl_req``, which is driven from a
+``clk`` flop, and ``pctl_ack`` is synchronized inside the block by two flops. The sequencer therefore acts on a change of ``pctl_ack`` at the third
+``clk`` edge after it, and every output of the sequencer changes at a ``clk``
+edge.
 
-==============  ======  =====  ============
-Pin             Net     Edge   x (um)
-==============  ======  =====  ============
-VDD_north_0     VDD     north  760.16
-VDD_north_1     VDD     north  1560.16
-VSS_north_0     VSS     north  780.16
-VSS_north_1     VSS     north  1580.16
-VDD_south_0     VDD     south  760.16
-VDD_south_1     VDD     south  1560.16
-VSS_south_0     VSS     south  780.16
-VSS_south_1     VSS     south  1580.16
-VDD_IT_south_0  VDD_IT  south  480.16
-VDD_IT_south_1  VDD_IT  south  960.16
-VDD_IT_south_2  VDD_IT  south  1440.16
-VDD_IT_south_3  VDD_IT  south  1920.16
-==============  ======  =====  ============
+Software starts a power-up by writing REGION_ON to 1 and a power-down by
+writing it to 0 (interface specification, Registers). The sequencer steps
+through the states below. The region clock is ``clk_it`` from the gate
+``u_seq/u_it_gate/u_icg``, the region reset is active low, and the clamps are
+open while ``iso_en_n`` is high.
 
-The x figures are the strap centre lines. The block's static drop is judged
-with each net fed at its taps, against 1.6% of the supply at the workload's
-power, which is the specification's 2% at 1.25 times that power. The drop of
-the chip's grid up to the taps comes on top of it and is not part of that
-budget.
+=============  =======  ============  ======  ============  =============================================
+Step           Region   Region reset  Clamps  ``pctl_req``  Leaves when
+               clock
+=============  =======  ============  ======  ============  =============================================
+off            stopped  asserted      closed  0             REGION_ON is 1 and ``pctl_ack`` is seen low
+wait for ack   stopped  asserted      closed  1             ``pctl_ack`` is seen high
+clock on       running  asserted      closed  1             after 8 cycles
+release        running  released      closed  1             after 4 cycles
+on             running  released      open    1             REGION_ON is 0
+drain          running  released      open    1             the output has taken the last iterative block
+clock off      stopped  released      open    1             after 1 cycle
+clamp          stopped  released      closed  1             after 1 cycle
+reset          stopped  asserted      closed  1             after 1 cycle
+wait for off   stopped  asserted      closed  0             ``pctl_ack`` is seen low, then off
+=============  =======  ============  ======  ============  =============================================
+
+The gate passes its first clock edge one cycle after it is enabled, so the
+region flops see 8 clock edges with the reset asserted and 4 with it
+released before the clamps open. The clamps open 15 ``clk`` cycles after
+``pctl_ack`` rises. The isolation run shows this on the final netlist, with
+the rail on at cycle 1,517 and the clamps open at cycle 1,532. REGION_STATE
+reads 0 in the off step, 1 from the wait for ``pctl_ack`` to the release, 2
+when on and 3 from the drain to the wait for off. POWER_UP_DONE is raised on
+entering the on step and POWER_DOWN_DONE on returning to off.
+
+VDD_IT must not fall while ``pctl_req`` is high. If ``pctl_ack`` falls in any
+step from clock on to reset, the sequencer goes to off at once, with the
+region clock stopped, the clamps closed, the region reset asserted and
+``pctl_req`` low at the same edge. It raises ACK_FALL, completes the
+iterative blocks in flight with zero words, and stays off until REGION_ON has
+been written 0 and then 1 again. A reset of ``clk`` takes the sequencer to
+off as well, so the controller then removes VDD_IT. The synchronized
+``pctl_ack`` reads high for the first two cycles after that reset, so a new
+request waits for a real low from the controller. The input and output
+streams never stop for a power change.
+
+In scan mode (``scan_mode`` high) the clamps and the region clock gate are
+open, the region reset follows ``rst_n``, ``pctl_req`` is held high and
+``pctl_ack`` is ignored, so VDD_IT must stay on throughout test.
+
+
+Supply taps and grid
+--------------------
+
+The only supply pins are twelve taps, each a piece of a TopMetal1 strap
+10 um deep at the die edge. Each tap is a pin of its own in the LEF, the
+Liberty and the GDS labels, and the chip connects it to the supply net in the
+table. VSS is one net in metal inside the block, joining both domains.
+
+==============  ======  =====  =======  ==========  =========
+Pin             Net     Edge   x (um)   Width (um)  Layer
+==============  ======  =====  =======  ==========  =========
+VDD_north_0     VDD     north  760.16   8           TopMetal1
+VDD_north_1     VDD     north  1480.16  8           TopMetal1
+VSS_north_0     VSS     north  780.16   8           TopMetal1
+VSS_north_1     VSS     north  1500.16  8           TopMetal1
+VDD_south_0     VDD     south  760.16   24          TopMetal1
+VDD_south_1     VDD     south  1480.16  24          TopMetal1
+VSS_south_0     VSS     south  780.16   8           TopMetal1
+VSS_south_1     VSS     south  1500.16  8           TopMetal1
+VDD_IT_south_0  VDD_IT  south  480.16   8           TopMetal1
+VDD_IT_south_1  VDD_IT  south  900.16   8           TopMetal1
+VDD_IT_south_2  VDD_IT  south  1360.16  8           TopMetal1
+VDD_IT_south_3  VDD_IT  south  1780.16  8           TopMetal1
+==============  ======  =====  =======  ==========  =========
+
+The x figures are the strap centre lines, from the final DEF of route-10. The taps follow the core width, so they move with the
+outline. The south VDD taps are wider because their straps are the only path
+from the south edge across the region to the always-on grid.
+
+The block's grid has these layers, and both top metals cover the whole outline:
+
+=================  ==========  ==================  ===================================
+Layer              Direction   Width, pitch (um)   Use
+=================  ==========  ==================  ===================================
+Metal1             horizontal  0.44, one row       cell rails
+Metal5             horizontal  2.0, 15             straps over each flat SRAM
+TopMetal1          vertical    8.0, 80             main straps, and 40 um pitch over
+                                                   the upright SRAMs
+TopMetal2          horizontal  14.0, 80            main straps
+=================  ==========  ==================  ===================================
+
+Routing and blockages
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals are routed on Metal2 to Metal5 inside the block, and TopMetal1 and
+TopMetal2 carry its grid. The abstract obstructs every layer from Metal1 to
+TopMetal2 over the block apart from the 20.16 um edge band, so the chip can
+neither route over the block nor run its own straps across it. Chip wires
+reach the signal pins from outside the die on the pin's own layer, and chip
+straps reach the taps on TopMetal1 from the north and south. The pins stand
+in these windows:
+
+======================================================  =====  =========  ===============================
+Ports                                                   Edge   Layer      Window (um from the die origin)
+======================================================  =====  =========  ===============================
+clk, rst_n, s_axis_*, pctl_req, pctl_ack, scan_*        west   Metal5     y 623.96 to 1713.68
+m_axis_*                                                east   Metal5     y 535.18 to 795.18
+hclk, hresetn, AHB-Lite ports, irq                      north  Metal4     x 138.94 to 338.94
+======================================================  =====  =========  ===============================
+
+Static drop
+~~~~~~~~~~~
+
+The specification allows a static drop of 2% of the supply at 1.25 times the
+workload's power. The drop is proportional to the current, so this is 1.6%
+(19.2 mV) at the workload's power, which is the limit that sign-off applies.
+Sign-off judges each net with ideal supplies at its taps, so the figures below
+are the block's own share. The chip's grid up to the taps adds its drop on
+top. If the chip holds the block's cells to the same 2% at 1.25 times the
+power (24 mV), the last column is what remains for the chip's grid.
+
+=======  ===========  ============  ==========  ===============  ===========  ===========  ============
+Net      Power (mW)   Current (mA)  Worst drop  Worst drop at    At 1.25 x    At 1.25 x    Left for the
+                                    (mV)        (um)             power (mV)   power (%)    chip (mV)
+=======  ===========  ============  ==========  ===============  ===========  ===========  ============
+VDD      82.2         68.5          5.86        974.4, 645.9     7.33         0.61         16.7
+VSS      99.1         82.6          6.00        2095.6, 1126.1   7.50         0.63         16.5
+VDD_IT   16.9         14.1          0.98        379.9, 260.5     1.23         0.10         22.8
+=======  ===========  ============  ==========  ===============  ===========  ===========  ============
+
+The figures are those of sign-off run full5 on route-10, at the workload's
+power of 99.1 mW (bench run ``workload``, mode ``func``, typical corner). At
+that power the drop is 0.49% on VDD, 0.50% on VSS and 0.08% on VDD_IT. VSS
+carries the current of both supplies.
 
 
 Ports and budgets
@@ -221,6 +369,23 @@ Ports                       Constraint
                             chains shift only with ``scan_en`` high
 ==========================  ========================================================
 
+The block has three timing sources that are asynchronous to each other:
+
+=======================  ===========================================================
+Source                   Relation to the block
+=======================  ===========================================================
+``clk``                  data path, sequencer and region, 7.5 ns
+``hclk``                 AHB-Lite slave and registers, 15 ns, with no phase or
+                         frequency relation to ``clk``
+power controller         any clock or none. ``pctl_ack`` is synchronized into
+                         ``clk``, and the controller must synchronize
+                         ``pctl_req``
+=======================  ===========================================================
+
+``rst_n`` is asserted asynchronously and released inside through two flops on
+``clk``. ``hresetn`` is timed as an ``hclk`` input and must be released
+synchronously to ``hclk``.
+
 Clocks
 ------
 
@@ -236,13 +401,14 @@ shift      50.0                both clock ports in scan shift
 Every crossing between ``clk`` and ``hclk`` is synchronized inside the
 block, so the chip needs no relation between the two clocks. The timing
 models carry the insertion delay of each tree as its clock tree path. At a
-clock slew of 0 the views give these spans:
+clock slew of 0 the ``func`` models of route-10 give these spans for a
+rising edge:
 
 =========  ===============  ===============  ===============
 Clock      slow (ns)        typical (ns)     fast (ns)
 =========  ===============  ===============  ===============
-``clk``    1.486 to 1.651   0.921 to 1.045   0.606 to 0.700
-``hclk``   0.391 to 0.420   0.249 to 0.267   0.172 to 0.183
+``clk``    1.480 to 1.655   0.889 to 1.002   0.648 to 0.744
+``hclk``   0.502 to 0.529   0.307 to 0.324   0.222 to 0.241
 =========  ===============  ===============  ===============
 
 
@@ -258,37 +424,201 @@ Mode           ``scan_mode``    ``scan_en``    Notes
 ``shift``      1                1              both clocks at 50 ns, both supplies on
 =============  ===============  =============  =========================================
 
-The chip holds ``scan_mode`` and ``scan_en`` low in functional operation. In
-scan mode the clamps and the region clock gate are open, the region reset
-follows ``rst_n``, ``pctl_req`` is held high and ``pctl_ack`` is ignored, so
-VDD_IT must stay on throughout test.
+The chip holds ``scan_mode`` and ``scan_en`` low in functional operation. No
+mode times a capture cycle (``scan_mode`` high with ``scan_en`` low).
 
 
-Power handshake
----------------
+Scan
+----
 
-The power controller answers a level handshake. It switches VDD_IT on after
-``pctl_req`` rises and raises ``pctl_ack`` once the rail has settled. It
-removes VDD_IT after ``pctl_req`` falls and lowers ``pctl_ack`` once the rail
-is off. ``pctl_ack`` is synchronized inside the block by two flops.
+The block is full scan, with 16 chains between ``scan_in[n]`` and
+``scan_out[n]`` on the west edge. Each chain holds flops of one clock and one
+power domain. ``scan_en`` is buffered to every scan flop, and ``scan_mode``
+opens the clamps, the region clock gate and the reset bypasses.
 
-==========  =========================================================================
-Step        Block
-==========  =========================================================================
-power-up    raises ``pctl_req`` only after it has seen ``pctl_ack`` low, waits for
-            ``pctl_ack``, starts the region clock with the region in reset for 8
-            cycles, releases the reset and opens the clamps 4 cycles later
-power-down  waits until the output has taken the last iterative block, then stops the
-            region clock, closes the clamps, asserts the region reset and lowers
-            ``pctl_req``, one step per cycle, and waits for ``pctl_ack`` low
-==========  =========================================================================
+====================================  ========  ================  ======
+Chains                                Clock     Domain            Length
+====================================  ========  ================  ======
+0, 3, 6, 9                            clk       always-on (VDD)   508
+1, 2, 4, 5, 7, 8, 10, 11              clk       always-on (VDD)   507
+12, 13, 14                            clk_it    region (VDD_IT)   500
+15                                    hclk      always-on (VDD)   353
+====================================  ========  ================  ======
 
-VDD_IT must not fall while ``pctl_req`` is high. If ``pctl_ack`` falls while
-the region is on, the block clamps at once, raises ACK_FALL and completes the
-iterative blocks in flight with zero words. A reset of ``clk`` takes the
-sequencer to its off state, with the clamps closed and ``pctl_req`` low, so the
-controller then removes VDD_IT. The input and output streams never stop for a
-power change.
+The lengths are those of the chain table of route-10
+(``5_stitch.chains`` and ``reports/scan_chains.txt``), the same as route-9's. The chains hold 7,941 flops, and a full load takes 508 shifts.
+Chains 12 to 14 shift on ``clk_it``, which is ``clk`` through the region
+gate, and leave the region through clamps of their own, which hold
+``scan_out[12]`` to ``scan_out[14]`` low while the region is off. Chain 15
+holds the ``hclk`` flops of ``u_regs``, so no chain crosses between the two
+clocks.
+
+While the chains shift, the chip must hold these values:
+
+======================  ====================================================================
+Pin or supply           During shift
+======================  ====================================================================
+``scan_mode``           1
+``scan_en``             1
+``clk``, ``hclk``       50 ns (20 MHz) on both ports, in phase
+``rst_n``, ``hresetn``  1, because an asserted reset clears the chains (scan mode passes
+                        ``rst_n`` past the reset synchronizers and to the region reset)
+VDD_IT                  on, since ``pctl_req`` is held high and ``pctl_ack`` is ignored
+======================  ====================================================================
+
+Outside scan mode each ``scan_out`` follows the last flop of its chain and
+has no defined value.
+
+
+SRAM test pins
+--------------
+
+The SRAMs are the kit's macros with a BIST port. The wrappers in
+``rtl/nopal_sram_*.sv`` tie every test pin, so the arrays have no test access
+from the block's ports and are reached only through the functional paths.
+The scan chains end at the capture flops on the macro pins. In the final
+netlist the constants are driven by ``sg13g2_tielo`` and ``sg13g2_tiehi``
+cells.
+
+==========  ==========================================================================
+Tied to     Pins
+==========  ==========================================================================
+0           ``A_BIST_EN`` and ``B_BIST_EN``, so the BIST port is never selected, and
+            the other BIST inputs (``*_BIST_CLK``, ``*_BIST_MEN``, ``*_BIST_WEN``,
+            ``*_BIST_REN``, ``*_BIST_ADDR``, ``*_BIST_DIN``, ``*_BIST_BM``)
+1           ``A_DLY`` and ``B_DLY``
+all ones    ``A_BM`` and ``B_BM``, except ``A_BM`` of chest, which takes the
+            estimator's write mask
+0           ``A_REN`` of the two-port macros, whose port A only writes (``A_DOUT``
+            is left open), and ``B_WEN`` and ``B_DIN``, since port B only reads
+==========  ==========================================================================
+
+
+Metal density and antennas
+--------------------------
+
+The sign-off DRC does not judge metal density. ``make density`` measures it on the final GDS with
+``scripts/density.py`` and writes ``reports/density.txt`` in the layout
+folder. ``DENSITY_GDS`` names another GDS. The metal of a layer is its
+drawing and fill shapes less its slits, SRAMs included, over the top cell's
+die outline. The layer numbers are read from the kit's layer map and the
+rule values from the kit's DRC rule files, which the kit's density deck reads
+as well. The windowed rules are judged on windows of 800 by 800 um stepped by
+400 um, laid once from the lower-left and once from the upper-right corner of
+the outline, so windows reach every edge (48 windows on this outline). The
+run takes about a minute on four threads.
+
+==========  ================================================================
+Exit code   Meaning
+==========  ================================================================
+0           every layer measured and none above a maximum, layers below a
+            minimum listed
+1           a layer or a window above a maximum, or with ``--strict`` below a
+            minimum
+2           not measured: GDS, top cell, outline, metal layer or kit file
+            missing or unreadable
+==========  ================================================================
+
+A layer below a minimum does not fail ``make density``, because the chip's
+fill raises it. Given a wrong top cell name, or a GDS that holds only the
+outline, the script prints the cause and ends with exit code 2.
+
+=========  =======  =======  =======  =============  ===================
+Layer      Density  Minimum  Maximum  Rules          Result
+=========  =======  =======  =======  =============  ===================
+Metal1     25.13%   35%      60%      M1.j, M1.k     below minimum
+Metal2     12.92%   35%      60%      M2.j, M2.k     below minimum
+Metal3     14.78%   35%      60%      M3.j, M3.k     below minimum
+Metal4     14.19%   35%      60%      M4.j, M4.k     below minimum
+Metal5     9.58%    35%      60%      M5.j, M5.k     below minimum
+TopMetal1  23.15%   25%      70%      TM1.c, TM1.d   below minimum
+TopMetal2  33.85%   25%      70%      TM2.c, TM2.d   within limits
+=========  =======  =======  =======  =============  ===================
+
+=========  ==============  ===============  ====================  ===================
+Layer      Lowest window   Highest window   Windows below 25%     Rules
+=========  ==============  ===============  ====================  ===================
+Metal1     18.10%          30.80%           12 of 48              M1Fil.h, M1Fil.k
+Metal2     5.09%           20.23%           48 of 48              M2Fil.h, M2Fil.k
+Metal3     6.04%           23.74%           48 of 48              M3Fil.h, M3Fil.k
+Metal4     5.50%           23.37%           48 of 48              M4Fil.h, M4Fil.k
+Metal5     4.95%           16.81%           48 of 48              M5Fil.h, M5Fil.k
+=========  ==============  ===============  ====================  ===================
+
+The figures are those of ``make density`` on the GDS of route-10. No
+layer and no window is above a maximum (75% for a window). The kit's own
+density deck (``run_drc.py --density_only`` on four threads) agrees on the
+top metals. Given a copy of the GDS that holds only TopMetal1, TopMetal2 and
+the outline, it found the same areas (910,215 and 1,331,239 um2) over the
+same outline and flagged TM1.c alone. On the whole GDS the deck had not
+finished after 12 minutes, in the windowed rules of Metal2, and was stopped,
+so Metal1 to Metal5 were not compared. The script measures the metals only,
+and the kit's Activ and GatPoly density rules were not measured.
+
+The GDS holds no fill. Every window on Metal1 to Metal5 is judged by
+MnFil.h, and the global minimums are judged over the whole chip, so the chip
+must add metal fill over the block on Metal1 to Metal5 and TopMetal1, for
+example with the kit's fill scripts (``sg13g2_filler_Metal`` and
+``sg13g2_filler_TopMetal`` among its KLayout macros). The abstract obstructs
+the whole block, so the fill is drawn on the merged GDS. TopMetal2 meets its
+minimum without fill.
+
+The router repairs antennas against the rules of its own view, and the
+sign-off antenna check reads that view. The kit's KLayout antenna deck counts
+a driver as protection even where only a higher metal joins it to the gate,
+so a stricter copy of the deck, which counts a diode only once it is joined,
+was run on the GDS of route-10 (``runs/route-10.rst``).
+
+=====================================  ======================================  ===========
+Antenna check                          Result                                  Run
+=====================================  ======================================  ===========
+sign-off antenna check                 0 nets break an antenna rule            full5
+kit's antenna deck, stricter copy      0 nets at a ratio of 200 or more,       route-10
+                                       highest 199.7
+=====================================  ======================================  ===========
+
+The chip needs no diodes at the block's pins for the block's own nets. Chip
+wires that reach the pins count with the chip's own gates.
+
+
+Isolation run
+-------------
+
+The isolation run is delivered with the block and proves the power intent on
+a netlist. It simulates the whole block at gate level with the kit's cell and
+SRAM models, processes the workload case and cycles VDD_IT in mid-stream
+through the real ``pctl_req`` and ``pctl_ack`` handshake. While the rail is
+off every region flop, latch and SRAM word is forced unknown. The run passes
+only if no unknown reaches an always-on flop or an output port, the region's
+scan outputs stay low while the rail is off, and the first iterative block
+after power-up is bit-exact against the reference model. The testbench is in
+``tests/isolation`` and the targets in ``tools/checks.mk``.
+
+.. code-block:: text
+
+   make isolation ISOLATION_NETLIST=build/pnr/6_final.v
+
+``ISOLATION_NETLIST`` defaults to the synthesized netlist, and ``make
+signoff`` runs the target on the release netlist. A run on a routed netlist
+takes about 5 minutes on one core. ``make isolation-faults`` injects a broken
+clamp, a late region reset, a changed sample and a broken scan clamp, and
+fails if any of these runs passes.
+
+On the final netlist of route-9 (``build/snap9/pnr/6_final.v``), the layout
+that full4 signed off, the run passed all eight items, as recorded in
+``runs/route-9.rst``:
+
+.. code-block:: text
+
+   PASS first iterative block after power-up (data block 2) is bit-exact
+   PASS region rail cycled off and on in mid-stream (1 offs, 2 ons)
+   PASS region boundary unknown while the rail was off (590 of 590 cycles)
+   PASS region scan outputs low while the rail was off (0 of 590 cycles wrong, 3 clamps)
+   PASS power events without ACK_FALL (IRQ_STATUS 0x00000038)
+   PASS no unknown reached an always-on flop (6441 flop outputs, 0 clock edges with a leak)
+   PASS no unknown on an output port (0 clock edges with one)
+   PASS every output block bit-exact (2 iterative, 1 symbol-by-symbol, 0 wrong)
+   8 passed, 0 failed
 
 
 Sign-off
@@ -305,19 +635,35 @@ is not signed off until that run passes.
 Judged by                  Items
 =========================  =================================================================
 sign-off command           function, equivalence, crossings, timing, electrical rules,
-                           placement, routing, grid, static drop, DRC and LVS
+                           placement, routing, grid, static drop, antennas, DRC and LVS
 ``make scan-sim``          scan shift through every chain of the stitched netlist
 ``make isolation``         power cycling of the region on the final netlist, no unknown
                            reaching always-on logic, first block after power-up exact
 ``make reset-check``       no control output unknown after reset
+``make density``           metal density of the final GDS against the kit's rules
 floorplan check            supply of each cell against its domain
 ``make handoff-check``     pins and arcs of the views
 =========================  =================================================================
 
 The sign-off command does not judge the UPF, the supply of each cell,
-missing clamps, or behaviour and leakage with VDD_IT off. These rest on the
-project's own checks above. The timing models are not compared with the
-layout beyond the arcs of the view check and the flat run described there.
+missing clamps, behaviour and leakage with VDD_IT off, or metal density.
+These rest on the project's own checks above, which ``make signoff`` runs
+after the sign-off command.
+
+==================================  ================================  ========
+Sign-off figure                     Value                             Run
+==================================  ================================  ========
+Setup slack, slow corner            +0.521 ns (func), +0.559 ns       full5
+                                    (func_off), +32.14 ns (shift)
+Hold slack, worst                   +0.069 ns (every mode, fast)      full5
+Workload power, typical corner      99.1 mW                           full5
+DRC findings                        0                                 full5
+LVS                                 clean, 226,722 instances          full5
+Die area                            3,932,244 um2                     full5
+==================================  ================================  ========
+
+full5 passed every check but mutants, whose bench did not start in that run
+and which passed when run again on its own (``runs/route-10.rst``).
 
 
 Files
@@ -330,9 +676,15 @@ Path                           Content
 ``constraints/``               constraints by mode (``nopal_fde_func.sdc``,
                                ``nopal_fde_func_off.sdc``, ``nopal_fde_shift.sdc``), the
                                functional body they share
+``views/``                     abstract and timing models of the release layout, generated
+                               by ``make handoff``
 ``flow/views.tcl``             views session: abstract, typical extraction, one mode's
                                constraints and timing model at one corner
-``flow/views_check.tcl``       read-back check of the abstract and timing models
+``flow/views_check.tcl``       read-back check of the abstract and timing models against
+                               flat timing of the final netlist
+``flow/views_gds.py``          read-back check of the GDS against the abstract
+``scripts/density.py``         metal density of a GDS against the kit's density rules
+``tests/isolation/``           isolation testbench and its netlist preparation
 ``signoff/``                   sign-off configuration and locked limits
 ``tools/``                     make includes, including the hand-off targets, and the tool notes
 ``build/pnr/``                 layout databases, final DEF, netlist, SPEF and GDS
