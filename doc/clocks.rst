@@ -78,23 +78,23 @@ Measured skew and insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Figures are the latest rising arrival at the clock pins, from the extracted
-routed layout, with the slow corner (1.08 V, 125 C) at 1.12 times and the
-fast corner (1.32 V, -40 C) at 0.88 times the nominal wire capacitance. The
+routed layout of route-10 (``reports/finish.txt``), with the slow corner
+(1.08 V, 125 C) at 1.12 times and the fast corner (1.32 V, -40 C) at 0.88 times the nominal wire capacitance. The
 spread is the latest minus the earliest arrival in each group.
 
 =======  =========  =========  =====  =========  =========  =========  =========
 Clock    Domain     Pins       Count  Mean slow  Spread     Mean fast  Spread
                                       (ns)       slow (ns)  (ns)       fast (ns)
 =======  =========  =========  =====  =========  =========  =========  =========
-clk      always-on  registers  6,454  1.660      0.138      0.685      0.041
-clk      always-on  SRAMs      9      1.692      0.056      0.689      0.020
-clk_it   region     registers  1,500  1.697      0.058      0.713      0.026
-clk_it   region     SRAMs      5      1.702      0.008      0.722      0.008
-hclk     always-on  registers  353    0.547      0.016      0.229      0.007
+clk      always-on  registers  6,088  1.737      0.122      0.752      0.057
+clk      always-on  SRAMs      9      1.751      0.042      0.763      0.025
+clk_it   region     registers  1,500  1.776      0.071      0.774      0.056
+clk_it   region     SRAMs      5      1.784      0.014      0.786      0.009
+hclk     always-on  registers  353    0.650      0.012      0.276      0.009
 =======  =========  =========  =====  =========  =========  =========  =========
 
-Over all ``clk`` and ``clk_it`` registers the arrival spans 1.595 to
-1.734 ns at the slow corner (0.139 ns). The tree builder was limited to
+Over all ``clk`` and ``clk_it`` registers the arrival spans 1.664 to
+1.812 ns at the slow corner (0.148 ns). The tree builder was limited to
 0.15 ns of skew, so it does not skew the tree on purpose.
 
 A skew report that counts the gate's own clock pin as a sink shows about

@@ -343,7 +343,8 @@ The grid stage ends with a connectivity check of every supply net.
 Grid sizing
 ~~~~~~~~~~~
 
-At the workload's power (145 mW) the block draws about 100 mA from VDD, the
+At the power estimated for the workload when the grid was sized (145 mW,
+against 99.1 mW measured in full5) the block draws about 100 mA from VDD, the
 SRAMs included, and 21 mA from VDD_IT. All of it returns through VSS. The
 static drop may reach 1.6% of 1.2 V (19.2 mV) on each net. The grid is sized
 for 1.2% (14.4 mV) so that a later netlist or workload has room.
@@ -553,6 +554,24 @@ Slack, ns  Startpoint                              Endpoint
 .. image:: layout.png
    :width: 100%
 
-The picture of run route-9 shows the placed design with the macros, the fence
-and the clamp band at the gateway (shaded), the TopMetal1 straps with the
-closer straps over the three upright macros, and the supply taps.
+The picture is drawn from the routed DEF of run route-10 by ``flow/picture.py``
+(``make pnr-picture PICTURE_DEF=build/pnr-a/6_final.def``, 5 seconds).
+Without ``PICTURE_DEF`` the target reads the placed DEF of ``build/pnr``. Every
+standard cell is filled in the colour of its unit, the top-level instance that
+its name starts with, and the region's cells are split into the detector, the
+canceller and the gateway registers of ``u_it`` itself. Other cells, such as
+the clock tree, hold, repair and scan buffers and the two flops of the reset
+synchronizer, are grey, and fill and antenna cells are left out. Each SRAM is
+drawn in a darker shade of its unit's colour and carries its instance name. The
+fence of ``it_region`` is outlined, the clamp band ``gateway_clamps`` is
+dashed, and the gateway is the white bar on the boundary. The key is drawn
+below the die.
+
+The data flow can be followed from the west edge. The input logic stands beside
+in0 and in1, the engine fills most of the north half under its delay lines, and
+the equalizer lies south of the engine, between it and the gateway. The
+estimator fills the west half above chest and weights, and the registers sit at
+the AHB window in the north-west corner. Across the boundary, the detector
+spreads between the three boundary macros and detin, and the canceller lies
+east of it, beside smspec and under the gateway. The output stage sits at the
+east pins, just above the clamp band.

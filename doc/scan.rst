@@ -21,7 +21,7 @@ a ``u_it`` flop is on another clock.
 ==========  ========  ================  ===============  =========
 Chains      Clock     Domain            Flops in all     Length
 ==========  ========  ================  ===============  =========
-0 to 11     clk       always-on (VDD)   6,454            537, 538
+0 to 11     clk       always-on (VDD)   6,088            507, 508
 12 to 14    clk_it    region (VDD_IT)   1,500            500
 15          hclk      always-on (VDD)   353              353
 ==========  ========  ================  ===============  =========
@@ -30,9 +30,9 @@ The figures are from the netlist at ``NUM_COMPONENTS`` = 1 and are
 recomputed on every run. Chain 15 holds every ``hclk`` flop, all of them in
 ``u_regs``, which is why the shift constraints time ``scan_in[15]`` and
 ``scan_out[15]`` on ``hclk``. The other 15 chains are shared between ``clk``
-and ``clk_it`` so that the longest chain is as short as possible. With 6,454
-and 1,500 flops, three region chains give max(6,454 / 12, 1,500 / 3) = 538
-flops, against 750 with two and 587 with four. The limit is about 550 flops
+and ``clk_it`` so that the longest chain is as short as possible. With 6,088
+and 1,500 flops, three region chains give max(6,088 / 12, 1,500 / 3) = 508
+flops, against 750 with two and 554 with four. The limit is about 550 flops
 a chain.
 
 

@@ -32,7 +32,7 @@ add_pst_state func -pst nopal_states -state {ON ON GND}
 add_pst_state func_off -pst nopal_states -state {ON OFF GND}
 
 # isolation
-# the strategy is built in: 131 sg13g2_and2_1 clamps of the RTL in u_iso (u_clamp_sm, u_clamp_if,
+# the strategy is built in: 134 sg13g2_and2_1 clamps of the RTL in u_iso (u_clamp_sm, u_clamp_if,
 # u_clamp_llr and u_clamp_busy) and 3 on the region's scan outputs (u_iso/u_clamp_scan, added when
 # the chains are stitched), all on the always-on side, enabled low by iso_en_n from u_seq, so
 # implementation tools must map the strategy to those cells and insert none
