@@ -55,7 +55,7 @@ RELEASE_LAYOUT ?= synth place stitch finish $(if $(PNR_ECO_EDITS),eco)
 RELEASE_CHECKS ?= signoff-run handoff-check density scan-sim isolation reset-check
 RELEASE_NETLIST ?= $(PNR_DIR)/6_final.v
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
-SIGNOFF_RUN_ARGS ?=
+SIGNOFF_RUN_ARGS ?= --release
 SIGNOFF_ACCEPT ?= PASS
 
 .PHONY: release-layout signoff-run

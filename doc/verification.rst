@@ -1,10 +1,10 @@
 Power, reset and layout checks
 ==============================
 
-Besides the testbench and sign-off, the project runs four checks of its own:
-the isolation run on a netlist, the four-state reset check, and two
-measurements of the layout (utilization with aspect ratio, and clock skew with
-insertion delay). Each prints one line per item, starting with PASS or FAIL,
+Besides the testbench and sign-off, the project runs checks of its own: the
+isolation run on a netlist, the four-state reset check, three measurements of
+the layout (utilization with aspect ratio, clock skew with insertion delay,
+and metal density) and the read-back of the hand-off views. Each prints one line per item, starting with PASS or FAIL,
 and exits non-zero when an item fails or the check cannot run.
 
 ==============================  ==========================================  =================
@@ -22,6 +22,12 @@ Target                          Check                                       Run 
 ``utilization``                 utilization and aspect ratio of             about 1 second
                                 ``MEASURE_DEF``
 ``clock-skew``                  insertion delay and skew of ``CLOCK_DEF``   under a minute
+``density``                     metal density of ``DENSITY_GDS`` against    about a minute
+                                the kit's rules (``doc/integration.rst``)
+``handoff-check``               the views against flat timing of the final  about 4 minutes
+                                netlist (``doc/integration.rst``)
+``handoff-check-damaged``       the view check on a scaled arc and a        a few seconds
+                                dropped LEF pin, both of which must fail
 ==============================  ==========================================  =================
 
 Both netlist variables default to the synthesized netlist. For hand-off they

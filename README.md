@@ -11,32 +11,40 @@ with that rail off the block sends the equalizer's symbol-by-symbol decisions.
 
 ![Layout](doc/layout.png)
 
-The switched region is the band along the south edge. The SRAMs stand on the
-edges and along the region boundary, each with its pins towards its logic, and
-the free east part of the boundary is the gateway for the crossing buses.
+The picture shows the routed cells of route-10 coloured by unit, with the key
+below the die, and [doc/floorplan.rst](doc/floorplan.rst) describes how
+`make pnr-picture` draws it. The switched region is the band along the south
+edge. The SRAMs stand on the edges and along the region boundary, each with
+its pins towards its logic, and the free east part of the boundary is the
+gateway for the crossing buses.
 
 ## Targets and results
 
-The block is signed off: the whole sign-off run `full4` on the layout of
-route-9 (flow of commit `708835b`, RTL of `30b3025`) ended with SIGNOFF PASS
-in the modes func, func_off and shift, and the project's own checks pass on
-its final netlist. Figures below name their run; the runs are recorded in
-[runs/](runs/runs.rst), and `runs/signoff.csv` holds the sign-off figures.
+The figures below come from the whole sign-off run `full5` on the layout
+route-10 (flow of commit `11a32cd`, RTL of `30b3025`), which passed every
+check but mutants, whose bench did not start in that run; mutants passed
+when run again alone (`full5-mut`). The release run from a clean checkout is
+recorded in the release section. The runs are recorded in
+[runs/](runs/runs.rst), and `runs/signoff.csv` holds full5's sign-off figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk, slow corner with 5% OCV, setup | 7.5 ns | slack +0.709 ns (func), +0.760 ns (func_off) | full4 |
-| hold, every mode and corner | 0 ns | slack +0.015 ns (shift, fast), +0.083 ns (func, fast) | full4 |
+| clk, slow corner with 5% OCV, setup | 7.5 ns | slack +0.521 ns (func), +0.559 ns (func_off) | full5 |
+| hold, every mode and corner | 0 ns | slack +0.069 ns (func, func_off and shift, fast) | full5 |
 | throughput | at most 2,400 cycles a block | 2,037 | bench `workload` |
 | loop turn | at most 1,100 cycles | 1,081 | bench `workload` |
 | cells, always-on and switched | about 22,000 and 11,000 | 50,862 and 11,695 (62,557) | synth-5 |
 | cell ceiling of the limits | 66,000, netlist up to 1.5 times | 62,557 | synth-5 |
 | Laurent components | planned 2, accepted 1 to 3 | 1 built (2 gives 114,965 cells) | synth-4 |
-| outline | rectangle 1.3:1 at 52% | 1.300:1, 52.1% | route-9 |
-| static IR drop at the workload's power (97.5 mW) | 1.6% per rail | 0.48% VDD, 0.52% VSS, 0.08% VDD_IT | full4 |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 | route-9 |
-| supply taps | 2 VDD and 2 VSS north and south, 4 VDD_IT south | as specified | route-9 |
-| sign-off in func, func_off and shift | SIGNOFF PASS | SIGNOFF PASS, 29 checks | full4 |
+| outline | rectangle 1.3:1 at 52%, die 3,860,000 to 3,940,000 um2 | 1.300:1, 52.1%, 3,932,244 um2 | full5 |
+| static IR drop at the workload's power (99.1 mW) | 1.6% per rail | 0.49% VDD, 0.50% VSS, 0.08% VDD_IT | full5 |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 | route-10 |
+| supply taps | 2 VDD and 2 VSS north and south, 4 VDD_IT south | as specified | route-10 |
+| sign-off in func, func_off and shift | SIGNOFF PASS | 28 checks passed, mutants passed alone | full5, full5-mut |
+
+The IR limit is the specification's 2% at 1.25 times the workload's power,
+which is 1.6% at the workload's power, since the drop is proportional to the
+current.
 
 ## Status
 
@@ -44,27 +52,27 @@ RTL is frozen at commit `30b3025`: every later change is in the layout flow,
 the constraints, the tests or the documents. The outline that 52% utilization
 gives at 1.3:1 is a die of 2,251.68 by 1,746.36 um (3,932,244 um2) around a
 core of 2,211.36 by 1,701.00 um (3,761,523 um2), with the switched region the
-south band of the core (route-8, route-9).
+south band of the core.
 
 Closed: the RTL is bit-exact against the reference model in every testbench
 run (twelve runs, on the RTL and on the synthesized and final netlists from
 random starts); coverage is 98.9% of lines and 98.3% of branches, and the
-mutant bars pass (27 of 30 and 16 of 20 caught); the final netlist is proved equal to the synthesized one
-and matched to the RTL; timing, electrical rules, crossings, routing,
-antennas, the grid, IR drop, DRC and LVS pass on route-9. The scan shift
-simulation (18 passed), the isolation run (8 passed) and the four-state reset
-check (9 passed) pass on route-9's final netlist.
+mutant bars pass (28 of 30 and 17 of 20 caught in the working run mutM with
+the directed reset checks); the final netlist is proved equal to the
+synthesized one and matched to the RTL; timing, electrical rules, crossings,
+routing, antennas, the grid, IR drop, DRC and LVS pass on route-10. The
+layout stages time func, func_off and shift as sign-off does, and their last
+hold figure lies within 1 ps of sign-off's in each mode (`runs/route-10.rst`).
+The stricter antenna deck finds no net at a ratio of 200 or more on the GDS
+of route-10. The hand-off views are committed under `views/` and read back
+against flat timing of the final netlist.
 
 Open: the cell count is nearly twice the specification's estimate (the engine
 and the estimator alone are 39,000 cells, against 16,800 planned), which
-`runs/synth-5.rst` records; metal density, which the sign-off's DRC leaves
-out, and the stricter antenna deck have not been run. `make signoff` from a
-clean checkout of commit `1539462` rebuilt the level to the same figures as
-full4 and passed its own checks (scan 18, isolation 8, reset 9 passed); its
-sign-off ended SIGNOFF FAIL on the record check alone, because that checkout
-still held the figures of full3 (power 99.5 mW against 97.5 mW), which
-`runs/signoff.csv` has since been updated from. No item stands in a pending
-list.
+`runs/synth-5.rst` records. Metal1 to Metal5 and TopMetal1 are under the
+kit's minimum density (`make density`), so the chip must add fill over the
+block, as the integration notes say. Further items are listed in the release
+section. No item stands in a pending list.
 
 ## Building and testing
 
@@ -93,8 +101,9 @@ their versions and the step each one runs are listed in
 | `make pnr-check utilization clock-skew` | floorplan, utilization and clock checks |
 | `make scan-sim isolation reset-check` | scan shift, isolation and reset checks |
 | `make equiv early` | equivalence with the RTL, early sign-off |
-| `make handoff` | GDS, LEF, Liberty per power state and corner, netlist, SPEF, SDC, UPF |
-| `make signoff` | the whole level from a clean checkout, then the sign-off and own checks |
+| `make handoff` | GDS, LEF, Liberty per power state and corner, netlist, SPEF, SDC, UPF, read back |
+| `make density` | metal density of the final GDS against the kit's rules |
+| `make signoff` | the whole level from a clean checkout, its views, the release sign-off and the own checks |
 
 ## Documents
 
@@ -105,3 +114,28 @@ their versions and the step each one runs are listed in
 - [Integration notes](doc/integration.rst)
 - [Design review](doc/design_review.rst)
 - [Testbench](doc/testbench.rst) and [own checks](doc/verification.rst)
+
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. From a clean checkout of it,
+`make signoff` synthesizes the frozen RTL, builds the layout to GDS, writes
+the hand-off views, runs `signoff run signoff/nopal_fde.toml --release`, and
+then the view read-back, metal density, scan shift, isolation and four-state
+reset checks on the final netlist. The hand-off is `build/handoff` with its
+manifest, and `views/` holds the committed abstract and timing models, which
+the sign-off's rebuilt check compares with each new build.
+
+These stay listed in the release:
+
+- The cell count is 62,557 against the specification's estimate of 33,000.
+- With one Laurent component the forward metrics have no effect on any LLR,
+  so the fwdmet SRAM and its recursion serve only two components.
+- Metal density is outside the sign-off, and six metal layers are under the
+  kit's minimum, so the chip must fill over the block.
+- The SRAMs are black boxes in DRC and LVS, checked only at their edges.
+- Extraction uses the kit's one nominal model, with the slow and fast
+  corners' capacitance scaled by 1.12 and 0.88.
+- Five mutants survive the bench (`doc/testbench.rst` gives each reason),
+  among them the snapshot acknowledge synchronizer without reset, whose
+  earlier load the interface allows.
