@@ -178,8 +178,8 @@ force evaluated once.
 ================  ==================================================================  ==============================
 Fault             Injection                                                           Result
 ================  ==================================================================  ==============================
-``clamp``         from the power-down request on, the ``sm_valid`` clamp passes its    caught one cycle after the
-                  input as if it were open                                            rail went off
+``clamp``         from the power-down request on, the ``sm_valid`` clamp passes       caught one cycle after the
+                  its input as if it were open                                        rail went off
 ``late_release``  at the mid-stream power-up, the region stays forced unknown until   caught one cycle after the
                   the clamps have been open for 20 cycles, as it would be without a   clamps opened
                   working region reset
