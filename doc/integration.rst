@@ -11,8 +11,8 @@ the control of the chip's power controller through ``pctl_req`` and
 ``pctl_ack``.
 
 Figures that depend on the layout name the run they come from. The layout is
-route-10, which the whole sign-off run full5 judged, and which has the outline,
-taps and pins of route-9 before it.
+route-10, which the release run release-2 rebuilt and signed off, and which
+has the outline, taps and pins of route-9 before it.
 
 
 Views
@@ -446,7 +446,8 @@ Chains                                Clock     Domain            Length
 ====================================  ========  ================  ======
 
 The lengths are those of the chain table of route-10
-(``5_stitch.chains`` and ``reports/scan_chains.txt``), the same as route-9's. The chains hold 7,941 flops, and a full load takes 508 shifts.
+(``5_stitch.chains`` and ``reports/scan_chains.txt``), the same as route-9's.
+The chains hold 7,941 flops, and a full load takes 508 shifts.
 Chains 12 to 14 shift on ``clk_it``, which is ``clk`` through the region
 gate, and leave the region through clamps of their own, which hold
 ``scan_out[12]`` to ``scan_out[14]`` low while the region is off. Chain 15
@@ -604,9 +605,8 @@ takes about 5 minutes on one core. ``make isolation-faults`` injects a broken
 clamp, a late region reset, a changed sample and a broken scan clamp, and
 fails if any of these runs passes.
 
-On the final netlist of route-9 (``build/snap9/pnr/6_final.v``), the layout
-that full4 signed off, the run passed all eight items, as recorded in
-``runs/route-9.rst``:
+On the final netlist of route-10, in the release run release-2, the run
+passed all eight items:
 
 .. code-block:: text
 
@@ -650,20 +650,22 @@ missing clamps, behaviour and leakage with VDD_IT off, or metal density.
 These rest on the project's own checks above, which ``make signoff`` runs
 after the sign-off command.
 
-==================================  ================================  ========
+==================================  ================================  =========
 Sign-off figure                     Value                             Run
-==================================  ================================  ========
-Setup slack, slow corner            +0.521 ns (func), +0.559 ns       full5
+==================================  ================================  =========
+Verdict                             SIGNOFF PASS, 31 checks, release  release-2
+Setup slack, slow corner            +0.521 ns (func), +0.559 ns       release-2
                                     (func_off), +32.14 ns (shift)
-Hold slack, worst                   +0.069 ns (every mode, fast)      full5
-Workload power, typical corner      99.1 mW                           full5
-DRC findings                        0                                 full5
-LVS                                 clean, 226,722 instances          full5
-Die area                            3,932,244 um2                     full5
-==================================  ================================  ========
+Hold slack, worst                   +0.069 ns (every mode, fast)      release-2
+Workload power, typical corner      99.1 mW                           release-2
+DRC findings                        0                                 release-2
+LVS                                 clean, 226,722 instances          release-2
+Die area                            3,932,244 um2                     release-2
+==================================  ================================  =========
 
-full5 passed every check but mutants, whose bench did not start in that run
-and which passed when run again on its own (``runs/route-10.rst``).
+release-2 is ``make signoff`` from a clean checkout of the release commit
+(``runs/release-1.rst``). It rebuilt route-10 unchanged, and the working run
+full5 on the same layout ran the kit's extra DRC rules as well.
 
 
 Files

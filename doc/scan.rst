@@ -152,15 +152,15 @@ the number of scan flops in the netlist, so every flop is on a chain, and that
 power controller high while the sequencer's flops shift.
 
 The testbench prints one line a check and ends with ``N passed, N failed``.
-``make scan-sim`` passes only on ``18 passed, 0 failed``.
+``make scan-sim`` passes only on ``18 passed, 0 failed``. The results below
+are those of the stitched netlist of route-10 in the release run release-2.
 
 ======================================  ======================
 Check                                   Result
 ======================================  ======================
 16 chains, length and content           16 passed
-every scan flop on a chain (8,307)      passed
-``pctl_req`` high through 1,156 shifts  passed
-Simulation time                         1.5 s
+every scan flop on a chain (7,941)      passed
+``pctl_req`` high through 1,096 shifts  passed
 ======================================  ======================
 
 ``make scan-negative`` runs the simulation on three bad inputs, each of which

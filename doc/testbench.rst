@@ -280,7 +280,8 @@ sign-off run full4 (RTL of commit 30b3025) the bench caught 27 of the 30 and
 16 of the 20. The working run mutM (``signoff run signoff/nopal_fde.toml
 --only bench,mutants,coverage``) drew the same mutants from the same RTL,
 with the reset checks below added to the bench. It catches 28 of the 30 and
-17 of the 20, and two more of each set are proved equivalent.
+17 of the 20, and two more of each set are proved equivalent. The release run
+release-2 drew the same mutants and caught the same.
 
 The checks were written for three mutants of the register crossings that
 full4 left alive, each from what the interface says about resets and

@@ -20,27 +20,29 @@ gateway for the crossing buses.
 
 ## Targets and results
 
-The figures below come from the whole sign-off run `full5` on the layout
-route-10 (flow of commit `11a32cd`, RTL of `30b3025`), which passed every
-check but mutants, whose bench did not start in that run; mutants passed
-when run again alone (`full5-mut`). The release run from a clean checkout is
-recorded in the release section. The runs are recorded in
-[runs/](runs/runs.rst), and `runs/signoff.csv` holds full5's sign-off figures.
+The block is signed off. `make signoff` from a clean checkout of commit
+`a69cb95`, tagged `v1.0`, ended with SIGNOFF PASS in the release run
+`release-2` (31 checks, the lock compared) and passed every own check on its
+final netlist and GDS. Its layout is route-10 (flow of `11a32cd`, RTL of
+`30b3025`), rebuilt unchanged, and every layout figure below comes from that
+run and equals those of the working run `full5`. The runs are recorded in
+[runs/](runs/runs.rst), and `runs/signoff.csv` holds the recorded figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk, slow corner with 5% OCV, setup | 7.5 ns | slack +0.521 ns (func), +0.559 ns (func_off) | full5 |
-| hold, every mode and corner | 0 ns | slack +0.069 ns (func, func_off and shift, fast) | full5 |
-| throughput | at most 2,400 cycles a block | 2,037 | bench `workload` |
-| loop turn | at most 1,100 cycles | 1,081 | bench `workload` |
+| clk, slow corner with 5% OCV, setup | 7.5 ns | slack +0.521 ns (func), +0.559 ns (func_off) | release-2 |
+| hold, every mode and corner | 0 ns | slack +0.069 ns (func, func_off and shift, fast) | release-2 |
+| throughput | at most 2,400 cycles a block | 2,037 | bench `workload`, release-2 |
+| loop turn | at most 1,100 cycles | 1,081 | bench `workload`, release-2 |
 | cells, always-on and switched | about 22,000 and 11,000 | 50,862 and 11,695 (62,557) | synth-5 |
 | cell ceiling of the limits | 66,000, netlist up to 1.5 times | 62,557 | synth-5 |
 | Laurent components | planned 2, accepted 1 to 3 | 1 built (2 gives 114,965 cells) | synth-4 |
-| outline | rectangle 1.3:1 at 52%, die 3,860,000 to 3,940,000 um2 | 1.300:1, 52.1%, 3,932,244 um2 | full5 |
-| static IR drop at the workload's power (99.1 mW) | 1.6% per rail | 0.49% VDD, 0.50% VSS, 0.08% VDD_IT | full5 |
+| outline | rectangle 1.3:1 at 52%, die 3,860,000 to 3,940,000 um2 | 1.300:1, 52.1%, 3,932,244 um2 | release-2 |
+| static IR drop at the workload's power (99.1 mW) | 1.6% per rail | 0.49% VDD, 0.50% VSS, 0.08% VDD_IT | release-2 |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 | route-10 |
 | supply taps | 2 VDD and 2 VSS north and south, 4 VDD_IT south | as specified | route-10 |
-| sign-off in func, func_off and shift | SIGNOFF PASS | 28 checks passed, mutants passed alone | full5, full5-mut |
+| sign-off in func, func_off and shift | SIGNOFF PASS | SIGNOFF PASS, 31 checks, with `--release` | release-2 |
+| own checks on the final netlist and GDS | pass | views 7 flat runs, scan 18, isolation 8, reset 9 passed | release-2 |
 
 The IR limit is the specification's 2% at 1.25 times the workload's power,
 which is 1.6% at the workload's power, since the drop is proportional to the
@@ -57,8 +59,8 @@ south band of the core.
 Closed: the RTL is bit-exact against the reference model in every testbench
 run (twelve runs, on the RTL and on the synthesized and final netlists from
 random starts); coverage is 98.9% of lines and 98.3% of branches, and the
-mutant bars pass (28 of 30 and 17 of 20 caught in the working run mutM with
-the directed reset checks); the final netlist is proved equal to the
+mutant bars pass (28 of 30 and 17 of 20 caught in release-2, with the
+directed reset checks); the final netlist is proved equal to the
 synthesized one and matched to the RTL; timing, electrical rules, crossings,
 routing, antennas, the grid, IR drop, DRC and LVS pass on route-10. The
 layout stages time func, func_off and shift as sign-off does, and their last
@@ -118,13 +120,19 @@ their versions and the step each one runs are listed in
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. From a clean checkout of it,
+Release 1.0 is commit `a69cb95`, tagged `v1.0`. From a clean checkout of it,
 `make signoff` synthesizes the frozen RTL, builds the layout to GDS, writes
 the hand-off views, runs `signoff run signoff/nopal_fde.toml --release`, and
 then the view read-back, metal density, scan shift, isolation and four-state
-reset checks on the final netlist. The hand-off is `build/handoff` with its
-manifest, and `views/` holds the committed abstract and timing models, which
-the sign-off's rebuilt check compares with each new build.
+reset checks on the final netlist. Its run `release-2` passed all of them in
+about 31 minutes ([runs/release-1.rst](runs/release-1.rst)), and so did
+`release-1`, a clone outside the workspace in which the lock check had no
+copies to compare. Closed with the release are the hand-off views (`views/`
+holds the committed abstract and the six timing models, which the sign-off's
+rebuilt check found equal to the new build), the integration notes, the flow
+timing every mode as sign-off does, the stricter antenna deck (no net at a
+ratio of 200 or more) and the directed reset checks of the bench. The
+hand-off is `build/handoff` with its manifest.
 
 These stay listed in the release:
 
@@ -139,3 +147,12 @@ These stay listed in the release:
 - Five mutants survive the bench (`doc/testbench.rst` gives each reason),
   among them the snapshot acknowledge synchronizer without reset, whose
   earlier load the interface allows.
+- At a release of this size the sign-off DRC leaves out the kit's extra
+  rules. The working run full5 ran them (862 rules) on the same layout, and
+  they passed.
+- The flow's routed setup slack reads about 60 ps under sign-off's, because
+  the router's extraction gives about 5% more wire capacitance. Hold agrees
+  within 1 ps.
+- From a fully random start, a sequencer assertion was seen to fire at the
+  first clock edge in four of ten seeds (`doc/testbench.rst`). The sign-off's
+  runs do not show it.
