@@ -154,5 +154,5 @@ These stay listed in the release:
   the router's extraction gives about 5% more wire capacitance. Hold agrees
   within 1 ps.
 - From a fully random start, a sequencer assertion was seen to fire at the
-  first clock edge in four of ten seeds (`doc/testbench.rst`). The sign-off's
+  first clock edge with seeds 2, 3, 4 and 8 (`doc/testbench.rst`). The sign-off's
   runs do not show it.
