@@ -578,8 +578,10 @@ kit's antenna deck, stricter copy      0 nets at a ratio of 200 or more,       r
                                        highest 199.7
 =====================================  ======================================  ===========
 
-The chip needs no diodes at the block's pins for the block's own nets. Chip
-wires that reach the pins count with the chip's own gates.
+The block's own nets need no diodes from the chip. The abstract's pins carry
+antenna figures (``ANTENNAGATEAREA`` on the inputs, ``ANTENNAPARTIALMETALAREA``
+and the model ``OXIDE1``), so the chip's router counts the block's gates and
+metal on each pin when it repairs its own wires into the block.
 
 
 Isolation run
