@@ -51,6 +51,13 @@ were repaired with the rest (669 hold cells at the tree, 70 at global route,
 against 692 and 48 for route-9), and the worst hold path of every mode is now
 the same func path.
 
+The sign-off figures of route-10 were first read in a partial run,
+``signoff run --only slack`` into ``build/signoff/slack-a`` (setup +0.521 ns,
+hold +0.0692 ns, 63 of 63 items passed), which full5 then repeated exactly.
+The re-timing of route-9 above was done in scratch sessions of the router on
+route-9's final database, with full4's SPEF and then with the flow's own
+extraction, and is not a layout run of its own.
+
 Setup reads 60 ps more pessimistic in the flow than at sign-off (+0.461 ns
 against +0.521 ns). The router's own extractor gives about 5% more wire
 capacitance than the one that sign-off runs (median 7% over 72,871 nets, on
