@@ -32,15 +32,15 @@ run and equals those of the working run `full5`. The runs are recorded in
 |---|---|---|---|
 | clk, slow corner with 5% OCV, setup | 7.5 ns | slack +0.521 ns (func), +0.559 ns (func_off) | release-2 |
 | hold, every mode and corner | 0 ns | slack +0.069 ns (func, func_off and shift, fast) | release-2 |
-| throughput | at most 2,400 cycles a block | 2,037 | bench `workload`, release-2 |
-| loop turn | at most 1,100 cycles | 1,081 | bench `workload`, release-2 |
-| cells, always-on and switched | about 22,000 and 11,000 | 50,862 and 11,695 (62,557) | synth-5 |
-| cell ceiling of the limits | 66,000, netlist up to 1.5 times | 62,557 | synth-5 |
-| Laurent components | planned 2, accepted 1 to 3 | 1 built (2 gives 114,965 cells) | synth-4 |
+| throughput | at most 2,400 cycles a block | 2,037 | bench `workload`, release-2 (`a69cb95`) |
+| loop turn | at most 1,100 cycles | 1,081 | bench `workload`, release-2 (`a69cb95`) |
+| cells, always-on and switched | about 22,000 and 11,000 | 50,862 and 11,695 (62,557) | synth-5 (RTL `30b3025`) |
+| cell ceiling of the limits | 66,000, netlist up to 1.5 times | 62,557 | synth-5 (RTL `30b3025`) |
+| Laurent components | planned 2, accepted 1 to 3 | 1 built (2 gives 114,965 cells) | synth-4 (RTL `110ab21`) |
 | outline | rectangle 1.3:1 at 52%, die 3,860,000 to 3,940,000 um2 | 1.300:1, 52.1%, 3,932,244 um2 | release-2 |
 | static IR drop at the workload's power (99.1 mW) | 1.6% per rail | 0.49% VDD, 0.50% VSS, 0.08% VDD_IT | release-2 |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 | route-10 |
-| supply taps | 2 VDD and 2 VSS north and south, 4 VDD_IT south | as specified | route-10 |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 | route-10 (flow `11a32cd`) |
+| supply taps | 2 VDD and 2 VSS north and south, 4 VDD_IT south | as specified | route-10 (flow `11a32cd`) |
 | sign-off in func, func_off and shift | SIGNOFF PASS | SIGNOFF PASS, 31 checks, with `--release` | release-2 |
 | own checks on the final netlist and GDS | pass | views 7 flat runs, scan 18, isolation 8, reset 9 passed | release-2 |
 
