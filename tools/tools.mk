@@ -37,9 +37,13 @@ COUNT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_
   $(foreach macro,1P_256x16 1P_256x32 1P_256x48 1P_256x64 2P_256x32, \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
 
+# units also counted by submodule, which shows only where SYNTH_UNITS keeps their submodules
+COUNT_BREAKDOWN ?= u_fft u_est u_eq
+
 counts: $(SYNTH_NETLIST)
 	python3 scripts/unit_counts.py --netlist $(SYNTH_NETLIST) --top $(DESIGN_TOP) \
-	  $(addprefix --liberty ,$(COUNT_LIBS)) --parameter NUM_COMPONENTS=$(NUM_COMPONENTS) > $(SYNTH_COUNTS)
+	  $(addprefix --liberty ,$(COUNT_LIBS)) $(addprefix --breakdown ,$(COUNT_BREAKDOWN)) \
+	  --parameter NUM_COMPONENTS=$(NUM_COMPONENTS) > $(SYNTH_COUNTS)
 	cat $(SYNTH_COUNTS)
 
 # the design tools come with the machine and cannot be installed by the project
