@@ -45,7 +45,7 @@ early: $(PNR_DIR)/5_stitch.def
 
 # what every landing runs
 
-ci: tools-check model signoff-quick place pnr-check stitch scan-sim equiv early
+ci: tools-check model unit signoff-quick place pnr-check stitch scan-sim equiv early
 
 test: ci
 

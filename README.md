@@ -78,8 +78,9 @@ section. No item stands in a pending list.
 
 ## Building and testing
 
-`make test` runs what CI runs: the reference model's tests, the sign-off
-command's lock, design, bench, mutant and coverage checks, synthesis, the
+`make test` runs what CI runs: the reference model's tests, the unit
+testbenches (among them the complex multiplier's corner operands and the
+estimator and equalizer bench), the sign-off command's lock, design, bench, mutant and coverage checks, synthesis, the
 layout through placement and scan stitching, the floorplan check, the scan
 shift simulation, equivalence of the stitched netlist with the RTL, and the
 early sign-off of the stitched design. `.ci/run` installs what these need and
