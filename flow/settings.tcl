@@ -37,8 +37,8 @@ set scan_twins {
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 set growth_factor 1.08
-set placed_utilization_range_low 0.45
-set placed_utilization_range_high 0.54
+set placed_utilization_range_low 0.51
+set placed_utilization_range_high 0.53
 set core_margin 20.0
 set region_name it_region
 set region_prefix u_it
