@@ -66,7 +66,7 @@ MEASURE_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.l
   $(foreach macro,1P_256x16 1P_256x32 1P_256x48 1P_256x64 2P_256x32, \
     $(firstword $(wildcard $(PLATFORM_LEF)/RM_IHPSG13_$(macro)_c2_bm_bist.lef) \
       $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(macro)_c2_bm_bist.lef))
-UTILIZATION_RANGE ?= 0.45:0.54
+UTILIZATION_RANGE ?= 0.51:0.53
 ASPECT_RATIO_RANGE ?= 1.28:1.32
 
 utilization: $(MEASURE_DEF)
