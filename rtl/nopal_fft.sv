@@ -96,7 +96,7 @@ module nopal_fft
   logic [7:0] in_position;
   logic       in_pending;
   logic [3:0] in_tag_q;
-  logic       stage2_arm;
+  logic       lead_arm;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -108,69 +108,124 @@ module nopal_fft
       if (in_first) begin
         in_pending <= 1'b1;
         in_tag_q <= in_tag;
-      end else if (stage2_arm) begin
+      end else if (lead_arm) begin
         in_pending <= 1'b0;
       end
     end
   end
 
   assign in_position = in_first ? 8'd0 : in_count;
-  assign stage2_arm = in_pending && !in_first && in_position == 8'd128;
+  assign lead_arm = in_pending && !in_first && in_position == 8'd128;
 
-  // control points down the pipeline, in cycles after the input:
-  // stage 2 at 129, twiddle 1 at 192, stage 3 at 196, stage 4 at 228,
-  // twiddle 2 at 243, stage 5 at 247, stage 6 at 255, twiddle 3 at 258,
-  // stage 7 at 262, stage 8 at 265, output at 267
-  localparam int POINTS = 11;
-  localparam int GAPS [POINTS] = '{63, 4, 32, 15, 4, 8, 3, 4, 3, 2, 1};
+  // trackers at stage 2 and at the output, in cycles after the input
+  localparam int LEAD_CYCLE = 129;
+  localparam int OUTPUT_CYCLE = 267;
 
+  logic [7:0] lead_position;
+  logic [3:0] lead_tag;
+  logic       lead_pending;
+  logic       output_arm;
+  logic [7:0] output_position;
+  logic [3:0] output_tag;
+
+  nopal_fft_track #(
+    .GAP (OUTPUT_CYCLE - LEAD_CYCLE)
+  ) u_lead (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .arm      (lead_arm),
+    .arm_tag  (in_tag_q),
+    .position (lead_position),
+    .tag      (lead_tag),
+    .pending  (lead_pending),
+    .next_arm (output_arm)
+  );
+
+  nopal_fft_track u_output (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .arm      (output_arm),
+    .arm_tag  (lead_tag),
+    .position (output_position),
+    .tag      (output_tag),
+    .pending  (),
+    .next_arm ()
+  );
+
+  // points between the trackers: the twiddle tables, and stages 3 to 8 one cycle ahead of their controls
+  localparam int POINTS = 9;
+  localparam int CYCLES [POINTS] = '{192, 195, 227, 243, 246, 254, 258, 261, 264};
+  localparam int TWIDDLE1 = 0;
+  localparam int STAGE3 = 1;
+  localparam int STAGE4 = 2;
+  localparam int TWIDDLE2 = 3;
+  localparam int STAGE5 = 4;
+  localparam int STAGE6 = 5;
+  localparam int TWIDDLE3 = 6;
+  localparam int STAGE7 = 7;
+  localparam int STAGE8 = 8;
+
+  // A point holds the transform of stage 2 once that first word has reached it, and until then the
+  // transform of the output. This needs transforms at least 138 cycles apart, which the 256-cycle
+  // spacing gives. Before the first transform after reset the positions differ from a counter of
+  // their own, but no output is valid there.
   logic [7:0] position [POINTS];
-  logic [3:0] tag [POINTS];
-  logic       arm [POINTS + 1];
+  logic       pair_mode [POINTS];
+  logic       inverse [POINTS];
 
-  assign arm[0] = stage2_arm;
+  for (genvar point = 0; point < POINTS; point++) begin : g_point
+    logic       reached;
+    logic [1:0] source;
 
-  for (genvar point = 0; point < POINTS; point++) begin : g_track
-    logic [3:0] arm_tag;
-
-    if (point == 0) begin : g_from_input
-      assign arm_tag = in_tag_q;
-    end else begin : g_from_point
-      assign arm_tag = tag[point - 1];
-    end
-
-    nopal_fft_track #(
-      .GAP (GAPS[point])
-    ) u_track (
-      .clk      (clk),
-      .rst_n    (rst_n),
-      .arm      (arm[point]),
-      .arm_tag  (arm_tag),
-      .position (position[point]),
-      .tag      (tag[point]),
-      .next_arm (arm[point + 1])
-    );
+    assign reached = !lead_pending || lead_position >= 8'(CYCLES[point] - LEAD_CYCLE);
+    assign position[point] = reached ? lead_position - 8'(CYCLES[point] - LEAD_CYCLE) : output_position + 8'(OUTPUT_CYCLE - CYCLES[point]);
+    assign source = reached ? lead_tag[1:0] : output_tag[1:0];
+    assign pair_mode[point] = source != SOURCE_RX;
+    assign inverse[point] = source == SOURCE_EQ;
   end
 
-  localparam int STAGE2 = 0;
-  localparam int TWIDDLE1 = 1;
-  localparam int STAGE3 = 2;
-  localparam int STAGE4 = 3;
-  localparam int TWIDDLE2 = 4;
-  localparam int STAGE5 = 5;
-  localparam int STAGE6 = 6;
-  localparam int TWIDDLE3 = 7;
-  localparam int STAGE7 = 8;
-  localparam int STAGE8 = 9;
-  localparam int OUTPUT = 10;
+  // stage controls
+  logic combine3;
+  logic combine4;
+  logic rotate4;
+  logic inverse4;
+  logic combine5;
+  logic combine6;
+  logic rotate6;
+  logic inverse6;
+  logic combine7;
+  logic combine8;
+  logic rotate8;
+  logic inverse8;
 
-  // mode at each point
-  logic pair_mode [POINTS];
-  logic inverse [POINTS];
-
-  for (genvar point = 0; point < POINTS; point++) begin : g_mode
-    assign pair_mode[point] = tag[point][1:0] != SOURCE_RX;
-    assign inverse[point] = tag[point][1:0] == SOURCE_EQ;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      combine3 <= 1'b0;
+      combine4 <= 1'b0;
+      rotate4 <= 1'b0;
+      inverse4 <= 1'b0;
+      combine5 <= 1'b0;
+      combine6 <= 1'b0;
+      rotate6 <= 1'b0;
+      inverse6 <= 1'b0;
+      combine7 <= 1'b0;
+      combine8 <= 1'b0;
+      rotate8 <= 1'b0;
+      inverse8 <= 1'b0;
+    end else begin
+      combine3 <= position[STAGE3][5];
+      combine4 <= position[STAGE4][4];
+      rotate4 <= position[STAGE4][5] & position[STAGE4][4];
+      inverse4 <= inverse[STAGE4];
+      combine5 <= position[STAGE5][3];
+      combine6 <= position[STAGE6][2];
+      rotate6 <= position[STAGE6][3] & position[STAGE6][2];
+      inverse6 <= inverse[STAGE6];
+      combine7 <= position[STAGE7][1];
+      combine8 <= position[STAGE8][0] & ~pair_mode[STAGE8];
+      rotate8 <= position[STAGE8][1] & position[STAGE8][0];
+      inverse8 <= inverse[STAGE8];
+    end
   end
 
   // delay-line addresses, shared by both memories
@@ -255,9 +310,9 @@ module nopal_fft
     .line_im  (line2_im),
     .in_re    (stage1_re_q),
     .in_im    (stage1_im_q),
-    .combine  (position[STAGE2][6]),
-    .rotate   (position[STAGE2][7] & position[STAGE2][6]),
-    .inverse  (inverse[STAGE2]),
+    .combine  (lead_position[6]),
+    .rotate   (lead_position[7] & lead_position[6]),
+    .inverse  (lead_tag[1:0] == SOURCE_EQ),
     .out_re   (stage2_re),
     .out_im   (stage2_im),
     .store_re (store2_re),
@@ -333,7 +388,7 @@ module nopal_fft
     .line_im  (line3[31:16]),
     .in_re    (product1_re),
     .in_im    (product1_im),
-    .combine  (position[STAGE3][5]),
+    .combine  (combine3),
     .rotate   (1'b0),
     .inverse  (1'b0),
     .out_re   (stage3_re),
@@ -355,9 +410,9 @@ module nopal_fft
     .line_im  (line4[31:16]),
     .in_re    (stage3_re),
     .in_im    (stage3_im),
-    .combine  (position[STAGE4][4]),
-    .rotate   (position[STAGE4][5] & position[STAGE4][4]),
-    .inverse  (inverse[STAGE4]),
+    .combine  (combine4),
+    .rotate   (rotate4),
+    .inverse  (inverse4),
     .out_re   (stage4_re),
     .out_im   (stage4_im),
     .store_re (store4_re),
@@ -418,7 +473,7 @@ module nopal_fft
     .line_im  (line5[31:16]),
     .in_re    (product2_re),
     .in_im    (product2_im),
-    .combine  (position[STAGE5][3]),
+    .combine  (combine5),
     .rotate   (1'b0),
     .inverse  (1'b0),
     .out_re   (stage5_re),
@@ -440,9 +495,9 @@ module nopal_fft
     .line_im  (line6[31:16]),
     .in_re    (stage5_re),
     .in_im    (stage5_im),
-    .combine  (position[STAGE6][2]),
-    .rotate   (position[STAGE6][3] & position[STAGE6][2]),
-    .inverse  (inverse[STAGE6]),
+    .combine  (combine6),
+    .rotate   (rotate6),
+    .inverse  (inverse6),
     .out_re   (stage6_re),
     .out_im   (stage6_im),
     .store_re (store6_re),
@@ -498,7 +553,7 @@ module nopal_fft
     .line_im  (line7[31:16]),
     .in_re    (product3_re),
     .in_im    (product3_im),
-    .combine  (position[STAGE7][1]),
+    .combine  (combine7),
     .rotate   (1'b0),
     .inverse  (1'b0),
     .out_re   (stage7_re),
@@ -535,9 +590,9 @@ module nopal_fft
     .line_im  (line8[31:16]),
     .in_re    (stage7_re_q),
     .in_im    (stage7_im_q),
-    .combine  (position[STAGE8][0] & ~pair_mode[STAGE8]),
-    .rotate   (position[STAGE8][1] & position[STAGE8][0]),
-    .inverse  (inverse[STAGE8]),
+    .combine  (combine8),
+    .rotate   (rotate8),
+    .inverse  (inverse8),
     .out_re   (stage8_re),
     .out_im   (stage8_im),
     .store_re (store8_re),
@@ -555,17 +610,17 @@ module nopal_fft
       out_valid <= 1'b0;
       out_first <= 1'b0;
     end else begin
-      out_first <= arm[OUTPUT];
-      if (arm[OUTPUT]) begin
+      out_first <= output_arm;
+      if (output_arm) begin
         out_valid <= 1'b1;
-      end else if (position[OUTPUT] == 8'd255) begin
+      end else if (output_position == 8'd255) begin
         out_valid <= 1'b0;
       end
     end
   end
 
-  assign out_index = position[OUTPUT];
-  assign out_tag = tag[OUTPUT];
+  assign out_index = output_position;
+  assign out_tag = output_tag;
 
   // engine-out bus, one word per output pair
   function automatic logic [13:0] narrow(input logic signed [15:0] value);

@@ -7,10 +7,9 @@ module nopal_fft_track #(
   input  logic [3:0] arm_tag,
   output logic [7:0] position,
   output logic [3:0] tag,
+  output logic       pending,
   output logic       next_arm
 );
-
-  logic pending;
 
   initial begin
     assert (GAP >= 1 && GAP <= 255);
