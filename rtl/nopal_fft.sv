@@ -319,20 +319,20 @@ module nopal_fft
     .store_im (store2_im)
   );
 
-  // twiddle exponents, lowest index bit cleared in the pair mode
+  // twiddle exponents in units of 1, 4 and 16, lowest index bit cleared in the pair mode
   logic [5:0] index1;
   logic [3:0] index2;
   logic [1:0] index3;
   logic [7:0] exponent1;
-  logic [7:0] exponent2;
-  logic [7:0] exponent3;
+  logic [5:0] exponent2;
+  logic [3:0] exponent3;
 
   assign index1 = {position[TWIDDLE1][5:1], position[TWIDDLE1][0] & ~pair_mode[TWIDDLE1]};
   assign index2 = {position[TWIDDLE2][3:1], position[TWIDDLE2][0] & ~pair_mode[TWIDDLE2]};
   assign index3 = {position[TWIDDLE3][1], position[TWIDDLE3][0] & ~pair_mode[TWIDDLE3]};
   assign exponent1 = 8'(index1 * {position[TWIDDLE1][6], position[TWIDDLE1][7]});
-  assign exponent2 = 8'(index2 * {position[TWIDDLE2][4], position[TWIDDLE2][5]} * 4);
-  assign exponent3 = 8'(index3 * {position[TWIDDLE3][2], position[TWIDDLE3][3]} * 16);
+  assign exponent2 = 6'(index2 * {position[TWIDDLE2][4], position[TWIDDLE2][5]});
+  assign exponent3 = 4'(index3 * {position[TWIDDLE3][2], position[TWIDDLE3][3]});
 
   // twiddle 1
   logic signed [15:0] twiddle1_re;
@@ -425,7 +425,9 @@ module nopal_fft
   logic signed [15:0] product2_re;
   logic signed [15:0] product2_im;
 
-  nopal_fft_twiddle u_twiddle2 (
+  nopal_fft_twiddle #(
+    .STEP (2)
+  ) u_twiddle2 (
     .clk      (clk),
     .exponent (exponent2),
     .inverse  (inverse[TWIDDLE2]),
@@ -510,7 +512,9 @@ module nopal_fft
   logic signed [15:0] product3_re;
   logic signed [15:0] product3_im;
 
-  nopal_fft_twiddle u_twiddle3 (
+  nopal_fft_twiddle #(
+    .STEP (4)
+  ) u_twiddle3 (
     .clk      (clk),
     .exponent (exponent3),
     .inverse  (inverse[TWIDDLE3]),

@@ -1,6 +1,8 @@
-module nopal_fft_twiddle (
+module nopal_fft_twiddle #(
+  parameter int STEP = 0
+) (
   input  logic               clk,
-  input  logic [7:0]         exponent,
+  input  logic [7-STEP:0]    exponent,
   input  logic               inverse,
   output logic signed [15:0] w_re,
   output logic signed [15:0] w_im
@@ -78,13 +80,17 @@ module nopal_fft_twiddle (
     endcase
   endfunction
 
-  logic [7:0] exponent_q;
-  logic       inverse_q;
+  // the exponent is a multiple of 2^STEP, and only its upper bits are registered
+  logic [7-STEP:0] exponent_q;
+  logic            inverse_q;
+  logic [7:0]      angle;
 
   always_ff @(posedge clk) begin
     exponent_q <= exponent;
     inverse_q <= inverse;
   end
+
+  assign angle = 8'(exponent_q) << STEP;
 
   // quarter-wave fold
   logic [1:0]  quadrant;
@@ -96,8 +102,8 @@ module nopal_fft_twiddle (
   logic        re_negative;
   logic        im_negative;
 
-  assign quadrant = exponent_q[7:6];
-  assign offset = exponent_q[5:0];
+  assign quadrant = angle[7:6];
+  assign offset = angle[5:0];
   assign cos_magnitude = cosine({1'b0, offset});
   assign sin_magnitude = cosine(7'd64 - {1'b0, offset});
   assign re_magnitude = quadrant[0] ? sin_magnitude : cos_magnitude;
