@@ -92,9 +92,14 @@ module nopal_fft_twiddle #(
 
   assign angle = 8'(exponent_q) << STEP;
 
-  // quarter-wave fold
+  // eighth-wave fold
+  // An offset above 32 reads the table at 64 - offset with cosine and sine exchanged, and 32 itself
+  // is the one value where both are equal.
   logic [1:0]  quadrant;
   logic [5:0]  offset;
+  logic [4:0]  fold;
+  logic        middle;
+  logic        exchange;
   logic [14:0] cos_magnitude;
   logic [14:0] sin_magnitude;
   logic [14:0] re_magnitude;
@@ -104,10 +109,13 @@ module nopal_fft_twiddle #(
 
   assign quadrant = angle[7:6];
   assign offset = angle[5:0];
-  assign cos_magnitude = cosine({1'b0, offset});
-  assign sin_magnitude = cosine(7'd64 - {1'b0, offset});
-  assign re_magnitude = quadrant[0] ? sin_magnitude : cos_magnitude;
-  assign im_magnitude = quadrant[0] ? cos_magnitude : sin_magnitude;
+  assign fold = offset[5] ? 5'd0 - offset[4:0] : offset[4:0];
+  assign middle = offset == 6'd32;
+  assign exchange = quadrant[0] ^ offset[5];
+  assign cos_magnitude = middle ? cosine(7'd32) : cosine({2'b00, fold});
+  assign sin_magnitude = middle ? cosine(7'd32) : cosine(7'd64 - {2'b00, fold});
+  assign re_magnitude = exchange ? sin_magnitude : cos_magnitude;
+  assign im_magnitude = exchange ? cos_magnitude : sin_magnitude;
   assign re_negative = quadrant[0] ^ quadrant[1];
   assign im_negative = ~quadrant[1] ^ inverse_q;
 
