@@ -192,16 +192,13 @@ module nopal_eq
   assign w_rd_addr = {pair_index, ptok[1]};
 
   // residual Y - I, then W R
-  logic [55:0]        interference_1;
-  logic [55:0]        interference_2;
-  logic [55:0]        interference_3;
+  logic [27:0]        upper_interference;
   logic [27:0]        interference;
   logic signed [16:0] residual_re;
   logic signed [16:0] residual_im;
   logic signed [15:0] r_re;
   logic signed [15:0] r_im;
 
-  assign interference = !pass2 ? 28'd0 : (ptok[1] ? interference_2[27:0] : interference_3[55:28]);
   assign residual_re = $signed(rx_rdata[15:0]) - $signed(interference[13:0]);
   assign residual_im = $signed(rx_rdata[31:16]) - $signed(interference[27:14]);
 
@@ -215,10 +212,18 @@ module nopal_eq
     return value[15:0];
   endfunction
 
+  // interference words arrive at least two cycles apart, as the pair reads need, so the
+  // gateway register still holds the pair's word in the cycle after its issue. I(f') is
+  // taken from it then and I(f'+128) one cycle later.
   always_ff @(posedge clk) begin
-    interference_1 <= if_data_q;
-    interference_2 <= interference_1;
-    interference_3 <= interference_2;
+    upper_interference <= if_data_q[55:28];
+    if (!pass2) begin
+      interference <= 28'd0;
+    end else if (ptok[0]) begin
+      interference <= if_data_q[27:0];
+    end else begin
+      interference <= upper_interference;
+    end
     r_re <= saturate16(18'(residual_re));
     r_im <= saturate16(18'(residual_im));
   end
