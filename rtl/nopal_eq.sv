@@ -318,7 +318,8 @@ module nopal_eq
   logic [7:0] drain_return;
   logic [2:0] fifo_count;
   logic [2:0] in_flight;
-  logic [31:0] previous_word;
+  logic [15:0] previous_part;
+  logic [15:0] current_part;
   logic        fifo_push;
   logic        fifo_pop;
   logic [16:0] fifo_data [4];
@@ -332,9 +333,8 @@ module nopal_eq
                       && (drain_count == 8'd0 || fifo_count + in_flight < 3'd4);
   assign fifo_push = drain_token[1] && drain_return != 8'd0;
   assign fifo_pop = fifo_count != 3'd0 && dec_ready;
-  assign decision_sum = drain_return[0]
-                      ? 17'($signed(previous_word[15:0])) + 17'($signed(rx_rdata[15:0]))
-                      : 17'($signed(previous_word[31:16])) + 17'($signed(rx_rdata[31:16]));
+  assign current_part = drain_return[0] ? rx_rdata[15:0] : rx_rdata[31:16];
+  assign decision_sum = 17'($signed(previous_part)) + 17'($signed(current_part));
   assign decision = saturate16(18'(decision_sum));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -383,8 +383,9 @@ module nopal_eq
 
   // LLR of bit m = drain_return - 1: real parts for even m, imaginary for odd
   always_ff @(posedge clk) begin
+    // the next bit needs one part of this word only
     if (drain_token[1]) begin
-      previous_word <= rx_rdata;
+      previous_part <= drain_return[0] ? rx_rdata[31:16] : rx_rdata[15:0];
     end
     if (fifo_push) begin
       fifo_data[fifo_write] <= {drain_return == 8'd128, decision};
