@@ -61,6 +61,14 @@ module nopal_eq
     end
   end
 
+  // the held halves of the interference word last only while words are at least two cycles apart
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(if_valid && if_valid_q))
+        else $error("interference words in consecutive cycles");
+    end
+  end
+
   // engine results into rxspec: spectra by engine index, decisions by symbol
   logic        store_valid;
   logic [7:0]  store_addr;
