@@ -721,24 +721,29 @@ module nopal_est
     logic signed [25:0] wu_high;
     logic signed [25:0] wu_low;
     logic signed [6:0]  amount;
+    logic [4:0]         half_place;
+    logic               amount_positive;
+    logic signed [33:0] half;
     logic signed [33:0] scaled;
     logic [4:0]         shift;
     logic               shift_positive;
 
+    assign amount = (solving ? RP_BASE : W_BASE) - $signed({2'b00, scale_shift});
+    assign half = amount_positive ? 34'sd1 <<< half_place : 34'sd0;
+
     always_ff @(posedge clk) begin
       wu_high <= wu_g * $signed({1'b0, scale[15:8]});
       wu_low <= wu_g * $signed({1'b0, scale[7:0]});
-      amount <= (solving ? RP_BASE : W_BASE) - $signed({2'b00, scale_shift});
-      scaled <= (34'(wu_high) <<< 8) + 34'(wu_low);
-      shift <= 5'(amount - 7'sd1);
-      shift_positive <= amount >= 7'sd1;
+      half_place <= 5'(amount - 7'sd1);
+      amount_positive <= amount >= 7'sd1;
+      scaled <= (34'(wu_high) <<< 8) + 34'(wu_low) + half;
+      shift <= half_place;
+      shift_positive <= amount_positive;
     end
 
-    // shift by base - k keeping one bit for rounding; a non-positive shift saturates
-    // unless the product is zero; the range is checked before the rounding add, so that
-    // the add stays 17 bits wide
+    // the rounding half of 2^(base - k) is added ahead of the shift, which keeps the
+    // increment off the shifter's path; a non-positive shift saturates unless the product is zero
     logic signed [33:0] aligned;
-    logic [16:0]        rounded;
     logic               above;
     logic               below;
     logic signed [15:0] w_out;
@@ -746,7 +751,7 @@ module nopal_est
 
     always_comb begin
       if (shift_positive) begin
-        aligned = scaled >>> shift;
+        aligned = (scaled >>> 1) >>> shift;
       end else if (scaled == 34'sd0) begin
         aligned = 34'sd0;
       end else begin
@@ -754,9 +759,8 @@ module nopal_est
       end
     end
 
-    assign rounded = aligned[16:0] + 17'd1;
-    assign above = !aligned[33] && (|aligned[32:16] || &aligned[15:0]);
-    assign below = aligned[33] && (!(&aligned[32:17]) || !(aligned[16] || &aligned[15:0]));
+    assign above = !aligned[33] && |aligned[32:15];
+    assign below = aligned[33] && !(&aligned[32:15]);
 
     always_ff @(posedge clk) begin
       if (above) begin
@@ -764,7 +768,7 @@ module nopal_est
       end else if (below) begin
         w_out <= 16'sh8000;
       end else begin
-        w_out <= rounded[16:1];
+        w_out <= aligned[15:0];
       end
     end
 
