@@ -699,7 +699,7 @@ module nopal_est
     // conj(G) r 2^(k - base), one part a cycle; init takes r per bin, a sweep per pair
     logic               direct;
     logic               hold_recip;
-    logic [15:0]        recip_held;
+    logic [14:0]        recip_held;
     logic [4:0]         shift_held;
     logic [15:0]        scale;
     logic [4:0]         scale_shift;
@@ -707,13 +707,14 @@ module nopal_est
 
     assign direct = solving ? due[19] : due[20];
     assign hold_recip = solving ? due[19] || due[20] : due[20];
-    assign scale = direct ? recip : recip_held;
+    // r always has bit 15 set
+    assign scale = {1'b1, direct ? recip[14:0] : recip_held};
     assign scale_shift = direct ? recip_shift : shift_held;
     assign wu_g = solving ? line[9] : line[10];
 
     always_ff @(posedge clk) begin
       if (hold_recip) begin
-        recip_held <= recip;
+        recip_held <= recip[14:0];
         shift_held <= recip_shift;
       end
     end

@@ -17,34 +17,26 @@ module nopal_est_recip (
     end
   end
 
-  logic [31:0] value_1;
+  // normalize to 1.15; d is zero only for a zero value
+  logic [31:0] normal;
+  logic [15:0] d_1;
   logic [4:0]  shift_1;
 
+  assign normal = value << zeros;
+
   always_ff @(posedge clk) begin
-    value_1 <= value;
+    d_1 <= normal[31:16];
     shift_1 <= zeros;
-  end
-
-  // normalize to 1.15
-  logic [31:0] normal;
-  logic [15:0] d_2;
-  logic [4:0]  shift_2;
-
-  assign normal = value_1 << shift_1;
-
-  always_ff @(posedge clk) begin
-    d_2 <= normal[31:16];
-    shift_2 <= shift_1;
   end
 
   // seed from the six bits after the leading one, round(2^24 / interval centre)
   logic [8:0]  y0_lookup;
-  logic [15:0] d_3;
-  logic [8:0]  y0_3;
-  logic [4:0]  shift_3;
+  logic [15:0] d_2;
+  logic [8:0]  y0_2;
+  logic [4:0]  shift_2;
 
   always_comb begin
-    case (d_2[14:9])
+    case (d_1[14:9])
       6'd0: y0_lookup = 9'd508;
       6'd1: y0_lookup = 9'd500;
       6'd2: y0_lookup = 9'd493;
@@ -114,55 +106,64 @@ module nopal_est_recip (
   end
 
   always_ff @(posedge clk) begin
-    d_3 <= d_2;
-    y0_3 <= y0_lookup;
+    d_2 <= d_1;
+    y0_2 <= y0_lookup;
+    shift_2 <= shift_1;
+  end
+
+  // newton step y1 = y0 ((2^25 - d y0) >> 8) = y0 (2^16 + e)
+  // d y0 lies within 2^18 of 2^24, so e = (2^24 - d y0) >> 8 is the complement of
+  // bits 18:8 of d y0 - 1
+  logic [18:0]        t_low;
+  logic signed [10:0] q_3;
+  logic [8:0]         y0_3;
+  logic               zero_3;
+  logic [4:0]         shift_3;
+
+  assign t_low = 19'(d_2 * y0_2) - 19'd1;
+
+  always_ff @(posedge clk) begin
+    q_3 <= t_low[18:8];
+    y0_3 <= y0_2;
+    zero_3 <= !d_2[15];
     shift_3 <= shift_2;
   end
 
-  // newton step y1 = y0 (2 - d y0)
-  logic [24:0] t_4;
-  logic [8:0]  y0_4;
-  logic [4:0]  shift_4;
+  // y1 = y0 2^16 + y0 e; r = (y1 + 256) / 2^9 lies in 32768..65535 for every d but zero,
+  // so bit 15 is always set, and a zero value gives 65535
+  logic signed [9:0]  y0_signed;
+  logic signed [10:0] error;
+  logic signed [19:0] y0_error;
+  logic signed [25:0] y1;
+  logic [14:0]        r_4;
+  logic [4:0]         shift_4;
+
+  assign y0_signed = $signed({1'b0, y0_3});
+  assign error = ~q_3;
+  assign y0_error = y0_signed * error;
+  assign y1 = $signed({1'b0, y0_3, 16'd0}) + 26'(y0_error) + 26'sd256;
 
   always_ff @(posedge clk) begin
-    t_4 <= d_3 * y0_3;
-    y0_4 <= y0_3;
+    r_4 <= zero_3 ? 15'h7fff : y1[23:9];
     shift_4 <= shift_3;
   end
 
-  logic [25:0] error_full;
-  logic [17:0] error_5;
-  logic [8:0]  y0_5;
+  // wait for the seventh cycle
+  logic [14:0] r_5;
+  logic [14:0] r_6;
+  logic [14:0] r_7;
   logic [4:0]  shift_5;
-
-  assign error_full = 26'(1 << 25) - {1'b0, t_4};
-
-  always_ff @(posedge clk) begin
-    error_5 <= error_full[25:8];
-    y0_5 <= y0_4;
-    shift_5 <= shift_4;
-  end
-
-  logic [26:0] y1_6;
   logic [4:0]  shift_6;
 
   always_ff @(posedge clk) begin
-    y1_6 <= y0_5 * error_5;
+    r_5 <= r_4;
+    r_6 <= r_5;
+    r_7 <= r_6;
+    shift_5 <= shift_4;
     shift_6 <= shift_5;
-  end
-
-  // round to 16 bits
-  logic [17:0] rounded;
-
-  assign rounded = 18'((y1_6 + 27'd256) >> 9);
-
-  always_ff @(posedge clk) begin
-    if (rounded > 18'd65535) begin
-      mantissa <= 16'hffff;
-    end else begin
-      mantissa <= rounded[15:0];
-    end
     shift <= shift_6;
   end
+
+  assign mantissa = {1'b1, r_7};
 
 endmodule
