@@ -69,29 +69,40 @@ module nopal_est
   assign odd_bit = feed_count[1] ? current_bit : previous_bit;
 
   // rho1: the phase state before the symbol turned by alpha pi/4 onto an axis
-  logic              before_even;
-  logic              before_odd;
-  logic              alpha_positive;
-  logic              same_sign;
-  logic signed [15:0] rho1_re;
-  logic signed [15:0] rho1_im;
+  logic before_even;
+  logic before_odd;
+  logic alpha_positive;
+  logic same_sign;
+  logic rho1_turn;
+  logic rho1_imaginary;
+  logic rho1_negative;
 
   assign before_even = feed_count[1] ? previous_bit : before_bit;
   assign before_odd = feed_count[1] ? before_bit : previous_bit;
   assign alpha_positive = feed_count[1] ? previous_bit == current_bit : previous_bit != current_bit;
   assign same_sign = before_even == before_odd;
+  assign rho1_turn = current_bit != before_bit;
+  assign rho1_imaginary = alpha_positive == same_sign;
+  assign rho1_negative = rho1_imaginary && !alpha_positive ? before_odd : before_even;
 
-  always_comb begin
-    rho1_re = 16'sd0;
-    rho1_im = 16'sd0;
-    if (current_bit != before_bit) begin
-      if (alpha_positive == same_sign) begin
-        rho1_im = (alpha_positive ? before_even : before_odd) ? -PILOT_ONE : PILOT_ONE;
-      end else begin
-        rho1_re = before_even ? -PILOT_ONE : PILOT_ONE;
-      end
+  // the pilot port carries 0 or +-PILOT_PART, and +-PILOT_ONE for rho1, so only the level is registered
+  logic re_on;
+  logic re_negative;
+  logic im_on;
+  logic im_negative;
+  logic pilot_unit;
+
+  function automatic logic [15:0] pilot_level(input logic on, input logic negative, input logic unit);
+    logic signed [15:0] level;
+    level = NUM_COMPONENTS == 2 && unit ? PILOT_ONE : PILOT_PART;
+    if (!on) begin
+      return 16'd0;
     end
-  end
+    return negative ? -level : level;
+  endfunction
+
+  assign pl_re = pilot_level(re_on, re_negative, pilot_unit);
+  assign pl_im = pilot_level(im_on, im_negative, pilot_unit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -100,8 +111,11 @@ module nopal_est
       previous_bit <= 1'b0;
       pl_valid <= 1'b0;
       pl_first <= 1'b0;
-      pl_re <= 16'd0;
-      pl_im <= 16'd0;
+      re_on <= 1'b0;
+      re_negative <= 1'b0;
+      im_on <= 1'b0;
+      im_negative <= 1'b0;
+      pilot_unit <= 1'b0;
     end else begin
       pl_valid <= feeding;
       pl_first <= feeding && feed_count == 8'd0;
@@ -119,14 +133,20 @@ module nopal_est
         end
       end
       if (feeding && !feed_count[0]) begin
-        pl_re <= even_bit ? -PILOT_PART : PILOT_PART;
-        pl_im <= odd_bit ? -PILOT_PART : PILOT_PART;
+        re_on <= 1'b1;
+        re_negative <= even_bit;
+        im_on <= 1'b1;
+        im_negative <= odd_bit;
+        pilot_unit <= 1'b0;
       end else if (feeding && NUM_COMPONENTS == 2) begin
-        pl_re <= rho1_re;
-        pl_im <= rho1_im;
+        re_on <= rho1_turn && !rho1_imaginary;
+        re_negative <= rho1_negative;
+        im_on <= rho1_turn && rho1_imaginary;
+        im_negative <= rho1_negative;
+        pilot_unit <= 1'b1;
       end else begin
-        pl_re <= 16'd0;
-        pl_im <= 16'd0;
+        re_on <= 1'b0;
+        im_on <= 1'b0;
       end
     end
   end
