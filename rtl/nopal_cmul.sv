@@ -13,55 +13,60 @@ module nopal_cmul #(
   output logic signed [OUT_WIDTH-1:0] p_im
 );
 
-  localparam int LOW_WIDTH = B_WIDTH / 2;
-  localparam int HIGH_WIDTH = B_WIDTH - LOW_WIDTH;
-  localparam int PART_WIDTH = A_WIDTH + HIGH_WIDTH + 1;
+  // three products in the Gauss form, exact, so re and im are the sums of the four-product form:
+  //   k1 = (a_re + a_im) b_re, k2 = a_re (b_im - b_re), k3 = a_im (b_re + b_im)
+  //   re = k1 - k3, im = k1 + k2
+  // Each pre-add widens its operands by one bit. The two on b are made ahead of the input
+  // registers, where the twiddle tables and the SRAMs leave time, and the one on a after them,
+  // so the paths from the butterflies into the multiplier stay as they were.
+  // Each product is whole in its register stage: it has as many radix-4 rows as the two half
+  // products that each partial sum of the four-product form added. Split at one bit position, k1
+  // would feed two partial sums and be built with its own carry-propagate adder, which cost more
+  // area than the fourth product it saves.
+  localparam int K1_WIDTH = A_WIDTH + B_WIDTH + 1;
+  localparam int K2_WIDTH = A_WIDTH + B_WIDTH;
+  localparam int K3_WIDTH = A_WIDTH + B_WIDTH + 1;
   localparam int SUM_WIDTH = A_WIDTH + B_WIDTH + 1;
   localparam int KEEP_WIDTH = SUM_WIDTH - SHIFT;
 
   initial begin
     assert (SHIFT >= 1 && SHIFT < A_WIDTH + B_WIDTH);
-    assert (B_WIDTH >= 2);
   end
 
-  // input registers
+  // input registers, b as b_re, b_im - b_re and b_re + b_im
   logic signed [A_WIDTH-1:0] a_re_q;
   logic signed [A_WIDTH-1:0] a_im_q;
   logic signed [B_WIDTH-1:0] b_re_q;
-  logic signed [B_WIDTH-1:0] b_im_q;
+  logic signed [B_WIDTH:0]   b_diff_q;
+  logic signed [B_WIDTH:0]   b_sum_q;
 
   always_ff @(posedge clk) begin
     a_re_q <= a_re;
     a_im_q <= a_im;
     b_re_q <= b_re;
-    b_im_q <= b_im;
+    b_diff_q <= (B_WIDTH + 1)'(b_im) - (B_WIDTH + 1)'(b_re);
+    b_sum_q <= (B_WIDTH + 1)'(b_re) + (B_WIDTH + 1)'(b_im);
   end
 
-  // b split into a signed high half and an unsigned low half
-  logic signed [HIGH_WIDTH-1:0] b_re_high;
-  logic signed [HIGH_WIDTH-1:0] b_im_high;
-  logic signed [LOW_WIDTH:0]    b_re_low;
-  logic signed [LOW_WIDTH:0]    b_im_low;
+  // products, one each
+  // |k1| <= 2^(A+B-1) at a_re = a_im = -2^(A-1), b_re = -2^(B-1); |k3| likewise at b_re = b_im = -2^(B-1);
+  // |k2| < 2^(A+B-1), as |b_im - b_re| < 2^B
+  logic signed [A_WIDTH:0]    a_sum;
+  logic signed [K1_WIDTH-1:0] k1;
+  logic signed [K2_WIDTH-1:0] k2;
+  logic signed [K3_WIDTH-1:0] k3;
 
-  assign b_re_high = b_re_q[B_WIDTH-1:LOW_WIDTH];
-  assign b_im_high = b_im_q[B_WIDTH-1:LOW_WIDTH];
-  assign b_re_low = {1'b0, b_re_q[LOW_WIDTH-1:0]};
-  assign b_im_low = {1'b0, b_im_q[LOW_WIDTH-1:0]};
-
-  // partial products, one half of b each
-  logic signed [PART_WIDTH-1:0] re_high;
-  logic signed [PART_WIDTH-1:0] re_low;
-  logic signed [PART_WIDTH-1:0] im_high;
-  logic signed [PART_WIDTH-1:0] im_low;
+  assign a_sum = (A_WIDTH + 1)'(a_re_q) + (A_WIDTH + 1)'(a_im_q);
 
   always_ff @(posedge clk) begin
-    re_high <= PART_WIDTH'(a_re_q * b_re_high) - PART_WIDTH'(a_im_q * b_im_high);
-    re_low  <= PART_WIDTH'(a_re_q * b_re_low) - PART_WIDTH'(a_im_q * b_im_low);
-    im_high <= PART_WIDTH'(a_re_q * b_im_high) + PART_WIDTH'(a_im_q * b_re_high);
-    im_low  <= PART_WIDTH'(a_re_q * b_im_low) + PART_WIDTH'(a_im_q * b_re_low);
+    k1 <= K1_WIDTH'(a_sum * b_re_q);
+    k2 <= K2_WIDTH'(a_re_q * b_diff_q);
+    k3 <= K3_WIDTH'(a_im_q * b_sum_q);
   end
 
-  // recombine and round half up
+  // combine and round half up
+  // re + 2^(SHIFT-1) and im + 2^(SHIFT-1) lie within +-2^(A+B-1) + 2^(A+B-2), so SUM_WIDTH holds them
+  // and the sums taken modulo 2^SUM_WIDTH are exact
   localparam logic signed [SUM_WIDTH-1:0] HALF = SUM_WIDTH'(1) <<< (SHIFT - 1);
 
   logic signed [SUM_WIDTH-1:0] re_sum;
@@ -69,8 +74,8 @@ module nopal_cmul #(
   logic signed [KEEP_WIDTH-1:0] re_kept;
   logic signed [KEEP_WIDTH-1:0] im_kept;
 
-  assign re_sum = (SUM_WIDTH'(re_high) <<< LOW_WIDTH) + SUM_WIDTH'(re_low) + HALF;
-  assign im_sum = (SUM_WIDTH'(im_high) <<< LOW_WIDTH) + SUM_WIDTH'(im_low) + HALF;
+  assign re_sum = SUM_WIDTH'(k1) - SUM_WIDTH'(k3) + HALF;
+  assign im_sum = SUM_WIDTH'(k1) + SUM_WIDTH'(k2) + HALF;
   assign re_kept = re_sum[SUM_WIDTH-1:SHIFT];
   assign im_kept = im_sum[SUM_WIDTH-1:SHIFT];
 
