@@ -41,10 +41,26 @@ exchanges its add and subtract on one part, so no negation is needed and no
 value can overflow there.
 
 The twiddle multipliers are ``nopal_cmul`` instances with 16-bit operands and
-a shift of 14. Each has its own table (``nopal_fft_twiddle``) that registers
-the exponent one cycle ahead of the data. The tables of multipliers 2 and 3
-see exponents in multiples of 4 and 16 only, and synthesis removes the
-entries they cannot reach.
+a shift of 14, with the factor as operand b. Each has its own table
+(``nopal_fft_twiddle``) that registers the exponent one cycle ahead of the
+data. Tables 2 and 3 take the exponent in units of 4 and 16 (parameter
+``STEP`` of 2 and 4) and register only its upper 6 and 4 bits, so synthesis
+drops the entries they cannot reach even when the table is kept as a module
+of its own.
+
+``nopal_cmul`` takes three real products in the Gauss form
+
+    k1 = (a_re + a_im) b_re,   k2 = a_re (b_im - b_re),   k3 = a_im (b_re + b_im)
+
+    re = k1 - k3,   im = k1 + k2
+
+which is exact, so the rounded and saturated result equals that of the
+four-product form for every operand. The two sums of b are formed ahead of the
+input registers and the sum of a after them, which keeps the pre-add off the
+paths from the butterflies. The three products are registered whole, with
+A + B + 1, A + B and A + B + 1 bits for A-bit and B-bit operands (33, 32 and 33
+in the engine). The last stage adds them with the rounding constant,
+saturates and registers the result, three cycles after the operands.
 
 Ports
 ~~~~~
@@ -65,8 +81,9 @@ eo_*            60    engine-out bus, registered, one word per output pair
 =============== ===== ==========================================================
 
 The sequencer keeps the inputs apart, so the four ports are combined by a
-valid-gated OR. The rx, eq and pl ports feed stage 1 directly and must be
-driven from registers. The soft-mean bus is captured by its gateway register
+valid-gated OR. The rx, eq and pl ports feed stage 1 directly, so they must
+be driven from registers or, as the pilot port is, from a small decode of
+registered levels. The soft-mean bus is captured by its gateway register
 (``sm_valid_q``), which keeps the low 10 bits of each 14-bit part because a
 soft mean is an 8-bit value sign-extended on the bus. The engine then takes
 component 0 in the cycle after ``sm_valid`` and component 1 in the cycle
@@ -86,20 +103,39 @@ Control and reset
 ~~~~~~~~~~~~~~~~~
 
 Control follows each transform through the pipeline by its first word. The
-input keeps a position counter that restarts on the first mark. Every later
-control point (stages 2 to 8, each table one cycle ahead of its multiplier,
-and the output) has a tracker (``nopal_fft_track``). A tracker is armed when
-the first word is one cycle away, then counts the position of the word in
-front of it and holds the tag, and arms the next tracker after the fixed
-number of cycles between the two points. Since every gap is below 256 cycles
-and transforms are at least 256 cycles apart, a tracker never holds two
-pending marks, and transforms may follow each other with no gap or with any
-gap in any mix of modes.
+input keeps a position counter that restarts on the first mark. Two trackers
+(``nopal_fft_track``) carry the transform from there, one at stage 2
+(``u_lead``) and one at the output (``u_output``). A tracker is armed when the
+first word is one cycle away, then counts the position of the word in front
+of it and holds the tag. The stage 2 tracker arms the output tracker 138
+cycles after it was armed itself. Since this gap is below 256 cycles and
+transforms are at least 256 cycles apart, a tracker never holds two pending
+marks, and transforms may follow each other with no gap or with any gap in
+any mix of modes.
 
-``rst_n`` clears the position counters, the trackers, the output marks and
-the engine-out register marks. Transforms in flight are dropped. The datapath,
-the flop delay lines and the memories have no reset, and their old contents
-are flushed by the next transform.
+The control points between the two trackers (each table one cycle ahead of
+its multiplier, and stages 3 to 8) have no tracker of their own. A point d
+cycles behind stage 2 takes the position of the stage 2 tracker less d, and
+its tag, once the first word of that transform has reached the point. Before
+that it takes the position of the output tracker plus the cycles from the
+point to the output, and the tag of the output tracker, which then holds the
+transform still passing the point. This needs transforms at least 138
+cycles apart, which the spacing of 256 cycles gives. Stage 2 takes its
+controls from its tracker directly. The combine, rotate and direction
+controls of stages 3 to 8 are registered from the position one cycle ahead
+of the stage.
+
+``rst_n`` clears the position counter, both trackers, the registered stage
+controls, the output marks and the engine-out register marks. Transforms in
+flight are dropped. The datapath, the flop delay lines and the memories have
+no reset, and their old contents are flushed by the next transform.
+
+Between a reset and the first output after it, ``out_re``, ``out_im`` and the
+data of the engine-out bus are undefined, while ``out_valid`` and
+``eo_valid`` are low. In that interval the points between the trackers take
+their positions from the trackers and not from counters of their own, so
+these data values differ from those of release 1.0. This is the only
+difference at the engine's ports between the two releases.
 
 Scaling
 ~~~~~~~
@@ -155,10 +191,15 @@ direction and by its conjugate in the inverse. The exponent is
 with the lowest bit of k cleared in the two-component mode.
 
 Twiddle parts are 16-bit signed with 1.0 at 16384, so 1, -1, j and -j are
-exact. The table holds round(16384 cos(2 pi r / 256)) for r = 0 to 64, with
-halves rounded up. The top two bits of e select the quadrant, the sine is the
-table entry at 64 - r, and the quadrant decides the swap of the two values
-and the sign of each part. The inverse direction negates the imaginary part.
+exact. The table values are round(16384 cos(2 pi r / 256)) with halves rounded
+up. The top two bits of e select the quadrant and the low six bits give the
+offset o within it. The table covers an eighth of the wave. An offset above 32
+is folded to r = 64 - o, which exchanges cosine and sine, and an offset up to
+31 is used as r. Each of the two look-ups then has 32 entries, the cosine at
+r and the sine as the value at 64 - r, and o = 32 gives 11585 for both. The
+fold and the quadrant together decide the swap of the two values, and the
+quadrant sets the sign of each part. The inverse direction negates the
+imaginary part.
 
 Latency
 ~~~~~~~
@@ -208,3 +249,7 @@ Test                                   Checks
                                        back to back and with gaps, with a reset in mid-traffic, and
                                        the measured latency of every source
 ====================================== =============================================================
+
+``make -C tests/unit/fft`` runs the three tests in turn. ``make unit`` runs
+it with the other unit benches and is part of ``make test``, which CI runs on
+every landing.
