@@ -71,6 +71,13 @@ bits after the leading one gives a 9-bit seed y0 = round(2^24 / (32768 + 512 i
 (y1 + 256) >> 9, held at 65535. The relative error is below 2^-13. D = 0
 gives k = 31 and r = 65535.
 
+D is normalized in the first cycle. For every normalized d the product d y0
+lies within 2^18 of 2^24, so the step is taken as y1 = y0 (2^16 + e), with
+e = (2^24 - d y0) >> 8 an 11-bit value formed from the low 19 bits of d y0.
+The result is ready in the fourth cycle and delayed to the seventh. r lies in
+32768 to 65535 for every D, so its top bit is constant, and the estimator
+holds only the low 15 bits.
+
 A result conj(X) / D is formed as the product of each part with r, rounded
 half up by 2^(base - k) and saturated to 16 bits. The base is 27 for Rp and
 23 for W. When k reaches the base the result saturates unless the part is
@@ -82,11 +89,13 @@ Initialization
 ``init_start`` clears ``init_done`` and starts the pilot feed on the engine's
 pilot port: 256 consecutive words with ``pl_first`` on the first, rho0(m) at
 position 2m and, at position 2m + 1, rho1(m) at 16384 per unit with two
-components or zero with one. The engine's output with source pilot is parked
-in the weights memory at the even engine indices, with the odd output (Bp1)
-in bits 63:32 of the same word when there are two components. After the last
-of the 256 outputs the estimator reads each parked word twice, for bins f'
-and f'+128, and computes
+components or zero with one. Each part is registered as a level (on, sign
+and, with two components, whether it is a rho1 part), and its value of 0,
+11585 or 16384 with the sign is decoded behind the registers. The engine's
+output with source pilot is parked in the weights memory at the even engine
+indices, with the odd output (Bp1) in bits 63:32 of the same word when there
+are two components. After the last of the 256 outputs the estimator reads
+each parked word twice, for bins f' and f'+128, and computes
 
 - Xp(f) = round(sum_k Pk(f) Bpk(f') / 2^14), saturated, with one rounding of
   the sum,
@@ -156,8 +165,9 @@ is out of range in 93 of 256 bins and the stored W1 is saturated there. At a
 noise of 60 no weight is out of range.
 
 The solver takes one pair every four cycles. One complex multiplier forms
-the two halves of D, |Dm|^2 and Dn r in the four cycles of a pair, and one
-multiplier forms the SIGMA2 mantissa times E and times r.
+the two halves of D, |Dm|^2 and Dn r in the four cycles of a pair, one
+multiplier forms the SIGMA2 mantissa times E and times r, and a second
+complex multiplier forms c conj(q) for the four weights.
 The squarer of the single-component path takes G1 in the two cycles in which
 no bin arrives, and the reciprocal, the conj(G) t products and the mu products
 are those of that path. The four G values of a pair wait 30 cycles for their
@@ -191,6 +201,15 @@ R(f) = sat16(Y(f) - I(f)) with I(f') from bits 27:0 and I(f'+128) from bits
 55:28. The engine gets A0(f') and then A1(f'), so the 256 words are
 consecutive while the pairs arrive every two cycles.
 
+The interference word is held only in the halves still needed. In the cycle
+after a pair is issued, I(f') is taken from the port register into a 28-bit
+interference register, while I(f'+128) enters a 28-bit stage and follows
+into the same register one cycle later. The interference register is zero
+outside pass 2. Because the port register must still hold the pair's word in
+the cycle after the issue, interference words must be at least two cycles
+apart. The canceller sends one word every two cycles at most, and an
+assertion in ``nopal_eq`` flags words in consecutive cycles in simulation.
+
 Pass 1 starts one cycle after ``sweep_start`` and its first engine word
 appears 9 cycles after ``sweep_start``. In pass 2 the first engine word
 appears 9 cycles after its interference word is on the bus, and each later
@@ -207,8 +226,10 @@ imaginary part for odd m), so
     LLR(m) = sat16(part(a0(m)) + part(a0(m+1 mod 128)))
 
 and its sign is the decision on d(m). ``drain_start`` reads the words in
-symbol order and sends LLR(0) to LLR(127) on ``dec_valid``/``dec_data`` with
-``dec_last`` on the last. The output stage takes them like the LLR bus: a
+symbol order. LLR(m) is formed when word m + 1 returns, and of word m only
+the one 16-bit part that LLR(m) uses is kept until then. The drain sends
+LLR(0) to LLR(127) on ``dec_valid``/``dec_data`` with ``dec_last`` on the
+last. The output stage takes them like the LLR bus: a
 word leaves the queue only in a cycle in which ``dec_ready`` is high, and
 ``dec_valid`` is then high for that one word in the next cycle. Reads stop
 while four words are queued or in flight. A noiseless bit gives
@@ -233,9 +254,9 @@ Resources
 
 With one component every product of a bin is taken in two halves on
 consecutive cycles, and the two bins of a pair follow each other two cycles
-apart, so each multiplier below is busy in all four cycles of a pair. Each
-product is split into 8-bit halves of one operand so that one half product
-and one add fit a cycle.
+apart, so each multiplier below is busy in all four cycles of a pair. Each of
+these products is split into 8-bit halves of one operand so that one half
+product and one add fit a cycle.
 
 =============  ===========  ======================================================
 Multiplier     Products     Work per pair
@@ -262,18 +283,28 @@ of the earlier design, in which every product had its own multiplier.
 Two components keep that earlier structure: the shared complex multiplier
 for H, real-by-complex products for P0 H and P1 H, two squarers, the
 reciprocal, a real-by-complex product for conj(G) r, two products for mu and
-the pair solver with its two multipliers and store. In the equalizer a second
-complex multiplier forms the W1 products.
+the pair solver with its three multipliers and store. In the equalizer a
+second complex multiplier forms the W1 products.
 
-==========  =================  =================
-Unit        Cells, L = 1       Cells, L = 2
-==========  =================  =================
-``u_est``   14,927             53,421
-``u_eq``    6,984              12,231
-==========  =================  =================
+The complex multipliers are ``nopal_cmul`` instances, with three products in
+the Gauss form given in the engine section. In the solver the a operand is a
+16-bit value doubled, so a shift of 1 leaves the exact product.
 
-These are counts of the synthesized netlist (``make counts``) at the slow
-corner, before scan, tree and repair.
+==========  ==================  =====  =====  =====  ======  ====================================
+Unit        Instance            a      b      Shift  Output  Product
+==========  ==================  =====  =====  =====  ======  ====================================
+``u_eq``    ``u_weight_mul``    16     16     10     17      R W0
+``u_eq``    ``u_weight_mul1``   16     16     10     17      R W1, L = 2
+``u_est``   ``u_h_mul``         16     16     7      16      Yp Rp, L = 2
+``u_est``   ``u_pair_mul``      17     17     1      34      halves of D, \|Dm\|^2, Dn r, L = 2
+``u_est``   ``u_weight_mul``    17     18     1      35      c conj(q), L = 2
+==========  ==================  =====  =====  =====  ======  ====================================
+
+The cell counts of both units at one component are given in synth-6
+(``runs/synth-6.rst``), the synthesis of the RTL of release 1.1. At two
+components the RTL of release 1.1 was synthesized once for the whole
+block, without layout, and gives 105,963 cells against 114,965 in synth-4. No
+count by unit was taken from that netlist.
 
 Verification
 ~~~~~~~~~~~~
@@ -292,4 +323,6 @@ model to the floating-point solution as stated above. The bench also holds every
 on any other. ``make fail-check``
 confirms that the bench fails on one altered weight at each size and on
 latencies expected one cycle later, and that the accuracy check rejects
-zero-forcing weights.
+zero-forcing weights. ``make run`` is the bench's default target, which
+``make unit`` runs as part of ``make test`` in CI. ``make fail-check`` is not
+part of it.

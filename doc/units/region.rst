@@ -245,9 +245,11 @@ pair's spectra are read twice, and multiplies each component with a
 G is 64 times Y per unit of Bk and S is 64 times Bk, so the product carries
 4,096 times the scale of Y and the shift of 12 returns it to the scale of Y.
 With one component the multiplier saturates to 14 bits itself. With two,
-each product is kept at 17 bits and the sum is saturated. The lower bin
-fills bits 27:0 of the interference register, the upper bin bits 55:28, and
-``if_valid`` is high for one cycle per pair.
+each product is kept at 17 bits and the sum is saturated. The multiplier
+takes the Gauss form of the engine section with the spectrum as operand b,
+so the two pre-adds of its parts sit between the smspec read and the input
+registers. The lower bin fills bits 27:0 of the interference register, the
+upper bin bits 55:28, and ``if_valid`` is high for one cycle per pair.
 
 LLR drain
 ~~~~~~~~~
@@ -310,6 +312,9 @@ Command                                             Result
 ``make -C tests/unit/region negative``              fails, 3 mismatches as planted
 ``make -C tests/unit/region negative COMPONENTS=2`` fails, 3 mismatches as planted
 =================================================== ======================================
+
+``make unit`` runs the first of these, the bench's default target, as part
+of ``make test`` in CI.
 
 The same bench also passes in a four-state simulator, where no unknown value
 reaches a compared bus.
