@@ -80,7 +80,8 @@ module nopal_fft
   assign sm1_im = {sm1_im_q, 6'd0};
 
   // input select
-  // rx, eq and pl feed stage 1 without a register and must be driven from registers.
+  // rx, eq and pl feed stage 1 without a register: rx and eq must come from registers, and pl
+  // from a decode of registered levels.
   logic        in_first;
   logic [15:0] in_re;
   logic [15:0] in_im;
