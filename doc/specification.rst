@@ -86,7 +86,7 @@ W0(f) = conj(G0(f)) / D(f'), with the common denominator
 D(f') = |G0(f')|^2 + |G0(f'+128)|^2 + sigma^2. For L = 2 the same solution is
 formed from det(G) with one reciprocal per pair, as the estimator's unit
 section derives. The block is built with L = 1, because two components take
-114,965 cells against 62,557 for one (the run records give both counts).
+105,963 cells against 56,327 for one (synth-6 gives both counts).
 
 The own-symbol gain is mu_k = (1/128) sum over f = 0..255 of Wk(f) Gk(f), the
 centre tap of component k's folded response in the scale of the inverse
@@ -207,6 +207,39 @@ B_DLY are tied to 1.
 
 detin address i of a half holds symbol bitrev7(i). smean and fwdmet are
 addressed by symbol m. llr is addressed by symbol within its half.
+
+
+Size
+----
+
+The plan estimated 33,000 standard cells, 22,000 always-on and 11,000
+switched, from lower bounds per unit. The switched region is within its
+estimate, but the always-on side is twice its estimate. Its planned size is
+corrected below to the netlist of synth-6 (RTL of release 1.1), whose
+always-on area, with every register counted at its scan flop's area, is
+771,889 um2.
+
+=======================  =======  =======  =========  =========================================================
+Part                     Plan     synth-6  Corrected  Cause of the difference
+                         (cells)  (cells)  plan
+=======================  =======  =======  =========  =========================================================
+engine (``u_fft``)       13,200   20,524   20,500     Each complex multiplier is about 4,200 cells with its 212
+                                                      flops (planned 2,300 to 3,000), because the kit has no
+                                                      adder cell, and the flop delay lines are 2,016 flops.
+estimator (``u_est``)    3,600    14,638   14,600     The sweep forms a pair every four cycles, which keeps
+                                                      products worth six 16 by 16 multipliers busy, beside a
+                                                      pipelined reciprocal and 1,510 registers.
+equalizer (``u_eq``)     6,000    6,098    6,100      On its estimate.
+input, output, control   none     4,882    4,900      Not planned by unit (``u_in``, ``u_out``, ``u_regs``,
+                                                      ``u_seq``, ``u_iso``).
+always-on                22,000   46,142   46,100
+switched (``u_it``)      11,000   10,185   11,000     Within the estimate.
+whole block              33,000   56,327   57,100
+=======================  =======  =======  =========  =========================================================
+
+The plan's figures for the engine, estimator and equalizer are its lower
+bounds at two components, and its totals those at one. The floorplan is sized
+from the netlist, not from these figures.
 
 
 Units and their interfaces
