@@ -271,6 +271,34 @@ A LOOP_CYCLES of 0 fails the run, since a two-pass stream must have measured a
 loop turn.
 
 
+Event placement
+---------------
+
+The runs ``power``, ``ack_fall``, ``reset_clk``, ``reset_hclk`` and
+``registers`` place their events at fixed cycle counts, so an RTL change that
+moves the schedule can move an event into another step and weaken its test
+without failing it. ``make -C tests/events record`` runs these five runs
+(``power`` with seeds 1 and 2) under a monitor that logs every timed event
+with the schedule step of each block in flight, and ``make -C tests/events
+compare`` fails when any event lands in another step than in a reference
+set of logs. ``tests/events/README.rst`` defines the steps.
+
+On the RTL of release 1.0 (commit a69cb95) every event lands in the step
+that the run table names. ``ack_fall`` drops ``pctl_ack`` in the first data
+block's pass-2 sweep (240 cycles into it, no loop turn complete yet), in the
+next block's soft-mean transform (61 cycles into it) and at word 40 of block
+13 while block 14 is in its pass-1 sweep. ``reset_clk`` and ``reset_hclk``
+assert their resets while block 2 is draining, 12 words into its output.
+The RTL of release 1.1 (commit d87275e) gives the same steps for all 112
+events of the six logs, and the same cycle for each.
+
+The ``pctl_ack`` rises, and the falls that answer a request, come from the
+power model rather than from fixed counts, and are compared all the same. The
+second ``ack_fall`` drop lies 61 cycles into its step, the smallest margin of
+the dropped acknowledges. ``stalls``, ``long_stall``, ``workload`` and
+``framing`` place no timed event and are not recorded.
+
+
 Mutants and coverage
 --------------------
 
