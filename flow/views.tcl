@@ -45,6 +45,11 @@ if {[info exists ::env(VIEWS_SDC)]} {
 if {[info exists ::env(VIEWS_SDC_OUT)]} {
   write_sdc -digits 4 $::env(VIEWS_SDC_OUT)
 }
+# settings of the router's own timer that the make include gives, so that the models are timed as
+# sign-off's timer times the flat block
+if {[info exists ::env(VIEWS_TIMER_SETUP)]} {
+  source $::env(VIEWS_TIMER_SETUP)
+}
 if {[info exists ::env(VIEWS_LIBERTY)]} {
   write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name $design $::env(VIEWS_LIBERTY)
 }
