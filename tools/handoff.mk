@@ -96,8 +96,10 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: constraints/$(DESIGN_TOP)_%.sdc $(HANDOFF_SD
 
 define handoff_liberty_rule
 $(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_$(2).lib: $(HANDOFF_DIR)/$(DESIGN_TOP)_$(2).spef $(HANDOFF_MODEL_SDC) \
-                                           $(HANDOFF_STEM).odb flow/settings.tcl flow/late_stages.tcl flow/views.tcl
+                                           $(HANDOFF_STEM).odb flow/settings.tcl flow/late_stages.tcl flow/views.tcl \
+                                           tools/views_timer.tcl
 	$$(call handoff_session,lib_$(1)_$(2),VIEWS_CORNER=$(2) VIEWS_LIBRARY=$(DESIGN_TOP)_$(1)_$(2) \
+	  VIEWS_TIMER_SETUP=$(abspath tools/views_timer.tcl) \
 	  VIEWS_SDC=$(abspath $(HANDOFF_DIR))/model_constraints/$(DESIGN_TOP)_$(1).sdc \
 	  VIEWS_SPEF=$(abspath $(HANDOFF_DIR))/$(DESIGN_TOP)_$(2).spef VIEWS_LIBERTY=$$(abspath $$@).raw)
 	$$(call handoff_stamp,/* $(HANDOFF_NOTE) */,$$@)
