@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began, and
 again later against the specification, by working concrete cases through it.
 Rows S5 and L1 to L3 come from a review of the landed design after the
-sign-off run full4, S5 from its mutation check and L1 to L3 from its layout. Each row
+sign-off run full4, S5 from its mutation check and L1 to L3 from its layout.
+Rows A1 to A5 come from working the area changes of release 1.1 through the
+cases that their new assumptions admit. Each row
 gives the failing case, its severity, the fix taken or the reason for none,
 and the test or run that covers it. Bench runs are named by their
 ``+test`` argument (``doc/testbench.rst``), model tests by their pytest file.
@@ -231,3 +233,49 @@ and the test or run that covers it. Bench runs are named by their
      - No change in the block. ``make density`` measures every layer, and
        the integration notes give the fill that the chip must add.
      - ``make density`` in ``make signoff``; ``doc/integration.rst``
+   * - A1
+     - The engine now tracks a transform at stage 2 and at the output only,
+       and every point between takes one of the two. A transform whose first
+       word follows the previous first word by fewer than 138 cycles (a
+       soft-mean transform cut short by a lost region, then a new transform)
+       would overwrite the stage 2 tracker before the output tracker is armed.
+     - serious
+     - No change needed. The sequencer starts no transform within 256 cycles
+       of the last first word, also after a lost region, and asserts it.
+     - sequencer assertion on a transform entering while another enters;
+       bench ``ack_fall``; ``tests/unit/fft`` engine runs
+   * - A2
+     - The equalizer holds only the halves of the interference word still
+       needed. Words in consecutive cycles, for example flush pulses right
+       behind the last real word, would lose the upper half of the first pair.
+     - serious
+     - No change needed. The canceller sends a word every two cycles, and the
+       flush after a lost region starts two cycles after the last word. An
+       assertion in ``nopal_eq`` fails on words in consecutive cycles.
+     - ``nopal_eq`` assertion in every bench run; bench ``ack_fall``;
+       ``tests/unit/est_eq``
+   * - A3
+     - The three-multiplier form adds before it multiplies. A pre-add one bit
+       too narrow wraps at corner operands (-32768 + -32768) and changes the
+       rounded product.
+     - serious
+     - Every pre-add and product width is derived from the parameters, with
+       one bit of growth, so the sums are exact.
+     - complex multiplier test (corner and random operands) at the widths of
+       every instance
+   * - A4
+     - The timing models are written by the router's timer, which lets gate
+       inputs that carry one signal switch together. At ``s_axis_tlast`` that
+       made the hold model 39 ps pessimistic against flat timing.
+     - minor
+     - The model sessions time such inputs one by one, as sign-off does.
+     - view read-back in ``make handoff`` (route-11: -0.8 to +2.3 ps)
+   * - A5
+     - An area change that moves the schedule by a few cycles can move a
+       timed event of the bench into another step, where its run still
+       passes but tests less.
+     - moderate
+     - Every unit port keeps its cycle behaviour, and the event logs of
+       release 1.0 and release 1.1 are compared.
+     - ``make -C tests/events record`` and ``compare`` (112 events in the
+       same steps and cycles)
