@@ -10,13 +10,13 @@ is that of the final database with extracted parasitics, and hold is the
 worst hold slack at the fast corner (1.32 V, -40 C). Overflow is that of
 global placement. DRC counts the violations left by the detailed router, and
 sign-off DRC the findings of the DRC in a whole sign-off run of that layout
-(full1 on route-1, full3 on route-8, full4 on route-9 and full5 on
-route-10), whose other
+(full1 on route-1, full3 on route-8, full4 on route-9, full5 on route-10 and
+full6 on route-11), whose other
 results are in the records. Cells count every instance, macros included,
 apart from fill and decap cells, and area is that of cells and macros. The
 routed layouts route-1 to route-9 were each made by ``make finish`` in a
-folder of their own (``build/snap1`` to ``build/snap9``), and route-10 in
-``build/pnr-a``. The netlists of
+folder of their own (``build/snap1`` to ``build/snap9``), route-10 in
+``build/pnr-a`` and route-11 in ``build/pnr``. The netlists of
 synth-3 and synth-4 are the same file, and so are those of synth-5 and of
 the synthesis repeated for route-9.
 
@@ -72,6 +72,13 @@ release-1  2026-12-21  a69cb95 (v1.0),       routed layout   +0.461     0       
 release-2  2026-12-21  a69cb95 (v1.0),       routed layout   +0.461     0          +0.070     0.096     0        72,443  1,958,926  0
                        clean clone beside
                        the locked files
+synth-6    2026-12-21  netlist of 17:24      synthesis       -1.231     -498.7     not run    not run   not run  56,339  1,697,945  not run
+                       (d87275e)
+place-11   2026-12-21  synth-6, flow of      placement       +0.542     0          not run    not kept  not run  not kept not kept  not run
+                       46d8b96, growth
+                       1.08 (50.8%)
+route-11   2026-12-21  synth-6, flow of      routed layout   +0.207     0          +0.059     0.097     0        65,478  1,888,273  0
+                       c522aef
 =========  ==========  ====================  ==============  =========  =========  =========  ========  =======  ======  =========  ============
 
 Records
@@ -117,3 +124,9 @@ The runs that decided something have a record of their own:
 - ``release-1.rst``: ``make signoff`` from two clean checkouts of the release
   commit, with the release sign-off and every own check passing on route-10
   rebuilt unchanged.
+- ``synth-6.rst``: the netlist of the always-on area recovery, frozen with
+  the RTL of release 1.1, its area by unit, domain and submodule against
+  synth-5, and the bar of 80% that it misses.
+- ``route-11.rst``: the layout of that netlist at its own outline, the growth
+  factor taken from its first placement (place-11), the sixth whole sign-off
+  and the timing models timed as sign-off times the flat block.
