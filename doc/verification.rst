@@ -226,6 +226,12 @@ None of them reached an always-on flop or a port other than ``scan_out``. The
 region has 1,500 flops and 5 SRAMs. The final netlist has 6,441 always-on flop
 outputs to check, the first stitched one 6,807.
 
+These figures are those of release 1.0. On the final netlist of route-11
+(release 1.1) the run gives the same events at the same cycles. Its region
+has 1,528 flops, of which 954 and 1,066 are unknown when the clamps open, and
+it has 6,281 always-on flop outputs to check. The synthesized and first
+stitched netlists of release 1.1 were not run.
+
 The first stitched netlist failed three items while ``scan_out`` was still
 part of the port check. At the second opening of the clamps its log showed:
 
