@@ -28,27 +28,31 @@ logic are timed as single-clock paths with the real latency on both sides.
 Tree structure
 ~~~~~~~~~~~~~~
 
-The trees are built by ``flow/cts.tcl`` after placement (after scan
-stitching, once that stage exists). The kit's Liberty limits fanout to 8 on
-clock nets as well, so every tree cell drives at most 8 pins. Leaf clusters
-are built with 7 sinks, which leaves room on every leaf for the SRAM clock
-pins described below. The tree uses the ``sg13g2_buf`` family only, with
+The trees are built by ``flow/cts.tcl`` on the stitched placement. The kit's
+Liberty limits fanout to 8 on clock nets as well, so every tree cell drives at
+most 8 pins. Leaf clusters are built with 7 sinks, which leaves room on every
+leaf for the SRAM clock pins described below. The tree uses the ``sg13g2_buf`` family only, with
 ``sg13g2_buf_16`` near the roots.
 
 ================  =====  ============  =======  ===========
 Tree              Sinks  Tree buffers  Levels   Wire, um
 ================  =====  ============  =======  ===========
-clk and clk_it    7,954  1,655         10       157,000
-hclk              353    76            4        6,700
+clk and clk_it    7,456  1,545         10       147,000
+hclk              353    63            4        6,500
 ================  =====  ============  =======  ===========
+
+The figures are those of the tree builder in route-11. The sinks are the
+registers, and the SRAM clock pins described below are hung on the leaves
+afterwards.
 
 The tree of ``clk`` feeds the gate like any other sink, and the tree of
 ``clk_it`` starts at the gate output. Both are balanced together, so that
 region and always-on registers see the same insertion delay. The gate is a
-size-1 cell, so it is moved before the tree is built to the west end of the
-gateway, one row above the fence. That is the always-on spot nearest the
-middle of the region that no macro covers. From its placed spot in
-``u_seq`` it drove the region root over a long wire, which put the region
+size-1 cell, so it is moved before the tree is built to the lower-left corner
+of the clamp band, at the west end of the gateway and one row above the fence
+(x = 1624.32 um, y = 495.18 um in route-11). That is the always-on spot
+nearest the middle of the region that no macro covers. From its placed spot
+in ``u_seq`` it drove the region root over a long wire, which put the region
 registers 1.4 ns behind the always-on registers.
 
 Tree buffers of ``clk_it`` that stand inside the fence join the region and
@@ -65,40 +69,45 @@ Every SRAM wrapper captures read data in a row of flops at the macro pins.
 The SRAM clock pins are disconnected before the tree is built and hung
 afterwards on the nearest leaf of their own tree, so each SRAM is clocked
 with its capture flops and no SRAM forms a macro tree of its own, clocked
-apart from the registers. The pins of ``u_fft/u_fftdl0`` and ``u_fft/u_fftdl1`` (ports A and B)
-count as two sinks each. The leaf chosen for each pin is listed in
+apart from the registers. The pins of ``u_fft/u_fftdl0`` and
+``u_fft/u_fftdl1`` (ports A and B) count as two sinks each. The leaf chosen for each pin is listed in
 ``build/pnr/reports/cts.txt``.
 
-The SRAM inputs need about 1 ns of hold at the slow corner, and the worst
-hold endpoints before repair are SRAM address and data pins. Hold repair
-adds delay cells on those nets.
+The SRAM inputs need about 1 ns of hold at the slow corner, and hold repair
+adds delay cells on their address and data nets. In route-11 the worst hold
+endpoint before repair was the flop ``u_in/write_sample[19]`` (-1.298 ns at
+the slow corner in ``func_off``).
 
 
 Measured skew and insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Figures are the latest rising arrival at the clock pins, from the extracted
-routed layout of route-10 (``reports/finish.txt``), with the slow corner
-(1.08 V, 125 C) at 1.12 times and the fast corner (1.32 V, -40 C) at 0.88 times the nominal wire capacitance. The
-spread is the latest minus the earliest arrival in each group.
+routed layout of route-11 (``reports/finish.txt``), with the slow corner
+(1.08 V, 125 C) at 1.12 times and the fast corner (1.32 V, -40 C) at 0.88
+times the nominal wire capacitance. The spread is the latest minus the
+earliest arrival in each group.
 
 =======  =========  =========  =====  =========  =========  =========  =========
 Clock    Domain     Pins       Count  Mean slow  Spread     Mean fast  Spread
                                       (ns)       slow (ns)  (ns)       fast (ns)
 =======  =========  =========  =====  =========  =========  =========  =========
-clk      always-on  registers  6,088  1.737      0.122      0.752      0.057
-clk      always-on  SRAMs      9      1.751      0.042      0.763      0.025
-clk_it   region     registers  1,500  1.776      0.071      0.774      0.056
-clk_it   region     SRAMs      5      1.784      0.014      0.786      0.009
-hclk     always-on  registers  353    0.650      0.012      0.276      0.009
+clk      always-on  registers  5,928  1.721      0.137      0.748      0.072
+clk      always-on  SRAMs      9      1.743      0.082      0.765      0.046
+clk_it   region     registers  1,528  1.769      0.073      0.775      0.043
+clk_it   region     SRAMs      5      1.787      0.030      0.783      0.032
+hclk     always-on  registers  353    0.629      0.018      0.274      0.014
 =======  =========  =========  =====  =========  =========  =========  =========
 
-Over all ``clk`` and ``clk_it`` registers the arrival spans 1.664 to
-1.812 ns at the slow corner (0.148 ns). The tree builder was limited to
-0.15 ns of skew, so it does not skew the tree on purpose.
+Over all ``clk`` and ``clk_it`` registers the arrival spans 1.656 to
+1.805 ns at the slow corner (0.149 ns). The tree builder was limited to
+0.15 ns of skew, so it does not skew the tree on purpose. On the same layout
+sign-off run full6 gives a mean arrival at the port registers of 1.635 ns on
+``clk`` and 0.596 ns on ``hclk`` at the slow corner in ``func``, and a clock
+skew figure of 0.141 ns.
 
 A skew report that counts the gate's own clock pin as a sink shows about
-1.2 ns on ``clk``. The gate is clocked at 0.62 ns, ahead of the registers,
+1.2 ns on ``clk``. The gate is clocked at 0.53 ns, ahead of the registers,
 because it sits above the region tree. Its enable path (from
 ``u_seq/u_power/gate_enable``) therefore loses about 1 ns of the period, and
 it has slack to spare.
@@ -118,14 +127,15 @@ clamps and on the always-on registers that the clamps drive.
 Registers                           Count  Mean slow  Mean fast
                                            (ns)       (ns)
 ==================================  =====  =========  =========
-always-on, launching into u_it      187    1.687      0.697
-region edge registers (u_it/\*_q)   93     1.698      0.712
-region, launching into the clamps   107    1.713      0.707
-always-on, behind the clamps        300    1.650      0.686
+always-on, launching into u_it      230    1.750      0.763
+region edge registers (u_it/\*_q)   93     1.766      0.766
+region, launching into the clamps   109    1.760      0.772
+always-on, behind the clamps        301    1.732      0.745
 ==================================  =====  =========  =========
 
-The crossings see at most 0.07 ns of mean skew in either direction, so neither
-setup nor hold at the boundary depends on the region tree.
+In route-11 the crossings see at most 0.03 ns of mean skew in either
+direction, so neither setup nor hold at the boundary depends on the region
+tree.
 
 
 Shift clock
@@ -136,26 +146,36 @@ region gate open through its test enable, so the region flops shift on
 ``clk_it`` with the same tree as in functional mode. Chains 0 to 14 hold
 ``clk`` and ``clk_it`` flops, and chain 15 holds the ``hclk`` flops of
 ``u_regs``, so no chain crosses between the two input clocks and no lockup
-latch is needed. A chain that runs from always-on into region flops sees
-the same skew as the gateway buses. The layout stages repair hold in the functional
-mode, where ``scan_en`` is held low, so shift paths get no hold repair
-until the stitched design is timed with ``scan_en`` left free.
+latch is needed. Each chain also stays within one power domain, so no shift
+path crosses the gateway. The layout stages time and repair the shift mode as
+well as ``func`` and ``func_off``, so the shift paths into the ``SCD`` pins
+get hold repair like the functional ones. On the routed layout of route-11
+the shift mode has +32.856 ns of setup slack at the slow corner and +0.059 ns
+of hold slack at the fast corner.
 
 
 Hold repair
 ~~~~~~~~~~~
 
-Hold is repaired at the slow and fast corners with a margin of 0.1 ns, after
-the tree and again at global routing.
+Hold is repaired at the slow and fast corners with a margin of 0.1 ns, in
+every mode, after the tree and again at global routing. The figures below are
+those of route-11 in ``func`` (``reports/cts.txt``, ``route.txt`` and
+``finish.txt``).
 
 ==================================  ============  =============  ===========
 Stage                               Setup slow    Hold fast      Hold cells
                                     WNS (ns)      WNS (ns)       added
 ==================================  ============  =============  ===========
-tree built, before repair           +0.435        -0.356
-after tree repair                   +0.527        +0.097         646
-global route, after repair          +0.595        +0.100         104
-routed and extracted                +0.587        +0.040
+tree built, before repair           +0.507        -0.325
+after tree repair                   +0.012        +0.097         832
+global route, before repair         +0.019        -0.089
+global route, after repair          +0.364        +0.101         90
+routed and extracted                +0.207        +0.059
 ==================================  ============  =============  ===========
 
-No endpoint fails setup or hold at either corner after routing.
+After the tree repair ``func_off`` still missed setup at 19 endpoints
+(-0.046 ns) and hold at 26 (-0.634 ns at the fast corner). The repair at
+global routing closed both. No endpoint fails setup or hold in any mode at
+either corner after routing. Sign-off run full6 on the same layout gives
++0.320 ns of setup slack at the slow corner and +0.060 ns of hold slack at
+the fast corner.

@@ -21,19 +21,19 @@ a ``u_it`` flop is on another clock.
 ==========  ========  ================  ===============  =========
 Chains      Clock     Domain            Flops in all     Length
 ==========  ========  ================  ===============  =========
-0 to 11     clk       always-on (VDD)   6,088            507, 508
-12 to 14    clk_it    region (VDD_IT)   1,500            500
+0 to 11     clk       always-on (VDD)   5,928            494
+12 to 14    clk_it    region (VDD_IT)   1,528            510, 509, 509
 15          hclk      always-on (VDD)   353              353
 ==========  ========  ================  ===============  =========
 
-The figures are from the netlist at ``NUM_COMPONENTS`` = 1 and are
-recomputed on every run. Chain 15 holds every ``hclk`` flop, all of them in
-``u_regs``, which is why the shift constraints time ``scan_in[15]`` and
-``scan_out[15]`` on ``hclk``. The other 15 chains are shared between ``clk``
-and ``clk_it`` so that the longest chain is as short as possible. With 6,088
-and 1,500 flops, three region chains give max(6,088 / 12, 1,500 / 3) = 508
-flops, against 750 with two and 554 with four. The limit is about 550 flops
-a chain.
+The figures are those of route-11, on the netlist of synth-6 at
+``NUM_COMPONENTS`` = 1, and are recomputed on every run. Chain 15 holds every
+``hclk`` flop, all of them in ``u_regs``, which is why the shift constraints
+time ``scan_in[15]`` and ``scan_out[15]`` on ``hclk``. The other 15 chains are
+shared between ``clk`` and ``clk_it`` so that the longest chain is as short as
+possible. With 5,928 and 1,528 flops, three region chains give the larger of
+5,928 / 12 and 1,528 / 3, rounded up, which is 510 flops, against 764 with two
+and 539 with four. The limit is about 550 flops a chain.
 
 
 Order
@@ -52,10 +52,11 @@ No chain ends on the first stage of a synchronizer (the ``meta`` flop of a
 ``nopal_sync`` or ``nopal_reset_sync`` instance). When a walk ends on one,
 the last flop that is not a first stage is moved to the end of the chain.
 
-Adjacent flops of a chain are on average 19 um apart, and the scan wiring
-comes to about 156 mm (Manhattan distance at placement). A link longer than
-100 um gets an ``sg13g2_buf_2`` beside its driving flop (``scan_hop_*``, 112
-of them), so that the long wire does not load the flop's functional output.
+In route-11 adjacent flops of a chain are on average 19 um apart, and the
+scan wiring between flops comes to about 146 mm (Manhattan distance at
+placement). A link longer than 100 um gets an ``sg13g2_buf_2`` beside its
+driving flop (``scan_hop_*``, 109 of them, 15 of these on the link to a chain's
+output), so that the long wire does not load the flop's functional output.
 Without these buffers the worst functional path lost 0.35 ns, on a
 multiplier input register whose ``Q`` carried a 0.12 pF scan wire.
 
@@ -63,10 +64,12 @@ multiplier input register whose ``Q`` carried a 0.12 pF scan wire.
 Ports and clamps
 ~~~~~~~~~~~~~~~~
 
-``scan_in[n]`` drives the ``SCD`` pin of the first flop of chain n directly.
-The netlist drives each ``scan_out`` port through a buffer whose input is
-tied low. The stitch cuts that tie, removes the constant cells that no longer
-drive anything, and connects the buffer to the chain's last flop.
+``scan_in[n]`` reaches the ``SCD`` pin of the first flop of chain n through an
+``sg13g2_buf_2`` (``scan_in_port_*``) that the stitch places at the west core
+edge beside the port and holds against repair. The netlist drives each
+``scan_out`` port through a buffer whose input is tied low. The stitch cuts
+that tie, removes the constant cells that no longer drive anything, and
+connects the buffer to the chain's last flop.
 
 A region chain leaves the region through an AND clamp of its own on the
 always-on side, as every other region output does. The clamps are
@@ -85,31 +88,33 @@ Scan enable
 ``scan_en`` reaches every ``SCE`` pin through a tree of ``sg13g2_buf_2``
 cells with at most 8 loads each (the Liberty fanout limit). The tree is built
 by location, with one subtree for the region flops and one for the always-on
-flops, joined in the levels above. Region buffers thus drive region loads
-only, sit inside the fence and are powered from VDD_IT. The tree has 1,189
-buffers in 5 levels. Electrical repair alone gave chains of buffers 34 levels
-deep.
+flops. Their roots are joined on ``scan_en``, through further levels only
+where they number more than eight. Region buffers thus drive region loads
+only, sit inside the fence and are powered from VDD_IT. In route-11 the tree
+has 1,118 buffers, 900 in four levels on the always-on side and 218 in three
+levels in the region, and its five roots hang on ``scan_en`` directly.
+Electrical repair alone gave chains of buffers 34 levels deep.
 
 After the tree the stage runs electrical repair for the remaining scan wires
-and legalizes the placement. The extra ``SCD`` load takes 18 ``Q`` nets over
-the fanout limit.
+and legalizes the placement.
 
 ===========================================  =================
-Figure at the stitch stage                   Value
+Figure at the stitch stage, route-11         Value
 ===========================================  =================
-scan_en tree buffers, levels                 1,189, 5
-Buffers on long scan links                   112
-Buffers added by repair                      183 on 182 nets
-Largest legalization move                    82 um
-WNS, func, slow corner, before the stitch    +0.540 ns
-WNS, func, slow corner, after the stitch     +0.470 ns
-Utilization (cells and macros)               48.4%
+scan_en tree buffers, levels                 1,118, 4
+Buffers on long scan links                   109
+Buffers added by repair                      248 on 248 nets
+Largest legalization move                    15 um
+WNS, func, slow corner, before the stitch    +0.630 ns
+WNS, func, slow corner, after the stitch     +0.60 ns
+Utilization (cells and macros)               52.2%
 ===========================================  =================
 
-The figures are from a placement with two threads. In shift mode at the slow
-corner with ideal clocks every ``SCD`` input meets hold with at least 0.28 ns
-to spare, and setup has 33 ns of slack. The hold misses of the SRAM inputs are
-unchanged by the stitch.
+The slack before the stitch is that of the placement report, with 5% early
+and late derates. The stitch stage times without derates and logs its slack to
+two decimals only, so the two rows do not compare directly. The
+shift-mode hold of the ``SCD`` inputs with ideal clocks was not measured on
+route-11. The shift timing of the routed layout is given in the clock plan.
 
 
 Outputs
@@ -153,28 +158,34 @@ power controller high while the sequencer's flops shift.
 
 The testbench prints one line a check and ends with ``N passed, N failed``.
 ``make scan-sim`` passes only on ``18 passed, 0 failed``. The results below
-are those of the stitched netlist of route-10 in the release run release-2.
+are those of ``make scan-sim`` on the stitched netlist of route-11.
 
 ======================================  ======================
 Check                                   Result
 ======================================  ======================
 16 chains, length and content           16 passed
-every scan flop on a chain (7,941)      passed
-``pctl_req`` high through 1,096 shifts  passed
+every scan flop on a chain (7,809)      passed
+``pctl_req`` high through 1,100 shifts  passed
 ======================================  ======================
 
 ``make scan-negative`` runs the simulation on three bad inputs, each of which
-must fail.
+must fail. On the stitched netlist of route-11 two of them fail as they must:
 
 ========================================  ====================================
 Bad input                                 Result
 ========================================  ====================================
-chain 3 expected one flop longer          chain 3 failed, first 1 after 538
+chain 3 expected one flop longer          chain 3 failed, first 1 after 494
                                           shifts
-``SCD`` of chain 7's first flop tied low  chain 7 failed, no 1 seen
+``SCD`` of chain 7's first flop tied low  not made, see below
 ``pctl_req`` left undriven                ``pctl_req`` check failed in every
-                                          shift
+                                          shift (1,100)
 ========================================  ====================================
+
+The bad input on chain 7 is made by replacing ``scan_in[7]`` on an ``SCD``
+pin, but the stitch connects ``scan_in[7]`` to its port buffer, and the
+``SCD`` pin takes the buffer's output. The edit therefore finds nothing to change, the
+script counts the case as missed, and ``make scan-negative`` fails on route-11
+until the edit ties the ``SCD`` pin behind the buffer instead.
 
 The simulation runs on the netlist before the clock tree. With zero delays a
 buffered clock tree can let a flop take its neighbour's new value, so a run on
