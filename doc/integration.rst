@@ -1,7 +1,7 @@
 Nopal-FDE integration notes
 ===========================
 
-``nopal_fde`` is delivered as a hard block of 2251.68 by 1746.36 um in IHP
+``nopal_fde`` is delivered as a hard block of 2190.72 by 1701.00 um in IHP
 SG13G2. It is one flat level with twelve SRAMs, clocked by ``clk`` (133 MHz)
 and ``hclk`` (66.7 MHz). The canceller and detector (``u_it``) sit in a band
 along the south edge on the switched supply VDD_IT, and the rest of the block
@@ -11,8 +11,8 @@ the control of the chip's power controller through ``pctl_req`` and
 ``pctl_ack``.
 
 Figures that depend on the layout name the run they come from. The layout is
-route-10, which the release run release-2 rebuilt and signed off, and which
-has the outline, taps and pins of route-9 before it.
+route-11, built on the netlist of synth-6 for release 1.1, and its sign-off
+figures are those of the working run full6.
 
 
 Views
@@ -71,6 +71,12 @@ from copies of the committed constraints without ``set_driving_cell``, which
 driving cell would be counted into every input arc. The clock is propagated,
 so every arc includes the block's clock tree, and the clock inputs carry that
 tree as clock tree paths.
+
+The model sessions time the inputs of a cell that carry one signal, such as a
+port and its complement on one AOI cell, one at a time, as sign-off does.
+Timed as switching together, the hold figure of ``s_axis_tlast`` in route-11
+came out 39 ps more pessimistic than the flat one at the slow corner, against
+the check's limit of 15 ps.
 
 The model leaves out path exceptions that are given with ``-to`` or
 ``-through``, and keeps only clocked arcs for the asynchronous ports. The chip
@@ -141,16 +147,19 @@ The setup and hold arcs of the models include the block's 5% derate but not
 its clock uncertainty, and the clock-to-output arcs carry no derate, so the
 chip applies its own derate and uncertainty on top of them.
 
-On the hand-off of route-10 the check compared 262 figures at each corner and
-power state:
+On the hand-off of route-11 the check compared 262 figures at each corner and
+power state, with the same extremes in ``func`` and ``func_off``:
 
-================  =====================  =====================  =================
-Corner            Most optimistic (ps)   Most pessimistic (ps)  Worst port
-================  =====================  =====================  =================
-slow_1p08V_125C   -0.3                   +7.5                   hold, hwdata[16]
-typ_1p20V_25C     -0.4                   +12.2                  hold, hready
-fast_1p32V_m40C   -0.2                   +3.5                   setup, hsel
-================  =====================  =====================  =================
+================  =====================  =====================  ========================
+Corner            Most optimistic (ps)   Most pessimistic (ps)  Ports
+================  =====================  =====================  ========================
+slow_1p08V_125C   -0.8                   +2.3                   hold s_axis_tdata[9],
+                                                                early m_axis_tdata[12]
+typ_1p20V_25C     -0.3                   +1.5                   setup s_axis_tdata[20],
+                                                                late hrdata[3]
+fast_1p32V_m40C   -0.2                   +1.1                   hold hwdata[0],
+                                                                late hrdata[2]
+================  =====================  =====================  ========================
 
 In ``func`` 35 figures and in ``func_off`` 32 are under ``set_max_delay``
 (``pctl_req``, ``pctl_ack``, ``rst_n`` and the scan ports) and were left out.
@@ -227,11 +236,11 @@ wait for off   stopped  asserted      closed  0             ``pctl_ack`` is seen
 The gate passes its first clock edge one cycle after it is enabled, so the
 region flops see 8 clock edges with the reset asserted and 4 with it
 released before the clamps open. The clamps open 15 ``clk`` cycles after
-``pctl_ack`` rises. The isolation run shows this on the final netlist, with
-the rail on at cycle 1,517 and the clamps open at cycle 1,532. REGION_STATE
-reads 0 in the off step, 1 from the wait for ``pctl_ack`` to the release, 2
-when on and 3 from the drain to the wait for off. POWER_UP_DONE is raised on
-entering the on step and POWER_DOWN_DONE on returning to off.
+``pctl_ack`` rises. The isolation run shows this on the final netlist of
+route-11, with the rail on at cycle 1,517 and the clamps open at cycle 1,532.
+REGION_STATE reads 0 in the off step, 1 from the wait for ``pctl_ack`` to the
+release, 2 when on and 3 from the drain to the wait for off. POWER_UP_DONE is
+raised on entering the on step and POWER_DOWN_DONE on returning to off.
 
 VDD_IT must not fall while ``pctl_req`` is high. If ``pctl_ack`` falls in any
 step from clock on to reset, the sequencer goes to off at once, with the
@@ -262,21 +271,24 @@ Pin             Net     Edge   x (um)   Width (um)  Layer
 ==============  ======  =====  =======  ==========  =========
 VDD_north_0     VDD     north  760.16   8           TopMetal1
 VDD_north_1     VDD     north  1480.16  8           TopMetal1
-VSS_north_0     VSS     north  780.16   8           TopMetal1
+VSS_north_0     VSS     north  700.16   8           TopMetal1
 VSS_north_1     VSS     north  1500.16  8           TopMetal1
 VDD_south_0     VDD     south  760.16   24          TopMetal1
 VDD_south_1     VDD     south  1480.16  24          TopMetal1
-VSS_south_0     VSS     south  780.16   8           TopMetal1
+VSS_south_0     VSS     south  700.16   8           TopMetal1
 VSS_south_1     VSS     south  1500.16  8           TopMetal1
-VDD_IT_south_0  VDD_IT  south  480.16   8           TopMetal1
-VDD_IT_south_1  VDD_IT  south  900.16   8           TopMetal1
-VDD_IT_south_2  VDD_IT  south  1360.16  8           TopMetal1
-VDD_IT_south_3  VDD_IT  south  1780.16  8           TopMetal1
+VDD_IT_south_0  VDD_IT  south  420.16   8           TopMetal1
+VDD_IT_south_1  VDD_IT  south  880.16   8           TopMetal1
+VDD_IT_south_2  VDD_IT  south  1300.16  8           TopMetal1
+VDD_IT_south_3  VDD_IT  south  1760.16  8           TopMetal1
 ==============  ======  =====  =======  ==========  =========
 
-The x figures are the strap centre lines, from the final DEF of route-10. The taps follow the core width, so they move with the
-outline. The south VDD taps are wider because their straps are the only path
-from the south edge across the region to the always-on grid.
+The x figures are the strap centre lines, from the final DEF of route-11. The
+taps follow the die width, so they move with the outline. Against release 1.0
+the VSS taps at 780.16 um moved to 700.16 um and every VDD_IT tap moved west,
+while the VDD taps and the VSS taps at 1500.16 um stayed. The south VDD taps
+are wider because their straps are the only path from the south edge across
+the region to the always-on grid.
 
 The block's grid has these layers, and both top metals cover the whole outline:
 
@@ -304,8 +316,8 @@ in these windows:
 ======================================================  =====  =========  ===============================
 Ports                                                   Edge   Layer      Window (um from the die origin)
 ======================================================  =====  =========  ===============================
-clk, rst_n, s_axis_*, pctl_req, pctl_ack, scan_*        west   Metal5     y 623.96 to 1713.68
-m_axis_*                                                east   Metal5     y 535.18 to 795.18
+clk, rst_n, s_axis_*, pctl_req, pctl_ack, scan_*        west   Metal5     y 620.18 to 1668.32
+m_axis_*                                                east   Metal5     y 531.40 to 791.40
 hclk, hresetn, AHB-Lite ports, irq                      north  Metal4     x 138.94 to 338.94
 ======================================================  =====  =========  ===============================
 
@@ -324,14 +336,14 @@ power (24 mV), the last column is what remains for the chip's grid.
 Net      Power (mW)   Current (mA)  Worst drop  Worst drop at    At 1.25 x    At 1.25 x    Left for the
                                     (mV)        (um)             power (mV)   power (%)    chip (mV)
 =======  ===========  ============  ==========  ===============  ===========  ===========  ============
-VDD      82.2         68.5          5.86        974.4, 645.9     7.33         0.61         16.7
-VSS      99.1         82.6          6.00        2095.6, 1126.1   7.50         0.63         16.5
-VDD_IT   16.9         14.1          0.98        379.9, 260.5     1.23         0.10         22.8
+VDD      79.1         65.9          6.60        955.9, 820.8     8.25         0.69         15.7
+VSS      96.1         80.1          5.63        148.1, 1171.8    7.04         0.59         17.0
+VDD_IT   16.9         14.1          0.99        608.9, 208.2     1.23         0.10         22.8
 =======  ===========  ============  ==========  ===============  ===========  ===========  ============
 
-The figures are those of sign-off run full5 on route-10, at the workload's
-power of 99.1 mW (bench run ``workload``, mode ``func``, typical corner). At
-that power the drop is 0.49% on VDD, 0.50% on VSS and 0.08% on VDD_IT. VSS
+The figures are those of sign-off run full6 on route-11, at the workload's
+power of 96.1 mW (bench run ``workload``, mode ``func``, typical corner). At
+that power the drop is 0.55% on VDD, 0.47% on VSS and 0.08% on VDD_IT. VSS
 carries the current of both supplies.
 
 
@@ -401,14 +413,14 @@ shift      50.0                both clock ports in scan shift
 Every crossing between ``clk`` and ``hclk`` is synchronized inside the
 block, so the chip needs no relation between the two clocks. The timing
 models carry the insertion delay of each tree as its clock tree path. At a
-clock slew of 0 the ``func`` models of route-10 give these spans for a
+clock slew of 0 the ``func`` models of route-11 give these spans for a
 rising edge:
 
 =========  ===============  ===============  ===============
 Clock      slow (ns)        typical (ns)     fast (ns)
 =========  ===============  ===============  ===============
-``clk``    1.480 to 1.655   0.889 to 1.002   0.648 to 0.744
-``hclk``   0.502 to 0.529   0.307 to 0.324   0.222 to 0.241
+``clk``    1.492 to 1.634   0.970 to 1.062   0.659 to 0.736
+``hclk``   0.480 to 0.498   0.312 to 0.326   0.220 to 0.233
 =========  ===============  ===============  ===============
 
 
@@ -439,15 +451,15 @@ opens the clamps, the region clock gate and the reset bypasses.
 ====================================  ========  ================  ======
 Chains                                Clock     Domain            Length
 ====================================  ========  ================  ======
-0, 3, 6, 9                            clk       always-on (VDD)   508
-1, 2, 4, 5, 7, 8, 10, 11              clk       always-on (VDD)   507
-12, 13, 14                            clk_it    region (VDD_IT)   500
+0 to 11                               clk       always-on (VDD)   494
+12                                    clk_it    region (VDD_IT)   510
+13, 14                                clk_it    region (VDD_IT)   509
 15                                    hclk      always-on (VDD)   353
 ====================================  ========  ================  ======
 
-The lengths are those of the chain table of route-10
-(``5_stitch.chains`` and ``reports/scan_chains.txt``), the same as route-9's.
-The chains hold 7,941 flops, and a full load takes 508 shifts.
+The lengths are those of the chain table of route-11 (``5_stitch.chains`` and
+``reports/scan_chains.txt``). The chains hold 7,809 flops, and a full load
+takes 510 shifts.
 Chains 12 to 14 shift on ``clk_it``, which is ``clk`` through the region
 gate, and leave the region through clamps of their own, which hold
 ``scan_out[12]`` to ``scan_out[14]`` low while the region is off. Chain 15
@@ -527,33 +539,34 @@ outline, the script prints the cause and ends with exit code 2.
 =========  =======  =======  =======  =============  ===================
 Layer      Density  Minimum  Maximum  Rules          Result
 =========  =======  =======  =======  =============  ===================
-Metal1     25.13%   35%      60%      M1.j, M1.k     below minimum
-Metal2     12.92%   35%      60%      M2.j, M2.k     below minimum
-Metal3     14.78%   35%      60%      M3.j, M3.k     below minimum
-Metal4     14.19%   35%      60%      M4.j, M4.k     below minimum
-Metal5     9.58%    35%      60%      M5.j, M5.k     below minimum
-TopMetal1  23.15%   25%      70%      TM1.c, TM1.d   below minimum
-TopMetal2  33.85%   25%      70%      TM2.c, TM2.d   within limits
+Metal1     25.36%   35%      60%      M1.j, M1.k     below minimum
+Metal2     13.22%   35%      60%      M2.j, M2.k     below minimum
+Metal3     15.23%   35%      60%      M3.j, M3.k     below minimum
+Metal4     14.62%   35%      60%      M4.j, M4.k     below minimum
+Metal5     9.60%    35%      60%      M5.j, M5.k     below minimum
+TopMetal1  23.21%   25%      70%      TM1.c, TM1.d   below minimum
+TopMetal2  33.93%   25%      70%      TM2.c, TM2.d   within limits
 =========  =======  =======  =======  =============  ===================
 
 =========  ==============  ===============  ====================  ===================
 Layer      Lowest window   Highest window   Windows below 25%     Rules
 =========  ==============  ===============  ====================  ===================
-Metal1     18.10%          30.80%           12 of 48              M1Fil.h, M1Fil.k
-Metal2     5.09%           20.23%           48 of 48              M2Fil.h, M2Fil.k
-Metal3     6.04%           23.74%           48 of 48              M3Fil.h, M3Fil.k
-Metal4     5.50%           23.37%           48 of 48              M4Fil.h, M4Fil.k
-Metal5     4.95%           16.81%           48 of 48              M5Fil.h, M5Fil.k
+Metal1     18.62%          30.33%           9 of 48               M1Fil.h, M1Fil.k
+Metal2     5.94%           20.01%           48 of 48              M2Fil.h, M2Fil.k
+Metal3     7.04%           23.61%           48 of 48              M3Fil.h, M3Fil.k
+Metal4     6.53%           23.31%           48 of 48              M4Fil.h, M4Fil.k
+Metal5     5.69%           16.61%           48 of 48              M5Fil.h, M5Fil.k
 =========  ==============  ===============  ====================  ===================
 
-The figures are those of ``make density`` on the GDS of route-10. No
+The figures are those of ``make density`` on the GDS of route-11. No
 layer and no window is above a maximum (75% for a window). The kit's own
-density deck (``run_drc.py --density_only`` on four threads) agrees on the
-top metals. Given a copy of the GDS that holds only TopMetal1, TopMetal2 and
-the outline, it found the same areas (910,215 and 1,331,239 um2) over the
-same outline and flagged TM1.c alone. On the whole GDS the deck had not
-finished after 12 minutes, in the windowed rules of Metal2, and was stopped,
-so Metal1 to Metal5 were not compared. The script measures the metals only,
+density deck (``run_drc.py --density_only`` on four threads) was compared
+with the script on the GDS of route-10 and agreed on the top metals. Given a
+copy of that GDS that held only TopMetal1, TopMetal2 and the outline, it found
+the same areas as the script (910,215 and 1,331,239 um2) over the same outline
+and flagged TM1.c alone. On the whole GDS the deck had not finished after
+12 minutes, in the windowed rules of Metal2, and was stopped, so Metal1 to
+Metal5 were not compared. The script measures the metals only,
 and the kit's Activ and GatPoly density rules were not measured.
 
 The GDS holds no fill. Every window on Metal1 to Metal5 is judged by
@@ -568,15 +581,18 @@ The router repairs antennas against the rules of its own view, and the
 sign-off antenna check reads that view. The kit's KLayout antenna deck counts
 a driver as protection even where only a higher metal joins it to the gate,
 so a stricter copy of the deck, which counts a diode only once it is joined,
-was run on the GDS of route-10 (``runs/route-10.rst``).
+was run on the GDS of route-11 (20 minutes). The copy is the one that
+``runs/route-10.rst`` introduces.
 
 =====================================  ======================================  ===========
 Antenna check                          Result                                  Run
 =====================================  ======================================  ===========
-sign-off antenna check                 0 nets break an antenna rule            full5
-kit's antenna deck, stricter copy      0 nets at a ratio of 200 or more,       route-10
-                                       highest 199.7
+sign-off antenna check                 0 nets break an antenna rule            full6
+kit's antenna deck, stricter copy      0 nets at a ratio of 200 or more        route-11
 =====================================  ======================================  ===========
+
+The copy reports only the nets above its limit, so the highest ratio on
+route-11 was not measured.
 
 The block's own nets need no diodes from the chip. The abstract's pins carry
 antenna figures (``ANTENNAGATEAREA`` on the inputs, ``ANTENNAPARTIALMETALAREA``
@@ -607,8 +623,7 @@ takes about 5 minutes on one core. ``make isolation-faults`` injects a broken
 clamp, a late region reset, a changed sample and a broken scan clamp, and
 fails if any of these runs passes.
 
-On the final netlist of route-10, in the release run release-2, the run
-passed all eight items:
+On the final netlist of route-11 the run passed all eight items:
 
 .. code-block:: text
 
@@ -617,7 +632,7 @@ passed all eight items:
    PASS region boundary unknown while the rail was off (590 of 590 cycles)
    PASS region scan outputs low while the rail was off (0 of 590 cycles wrong, 3 clamps)
    PASS power events without ACK_FALL (IRQ_STATUS 0x00000038)
-   PASS no unknown reached an always-on flop (6441 flop outputs, 0 clock edges with a leak)
+   PASS no unknown reached an always-on flop (6281 flop outputs, 0 clock edges with a leak)
    PASS no unknown on an output port (0 clock edges with one)
    PASS every output block bit-exact (2 iterative, 1 symbol-by-symbol, 0 wrong)
    8 passed, 0 failed
@@ -655,19 +670,25 @@ after the sign-off command.
 ==================================  ================================  =========
 Sign-off figure                     Value                             Run
 ==================================  ================================  =========
-Verdict                             SIGNOFF PASS, 31 checks, release  release-2
-Setup slack, slow corner            +0.521 ns (func), +0.559 ns       release-2
-                                    (func_off), +32.14 ns (shift)
-Hold slack, worst                   +0.069 ns (every mode, fast)      release-2
-Workload power, typical corner      99.1 mW                           release-2
-DRC findings                        0                                 release-2
-LVS                                 clean, 226,722 instances          release-2
-Die area                            3,932,244 um2                     release-2
+Verdict                             SIGNOFF PASS, 30 checks passed    full6
+Setup slack, slow corner            +0.320 ns (func), +0.320 ns       full6
+                                    (func_off), +32.97 ns (shift)
+Hold slack, worst                   +0.060 ns (every mode, fast)      full6
+Workload power, typical corner      96.1 mW                           full6
+DRC findings                        0                                 full6
+LVS                                 clean, 205,890 instances          full6
+Die area                            3,726,415 um2                     full6
 ==================================  ================================  =========
 
-release-2 is ``make signoff`` from a clean checkout of the release commit
-(``runs/release-1.rst``). It rebuilt route-10 unchanged, and the working run
-full5 on the same layout ran the kit's extra DRC rules as well.
+full6 is a whole run of the sign-off command on route-11
+(``signoff run signoff/nopal_fde.toml --out build/signoff/full6 --record``),
+made in the working tree and not as a release run. The checks frozen, levels,
+faults and record did not apply. The release run of release 1.1, ``make
+signoff`` from a clean checkout, is still to be made, and is expected to
+rebuild route-11 unchanged. The project's own checks passed on route-11:
+scan shift on the stitched netlist (18 passed), isolation and reset on the
+final netlist (8 and 9 passed), density on the GDS and the read-back of the
+views.
 
 
 Files
