@@ -36,7 +36,7 @@ set scan_twins {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
-set growth_factor 1.04
+set growth_factor 1.06
 set placed_utilization_range_low 0.51
 set placed_utilization_range_high 0.53
 set core_margin 20.0
