@@ -52,8 +52,10 @@ test: ci
 # release: the level rebuilt to GDS, its hand-off views, the whole sign-off run, then the project's own checks
 
 RELEASE_LAYOUT ?= synth place stitch finish $(if $(PNR_ECO_EDITS),eco)
-RELEASE_CHECKS ?= signoff-run handoff-check density scan-sim isolation reset-check
+RELEASE_CHECKS ?= signoff-run handoff-check density utilization scan-sim isolation reset-check
 RELEASE_NETLIST ?= $(PNR_DIR)/6_final.v
+# the routed layout is held to the same utilization range as the placed one
+RELEASE_DEF ?= $(PNR_DIR)/6_final.def
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
 SIGNOFF_RUN_ARGS ?= --release
 SIGNOFF_ACCEPT ?= PASS
@@ -79,7 +81,8 @@ signoff:
 	$(MAKE) release-layout
 	$(MAKE) handoff-views
 	@failed=""; for target in $(RELEASE_CHECKS); do \
-	  $(MAKE) $$target ISOLATION_NETLIST=$(RELEASE_NETLIST) RESET_NETLIST=$(RELEASE_NETLIST) || failed="$$failed $$target"; \
+	  $(MAKE) $$target ISOLATION_NETLIST=$(RELEASE_NETLIST) RESET_NETLIST=$(RELEASE_NETLIST) \
+	    MEASURE_DEF=$(RELEASE_DEF) || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff passed: $(RELEASE_CHECKS)"
 

@@ -1,12 +1,18 @@
-route-11: the layout of release 1.1
-===================================
+route-11: the first layout of release 1.1
+=========================================
 
-route-11 is the layout of the netlist of synth-6 (RTL of commit d87275e,
+route-11 is the first layout of the netlist of synth-6 (RTL of commit d87275e,
 frozen again at 8c831c0, which changes a comment only and gives the same
 netlist). It was built in ``build/pnr`` by ``make synth place`` and then
 ``make stitch finish`` with the flow of commit c522aef. The floorplan,
 grid, scan, clock tree and routing scripts are those of route-10, and the
 outline follows from the floorplan's own computation.
+
+route-11 passed the whole sign-off (full6) but is not the release layout. Its
+routed utilization of 53.04% lies just above the range of 51 to 53% that the
+utilization check holds, which the release applies to the routed layout as
+well. From its growth at placement (3.5%) and after routing (8.1%) the growth
+factor was set to 1.06, and route-12 is the layout built with it.
 
 Outline
 -------
@@ -54,7 +60,9 @@ Final hold, fast corner            +0.070       +0.059
 
 Placed timing, with scan flops, OCV and uncertainty, is +0.630 ns, above the
 period's 5% (-0.375 ns) before any routing run. The worst placed path runs
-inside the engine's third multiplier (``a_im_q`` to ``k1``). At global route
+inside the engine's third multiplier (``a_re_q[1]`` to ``k2[31]``); on the
+first placement with the factor of 1.08 it was ``a_im_q[0]`` to ``k1[31]``
+(+0.542 ns). At global route
 the worst endpoint before repair was ``u_out/m_axis_tdata[10]``, and repair
 took it to +0.431 ns by its own estimate. The final setup
 figure of the flow is the recovery check of ``u_out/dec_ready`` from the
