@@ -9,7 +9,8 @@ mkdir -p "$work"
 
 # a wrong expected length, a chain cut at its head, and pctl_req left undriven
 awk '$1 == 3 { $3 = $3 + 1 } 1' "$chains" > "$work/chains_long.txt"
-sed 's/\.SCD(scan_in\[7\])/.SCD(1'"'"'b0)/' "$netlist" > "$work/cut_chain.v"
+# the chain's head is the first flop's scan input or, where the port is buffered, the buffer's input
+sed 's/\.\(SCD\|A\)(scan_in\[7\])/.\1(1'"'"'b0)/' "$netlist" > "$work/cut_chain.v"
 sed 's/\.X(pctl_req)/.X(pctl_req_open)/' "$netlist" > "$work/open_request.v"
 
 cases=(
