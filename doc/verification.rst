@@ -226,8 +226,8 @@ None of them reached an always-on flop or a port other than ``scan_out``. The
 region has 1,500 flops and 5 SRAMs. The final netlist has 6,441 always-on flop
 outputs to check, the first stitched one 6,807.
 
-These figures are those of release 1.0. On the final netlist of route-11
-(release 1.1) the run gives the same events at the same cycles. Its region
+These figures are those of release 1.0. On the final netlists of route-11 and
+route-12 (release 1.1) the run gives the same events at the same cycles. Its region
 has 1,528 flops, of which 954 and 1,066 are unknown when the clamps open, and
 it has 6,281 always-on flop outputs to check. The synthesized and first
 stitched netlists of release 1.1 were not run.
