@@ -130,3 +130,5 @@ The runs that decided something have a record of their own:
 - ``route-11.rst``: the layout of that netlist at its own outline, the growth
   factor taken from its first placement (place-11), the sixth whole sign-off
   and the timing models timed as sign-off times the flat block.
+- ``events-1.rst``: the timed events of the bench on release 1.0 and release
+  1.1, each in the same schedule step and cycle.
