@@ -5,6 +5,14 @@ patience = 4
 [vars]
 synth_dir = "build/synth"
 layout_dir = "build/pnr"
+# the power state whose workload gives power and static drop; -D power_mode=func_off
+# -D power_workload=test=sbs takes the drop with VDD_IT off
+power_mode = "func"
+power_workload = "test=workload"
+
+[power]
+mode = "$power_mode"
+workload = "$power_workload"
 
 [files]
 synth = "$synth_dir/nopal_fde.v"
