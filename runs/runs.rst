@@ -10,13 +10,14 @@ is that of the final database with extracted parasitics, and hold is the
 worst hold slack at the fast corner (1.32 V, -40 C). Overflow is that of
 global placement. DRC counts the violations left by the detailed router, and
 sign-off DRC the findings of the DRC in a whole sign-off run of that layout
-(full1 on route-1, full3 on route-8, full4 on route-9, full5 on route-10 and
-full6 on route-11), whose other
+(full1 on route-1, full3 on route-8, full4 on route-9, full5 on route-10,
+full6 on route-11 and full7 on route-12), whose other
 results are in the records. Cells count every instance, macros included,
 apart from fill and decap cells, and area is that of cells and macros. The
 routed layouts route-1 to route-9 were each made by ``make finish`` in a
 folder of their own (``build/snap1`` to ``build/snap9``), route-10 in
-``build/pnr-a`` and route-11 in ``build/pnr``. The netlists of
+``build/pnr-a``, route-11 in ``build/pnr`` (kept as ``build/pnr-route11``)
+and route-12 in ``build/pnr``. The netlists of
 synth-3 and synth-4 are the same file, and so are those of synth-5 and of
 the synthesis repeated for route-9.
 
@@ -77,8 +78,11 @@ synth-6    2026-12-21  netlist of 17:24      synthesis       -1.231     -498.7  
 place-11   2026-12-21  synth-6, flow of      placement       +0.542     0          not run    not kept  not run  not kept   not kept  not run
                        46d8b96, growth
                        1.08 (50.8%)
-route-11   2026-12-21  synth-6, flow of      routed layout   +0.207     0          +0.059     0.097     0        65,478    1,888,273  0
+route-11   2026-12-21  synth-6, flow of      routed layout   +0.207     0          +0.059     0.097     0        65,499    1,888,453  0
                        c522aef
+route-12   2026-12-21  synth-6, flow of      routed layout   +0.559     0          +0.057     0.097     0        66,069    1,894,030  0
+                       b34f50e, growth
+                       1.06
 =========  ==========  ====================  ==============  =========  =========  =========  ========  =======  ========  =========  ============
 
 Records
