@@ -37,11 +37,11 @@ leaf for the SRAM clock pins described below. The tree uses the ``sg13g2_buf`` f
 ================  =====  ============  =======  ===========
 Tree              Sinks  Tree buffers  Levels   Wire, um
 ================  =====  ============  =======  ===========
-clk and clk_it    7,456  1,545         10       147,000
-hclk              353    63            4        6,500
+clk and clk_it    7,456  1,272         10       143,000
+hclk              353    61            3        6,200
 ================  =====  ============  =======  ===========
 
-The figures are those of the tree builder in route-11. The sinks are the
+The figures are those of the tree builder in route-12. The sinks are the
 registers, and the SRAM clock pins described below are hung on the leaves
 afterwards.
 
@@ -50,7 +50,7 @@ The tree of ``clk`` feeds the gate like any other sink, and the tree of
 region and always-on registers see the same insertion delay. The gate is a
 size-1 cell, so it is moved before the tree is built to the lower-left corner
 of the clamp band, at the west end of the gateway and one row above the fence
-(x = 1624.32 um, y = 495.18 um in route-11). That is the always-on spot
+(x = 1622.88 um, y = 495.18 um in route-12). That is the always-on spot
 nearest the middle of the region that no macro covers. From its placed spot
 in ``u_seq`` it drove the region root over a long wire, which put the region
 registers 1.4 ns behind the always-on registers.
@@ -74,16 +74,17 @@ apart from the registers. The pins of ``u_fft/u_fftdl0`` and
 ``build/pnr/reports/cts.txt``.
 
 The SRAM inputs need about 1 ns of hold at the slow corner, and hold repair
-adds delay cells on their address and data nets. In route-11 the worst hold
-endpoint before repair was the flop ``u_in/write_sample[19]`` (-1.298 ns at
-the slow corner in ``func_off``).
+adds delay cells on their address and data nets. In route-12 the worst hold
+endpoint before repair was the data input ``A_DIN[2]`` of
+``u_est/u_weights`` (-0.652 ns at the slow corner, in ``func`` and
+``func_off`` alike).
 
 
 Measured skew and insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Figures are the latest rising arrival at the clock pins, from the extracted
-routed layout of route-11 (``reports/finish.txt``), with the slow corner
+routed layout of route-12 (``reports/finish.txt``), with the slow corner
 (1.08 V, 125 C) at 1.12 times and the fast corner (1.32 V, -40 C) at 0.88
 times the nominal wire capacitance. The spread is the latest minus the
 earliest arrival in each group.
@@ -92,22 +93,22 @@ earliest arrival in each group.
 Clock    Domain     Pins       Count  Mean slow  Spread     Mean fast  Spread
                                       (ns)       slow (ns)  (ns)       fast (ns)
 =======  =========  =========  =====  =========  =========  =========  =========
-clk      always-on  registers  5,928  1.721      0.137      0.748      0.072
-clk      always-on  SRAMs      9      1.743      0.082      0.765      0.046
-clk_it   region     registers  1,528  1.769      0.073      0.775      0.043
-clk_it   region     SRAMs      5      1.787      0.030      0.783      0.032
-hclk     always-on  registers  353    0.629      0.018      0.274      0.014
+clk      always-on  registers  5,928  1.866      0.123      0.789      0.049
+clk      always-on  SRAMs      9      1.883      0.052      0.792      0.021
+clk_it   region     registers  1,528  1.911      0.069      0.813      0.031
+clk_it   region     SRAMs      5      1.931      0.021      0.819      0.019
+hclk     always-on  registers  353    0.618      0.017      0.255      0.008
 =======  =========  =========  =====  =========  =========  =========  =========
 
-Over all ``clk`` and ``clk_it`` registers the arrival spans 1.656 to
-1.805 ns at the slow corner (0.149 ns). The tree builder was limited to
-0.15 ns of skew, so it does not skew the tree on purpose. On the same layout
-sign-off run full6 gives a mean arrival at the port registers of 1.635 ns on
-``clk`` and 0.596 ns on ``hclk`` at the slow corner in ``func``, and a clock
-skew figure of 0.141 ns.
+Over all ``clk`` and ``clk_it`` registers the arrival spans 1.793 to
+1.944 ns at the slow corner (0.151 ns). The tree builder was limited to
+0.15 ns of skew (its own estimate of the tree was 0.075 ns), so it does not
+skew the tree on purpose. On the same layout sign-off run full7 gives a mean
+arrival at the port registers of 1.775 ns on ``clk`` and 0.584 ns on ``hclk``
+at the slow corner in ``func``, and a clock skew figure of 0.137 ns.
 
 A skew report that counts the gate's own clock pin as a sink shows about
-1.2 ns on ``clk``. The gate is clocked at 0.53 ns, ahead of the registers,
+1.2 ns on ``clk``. The gate is clocked at 0.61 ns, ahead of the registers,
 because it sits above the region tree. Its enable path (from
 ``u_seq/u_power/gate_enable``) therefore loses about 1 ns of the period, and
 it has slack to spare.
@@ -127,13 +128,13 @@ clamps and on the always-on registers that the clamps drive.
 Registers                           Count  Mean slow  Mean fast
                                            (ns)       (ns)
 ==================================  =====  =========  =========
-always-on, launching into u_it      230    1.750      0.763
-region edge registers (u_it/\*_q)   93     1.766      0.766
-region, launching into the clamps   109    1.760      0.772
-always-on, behind the clamps        301    1.732      0.745
+always-on, launching into u_it      228    1.903      0.805
+region edge registers (u_it/\*_q)   93     1.914      0.812
+region, launching into the clamps   109    1.900      0.814
+always-on, behind the clamps        301    1.860      0.790
 ==================================  =====  =========  =========
 
-In route-11 the crossings see at most 0.03 ns of mean skew in either
+In route-12 the crossings see at most 0.04 ns of mean skew in either
 direction, so neither setup nor hold at the boundary depends on the region
 tree.
 
@@ -149,8 +150,8 @@ region gate open through its test enable, so the region flops shift on
 latch is needed. Each chain also stays within one power domain, so no shift
 path crosses the gateway. The layout stages time and repair the shift mode as
 well as ``func`` and ``func_off``, so the shift paths into the ``SCD`` pins
-get hold repair like the functional ones. On the routed layout of route-11
-the shift mode has +32.856 ns of setup slack at the slow corner and +0.059 ns
+get hold repair like the functional ones. On the routed layout of route-12
+the shift mode has +33.429 ns of setup slack at the slow corner and +0.056 ns
 of hold slack at the fast corner.
 
 
@@ -159,23 +160,23 @@ Hold repair
 
 Hold is repaired at the slow and fast corners with a margin of 0.1 ns, in
 every mode, after the tree and again at global routing. The figures below are
-those of route-11 in ``func`` (``reports/cts.txt``, ``route.txt`` and
+those of route-12 in ``func`` (``reports/cts.txt``, ``route.txt`` and
 ``finish.txt``).
 
 ==================================  ============  =============  ===========
 Stage                               Setup slow    Hold fast      Hold cells
                                     WNS (ns)      WNS (ns)       added
 ==================================  ============  =============  ===========
-tree built, before repair           +0.507        -0.325
-after tree repair                   +0.012        +0.097         832
-global route, before repair         +0.019        -0.089
-global route, after repair          +0.364        +0.101         90
-routed and extracted                +0.207        +0.059
+tree built, before repair           +0.203        -0.273
+after tree repair                   +0.414        +0.099         637
+global route, before repair         +0.640        -0.071
+global route, after repair          +0.640        +0.100         76
+routed and extracted                +0.559        +0.057
 ==================================  ============  =============  ===========
 
-After the tree repair ``func_off`` still missed setup at 19 endpoints
-(-0.046 ns) and hold at 26 (-0.634 ns at the fast corner). The repair at
-global routing closed both. No endpoint fails setup or hold in any mode at
-either corner after routing. Sign-off run full6 on the same layout gives
-+0.320 ns of setup slack at the slow corner and +0.060 ns of hold slack at
-the fast corner.
+After the tree repair every mode meets setup and hold at both corners. The
+wires of global routing put 33 hold endpoints of ``func`` below zero again
+(-0.071 ns at the fast corner), and the repair there closed them. No endpoint
+fails setup or hold in any mode at either corner after routing. Sign-off run
+full7 on the same layout gives +0.629 ns of setup slack at the slow corner and
++0.057 ns of hold slack at the fast corner.

@@ -26,7 +26,7 @@ Chains      Clock     Domain            Flops in all     Length
 15          hclk      always-on (VDD)   353              353
 ==========  ========  ================  ===============  =========
 
-The figures are those of route-11, on the netlist of synth-6 at
+The figures are those of route-12, on the netlist of synth-6 at
 ``NUM_COMPONENTS`` = 1, and are recomputed on every run. Chain 15 holds every
 ``hclk`` flop, all of them in ``u_regs``, which is why the shift constraints
 time ``scan_in[15]`` and ``scan_out[15]`` on ``hclk``. The other 15 chains are
@@ -52,10 +52,10 @@ No chain ends on the first stage of a synchronizer (the ``meta`` flop of a
 ``nopal_sync`` or ``nopal_reset_sync`` instance). When a walk ends on one,
 the last flop that is not a first stage is moved to the end of the chain.
 
-In route-11 adjacent flops of a chain are on average 19 um apart, and the
+In route-12 adjacent flops of a chain are on average 19 um apart, and the
 scan wiring between flops comes to about 146 mm (Manhattan distance at
 placement). A link longer than 100 um gets an ``sg13g2_buf_2`` beside its
-driving flop (``scan_hop_*``, 109 of them, 15 of these on the link to a chain's
+driving flop (``scan_hop_*``, 109 of them, 16 of these on the link to a chain's
 output), so that the long wire does not load the flop's functional output.
 Without these buffers the worst functional path lost 0.35 ns, on a
 multiplier input register whose ``Q`` carried a 0.12 pF scan wire.
@@ -90,7 +90,7 @@ cells with at most 8 loads each (the Liberty fanout limit). The tree is built
 by location, with one subtree for the region flops and one for the always-on
 flops. Their roots are joined on ``scan_en``, through further levels only
 where they number more than eight. Region buffers thus drive region loads
-only, sit inside the fence and are powered from VDD_IT. In route-11 the tree
+only, sit inside the fence and are powered from VDD_IT. In route-12 the tree
 has 1,118 buffers, 900 in four levels on the always-on side and 218 in three
 levels in the region, and its five roots hang on ``scan_en`` directly.
 Electrical repair alone gave chains of buffers 34 levels deep.
@@ -99,22 +99,22 @@ After the tree the stage runs electrical repair for the remaining scan wires
 and legalizes the placement.
 
 ===========================================  =================
-Figure at the stitch stage, route-11         Value
+Figure at the stitch stage, route-12         Value
 ===========================================  =================
 scan_en tree buffers, levels                 1,118, 4
 Buffers on long scan links                   109
-Buffers added by repair                      248 on 248 nets
-Largest legalization move                    15 um
-WNS, func, slow corner, before the stitch    +0.630 ns
-WNS, func, slow corner, after the stitch     +0.60 ns
-Utilization (cells and macros)               52.2%
+Buffers added by repair                      253 on 253 nets
+Largest legalization move                    125 um
+WNS, func, slow corner, before the stitch    +0.389 ns
+WNS, func, slow corner, after the stitch     +0.35 ns
+Utilization (cells and macros)               51.7%
 ===========================================  =================
 
 The slack before the stitch is that of the placement report, with 5% early
 and late derates. The stitch stage times without derates and logs its slack to
 two decimals only, so the two rows do not compare directly. The
 shift-mode hold of the ``SCD`` inputs with ideal clocks was not measured on
-route-11. The shift timing of the routed layout is given in the clock plan.
+route-12. The shift timing of the routed layout is given in the clock plan.
 
 
 Outputs
@@ -158,7 +158,7 @@ power controller high while the sequencer's flops shift.
 
 The testbench prints one line a check and ends with ``N passed, N failed``.
 ``make scan-sim`` passes only on ``18 passed, 0 failed``. The results below
-are those of ``make scan-sim`` on the stitched netlist of route-11.
+are those of ``make scan-sim`` on the stitched netlist of route-12.
 
 ======================================  ======================
 Check                                   Result
@@ -169,23 +169,22 @@ every scan flop on a chain (7,809)      passed
 ======================================  ======================
 
 ``make scan-negative`` runs the simulation on three bad inputs, each of which
-must fail. On the stitched netlist of route-11 two of them fail as they must:
+must fail. On the stitched netlist of route-12 all three fail as they must:
 
 ========================================  ====================================
 Bad input                                 Result
 ========================================  ====================================
 chain 3 expected one flop longer          chain 3 failed, first 1 after 494
                                           shifts
-``SCD`` of chain 7's first flop tied low  not made, see below
+head of chain 7 tied low                  chain 7 failed, no 1 seen
 ``pctl_req`` left undriven                ``pctl_req`` check failed in every
                                           shift (1,100)
 ========================================  ====================================
 
-The bad input on chain 7 is made by replacing ``scan_in[7]`` on an ``SCD``
-pin, but the stitch connects ``scan_in[7]`` to its port buffer, and the
-``SCD`` pin takes the buffer's output. The edit therefore finds nothing to change, the
-script counts the case as missed, and ``make scan-negative`` fails on route-11
-until the edit ties the ``SCD`` pin behind the buffer instead.
+The head of a chain is the ``SCD`` pin of its first flop, or the input of the
+port buffer where the stitch has put one in front of it, as it has on every
+chain here. The script ties ``scan_in[7]`` low at whichever of the two takes
+it.
 
 The simulation runs on the netlist before the clock tree. With zero delays a
 buffered clock tree can let a flop take its neighbour's new value, so a run on
