@@ -1,7 +1,7 @@
 Nopal-FDE integration notes
 ===========================
 
-``nopal_fde`` is delivered as a hard block of 2190.72 by 1701.00 um in IHP
+``nopal_fde`` is delivered as a hard block of 2201.76 by 1708.56 um in IHP
 SG13G2. It is one flat level with twelve SRAMs, clocked by ``clk`` (133 MHz)
 and ``hclk`` (66.7 MHz). The canceller and detector (``u_it``) sit in a band
 along the south edge on the switched supply VDD_IT, and the rest of the block
@@ -11,8 +11,8 @@ the control of the chip's power controller through ``pctl_req`` and
 ``pctl_ack``.
 
 Figures that depend on the layout name the run they come from. The layout is
-route-11, built on the netlist of synth-6 for release 1.1, and its sign-off
-figures are those of the working run full6.
+route-12, built on the netlist of synth-6 for release 1.1, and its sign-off
+figures are those of the working run full7.
 
 
 Views
@@ -74,9 +74,10 @@ tree as clock tree paths.
 
 The model sessions time the inputs of a cell that carry one signal, such as a
 port and its complement on one AOI cell, one at a time, as sign-off does.
-Timed as switching together, the hold figure of ``s_axis_tlast`` in route-11
-came out 39 ps more pessimistic than the flat one at the slow corner, against
-the check's limit of 15 ps.
+Timed as switching together, such a pair passes through the cell faster. On
+the first read-back of this netlist's views that made the hold requirement of
+``s_axis_tlast`` more pessimistic than flat timing by more than the check's
+limit of 15 ps.
 
 The model leaves out path exceptions that are given with ``-to`` or
 ``-through``, and keeps only clocked arcs for the asynchronous ports. The chip
@@ -147,18 +148,18 @@ The setup and hold arcs of the models include the block's 5% derate but not
 its clock uncertainty, and the clock-to-output arcs carry no derate, so the
 chip applies its own derate and uncertainty on top of them.
 
-On the hand-off of route-11 the check compared 262 figures at each corner and
+On the hand-off of route-12 the check compared 262 figures at each corner and
 power state, with the same extremes in ``func`` and ``func_off``:
 
 ================  =====================  =====================  ========================
 Corner            Most optimistic (ps)   Most pessimistic (ps)  Ports
 ================  =====================  =====================  ========================
-slow_1p08V_125C   -0.8                   +2.3                   hold s_axis_tdata[9],
-                                                                early m_axis_tdata[12]
-typ_1p20V_25C     -0.3                   +1.5                   setup s_axis_tdata[20],
-                                                                late hrdata[3]
-fast_1p32V_m40C   -0.2                   +1.1                   hold hwdata[0],
-                                                                late hrdata[2]
+slow_1p08V_125C   -0.8                   +2.9                   hold m_axis_tready,
+                                                                early m_axis_tdata[4]
+typ_1p20V_25C     -0.4                   +2.4                   setup s_axis_tdata[7],
+                                                                late hrdata[19]
+fast_1p32V_m40C   -0.4                   +1.8                   early m_axis_tdata[14],
+                                                                setup hwrite
 ================  =====================  =====================  ========================
 
 In ``func`` 35 figures and in ``func_off`` 32 are under ``set_max_delay``
@@ -237,7 +238,7 @@ The gate passes its first clock edge one cycle after it is enabled, so the
 region flops see 8 clock edges with the reset asserted and 4 with it
 released before the clamps open. The clamps open 15 ``clk`` cycles after
 ``pctl_ack`` rises. The isolation run shows this on the final netlist of
-route-11, with the rail on at cycle 1,517 and the clamps open at cycle 1,532.
+route-12, with the rail on at cycle 1,517 and the clamps open at cycle 1,532.
 REGION_STATE reads 0 in the off step, 1 from the wait for ``pctl_ack`` to the
 release, 2 when on and 3 from the drain to the wait for off. POWER_UP_DONE is
 raised on entering the on step and POWER_DOWN_DONE on returning to off.
@@ -283,12 +284,12 @@ VDD_IT_south_2  VDD_IT  south  1300.16  8           TopMetal1
 VDD_IT_south_3  VDD_IT  south  1760.16  8           TopMetal1
 ==============  ======  =====  =======  ==========  =========
 
-The x figures are the strap centre lines, from the final DEF of route-11. The
-taps follow the die width, so they move with the outline. Against release 1.0
-the VSS taps at 780.16 um moved to 700.16 um and every VDD_IT tap moved west,
-while the VDD taps and the VSS taps at 1500.16 um stayed. The south VDD taps
-are wider because their straps are the only path from the south edge across
-the region to the always-on grid.
+The x figures are the strap centre lines, from the final DEF of route-12. The
+taps follow the die width, so a new outline can move them. Against release
+1.0 the VSS taps at 780.16 um moved to 700.16 um and every VDD_IT tap moved
+west, while the VDD taps and the VSS taps at 1500.16 um stayed. The south VDD
+taps are wider because their straps are the only path from the south edge
+across the region to the always-on grid.
 
 The block's grid has these layers, and both top metals cover the whole outline:
 
@@ -316,7 +317,7 @@ in these windows:
 ======================================================  =====  =========  ===============================
 Ports                                                   Edge   Layer      Window (um from the die origin)
 ======================================================  =====  =========  ===============================
-clk, rst_n, s_axis_*, pctl_req, pctl_ack, scan_*        west   Metal5     y 620.18 to 1668.32
+clk, rst_n, s_axis_*, pctl_req, pctl_ack, scan_*        west   Metal5     y 620.18 to 1675.88
 m_axis_*                                                east   Metal5     y 531.40 to 791.40
 hclk, hresetn, AHB-Lite ports, irq                      north  Metal4     x 138.94 to 338.94
 ======================================================  =====  =========  ===============================
@@ -332,19 +333,27 @@ are the block's own share. The chip's grid up to the taps adds its drop on
 top. If the chip holds the block's cells to the same 2% at 1.25 times the
 power (24 mV), the last column is what remains for the chip's grid.
 
-=======  ===========  ============  ==========  ===============  ===========  ===========  ============
-Net      Power (mW)   Current (mA)  Worst drop  Worst drop at    At 1.25 x    At 1.25 x    Left for the
-                                    (mV)        (um)             power (mV)   power (%)    chip (mV)
-=======  ===========  ============  ==========  ===============  ===========  ===========  ============
-VDD      79.1         65.9          6.60        955.9, 820.8     8.25         0.69         15.7
-VSS      96.1         80.1          5.63        148.1, 1171.8    7.04         0.59         17.0
-VDD_IT   16.9         14.1          0.99        608.9, 208.2     1.23         0.10         22.8
-=======  ===========  ============  ==========  ===============  ===========  ===========  ============
+========  ======  ======  =======  ==========  ==========  ===============  ===========  ===========  ============
+State     Net     Power   Current  Worst drop  Worst drop  Worst drop at    At 1.25 x    At 1.25 x    Left for the
+                  (mW)    (mA)     (mV)        (%)         (um)             power (mV)   power (%)    chip (mV)
+========  ======  ======  =======  ==========  ==========  ===============  ===========  ===========  ============
+func      VDD     79.3    66.1     6.62        0.55        785.9, 676.3     8.28         0.69         15.7
+func      VSS     96.2    80.2     5.58        0.46        2040.8, 1134.4   6.97         0.58         17.0
+func      VDD_IT  17.0    14.2     0.99        0.08        670.0, 231.0     1.23         0.10         22.8
+func_off  VDD     80.1    66.7     6.77        0.56        785.9, 676.3     8.46         0.71         15.5
+func_off  VSS     80.1    66.7     4.93        0.41        152.1, 1096.5    6.16         0.51         17.8
+func_off  VDD_IT  0.016   0.013    0.008       0.00        1106.9, 480.2    0.010        0.00         24.0
+========  ======  ======  =======  ==========  ==========  ===============  ===========  ===========  ============
 
-The figures are those of sign-off run full6 on route-11, at the workload's
-power of 96.1 mW (bench run ``workload``, mode ``func``, typical corner). At
-that power the drop is 0.55% on VDD, 0.47% on VSS and 0.08% on VDD_IT. VSS
-carries the current of both supplies.
+The ``func`` figures are those of sign-off run full7 on route-12, at the
+workload's power of 96.2 mW (bench run ``workload``, the two-pass case, mode
+``func``, typical corner). The ``func_off`` figures come from a partial run of
+the sign-off command on the same layout (ir-func-off, with ``-D
+power_mode=func_off -D power_workload=test=sbs``), at the 80.1 mW of the
+symbol-by-symbol bench run ``sbs`` with VDD_IT off. VSS carries the current of
+both supplies. The drop on VDD is slightly higher with VDD_IT off, because the
+always-on logic then works faster, through symbol-by-symbol blocks. No drop
+was taken in mode ``shift``, because the bench has no workload in that mode.
 
 
 Ports and budgets
@@ -413,14 +422,14 @@ shift      50.0                both clock ports in scan shift
 Every crossing between ``clk`` and ``hclk`` is synchronized inside the
 block, so the chip needs no relation between the two clocks. The timing
 models carry the insertion delay of each tree as its clock tree path. At a
-clock slew of 0 the ``func`` models of route-11 give these spans for a
+clock slew of 0 the ``func`` models of route-12 give these spans for a
 rising edge:
 
 =========  ===============  ===============  ===============
 Clock      slow (ns)        typical (ns)     fast (ns)
 =========  ===============  ===============  ===============
-``clk``    1.492 to 1.634   0.970 to 1.062   0.659 to 0.736
-``hclk``   0.480 to 0.498   0.312 to 0.326   0.220 to 0.233
+``clk``    1.638 to 1.782   1.045 to 1.138   0.709 to 0.770
+``hclk``   0.421 to 0.437   0.274 to 0.283   0.190 to 0.198
 =========  ===============  ===============  ===============
 
 
@@ -457,7 +466,7 @@ Chains                                Clock     Domain            Length
 15                                    hclk      always-on (VDD)   353
 ====================================  ========  ================  ======
 
-The lengths are those of the chain table of route-11 (``5_stitch.chains`` and
+The lengths are those of the chain table of route-12 (``5_stitch.chains`` and
 ``reports/scan_chains.txt``). The chains hold 7,809 flops, and a full load
 takes 510 shifts.
 Chains 12 to 14 shift on ``clk_it``, which is ``clk`` through the region
@@ -539,26 +548,26 @@ outline, the script prints the cause and ends with exit code 2.
 =========  =======  =======  =======  =============  ===================
 Layer      Density  Minimum  Maximum  Rules          Result
 =========  =======  =======  =======  =============  ===================
-Metal1     25.36%   35%      60%      M1.j, M1.k     below minimum
-Metal2     13.22%   35%      60%      M2.j, M2.k     below minimum
-Metal3     15.23%   35%      60%      M3.j, M3.k     below minimum
-Metal4     14.62%   35%      60%      M4.j, M4.k     below minimum
-Metal5     9.60%    35%      60%      M5.j, M5.k     below minimum
-TopMetal1  23.21%   25%      70%      TM1.c, TM1.d   below minimum
-TopMetal2  33.93%   25%      70%      TM2.c, TM2.d   within limits
+Metal1     25.27%   35%      60%      M1.j, M1.k     below minimum
+Metal2     13.15%   35%      60%      M2.j, M2.k     below minimum
+Metal3     15.05%   35%      60%      M3.j, M3.k     below minimum
+Metal4     14.48%   35%      60%      M4.j, M4.k     below minimum
+Metal5     9.65%    35%      60%      M5.j, M5.k     below minimum
+TopMetal1  23.18%   25%      70%      TM1.c, TM1.d   below minimum
+TopMetal2  33.79%   25%      70%      TM2.c, TM2.d   within limits
 =========  =======  =======  =======  =============  ===================
 
 =========  ==============  ===============  ====================  ===================
 Layer      Lowest window   Highest window   Windows below 25%     Rules
 =========  ==============  ===============  ====================  ===================
-Metal1     18.62%          30.33%           9 of 48               M1Fil.h, M1Fil.k
-Metal2     5.94%           20.01%           48 of 48              M2Fil.h, M2Fil.k
-Metal3     7.04%           23.61%           48 of 48              M3Fil.h, M3Fil.k
-Metal4     6.53%           23.31%           48 of 48              M4Fil.h, M4Fil.k
-Metal5     5.69%           16.61%           48 of 48              M5Fil.h, M5Fil.k
+Metal1     18.40%          30.44%           10 of 48              M1Fil.h, M1Fil.k
+Metal2     5.70%           20.04%           48 of 48              M2Fil.h, M2Fil.k
+Metal3     6.77%           23.62%           48 of 48              M3Fil.h, M3Fil.k
+Metal4     6.23%           23.35%           48 of 48              M4Fil.h, M4Fil.k
+Metal5     5.63%           16.86%           48 of 48              M5Fil.h, M5Fil.k
 =========  ==============  ===============  ====================  ===================
 
-The figures are those of ``make density`` on the GDS of route-11. No
+The figures are those of ``make density`` on the GDS of route-12. No
 layer and no window is above a maximum (75% for a window). The kit's own
 density deck (``run_drc.py --density_only`` on four threads) was compared
 with the script on the GDS of route-10 and agreed on the top metals. Given a
@@ -581,18 +590,18 @@ The router repairs antennas against the rules of its own view, and the
 sign-off antenna check reads that view. The kit's KLayout antenna deck counts
 a driver as protection even where only a higher metal joins it to the gate,
 so a stricter copy of the deck, which counts a diode only once it is joined,
-was run on the GDS of route-11 (20 minutes). The copy is the one that
+was run on the GDS of route-12 (21 minutes). The copy is the one that
 ``runs/route-10.rst`` introduces.
 
 =====================================  ======================================  ===========
 Antenna check                          Result                                  Run
 =====================================  ======================================  ===========
-sign-off antenna check                 0 nets break an antenna rule            full6
-kit's antenna deck, stricter copy      0 nets at a ratio of 200 or more        route-11
+sign-off antenna check                 0 nets break an antenna rule            full7
+kit's antenna deck, stricter copy      0 nets at a ratio of 200 or more        route-12
 =====================================  ======================================  ===========
 
 The copy reports only the nets above its limit, so the highest ratio on
-route-11 was not measured.
+route-12 was not measured.
 
 The block's own nets need no diodes from the chip. The abstract's pins carry
 antenna figures (``ANTENNAGATEAREA`` on the inputs, ``ANTENNAPARTIALMETALAREA``
@@ -623,7 +632,7 @@ takes about 5 minutes on one core. ``make isolation-faults`` injects a broken
 clamp, a late region reset, a changed sample and a broken scan clamp, and
 fails if any of these runs passes.
 
-On the final netlist of route-11 the run passed all eight items:
+On the final netlist of route-12 the run passed all eight items:
 
 .. code-block:: text
 
@@ -658,6 +667,8 @@ sign-off command           function, equivalence, crossings, timing, electrical 
                            reaching always-on logic, first block after power-up exact
 ``make reset-check``       no control output unknown after reset
 ``make density``           metal density of the final GDS against the kit's rules
+``make utilization``       utilization of the routed layout within 51 to 53%, and its
+                           aspect ratio
 floorplan check            supply of each cell against its domain
 ``make handoff-check``     pins and arcs of the views
 =========================  =================================================================
@@ -670,25 +681,26 @@ after the sign-off command.
 ==================================  ================================  =========
 Sign-off figure                     Value                             Run
 ==================================  ================================  =========
-Verdict                             SIGNOFF PASS, 30 checks passed    full6
-Setup slack, slow corner            +0.320 ns (func), +0.320 ns       full6
-                                    (func_off), +32.97 ns (shift)
-Hold slack, worst                   +0.060 ns (every mode, fast)      full6
-Workload power, typical corner      96.1 mW                           full6
-DRC findings                        0                                 full6
-LVS                                 clean, 205,890 instances          full6
-Die area                            3,726,415 um2                     full6
+Verdict                             SIGNOFF PASS, 30 checks passed    full7
+Setup slack, slow corner            +0.629 ns (func), +0.659 ns       full7
+                                    (func_off), +33.47 ns (shift)
+Hold slack, worst                   +0.057 ns (every mode, fast)      full7
+Workload power, typical corner      96.2 mW                           full7
+DRC findings                        0                                 full7
+LVS                                 clean, 209,830 instances          full7
+Die area                            3,761,839 um2                     full7
 ==================================  ================================  =========
 
-full6 is a whole run of the sign-off command on route-11
-(``signoff run signoff/nopal_fde.toml --out build/signoff/full6 --record``),
-made in the working tree and not as a release run. The checks frozen, levels,
-faults and record did not apply. The release run of release 1.1, ``make
-signoff`` from a clean checkout, is still to be made, and is expected to
-rebuild route-11 unchanged. The project's own checks passed on route-11:
-scan shift on the stitched netlist (18 passed), isolation and reset on the
-final netlist (8 and 9 passed), density on the GDS and the read-back of the
-views.
+full7 is a whole run of the sign-off command on route-12
+(``signoff run signoff/nopal_fde.toml --out build/signoff/full7 --record``,
+50 minutes), made in the working tree and not as a release run. The checks
+frozen, levels, faults and record did not apply. The release run of release
+1.1, ``make signoff`` from a clean checkout, is still to be made, and is
+expected to rebuild route-12 unchanged. The project's own checks passed on
+route-12: scan shift on the stitched netlist (18 passed, and the negative run
+detected its 3 bad inputs), isolation and reset on the final netlist (8 and 9
+passed), density on the GDS, the read-back of the views and the utilization
+of the routed DEF (52.68%).
 
 
 Files

@@ -354,26 +354,30 @@ the region fence (``it_region``) as VDD_IT and the rest of the core as VDD,
 and cells assigned to a domain by the ``u_it/`` prefix.
 
 ``--utilization LOW:HIGH`` and ``--aspect-ratio LOW:HIGH`` turn the figures
-into PASS or FAIL items. ``make utilization`` applies 0.45 to 0.54 and 1.28 to
-1.32 (``UTILIZATION_RANGE``, ``ASPECT_RATIO_RANGE``).
+into PASS or FAIL items. ``make utilization`` applies 0.51 to 0.53 and 1.28 to
+1.32 (``UTILIZATION_RANGE``, ``ASPECT_RATIO_RANGE``), the same utilization
+range as the floorplan check. It reads the placed DEF unless ``MEASURE_DEF``
+names another, and ``make signoff`` runs it on the routed DEF
+(``6_final.def``).
 
 ===========================  ==============  ==============
 Figure                       Placed          Routed
 ===========================  ==============  ==============
-core width                   2,340.96 um     2,340.96 um
-core height                  1,799.28 um     1,799.28 um
-aspect ratio (core)          1.301           1.301
-aspect ratio (die)           1.291           1.291
-cells                        76,151          78,774
-cell area                    1,147,958 um2   1,178,720 um2
+core width                   2,161.44 um     2,161.44 um
+core height                  1,663.20 um     1,663.20 um
+aspect ratio (core)          1.300           1.300
+aspect ratio (die)           1.289           1.289
+cells                        61,378          66,039
+cell area                    982,334 um2     1,031,681 um2
 macro area                   862,186 um2     862,186 um2
-utilization                  0.477           0.485
-utilization in the fence     0.485           0.484
-utilization outside it       0.475           0.485
+utilization                  0.513           0.527
+utilization in the fence     0.507           0.507
+utilization outside it       0.515           0.534
 ===========================  ==============  ==============
 
-The routed layout stays below the outline's 52%. A range of 0.50 to 0.54 makes
-the check fail on the placed layout, which shows that the range acts.
+The figures are those of route-12, and both layouts pass. The routed count
+leaves out 143,779 fill, decap and antenna cells. A range of 0.51 to 0.525
+makes the check fail on the routed layout, which shows that the range acts.
 
 
 Clock skew and insertion delay
@@ -394,18 +398,20 @@ against each other, from the timing engine. It fails when no buffer or
 inverter drives a clock net, because the figures would then describe the bare
 net from the port, and when a sink has no arrival.
 
-On the routed layout with extracted parasitics the figures are as follows
-(times in ns).
+On the routed layout of route-12 with extracted parasitics and the ``func``
+constraints the figures are as follows (times in ns).
 
 ======  ======  =====  ========  ========  =========  ===========  ========  ========  ===========
 Clock   Domain  Sinks  Slow min  Slow max  Slow mean  Slow spread  Fast min  Fast max  Fast spread
 ======  ======  =====  ========  ========  =========  ===========  ========  ========  ===========
-clk     VDD     6,463  1.596     1.734     1.660      0.138        0.664     0.704     0.040
-clk     VDD_IT  1,505  1.671     1.729     1.697      0.058        0.700     0.725     0.026
-hclk    VDD     353    0.540     0.556     0.547      0.016        0.226     0.232     0.006
+clk     VDD     5,937  1.794     1.917     1.867      0.123        0.767     0.816     0.049
+clk     VDD_IT  1,533  1.875     1.944     1.911      0.068        0.801     0.831     0.031
+hclk    VDD     353    0.609     0.626     0.618      0.017        0.250     0.258     0.008
 ======  ======  =====  ========  ========  =========  ===========  ========  ========  ===========
 
-The worst setup skew of ``clk`` (1.228 ns at the slow corner, uncertainty
-included) lies between ``u_seq/u_power/gate_enable`` and the region's clock
-gate, whose clock pin sits near the root of the tree by design. The script
+The sinks are 5,928 always-on and 1,528 region registers with the clock pins
+of 9 and 5 SRAMs. The worst setup skew of ``clk`` (1.430 ns at the slow
+corner, uncertainty included) lies between ``u_seq/u_power/gate_enable`` and
+the region's clock gate, whose clock pin sits near the root of the tree by
+design. The script
 fails on the placed layout, which has no tree.
