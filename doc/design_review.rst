@@ -269,7 +269,7 @@ and the test or run that covers it. Bench runs are named by their
        made the hold model 39 ps pessimistic against flat timing.
      - minor
      - The model sessions time such inputs one by one, as sign-off does.
-     - view read-back in ``make handoff`` (route-11: -0.8 to +2.3 ps)
+     - view read-back in ``make handoff`` (route-12: -0.8 to +2.9 ps)
    * - A5
      - An area change that moves the schedule by a few cycles can move a
        timed event of the bench into another step, where its run still
