@@ -83,6 +83,9 @@ route-11   2026-12-21  synth-6, flow of      routed layout   +0.207     0       
 route-12   2026-12-21  synth-6, flow of      routed layout   +0.559     0          +0.057     0.097     0        66,069    1,894,030  0
                        b34f50e, growth
                        1.06
+release-3  2026-12-21  9745ca8 (v1.1),       routed layout   +0.559     0          +0.057     0.097     0        66,069    1,894,030  0
+                       clean clone beside
+                       the locked files
 =========  ==========  ====================  ==============  =========  =========  =========  ========  =======  ========  =========  ============
 
 Records
@@ -134,5 +137,10 @@ The runs that decided something have a record of their own:
 - ``route-11.rst``: the layout of that netlist at its own outline, the growth
   factor taken from its first placement (place-11), the sixth whole sign-off
   and the timing models timed as sign-off times the flat block.
+- ``route-12.rst``: the release layout of release 1.1, with the growth
+  factor of 1.06, the seventh whole sign-off and the drop with VDD_IT off.
 - ``events-1.rst``: the timed events of the bench on release 1.0 and release
   1.1, each in the same schedule step and cycle.
+- ``release-3.rst``: ``make signoff`` from a clean checkout of release 1.1,
+  with the release sign-off and every own check passing on route-12 rebuilt
+  unchanged.
