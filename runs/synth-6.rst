@@ -10,8 +10,9 @@ pilot feed, and ``nopal_cmul``, which now forms each complex product from three
 real products. Every unit port keeps its cycle behaviour, the bench gives the
 same output and the same figures (2,037 cycles a block, a loop turn of 1,081),
 and the timed events of the bench land in the same schedule steps as on
-release 1.0 (``make -C tests/events``, 112 events in 6 logs). The RTL is
-frozen again at d87275e.
+release 1.0 (``make -C tests/events``, 112 events in 6 logs, run record
+events-1). The RTL is frozen again at 8c831c0, which changes a comment only
+and gives this netlist byte for byte.
 
 The netlist has 56,327 standard cells and 12 SRAMs (56,339 instances), 7,809
 of the cells registers. It was proved equal to the RTL in 15 s
@@ -127,9 +128,11 @@ Slack with wires, tree and ports   +0.11        +0.12
 
 The first two rows are taken with ideal clocks and wires by fan-out, before
 any repair, and move by about 0.2 ns between netlists whose logic on the path
-did not change. Placement of this netlist (route-11) gives +0.630 ns at the
-slow corner with scan flops, OCV and uncertainty, against +0.540 ns for
-synth-5's placement.
+did not change. Placement of this netlist gives +0.630 ns (route-11) and
++0.389 ns (route-12, the release layout) at the slow corner with scan flops,
+OCV and uncertainty, against +0.481 ns for synth-5's release layout route-10,
+so placed timing stays inside the 5% of the period (-0.375 ns) that it may
+miss by.
 
 Not done
 --------
