@@ -37,6 +37,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# spare groups
+# each domain gets the groups that its share of the grown cell area buys, and the outline counts them
+set group_area 0.0
+foreach row $spare_rows {
+  foreach {kind master_name} $row {
+    set master [$db findMaster $master_name]
+    set group_area [expr {$group_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set groups_region [expr {int(ceil($spare_share * ($region_cell_area + $region_scan_growth) * $growth_factor / $group_area))}]
+set groups_always_on [expr {int(ceil($spare_share * ($cell_area - $region_cell_area + $scan_growth - $region_scan_growth) \
+  * $growth_factor / $group_area))}]
+set clamp_master [$db findMaster sg13g2_and2_1]
+set tie_master [$db findMaster sg13g2_tielo]
+set spare_clamp_area [expr {($spare_clamps * [$clamp_master getWidth] * [$clamp_master getHeight] \
+  + [$tie_master getWidth] * [$tie_master getHeight]) / double($dbu * $dbu)}]
+set region_spare_area [expr {$groups_region * $group_area}]
+set spare_area [expr {($groups_always_on + $groups_region) * $group_area + $spare_clamp_area}]
+odb::dbIntProperty_create $block spare_groups_always_on $groups_always_on
+odb::dbIntProperty_create $block spare_groups_region $groups_region
+
 # outline
 foreach library [$db getLibs] {
   if {[$library findSite $site] ne "NULL"} {
@@ -45,7 +66,7 @@ foreach library [$db getLibs] {
 }
 set site_width [expr {[$site_master getWidth] / double($dbu)}]
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
-set core_area [expr {(($cell_area + $scan_growth) * $growth_factor + $macro_area) / $utilization}]
+set core_area [expr {(($cell_area + $scan_growth) * $growth_factor + $spare_area + $macro_area) / $utilization}]
 set core_width [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
 set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
 set margin_x [expr {$site_width * ceil($core_margin / $site_width)}]
@@ -72,7 +93,8 @@ set x0 [expr {[$core xMin] / double($dbu)}]
 set y0 [expr {[$core yMin] / double($dbu)}]
 set x1 [expr {[$core xMax] / double($dbu)}]
 set y1 [expr {[$core yMax] / double($dbu)}]
-set region_height [expr {(($region_cell_area + $region_scan_growth) * $growth_factor + $region_macro_area) / ($utilization * $core_width)}]
+set region_height [expr {(($region_cell_area + $region_scan_growth) * $growth_factor + $region_spare_area \
+  + $region_macro_area) / ($utilization * $core_width)}]
 set region_height [expr {$row_height * ceil($region_height / $row_height)}]
 set boundary [expr {$y0 + $region_height}]
 set region [odb::dbRegion_create $block $region_name]
@@ -217,6 +239,9 @@ puts $report [format "region cell area um2          %12.0f" $region_cell_area]
 puts $report [format "region scan growth um2        %12.0f" $region_scan_growth]
 puts $report [format "region macro area um2         %12.0f" $region_macro_area]
 puts $report [format "growth factor                 %12.2f" $growth_factor]
+puts $report [format "spare groups always-on        %12d" $groups_always_on]
+puts $report [format "spare groups region           %12d" $groups_region]
+puts $report [format "spare area um2                %12.0f" $spare_area]
 puts $report [format "core width um                 %12.2f" $core_width]
 puts $report [format "core height um                %12.2f" $core_height]
 puts $report [format "core area um2                 %12.0f" [expr {$core_width * $core_height}]]

@@ -35,7 +35,8 @@ add_pst_state func_off -pst nopal_states -state {ON OFF GND}
 # the strategy is built in: 134 sg13g2_and2_1 clamps of the RTL in u_iso (u_clamp_sm, u_clamp_if,
 # u_clamp_llr and u_clamp_busy) and 3 on the region's scan outputs (u_iso/u_clamp_scan, added when
 # the chains are stitched), all on the always-on side, enabled low by iso_en_n from u_seq, so
-# implementation tools must map the strategy to those cells and insert none
+# implementation tools must map the strategy to those cells and insert none. Four spare cells of the
+# same kind (u_iso/spare_clamp_*) stand tied off in the clamp band for a clamp added in metal.
 set_isolation iso_it_outputs -domain PD_IT -applies_to outputs \
   -clamp_value 0 -isolation_signal iso_en_n -isolation_sense low \
   -isolation_supply SS_TOP -location parent

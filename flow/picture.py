@@ -17,6 +17,7 @@ UNITS = [
     ("u_out", "output stage", 0xE15759),
     ("u_seq", "sequencer", 0x9C755F),
     ("u_regs", "registers", 0xB07AA1),
+    ("spare", "cells", 0xFF00FF),
 ]
 OTHER_COLOR = 0x5A5A5A
 DIE_COLOR = 0x808080
@@ -88,6 +89,8 @@ def hierarchy(name):
 
 def unit_of(name):
     parts = hierarchy(name)
+    if parts[-1].startswith("spare_"):
+        return "spare"
     if len(parts) < 2:
         return None
     if parts[0] == "u_it" and parts[1] in ("u_det", "u_ic"):

@@ -39,6 +39,9 @@ global_placement -timing_driven -density $place_density
 global_connect
 puts "region members after global placement: [join_region]"
 
+# spare groups stand in the placed design from here on, so the tree, the chains and the outline hold them
+source [file dirname [info script]]/spares.tcl
+
 # electrical repair
 estimate_parasitics -placement
 repair_design

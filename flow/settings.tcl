@@ -56,6 +56,23 @@ set domain_gap_rows 2
 # side by side, macros without pins on the facing edges keep 3.2 um and stay under a row apart
 set macro_well_gap 3.36
 
+# spare cells
+# groups take a share of each domain's cell area, and every row should have one within the reach
+set spare_share 0.013
+set spare_reach 200.0
+set spare_rows {
+  {inv_a sg13g2_inv_2 inv_b sg13g2_inv_2 nand sg13g2_nand2_1 nor sg13g2_nor2_1 aoi sg13g2_a21oi_1
+   oai sg13g2_o21ai_1 xor sg13g2_xor2_1 buf sg13g2_buf_2 tie_a sg13g2_tielo tie_b sg13g2_tielo}
+  {flop sg13g2_sdfrbpq_1 mux sg13g2_mux2_1 diode_a sg13g2_antennanp diode_b sg13g2_antennanp tie_c sg13g2_tielo}
+}
+# each tie drives at most eight inputs, the Liberty fanout limit
+set spare_ties {
+  tie_a {inv_a/A inv_b/A nand/A nand/B nor/A nor/B xor/A xor/B}
+  tie_b {aoi/A1 aoi/A2 aoi/B1 oai/A1 oai/A2 oai/B1 buf/A}
+  tie_c {mux/A0 mux/A1 mux/S flop/D}
+}
+set spare_clamps 4
+
 # power grid
 set rail_width 0.44
 set strap_width 8.0

@@ -376,15 +376,20 @@ proc scan_source {net passed} {
 
 set report [open $reports/scan_chains.txt w]
 set table [open $results/5_stitch.chains w]
-puts $report [format "%-5s %-9s %6s  %s" chain clock length "last flop"]
+puts $report [format "%-5s %-9s %6s %6s  %s" chain clock length spares "last flop"]
+set spare_total 0
 for {set number 0} {$number < $chain_count} {incr number} {
   set cells {}
   set last [scan_source [[$block findBTerm "scan_out\[$number\]"] getNet] cells]
   set source $last
   set length 0
+  set spares 0
   set clocks [dict create]
   while {![string match scan_in* $source]} {
     incr length
+    if {[regexp {(^|/)spare_\d+_flop$} [plain_name $source]]} {
+      incr spares
+    }
     dict set clocks [clock_root $source] 1
     set source [scan_source [[$source findITerm SCD] getNet] cells]
   }
@@ -404,9 +409,11 @@ for {set number 0} {$number < $chain_count} {incr number} {
     error "chain $number ends on a synchronizer first stage"
   }
   set clock [lindex [dict keys $clocks] 0]
-  puts $report [format "%-5d %-9s %6d  %s" $number $clock $length [plain_name $last]]
+  puts $report [format "%-5d %-9s %6d %6d  %s" $number $clock $length $spares [plain_name $last]]
   puts $table "$number $clock $length"
+  incr spare_total $spares
 }
+puts $report "spare flops in the chains: $spare_total"
 close $report
 close $table
 
