@@ -54,7 +54,7 @@ $(PNR_DIR)/3_grid.odb: $(PNR_DIR)/grid.sum $(PNR_DIR)/2_scan.odb
 	$(call pnr_stage,3_grid,grid)
 
 $(PNR_DIR)/place.sum: $(PNR_DIR)/grid.sum $(PNR_SDC) FORCE
-	$(call pnr_sums,$(PNR_DIR)/grid.sum $(PNR_SDC) $(PNR_SDC_SOURCES) flow/settings.tcl flow/place.tcl)
+	$(call pnr_sums,$(PNR_DIR)/grid.sum $(PNR_SDC) $(PNR_SDC_SOURCES) flow/settings.tcl flow/place.tcl flow/spares.tcl)
 
 $(PNR_DIR)/4_place.def: $(PNR_DIR)/place.sum $(PNR_DIR)/3_grid.odb
 	$(call pnr_stage,4_place,place)
