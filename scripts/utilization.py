@@ -108,11 +108,19 @@ def main():
     cell_area = {"VDD": 0.0, "VDD_IT": 0.0}
     macro_area = {"VDD": 0.0, "VDD_IT": 0.0}
     counts = {"cells": 0, "macros": 0, "skipped": 0, "unplaced": 0}
+    spare_count = {"VDD": 0, "VDD_IT": 0}
+    spare_area = {"VDD": 0.0, "VDD_IT": 0.0}
     missing = set()
     for name, master, is_placed in components:
         if master not in sizes:
             missing.add(master)
             continue
+        # spare groups are counted apart and stay in the utilization, their diodes left out as all diodes
+        if name.split("/")[-1].startswith("spare_"):
+            domain = "VDD_IT" if name.startswith(options.region_prefix) else "VDD"
+            spare_count[domain] += 1
+            if classes.get(master, "") not in SKIPPED_CLASSES:
+                spare_area[domain] += sizes[master][0] * sizes[master][1]
         if classes.get(master, "") in SKIPPED_CLASSES or "fill" in master:
             counts["skipped"] += 1
             continue
@@ -148,6 +156,11 @@ def main():
             continue
         share = (cell_area[domain] + macro_area[domain]) / area
         print(f"{domain:8} {area:12.0f} {cell_area[domain]:12.0f} {macro_area[domain]:12.0f} {share:11.3f}")
+    for domain in ("VDD", "VDD_IT"):
+        function_area = cell_area[domain] - spare_area[domain]
+        if function_area > 0:
+            print(f"spares {domain:6} {spare_count[domain]:5d} cells {spare_area[domain]:9.0f} um2, "
+                  f"{100 * spare_area[domain] / function_area:.2f}% of the function's {function_area:.0f} um2")
     print(f"utilization {utilization:.4f}")
     print(f"aspect_ratio {aspect_ratio:.4f}")
     print(f"die_aspect_ratio {die_ratio:.4f}")

@@ -70,6 +70,7 @@ module scan_tb;
   int shifts;
   int longest;
   int flops;
+  int spare_flops;
   int stitched;
 
   // chain table from the stitch stage: number, clock, length
@@ -150,6 +151,9 @@ module scan_tb;
     if (!$value$plusargs("flops=%d", flops)) begin
       $fatal(1, "no +flops=N given");
     end
+    if (!$value$plusargs("spare_flops=%d", spare_flops)) begin
+      spare_flops = 0;
+    end
     longest = 0;
     stitched = 0;
     foreach (lengths[chain]) begin
@@ -189,7 +193,8 @@ module scan_tb;
       end
     end
     if (stitched == flops) begin
-      $display("PASS chains hold all %0d scan flops", flops);
+      $display("PASS chains hold all %0d scan flops, %0d of the function and %0d spare", flops,
+               flops - spare_flops, spare_flops);
       passed++;
     end else begin
       $display("FAIL chains hold %0d of %0d scan flops", stitched, flops);
