@@ -60,7 +60,7 @@ SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
 SIGNOFF_RUN_ARGS ?= --release
 SIGNOFF_ACCEPT ?= PASS
 
-.PHONY: release-layout signoff-run
+.PHONY: release-layout release-checks signoff-run
 
 release-layout:
 	$(MAKE) $(RELEASE_LAYOUT)
@@ -80,14 +80,25 @@ signoff:
 	  || { echo "signoff: no rule for isolation or reset-check; tools/checks.mk must be included"; exit 1; }
 	$(MAKE) release-layout
 	$(MAKE) handoff-views
-	@failed=""; for target in $(RELEASE_CHECKS); do \
-	  $(MAKE) $$target ISOLATION_NETLIST=$(RELEASE_NETLIST) RESET_NETLIST=$(RELEASE_NETLIST) \
-	    MEASURE_DEF=$(RELEASE_DEF) || failed="$$failed $$target"; \
+	$(MAKE) release-checks
+
+# density that ends without PASS has layers under a minimum, which the chip's fill must raise,
+# so it is printed on a line of its own and kept off the passed list
+release-checks:
+	@failed=""; passed=""; open=""; for target in $(RELEASE_CHECKS); do \
+	  if $(MAKE) $$target ISOLATION_NETLIST=$(RELEASE_NETLIST) RESET_NETLIST=$(RELEASE_NETLIST) \
+	    MEASURE_DEF=$(RELEASE_DEF); then \
+	    if [ $$target = density ] && ! tail -n 1 $(DENSITY_REPORT) | grep -q '^PASS '; then \
+	      open=$$(tail -n 1 $(DENSITY_REPORT)); \
+	    else passed="$$passed $$target"; fi; \
+	  else failed="$$failed $$target"; fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff passed: $(RELEASE_CHECKS)"
+	if [ -n "$$open" ]; then echo "$$open"; fi; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff passed:$$passed"
 
 # metal density of the final GDS, which the sign-off DRC leaves out
-# exit code 1 only for a layer above a maximum, 2 when the GDS cannot be measured
+# exit code 1 only for a layer above a maximum, 2 when the GDS cannot be measured, and 0 with
+# every layer under a minimum listed as open
 DENSITY_GDS ?= $(PNR_DIR)/6_final.gds
 DENSITY_REPORT ?= $(PNR_DIR)/reports/density.txt
 DENSITY_PYTHON ?= $(or $(PYTHON_EXE),python3)

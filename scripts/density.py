@@ -16,8 +16,9 @@ WINDOWED = METALS[:5]
 SLIT_DATATYPE = 24
 
 EPILOG = """exit codes:
-  0  every layer measured, none above a maximum; layers below a minimum are
-     listed, since the chip's fill raises them (see --strict)
+  0  every layer measured, none above a maximum; each layer below a minimum
+     is listed as open, since the chip's fill must raise it (see --strict),
+     and the last line then does not begin with PASS
   1  a layer or window above a maximum, or with --strict below a minimum
   2  the check could not run: GDS, top cell, outline, metal layer, kit map or
      rule missing or unreadable
@@ -221,8 +222,8 @@ def measure(arguments):
         results[metal] = (density, windows, indexes[1] is not None, indexes[2] is not None)
 
     # whole outline
-    below = []
-    above = []
+    below = {metal: [] for metal in METALS}
+    above = {metal: [] for metal in METALS}
     header = ("layer", "GDS", "fill", "slits", "area (um2)", "density", "minimum", "maximum", "rules", "result")
     rows = [header]
     for metal in METALS:
@@ -232,10 +233,10 @@ def measure(arguments):
         result = "ok"
         if density < low:
             result = "below minimum"
-            below.append(low_rule)
-        elif density > high:
+            below[metal].append(f"{percent(density)} under the minimum {percent(low)} ({low_rule})")
+        if density > high:
             result = "above maximum"
-            above.append(high_rule)
+            above[metal].append(f"{percent(density)} above the maximum {percent(high)} ({high_rule})")
         rows.append((metal, f"{drawing[0]}/{drawing[1]}", "yes" if has_fill else "none", "yes" if has_slits else "none",
                      f"{density * die.area() * layout.dbu ** 2:.0f}", percent(density), percent(low), percent(high),
                      f"{low_rule}, {high_rule}", result))
@@ -263,21 +264,40 @@ def measure(arguments):
             result = "ok"
             if under:
                 result = "below minimum"
-                below.append(f"M{index}Fil.h")
+                below[metal].append(f"{under} of {count} windows under {percent(low)} (M{index}Fil.h)")
             if over:
                 result = "above maximum"
-                above.append(f"M{index}Fil.k")
+                above[metal].append(f"{over} of {count} windows above {percent(high)} (M{index}Fil.k)")
             rows.append((metal, percent(lowest[0]), f"{lowest[1] * layout.dbu:.2f}, {lowest[2] * layout.dbu:.2f}",
                          percent(highest[0]), f"{highest[1] * layout.dbu:.2f}, {highest[2] * layout.dbu:.2f}",
                          str(under), str(over), f"M{index}Fil.h, M{index}Fil.k", result))
         print_table(rows)
     print()
 
-    print(f"below a minimum: {', '.join(below) or 'none'}")
-    print(f"above a maximum: {', '.join(above) or 'none'}")
-    if above or (arguments.strict and below):
-        return 1
-    return 0
+    high_layers = [metal for metal in METALS if above[metal]]
+    low_layers = [metal for metal in METALS if below[metal]]
+    for metal in high_layers:
+        print(f"FAIL {metal} {', '.join(above[metal])}")
+    for metal in low_layers:
+        if arguments.strict:
+            print(f"FAIL {metal} {', '.join(below[metal])}")
+        else:
+            print(f"open: {metal} {', '.join(below[metal])}, left to the chip's fill")
+
+    # last line, which make signoff reads
+    if high_layers:
+        return 1, f"FAIL density: {layers(high_layers)} above a maximum: {', '.join(high_layers)}"
+    if low_layers and arguments.strict:
+        return 1, f"FAIL density (strict): {layers(low_layers)} under a minimum: {', '.join(low_layers)}"
+    if low_layers:
+        return 0, (f"density: every layer measured, none above its maximum, {layers(low_layers)} under "
+                   f"{'its' if len(low_layers) == 1 else 'their'} minimum, open for the chip's fill: "
+                   f"{', '.join(low_layers)}")
+    return 0, "PASS density: every layer measured, each within its minimum and maximum"
+
+
+def layers(names):
+    return f"{len(names)} layer{'' if len(names) == 1 else 's'}"
 
 
 def print_table(rows):
@@ -298,11 +318,11 @@ def main():
     arguments = parser.parse_args()
     # a failure inside the layout reader or the tiling processor counts as not measured
     try:
-        status = measure(arguments)
+        status, summary = measure(arguments)
     except (Unmeasurable, RuntimeError, OSError) as error:
         print(f"FAIL density not measured: {error}")
         return 2
-    print(f"{'FAIL' if status else 'PASS'} density{' (strict)' if arguments.strict else ''}")
+    print(summary)
     return status
 
 
