@@ -533,8 +533,8 @@ run takes about a minute on four threads.
 ==========  ================================================================
 Exit code   Meaning
 ==========  ================================================================
-0           every layer measured and none above a maximum, layers below a
-            minimum listed
+0           every layer measured and none above a maximum, each layer below
+            a minimum listed as open
 1           a layer or a window above a maximum, or with ``--strict`` below a
             minimum
 2           not measured: GDS, top cell, outline, metal layer or kit file
@@ -542,8 +542,20 @@ Exit code   Meaning
 ==========  ================================================================
 
 A layer below a minimum does not fail ``make density``, because the chip's
-fill raises it. Given a wrong top cell name, or a GDS that holds only the
-outline, the script prints the cause and ends with exit code 2.
+fill must raise it. Each such layer gets a line of its own that begins with
+``open:``, and the last line then names them instead of reporting a pass.
+``make signoff`` prints that line apart and leaves density off its list of
+passed checks. The last line is ``PASS density`` only when every layer is
+within its minimum and maximum. Given a wrong top cell name, or a GDS that
+holds only the outline, the script prints the cause and ends with exit code 2.
+With the maximum of Metal1 set to 20% and that of TopMetal2 to 30% in a
+copy of the script, it ended with exit code 1 on the GDS of route-12:
+
+.. code-block:: text
+
+   FAIL Metal1 25.27% above the maximum 20.00% (M1.k)
+   FAIL TopMetal2 33.79% above the maximum 30.00% (TM2.d)
+   FAIL density: 2 layers above a maximum: Metal1, TopMetal2
 
 =========  =======  =======  =======  =============  ===================
 Layer      Density  Minimum  Maximum  Rules          Result
@@ -568,12 +580,21 @@ Metal5     5.63%           16.86%           48 of 48              M5Fil.h, M5Fil
 =========  ==============  ===============  ====================  ===================
 
 The figures are those of ``make density`` on the GDS of route-12. No
-layer and no window is above a maximum (75% for a window). The kit's own
-density deck (``run_drc.py --density_only`` on four threads) was compared
-with the script on the GDS of route-10 and agreed on the top metals. Given a
-copy of that GDS that held only TopMetal1, TopMetal2 and the outline, it found
-the same areas as the script (910,215 and 1,331,239 um2) over the same outline
-and flagged TM1.c alone. On the whole GDS the deck had not finished after
+layer and no window is above a maximum (75% for a window), and six layers
+are left open:
+
+.. code-block:: text
+
+   open: Metal1 25.27% under the minimum 35.00% (M1.j), 10 of 48 windows under 25.00% (M1Fil.h), left to the chip's fill
+   ...
+   open: TopMetal1 23.18% under the minimum 25.00% (TM1.c), left to the chip's fill
+   density: every layer measured, none above its maximum, 6 layers under their minimum, open for the chip's fill: Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
+
+The kit's own density deck (``run_drc.py --density_only`` on four threads)
+was compared with the script on the GDS of route-10 and agreed on the top
+metals. Given a copy of that GDS that held only TopMetal1, TopMetal2 and the
+outline, it found the same areas as the script (910,215 and 1,331,239 um2)
+over the same outline and flagged TM1.c alone. On the whole GDS the deck had not finished after
 12 minutes, in the windowed rules of Metal2, and was stopped, so Metal1 to
 Metal5 were not compared. The script measures the metals only,
 and the kit's Activ and GatPoly density rules were not measured.
@@ -699,8 +720,9 @@ frozen, levels, faults and record did not apply. The release run of release
 expected to rebuild route-12 unchanged. The project's own checks passed on
 route-12: scan shift on the stitched netlist (18 passed, and the negative run
 detected its 3 bad inputs), isolation and reset on the final netlist (8 and 9
-passed), density on the GDS, the read-back of the views and the utilization
-of the routed DEF (52.68%).
+passed), the read-back of the views and the utilization of the routed DEF
+(52.68%). Density on the GDS found no layer above its maximum and six layers
+under their minimum, open for the chip's fill.
 
 
 Files

@@ -4,8 +4,11 @@ Power, reset and layout checks
 Besides the testbench and sign-off, the project runs checks of its own: the
 isolation run on a netlist, the four-state reset check, three measurements of
 the layout (utilization with aspect ratio, clock skew with insertion delay,
-and metal density) and the read-back of the hand-off views. Each prints one line per item, starting with PASS or FAIL,
-and exits non-zero when an item fails or the check cannot run.
+and metal density) and the read-back of the hand-off views. Each prints one
+line per item, starting with PASS or FAIL, and exits non-zero when an item
+fails or the check cannot run. The density check also prints a line starting
+with ``open:`` for each layer under its minimum, which the chip's fill must
+raise, and then ends without PASS.
 
 ==============================  ==========================================  =================
 Target                          Check                                       Run time

@@ -52,8 +52,9 @@ Check                        Result on the final netlist and GDS
 ===========================  ====================================================
 ``handoff-check``            manifest of 16 views, flat timing in 7 runs, GDS,
                              ``func`` and ``func_off`` views passed
-``density``                  passed, Metal1 to Metal5 and TopMetal1 under the
-                             kit's minimum
+``density``                  every layer measured, none above its maximum, six
+                             layers (Metal1 to Metal5 and TopMetal1) under
+                             their minimum, open for the chip's fill
 ``scan-sim``                 18 passed, 0 failed (16 chains of 353 to 508 flops,
                              7,941 flops)
 ``isolation``                8 passed, 0 failed (590 cycles with the rail off,

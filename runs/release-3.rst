@@ -6,12 +6,17 @@ release-3 is ``make signoff`` in a fresh clone of commit 9745ca8, tagged
 (``/var/cache/nopal-fde/release3-build``). The target synthesized the frozen
 RTL, built the layout to GDS, wrote the hand-off views, ran ``signoff run
 signoff/nopal_fde.toml --release`` and then the own checks on the final
-netlist and DEF. It took 33 minutes and passed every step:
+netlist and DEF. It took 33 minutes and ended with these lines:
 
 .. code-block:: text
 
    verdict PASS, exit code 0, accepted PASS
    signoff passed: signoff-run handoff-check density utilization scan-sim isolation reset-check
+
+Density in that line did not pass on every rule. It measured every layer and
+found none above its maximum, and six layers (Metal1 to Metal5 and TopMetal1)
+under their minimum, open for the chip's fill. ``make signoff`` at a later
+commit keeps density off the passed line and prints it on a line of its own.
 
 The rebuilt layout is route-12, unchanged. The DEF's components, nets,
 special nets and pins equal those of ``build/pnr``, the GDS equals the one of
@@ -58,8 +63,9 @@ Check                        Result on the final netlist, DEF and GDS
 ``handoff-check``            manifest of 16 views, flat timing in 7 runs, GDS,
                              ``func`` and ``func_off`` views passed, every model
                              within -0.8 and +2.9 ps of flat timing
-``density``                  passed, Metal1 to Metal5 and TopMetal1 under the
-                             kit's minimum
+``density``                  every layer measured, none above its maximum, six
+                             layers (Metal1 to Metal5 and TopMetal1) under
+                             their minimum, open for the chip's fill
 ``utilization``              52.68% of the core, within 51 to 53%, aspect
                              ratio 1.2996
 ``scan-sim``                 18 passed, 0 failed

@@ -124,8 +124,9 @@ On the final netlist and GDS of route-12 the view read-back passed (every
 model within -0.8 and +2.9 ps of flat timing), the scan shift passed 18 of
 18, the isolation run 8 of 8 (954 and 1,066 of 1,528 region flops unknown
 when the clamps open, 6,281 always-on flop outputs), the four-state reset
-check 9 of 9 on the RTL and on the netlist, and the density check passed with
-Metal1 to Metal5 and TopMetal1 under the kit's minimum. The scan negative run
+check 9 of 9 on the RTL and on the netlist. The density check found no layer
+above its maximum, and Metal1 to Metal5 and TopMetal1 under the kit's minimum,
+open for the chip's fill. The scan negative run
 detected all three bad inputs, once its chain cut was made to reach a buffered
 scan input.
 

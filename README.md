@@ -48,7 +48,7 @@ run is named in the release table. The runs are recorded in
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 | route-12 |
 | supply taps | 2 VDD and 2 VSS north and south, 4 VDD_IT south | as specified | route-12 |
 | sign-off in func, func_off and shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks | full7 |
-| own checks on the final netlist and GDS | pass | views 7 flat runs, scan 18, isolation 8, reset 9, density passed | route-12 |
+| own checks on the final netlist and GDS | pass | views 7 flat runs, scan 18, isolation 8, reset 9 passed, density open (no layer above its maximum, six under their minimum) | route-12 |
 
 The IR limit is the specification's 2% at 1.25 times the workload's power,
 which is 1.6% at the workload's power, since the drop is proportional to the
