@@ -1,8 +1,8 @@
 release-1 and release-2: make signoff from a clean checkout
 ===========================================================
 
-Both runs are ``make signoff`` in a fresh clone of commit a69cb95, tagged
-``v1.0``, with an empty build folder. The target synthesizes the frozen RTL,
+Both runs are ``make signoff`` in a fresh clone checked out at commit
+a69cb95, release 1.0, with an empty build folder. The target synthesizes the frozen RTL,
 builds the layout to GDS, writes the hand-off views, runs ``signoff run
 signoff/nopal_fde.toml --release`` and then the own checks on the final
 netlist. release-1 ran in a clone outside the project's workspace, where the

@@ -1,8 +1,8 @@
 release-3: make signoff of release 1.1 from a clean checkout
 ============================================================
 
-release-3 is ``make signoff`` in a fresh clone of commit 9745ca8, tagged
-``v1.1``, beside the locked files, with an empty build folder
+release-3 is ``make signoff`` in a fresh clone checked out at commit
+9745ca8, release 1.1, beside the locked files, with an empty build folder
 (``/var/cache/nopal-fde/release3-build``). The target synthesized the frozen
 RTL, built the layout to GDS, wrote the hand-off views, ran ``signoff run
 signoff/nopal_fde.toml --release`` and then the own checks on the final

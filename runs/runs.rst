@@ -67,10 +67,10 @@ route-9    2026-12-21  synth-5, flow of      routed layout   +0.551     0       
 route-10   2026-12-21  synth-5, flow of      routed layout   +0.461     0          +0.070     0.096     0        72,443    1,958,926  0
                        11a32cd, every mode
                        timed
-release-1  2026-12-21  a69cb95 (v1.0),       routed layout   +0.461     0          +0.070     0.096     0        72,443    1,958,926  0
+release-1  2026-12-21  a69cb95, release 1.0  routed layout   +0.461     0          +0.070     0.096     0        72,443    1,958,926  0
                        clean clone,
                        route-10 rebuilt
-release-2  2026-12-21  a69cb95 (v1.0),       routed layout   +0.461     0          +0.070     0.096     0        72,443    1,958,926  0
+release-2  2026-12-21  a69cb95, release 1.0  routed layout   +0.461     0          +0.070     0.096     0        72,443    1,958,926  0
                        clean clone beside
                        the locked files
 synth-6    2026-12-21  netlist of 17:24      synthesis       -1.231     -498.7     not run    not run   not run  56,339    1,697,945  not run
@@ -83,7 +83,7 @@ route-11   2026-12-21  synth-6, flow of      routed layout   +0.207     0       
 route-12   2026-12-21  synth-6, flow of      routed layout   +0.559     0          +0.057     0.097     0        66,069    1,894,030  0
                        b34f50e, growth
                        1.06
-release-3  2026-12-21  9745ca8 (v1.1),       routed layout   +0.559     0          +0.057     0.097     0        66,069    1,894,030  0
+release-3  2026-12-21  9745ca8, release 1.1  routed layout   +0.559     0          +0.057     0.097     0        66,069    1,894,030  0
                        clean clone beside
                        the locked files
 =========  ==========  ====================  ==============  =========  =========  =========  ========  =======  ========  =========  ============

@@ -137,13 +137,13 @@ their versions and the step each one runs are listed in
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
-| 1.0 | `a69cb95` (tag `v1.0`) | release-2 | SIGNOFF PASS, 31 checks, own checks passed |
-| 1.1 | `9745ca8` (tag `v1.1`) | release-3 | SIGNOFF PASS, 31 checks, own checks passed |
+| 1.0 | `a69cb95` | release-2 | SIGNOFF PASS, 31 checks, own checks passed |
+| 1.1 | `9745ca8` | release-3 | SIGNOFF PASS, 31 checks, own checks passed |
 
-Each release is built by `make signoff` from a clean checkout of its commit
-([runs/release-1.rst](runs/release-1.rst),
-[runs/release-3.rst](runs/release-3.rst)). Release 1.0's RTL, flow and views
-stay buildable from its tag.
+Each release is built by `git checkout COMMIT && make signoff` in a clean
+clone ([runs/release-1.rst](runs/release-1.rst),
+[runs/release-3.rst](runs/release-3.rst)), so the RTL, flow and views of
+release 1.0 stay buildable from commit `a69cb95`.
 
 ### Release 1.1
 
@@ -185,7 +185,7 @@ These stay listed in the release:
 
 ### Release 1.0
 
-Release 1.0 is commit `a69cb95`, tagged `v1.0`. From a clean checkout of it,
+Release 1.0 is commit `a69cb95`. From a clean checkout of it,
 `make signoff` synthesizes the frozen RTL, builds the layout to GDS, writes
 the hand-off views, runs `signoff run signoff/nopal_fde.toml --release`, and
 then the view read-back, metal density, scan shift, isolation and four-state
