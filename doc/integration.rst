@@ -675,7 +675,8 @@ The block is judged by the sign-off command in the three modes at the slow
 and fast corners, with extracted parasitics and 5% OCV. ``make signoff``
 rebuilds the layout, runs the command whole and then the project's own
 checks. It passes only on the verdict SIGNOFF PASS and a pass of every own
-check. The README gives the state of the last whole run, and the block
+check, apart from the layers under a density minimum, which it lists as open
+for the chip's fill. The README gives the state of the last whole run, and the block
 is not signed off until that run passes.
 
 =========================  =================================================================
