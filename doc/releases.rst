@@ -1,0 +1,117 @@
+Releases
+========
+
+A release of ``nopal_fde`` is a commit from which ``make signoff`` in a
+clean clone with an empty build folder rebuilds the recorded layout, ends
+the release sign-off (``signoff run signoff/nopal_fde.toml --release``)
+with SIGNOFF PASS and passes the project's own checks on the final netlist
+and GDS. A release is built again by ``git checkout COMMIT && make signoff``.
+
+=======  =========  ======================  ========  ===========================================
+Release  Commit     Run                     Layout    Verdict
+=======  =========  ======================  ========  ===========================================
+1.0      a69cb95    release-1, release-2    route-10  SIGNOFF PASS, 31 checks, own checks passed
+1.1      9745ca8    release-3               route-12  SIGNOFF PASS, 31 checks, own checks passed
+=======  =========  ======================  ========  ===========================================
+
+Both commits print density on the line ``signoff passed:`` of
+``make signoff``, although Metal1 to Metal5 and TopMetal1 are under the
+kit's minimum on both layouts. Their density step found no layer above its
+maximum and left those six layers open for the chip's fill. Later commits
+print density on a line of its own (``doc/integration.rst``).
+
+
+Release 1.1
+-----------
+
+Release 1.1 changes the RTL of the engine, the estimator, the equalizer and
+the complex multiplier for area, at unchanged function, and signs the block
+off again at the outline of the smaller netlist. The complex products of the
+engine, the equalizer and the canceller take three real products where they
+took four. Nine of the engine's eleven position trackers and most of its
+twiddle tables are gone, the equalizer holds only the halves of the
+interference word that it still needs, and the estimator's reciprocal is
+narrower. The locked testbench gives the same output and figures, and its
+timed events land in the same steps and cycles as on release 1.0
+(``runs/events-1.rst``). The cell count fell from 62,557 to 56,327 and the
+die from 3,932,244 to 3,761,839 um2 (``runs/synth-6.rst``,
+``runs/route-12.rst``).
+
+The RTL is frozen at commit 8c831c0, which differs from the synthesized RTL
+of d87275e in a comment only and gives the netlist of synth-6 byte for
+byte. The layout route-12 is built with the flow of b34f50e. The outline
+that 52% utilization gives at 1.3:1, with the growth of scan, tree and
+repair taken as 6%, is a die of 2,201.76 by 1,708.56 um around a core of
+2,161.44 by 1,663.20 um, with the switched region the south band of the
+core. The placed design fills 51.3% of the core and the routed one 52.7%.
+
+The first layout of the new netlist, route-11, came out at 53.04% routed
+utilization. The growth factor of the floorplan was then set from its
+measured growth, so that the placed and the routed design both lie within
+51 to 53%, which the release now checks on the routed DEF as well. The unit
+testbenches run in CI, and the complex multiplier's test covers the widths
+of every instance. The timing models are written with gate inputs that carry
+one signal timed one by one, as sign-off times them, after the read-back had
+found one hold model 39 ps pessimistic.
+
+Run release-3 rebuilt route-12 unchanged in 33 minutes. CI (``.ci/run``)
+passed on 9745ca8 in 543 seconds from a fresh clone.
+
+These items stay listed with the release:
+
+- The always-on area is 93.8% of release 1.0's (771,889 um2, every register
+  at its scan flop's area), against the recovery's bar of 80% (658,488 um2).
+  The cell count is 56,327 against the specification's estimate of 33,000.
+- No static drop was taken in mode shift, for which the bench has no
+  workload.
+- Sign-off's register check rests 596 of 26,116 compare points, all in the
+  equalizer's first product, on random cycles rather than a proof. The
+  project's equivalence check proved the synthesized netlist equal to the
+  RTL.
+- The layout stages time gate inputs that carry one signal as switching
+  together, unlike sign-off. Their last hold figure is within 2 ps of
+  sign-off's, and their setup figure is pessimistic.
+- The items of release 1.0 below still hold, apart from the cell count and
+  the figures of route-10.
+
+
+Release 1.0
+-----------
+
+From a clean checkout of a69cb95, ``make signoff`` synthesizes the frozen
+RTL, builds the layout to GDS, writes the hand-off views, runs the release
+sign-off, and then the view read-back, metal density, scan shift, isolation
+and four-state reset checks on the final netlist. Its run release-2 ended
+with SIGNOFF PASS and every own check in about 31 minutes
+(``runs/release-1.rst``). So did release-1, a clone outside the workspace in
+which the lock check had no copies to compare. The hand-off is
+``build/handoff`` with its manifest.
+
+Closed with the release are the hand-off views (``views/`` holds the
+committed abstract and the six timing models, which the sign-off's rebuilt
+check found equal to the new build), the integration notes, the flow timing
+every mode as sign-off does, the stricter antenna deck (no net at a ratio of
+200 or more) and the directed reset checks of the bench.
+
+These items stay listed with the release:
+
+- The cell count is 62,557 against the specification's estimate of 33,000.
+- With one Laurent component the forward metrics have no effect on any LLR,
+  so the fwdmet SRAM and its recursion serve only two components.
+- Metal density is outside the sign-off, and six metal layers are under the
+  kit's minimum, so the chip must fill over the block.
+- The SRAMs are black boxes in DRC and LVS, checked only at their edges.
+- Extraction uses the kit's one nominal model, with the slow and fast
+  corners' capacitance scaled by 1.12 and 0.88.
+- Five mutants survive the bench (``doc/testbench.rst`` gives each reason),
+  among them the snapshot acknowledge synchronizer without reset, whose
+  earlier load the interface allows.
+- At a release of this size the sign-off DRC leaves out the kit's extra
+  rules. The working run full5 ran them (862 rules) on the same layout, and
+  they passed.
+- The flow's routed setup slack reads about 60 ps under sign-off's, because
+  the router's extraction gives about 5% more wire capacitance. Hold agrees
+  within 1 ps.
+- From a fully random start, a sequencer assertion was seen to fire at the
+  first clock edge with seeds 2, 3, 4 and 8 (``doc/testbench.rst``). The
+  sign-off's runs do not show it.
