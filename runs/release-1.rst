@@ -1,8 +1,8 @@
 release-1 and release-2: make signoff from a clean checkout
 ===========================================================
 
-Both runs are ``make signoff`` in a fresh clone of commit a69cb95, tagged
-``v1.0``, with an empty build folder. The target synthesizes the frozen RTL,
+Both runs are ``make signoff`` in a fresh clone checked out at commit
+a69cb95, release 1.0, with an empty build folder. The target synthesizes the frozen RTL,
 builds the layout to GDS, writes the hand-off views, runs ``signoff run
 signoff/nopal_fde.toml --release`` and then the own checks on the final
 netlist. release-1 ran in a clone outside the project's workspace, where the
@@ -52,8 +52,9 @@ Check                        Result on the final netlist and GDS
 ===========================  ====================================================
 ``handoff-check``            manifest of 16 views, flat timing in 7 runs, GDS,
                              ``func`` and ``func_off`` views passed
-``density``                  passed, Metal1 to Metal5 and TopMetal1 under the
-                             kit's minimum
+``density``                  every layer measured, none above its maximum, six
+                             layers (Metal1 to Metal5 and TopMetal1) under
+                             their minimum, open for the chip's fill
 ``scan-sim``                 18 passed, 0 failed (16 chains of 353 to 508 flops,
                              7,941 flops)
 ``isolation``                8 passed, 0 failed (590 cycles with the rail off,
