@@ -155,8 +155,15 @@ module nopal_det #(
     .rdata (smean_rdata)
   );
 
+  // the checks wait for rst_n low at a clock edge, because rst_n comes from flops
+  // that a simulation may start at 1, and these reset only at the first edge
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(smean_write && (sm_issue || smean_front_read)));
       assert (!(sm_issue && smean_front_read));
     end
@@ -225,7 +232,7 @@ module nopal_det #(
   );
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(detin_wr_en && stage_valid[2]));
     end
   end

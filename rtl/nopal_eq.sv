@@ -61,9 +61,16 @@ module nopal_eq
     end
   end
 
+  // the checks wait for rst_n low at a clock edge, because rst_n comes from flops
+  // that a simulation may start at 1, and these reset only at the first edge
+  bit reset_seen = 1'b0;
+
   // the held halves of the interference word last only while words are at least two cycles apart
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(if_valid && if_valid_q))
         else $error("interference words in consecutive cycles");
     end

@@ -44,8 +44,15 @@ module nopal_ic #(
     .rdata (smspec_rdata)
   );
 
+  // the checks wait for rst_n low at a clock edge, because rst_n comes from flops
+  // that a simulation may start at 1, and these reset only at the first edge
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(smspec_wr_en && ch_valid));
     end
   end

@@ -237,9 +237,15 @@ module nopal_in (
     .rdata (sram_rdata[1])
   );
 
-  // checks
+  // the checks wait for rst_n low at a clock edge, because rst_n comes from flops
+  // that a simulation may start at 1, and these reset only at the first edge
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(rd_start && !block_ready))
         else $error("rd_start without a full buffer");
       assert (!(sram_we[0] && sram_en[0] && reading && read_select == 1'b0))

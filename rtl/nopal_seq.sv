@@ -560,15 +560,21 @@ module nopal_seq #(
   logic [15:0] mu1_seen;
   logic        rxspec_write;
   logic        pass2_pending;
+  bit          reset_seen = 1'b0;
 
   assign rxspec_write = eng_valid & ((source == SOURCE_RX) | ((source == SOURCE_EQ) & eng_tag[TAG_SBS]));
   assign pass2_pending = back == B_DETIN || back == B_DET
                          || (front_iterative && (front == F_PASS1 || front == F_DET1 || front == F_SM || front == F_PASS2));
 
+  // the checks wait for rst_n low at a clock edge, because rst_n comes from flops
+  // that a simulation may start at 1, and these reset only at the first edge
   always_ff @(posedge clk) begin
     mu0_seen <= mu0;
     mu1_seen <= mu1;
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert ($onehot0({rx_valid, eq_valid, sm_valid, pl_valid}))
         else $error("two engine inputs in one cycle");
       assert (!(any_first && !engine_quiet))
