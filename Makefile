@@ -3,7 +3,7 @@ export PDK_ROOT
 
 SIGNOFF_CONFIG := signoff/nopal_fde.toml
 
-.PHONY: all test model cases unit bench lint signoff-quick early ci signoff clean
+.PHONY: all test model cases unit bench random-start lint signoff-quick early ci signoff clean
 
 all: place
 
@@ -35,6 +35,11 @@ unit:
 bench:
 	$(MAKE) -C tb all
 
+# the same runs from random starts, seeds 1 to 8
+
+random-start:
+	$(MAKE) -C tests/random_start
+
 # sign-off groups that need only the sources, then the early checks on the placed design
 
 signoff-quick:
@@ -45,7 +50,7 @@ early: $(PNR_DIR)/5_stitch.def
 
 # what every landing runs
 
-ci: tools-check model unit signoff-quick place pnr-check stitch scan-sim equiv early
+ci: tools-check model unit random-start signoff-quick place pnr-check stitch scan-sim equiv early
 
 test: ci
 
