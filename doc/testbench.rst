@@ -411,9 +411,18 @@ The bench's own checks were seen to fail against a behavioural stand-in of
 the block on a wrong word, a lost word, a repeated word and a missing
 ``m_axis_tlast``.
 
-One weakness is open. With every variable drawn at random at the start
-(``+verilator+rand+reset+2``), the sequencer's assertion that the engine takes
-one input at a time fired at 4 ns, at the first ``clk`` edge, with seeds 2, 3,
-4 and 8. The bench holds ``rst_n`` low from time zero, so the assertion saw
-state from before the first reset took effect. The cause was not traced
-further, and the sign-off runs, which start from fixed values, do not show it.
+``make random-start`` (``tests/random_start/Makefile``) builds the bench with
+``tb/Makefile`` into ``build/random-start/`` and repeats the twelve sign-off
+runs with every variable drawn at random at the start
+(``+verilator+rand+reset+2``), with ``+verilator+seed+N`` for N from 1 to 8.
+A run passes when the simulator exits with 0, its last line is BENCH PASS and
+no BENCH FAIL, ``%Error`` or failed assertion is printed. The target fails
+when any of the 96 runs fails or no run can be read, takes about a minute
+(most of it the build) and is part of ``make ci``. ``TREE=`` runs it on
+another tree.
+
+The assertions in the RTL run only after their unit's reset has been sampled
+low at a clock edge. The bench holds ``rst_n`` low from time zero, which is
+no falling edge, so a random start leaves the reset synchronizer at 1 until
+the first ``clk`` edge. Before this was allowed for, every run of seeds 2, 3,
+4 and 8 failed at that edge (``runs/random-start-1.rst``).

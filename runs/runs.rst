@@ -144,3 +144,6 @@ The runs that decided something have a record of their own:
 - ``release-3.rst``: ``make signoff`` from a clean checkout of release 1.1,
   with the release sign-off and every own check passing on route-12 rebuilt
   unchanged.
+- ``random-start-1.rst``: the bench's checks failing from random starts at
+  the first ``clk`` edge, traced to their enable, the fix that leaves the
+  netlist unchanged, and the runs of ``make random-start``.
