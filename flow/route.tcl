@@ -100,6 +100,32 @@ if {[file exists $reports/route_drc.rpt]} {
 }
 puts $report "detailed route violations $violations"
 puts $report "antenna nets after detailed route [check_antennas -report_file $reports/antenna_route.txt]"
+
+# antenna margin
+# the router repairs a net only at its limit, and the kit's deck reads some nets a little higher,
+# so every routed net above 85% of the limit gets a diode. The fillers make room for the diodes
+# and go back in before the changed nets are routed again.
+remove_fillers
+set diodes_before [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]]
+repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+global_connect
+puts "region members after the antenna margin: [join_region]"
+check_placement -verbose
+set diodes_after [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]]
+puts $report "antenna diodes for the margin [expr {$diodes_after - $diodes_before}]"
+filler_placement -prefix FILLER_ {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+global_connect
+puts $report "fillers joined and removed at the fence [fence_fillers FILLER_]"
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+  -verbose 1 {*}$detailed_route_args
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+  set file [open $reports/route_drc.rpt]
+  set violations [llength [regexp -all -inline -line {^violation type} [read $file]]]
+  close $file
+}
+puts $report "detailed route violations after the margin $violations"
+puts $report "antenna nets after the margin [check_antennas -report_file $reports/antenna_route.txt]"
 puts $report "detailed route time [expr {[clock seconds] - $detailed_started}] s"
 close $report
 

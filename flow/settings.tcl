@@ -93,6 +93,10 @@ set timing_derate 0.05
 set worst_paths 5
 set far_move 50.0
 
+# routing
+# repair after detailed routing takes every net above 85% of the antenna limit
+set antenna_margin 15
+
 # Liberty of one corner, chosen as sign-off chooses it: the flow platform's copy where it has one,
 # else the kit's. The two differ in about a sixth of the standard cells' tables, so a flow on the
 # kit's copies reported hold up to 25 ps away from sign-off's.
