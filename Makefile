@@ -57,7 +57,7 @@ test: ci
 # release: the level rebuilt to GDS, its hand-off views, the whole sign-off run, then the project's own checks
 
 RELEASE_LAYOUT ?= synth place stitch finish $(if $(PNR_ECO_EDITS),eco)
-RELEASE_CHECKS ?= signoff-run handoff-check density utilization scan-sim isolation reset-check
+RELEASE_CHECKS ?= signoff-run handoff-check density antenna-margin utilization scan-sim isolation reset-check
 RELEASE_NETLIST ?= $(PNR_DIR)/6_final.v
 # the routed layout is held to the same utilization range as the placed one
 RELEASE_DEF ?= $(PNR_DIR)/6_final.def
@@ -100,6 +100,32 @@ release-checks:
 	done; \
 	if [ -n "$$open" ]; then echo "$$open"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff passed:$$passed"
+
+# antenna margin of the final GDS
+# The kit's antenna deck passes a net whose driver only a higher metal joins, so a stricter copy is
+# derived here at run time: a diode counts only for the net's own ratio, and only where it is larger
+# than 0.16 um2. Its Ant.b limit is lowered to ANTENNA_FLOOR, so that every net from that ratio on is
+# reported, and the report is then held to ANTENNA_LIMIT, below the kit's 200.
+ANTENNA_GDS ?= $(PNR_DIR)/6_final.gds
+ANTENNA_DIR ?= build/antenna
+ANTENNA_FLOOR ?= 50
+ANTENNA_LIMIT ?= 180
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: antenna-margin
+
+antenna-margin: $(ANTENNA_GDS)
+	@mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/' -e 's/{ var =>/{ "d" => diode, var =>/' \
+	  -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" \
+	  -e "s/^ant_b_ratio = .*/ant_b_ratio = $(ANTENNA_FLOOR).0/" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/margin.drc
+	test $$(diff $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_DIR)/margin.drc | grep -c '^>') -eq 5
+	$(KLAYOUT) -b -r $(ANTENNA_DIR)/margin.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(DESIGN_TOP) \
+	  -rd threads=1 -rd report=$(abspath $(ANTENNA_DIR))/margin.lyrdb > $(ANTENNA_DIR)/margin.log 2>&1 \
+	  || (tail -5 $(ANTENNA_DIR)/margin.log; false)
+	python3 scripts/antenna_ratios.py --report $(ANTENNA_DIR)/margin.lyrdb --floor $(ANTENNA_FLOOR) \
+	  --count-above 100 --count-above 150 --limit $(ANTENNA_LIMIT) > $(ANTENNA_DIR)/margin.txt; \
+	  status=$$?; cat $(ANTENNA_DIR)/margin.txt; exit $$status
 
 # metal density of the final GDS, which the sign-off DRC leaves out
 # exit code 1 only for a layer above a maximum, 2 when the GDS cannot be measured, and 0 with
