@@ -338,6 +338,7 @@ foreach inst [$block getInsts] {
 # reach: the farthest point of any row segment from its domain's nearest group
 proc reach {points in_region} {
   set worst 0.0
+  set worst_at {0 0}
   set step [dbu 20.0]
   foreach span $::row_spans {
     lassign $span x0 y x1
@@ -352,17 +353,20 @@ proc reach {points in_region} {
           set nearest $distance
         }
       }
-      set worst [expr {max($worst, $nearest)}]
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_at [list $x $y]
+      }
     }
   }
-  return [um $worst]
+  return [format "%9.0f  at (%.0f, %.0f)" [um $worst] [um [lindex $worst_at 0]] [um [lindex $worst_at 1]]]
 }
 
 set report [open $reports/spares.txt w]
 puts $report [format "%-10s %6s %8s %12s %12s %7s %9s" domain groups planned "spare um2" "cells um2" "share" "reach um"]
 foreach {name in_region points planned} [list always-on 0 $always_on_points [$groups_always_on getValue] \
     region 1 $region_points [$groups_region getValue]] {
-  puts $report [format "%-10s %6d %8d %12.0f %12.0f %6.2f%% %9.0f" $name [llength $points] $planned \
+  puts $report [format "%-10s %6d %8d %12.0f %12.0f %6.2f%% %s" $name [llength $points] $planned \
     [dict get $spare_area $in_region] [dict get $cell_area $in_region] \
     [expr {100 * [dict get $spare_area $in_region] / [dict get $cell_area $in_region]}] [reach $points $in_region]]
 }
