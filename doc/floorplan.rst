@@ -432,6 +432,88 @@ period. The stage writes the database and a DEF of the placed design, which
 the early sign-off run and the floorplan check read.
 
 
+Spare cells
+~~~~~~~~~~~
+
+A fix after tape-out is made in metal alone, from cells that the layout
+already holds. ``flow/spares.tcl``, sourced by the placement stage right
+after global placement, puts spare groups into the placed design, so the
+placed DEF, the clock tree, the scan chains and the outline all hold them. A
+group is 26.4 um wide on two rows and 185.07 um2 in all:
+
+==========================  ===============================  ======
+Cell                        Kind                             Count
+==========================  ===============================  ======
+``sg13g2_inv_2``            inverter                         2
+``sg13g2_nand2_1``          two-input NAND                   1
+``sg13g2_nor2_1``           two-input NOR                    1
+``sg13g2_a21oi_1``          AND-OR-invert                    1
+``sg13g2_o21ai_1``          OR-AND-invert                    1
+``sg13g2_mux2_1``           two-input multiplexer            1
+``sg13g2_xor2_1``           exclusive-or                     1
+``sg13g2_buf_2``            buffer                           1
+``sg13g2_antennanp``        antenna diode                    2
+``sg13g2_sdfrbpq_1``        scan flop with reset             1
+``sg13g2_tielo``            tie cell                         3
+==========================  ===============================  ======
+
+Each domain gets the groups that 1.3% of its grown cell area buys, and the
+floorplan adds their area to the outline (58 always-on and 14 region groups
+at the netlist of synth-6). The groups stand on a regular array over the
+domain: the domain is split into equal columns and rows of about square
+cells, and a group is placed at the centre of each. The array is the
+sparsest whose points hold the planned count, so it may hold a few more. A
+point that falls on a macro and its halo, on a blockage (the soft blockages
+cover every macro channel under 80 um), within three rows of the fence edge,
+in the clamp band or under the gateway (from 150 um below the boundary to the
+top of the clamp band, east of the gateway's west edge) is moved to the
+nearest place in steps of 10 um, up to a third of the pitch, and is dropped
+where there is none. The stage reports the groups, their share of the
+domain's placed cell area and the reach, the distance from the farthest point
+of any row segment to its domain's nearest group, in
+``reports/spares.txt``.
+
+Always-on groups are named ``spare_N_KIND`` and stand outside the fence and
+the clamp band. Region groups are named ``u_it/spare_N_KIND``, so the power
+intent, the fence, the isolation run and every query by hierarchy take them
+as switched, and their tie cells sit inside the fence. Four spare clamps of
+the clamp's own cell (``u_iso/spare_clamp_0`` to ``3``, ``sg13g2_and2_1``) and
+their tie stand in the clamp band, for a clamp added in metal.
+
+Spare gates have every input on a tie cell of their group, each tie driving
+at most eight inputs, and their outputs open. Gates, ties and their nets are
+placed FIRM and marked do-not-touch, so resizing, buffering, repair and the
+legalizer leave them alone. The spare flop is not held, because the tree
+builder stops on a held flop. Its clock is its domain's free-running clock
+(``clk``, or ``clk_it`` behind the region gate), its reset the domain's
+synchronized reset (the reset net that most flops of the domain share, tie
+cells left out), and its data input is tied. The stitch takes it into a chain
+of its own domain like any flop, so a fix that uses it rewires only D and Q.
+The stitch report, the scan shift simulation and the utilization report count
+spares apart from the function's cells.
+
+=====================================  ==================  ==================
+Quantity (route-13)                    Always-on           Region
+=====================================  ==================  ==================
+Groups planned by the floorplan        58                  14
+Groups placed                          60                  16
+Spare cells, diodes included           905                 240
+Spare area, diodes left out            10,494 um2          2,787 um2
+Share of the domain's routed cells     1.23%               1.55%
+Reach                                  186 um              208 um
+=====================================  ==================  ==================
+
+The always-on figures include the four spare clamps and their tie. In both
+domains the reach is longest in the rows next to the boundary under the
+gateway (at x = 1737 um always-on and 1917 um in the region), where no group
+may stand.
+
+A fix uses a spare as an ECO on the routed database: the spare's inputs are
+taken off their tie and joined to the nets of the fix, its output drives the
+new loads, and only the changed nets are routed again (see the integration
+notes).
+
+
 Clocking
 ~~~~~~~~
 
