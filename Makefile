@@ -14,6 +14,7 @@ include tools/route.mk
 include tools/handoff.mk
 include tools/equiv.mk
 include tools/checks.mk
+include tools/drop.mk
 
 # reference model
 
@@ -52,7 +53,7 @@ test: ci
 # release: the level rebuilt to GDS, its hand-off views, the whole sign-off run, then the project's own checks
 
 RELEASE_LAYOUT ?= synth place stitch finish $(if $(PNR_ECO_EDITS),eco)
-RELEASE_CHECKS ?= signoff-run handoff-check density utilization scan-sim isolation reset-check
+RELEASE_CHECKS ?= signoff-run shift-drop handoff-check density utilization scan-sim isolation reset-check
 RELEASE_NETLIST ?= $(PNR_DIR)/6_final.v
 # the routed layout is held to the same utilization range as the placed one
 RELEASE_DEF ?= $(PNR_DIR)/6_final.def
@@ -82,7 +83,8 @@ signoff:
 	$(MAKE) handoff-views
 	@failed=""; for target in $(RELEASE_CHECKS); do \
 	  $(MAKE) $$target ISOLATION_NETLIST=$(RELEASE_NETLIST) RESET_NETLIST=$(RELEASE_NETLIST) \
-	    MEASURE_DEF=$(RELEASE_DEF) || failed="$$failed $$target"; \
+	    MEASURE_DEF=$(RELEASE_DEF) SHIFT_DROP_DEF=$(RELEASE_DEF) SHIFT_DROP_NETLIST=$(RELEASE_NETLIST) \
+	    || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff passed: $(RELEASE_CHECKS)"
 
