@@ -343,6 +343,9 @@ func      VDD_IT  17.0    14.2     0.99        0.08        670.0, 231.0     1.23
 func_off  VDD     80.1    66.7     6.77        0.56        785.9, 676.3     8.46         0.71         15.5
 func_off  VSS     80.1    66.7     4.93        0.41        152.1, 1096.5    6.16         0.51         17.8
 func_off  VDD_IT  0.016   0.013    0.008       0.00        1106.9, 480.2    0.010        0.00         24.0
+shift     VDD     22.2    18.5     1.91        0.16        879.3, 623.4     2.39         0.20         21.6
+shift     VSS     28.6    23.8     1.60        0.13        157.0, 1096.2    2.00         0.17         22.0
+shift     VDD_IT  6.3     5.3      0.35        0.03        618.2, 223.5     0.43         0.04         23.6
 ========  ======  ======  =======  ==========  ==========  ===============  ===========  ===========  ============
 
 The ``func`` figures are those of sign-off run full7 on route-12, at the
@@ -352,8 +355,18 @@ the sign-off command on the same layout (ir-func-off, with ``-D
 power_mode=func_off -D power_workload=test=sbs``), at the 80.1 mW of the
 symbol-by-symbol bench run ``sbs`` with VDD_IT off. VSS carries the current of
 both supplies. The drop on VDD is slightly higher with VDD_IT off, because the
-always-on logic then works faster, through symbol-by-symbol blocks. No drop
-was taken in mode ``shift``, because the bench has no workload in that mode.
+always-on logic then works faster, through symbol-by-symbol blocks.
+
+Sign-off takes no drop in mode ``shift``, because the bench has no workload in
+that mode. The ``shift`` figures come from the project's own check ``make
+shift-drop`` on route-12 (``doc/verification.rst``, ``runs/shift-drop-1.rst``).
+Its activity is that of a shift run of the final netlist with the delays of
+the typical corner, at 50 ns on both clocks, with a pseudo-random stream in
+every chain. Half of the scan flops toggle in each shift cycle, and every SRAM
+is clocked and reads or writes at random, because scan mode neither stops
+their clocks nor holds their enables. Shift draws 28.6 mW, under a third of
+the workload's power, so its drop is the lowest of the three states. The
+same check repeats the ``func`` row within 3 uV of sign-off's figures.
 
 
 Ports and budgets

@@ -4,7 +4,8 @@ Power, reset and layout checks
 Besides the testbench and sign-off, the project runs checks of its own: the
 isolation run on a netlist, the four-state reset check, three measurements of
 the layout (utilization with aspect ratio, clock skew with insertion delay,
-and metal density) and the read-back of the hand-off views. Each prints one line per item, starting with PASS or FAIL,
+and metal density), the static drop in scan shift and the read-back of the
+hand-off views. Each prints one line per item, starting with PASS or FAIL,
 and exits non-zero when an item fails or the check cannot run.
 
 ==============================  ==========================================  =================
@@ -24,6 +25,11 @@ Target                          Check                                       Run 
 ``clock-skew``                  insertion delay and skew of ``CLOCK_DEF``   under a minute
 ``density``                     metal density of ``DENSITY_GDS`` against    about a minute
                                 the kit's rules (``doc/integration.rst``)
+``shift-drop``                  static drop of each net in scan shift,      3 to 4 minutes
+                                beside the drop of the functional workload
+``shift-drop-negative``         the drop check on a DEF without one VDD     about 10 minutes
+                                tap, a feed without one and a chain one
+                                flop longer, each of which must fail
 ``handoff-check``               the views against flat timing of the final  about 4 minutes
                                 netlist (``doc/integration.rst``)
 ``handoff-check-damaged``       the view check on a scaled arc and a        a few seconds
@@ -415,3 +421,77 @@ corner, uncertainty included) lies between ``u_seq/u_power/gate_enable`` and
 the region's clock gate, whose clock pin sits near the root of the tree by
 design. The script
 fails on the placed layout, which has no tree.
+
+
+Static drop in shift
+--------------------
+
+Sign-off takes its power and static drop from a bench run of mode ``func``
+with the scan ports held, so scan shift has a check of its own, ``make
+shift-drop``. It runs on the final layout (``SHIFT_DROP_DEF``,
+``SHIFT_DROP_NETLIST`` and ``SHIFT_DROP_CHAINS``, by default
+``build/pnr/6_final.def``, ``6_final.v`` and ``5_stitch.chains``), and ``make
+signoff`` runs it after the sign-off command, whose activity file and report
+it reads.
+
+1. OpenROAD extracts the layout with the platform's rules and the technology
+   LEF's layer figures (``scripts/shift_parasitics.tcl``), which is the
+   typical SPEF of sign-off. ``SHIFT_DROP_SPEF`` names another file. It then
+   writes an SDF of the typical corner with the ``shift`` constraints and
+   propagated clocks.
+2. ``tests/scan/shift_power_tb.sv`` runs on the final netlist with that SDF
+   and the kit's cell and SRAM models. ``scan_mode`` and ``scan_en`` are high,
+   both clocks run in phase at 50 ns, and after four cycles of reset every
+   chain takes its own pseudo-random stream without a break. From the shift
+   at which a bit can first have passed the chain, each ``scan_out`` must give
+   the bit applied exactly the chain's length earlier, and every chain is
+   compared until the end of the run. The chain lengths must also add up to
+   the scan flops of the netlist.
+3. The simulator writes the activity of every net as SAIF over the last 500
+   shifts (``SHIFT_DROP_WINDOW``), which start 8 shifts after the longest chain
+   is full, and the run ends with the window.
+4. Two OpenROAD sessions (``scripts/shift_drop.tcl``) read the layout, the
+   typical Liberty and parasitics and the mode's constraints. One applies the
+   activity of each net to all of its pins, the other sources the activity
+   file of the sign-off run (``SHIFT_DROP_FUNC_ACTIVITY``). Each reports the
+   power and then analyses VDD, VSS and VDD_IT with each net fed over the full
+   shapes of its supply pins, as read from the DEF.
+5. ``scripts/shift_drop.py`` checks and prints the items below, with the
+   activity of the SRAMs' clock and enable pins and the share of scan flops
+   that toggle in a shift cycle.
+
+========================  ==========================================================
+Item                      Pass rule
+========================  ==========================================================
+taps of each net          4 VDD, 4 VSS and 4 VDD_IT pins (``SHIFT_DROP_TAPS``) in the
+                          DEF and in the feed of both sessions
+chain check               every chain of the table passed, and the run ended normally
+activity window           the SAIF spans exactly the 500 shifts that the run reports
+activity of the nets       every net of the SAIF is a net of the layout
+power of each session     activity on at least 95% of the pins
+drop of each net          at most 1.6% of 1.2 V, after scaling
+========================  ==========================================================
+
+The drop of the functional workload is compared per net with sign-off's
+figure in its report (``SHIFT_DROP_SIGNOFF_REPORT``). Where the own figure
+is lower, the shift figure of that net is scaled up by the ratio of the
+two before it is held to the limit. The check exits with 1 on a failed item
+and with 2 when an input is missing or cannot be read.
+
+On route-12, with the activity and report of full7, all items passed
+(``runs/shift-drop-1.rst``):
+
+========  =========  ==========  =========  =========  ======  ==========
+Net       Shift      Shift       Func, own  Func,      Ratio   Shift,
+          (mW)       (%)         (%)        sign-off           scaled (%)
+                                            (%)
+========  =========  ==========  =========  =========  ======  ==========
+VDD       22.2       0.159       0.552      0.552      1.000   0.159
+VSS       28.6       0.133       0.464      0.465      1.001   0.133
+VDD_IT    6.3        0.029       0.082      0.082      1.001   0.029
+========  =========  ==========  =========  =========  ======  ==========
+
+``make shift-drop-negative`` runs the check on a copy of the DEF without the
+pin ``VDD_north_1``, with ``VDD_south_0`` left out of the feed
+(``SHIFT_DROP_FEED_SKIP``), and with chain 3 expected one flop longer. Each
+run must fail on its own item.
