@@ -14,6 +14,7 @@ include tools/route.mk
 include tools/handoff.mk
 include tools/equiv.mk
 include tools/checks.mk
+include tools/drop.mk
 
 # reference model
 
@@ -57,7 +58,7 @@ test: ci
 # release: the level rebuilt to GDS, its hand-off views, the whole sign-off run, then the project's own checks
 
 RELEASE_LAYOUT ?= synth place stitch finish $(if $(PNR_ECO_EDITS),eco)
-RELEASE_CHECKS ?= signoff-run handoff-check density antenna-margin utilization scan-sim isolation reset-check
+RELEASE_CHECKS ?= signoff-run shift-drop handoff-check density antenna-margin utilization scan-sim isolation reset-check
 RELEASE_NETLIST ?= $(PNR_DIR)/6_final.v
 # the routed layout is held to the same utilization range as the placed one
 RELEASE_DEF ?= $(PNR_DIR)/6_final.def
@@ -92,7 +93,7 @@ signoff:
 release-checks:
 	@failed=""; passed=""; open=""; for target in $(RELEASE_CHECKS); do \
 	  if $(MAKE) $$target ISOLATION_NETLIST=$(RELEASE_NETLIST) RESET_NETLIST=$(RELEASE_NETLIST) \
-	    MEASURE_DEF=$(RELEASE_DEF); then \
+	    MEASURE_DEF=$(RELEASE_DEF) SHIFT_DROP_DEF=$(RELEASE_DEF) SHIFT_DROP_NETLIST=$(RELEASE_NETLIST); then \
 	    if [ $$target = density ] && ! tail -n 1 $(DENSITY_REPORT) | grep -q '^PASS '; then \
 	      open=$$(tail -n 1 $(DENSITY_REPORT)); \
 	    else passed="$$passed $$target"; fi; \
