@@ -30,12 +30,23 @@ PNR_GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdce
   $(foreach kind,$(PNR_SRAM_KINDS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_$(kind)_c2_bm_bist.gds)
 PNR_GDS_PLACEHOLDERS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
+# GDS of a DEF in the layout folder, streamed from that folder since the .lyt's LEF paths count from it
+define pnr_gds
+	rm -f $@
+	$(KLAYOUT) -zz -rd design=nopal_fde -rd def_file=$(abspath $(PNR_DIR))/$(1).def \
+	  -rd lyt=$(PNR_PLATFORM)/sg13g2.lyt -rd map_file=$(PNR_PLATFORM)/sg13g2.map \
+	  -rd lef_files="$(PNR_GDS_LEFS)" -rd gds_files="$(PNR_GDS_CELLS)" \
+	  -rd allow_empty='$(PNR_GDS_PLACEHOLDERS)' -rd gds_out=$(abspath $@) \
+	  -r flow/merge_gds.py > $(PNR_DIR)/logs/$(2).log 2>&1 || (tail -20 $(PNR_DIR)/logs/$(2).log; false)
+	test -s $@
+endef
+
 .PHONY: cts route finish eco
 
 cts: $(PNR_DIR)/5_1_cts.odb
 route: $(PNR_DIR)/5_3_route.odb
 finish: $(PNR_DIR)/6_final.gds
-eco: $(PNR_DIR)/6_1_eco.odb
+eco: $(PNR_DIR)/6_1_eco.gds
 
 $(PNR_DIR)/cts.sum: $(PNR_CTS_INPUT) $(PNR_SDC) FORCE
 	$(call pnr_sums,$(PNR_CTS_INPUT) $(PNR_SDC) $(PNR_SDC_SOURCES) flow/settings.tcl flow/late_stages.tcl flow/cts.tcl tools/route.mk)
@@ -56,16 +67,13 @@ $(PNR_DIR)/6_final.odb: $(PNR_DIR)/finish.sum $(PNR_DIR)/5_3_route.odb
 	$(PNR_LATE_ENV) $(call pnr_stage,6_final,finish)
 
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb
-	rm -f $@
-	$(KLAYOUT) -zz -rd design=nopal_fde -rd def_file=$(abspath $(PNR_DIR))/6_final.def \
-	  -rd lyt=$(PNR_PLATFORM)/sg13g2.lyt -rd map_file=$(PNR_PLATFORM)/sg13g2.map \
-	  -rd lef_files="$(PNR_GDS_LEFS)" -rd gds_files="$(PNR_GDS_CELLS)" \
-	  -rd allow_empty='$(PNR_GDS_PLACEHOLDERS)' -rd gds_out=$(abspath $@) \
-	  -r flow/merge_gds.py > $(PNR_DIR)/logs/6_gds.log 2>&1 || (tail -20 $(PNR_DIR)/logs/6_gds.log; false)
-	test -s $@
+	$(call pnr_gds,6_final,6_gds)
 
 $(PNR_DIR)/eco.sum: $(PNR_DIR)/finish.sum FORCE
 	$(call pnr_sums,$(PNR_DIR)/finish.sum flow/eco.tcl $(PNR_ECO_EDITS))
 
 $(PNR_DIR)/6_1_eco.odb: $(PNR_DIR)/eco.sum $(PNR_DIR)/6_final.odb
 	$(PNR_LATE_ENV) $(call pnr_stage,6_1_eco,eco)
+
+$(PNR_DIR)/6_1_eco.gds: $(PNR_DIR)/6_1_eco.odb
+	$(call pnr_gds,6_1_eco,6_1_eco_gds)
