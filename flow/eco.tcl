@@ -227,7 +227,8 @@ write_def $results/6_1_eco.def
 write_verilog -remove_cells $filler_cells $results/6_1_eco.v
 write_corner_spefs $results/6_1_eco
 
-# a scene reads its parasitics when it is defined, so the scenes are defined again on the new files
+# A scene reads its parasitics when it is defined, so the scenes are defined again on the new
+# files. The old scenes stay (STA-3539), and a scene's name reaches the new one.
 define_flow_scenes 1
 write_slack_figures $report after
 puts $report "run time [expr {[clock seconds] - $started}] s"
