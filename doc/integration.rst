@@ -703,6 +703,75 @@ passed), density on the GDS, the read-back of the views and the utilization
 of the routed DEF (52.68%).
 
 
+ECO rounds
+----------
+
+An ECO round changes the routed layout in place and routes again only what the
+change touched. ``make eco PNR_ECO_EDITS=FILE`` reads ``6_final.odb`` with the
+SPEF of both corners and sources the edit file, a Tcl file of the router's
+commands and odb calls that may use ``$block``. Without an edit file the round
+repairs setup and hold instead. The round writes its files beside the final
+layout:
+
+==============================  ==============================================================
+File                            Content
+==============================  ==============================================================
+``6_1_eco.odb``, ``.def``       database and DEF after the round, written before extraction
+``6_1_eco.v``                   netlist without fill cells
+``6_1_eco_<corner>.spef``       parasitics of the round at the slow and the fast corner
+``6_1_eco.gds``                 GDS merged from ``6_1_eco.def`` in the layout folder, as
+                                ``6_final.gds`` is
+``reports/eco.txt``             slack of every mode before and after, cells changed, nets
+                                rewired and moved, router violations and antenna nets
+``reports/eco_nets.txt``        each rewired net and each net that the router moved, marked
+                                signal or clock
+``reports/eco_drc.rpt``         violations left by the detailed router
+``reports/eco_antenna.txt``     antenna report after the detailed route
+==============================  ==============================================================
+
+Cells that the edits add, resize or move are legalized with every other cell
+locked, and the fill is placed again around them. Every net whose pins
+changed, or one of whose cells moved, loses its wires and is routed again by
+the incremental global route and the detailed router. A round whose edits
+change no cell is metal-only. Cells and fill then stay where they are, and the
+detailed router cures antennas with metal alone, so that it adds no diode.
+
+The router may also move wires of nets that the round did not touch, clock
+nets included. The shapes of every signal and clock net are compared before
+and after the round, and each net that changed without being rewired is
+listed as moved. Slack is reported in ``func``, ``func_off`` and ``shift``,
+setup at the slow corner and hold at both, on the routed layout's SPEF before
+the round and on the round's own extraction after it.
+
+The round fails when the detailed route leaves a violation or
+``check_antennas`` finds a net. It then writes ``6_1_eco_failed.odb`` and
+``6_1_eco_failed.def`` for inspection, and none of the files above.
+
+Metal fixes on spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release layout holds groups of spare cells in a regular array, 60 on VDD
+(``spare_<n>_*``) and 16 in the region on VDD_IT (``u_it/spare_<n>_*``). Each
+group holds two inverters, a nand2, nor2, a21oi, o21ai, mux2, xor2 and buffer,
+two antenna diodes, a scan flop and three tie-low cells. The gates are placed
+firm and marked dont_touch, with their inputs on the tie cells and their
+outputs open.
+
+A metal fix uses spares of the net's own domain, because a region spare loses
+its supply with VDD_IT. The edit file lifts dont_touch from the spares it uses
+and from their tie net, takes the used inputs off the tie net, connects the
+spares, and sets dont_touch again. The round then sees no changed cell and
+routes metal-only.
+
+A round is signed off with a configuration of its own in its build folder.
+Its ``[files]`` name the round's DEF, GDS and netlist, and its ``[frozen]``
+table starts from the release's routed DEF and keeps ``base_layers`` (the same
+cells in the same places, fill included), placement, clock tree, ports, pins,
+outline and logic. It is judged by the timing group and the checks routing,
+antenna, drc, lvs and frozen. ``runs/eco-rehearsal-1.rst`` records the
+rehearsal of such a fix.
+
+
 Files
 -----
 
@@ -715,6 +784,7 @@ Path                           Content
                                functional body they share
 ``views/``                     abstract and timing models of the release layout, generated
                                by ``make handoff``
+``flow/eco.tcl``               ECO round on the routed layout, from a file of edits
 ``flow/views.tcl``             views session: abstract, typical extraction, one mode's
                                constraints and timing model at one corner
 ``flow/views_check.tcl``       read-back check of the abstract and timing models against
@@ -724,6 +794,7 @@ Path                           Content
 ``tests/isolation/``           isolation testbench and its netlist preparation
 ``signoff/``                   sign-off configuration and locked limits
 ``tools/``                     make includes, including the hand-off targets, and the tool notes
-``build/pnr/``                 layout databases, final DEF, netlist, SPEF and GDS
+``build/pnr/``                 layout databases, final DEF, netlist, SPEF and GDS, and those
+                               of an ECO round
 ``build/handoff/``             views, derived model constraints, logs and manifest
 =============================  ==============================================================
