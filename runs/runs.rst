@@ -144,3 +144,6 @@ The runs that decided something have a record of their own:
 - ``release-3.rst``: ``make signoff`` from a clean checkout of release 1.1,
   with the release sign-off and every own check passing on route-12 rebuilt
   unchanged.
+- ``eco-rehearsal-1.rst``: a metal-only ECO round on the spare layout, two
+  spare inverter pairs rerouted with no cell changed and no other net moved,
+  and its partial sign-off (timing, routing, antenna, drc, lvs and frozen).
