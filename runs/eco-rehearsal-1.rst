@@ -214,6 +214,14 @@ should:
 The other twelve checks passed, and frozen counted 2 cells added and
 3 nets rerouted, the three that the round had rewired.
 
+The round without an edit file, which repairs setup and hold, ran on the same
+copy in 22 s. It added 443 cells and resized 131, rewired 1,010 nets and
+moved 61 others, among them five clock nets (``clknet_leaf_22_clk``,
+``clknet_leaf_32_clk``, ``clknet_leaf_51_clk``, ``clknet_leaf_71_clk`` and
+``clknet_leaf_343_clk``). Hold at the fast corner rose from +0.057 to
++0.138 ns in ``func`` and ``shift``, setup stayed at +0.559 ns, and the
+router left no violation and no antenna net.
+
 The first stand-in round reported the same slack before and after, which
 was wrong. A path through the new inverters read 11.114 ns in the round's
 scenes and 11.095 ns on the round's own SPEF, because a scene reads its
