@@ -147,3 +147,6 @@ The runs that decided something have a record of their own:
 - ``random-start-1.rst``: the bench's checks failing from random starts at
   the first ``clk`` edge, traced to their enable, the fix that leaves the
   netlist unchanged, and the runs of ``make random-start``.
+- ``eco-rehearsal-1.rst``: a metal-only ECO round on the spare layout, two
+  spare inverter pairs rerouted with no cell changed and no other net moved,
+  and its partial sign-off (timing, routing, antenna, drc, lvs and frozen).
