@@ -6,7 +6,10 @@ again later against the specification, by working concrete cases through it.
 Rows S5 and L1 to L3 come from a review of the landed design after the
 sign-off run full4, S5 from its mutation check and L1 to L3 from its layout.
 Rows A1 to A5 come from working the area changes of release 1.1 through the
-cases that their new assumptions admit. Each row
+cases that their new assumptions admit. Rows F1 to F4 are findings of the
+review of release 1.0 that release 1.1 left open, and rows B1 to B5 come
+from the review of the plan of release 1.2 (spare cells, the drop in mode
+shift and those findings). Each row
 gives the failing case, its severity, the fix taken or the reason for none,
 and the test or run that covers it. Bench runs are named by their
 ``+test`` argument (``doc/testbench.rst``), model tests by their pytest file.
@@ -279,3 +282,96 @@ and the test or run that covers it. Bench runs are named by their
        release 1.0 and release 1.1 are compared.
      - ``make -C tests/events record`` and ``compare`` (112 events in the
        same steps and cycles)
+   * - F1
+     - A clone of the landed repository has no tags, while the release table
+       named release tags and said that release 1.0 stays buildable from its
+       tag.
+     - moderate
+     - Tags made in a working checkout do not land. Releases are named by
+       commit and run only, in the README, ``doc/releases.rst`` and
+       ``runs/``.
+     - ``git tag -l`` in a fresh clone prints nothing, and no document
+       names a tag
+   * - F2
+     - With every variable drawn at random (seeds 2, 3, 4 and 8), checks of
+       six units fire at the first ``clk`` edge. ``rst_n`` is low from time
+       zero, so the simulator sees no falling edge, and the synchronizer's
+       flops keep a random 1 until that edge, where the checks sample their
+       enable.
+     - minor
+     - A fault of the checks' enable, not of the design: each check block
+       waits for ``rst_n`` sampled low (``reset_seen``). The synthesized
+       netlist is byte-identical (sha256 8da9391f...).
+     - ``make random-start`` in ``make ci`` (twelve runs, seeds 1 to 8);
+       ``runs/random-start-1.rst``
+   * - F3
+     - The stricter antenna deck with its limit lowered to 50 found a
+       highest cumulative ratio of 199.7 on route-10, right at the router's
+       own limit of 200.
+     - moderate
+     - After detailed routing every net above 85% of the limit gets a
+       diode and is routed again. The router's ratio equals the deck's
+       (169.3 on both in route-13).
+     - ``make antenna-margin`` in ``make signoff`` (no net at 180 or more)
+   * - F4
+     - ``make signoff`` listed density as passed while Metal1 to Metal5
+       and TopMetal1 are under the kit's minimum.
+     - minor
+     - The density step lists each layer under its minimum as open for the
+       chip's fill, and density leaves the passed line while one remains.
+     - ``make density`` (fails on a layer above a maximum, exit 2 on a GDS
+       it cannot read)
+   * - B1
+     - A held, tied spare flop stops the stitch (its clock traced to a tie),
+       the scan count or the tree builder, and spares added after the stitch
+       leave the placed DEF and the outline.
+     - serious
+     - Spares are inserted after global placement and counted in the
+       outline. Spare flops are ordinary sinks of their domain's clock with
+       the domain's synchronized reset and tied data, stitched into a chain
+       of their domain. Only spare gates and ties are held.
+     - stitch report and ``make scan-sim`` (7,885 flops, 76 of them spare,
+       18 passed); sign-off clocks and equiv on route-13
+   * - B2
+     - Region spares outside ``u_it`` would be always-on to the power
+       intent and the isolation run, and no spare clamp exists for a missed
+       clamp.
+     - serious
+     - Region spares are ``u_it/spare_*`` inside the fence on VDD_IT, and
+       four spare clamps (``u_iso/spare_clamp_*``) stand in the clamp band.
+     - floorplan check (cell supply, region membership, clamps); isolation
+       run on route-13 (8 passed)
+   * - B3
+     - A rerouted net to a spare 200 um away breaks the antenna rule, and
+       the router's repair adds diodes, which the frozen check's base layers
+       reject. The ECO stage only printed the antenna check and made no GDS.
+     - serious
+     - Every spare group holds two antenna diodes, and a round that changes
+       no cell repairs antennas in metal alone. The stage fails on an
+       antenna or routing violation, writes its own GDS, and reports every
+       other net that the router moved, clock nets named, with setup and
+       hold in every mode before and after.
+     - ``runs/eco-rehearsal-1.rst`` (two spare inverter pairs on route-13,
+       8 nets rewired, none moved, frozen, drc, lvs and timing passed)
+   * - B4
+     - A zero-delay simulation of a netlist with a clock tree lets data race
+       through flops on the tree's buffers, so its toggles are not a
+       shift's; and a stand-in that reads 10% below sign-off would pass a
+       true drop of 1.76%.
+     - serious
+     - The shift activity comes from a simulation of the final netlist with
+       the SDF of the final database, whose chain checks pass in the same
+       run. The same computation at the functional workload is set beside
+       sign-off's func drop, and the shift figure is scaled up by their
+       ratio where the stand-in reads lower.
+     - ``make shift-drop`` in ``make signoff``; ``make shift-drop-negative``
+       (a tap left out, a chain one flop longer)
+   * - B5
+     - The random-start finding could not close under an unchanged RTL and
+       a full set of twelve sign-off runs.
+     - minor
+     - The enable of the checks changes, with the finding as its reason, and
+       the netlist stays byte-identical. The random starts are a make target
+       outside the sign-off runs.
+     - ``make random-start``; synthesized netlist sha256 before and after in
+       ``runs/random-start-1.rst``
