@@ -1,7 +1,7 @@
 Nopal-FDE integration notes
 ===========================
 
-``nopal_fde`` is delivered as a hard block of 2201.76 by 1708.56 um in IHP
+``nopal_fde`` is delivered as a hard block of 2209.44 by 1712.34 um in IHP
 SG13G2. It is one flat level with twelve SRAMs, clocked by ``clk`` (133 MHz)
 and ``hclk`` (66.7 MHz). The canceller and detector (``u_it``) sit in a band
 along the south edge on the switched supply VDD_IT, and the rest of the block
@@ -11,8 +11,9 @@ the control of the chip's power controller through ``pctl_req`` and
 ``pctl_ack``.
 
 Figures that depend on the layout name the run they come from. The layout is
-route-12, built on the netlist of synth-6 for release 1.1, and its sign-off
-figures are those of the working run full7.
+route-13, built on the netlist of synth-6 for release 1.2 with spare cell
+groups for metal fixes, and its sign-off figures are those of the working run
+full8.
 
 
 Views
@@ -148,18 +149,18 @@ The setup and hold arcs of the models include the block's 5% derate but not
 its clock uncertainty, and the clock-to-output arcs carry no derate, so the
 chip applies its own derate and uncertainty on top of them.
 
-On the hand-off of route-12 the check compared 262 figures at each corner and
+On the hand-off of route-13 the check compared 262 figures at each corner and
 power state, with the same extremes in ``func`` and ``func_off``:
 
 ================  =====================  =====================  ========================
 Corner            Most optimistic (ps)   Most pessimistic (ps)  Ports
 ================  =====================  =====================  ========================
-slow_1p08V_125C   -0.8                   +2.9                   hold m_axis_tready,
-                                                                early m_axis_tdata[4]
-typ_1p20V_25C     -0.4                   +2.4                   setup s_axis_tdata[7],
-                                                                late hrdata[19]
-fast_1p32V_m40C   -0.4                   +1.8                   early m_axis_tdata[14],
-                                                                setup hwrite
+slow_1p08V_125C   -0.8                   +2.7                   hold m_axis_tready,
+                                                                early m_axis_tdata[15]
+typ_1p20V_25C     -0.3                   +1.9                   setup s_axis_tuser,
+                                                                late hrdata[16]
+fast_1p32V_m40C   -0.3                   +1.9                   setup s_axis_tdata[10],
+                                                                setup hsize[1]
 ================  =====================  =====================  ========================
 
 In ``func`` 35 figures and in ``func_off`` 32 are under ``set_max_delay``
@@ -238,7 +239,7 @@ The gate passes its first clock edge one cycle after it is enabled, so the
 region flops see 8 clock edges with the reset asserted and 4 with it
 released before the clamps open. The clamps open 15 ``clk`` cycles after
 ``pctl_ack`` rises. The isolation run shows this on the final netlist of
-route-12, with the rail on at cycle 1,517 and the clamps open at cycle 1,532.
+route-13, with the rail on at cycle 1,517 and the clamps open at cycle 1,532.
 REGION_STATE reads 0 in the off step, 1 from the wait for ``pctl_ack`` to the
 release, 2 when on and 3 from the drain to the wait for off. POWER_UP_DONE is
 raised on entering the on step and POWER_DOWN_DONE on returning to off.
@@ -272,22 +273,23 @@ Pin             Net     Edge   x (um)   Width (um)  Layer
 ==============  ======  =====  =======  ==========  =========
 VDD_north_0     VDD     north  760.16   8           TopMetal1
 VDD_north_1     VDD     north  1480.16  8           TopMetal1
-VSS_north_0     VSS     north  700.16   8           TopMetal1
+VSS_north_0     VSS     north  780.16   8           TopMetal1
 VSS_north_1     VSS     north  1500.16  8           TopMetal1
 VDD_south_0     VDD     south  760.16   24          TopMetal1
 VDD_south_1     VDD     south  1480.16  24          TopMetal1
-VSS_south_0     VSS     south  700.16   8           TopMetal1
+VSS_south_0     VSS     south  780.16   8           TopMetal1
 VSS_south_1     VSS     south  1500.16  8           TopMetal1
 VDD_IT_south_0  VDD_IT  south  420.16   8           TopMetal1
 VDD_IT_south_1  VDD_IT  south  880.16   8           TopMetal1
 VDD_IT_south_2  VDD_IT  south  1300.16  8           TopMetal1
-VDD_IT_south_3  VDD_IT  south  1760.16  8           TopMetal1
+VDD_IT_south_3  VDD_IT  south  1780.16  8           TopMetal1
 ==============  ======  =====  =======  ==========  =========
 
-The x figures are the strap centre lines, from the final DEF of route-12. The
+The x figures are the strap centre lines, from the final DEF of route-13. The
 taps follow the die width, so a new outline can move them. Against release
-1.0 the VSS taps at 780.16 um moved to 700.16 um and every VDD_IT tap moved
-west, while the VDD taps and the VSS taps at 1500.16 um stayed. The south VDD
+1.1 the VSS taps at 700.16 um moved back to 780.16 um, where release 1.0 had
+them, and the east VDD_IT tap moved from 1760.16 to 1780.16 um, while the
+other taps stayed. The south VDD
 taps are wider because their straps are the only path from the south edge
 across the region to the always-on grid.
 
@@ -317,7 +319,7 @@ in these windows:
 ======================================================  =====  =========  ===============================
 Ports                                                   Edge   Layer      Window (um from the die origin)
 ======================================================  =====  =========  ===============================
-clk, rst_n, s_axis_*, pctl_req, pctl_ack, scan_*        west   Metal5     y 620.18 to 1675.88
+clk, rst_n, s_axis_*, pctl_req, pctl_ack, scan_*        west   Metal5     y 620.18 to 1679.66
 m_axis_*                                                east   Metal5     y 531.40 to 791.40
 hclk, hresetn, AHB-Lite ports, irq                      north  Metal4     x 138.94 to 338.94
 ======================================================  =====  =========  ===============================
@@ -337,36 +339,37 @@ power (24 mV), the last column is what remains for the chip's grid.
 State     Net     Power   Current  Worst drop  Worst drop  Worst drop at    At 1.25 x    At 1.25 x    Left for the
                   (mW)    (mA)     (mV)        (%)         (um)             power (mV)   power (%)    chip (mV)
 ========  ======  ======  =======  ==========  ==========  ===============  ===========  ===========  ============
-func      VDD     79.3    66.1     6.62        0.55        785.9, 676.3     8.28         0.69         15.7
-func      VSS     96.2    80.2     5.58        0.46        2040.8, 1134.4   6.97         0.58         17.0
-func      VDD_IT  17.0    14.2     0.99        0.08        670.0, 231.0     1.23         0.10         22.8
-func_off  VDD     80.1    66.7     6.77        0.56        785.9, 676.3     8.46         0.71         15.5
-func_off  VSS     80.1    66.7     4.93        0.41        152.1, 1096.5    6.16         0.51         17.8
-func_off  VDD_IT  0.016   0.013    0.008       0.00        1106.9, 480.2    0.010        0.00         24.0
-shift     VDD     22.2    18.5     1.91        0.16        879.3, 623.4     2.39         0.20         21.6
-shift     VSS     28.6    23.8     1.60        0.13        157.0, 1096.2    2.00         0.17         22.0
-shift     VDD_IT  6.3     5.3      0.35        0.03        618.2, 223.5     0.43         0.04         23.6
+func      VDD     79.9    66.6     6.78        0.57        987.4, 654.4     8.48         0.71         15.5
+func      VSS     97.0    80.8     5.86        0.49        2024.0, 1149.5   7.33         0.61         16.7
+func      VDD_IT  17.1    14.3     1.00        0.08        456.5, 245.2     1.25         0.10         22.8
+func_off  VDD     80.7    67.3     6.93        0.58        414.2, 783.0     8.66         0.72         15.3
+func_off  VSS     80.7    67.3     5.19        0.43        152.1, 1119.2    6.49         0.54         17.5
+func_off  VDD_IT  0.016   0.013    0.007       0.00        1088.2, 480.2    0.009        0.00         24.0
+shift     VDD     22.4    18.7     1.93        0.16        970.6, 654.4     2.41         0.20         21.6
+shift     VSS     28.7    23.9     1.69        0.14        151.2, 1118.9    2.12         0.18         21.9
+shift     VDD_IT  6.4     5.3      0.34        0.03        510.8, 268.7     0.43         0.04         23.6
 ========  ======  ======  =======  ==========  ==========  ===============  ===========  ===========  ============
 
-The ``func`` figures are those of sign-off run full7 on route-12, at the
-workload's power of 96.2 mW (bench run ``workload``, the two-pass case, mode
+The ``func`` figures are those of sign-off run full8 on route-13, at the
+workload's power of 97.0 mW (bench run ``workload``, the two-pass case, mode
 ``func``, typical corner). The ``func_off`` figures come from a partial run of
-the sign-off command on the same layout (ir-func-off, with ``-D
-power_mode=func_off -D power_workload=test=sbs``), at the 80.1 mW of the
+the sign-off command on the same layout (ir-func-off-13, with ``-D
+power_mode=func_off -D power_workload=test=sbs``), at the 80.7 mW of the
 symbol-by-symbol bench run ``sbs`` with VDD_IT off. VSS carries the current of
 both supplies. The drop on VDD is slightly higher with VDD_IT off, because the
 always-on logic then works faster, through symbol-by-symbol blocks.
 
 Sign-off takes no drop in mode ``shift``, because the bench has no workload in
 that mode. The ``shift`` figures come from the project's own check ``make
-shift-drop`` on route-12 (``doc/verification.rst``, ``runs/shift-drop-1.rst``).
+shift-drop`` on route-13 (``doc/verification.rst``, ``runs/shift-drop-1.rst``,
+``runs/route-13.rst``).
 Its activity is that of a shift run of the final netlist with the delays of
 the typical corner, at 50 ns on both clocks, with a pseudo-random stream in
 every chain. Half of the scan flops toggle in each shift cycle, and every SRAM
 is clocked and reads or writes at random, because scan mode neither stops
-their clocks nor holds their enables. Shift draws 28.6 mW, under a third of
+their clocks nor holds their enables. Shift draws 28.7 mW, under a third of
 the workload's power, so its drop is the lowest of the three states. The
-same check repeats the ``func`` row within 3 uV of sign-off's figures.
+same check repeats the ``func`` row within 5 uV of sign-off's figures.
 
 
 Ports and budgets
@@ -435,14 +438,14 @@ shift      50.0                both clock ports in scan shift
 Every crossing between ``clk`` and ``hclk`` is synchronized inside the
 block, so the chip needs no relation between the two clocks. The timing
 models carry the insertion delay of each tree as its clock tree path. At a
-clock slew of 0 the ``func`` models of route-12 give these spans for a
+clock slew of 0 the ``func`` models of route-13 give these spans for a
 rising edge:
 
 =========  ===============  ===============  ===============
 Clock      slow (ns)        typical (ns)     fast (ns)
 =========  ===============  ===============  ===============
-``clk``    1.638 to 1.782   1.045 to 1.138   0.709 to 0.770
-``hclk``   0.421 to 0.437   0.274 to 0.283   0.190 to 0.198
+``clk``    1.603 to 1.708   1.013 to 1.084   0.674 to 0.732
+``hclk``   0.527 to 0.547   0.337 to 0.352   0.234 to 0.246
 =========  ===============  ===============  ===============
 
 
@@ -473,15 +476,16 @@ opens the clamps, the region clock gate and the reset bypasses.
 ====================================  ========  ================  ======
 Chains                                Clock     Domain            Length
 ====================================  ========  ================  ======
-0 to 11                               clk       always-on (VDD)   494
-12                                    clk_it    region (VDD_IT)   510
-13, 14                                clk_it    region (VDD_IT)   509
+0 to 11                               clk       always-on (VDD)   499
+12, 13                                clk_it    region (VDD_IT)   515
+14                                    clk_it    region (VDD_IT)   514
 15                                    hclk      always-on (VDD)   353
 ====================================  ========  ================  ======
 
-The lengths are those of the chain table of route-12 (``5_stitch.chains`` and
-``reports/scan_chains.txt``). The chains hold 7,809 flops, and a full load
-takes 510 shifts.
+The lengths are those of the chain table of route-13 (``5_stitch.chains`` and
+``reports/scan_chains.txt``). The chains hold 7,885 flops, 7,809 of the
+function and the 76 spare flops of the spare groups (60 on ``clk``, 16 on
+``clk_it``), and a full load takes 515 shifts.
 Chains 12 to 14 shift on ``clk_it``, which is ``clk`` through the region
 gate, and leave the region through clamps of their own, which hold
 ``scan_out[12]`` to ``scan_out[14]`` low while the region is off. Chain 15
@@ -573,34 +577,34 @@ copy of the script, it ended with exit code 1 on the GDS of route-12:
 =========  =======  =======  =======  =============  ===================
 Layer      Density  Minimum  Maximum  Rules          Result
 =========  =======  =======  =======  =============  ===================
-Metal1     25.27%   35%      60%      M1.j, M1.k     below minimum
-Metal2     13.15%   35%      60%      M2.j, M2.k     below minimum
+Metal1     25.32%   35%      60%      M1.j, M1.k     below minimum
+Metal2     13.20%   35%      60%      M2.j, M2.k     below minimum
 Metal3     15.05%   35%      60%      M3.j, M3.k     below minimum
-Metal4     14.48%   35%      60%      M4.j, M4.k     below minimum
-Metal5     9.65%    35%      60%      M5.j, M5.k     below minimum
-TopMetal1  23.18%   25%      70%      TM1.c, TM1.d   below minimum
-TopMetal2  33.79%   25%      70%      TM2.c, TM2.d   within limits
+Metal4     14.74%   35%      60%      M4.j, M4.k     below minimum
+Metal5     9.63%    35%      60%      M5.j, M5.k     below minimum
+TopMetal1  23.17%   25%      70%      TM1.c, TM1.d   below minimum
+TopMetal2  33.71%   25%      70%      TM2.c, TM2.d   within limits
 =========  =======  =======  =======  =============  ===================
 
 =========  ==============  ===============  ====================  ===================
 Layer      Lowest window   Highest window   Windows below 25%     Rules
 =========  ==============  ===============  ====================  ===================
-Metal1     18.40%          30.44%           10 of 48              M1Fil.h, M1Fil.k
-Metal2     5.70%           20.04%           48 of 48              M2Fil.h, M2Fil.k
-Metal3     6.77%           23.62%           48 of 48              M3Fil.h, M3Fil.k
-Metal4     6.23%           23.35%           48 of 48              M4Fil.h, M4Fil.k
-Metal5     5.63%           16.86%           48 of 48              M5Fil.h, M5Fil.k
+Metal1     18.17%          30.66%           11 of 48              M1Fil.h, M1Fil.k
+Metal2     5.67%           20.14%           48 of 48              M2Fil.h, M2Fil.k
+Metal3     6.80%           23.63%           48 of 48              M3Fil.h, M3Fil.k
+Metal4     6.27%           23.49%           48 of 48              M4Fil.h, M4Fil.k
+Metal5     5.48%           16.68%           48 of 48              M5Fil.h, M5Fil.k
 =========  ==============  ===============  ====================  ===================
 
-The figures are those of ``make density`` on the GDS of route-12. No
+The figures are those of ``make density`` on the GDS of route-13. No
 layer and no window is above a maximum (75% for a window), and six layers
 are left open:
 
 .. code-block:: text
 
-   open: Metal1 25.27% under the minimum 35.00% (M1.j), 10 of 48 windows under 25.00% (M1Fil.h), left to the chip's fill
+   open: Metal1 25.32% under the minimum 35.00% (M1.j), 11 of 48 windows under 25.00% (M1Fil.h), left to the chip's fill
    ...
-   open: TopMetal1 23.18% under the minimum 25.00% (TM1.c), left to the chip's fill
+   open: TopMetal1 23.17% under the minimum 25.00% (TM1.c), left to the chip's fill
    density: every layer measured, none above its maximum, 6 layers under their minimum, open for the chip's fill: Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
 
 The kit's own density deck (``run_drc.py --density_only`` on four threads)
@@ -623,19 +627,24 @@ minimum without fill.
 The router repairs antennas against the rules of its own view, and the
 sign-off antenna check reads that view. The kit's KLayout antenna deck counts
 a driver as protection even where only a higher metal joins it to the gate,
-so a stricter copy of the deck, which counts a diode only once it is joined,
-was run on the GDS of route-12 (21 minutes). The copy is the one that
-``runs/route-10.rst`` introduces.
+so ``make antenna-margin`` derives a stricter copy of the deck at run time,
+which counts a diode only for its own net, and lowers its Ant.b limit to 50
+so that every net from that ratio on is reported. The report is then held to
+a highest cumulative ratio under 180, against the kit's 200. The routing
+stage gives the margin: after detailed routing it adds a diode to every net
+above 85% of the limit by the router's own ratio, which equalled the deck's
+on route-10 and route-13.
 
 =====================================  ======================================  ===========
 Antenna check                          Result                                  Run
 =====================================  ======================================  ===========
-sign-off antenna check                 0 nets break an antenna rule            full7
-kit's antenna deck, stricter copy      0 nets at a ratio of 200 or more        route-12
+sign-off antenna check                 0 nets break an antenna rule            full8
+``make antenna-margin``                highest ratio 169.3, 28 nets above      route-13
+                                       150, none at 180 or more
 =====================================  ======================================  ===========
 
-The copy reports only the nets above its limit, so the highest ratio on
-route-12 was not measured.
+On route-10, before the margin, the same run found a highest ratio of 199.7
+and 13 nets at 180 or more.
 
 The block's own nets need no diodes from the chip. The abstract's pins carry
 antenna figures (``ANTENNAGATEAREA`` on the inputs, ``ANTENNAPARTIALMETALAREA``
@@ -666,7 +675,7 @@ takes about 5 minutes on one core. ``make isolation-faults`` injects a broken
 clamp, a late region reset, a changed sample and a broken scan clamp, and
 fails if any of these runs passes.
 
-On the final netlist of route-12 the run passed all eight items:
+On the final netlist of route-13 the run passed all eight items:
 
 .. code-block:: text
 
@@ -675,7 +684,7 @@ On the final netlist of route-12 the run passed all eight items:
    PASS region boundary unknown while the rail was off (590 of 590 cycles)
    PASS region scan outputs low while the rail was off (0 of 590 cycles wrong, 3 clamps)
    PASS power events without ACK_FALL (IRQ_STATUS 0x00000038)
-   PASS no unknown reached an always-on flop (6281 flop outputs, 0 clock edges with a leak)
+   PASS no unknown reached an always-on flop (6341 flop outputs, 0 clock edges with a leak)
    PASS no unknown on an output port (0 clock edges with one)
    PASS every output block bit-exact (2 iterative, 1 symbol-by-symbol, 0 wrong)
    8 passed, 0 failed
@@ -702,6 +711,10 @@ sign-off command           function, equivalence, crossings, timing, electrical 
                            reaching always-on logic, first block after power-up exact
 ``make reset-check``       no control output unknown after reset
 ``make density``           metal density of the final GDS against the kit's rules
+``make antenna-margin``    highest antenna ratio of the final GDS by a stricter copy of
+                           the kit's deck, under 180
+``make shift-drop``        static drop of each net in scan shift, from a shift simulation
+                           of the final netlist with delays
 ``make utilization``       utilization of the routed layout within 51 to 53%, and its
                            aspect ratio
 floorplan check            supply of each cell against its domain
@@ -709,35 +722,36 @@ floorplan check            supply of each cell against its domain
 =========================  =================================================================
 
 The sign-off command does not judge the UPF, the supply of each cell,
-missing clamps, behaviour and leakage with VDD_IT off, or metal density.
+missing clamps, behaviour and leakage with VDD_IT off, metal density, or the
+drop in mode shift.
 These rest on the project's own checks above, which ``make signoff`` runs
 after the sign-off command.
 
 ==================================  ================================  =========
 Sign-off figure                     Value                             Run
 ==================================  ================================  =========
-Verdict                             SIGNOFF PASS, 30 checks passed    full7
-Setup slack, slow corner            +0.629 ns (func), +0.659 ns       full7
-                                    (func_off), +33.47 ns (shift)
-Hold slack, worst                   +0.057 ns (every mode, fast)      full7
-Workload power, typical corner      96.2 mW                           full7
-DRC findings                        0                                 full7
-LVS                                 clean, 209,830 instances          full7
-Die area                            3,761,839 um2                     full7
+Verdict                             SIGNOFF PASS, 30 checks passed    full8
+Setup slack, slow corner            +0.657 ns (func), +0.657 ns       full8
+                                    (func_off), +36.06 ns (shift)
+Hold slack, worst                   +0.032 ns (func and shift,        full8
+                                    fast), +0.054 ns (func_off)
+Workload power, typical corner      97.0 mW                           full8
+DRC findings                        0                                 full8
+LVS                                 clean, 211,489 instances          full8
+Die area                            3,783,312 um2                     full8
 ==================================  ================================  =========
 
-full7 is a whole run of the sign-off command on route-12
-(``signoff run signoff/nopal_fde.toml --out build/signoff/full7 --record``,
-50 minutes), made in the working tree and not as a release run. The checks
-frozen, levels, faults and record did not apply. The release run of release
-1.1, ``make signoff`` from a clean checkout, is still to be made, and is
-expected to rebuild route-12 unchanged. The project's own checks passed on
-route-12: scan shift on the stitched netlist (18 passed, and the negative run
-detected its 3 bad inputs), isolation and reset on the final netlist (8 and 9
-passed), the read-back of the views and the utilization of the routed DEF
-(52.68%). Density on the GDS found no layer above its maximum and six layers
-under their minimum, open for the chip's fill.
-
+full8 is a whole run of the sign-off command on route-13
+(``signoff run signoff/nopal_fde.toml --out build/signoff/full8 --record``,
+35 minutes), made in the working tree and not as a release run. The checks
+frozen, levels, faults and record did not apply. The project's own checks
+passed on route-13: scan shift on the stitched netlist (18 passed, 76 of the
+7,885 flops spare), isolation on the final netlist (8 passed), the drop in
+shift (0.16% on VDD at most), the antenna margin (highest ratio 169.3), the
+read-back of the views and the utilization of the routed DEF (52.80%).
+Density on the GDS found no layer above its maximum and six layers under
+their minimum, open for the chip's fill. The release run of release 1.2 is
+recorded in ``runs/release-4.rst``.
 
 ECO rounds
 ----------
@@ -791,7 +805,21 @@ The release layout holds groups of spare cells in a regular array, 60 on VDD
 group holds two inverters, a nand2, nor2, a21oi, o21ai, mux2, xor2 and buffer,
 two antenna diodes, a scan flop and three tie-low cells. The gates are placed
 firm and marked dont_touch, with their inputs on the tie cells and their
-outputs open.
+outputs open. Every standard-cell row has a group within about 200 um (186 um
+always-on and 208 um in the region at the farthest point, next to the
+gateway), and no group stands in a macro channel, in the clamp band or under
+the gateway. Four spare clamps of the clamp's own cell
+(``u_iso/spare_clamp_0`` to ``3``, ``sg13g2_and2_1``) stand in the clamp band
+with a tie of their own, for a clamp added in metal. In all the spares are
+905 cells and 10,494 um2 on VDD and 240 cells and 2,787 um2 on VDD_IT
+(diodes left out of the area), 1.23% and 1.55% of each domain's cells
+(route-13).
+
+The spare flop of a group is not held. It is clocked by its domain's
+free-running clock, reset by its domain's synchronized reset, has its data
+input tied and sits on a scan chain of its domain, so a fix that uses it
+rewires only D and Q and leaves the chain as it is. ``doc/floorplan.rst``
+gives the array and how the placement stage finds it.
 
 A metal fix uses spares of the net's own domain, because a region spare loses
 its supply with VDD_IT. The edit file lifts dont_touch from the spares it uses

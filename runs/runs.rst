@@ -11,13 +11,13 @@ worst hold slack at the fast corner (1.32 V, -40 C). Overflow is that of
 global placement. DRC counts the violations left by the detailed router, and
 sign-off DRC the findings of the DRC in a whole sign-off run of that layout
 (full1 on route-1, full3 on route-8, full4 on route-9, full5 on route-10,
-full6 on route-11 and full7 on route-12), whose other
+full6 on route-11, full7 on route-12 and full8 on route-13), whose other
 results are in the records. Cells count every instance, macros included,
 apart from fill and decap cells, and area is that of cells and macros. The
 routed layouts route-1 to route-9 were each made by ``make finish`` in a
 folder of their own (``build/snap1`` to ``build/snap9``), route-10 in
 ``build/pnr-a``, route-11 in ``build/pnr`` (kept as ``build/pnr-route11``)
-and route-12 in ``build/pnr``. The netlists of
+and route-12 and route-13 in ``build/pnr``. The netlists of
 synth-3 and synth-4 are the same file, and so are those of synth-5 and of
 the synthesis repeated for route-9.
 
@@ -86,6 +86,9 @@ route-12   2026-12-21  synth-6, flow of      routed layout   +0.559     0       
 release-3  2026-12-21  9745ca8, release 1.1  routed layout   +0.559     0          +0.057     0.097     0        66,069    1,894,030  0
                        clean clone beside
                        the locked files
+route-13   2026-12-21  synth-6, flow of      routed layout   +0.567     0          +0.036     0.098     0        67,189    1,910,349  0
+                       92175e2, spare
+                       groups
 =========  ==========  ====================  ==============  =========  =========  =========  ========  =======  ========  =========  ============
 
 Records
@@ -144,6 +147,11 @@ The runs that decided something have a record of their own:
 - ``release-3.rst``: ``make signoff`` from a clean checkout of release 1.1,
   with the release sign-off and every own check passing on route-12 rebuilt
   unchanged.
+- ``route-13.rst``: the release layout of release 1.2, with spare groups in
+  the outline, the placement and the chains, the antenna margin, the eighth
+  whole sign-off and the drop with VDD_IT off and in shift.
+- ``shift-drop-1.rst``: the own check of the static drop in mode shift, from
+  a shift simulation of the final netlist with delays, on route-12.
 - ``random-start-1.rst``: the bench's checks failing from random starts at
   the first ``clk`` edge, traced to their enable, the fix that leaves the
   netlist unchanged, and the runs of ``make random-start``.
