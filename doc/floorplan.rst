@@ -31,6 +31,8 @@ in two steps:
   buffers, the clock tree, hold cells and antenna diodes) are allowed for by
   multiplying the scanned area by 1.06.
 
+The spare groups (see Spare cells below) are then added at their own area.
+
 The floorplan check holds the placed design to a utilization of 51 to 53%,
 and the release holds the routed design to the same range. The clock tree,
 hold cells and diodes come after placement, so the growth factor is chosen
@@ -44,9 +46,10 @@ had been measured on the routed layouts of release 1.0 (8.2% in route-5, 7.7%
 in ir-1 and 7.9% in route-4), and with it the first placement of synth-6
 (place-11) came out at 50.8%, under the range.
 
-In route-12 the placed standard cells take 982,334 um2, 3.5% above the
-scanned netlist, and the routed ones take 1,031,681 um2 (fill, decap and
-antenna cells left out), 8.7% above it.
+In route-13 the placed standard cells take 996,378 um2 and the routed ones
+1,047,107 um2 (fill, decap and antenna cells left out). Without the 13,281
+um2 of spares, they are 3.5% and 8.9% above the scanned netlist, as in
+route-12.
 
 =================================  =======================================
 Quantity                           Value
@@ -56,26 +59,31 @@ Netlist standard-cell area         836,010 um2
 Flops swapped for scan             7,809
 Scan growth                        113,349 um2
 Growth factor                      1.06
+Spare groups planned               58 always-on and 14 region
+Spare area                         13,368 um2
 Macro area (12 SRAMs)              862,186 um2
-Core area target                   3,593,282 um2
-Core width by height               2161.44 by 1663.20 um (440 rows)
-Die width by height                2201.76 by 1708.56 um
-Die area                           3.76 mm2
-Utilization after placement        51.31%
-Utilization after routing          52.68%
+Core area target                   3,618,989 um2
+Core width by height               2169.12 by 1666.98 um (441 rows)
+Die width by height                2209.44 by 1712.34 um
+Die area                           3.78 mm2
+Utilization after placement        51.40%
+Utilization after routing          52.80%
 =================================  =======================================
 
-The figures are those of run route-12 (see the run records), on the netlist
-of synth-6. The core area is ((836,010 + 113,349) x 1.06 + 862,186) / 0.52.
-Its width is the square root of 1.3 times the area (2161.31 um), rounded to
-the 0.48 um site, and its height is the area over the width (1662.45 um),
-rounded to the 3.78 um row. The core then spans x from 20.16 to 2181.60 um and
-y from 22.68 to 1685.88 um, with an aspect ratio of 1.300. The die margin is
+The figures are those of run route-13 (see the run records), on the netlist
+of synth-6. The core area is ((836,010 + 113,349) x 1.06 + 13,368 + 862,186)
+/ 0.52, where 13,368 um2 is the area of the planned spare groups and spare
+clamps. Its width is the square root of 1.3 times the area (2169.03 um),
+rounded to the 0.48 um site, and its height is the area over the width
+(1668.41 um), rounded to the 3.78 um row. The core then spans x from 20.16 to
+2189.28 um and y from 22.68 to 1689.66 um, with an aspect ratio of 1.301. The
+die margin is
 the smallest multiple of the site and the row above 20 um (20.16 um at the
 sides, 22.68 um at the top and bottom), which leaves room for the pins and the
-strap ends of the supply taps. The die area is 3,761,839 um2. The outline
-follows from the RTL frozen for release 1.1 (commit 8c831c0), and sign-off
-holds the die area to at most 3,940,000 um2.
+strap ends of the supply taps. The die area is 3,783,312 um2. The outline
+follows from the RTL frozen for release 1.1 (commit 8c831c0) and the spare
+groups of release 1.2, and sign-off holds the die area to the
+specification's window of 3,720,000 to 3,840,000 um2.
 
 
 Switched region
@@ -85,11 +93,12 @@ The canceller and detector (``u_it``) sit in an exclusive fence along the whole
 south edge. Its height follows the same rule as the core, applied to the
 region alone, so that both domains have the same utilization:
 
-  height = ((155,777 + 22,179) x 1.06 + 334,827) / (0.52 x 2161.44) = 465.73 um
+  height = ((155,777 + 22,179) x 1.06 + 2,591 + 334,827) / (0.52 x 2169.12) = 466.38 um
 
-This lies just above 123 rows and is rounded up to 124 rows (468.72 um), so
-the boundary lies at y = 491.40 um. In route-12 the always-on part of the core
-holds 51.5% at placement and the region 50.7%. The region's standard cells are
+where 2,591 um2 is the area of the 14 planned region spare groups. This lies
+just above 123 rows and is rounded up to 124 rows (468.72 um), so the
+boundary lies at y = 491.40 um. In route-13 the always-on part of the core
+holds 51.6% at placement and the region 50.8%. The region's standard cells are
 smaller than planned (155,777 um2 against about 250,000), which is why the
 band is lower than the 600 um first estimated. The fence box ends 0.7 um above
 the boundary row edge, because the grid generator leaves the first always-on
@@ -120,11 +129,11 @@ of these SRAMs lie on one long edge.
 ===================  ======  =========  ========================  ============================
 Macro                Orient  Pins face  Lower-left corner (um)    Rule
 ===================  ======  =========  ========================  ============================
-u_in/u_in0           R90     east       20.16, 1266.30            west edge, top
-u_in/u_in1           R90     east       20.16, 846.72             below in0
-u_fft/u_fftdl0       R0      south      339.36, 1546.02           north edge
-u_fft/u_fftdl1       R0      south      1082.40, 1546.02          north edge
-u_eq/u_rxspec        R270    west       2062.56, 1266.30          north-east corner
+u_in/u_in0           R90     east       20.16, 1270.08            west edge, top
+u_in/u_in1           R90     east       20.16, 850.50             below in0
+u_fft/u_fftdl0       R0      south      339.36, 1549.80           north edge
+u_fft/u_fftdl1       R0      south      1082.40, 1549.80          north edge
+u_eq/u_rxspec        R270    west       2070.24, 1270.08          north-east corner
 u_est/u_chest        MX      north      20.16, 491.40             on the boundary
 u_est/u_weights      MX      north      808.32, 491.40            on the boundary, well gap
 u_it/u_det/u_fwdmet  R0      south      20.16, 362.88             two rows under the boundary
@@ -134,7 +143,7 @@ u_it/u_det/u_detin   MX      north      20.16, 22.68              south edge
 u_it/u_ic/u_smspec   MX      north      844.80, 22.68             south edge
 ===================  ======  =========  ========================  ============================
 
-The positions are those of run route-12 (``reports/floorplan.txt``). The
+The positions are those of run route-13 (``reports/floorplan.txt``). The
 floorplan script derives them from the core edges and the boundary. On a new
 outline rxspec follows the north-east corner, the delay lines and the input
 buffers follow the top of the core, and the macros at the boundary follow the
@@ -192,7 +201,7 @@ and 224 NW.b1 violations along the east edges of the flat macros and between
 the two macro rows (runs route-1 and route-7). With the present cut and
 supply gap, the DRC of route-8 found only ten, all in the 0.32 um joint where
 chest and weights then abutted. With the well gap, the DRC found no violation
-on route-9, nor in sign-off run full7 on route-12.
+on route-9, nor in sign-off runs full7 on route-12 and full8 on route-13.
 
 
 Channels and gateway
@@ -209,21 +218,21 @@ Gap                                 Width (um)
 ==================================  ==========
 in0 to in1                          abutted
 chest to weights                    3.68 (well gap)
-in1 to the chest row                237
+in1 to the chest row                240
 AHB window (in0 to fftdl0)          200
 fftdl0 to fftdl1                    40
-fftdl1 to rxspec                    277
+fftdl1 to rxspec                    285
 fwdmet to smean, smean to llr       40
 detin to smspec                     40
 chest and weights to the row below  9.74 (supply gap)
-gateway                             589
+gateway                             596
 ==================================  ==========
 
 The gateway is the stretch of the boundary east of the last macro within
 200 um of it on either side. On the always-on side that is weights (ending at
 x = 1592.80 um), and on the region side llr (ending at x = 1350.40 um), so the
-gateway spans 588.80 um of the core's 2161.44 um. It must be at least 400 um
-wide. The widths are those of run route-12.
+gateway spans 596.48 um of the core's 2169.12 um. It must be at least 400 um
+wide. The widths are those of run route-13.
 
 The clamps in ``u_iso`` are held in an inclusive band on the always-on side of
 the gateway, from 40 um east of weights to the east edge and from one row
@@ -235,7 +244,8 @@ so the placement stage holds each one against repair. It finds them by their
 names with the escape characters of the database removed, because a match on
 the raw names found none (route-8). The three clamps on the region's scan
 outputs are added and held when the chains are stitched. In the final netlist
-of route-12 all 137 clamps are ``sg13g2_and2_1`` cells.
+of route-13 all 137 clamps are ``sg13g2_and2_1`` cells, and four spare clamps
+of the same cell stand tied off in the band (see Spare cells).
 
 
 Pins
@@ -248,12 +258,12 @@ always-on logic would cross the region, where it cannot be buffered.
 ======================================================  =====  ===============================
 Ports                                                   Edge   Window (um from the die origin)
 ======================================================  =====  ===============================
-clk, rst_n, s_axis_*, pctl_req, pctl_ack, scan_*        west   y 620.18 to 1675.88
+clk, rst_n, s_axis_*, pctl_req, pctl_ack, scan_*        west   y 620.18 to 1679.66
 m_axis_*                                                east   y 531.40 to 791.40
 hclk, hresetn, AHB-Lite ports, irq                      north  x 138.94 to 338.94
 ======================================================  =====  ===============================
 
-The windows are those of run route-12. The west window runs from 10 um above
+The windows are those of run route-13. The west window runs from 10 um above
 chest to 10 um below the top of the core, and the east window, 260 um long,
 starts 40 um above the boundary. The north window is the AHB window east of
 in0 and does not depend on the outline.
@@ -338,14 +348,16 @@ equal spacing along the edge.
 Net     Edge   Count  x of the straps (um)
 ======  =====  =====  ======================
 VDD     north  2      760.16, 1480.16
-VSS     north  2      700.16, 1500.16
+VSS     north  2      780.16, 1500.16
 VDD     south  2      760.16, 1480.16
-VSS     south  2      700.16, 1500.16
-VDD_IT  south  4      420.16, 880.16, 1300.16, 1760.16
+VSS     south  2      780.16, 1500.16
+VDD_IT  south  4      420.16, 880.16, 1300.16, 1780.16
 ======  =====  =====  ======================
 
-The tap positions are those of run route-12. The targets of equal spacing are
-taken from the die width, so a new outline can move the taps.
+The tap positions are those of run route-13. The targets of equal spacing are
+taken from the die width, so a new outline can move the taps: against
+route-12 the west VSS taps moved from 700.16 to 780.16 um and the east VDD_IT
+tap from 1760.16 to 1780.16 um.
 
 The grid stage ends with a connectivity check of every supply net.
 
@@ -354,7 +366,7 @@ Grid sizing
 ~~~~~~~~~~~
 
 At the power estimated for the workload when the grid was sized (145 mW,
-against 96.2 mW measured in sign-off run full7 on route-12) the block draws
+against 97.0 mW measured in sign-off run full8 on route-13) the block draws
 about 100 mA from VDD, the SRAMs included, and 21 mA from VDD_IT. All of it
 returns through VSS. The static drop may reach 1.6% of 1.2 V (19.2 mV) on each
 net. The grid is sized for 1.2% (14.4 mV) so that a later netlist or workload
@@ -400,10 +412,11 @@ Every strap stays below 30 um, the widest TopMetal1 or TopMetal2 line that
 needs no slits. In the final DEF of route-12 the closest shapes of different
 nets on TopMetal1 are 3.40 um apart (1.64 um required), where a VSS strap runs
 beside a VDD_IT strap in the channel between detin and smspec, and on
-TopMetal2 they are 6 um apart.
+TopMetal2 they are 6 um apart. This was not measured again on route-13,
+whose grid passed the sign-off DRC in full8.
 
-The static drop check of sign-off passed on route-12 in full7, whose grid is
-built by the same rules on a smaller core. The figures of each net are given
+The static drop check of sign-off passed on route-13 in full8, whose grid is
+built by the same rules on a slightly larger core. The figures of each net are given
 in the integration notes.
 
 
@@ -575,38 +588,40 @@ The check does not measure the 4 um row cut, the well gap between chest and
 weights or the supply gap at the boundary. Those are verified by the DRC of
 sign-off.
 
-On the placed design of run route-12 every item passes (one line per macro
+On the placed design of run route-13 every item passes (one line per macro
 and item left out):
 
 .. code-block:: text
 
-   PASS aspect_ratio: 1.300, target 1.30
-   PASS utilization: 51.3% of the core, allowed 51 to 53% before the clock tree
+   PASS aspect_ratio: 1.301, target 1.30
+   PASS utilization: 51.4% of the core, allowed 51 to 53% before the clock tree
    PASS macro_count: 12 macros
    PASS macro_place:u_est/u_weights: boundary-above, at (808.32 491.40)
    PASS macro_place:u_it/u_det/u_fwdmet: boundary-below, at (20.16 362.88)
    PASS macro_supply: 36 supply pins, 0 with stripes off the grid
    PASS channels: 0 below 40.0 um
-   PASS gateway: 588.80 um, at least 400.0 um
-   PASS clamps: 154 cells of u_iso, 0 outside the gateway band
+   PASS gateway: 596.48 um, at least 400.0 um
+   PASS clamps: 159 cells of u_iso, 0 outside the gateway band
    PASS keep_outs: 0 cells on a macro or a hard blockage
    PASS region_membership: 0 cells on the wrong side
-   PASS cell_supply: 11882 cells on VDD_IT, 49508 on VDD, 0 pins wrong
+   PASS cell_supply: 12095 cells on VDD_IT, 50456 on VDD, 0 pins wrong
    PASS pins: 0 on a wrong side or layer
    PASS supply_taps: {VDD_IT south} 4 {VDD north} 2 {VDD south} 2 {VSS north} 2 {VSS south} 2
    PASS routing_layers: signals and clocks on Metal2 to Metal5
    PASS signal_wires: 0 signal wire shapes above Metal5
-   PASS scan_flops: 7809 scan flops, 0 plain
+   PASS scan_flops: 7885 scan flops, 0 plain
    floorplan check: 0 failed
 
-The 154 cells of ``u_iso`` at placement are 134 clamps and 20 buffers on the
-clamp enable. The three scan output clamps come later, with the chains.
+The 159 cells of ``u_iso`` at placement are 134 clamps, 20 buffers on the
+clamp enable, and the four spare clamps with their tie. The three scan output
+clamps come later, with the chains. The scan flops include the 76 spare
+flops.
 
 
 Figures at placement
 ~~~~~~~~~~~~~~~~~~~~
 
-These figures come from run route-12, on the netlist of synth-6 at
+These figures come from run route-13, on the netlist of synth-6 at
 ``NUM_COMPONENTS`` = 1, with ideal clocks and wires estimated from placement.
 Placement was repeatable at a fixed thread count in run place-3 (the same DEF
 in two runs), and in route-9 a second run of the stages up to stitching gave
@@ -615,48 +630,48 @@ the same stitched database, byte for byte.
 =========================================  ===================
 Figure                                     Value
 =========================================  ===================
-Utilization (cells and macros)             51.3%
-Cells in the fence on VDD_IT               11,882
-Cells outside on VDD                       49,508
-Buffers added by repair                    311 on 304 nets
-Global placement overflow                  0.097
-Cells moved over 50 um by legalization     9 (largest 126 um)
-WNS, func, slow corner                     +0.389 ns
+Utilization (cells and macros)             51.4%
+Cells in the fence on VDD_IT               12,095
+Cells outside on VDD                       50,456
+Buffers added by repair                    389 on 320 nets
+Global placement overflow                  0.098
+Cells moved over 50 um by legalization     10 (largest 134 um)
+WNS, func, slow corner                     +0.452 ns
 TNS                                        0 ns
 Floorplan check                            0 failed
 =========================================  ===================
 
-The global route of the same layout ended without overflow, with two gcell
-edges over their adjusted capacity. Cells that legalization moves more than
-50 um are listed in ``reports/place_moves.txt`` of the layout folder. The 9 in
-route-12 are port buffers (four inputs and ``scan_mode``) and repair buffers
-and inverters, and no flop moved that far.
+The global route of the same layout ended without overflow, with one gcell
+edge over its adjusted capacity. Cells that legalization moves more than
+50 um are listed in ``reports/place_moves.txt`` of the layout folder. The 10
+in route-13 are port buffers (five inputs and ``scan_mode``) and repair
+buffers and inverters, and no flop moved that far.
 
-The worst setup paths at placement run from the stage 5 delay line into the
-input register of the engine's third multiplier, through the capture row of
-rxspec and inside the equalizer's weight multiplier:
+The worst setup paths at placement run from the capture row of rxspec into
+the equalizer's input register:
 
 =========  ======================================  ==============================
 Slack, ns  Startpoint                              Endpoint
 =========  ======================================  ==============================
-0.389      u_fft/u_line5/line[7][0]                u_fft/u_multiply3/a_im_q[0]
-0.425      u_eq/u_rxspec/u_macro/A_DOUT[16]        u_eq/u_rxspec/rdata[16]
-0.628      u_eq/u_weight_mul/a_im_q[0]             u_eq/u_weight_mul/k1[31]
-0.642      u_eq/u_weight_mul/a_im_q[0]             u_eq/u_weight_mul/k1[30]
-0.651      u_eq/u_weight_mul/a_im_q[0]             u_eq/u_weight_mul/k1[32]
+0.452      u_eq/u_rxspec/rdata[2]                  u_eq/r_re[2]
+0.470      u_eq/u_rxspec/rdata[2]                  u_eq/r_re[7]
+0.491      u_eq/u_rxspec/rdata[2]                  u_eq/r_re[4]
+0.492      u_eq/u_rxspec/rdata[2]                  u_eq/r_re[6]
+0.493      u_eq/u_rxspec/rdata[2]                  u_eq/r_re[0]
 =========  ======================================  ==============================
 
 .. image:: layout.png
    :width: 100%
 
-The picture is drawn from the routed DEF of run route-12 by ``flow/picture.py``
+The picture is drawn from the routed DEF of run route-13 by ``flow/picture.py``
 (``make pnr-picture PICTURE_DEF=build/pnr/6_final.def``).
 Without ``PICTURE_DEF`` the target reads the placed DEF of ``build/pnr``. Every
 standard cell is filled in the colour of its unit, the top-level instance that
 its name starts with, and the region's cells are split into the detector, the
 canceller and the gateway registers of ``u_it`` itself. Other cells, such as
 the clock tree, hold, repair and scan buffers and the two flops of the reset
-synchronizer, are grey, and fill and antenna cells are left out. Each SRAM is
+synchronizer, are grey, the spare groups and spare clamps are magenta, and
+fill and antenna cells are left out. Each SRAM is
 drawn in a darker shade of its unit's colour and carries its instance name. The
 fence of ``it_region`` is outlined, the clamp band ``gateway_clamps`` is
 dashed, and the gateway is the white bar on the boundary. The key is drawn
