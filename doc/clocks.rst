@@ -37,20 +37,20 @@ leaf for the SRAM clock pins described below. The tree uses the ``sg13g2_buf`` f
 ================  =====  ============  =======  ===========
 Tree              Sinks  Tree buffers  Levels   Wire, um
 ================  =====  ============  =======  ===========
-clk and clk_it    7,456  1,272         10       143,000
-hclk              353    61            3        6,200
+clk and clk_it    7,532  1,289         9        144,000
+hclk              353    64            4        6,500
 ================  =====  ============  =======  ===========
 
-The figures are those of the tree builder in route-12. The sinks are the
-registers, and the SRAM clock pins described below are hung on the leaves
-afterwards.
+The figures are those of the tree builder in route-13. The sinks are the
+registers, the 76 spare flops included (60 on ``clk`` and 16 on ``clk_it``).
+The SRAM clock pins described below are hung on the leaves afterwards.
 
 The tree of ``clk`` feeds the gate like any other sink, and the tree of
 ``clk_it`` starts at the gate output. Both are balanced together, so that
 region and always-on registers see the same insertion delay. The gate is a
 size-1 cell, so it is moved before the tree is built to the lower-left corner
 of the clamp band, at the west end of the gateway and one row above the fence
-(x = 1622.88 um, y = 495.18 um in route-12). That is the always-on spot
+(x = 1624.32 um, y = 495.18 um in route-13). That is the always-on spot
 nearest the middle of the region that no macro covers. From its placed spot
 in ``u_seq`` it drove the region root over a long wire, which put the region
 registers 1.4 ns behind the always-on registers.
@@ -74,41 +74,43 @@ apart from the registers. The pins of ``u_fft/u_fftdl0`` and
 ``build/pnr/reports/cts.txt``.
 
 The SRAM inputs need about 1 ns of hold at the slow corner, and hold repair
-adds delay cells on their address and data nets. In route-12 the worst hold
-endpoint before repair was the data input ``A_DIN[2]`` of
-``u_est/u_weights`` (-0.652 ns at the slow corner, in ``func`` and
-``func_off`` alike).
+adds delay cells on their address and data nets. In route-13 the worst hold
+endpoint before repair was the data input ``A_DIN[5]`` of
+``u_it/u_ic/u_smspec`` (-0.670 ns at the slow corner in ``func``). With the
+region off, in ``func_off``, the worst hold slack before repair was
+-0.633 ns.
 
 
 Measured skew and insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Figures are the latest rising arrival at the clock pins, from the extracted
-routed layout of route-12 (``reports/finish.txt``), with the slow corner
+routed layout of route-13 (``reports/finish.txt``), with the slow corner
 (1.08 V, 125 C) at 1.12 times and the fast corner (1.32 V, -40 C) at 0.88
 times the nominal wire capacitance. The spread is the latest minus the
-earliest arrival in each group.
+earliest arrival in each group. The register counts include the spare
+flops.
 
 =======  =========  =========  =====  =========  =========  =========  =========
 Clock    Domain     Pins       Count  Mean slow  Spread     Mean fast  Spread
                                       (ns)       slow (ns)  (ns)       fast (ns)
 =======  =========  =========  =====  =========  =========  =========  =========
-clk      always-on  registers  5,928  1.866      0.123      0.789      0.049
-clk      always-on  SRAMs      9      1.883      0.052      0.792      0.021
-clk_it   region     registers  1,528  1.911      0.069      0.813      0.031
-clk_it   region     SRAMs      5      1.931      0.021      0.819      0.019
-hclk     always-on  registers  353    0.618      0.017      0.255      0.008
+clk      always-on  registers  5,988  1.827      0.104      0.767      0.060
+clk      always-on  SRAMs      9      1.845      0.069      0.775      0.029
+clk_it   region     registers  1,544  1.856      0.062      0.778      0.042
+clk_it   region     SRAMs      5      1.865      0.022      0.784      0.019
+hclk     always-on  registers  353    0.684      0.020      0.289      0.013
 =======  =========  =========  =====  =========  =========  =========  =========
 
-Over all ``clk`` and ``clk_it`` registers the arrival spans 1.793 to
-1.944 ns at the slow corner (0.151 ns). The tree builder was limited to
-0.15 ns of skew (its own estimate of the tree was 0.075 ns), so it does not
-skew the tree on purpose. On the same layout sign-off run full7 gives a mean
-arrival at the port registers of 1.775 ns on ``clk`` and 0.584 ns on ``hclk``
-at the slow corner in ``func``, and a clock skew figure of 0.137 ns.
+Over all ``clk`` and ``clk_it`` registers the arrival spans 1.770 to
+1.880 ns at the slow corner (0.110 ns). The tree builder was limited to
+0.15 ns of skew (its own estimate of the tree was 0.066 ns), so it does not
+skew the tree on purpose. On the same layout sign-off run full8 gives a mean
+arrival at the port registers of 1.733 ns on ``clk`` and 0.647 ns on ``hclk``
+at the slow corner in ``func``, and a clock skew figure of 0.097 ns.
 
 A skew report that counts the gate's own clock pin as a sink shows about
-1.2 ns on ``clk``. The gate is clocked at 0.61 ns, ahead of the registers,
+1.1 ns on ``clk``. The gate is clocked at 0.61 ns, ahead of the registers,
 because it sits above the region tree. Its enable path (from
 ``u_seq/u_power/gate_enable``) therefore loses about 1 ns of the period, and
 it has slack to spare.
@@ -128,13 +130,13 @@ clamps and on the always-on registers that the clamps drive.
 Registers                           Count  Mean slow  Mean fast
                                            (ns)       (ns)
 ==================================  =====  =========  =========
-always-on, launching into u_it      228    1.903      0.805
-region edge registers (u_it/\*_q)   93     1.914      0.812
-region, launching into the clamps   109    1.900      0.814
-always-on, behind the clamps        301    1.860      0.790
+always-on, launching into u_it      224    1.848      0.775
+region edge registers (u_it/\*_q)   93     1.856      0.775
+region, launching into the clamps   110    1.856      0.769
+always-on, behind the clamps        301    1.822      0.766
 ==================================  =====  =========  =========
 
-In route-12 the crossings see at most 0.04 ns of mean skew in either
+In route-13 the crossings see at most 0.04 ns of mean skew in either
 direction, so neither setup nor hold at the boundary depends on the region
 tree.
 
@@ -150,8 +152,8 @@ region gate open through its test enable, so the region flops shift on
 latch is needed. Each chain also stays within one power domain, so no shift
 path crosses the gateway. The layout stages time and repair the shift mode as
 well as ``func`` and ``func_off``, so the shift paths into the ``SCD`` pins
-get hold repair like the functional ones. On the routed layout of route-12
-the shift mode has +33.429 ns of setup slack at the slow corner and +0.056 ns
+get hold repair like the functional ones. On the routed layout of route-13
+the shift mode has +32.499 ns of setup slack at the slow corner and +0.036 ns
 of hold slack at the fast corner.
 
 
@@ -160,23 +162,23 @@ Hold repair
 
 Hold is repaired at the slow and fast corners with a margin of 0.1 ns, in
 every mode, after the tree and again at global routing. The figures below are
-those of route-12 in ``func`` (``reports/cts.txt``, ``route.txt`` and
+those of route-13 in ``func`` (``reports/cts.txt``, ``route.txt`` and
 ``finish.txt``).
 
 ==================================  ============  =============  ===========
 Stage                               Setup slow    Hold fast      Hold cells
                                     WNS (ns)      WNS (ns)       added
 ==================================  ============  =============  ===========
-tree built, before repair           +0.203        -0.273
-after tree repair                   +0.414        +0.099         637
-global route, before repair         +0.640        -0.071
-global route, after repair          +0.640        +0.100         76
-routed and extracted                +0.559        +0.057
+tree built, before repair           +0.335        -0.274
+after tree repair                   +0.700        +0.097         599
+global route, before repair         +0.725        -0.046
+global route, after repair          +0.639        +0.101         72
+routed and extracted                +0.567        +0.036
 ==================================  ============  =============  ===========
 
 After the tree repair every mode meets setup and hold at both corners. The
-wires of global routing put 33 hold endpoints of ``func`` below zero again
-(-0.071 ns at the fast corner), and the repair there closed them. No endpoint
+wires of global routing put 29 hold endpoints of ``func`` below zero again
+(-0.046 ns at the fast corner), and the repair there closed them. No endpoint
 fails setup or hold in any mode at either corner after routing. Sign-off run
-full7 on the same layout gives +0.629 ns of setup slack at the slow corner and
-+0.057 ns of hold slack at the fast corner.
+full8 on the same layout gives +0.657 ns of setup slack at the slow corner and
++0.032 ns of hold slack at the fast corner.

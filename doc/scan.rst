@@ -18,22 +18,31 @@ back through buffers, inverters and the region clock gate
 ``clk_it``. The stage stops if a flop on ``clk_it`` is not a ``u_it`` cell, or
 a ``u_it`` flop is on another clock.
 
-==========  ========  ================  ===============  =========
-Chains      Clock     Domain            Flops in all     Length
-==========  ========  ================  ===============  =========
-0 to 11     clk       always-on (VDD)   5,928            494
-12 to 14    clk_it    region (VDD_IT)   1,528            510, 509, 509
-15          hclk      always-on (VDD)   353              353
-==========  ========  ================  ===============  =========
+==========  ========  ================  ============  ===========  =============
+Chains      Clock     Domain            Flops in all  Spare flops  Length
+==========  ========  ================  ============  ===========  =============
+0 to 11     clk       always-on (VDD)   5,988         60           499
+12 to 14    clk_it    region (VDD_IT)   1,544         16           515, 515, 514
+15          hclk      always-on (VDD)   353           0            353
+==========  ========  ================  ============  ===========  =============
 
-The figures are those of route-12, on the netlist of synth-6 at
-``NUM_COMPONENTS`` = 1, and are recomputed on every run. Chain 15 holds every
-``hclk`` flop, all of them in ``u_regs``, which is why the shift constraints
-time ``scan_in[15]`` and ``scan_out[15]`` on ``hclk``. The other 15 chains are
-shared between ``clk`` and ``clk_it`` so that the longest chain is as short as
-possible. With 5,928 and 1,528 flops, three region chains give the larger of
-5,928 / 12 and 1,528 / 3, rounded up, which is 510 flops, against 764 with two
-and 539 with four. The limit is about 550 flops a chain.
+The figures are those of route-13, on the netlist of synth-6 at
+``NUM_COMPONENTS`` = 1, and are recomputed on every run. The chains hold
+7,885 scan flops, 7,809 of the function and 76 of the spare groups. Every
+spare group has one flop, which is a scan flop from the start and is clocked
+by its domain's clock (``spare_N_flop`` on ``clk``, ``u_it/spare_N_flop`` on
+``clk_it``), so the stitch orders the spare flops by location like any other
+flop. In
+route-13 chains 0, 1, 4, 7, 9 and 11 hold 10 spare flops each and chains 12
+and 14 hold 8 each.
+
+Chain 15 holds every ``hclk`` flop, all of them in ``u_regs``, which is why
+the shift constraints time ``scan_in[15]`` and ``scan_out[15]`` on ``hclk``.
+The other 15 chains are shared between ``clk`` and ``clk_it`` so that the
+longest chain is as short as possible. With 5,988 and 1,544 flops, three
+region chains give the larger of 5,988 / 12 and 1,544 / 3, rounded up, which
+is 515 flops, against 772 with two and 545 with four. The limit is about 550
+flops a chain.
 
 
 Order
@@ -52,10 +61,10 @@ No chain ends on the first stage of a synchronizer (the ``meta`` flop of a
 ``nopal_sync`` or ``nopal_reset_sync`` instance). When a walk ends on one,
 the last flop that is not a first stage is moved to the end of the chain.
 
-In route-12 adjacent flops of a chain are on average 19 um apart, and the
-scan wiring between flops comes to about 146 mm (Manhattan distance at
+In route-13 adjacent flops of a chain are on average 19 um apart, and the
+scan wiring between flops comes to about 149 mm (Manhattan distance at
 placement). A link longer than 100 um gets an ``sg13g2_buf_2`` beside its
-driving flop (``scan_hop_*``, 109 of them, 16 of these on the link to a chain's
+driving flop (``scan_hop_*``, 113 of them, 16 of these on the link to a chain's
 output), so that the long wire does not load the flop's functional output.
 Without these buffers the worst functional path lost 0.35 ns, on a
 multiplier input register whose ``Q`` carried a 0.12 pF scan wire.
@@ -90,31 +99,33 @@ cells with at most 8 loads each (the Liberty fanout limit). The tree is built
 by location, with one subtree for the region flops and one for the always-on
 flops. Their roots are joined on ``scan_en``, through further levels only
 where they number more than eight. Region buffers thus drive region loads
-only, sit inside the fence and are powered from VDD_IT. In route-12 the tree
-has 1,118 buffers, 900 in four levels on the always-on side and 218 in three
-levels in the region, and its five roots hang on ``scan_en`` directly.
+only, sit inside the fence and are powered from VDD_IT. In route-13 the tree
+has 1,130 buffers, 908 in four levels on the always-on side and 222 in three
+levels in the region, and its six roots hang on ``scan_en`` directly. The
+spare flops take ``scan_en`` from the tree of their domain.
 Electrical repair alone gave chains of buffers 34 levels deep.
 
 After the tree the stage runs electrical repair for the remaining scan wires
 and legalizes the placement.
 
 ===========================================  =================
-Figure at the stitch stage, route-12         Value
+Figure at the stitch stage, route-13         Value
 ===========================================  =================
-scan_en tree buffers, levels                 1,118, 4
-Buffers on long scan links                   109
-Buffers added by repair                      253 on 253 nets
-Largest legalization move                    125 um
-WNS, func, slow corner, before the stitch    +0.389 ns
-WNS, func, slow corner, after the stitch     +0.35 ns
-Utilization (cells and macros)               51.7%
+scan_en tree buffers, levels                 1,130, 4
+Buffers on long scan links                   113
+Buffers added by repair                      268 on 268 nets
+Largest legalization move                    132 um
+WNS, func, slow corner, before the stitch    +0.452 ns
+WNS, func, slow corner, after the stitch     +0.45 ns
+Utilization (cells and macros)               52.2%
 ===========================================  =================
 
 The slack before the stitch is that of the placement report, with 5% early
 and late derates. The stitch stage times without derates and logs its slack to
-two decimals only, so the two rows do not compare directly. The
-shift-mode hold of the ``SCD`` inputs with ideal clocks was not measured on
-route-12. The shift timing of the routed layout is given in the clock plan.
+two decimals only, so the two rows do not compare directly. The utilization
+is that of the legalization after the stitch. The shift-mode hold of the
+``SCD`` inputs with ideal clocks was not measured on route-12 or route-13.
+The shift timing of the routed layout is given in the clock plan.
 
 
 Outputs
@@ -122,7 +133,8 @@ Outputs
 
 The stage writes ``build/pnr/5_stitch.odb``, ``5_stitch.def`` and the netlist
 ``5_stitch.v``, the chain table ``5_stitch.chains`` (number, clock, length)
-and the report ``reports/scan_chains.txt`` with each chain's last flop.
+and the report ``reports/scan_chains.txt`` with each chain's spare flops and
+last flop, and the number of spare flops in all chains.
 
 The table is not taken from the plan of the chains. Each chain is traced back
 from its ``scan_out`` port through the netlist as built, and the stage stops if
@@ -158,18 +170,19 @@ power controller high while the sequencer's flops shift.
 
 The testbench prints one line a check and ends with ``N passed, N failed``.
 ``make scan-sim`` passes only on ``18 passed, 0 failed``. The results below
-are those of ``make scan-sim`` on the stitched netlist of route-12.
+are those of ``make scan-sim`` on the stitched netlist of route-13.
 
-======================================  ======================
+======================================  ==========================================
 Check                                   Result
-======================================  ======================
+======================================  ==========================================
 16 chains, length and content           16 passed
-every scan flop on a chain (7,809)      passed
-``pctl_req`` high through 1,100 shifts  passed
-======================================  ======================
+every scan flop on a chain (7,885)      passed, 7,809 of the function and 76 spare
+``pctl_req`` high through 1,110 shifts  passed
+======================================  ==========================================
 
 ``make scan-negative`` runs the simulation on three bad inputs, each of which
-must fail. On the stitched netlist of route-12 all three fail as they must:
+must fail. It has not been run on route-13. On the stitched netlist of
+route-12 all three fail as they must:
 
 ========================================  ====================================
 Bad input                                 Result

@@ -310,8 +310,9 @@ sign-off run full4 (RTL of commit 30b3025) the bench caught 27 of the 30 and
 with the reset checks below added to the bench. It catches 28 of the 30 and
 17 of the 20, and two more of each set are proved equivalent. The release run
 release-2 drew the same mutants and caught the same. On the RTL of release 1.1
-the sign-off runs full6 and full7 caught 28 of 30 and 17 of 20 as well, and
-the same five mutants survive.
+sign-off run full6 caught 28 of 30 and 17 of 20 as well, and so did full8 on
+the RTL of commit 5e8e2e0 (release 1.1 with the checks held until the reset
+has been seen). The same five mutants survive in both.
 
 The checks were written for three mutants of the register crossings that
 full4 left alive, each from what the interface says about resets and
@@ -383,7 +384,8 @@ spectra also written into ``detin`` (``nopal_it``)        They land in the pass-
 ========================================================  ===============================================================
 
 Coverage over all runs is 98.9 % of lines and 98.3 % of branches in full4
-and in mutM, and 99.0 % and 98.3 % in full6 and full7 (release 1.1). The lines left out include the saturation branches of the
+and in mutM, 99.0 % and 98.3 % in full6 (release 1.1), and 99.0 % and
+98.4 % in full8. The lines left out include the saturation branches of the
 shared complex multiplier, which no test drives to full scale. Five case
 defaults are excluded in the sign-off configuration, because their selectors
 cannot take an unlisted value. Not reached are the scan-mode multiplexers of

@@ -240,11 +240,13 @@ None of them reached an always-on flop or a port other than ``scan_out``. The
 region has 1,500 flops and 5 SRAMs. The final netlist has 6,441 always-on flop
 outputs to check, the first stitched one 6,807.
 
-These figures are those of release 1.0. On the final netlists of route-11 and
-route-12 (release 1.1) the run gives the same events at the same cycles. Its region
-has 1,528 flops, of which 954 and 1,066 are unknown when the clamps open, and
-it has 6,281 always-on flop outputs to check. The synthesized and first
-stitched netlists of release 1.1 were not run.
+These figures are those of release 1.0. On the final netlists of route-11,
+route-12 (release 1.1) and route-13 the run gives the same events at the same
+cycles. On route-13 its region has 1,544 flops, of which 954 and 1,066 are
+unknown when the clamps open, and it has 6,341 always-on flop outputs to
+check. Both counts include the spare flops (16 in the region and 60
+always-on). The synthesized and first stitched netlists of release 1.1 and of
+route-13 were not run.
 
 The first stitched netlist failed three items while ``scan_out`` was still
 part of the port check. At the second opening of the clamps its log showed:
@@ -365,7 +367,10 @@ cells of LEF class CORE SPACER or CORE ANTENNACELL are left out, as in the
 floorplan check. The aspect ratio is core width over core height, and the
 die's ratio is printed beside it. The area of each domain is also given, with
 the region fence (``it_region``) as VDD_IT and the rest of the core as VDD,
-and cells assigned to a domain by the ``u_it/`` prefix.
+and cells assigned to a domain by the ``u_it/`` prefix. Cells of the spare
+groups (``spare_*`` and ``u_it/spare_*``) count in the utilization and are
+also listed apart, with their share of the function's cell area in each
+domain.
 
 ``--utilization LOW:HIGH`` and ``--aspect-ratio LOW:HIGH`` turn the figures
 into PASS or FAIL items. ``make utilization`` applies 0.51 to 0.53 and 1.28 to
@@ -377,21 +382,25 @@ names another, and ``make signoff`` runs it on the routed DEF
 ===========================  ==============  ==============
 Figure                       Placed          Routed
 ===========================  ==============  ==============
-core width                   2,161.44 um     2,161.44 um
-core height                  1,663.20 um     1,663.20 um
-aspect ratio (core)          1.300           1.300
-aspect ratio (die)           1.289           1.289
-cells                        61,378          66,039
-cell area                    982,334 um2     1,031,681 um2
+core width                   2,169.12 um     2,169.12 um
+core height                  1,666.98 um     1,666.98 um
+aspect ratio (core)          1.301           1.301
+aspect ratio (die)           1.290           1.290
+cells                        62,387          66,995
+cell area                    996,378 um2     1,047,107 um2
 macro area                   862,186 um2     862,186 um2
-utilization                  0.513           0.527
-utilization in the fence     0.507           0.507
-utilization outside it       0.515           0.534
+utilization                  0.514           0.528
+utilization in the fence     0.508           0.509
+utilization outside it       0.516           0.536
+spare cells, VDD             905 (1.31%)     905 (1.23%)
+spare cells, VDD_IT          240 (1.55%)     240 (1.55%)
 ===========================  ==============  ==============
 
-The figures are those of route-12, and both layouts pass. The routed count
-leaves out 143,779 fill, decap and antenna cells. A range of 0.51 to 0.525
-makes the check fail on the routed layout, which shows that the range acts.
+The figures are those of route-13, and both layouts pass. The spare cells
+cover 10,494 um2 in VDD and 2,787 um2 in VDD_IT, and their share is taken of
+the function's cell area in the same domain. The routed count leaves out
+144,482 fill, decap and antenna cells. A range of 0.51 to 0.525 makes the
+check fail on the routed layout, which shows that the range acts.
 
 
 Clock skew and insertion delay
@@ -412,23 +421,23 @@ against each other, from the timing engine. It fails when no buffer or
 inverter drives a clock net, because the figures would then describe the bare
 net from the port, and when a sink has no arrival.
 
-On the routed layout of route-12 with extracted parasitics and the ``func``
+On the routed layout of route-13 with extracted parasitics and the ``func``
 constraints the figures are as follows (times in ns).
 
 ======  ======  =====  ========  ========  =========  ===========  ========  ========  ===========
 Clock   Domain  Sinks  Slow min  Slow max  Slow mean  Slow spread  Fast min  Fast max  Fast spread
 ======  ======  =====  ========  ========  =========  ===========  ========  ========  ===========
-clk     VDD     5,937  1.794     1.917     1.867      0.123        0.767     0.816     0.049
-clk     VDD_IT  1,533  1.875     1.944     1.911      0.068        0.801     0.831     0.031
-hclk    VDD     353    0.609     0.626     0.618      0.017        0.250     0.258     0.008
+clk     VDD     5,997  1.770     1.874     1.827      0.104        0.734     0.794     0.060
+clk     VDD_IT  1,549  1.818     1.880     1.856      0.062        0.753     0.795     0.042
+hclk    VDD     353    0.675     0.696     0.684      0.020        0.283     0.296     0.013
 ======  ======  =====  ========  ========  =========  ===========  ========  ========  ===========
 
-The sinks are 5,928 always-on and 1,528 region registers with the clock pins
-of 9 and 5 SRAMs. The worst setup skew of ``clk`` (1.430 ns at the slow
-corner, uncertainty included) lies between ``u_seq/u_power/gate_enable`` and
-the region's clock gate, whose clock pin sits near the root of the tree by
-design. The script
-fails on the placed layout, which has no tree.
+The sinks are 5,988 always-on and 1,544 region registers (60 and 16 of them
+spare flops) with the clock pins of 9 and 5 SRAMs. The worst setup skew of
+``clk`` (1.390 ns at the slow corner, uncertainty included) lies between
+``u_seq/u_power/gate_enable`` and the region's clock gate, whose clock pin
+sits near the root of the tree by design. The script fails on the placed
+layout, which has no tree.
 
 
 Static drop in shift
@@ -486,17 +495,17 @@ is lower, the shift figure of that net is scaled up by the ratio of the
 two before it is held to the limit. The check exits with 1 on a failed item
 and with 2 when an input is missing or cannot be read.
 
-On route-12, with the activity and report of full7, all items passed
-(``runs/shift-drop-1.rst``):
+The run on route-12 is recorded in ``runs/shift-drop-1.rst``. On route-13,
+with the activity and report of full8, all items passed:
 
 ========  =========  ==========  =========  =========  ======  ==========
 Net       Shift      Shift       Func, own  Func,      Ratio   Shift,
           (mW)       (%)         (%)        sign-off           scaled (%)
                                             (%)
 ========  =========  ==========  =========  =========  ======  ==========
-VDD       22.2       0.159       0.552      0.552      1.000   0.159
-VSS       28.6       0.133       0.464      0.465      1.001   0.133
-VDD_IT    6.3        0.029       0.082      0.082      1.001   0.029
+VDD       22.40      0.161       0.565      0.565      1.001   0.161
+VSS       28.70      0.141       0.488      0.488      1.001   0.141
+VDD_IT    6.35       0.029       0.083      0.083      1.002   0.029
 ========  =========  ==========  =========  =========  ======  ==========
 
 ``make shift-drop-negative`` runs the check on a copy of the DEF without the
