@@ -12,6 +12,7 @@ Release  Commit     Run                     Layout    Verdict
 =======  =========  ======================  ========  ===========================================
 1.0      a69cb95    release-1, release-2    route-10  SIGNOFF PASS, 31 checks, own checks passed
 1.1      9745ca8    release-3               route-12  SIGNOFF PASS, 31 checks, own checks passed
+1.2      eba11b9    release-4               route-13  SIGNOFF PASS, 31 checks, own checks passed
 =======  =========  ======================  ========  ===========================================
 
 Both commits print density on the line ``signoff passed:`` of
@@ -19,6 +20,61 @@ Both commits print density on the line ``signoff passed:`` of
 kit's minimum on both layouts. Their density step found no layer above its
 maximum and left those six layers open for the chip's fill. Later commits
 print density on a line of its own (``doc/integration.rst``).
+
+
+Release 1.2
+-----------
+
+Release 1.2 keeps the function, the netlist and the constraints of release
+1.1 and makes the layout ready for fixes in metal alone. The placement stage
+inserts spare groups after global placement, 60 on VDD and 16 in the region
+on VDD_IT, each with two inverters, NAND, NOR, AND-OR-invert, OR-AND-invert,
+multiplexer, exclusive-or, buffer, two antenna diodes and a scan flop, and
+four spare clamps stand in the clamp band. The floorplan counts their area,
+which moves the die to 2,209.44 by 1,712.34 um (3,783,312 um2), inside the
+specification's new window of 3,720,000 to 3,840,000 um2. Spare gates are
+held against repair, and spare flops are ordinary sinks of their domain's
+clock tree on chains of their domain (``runs/route-13.rst``). The ECO stage
+fails on an antenna or routing violation, writes its own GDS and reports
+every net that the router moved, and a metal-only fix on spare inverters in
+both domains was rehearsed and signed off with the frozen base layers
+(``runs/eco-rehearsal-1.rst``).
+
+The static drop in mode shift is taken by an own check, ``make shift-drop``,
+from a scan shift simulation of the final netlist with the delays of the
+typical corner, whose chain checks pass in the same run. Its functional
+figure matches sign-off's within 5 uV, and the shift drop is at most 0.16%
+(``runs/shift-drop-1.rst``). Four findings of the review of release 1.0 are
+closed: releases are named by commit and run only, since tags do not land;
+the checks that fired from random starts now wait for the reset to be seen,
+with the netlist unchanged, and ``make random-start`` runs every bench run
+from eight random starts in CI (``runs/random-start-1.rst``); the routing
+stage keeps every net under 85% of the antenna limit after detailed routing,
+and ``make antenna-margin`` holds the stricter deck's highest ratio under
+180; and ``make signoff`` lists the layers under a density minimum as open
+instead of passing density.
+
+Run full8 signed route-13 off in the working tree, and run release-4 rebuilt
+it unchanged from a clean clone of eba11b9 (``runs/release-4.rst``).
+
+These items stay listed with the release:
+
+- The always-on area bar of release 1.1 stays missed, and the cell count is
+  56,327 against the estimate of 33,000.
+- The worst hold slack is +0.032 ns at the fast corner, a write into the
+  detin SRAM from a gateway register, 25 ps less than on route-12.
+- The drop in mode shift is an own check. Its activity is a pseudo-random
+  stream, so a real test pattern toggles fewer flops, and SRAM words that
+  were never written read unknown for 1.25% of net time, which counts no
+  toggles.
+- The ECO stage holds a round to the antenna limit itself, not to the 85%
+  margin of the routing stage, and ``make signoff`` with an ECO in the
+  release layout still names the files of ``6_final`` rather than those of
+  the round.
+- Spare flops are on ``clk`` and ``clk_it`` only. A fix in the ``hclk``
+  domain has no spare flop of its own clock.
+- The items of release 1.1 below still hold, apart from the drop in mode
+  shift.
 
 
 Release 1.1

@@ -171,7 +171,11 @@ Drop VDD_IT                     0.083%          0.001%          0.029%
 
 The shift figures are scaled by the ratio of sign-off's func drop to the own
 check's (1.001 to 1.002). Every chain check of the simulation with delays
-passed, and the flops toggled 0.501 times a shift cycle.
+passed, all 7,885 scan flops toggled in the window, 0.501 times a shift
+cycle on average, and all 12 SRAMs were clocked on every shift cycle. The
+ten single-port SRAMs had their memory enable high for 41% to 89% of the
+window, following the shifting flops, and read or wrote at random. The two
+two-port delay lines wrote on port A and read on port B in every cycle.
 
 Own checks
 ----------

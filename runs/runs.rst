@@ -89,6 +89,9 @@ release-3  2026-12-21  9745ca8, release 1.1  routed layout   +0.559     0       
 route-13   2026-12-21  synth-6, flow of      routed layout   +0.567     0          +0.036     0.098     0        67,189    1,910,349  0
                        92175e2, spare
                        groups
+release-4  2026-12-21  eba11b9, release 1.2  routed layout   +0.567     0          +0.036     0.098     0        67,189    1,910,349  0
+                       clean clone beside
+                       the locked files
 =========  ==========  ====================  ==============  =========  =========  =========  ========  =======  ========  =========  ============
 
 Records
@@ -150,6 +153,9 @@ The runs that decided something have a record of their own:
 - ``route-13.rst``: the release layout of release 1.2, with spare groups in
   the outline, the placement and the chains, the antenna margin, the eighth
   whole sign-off and the drop with VDD_IT off and in shift.
+- ``release-4.rst``: ``make signoff`` from a clean checkout of release 1.2,
+  with the release sign-off and every own check, the drop in shift and the
+  antenna margin among them, passing on route-13 rebuilt unchanged.
 - ``shift-drop-1.rst``: the own check of the static drop in mode shift, from
   a shift simulation of the final netlist with delays, on route-12.
 - ``random-start-1.rst``: the bench's checks failing from random starts at
