@@ -48,8 +48,8 @@ in ir-1 and 7.9% in route-4), and with it the first placement of synth-6
 
 In route-13 the placed standard cells take 996,378 um2 and the routed ones
 1,047,107 um2 (fill, decap and antenna cells left out). Without the 13,281
-um2 of spares, they are 3.5% and 8.9% above the scanned netlist, as in
-route-12.
+um2 of spares, they are 3.6% and 8.9% above the scanned netlist, against
+3.5% and 8.7% in route-12.
 
 =================================  =======================================
 Quantity                           Value
