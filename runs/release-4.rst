@@ -83,3 +83,6 @@ The kit's extra DRC rules (full8 ran them on route-13), the drop with VDD_IT
 off (ir-func-off-13 on route-13), the ECO rehearsal (eco-rehearsal-1 on
 route-13) and the event logs (events-1, on release 1.1's RTL, whose function
 release 1.2 keeps) are not part of ``make signoff``.
+CI (``.ci/run`` with an empty home folder) passed on commit 1c9be37, which
+adds only documents and records to eba11b9, in 373 seconds from a fresh
+clone.
