@@ -84,8 +84,10 @@ Open:
 - Metal1 to Metal5 and TopMetal1 are under the kit's minimum density
   (`make density`), so the chip must add fill over the block, as the
   integration notes say.
-- Sign-off takes no drop in mode shift; the project's own check stands in
-  for it (`make shift-drop`).
+- Sign-off takes no drop in mode shift, so the project's own check stands
+  in for it (`make shift-drop`).
+- The worst hold slack is +0.032 ns at the fast corner, a write into the
+  detin SRAM, 25 ps below release 1.1's.
 - The further items of each release are listed in
   [doc/releases.rst](doc/releases.rst). No item stands in a pending list.
 
