@@ -3,7 +3,7 @@
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_FROM ?= $(PNR_DIR)
-HANDOFF_STEM := $(HANDOFF_FROM)/6_final
+HANDOFF_STEM ?= $(HANDOFF_FROM)/6_final
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func func_off shift
 HANDOFF_POWER_STATES := func func_off

@@ -14,12 +14,14 @@ PNR_CTS_ARGS ?= -max_skew 0.15 -no_gate_clones
 PNR_GLOBAL_ROUTE_ARGS ?=
 # routing that does not close within an hour stops with its violations reported
 PNR_DETAILED_ROUTE_ARGS ?= -droute_time_limit 3600
-# a Tcl file of ECO edits, sourced in place of timing repair
+# a Tcl file of ECO edits, sourced in place of timing repair, and one of path reports, sourced
+# before and after the round
 PNR_ECO_EDITS ?=
+PNR_ECO_PATHS ?=
 
 PNR_LATE_ENV = CTS_INPUT_DB=$(abspath $(PNR_CTS_INPUT)) CTS_ARGS="$(PNR_CTS_ARGS)" \
   GLOBAL_ROUTE_ARGS="$(PNR_GLOBAL_ROUTE_ARGS)" DETAILED_ROUTE_ARGS="$(PNR_DETAILED_ROUTE_ARGS)" \
-  $(if $(PNR_ECO_EDITS),ECO_EDITS=$(abspath $(PNR_ECO_EDITS)))
+  $(if $(PNR_ECO_EDITS),ECO_EDITS=$(abspath $(PNR_ECO_EDITS))) $(if $(PNR_ECO_PATHS),ECO_PATHS=$(abspath $(PNR_ECO_PATHS)))
 
 # views for the merge
 PNR_SRAM_LEFS := $(foreach kind,$(PNR_SRAM_KINDS),$(firstword \
@@ -70,7 +72,7 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb
 	$(call pnr_gds,6_final,6_gds)
 
 $(PNR_DIR)/eco.sum: $(PNR_DIR)/finish.sum FORCE
-	$(call pnr_sums,$(PNR_DIR)/finish.sum flow/eco.tcl $(PNR_ECO_EDITS))
+	$(call pnr_sums,$(PNR_DIR)/finish.sum flow/eco.tcl $(PNR_ECO_EDITS) $(PNR_ECO_PATHS))
 
 $(PNR_DIR)/6_1_eco.odb: $(PNR_DIR)/eco.sum $(PNR_DIR)/6_final.odb
 	$(PNR_LATE_ENV) $(call pnr_stage,6_1_eco,eco)
