@@ -14,6 +14,10 @@ set block [ord::get_db_block]
 set started [clock seconds]
 set report [open $reports/eco.txt w]
 write_slack_figures $report before
+set eco_label before
+if {[info exists ::env(ECO_PATHS)]} {
+  source $::env(ECO_PATHS)
+}
 
 # cells, net pins and wires as routed
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
@@ -231,5 +235,9 @@ write_corner_spefs $results/6_1_eco
 # files. The old scenes stay (STA-3539), and a scene's name reaches the new one.
 define_flow_scenes 1
 write_slack_figures $report after
+set eco_label after
+if {[info exists ::env(ECO_PATHS)]} {
+  source $::env(ECO_PATHS)
+}
 puts $report "run time [expr {[clock seconds] - $started}] s"
 close $report
