@@ -3,6 +3,19 @@ export PDK_ROOT
 
 SIGNOFF_CONFIG := signoff/nopal_fde.toml
 
+# release 1.3: the symmetric range of the decoder port, a metal-only change on the release 1.2 layout
+# The frozen sources build the release 1.2 layout unchanged. The change's RTL, model, bench and case
+# edits are a patch applied to a copy in the build folder, and its wiring is an ECO round on the
+# finished layout, whose outputs (6_1_eco) are signed off and handed over.
+ECO_NAME := symmetric_range
+ECO_DIR := eco/$(ECO_NAME)
+ECO_BUILD := build/eco/$(ECO_NAME)
+ECO_CONFIG := signoff/nopal_fde_eco.toml
+PNR_ECO_EDITS ?= $(ECO_DIR)/edits.tcl
+PNR_ECO_PATHS ?= $(ECO_DIR)/paths.tcl
+RELEASE_STEM ?= $(PNR_DIR)/$(if $(PNR_ECO_EDITS),6_1_eco,6_final)
+HANDOFF_STEM ?= $(RELEASE_STEM)
+
 .PHONY: all test model cases unit bench random-start lint signoff-quick early ci signoff clean
 
 all: place
@@ -57,16 +70,22 @@ test: ci
 
 # release: the level rebuilt to GDS, its hand-off views, the whole sign-off run, then the project's own checks
 
-RELEASE_LAYOUT ?= synth place stitch finish $(if $(PNR_ECO_EDITS),eco)
-RELEASE_CHECKS ?= signoff-run shift-drop handoff-check density antenna-margin utilization scan-sim isolation reset-check
-RELEASE_NETLIST ?= $(PNR_DIR)/6_final.v
+RELEASE_LAYOUT ?= synth place stitch finish $(if $(PNR_ECO_EDITS),eco eco-synth)
+RELEASE_CHECKS ?= signoff-run shift-drop handoff-check density antenna-margin utilization scan-sim isolation reset-check \
+  $(if $(PNR_ECO_EDITS),mask-diff)
+RELEASE_NETLIST ?= $(RELEASE_STEM).v
 # the routed layout is held to the same utilization range as the placed one
-RELEASE_DEF ?= $(PNR_DIR)/6_final.def
-SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
+RELEASE_DEF ?= $(RELEASE_STEM).def
+RELEASE_CONFIG ?= $(if $(PNR_ECO_EDITS),$(ECO_CONFIG),$(SIGNOFF_CONFIG))
+SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(RELEASE_CONFIG)))
 SIGNOFF_RUN_ARGS ?= --release
 SIGNOFF_ACCEPT ?= PASS
 
-.PHONY: release-layout release-checks signoff-run
+.PHONY: release-layout release-checks signoff-run eco-synth
+
+# the patched RTL, synthesized in the copy for the equivalence check alone
+eco-synth: eco-source
+	$(MAKE) synth DESIGN_JSON=$(ECO_BUILD)/design.json SYNTH_DIR=$(ECO_BUILD)/synth
 
 release-layout:
 	$(MAKE) $(RELEASE_LAYOUT)
@@ -74,8 +93,8 @@ release-layout:
 # exit 0 with a verdict outside SIGNOFF_ACCEPT (OPEN or PARTIAL) still fails here
 signoff-run:
 	@mkdir -p $(SIGNOFF_OUT)
-	@echo "signoff run $(SIGNOFF_CONFIG), log in $(SIGNOFF_OUT).log"
-	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_RUN_ARGS) > $(SIGNOFF_OUT).log 2>&1; status=$$?; \
+	@echo "signoff run $(RELEASE_CONFIG), log in $(SIGNOFF_OUT).log"
+	@signoff run $(RELEASE_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_RUN_ARGS) > $(SIGNOFF_OUT).log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|ERROR|SIGNOFF) ' $(SIGNOFF_OUT).log; \
 	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_OUT)/report.json 2>/dev/null); \
 	  echo "verdict $${verdict:-missing}, exit code $$status, accepted $(SIGNOFF_ACCEPT)"; \
@@ -84,20 +103,26 @@ signoff-run:
 signoff:
 	@$(MAKE) -q isolation reset-check > /dev/null 2>&1; test $$? -ne 2 \
 	  || { echo "signoff: no rule for isolation or reset-check; tools/checks.mk must be included"; exit 1; }
+	@date -u +'%T release layout started'
 	$(MAKE) release-layout
+	@date -u +'%T hand-off views started'
 	$(MAKE) handoff-views
+	@date -u +'%T checks started'
 	$(MAKE) release-checks
+	@date -u +'%T signoff ended'
 
 # density that ends without PASS has layers under a minimum, which the chip's fill must raise,
 # so it is printed on a line of its own and kept off the passed list
 release-checks:
 	@failed=""; passed=""; open=""; for target in $(RELEASE_CHECKS); do \
-	  if $(MAKE) $$target ISOLATION_NETLIST=$(RELEASE_NETLIST) RESET_NETLIST=$(RELEASE_NETLIST) \
+	  started=$$(date +%s); \
+	  if $(MAKE) $$target ISOLATION_NETLIST=$(RELEASE_NETLIST) RESET_NETLIST=$(RELEASE_NETLIST) SCAN_NETLIST=$(RELEASE_NETLIST) \
 	    MEASURE_DEF=$(RELEASE_DEF) SHIFT_DROP_DEF=$(RELEASE_DEF) SHIFT_DROP_NETLIST=$(RELEASE_NETLIST); then \
 	    if [ $$target = density ] && ! tail -n 1 $(DENSITY_REPORT) | grep -q '^PASS '; then \
 	      open=$$(tail -n 1 $(DENSITY_REPORT)); \
 	    else passed="$$passed $$target"; fi; \
 	  else failed="$$failed $$target"; fi; \
+	  echo "$$target took $$(($$(date +%s) - started)) s"; \
 	done; \
 	if [ -n "$$open" ]; then echo "$$open"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff passed:$$passed"
@@ -107,7 +132,7 @@ release-checks:
 # derived here at run time: a diode counts only for the net's own ratio, and only where it is larger
 # than 0.16 um2. Its Ant.b limit is lowered to ANTENNA_FLOOR, so that every net from that ratio on is
 # reported, and the report is then held to ANTENNA_LIMIT, below the kit's 200.
-ANTENNA_GDS ?= $(PNR_DIR)/6_final.gds
+ANTENNA_GDS ?= $(RELEASE_STEM).gds
 ANTENNA_DIR ?= build/antenna
 ANTENNA_FLOOR ?= 50
 ANTENNA_LIMIT ?= 180
@@ -131,7 +156,7 @@ antenna-margin: $(ANTENNA_GDS)
 # metal density of the final GDS, which the sign-off DRC leaves out
 # exit code 1 only for a layer above a maximum, 2 when the GDS cannot be measured, and 0 with
 # every layer under a minimum listed as open
-DENSITY_GDS ?= $(PNR_DIR)/6_final.gds
+DENSITY_GDS ?= $(RELEASE_STEM).gds
 DENSITY_REPORT ?= $(PNR_DIR)/reports/density.txt
 DENSITY_PYTHON ?= $(or $(PYTHON_EXE),python3)
 DENSITY_THREADS ?= 4
@@ -142,6 +167,31 @@ density: $(DENSITY_GDS)
 	@mkdir -p $(dir $(DENSITY_REPORT))
 	@$(DENSITY_PYTHON) scripts/density.py --gds $(DENSITY_GDS) --top $(DESIGN_TOP) --kit $(PDK_ROOT)/ihp-sg13g2 \
 	  --threads $(DENSITY_THREADS) > $(DENSITY_REPORT); status=$$?; cat $(DENSITY_REPORT); exit $$status
+
+# masks that the round changed, against the release 1.2 GDS
+# Only Metal1 to Metal5 and Via1 to Via4 may change, so that every other mask is reused. The
+# negative run compares two layers with Metal3 left off the allowed list and must fail.
+MASK_BEFORE ?= $(PNR_DIR)/6_final.gds
+MASK_AFTER ?= $(RELEASE_STEM).gds
+MASK_ALLOWED := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+MASK_REPORT ?= $(PNR_DIR)/reports/masks.txt
+MASK_THREADS ?= 4
+MASK_DIFF = $(KLAYOUT) -b -r scripts/mask_diff.py -rd before=$(MASK_BEFORE) -rd after=$(MASK_AFTER) -rd top=$(DESIGN_TOP) \
+  -rd layermap=$(PNR_PLATFORM)/sg13g2.map -rd threads=$(MASK_THREADS)
+
+.PHONY: mask-diff mask-diff-negative
+
+mask-diff: $(MASK_BEFORE) $(MASK_AFTER)
+	@mkdir -p $(dir $(MASK_REPORT))
+	@$(MASK_DIFF) -rd allowed="$(MASK_ALLOWED)" > $(MASK_REPORT) 2>&1; status=$$?; cat $(MASK_REPORT); \
+	  test $$status -eq 0 && tail -n 1 $(MASK_REPORT) | grep -q '^PASS '
+
+mask-diff-negative: $(MASK_BEFORE) $(MASK_AFTER)
+	@mkdir -p $(dir $(MASK_REPORT))
+	@$(MASK_DIFF) -rd allowed="$(filter-out Metal3,$(MASK_ALLOWED))" -rd layers="Metal3 TopMetal1" \
+	  > $(MASK_REPORT:.txt=_negative.txt) 2>&1; status=$$?; cat $(MASK_REPORT:.txt=_negative.txt); \
+	  test $$status -eq 1 && grep -q '^FAIL masks outside the allowed list changed: Metal3$$' $(MASK_REPORT:.txt=_negative.txt) \
+	  && echo "the comparison failed on a changed mask outside its list, as it must"
 
 clean:
 	rm -rf build/*
