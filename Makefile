@@ -9,14 +9,14 @@ SIGNOFF_CONFIG := signoff/nopal_fde.toml
 # finished layout, whose outputs (6_1_eco) are signed off and handed over.
 ECO_NAME := symmetric_range
 ECO_DIR := eco/$(ECO_NAME)
-ECO_BUILD := build/eco/$(ECO_NAME)
+ECO_COPY := build/eco/$(ECO_NAME)
 ECO_CONFIG := signoff/nopal_fde_eco.toml
 PNR_ECO_EDITS ?= $(ECO_DIR)/edits.tcl
 PNR_ECO_PATHS ?= $(ECO_DIR)/paths.tcl
 RELEASE_STEM ?= $(PNR_DIR)/$(if $(PNR_ECO_EDITS),6_1_eco,6_final)
 HANDOFF_STEM ?= $(RELEASE_STEM)
 
-.PHONY: all test model cases unit bench random-start lint signoff-quick early ci signoff clean
+.PHONY: all test model cases unit bench random-start lint signoff-quick signoff-quick-eco early ci signoff clean
 
 all: place
 
@@ -28,6 +28,7 @@ include tools/handoff.mk
 include tools/equiv.mk
 include tools/checks.mk
 include tools/drop.mk
+include $(ECO_DIR)/function.mk
 
 # reference model
 
@@ -59,12 +60,17 @@ random-start:
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/quick
 
+# the same groups of the change's configuration, on the patched copy
+signoff-quick-eco: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/quick-eco
+
 early: $(PNR_DIR)/5_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_stitch.def
 
 # what every landing runs
 
-ci: tools-check model unit random-start signoff-quick place pnr-check stitch scan-sim equiv early
+ci: tools-check model unit random-start signoff-quick eco-model eco-reach signoff-quick-eco place pnr-check stitch \
+  scan-sim equiv early
 
 test: ci
 
@@ -72,7 +78,7 @@ test: ci
 
 RELEASE_LAYOUT ?= synth place stitch finish $(if $(PNR_ECO_EDITS),eco eco-synth)
 RELEASE_CHECKS ?= signoff-run shift-drop handoff-check density antenna-margin utilization scan-sim isolation reset-check \
-  $(if $(PNR_ECO_EDITS),mask-diff)
+  $(if $(PNR_ECO_EDITS),mask-diff scan-negative eco-reach eco-before eco-after eco-mutant)
 RELEASE_NETLIST ?= $(RELEASE_STEM).v
 # the routed layout is held to the same utilization range as the placed one
 RELEASE_DEF ?= $(RELEASE_STEM).def
@@ -85,7 +91,7 @@ SIGNOFF_ACCEPT ?= PASS
 
 # the patched RTL, synthesized in the copy for the equivalence check alone
 eco-synth: eco-source
-	$(MAKE) synth DESIGN_JSON=$(ECO_BUILD)/design.json SYNTH_DIR=$(ECO_BUILD)/synth
+	$(MAKE) synth DESIGN_JSON=$(ECO_COPY)/design.json SYNTH_DIR=$(ECO_COPY)/synth
 
 release-layout:
 	$(MAKE) $(RELEASE_LAYOUT)
@@ -117,7 +123,8 @@ release-checks:
 	@failed=""; passed=""; open=""; for target in $(RELEASE_CHECKS); do \
 	  started=$$(date +%s); \
 	  if $(MAKE) $$target ISOLATION_NETLIST=$(RELEASE_NETLIST) RESET_NETLIST=$(RELEASE_NETLIST) SCAN_NETLIST=$(RELEASE_NETLIST) \
-	    MEASURE_DEF=$(RELEASE_DEF) SHIFT_DROP_DEF=$(RELEASE_DEF) SHIFT_DROP_NETLIST=$(RELEASE_NETLIST); then \
+	    MEASURE_DEF=$(RELEASE_DEF) SHIFT_DROP_DEF=$(RELEASE_DEF) SHIFT_DROP_NETLIST=$(RELEASE_NETLIST) \
+	    ECO_BEFORE_NETLIST=$(PNR_DIR)/6_final.v ECO_AFTER_NETLIST=$(RELEASE_NETLIST); then \
 	    if [ $$target = density ] && ! tail -n 1 $(DENSITY_REPORT) | grep -q '^PASS '; then \
 	      open=$$(tail -n 1 $(DENSITY_REPORT)); \
 	    else passed="$$passed $$target"; fi; \

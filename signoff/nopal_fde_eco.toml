@@ -146,3 +146,8 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# the sbs run sends every word that release 1.2 sent as 0x8000 as 0x8001
+[[goal]]
+figure = "bench_floor_words"
+min = 4
