@@ -107,6 +107,21 @@ produce no output. ``m_axis_tuser`` is 0 for a block detected iteratively
 (LLRs of detector pass 2) and 1 for a symbol-by-symbol block, whose words
 carry the equalizer's decision in the sign bit.
 
+From release 1.3 every word on ``m_axis_tdata`` lies in -32,767 to +32,767,
+because the decoder converts each word to sign and magnitude with a 15-bit
+magnitude, which has no -32,768. Iterative LLRs stay within about 18,400
+through the detector's scaling and void words are zero, so only a
+symbol-by-symbol decision whose sum saturates low reaches the bottom of the
+range. Every other word, ``m_axis_tuser``, ``m_axis_tlast``, the order and the
+cycle of every word are those of release 1.2.
+
+=======  ===================  ==========================================
+Release  Range of a word      Decision whose sum saturates low
+=======  ===================  ==========================================
+1.2      -32,768 to +32,767   sent as 0x8000 (-32,768)
+1.3      -32,767 to +32,767   sent as 0x8001 (-32,767)
+=======  ===================  ==========================================
+
 A stall of the decoder backs up through the output buffer to the detector's
 LLR drain and then to the schedule, which starts no new block while the
 output of the block before the previous one is still waiting. A stall longer

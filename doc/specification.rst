@@ -279,6 +279,32 @@ output stage is high. ``llr_ready`` falls when the output FIFO has fewer free
 places than the round trip, so no word is lost. Decisions of a
 symbol-by-symbol block come from rxspec to the output stage the same way.
 
+Decision range
+~~~~~~~~~~~~~~
+
+A decision is the sum of two equalized parts (``decision_sum`` in
+``nopal_eq``) saturated to 16 bits. A unit pseudo-symbol leaves the inverse
+transform at 256 per part, so the sum reaches -32,768 only for a block whose
+equalized bins add up in phase at one symbol. The weights of a bin pair are
+at most 2^23 / sigma in magnitude, with sigma^2 the value that ``SIGMA2``
+encodes, and a block of 12-bit samples then gives a sum of at most
+sqrt(2) 2^23 / sigma. A decision can therefore saturate only with a
+``SIGMA2`` value below 131,072 (2^17), as after a weak pilot for which
+software has set a small ``SIGMA2``.
+
+From release 1.3 a decision of -32,768 leaves as -32,767, so that the output
+stays in the decoder's range. Bit 0 is set at the D input of ``dec_data``,
+after the hold:
+
+    next = fifo_pop ? fifo_data[fifo_read][15:0] : dec_data
+    dec_data <= {next[15:1], next[0] | (next == 16'h8000)}
+
+Synthesis merges the FIFO read multiplexer and the hold into one gate level,
+so the register's input is the only point that a metal-only change can reach.
+The path from ``m_axis_tready`` (``dec_ready`` is a register in
+``nopal_out``), the path from the register to the port and the rxspec read
+path keep their release 1.2 logic.
+
 
 .. include:: units/model.rst
 

@@ -223,9 +223,10 @@ in rxspec, component 0 only, with a0(m) at address m. Bit a(m) is carried by
 rho0(m) and rho0(m+1) in the same part (the real part for even m, the
 imaginary part for odd m), so
 
-    LLR(m) = sat16(part(a0(m)) + part(a0(m+1 mod 128)))
+    LLR(m) = max(sat16(part(a0(m)) + part(a0(m+1 mod 128))), -32767)
 
-and its sign is the decision on d(m). ``drain_start`` reads the words in
+and its sign is the decision on d(m). The floor at -32,767 is that of release
+1.3 (see the decision range). ``drain_start`` reads the words in
 symbol order. LLR(m) is formed when word m + 1 returns, and of word m only
 the one 16-bit part that LLR(m) uses is kept until then. The drain sends
 LLR(0) to LLR(127) on ``dec_valid``/``dec_data`` with ``dec_last`` on the
