@@ -9,7 +9,9 @@ Rows A1 to A5 come from working the area changes of release 1.1 through the
 cases that their new assumptions admit. Rows F1 to F4 are findings of the
 review of release 1.0 that release 1.1 left open, and rows B1 to B5 come
 from the review of the plan of release 1.2 (spare cells, the drop in mode
-shift and those findings). Each row
+shift and those findings). Rows C1 to C4 come from the review of the plan of
+release 1.3, the symmetric range of the decoder port as a metal-only change.
+Each row
 gives the failing case, its severity, the fix taken or the reason for none,
 and the test or run that covers it. Bench runs are named by their
 ``+test`` argument (``doc/testbench.rst``), model tests by their pytest file.
@@ -375,3 +377,47 @@ and the test or run that covers it. Bench runs are named by their
        outside the sign-off runs.
      - ``make random-start``; synthesized netlist sha256 before and after in
        ``runs/random-start-1.rst``
+   * - C1
+     - The bench already has twelve runs, the most that sign-off takes, so a
+       thirteenth run for the new case would fail the sign-off design
+       check, and the change would go untested at sign-off.
+     - serious
+     - The reaching block joins the patched copy of the ``sbs`` case as a
+       third frame, with the region off, and every one of the twelve runs
+       fails on a port word of 0x8000.
+     - sign-off lock, design and bench of ``nopal_fde_eco`` in CI (12 of
+       12 runs); ``make eco-bench``
+   * - C2
+     - No existing case reaches -32,768: iterative LLRs stay within about
+       18,400, and the ``sbs`` case's SIGMA2 (0x897f) bounds the decision
+       sum at 15,037, so a missing or wrong fix would pass every run.
+     - serious
+     - A third frame with a weak flat-channel pilot, SIGMA2 0x0352 written
+       between frames, and shaped full-scale blocks gives four decisions
+       that saturate low. The release 1.2 model and the release 1.2
+       netlist send them as 0x8000, the patched RTL and the round's netlist
+       as 0x8001.
+     - ``make eco-reach`` (4 words at 0x8000 on the release 1.2 model);
+       ``make eco-before`` on ``6_final.v`` (4 errors); ``make eco-after``
+       and the sign-off goal ``bench_floor_words`` (4); ``make eco-mutant``
+   * - C3
+     - A configuration of its own for the change could carry limits of its
+       own, looser than the block's.
+     - serious
+     - ``signoff/nopal_fde_eco.toml`` includes the locked
+       ``nopal_fde_eco.limits.toml``, which includes the block's limits
+       unchanged; the change adds only goals.
+     - sign-off lock check of ``nopal_fde_eco`` (CI and ``make signoff``)
+   * - C4
+     - A fix at the output stage would sit on its write data, which loads
+       all eight entries of the output FIFO, or on the register-to-port
+       path, which holds the 4.9 ns port budget with the output mux and
+       clamp, or on the ``m_axis_tready`` path.
+     - serious
+     - The fix is made in the equalizer, at the D input of ``dec_data``
+       after the hold, which no path from ``m_axis_tready`` reaches
+       (``dec_ready`` is a register), ahead of the output stage and after
+       the rxspec read.
+     - path groups of the round (``runs/symmetric-range-1.rst``): no path
+       from ``m_axis_tready``, to the east port or from the rxspec SRAM
+       through the fix; sign-off equiv and rtl on the round
