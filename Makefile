@@ -90,8 +90,17 @@ SIGNOFF_ACCEPT ?= PASS
 .PHONY: release-layout release-checks signoff-run eco-synth
 
 # the patched RTL, synthesized in the copy for the equivalence check alone
+# A new synthesis draws the gates of every unit anew, and the proof of its multipliers against the
+# release 1.2 netlist stays undecided. The netlist that sign-off compares with the round is therefore
+# the release 1.2 netlist whose decision register takes its input cones from the patched synthesis.
+ECO_NETLIST := $(ECO_COPY)/netlist/$(DESIGN_TOP).v
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
 eco-synth: eco-source
 	$(MAKE) synth DESIGN_JSON=$(ECO_COPY)/design.json SYNTH_DIR=$(ECO_COPY)/synth
+	@mkdir -p $(dir $(ECO_NETLIST))
+	python3 $(ECO_DIR)/splice.py --base $(SYNTH_NETLIST) --patched $(ECO_COPY)/synth/$(DESIGN_TOP).v \
+	  --liberty $(ECO_LIBERTY) --register 'u_eq/dec_data[' --prefix $(ECO_NAME) --out $(ECO_NETLIST)
 
 release-layout:
 	$(MAKE) $(RELEASE_LAYOUT)

@@ -4,7 +4,8 @@ design = "build/eco/symmetric_range/design.json"
 patience = 4
 
 [vars]
-synth_dir = "build/eco/symmetric_range/synth"
+# the release 1.2 netlist with the decision register's input cones from the patched RTL's synthesis
+synth_dir = "build/eco/symmetric_range/netlist"
 layout_dir = "build/pnr"
 # the power state whose workload gives power and static drop; -D power_mode=func_off
 # -D power_workload=test=sbs takes the drop with VDD_IT off
