@@ -11,7 +11,8 @@ worst hold slack at the fast corner (1.32 V, -40 C). Overflow is that of
 global placement. DRC counts the violations left by the detailed router, and
 sign-off DRC the findings of the DRC in a whole sign-off run of that layout
 (full1 on route-1, full3 on route-8, full4 on route-9, full5 on route-10,
-full6 on route-11, full7 on route-12 and full8 on route-13), whose other
+full6 on route-11, full7 on route-12, full8 on route-13 and eco-full1 on
+the round symmetric-range-1), whose other
 results are in the records. Cells count every instance, macros included,
 apart from fill and decap cells, and area is that of cells and macros. The
 routed layouts route-1 to route-9 were each made by ``make finish`` in a
@@ -21,78 +22,81 @@ and route-12 and route-13 in ``build/pnr``. The netlists of
 synth-3 and synth-4 are the same file, and so are those of synth-5 and of
 the synthesis repeated for route-9.
 
-=========  ==========  ====================  ==============  =========  =========  =========  ========  =======  ========  =========  ============
-Run        Date        Commit or netlist     Stage reached   WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC      Cells     Area       Sign-off
-                                                                                                                           (um2)      DRC
-=========  ==========  ====================  ==============  =========  =========  =========  ========  =======  ========  =========  ============
-synth-1    2026-12-21  netlist of 08:04      synthesis       not kept   not kept   not run    not run   not run  70,092    1,847,979  not run
-                       (after af2ac71)
-place-1    2026-12-21  synth-1, flow of      placement       +0.523     0          not run    0.099     not run  75,937    not kept   not run
-                       5c2d588
-synth-2    2026-12-21  netlist of 08:14      synthesis       -1.196     -470.8     not run    not run   not run  70,042    1,846,782  not run
-                       (edf1355)
-grid-2     2026-12-21  synth-2, flow of      grid (failed)   not run    not run    not run    not run   not run  70,042    not run    not run
-                       31605a0
-place-2    2026-12-21  synth-2, fixed grid   placement       +0.415     0          not run    0.099     not run  75,856    2,006,966  not run
-synth-3    2026-12-21  netlist of 08:42      synthesis       -1.072     -388.6     not run    not run   not run  70,174    1,849,740  not run
-                       (110ab21)
-place-3    2026-12-21  synth-3, fixed grid   placement       +0.540     0          not run    0.098     not run  76,163    2,010,145  not run
-route-1    2026-12-21  synth-3, flow of      routed layout   +0.587     0          +0.040     0.098     1        78,797    2,040,966  387
-                       26fb3a8, chains
-                       not stitched
-route-2    2026-12-21  synth-3, flow of      routed layout   +0.693     0          +0.060     0.098     1        80,213    2,056,054  not run
-                       6d97f1b
-synth-4    2026-12-21  netlist of 09:25      synthesis       -1.072     -388.6     not run    not run   not run  70,174    1,849,740  not run
-                       (RTL of 110ab21)
-route-3    2026-12-21  synth-4, flow of      routed layout   +0.812     0          +0.038     0.098     1        80,208    2,060,004  not run
-                       6649c22
-route-4    2026-12-21  synth-4, flow of      routed layout   +0.731     0          +0.067     0.098     1        80,216    2,058,215  not run
-                       ebd8aa2, 10 um
-                       grid
-ir-1       2026-12-21  synth-3, flow of      routed layout   +0.659     0          +0.058     0.098     0        80,208    2,055,815  not run
-                       7d1bcb6, wider grid
-route-5    2026-12-21  synth-4, flow of      routed layout   +0.419     0          +0.017     0.097     0        80,973    2,061,443  not run
-                       678ef7f
-route-6    2026-12-21  synth-4, flow of      routed layout   +0.687     0          +0.055     0.099     0        80,073    2,055,588  not run
-                       678ef7f, growth
-                       1.08
-route-7    2026-12-21  synth-4, flow of      routed layout   +0.492     0          +0.060     0.098     0        80,592    2,060,467  not run
-                       7a00b85
-synth-5    2026-12-21  netlist of 10:14      synthesis       -1.165     -423.4     not run    not run   not run  62,569    1,759,378  not run
-                       (30b3025)
-route-8    2026-12-21  synth-5, flow of      routed layout   +0.381     0          +0.062     0.100     0        72,725    1,963,582  10
-                       fcadfbf
-route-9    2026-12-21  synth-5, flow of      routed layout   +0.551     0          +0.057     0.099     0        72,431    1,959,760  0
-                       708835b
-route-10   2026-12-21  synth-5, flow of      routed layout   +0.461     0          +0.070     0.096     0        72,443    1,958,926  0
-                       11a32cd, every mode
-                       timed
-release-1  2026-12-21  a69cb95, release 1.0  routed layout   +0.461     0          +0.070     0.096     0        72,443    1,958,926  0
-                       clean clone,
-                       route-10 rebuilt
-release-2  2026-12-21  a69cb95, release 1.0  routed layout   +0.461     0          +0.070     0.096     0        72,443    1,958,926  0
-                       clean clone beside
-                       the locked files
-synth-6    2026-12-21  netlist of 17:24      synthesis       -1.231     -498.7     not run    not run   not run  56,339    1,697,945  not run
-                       (d87275e)
-place-11   2026-12-21  synth-6, flow of      placement       +0.542     0          not run    not kept  not run  not kept   not kept  not run
-                       46d8b96, growth
-                       1.08 (50.8%)
-route-11   2026-12-21  synth-6, flow of      routed layout   +0.207     0          +0.059     0.097     0        65,499    1,888,453  0
-                       c522aef
-route-12   2026-12-21  synth-6, flow of      routed layout   +0.559     0          +0.057     0.097     0        66,069    1,894,030  0
-                       b34f50e, growth
-                       1.06
-release-3  2026-12-21  9745ca8, release 1.1  routed layout   +0.559     0          +0.057     0.097     0        66,069    1,894,030  0
-                       clean clone beside
-                       the locked files
-route-13   2026-12-21  synth-6, flow of      routed layout   +0.567     0          +0.036     0.098     0        67,189    1,910,349  0
-                       92175e2, spare
-                       groups
-release-4  2026-12-21  eba11b9, release 1.2  routed layout   +0.567     0          +0.036     0.098     0        67,189    1,910,349  0
-                       clean clone beside
-                       the locked files
-=========  ==========  ====================  ==============  =========  =========  =========  ========  =======  ========  =========  ============
+=================  ==========  ====================  ==============  =========  =========  =========  ========  =======  ========  =========  ============
+Run                Date        Commit or netlist     Stage reached   WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC      Cells     Area       Sign-off
+                                                                                                                                   (um2)      DRC
+=================  ==========  ====================  ==============  =========  =========  =========  ========  =======  ========  =========  ============
+synth-1            2026-12-21  netlist of 08:04      synthesis       not kept   not kept   not run    not run   not run  70,092    1,847,979  not run
+                               (after af2ac71)
+place-1            2026-12-21  synth-1, flow of      placement       +0.523     0          not run    0.099     not run  75,937    not kept   not run
+                               5c2d588
+synth-2            2026-12-21  netlist of 08:14      synthesis       -1.196     -470.8     not run    not run   not run  70,042    1,846,782  not run
+                               (edf1355)
+grid-2             2026-12-21  synth-2, flow of      grid (failed)   not run    not run    not run    not run   not run  70,042    not run    not run
+                               31605a0
+place-2            2026-12-21  synth-2, fixed grid   placement       +0.415     0          not run    0.099     not run  75,856    2,006,966  not run
+synth-3            2026-12-21  netlist of 08:42      synthesis       -1.072     -388.6     not run    not run   not run  70,174    1,849,740  not run
+                               (110ab21)
+place-3            2026-12-21  synth-3, fixed grid   placement       +0.540     0          not run    0.098     not run  76,163    2,010,145  not run
+route-1            2026-12-21  synth-3, flow of      routed layout   +0.587     0          +0.040     0.098     1        78,797    2,040,966  387
+                               26fb3a8, chains
+                               not stitched
+route-2            2026-12-21  synth-3, flow of      routed layout   +0.693     0          +0.060     0.098     1        80,213    2,056,054  not run
+                               6d97f1b
+synth-4            2026-12-21  netlist of 09:25      synthesis       -1.072     -388.6     not run    not run   not run  70,174    1,849,740  not run
+                               (RTL of 110ab21)
+route-3            2026-12-21  synth-4, flow of      routed layout   +0.812     0          +0.038     0.098     1        80,208    2,060,004  not run
+                               6649c22
+route-4            2026-12-21  synth-4, flow of      routed layout   +0.731     0          +0.067     0.098     1        80,216    2,058,215  not run
+                               ebd8aa2, 10 um
+                               grid
+ir-1               2026-12-21  synth-3, flow of      routed layout   +0.659     0          +0.058     0.098     0        80,208    2,055,815  not run
+                               7d1bcb6, wider grid
+route-5            2026-12-21  synth-4, flow of      routed layout   +0.419     0          +0.017     0.097     0        80,973    2,061,443  not run
+                               678ef7f
+route-6            2026-12-21  synth-4, flow of      routed layout   +0.687     0          +0.055     0.099     0        80,073    2,055,588  not run
+                               678ef7f, growth
+                               1.08
+route-7            2026-12-21  synth-4, flow of      routed layout   +0.492     0          +0.060     0.098     0        80,592    2,060,467  not run
+                               7a00b85
+synth-5            2026-12-21  netlist of 10:14      synthesis       -1.165     -423.4     not run    not run   not run  62,569    1,759,378  not run
+                               (30b3025)
+route-8            2026-12-21  synth-5, flow of      routed layout   +0.381     0          +0.062     0.100     0        72,725    1,963,582  10
+                               fcadfbf
+route-9            2026-12-21  synth-5, flow of      routed layout   +0.551     0          +0.057     0.099     0        72,431    1,959,760  0
+                               708835b
+route-10           2026-12-21  synth-5, flow of      routed layout   +0.461     0          +0.070     0.096     0        72,443    1,958,926  0
+                               11a32cd, every mode
+                               timed
+release-1          2026-12-21  a69cb95, release 1.0  routed layout   +0.461     0          +0.070     0.096     0        72,443    1,958,926  0
+                               clean clone,
+                               route-10 rebuilt
+release-2          2026-12-21  a69cb95, release 1.0  routed layout   +0.461     0          +0.070     0.096     0        72,443    1,958,926  0
+                               clean clone beside
+                               the locked files
+synth-6            2026-12-21  netlist of 17:24      synthesis       -1.231     -498.7     not run    not run   not run  56,339    1,697,945  not run
+                               (d87275e)
+place-11           2026-12-21  synth-6, flow of      placement       +0.542     0          not run    not kept  not run  not kept   not kept  not run
+                               46d8b96, growth
+                               1.08 (50.8%)
+route-11           2026-12-21  synth-6, flow of      routed layout   +0.207     0          +0.059     0.097     0        65,499    1,888,453  0
+                               c522aef
+route-12           2026-12-21  synth-6, flow of      routed layout   +0.559     0          +0.057     0.097     0        66,069    1,894,030  0
+                               b34f50e, growth
+                               1.06
+release-3          2026-12-21  9745ca8, release 1.1  routed layout   +0.559     0          +0.057     0.097     0        66,069    1,894,030  0
+                               clean clone beside
+                               the locked files
+route-13           2026-12-21  synth-6, flow of      routed layout   +0.567     0          +0.036     0.098     0        67,189    1,910,349  0
+                               92175e2, spare
+                               groups
+release-4          2026-12-21  eba11b9, release 1.2  routed layout   +0.567     0          +0.036     0.098     0        67,189    1,910,349  0
+                               clean clone beside
+                               the locked files
+symmetric-range-1  2026-12-22  route-13 rebuilt      ECO round       +0.567     0          +0.036     not run   0        67,189    1,910,349  0
+                               after c7bd41d,
+                               metal only
+=================  ==========  ====================  ==============  =========  =========  =========  ========  =======  ========  =========  ============
 
 Records
 -------
@@ -164,3 +168,7 @@ The runs that decided something have a record of their own:
 - ``eco-rehearsal-1.rst``: a metal-only ECO round on the spare layout, two
   spare inverter pairs rerouted with no cell changed and no other net moved,
   and its partial sign-off (timing, routing, antenna, drc, lvs and frozen).
+- ``symmetric-range-1.rst``: the metal-only round of release 1.3 on route-13,
+  the fix on 16 spare gates of three always-on groups, what moved, the masks
+  that changed, the paths near the fix before and after, and its sign-off in
+  eco-full1.
