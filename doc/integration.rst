@@ -10,10 +10,62 @@ switch, so VDD_IT is switched outside the chip by a board regulator, under
 the control of the chip's power controller through ``pctl_req`` and
 ``pctl_ack``.
 
-Figures that depend on the layout name the run they come from. The layout is
-route-13, built on the netlist of synth-6 for release 1.2 with spare cell
-groups for metal fixes, and its sign-off figures are those of the working run
-full8.
+Figures that depend on the layout name the run they come from. The layout of
+release 1.3 is route-13, built on the netlist of synth-6 for release 1.2 with
+spare cell groups for metal fixes, and changed in metal alone by the ECO round
+symmetric-range-1. Sign-off figures of route-13 are those of the working run
+full8, and those of the round come from the run eco-full1.
+
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 changes one thing at the ports: every word on ``m_axis_tdata``
+lies in -32,767 to +32,767. A symbol-by-symbol decision that release 1.2 sent
+as -32,768 (0x8000) is sent as -32,767 (0x8001), and every other word, its
+``m_axis_tuser`` and ``m_axis_tlast``, the order and the cycle of every word
+stay as they were (``doc/interface.rst``). Only a decision whose sum
+saturates low is affected, which takes a ``SIGMA2`` value below 2^17.
+
+The change is a metal-only ECO on the release 1.2 layout. Its cells, fill,
+pins, outline and supply grid are those of release 1.2, so the chip keeps
+the release 1.2 base layers and top metal:
+
+==========================  ==============================================================
+Masks                       Release 1.3 against release 1.2
+==========================  ==============================================================
+changed                     Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4
+unchanged                   every base layer, Metal1, TopVia1, TopMetal1, TopVia2,
+                            TopMetal2 and every other layer of the GDS
+==========================  ==============================================================
+
+The fix sets bit 0 of the equalizer's decision register ``u_eq/dec_data``
+where the register's input is 0x8000. It is wired from 16 gates of three
+always-on spare groups within 211 um of the register (``spare_50``,
+``spare_49`` and ``spare_44``): three nor2, three a21oi, three mux2,
+three nand2, two inverters and two o21ai. After the round 57 of the 60
+always-on groups and all 16 region groups are unused, the used groups keep
+their XOR, buffer, flop and diodes, and the four spare clamps are unused
+(``runs/symmetric-range-1.rst``).
+
+The chip replaces these views with those of release 1.3:
+
+==========================  ==============================================================
+View                        Change
+==========================  ==============================================================
+GDS                         Metal2 to Metal5 and Via1 to Via4 around the fix
+netlist                     16 spare gates connected, 41 nets rewired, no cell added
+SPEF                        the rewired nets and two nets that the router moved
+                            (``clknet_leaf_796_clk``, ``scan_en_main_0_634_net``)
+Liberty, six models         about 2,450 table values changed, by at most 1.3 ps, from
+                            the moved clock leaf
+LEF                         unchanged, byte for byte
+SDC, UPF                    unchanged
+==========================  ==============================================================
+
+The paths from ``m_axis_tready``, the paths to the east port and the read
+path of the received-spectrum SRAM pass no gate of the fix, and their slack
+is that of release 1.2 within 1 ps. The port budgets are unchanged.
 
 
 Views
@@ -827,13 +879,17 @@ and from their tie net, takes the used inputs off the tie net, connects the
 spares, and sets dont_touch again. The round then sees no changed cell and
 routes metal-only.
 
-A round is signed off with a configuration of its own in its build folder.
-Its ``[files]`` name the round's DEF, GDS and netlist, and its ``[frozen]``
-table starts from the release's routed DEF and keeps ``base_layers`` (the same
-cells in the same places, fill included), placement, clock tree, ports, pins,
-outline and logic. It is judged by the timing group and the checks routing,
-antenna, drc, lvs and frozen. ``runs/eco-rehearsal-1.rst`` records the
-rehearsal of such a fix.
+A round is signed off with a configuration of its own. For release 1.3 that
+is ``signoff/nopal_fde_eco.toml``, which includes the block's locked limits
+unchanged. Its design and bench are the patched copy in
+``build/eco/symmetric_range``, its ``[files]`` name the patched RTL's netlist
+and the round's DEF and GDS, and its ``[frozen]`` table starts from the
+release 1.2 DEF as make rebuilds it and keeps ports, pins, pin order,
+outline, placement, clock tree and ``base_layers`` (the same cells in the same
+places, fill included), with the top metal layers and top vias held.
+``make signoff`` runs the whole sign-off of this configuration with
+``--release``. ``runs/eco-rehearsal-1.rst`` records the rehearsal of such a
+fix, and ``runs/symmetric-range-1.rst`` the round of release 1.3.
 
 
 Files

@@ -271,6 +271,38 @@ A LOOP_CYCLES of 0 fails the run, since a two-pass stream must have measured a
 loop turn.
 
 
+Patched bench of release 1.3
+----------------------------
+
+Release 1.3 keeps this bench as it is and tests its change with a patched
+copy (``eco/symmetric_range/function.patch``, applied by ``make eco-source``
+in ``build/eco/symmetric_range``). The copy reads its cases from that folder
+and keeps the twelve runs. Every run fails on a word of 0x8000 on
+``m_axis_tdata``. The copy's ``sbs`` case has a third frame, sent after the
+block has gone idle with RUN cleared and ``SIGMA2`` set to 0x0352 from
+``registers_last_frame.hex``: a flat-channel pilot at 1/16 of the nominal
+input gain, three full-scale blocks shaped so that four decisions saturate
+low, and one ordinary block. The ``sbs`` run prints ``FIGURE floor_words``,
+the number of words at -32,767, which is 4 and which sign-off holds to at
+least 4 (``bench_floor_words``).
+
+==================  ===================================================================
+Target              Run
+==================  ===================================================================
+``eco-bench``       the twelve runs of the copy on the patched RTL
+``eco-before``      the copy's ``sbs`` run on the release 1.2 RTL, or with
+                    ``ECO_BEFORE_NETLIST`` on a netlist, against release 1.2's own
+                    decisions; it must fail with one error for each word at 0x8000
+``eco-after``       the copy's ``sbs`` run on the round's netlist, which must pass
+                    with ``floor_words`` at least 4
+``eco-mutant``      the copy's ``sbs`` run with the RTL fix reverted, which must fail
+``eco-reach``       the case through the release 1.2 and the patched model
+==================  ===================================================================
+
+The netlist runs use the four-state simulator of ``tools/checks.mk`` with
+the kit's cell models and no specify blocks.
+
+
 Event placement
 ---------------
 
