@@ -3,23 +3,100 @@ Releases
 
 A release of ``nopal_fde`` is a commit from which ``make signoff`` in a
 clean clone with an empty build folder rebuilds the recorded layout, ends
-the release sign-off (``signoff run signoff/nopal_fde.toml --release``)
-with SIGNOFF PASS and passes the project's own checks on the final netlist
-and GDS. A release is built again by ``git checkout COMMIT && make signoff``.
+the release sign-off with SIGNOFF PASS and passes the project's own checks
+on the final netlist and GDS. Up to release 1.2 the sign-off is
+``signoff run signoff/nopal_fde.toml --release`` on ``6_final``; from
+release 1.3 it is ``signoff run signoff/nopal_fde_eco.toml --release`` on
+the ECO round ``6_1_eco``, which make builds on the unchanged release 1.2
+layout. A release is built again by ``git checkout COMMIT && make signoff``.
 
-=======  =========  ======================  ========  ===========================================
-Release  Commit     Run                     Layout    Verdict
-=======  =========  ======================  ========  ===========================================
-1.0      a69cb95    release-1, release-2    route-10  SIGNOFF PASS, 31 checks, own checks passed
-1.1      9745ca8    release-3               route-12  SIGNOFF PASS, 31 checks, own checks passed
-1.2      eba11b9    release-4               route-13  SIGNOFF PASS, 31 checks, own checks passed
-=======  =========  ======================  ========  ===========================================
+=======  =========  ======================  ==========  ==========================================
+Release  Commit     Run                     Layout      Verdict
+=======  =========  ======================  ==========  ==========================================
+1.0      a69cb95    release-1, release-2    route-10    SIGNOFF PASS, 31 checks, own checks passed
+1.1      9745ca8    release-3               route-12    SIGNOFF PASS, 31 checks, own checks passed
+1.2      eba11b9    release-4               route-13    SIGNOFF PASS, 31 checks, own checks passed
+1.3      f6db8dd    release-5               route-13    SIGNOFF PASS of ``nopal_fde_eco``, 32
+                                            with the    checks, own checks passed
+                                            round
+=======  =========  ======================  ==========  ==========================================
 
-Both commits print density on the line ``signoff passed:`` of
-``make signoff``, although Metal1 to Metal5 and TopMetal1 are under the
-kit's minimum on both layouts. Their density step found no layer above its
+The commits of releases 1.0 and 1.1 print density on the line
+``signoff passed:`` of ``make signoff``, although Metal1 to Metal5 and
+TopMetal1 are under the kit's minimum on both layouts. Their density step found no layer above its
 maximum and left those six layers open for the chip's fill. Later commits
 print density on a line of its own (``doc/integration.rst``).
+
+
+Release 1.3
+-----------
+
+Release 1.3 is the block's first functional change after mask, made in
+metal alone on the base layers of release 1.2. The decoder port now sends
+every word in -32,767 to +32,767: a symbol-by-symbol decision whose sum
+saturates low leaves as -32,767 where release 1.2 sent -32,768, and every
+other word, flag and cycle stays as it was (``doc/interface.rst``). The
+frozen sources (``rtl/``, ``tb/``, ``tests/cases/``, ``model/``,
+``constraints/`` and every stage up to ``6_final``) rebuild route-13 byte
+for byte, and the change is a patch and an ECO round on top of them.
+
+The patch ``eco/symmetric_range/function.patch`` sets bit 0 of the
+equalizer's decision register where the register's input is 0x8000, floors
+the model's decisions at -32,767, makes every bench run fail on a word of
+0x8000, and gives the ``sbs`` case a third frame that reaches the case: a
+weak flat-channel pilot with ``SIGMA2`` 0x0352 written between frames, and
+blocks shaped so that four decisions saturate low. The release 1.2 model
+and the release 1.2 netlist send these four words as 0x8000. make applies
+the patch to a copy in ``build/eco/symmetric_range``, where the patched
+bench passes all twelve runs, coverage and the mutant bars hold, and a copy
+without the RTL fix fails the ``sbs`` run.
+
+The round ``eco/symmetric_range/edits.tcl`` maps the fix onto 16 gates of
+the three free always-on spare groups nearest the register and changes no
+cell. The router rewired 41 nets and moved two more, and only Metal2 to
+Metal5 and Via1 to Via4 changed (``runs/symmetric-range-1.rst``). The fix
+adds 1.64 ns to the path into bit 0, which keeps 2.7 ns of slack, and lies on
+no path from ``m_axis_tready``, to the east port or from the rxspec SRAM.
+
+The change has its own sign-off configuration, ``signoff/nopal_fde_eco.toml``,
+on the locked limits of the block with the goals of the change (no cell
+added, removed, resized or moved, and at least four words at -32,767 in the
+``sbs`` run). Its equivalence check compares the round with the release 1.2
+netlist whose decision register takes its input cones from the synthesis of
+the patched RTL. A full new synthesis draws the gates of every unit anew,
+and the proof of the engine's multipliers against it stayed undecided for 83
+registers after 46 minutes (run eco-full1); the register check compares the
+round with the patched RTL itself.
+
+Run eco-full1 signed the round off in the working tree (with the kit's
+extra DRC rules), and run release-5 rebuilt route-13 byte for byte from a
+clean clone of f6db8dd, made the same round and signed it off with
+``--release`` (``runs/release-5.rst``). CI passed on f6db8dd in 880 seconds.
+
+These items stay listed with the release:
+
+- The equivalence check of sign-off compares the round with a spliced
+  netlist, not with a full synthesis of the patched RTL, for the reason
+  above. Sign-off's register check proves the decision register against
+  the patched RTL, and 7,038 of 7,798 registers in all; the others
+  (multipliers and the estimator's arithmetic) and 5 of 2,668 macro inputs
+  rest on 64 random runs of 20,000 cycles.
+- The ``[frozen]`` table's ``layers`` key names the layers that must stay
+  unchanged, so it lists the top vias and top metals. That Metal1 to Metal5
+  and Via1 to Via4 alone changed is shown by ``make mask-diff``, not by
+  sign-off.
+- A probe of the locked bench reported that a run goes on after a failure
+  in Verilator, so that its last line could be BENCH PASS, which is all that
+  ``tb/Makefile`` reads. By the bench's code the pass line follows one time
+  unit after the last check, and a failure ends the run at the end of its
+  own time step, so this was not reproduced; sign-off and
+  ``make random-start`` look for BENCH FAIL as well.
+- ``make signoff`` signs off ``nopal_fde_eco`` alone. ``nopal_fde`` on the
+  rebuilt release 1.2 layout is release-4's sign-off, on a DEF that is byte
+  for byte the same.
+- The items of release 1.2 below still hold, apart from ``make signoff``
+  naming the files of ``6_final`` with an ECO in the release layout, which
+  now names those of the round.
 
 
 Release 1.2

@@ -137,10 +137,12 @@ leaf.
 Antennas and views
 ------------------
 
-``make antenna-margin`` on the round's GDS (27 minutes) gives the same
-figures as route-13's release record: highest cumulative ratio 169.3, 181
-nets above 100, 28 above 150, none at 180 or more. The round needed no
-diode, so the groups' diodes stay free. The hand-off views written from the
+``make antenna-margin`` on the round's GDS (27 minutes) gives highest
+cumulative ratio 169.3, 181 nets above 100, 28 above 150 and none at 180 or
+more, as on route-13's GDS by the same target (28 minutes). The round adds
+one net at a ratio between 50 and 100 (796 nets at 50 or more against 795,
+8,018 gate items against 8,006). The round needed no diode, so the groups'
+diodes stay free. The hand-off views written from the
 round's database pass ``make handoff`` (flat timing, GDS and both power
 states' views read back). The LEF equals route-13's byte for byte. In each of
 the six Liberty models about 2,450 table values changed, by at most 1.3 ps
