@@ -905,6 +905,8 @@ Path                           Content
 ``views/``                     abstract and timing models of the release layout, generated
                                by ``make handoff``
 ``flow/eco.tcl``               ECO round on the routed layout, from a file of edits
+``eco/symmetric_range/``       the change of release 1.3: patch of the sources, edits and
+                               path reports of its round, the netlist splice
 ``flow/views.tcl``             views session: abstract, typical extraction, one mode's
                                constraints and timing model at one corner
 ``flow/views_check.tcl``       read-back check of the abstract and timing models against
@@ -912,7 +914,8 @@ Path                           Content
 ``flow/views_gds.py``          read-back check of the GDS against the abstract
 ``scripts/density.py``         metal density of a GDS against the kit's density rules
 ``tests/isolation/``           isolation testbench and its netlist preparation
-``signoff/``                   sign-off configuration and locked limits
+``signoff/``                   sign-off configurations (``nopal_fde`` for the release 1.2
+                               layout, ``nopal_fde_eco`` for the round) and locked limits
 ``tools/``                     make includes, including the hand-off targets, and the tool notes
 ``build/pnr/``                 layout databases, final DEF, netlist, SPEF and GDS, and those
                                of an ECO round
