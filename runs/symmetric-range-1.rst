@@ -77,7 +77,28 @@ What moved
    nets moved by the router 2, clock nets among them 1
 
 The 41 rewired nets are the sixteen D nets, the sixteen new nets
-(``symmetric_range_*``) and the nine tie nets of the three groups. The
+(``symmetric_range_*``) and the nine tie nets of the three groups
+(``reports/eco_nets.txt``):
+
+.. code-block:: text
+
+   u_eq/_02177_ u_eq/_02181_ u_eq/_02187_ u_eq/_02193_ u_eq/_02197_ u_eq/_02201_
+   u_eq/_02205_ u_eq/_02209_ u_eq/_02213_ u_eq/_02217_ u_eq/_02221_ u_eq/_02225_
+   u_eq/_02231_ u_eq/_03053_ u_eq/_03054_ u_eq/_03055_
+   symmetric_range_bit0 symmetric_range_bit0_low symmetric_range_nine_zero
+   symmetric_range_not_floor symmetric_range_near_any symmetric_range_near_zero_pair
+   symmetric_range_near_zero_two symmetric_range_near_zero_three
+   symmetric_range_second_any symmetric_range_second_zero
+   symmetric_range_second_zero_pair symmetric_range_second_zero_two
+   symmetric_range_third_any symmetric_range_third_zero_pair
+   symmetric_range_third_zero_two symmetric_range_third_zero_three
+   spare_44_tie_a_net spare_44_tie_b_net spare_44_tie_c_net spare_49_tie_a_net
+   spare_49_tie_b_net spare_49_tie_c_net spare_50_tie_a_net spare_50_tie_b_net
+   spare_50_tie_c_net
+
+Spares left: 57 of the 60 always-on groups (513 gates, 57 flops, 114
+diodes) and all 16 region groups are untouched, and the four spare clamps
+are free. The
 router also moved a via stack of the clock leaf ``clknet_leaf_796_clk``
 and a wire of ``scan_en_main_0_634_net`` beside spare_50. Sign-off's frozen
 check (``--only frozen`` on the round, run eco-trial-2) counts the same: 0
