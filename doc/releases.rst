@@ -16,9 +16,9 @@ Release  Commit     Run                     Layout      Verdict
 1.0      a69cb95    release-1, release-2    route-10    SIGNOFF PASS, 31 checks, own checks passed
 1.1      9745ca8    release-3               route-12    SIGNOFF PASS, 31 checks, own checks passed
 1.2      eba11b9    release-4               route-13    SIGNOFF PASS, 31 checks, own checks passed
-1.3      f6db8dd    release-5               route-13    SIGNOFF PASS of ``nopal_fde_eco``, 32
-                                            with the    checks, own checks passed
-                                            round
+1.3      9487519    release-6 (release-5    route-13    SIGNOFF PASS of ``nopal_fde_eco``, 32
+                    on f6db8dd, where CI    with the    checks, own checks passed
+                    failed)                 round
 =======  =========  ======================  ==========  ==========================================
 
 The commits of releases 1.0 and 1.1 print density on the line
@@ -71,7 +71,17 @@ round with the patched RTL itself.
 Run eco-full1 signed the round off in the working tree (with the kit's
 extra DRC rules), and run release-5 rebuilt route-13 byte for byte from a
 clean clone of f6db8dd, made the same round and signed it off with
-``--release`` (``runs/release-5.rst``). CI passed on f6db8dd in 880 seconds.
+``--release`` (``runs/release-5.rst``). CI passed on f6db8dd in 880 seconds
+in a clone whose ``build/`` was a link to a folder outside the repository,
+but failed in a fresh clone, where ``build/`` is a folder inside it: pytest
+in ``make eco-model`` then found the repository's ``pytest.ini`` above the
+patched copy, took the repository as its root and imported the frozen
+model, so that the copy's ``test_range.py`` failed. Commit 9487519 gives the
+copy its own ``pytest.ini`` and changes nothing else; CI passed on it in
+789 seconds from a fresh clone with ``build/`` inside, and run release-6
+signed it off from a clean clone with the same round, figures and views as
+release-5 (``runs/release-6.rst``). Release 1.3 is therefore 9487519 with
+release-6.
 
 These items stay listed with the release:
 

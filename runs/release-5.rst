@@ -116,4 +116,8 @@ VDD_IT off (ir-func-off-13 on route-13, whose cells and supply grid the round
 keeps) and the whole sign-off of ``nopal_fde`` on the rebuilt release 1.2
 layout (release-4 on the same DEF) are not part of ``make signoff``.
 CI (``.ci/run`` with an empty home folder) passed on f6db8dd in 880 seconds
-from a fresh clone, while release-5 ran beside it.
+from a fresh clone, while release-5 ran beside it; that clone's ``build/``
+was a link to a folder outside the repository. In a fresh clone whose
+``build/`` is a folder inside the repository, as CI makes it, ``make
+eco-model`` fails on f6db8dd (``release-6.rst``), so release 1.3 is commit
+9487519 with run release-6, which signs off the same round.

@@ -99,6 +99,9 @@ symmetric-range-1  2026-12-22  route-13 rebuilt      ECO round       +0.567     
 release-5          2026-12-22  f6db8dd, release 1.3  ECO round       +0.567     0          +0.036     0.098     0        67,189    1,910,349  0
                                clean clone beside
                                the locked files
+release-6          2026-12-22  9487519, release 1.3  ECO round       +0.567     0          +0.036     0.098     0        67,189    1,910,349  0
+                               clean clone beside
+                               the locked files
 =================  ==========  ====================  ==============  =========  =========  =========  ========  =======  ========  =========  ============
 
 Records
@@ -175,6 +178,10 @@ The runs that decided something have a record of their own:
   the fix on 16 spare gates of three always-on groups, what moved, the masks
   that changed, the paths near the fix before and after, and its sign-off in
   eco-full1.
-- ``release-5.rst``: ``make signoff`` from a clean checkout of release 1.3,
+- ``release-5.rst``: ``make signoff`` from a clean checkout of f6db8dd,
   route-13 rebuilt byte for byte, the round made on it, the release sign-off
-  of ``nopal_fde_eco`` and every own check passing on the round's outputs.
+  of ``nopal_fde_eco`` and every own check passing on the round's outputs;
+  CI in a fresh clone failed on that commit.
+- ``release-6.rst``: ``make signoff`` from a clean checkout of 9487519,
+  release 1.3, with CI mended; the same round, figures and views as
+  release-5.

@@ -28,36 +28,38 @@ Each figure comes from the release and the run named beside it. The runs are
 recorded in [runs/](runs/runs.rst), and `runs/signoff.csv` holds the recorded
 figures of the sign-off runs. full8 is the whole sign-off run on route-13.
 eco-full1 is the whole sign-off run of the change's configuration
-`nopal_fde_eco` on the ECO round of release 1.3, and release-5 is
-`make signoff` of commit `f6db8dd` from a clean clone, which rebuilt
-route-13 unchanged, made the round on it and signed the round off.
+`nopal_fde_eco` on the ECO round of release 1.3, and release-6 is
+`make signoff` of commit `9487519` from a clean clone, which rebuilt
+route-13 unchanged, made the round on it and signed the round off. Its
+figures, database and views are those of release-5 on `f6db8dd`, the
+commit before, on which CI failed in a fresh clone.
 
 | Target | Specification | Measured | Release | Run |
 |---|---|---|---|---|
-| clk, slow corner with 5% OCV, setup | 7.5 ns | slack +0.657 ns (func and func_off) | 1.3 | eco-full1, release-5 |
-| hold, every mode and corner | 0 ns | slack +0.032 ns (func and shift, fast), +0.054 ns (func_off) | 1.3 | eco-full1, release-5 |
-| throughput | at most 2,400 cycles a block | 2,037 | 1.3 | bench `workload`, release-5 |
-| loop turn | at most 1,100 cycles | 1,081 | 1.3 | bench `workload`, release-5 |
-| decoder port range | every word in -32,767 to +32,767 from release 1.3 | no word at 0x8000 in any of the 12 runs; the 4 decisions that release 1.2 sends as 0x8000 leave as 0x8001 | 1.3 | eco-full1, release-5 (`bench_floor_words` 4), `make eco-before eco-after` |
-| change after mask | metal only: no cell added, removed, resized or moved | 0, 0, 0 and 0; 41 nets rewired and 2 moved by the router; Metal2 to Metal5 and Via1 to Via4 changed, every other mask kept | 1.3 | symmetric-range-1, eco-full1, release-5 |
+| clk, slow corner with 5% OCV, setup | 7.5 ns | slack +0.657 ns (func and func_off) | 1.3 | eco-full1, release-6 |
+| hold, every mode and corner | 0 ns | slack +0.032 ns (func and shift, fast), +0.054 ns (func_off) | 1.3 | eco-full1, release-6 |
+| throughput | at most 2,400 cycles a block | 2,037 | 1.3 | bench `workload`, release-6 |
+| loop turn | at most 1,100 cycles | 1,081 | 1.3 | bench `workload`, release-6 |
+| decoder port range | every word in -32,767 to +32,767 from release 1.3 | no word at 0x8000 in any of the 12 runs; the 4 decisions that release 1.2 sends as 0x8000 leave as 0x8001 | 1.3 | eco-full1, release-6 (`bench_floor_words` 4), `make eco-before eco-after` |
+| change after mask | metal only: no cell added, removed, resized or moved | 0, 0, 0 and 0; 41 nets rewired and 2 moved by the router; Metal2 to Metal5 and Via1 to Via4 changed, every other mask kept | 1.3 | symmetric-range-1, eco-full1, release-6 |
 | timed bench events | in the same schedule step as on release 1.0 | 112 of 112, same step and cycle | 1.1 | events-1 |
 | cells, always-on and switched | about 22,000 and 11,000 | 46,142 and 10,185 (56,327) | 1.1 (netlist unchanged since) | synth-6 |
 | always-on area, registers at scan-flop area | at most 80% of synth-5's 823,110 um2 | 771,889 um2 (93.8%), missed | 1.1 | synth-6 |
 | switched area, same count | not above synth-5's 190,392 um2 | 178,090 um2 | 1.1 | synth-6 |
-| cell ceiling of the limits | 66,000, netlist up to 1.5 times | 56,341 (release 1.2 netlist with the patched cones) | 1.3 | release-5 |
+| cell ceiling of the limits | 66,000, netlist up to 1.5 times | 56,341 (release 1.2 netlist with the patched cones) | 1.3 | release-6 |
 | Laurent components | planned 2, accepted 1 to 3 | 1 built (2 gives 105,963 cells) | 1.1 | synth-6 RTL at 2 components, synthesized only |
 | spare cells for metal fixes | 1% to 2% of each domain's cells, a group within about 200 um of every row | 60 always-on and 16 region groups and 4 spare clamps: 905 and 240 cells (1.23% and 1.55%); after the round 16 gates of 3 always-on groups used, 57 and 16 groups untouched | 1.3 | route-13, symmetric-range-1 |
-| outline | rectangle 1.3:1 at 52% with the spares, die 3,720,000 to 3,840,000 um2 | 1.301:1, 51.4% placed, 52.8% routed, 3,783,312 um2 | 1.3 (layout of 1.2) | route-13, release-5 |
-| static IR drop at the workload's power (97.0 mW) | 1.6% per rail | 0.57% VDD, 0.49% VSS, 0.08% VDD_IT | 1.3 | eco-full1, release-5 |
+| outline | rectangle 1.3:1 at 52% with the spares, die 3,720,000 to 3,840,000 um2 | 1.301:1, 51.4% placed, 52.8% routed, 3,783,312 um2 | 1.3 (layout of 1.2) | route-13, release-6 |
+| static IR drop at the workload's power (97.0 mW) | 1.6% per rail | 0.57% VDD, 0.49% VSS, 0.08% VDD_IT | 1.3 | eco-full1, release-6 |
 | same, VDD_IT off (symbol-by-symbol workload, 80.7 mW) | 1.6% per rail | 0.58% VDD, 0.43% VSS | 1.2 | ir-func-off-13 |
-| same, mode shift (own check, 28.7 mW) | 1.6% per rail | 0.16% VDD, 0.14% VSS, 0.03% VDD_IT | 1.3 | `make shift-drop` on the round, release-5 |
-| antenna ratio, stricter copy of the kit's deck | under 180 (the kit's limit 200) | highest 169.3, none at 180 or more | 1.3 | `make antenna-margin` on the round, release-5 |
+| same, mode shift (own check, 28.7 mW) | 1.6% per rail | 0.16% VDD, 0.14% VSS, 0.03% VDD_IT | 1.3 | `make shift-drop` on the round, release-6 |
+| antenna ratio, stricter copy of the kit's deck | under 180 (the kit's limit 200) | highest 169.3, none at 180 or more | 1.3 | `make antenna-margin` on the round, release-6 |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 | 1.3 | route-13, symmetric-range-1 |
 | supply taps | 2 VDD and 2 VSS north and south, 4 VDD_IT south | as specified | 1.2 | route-13 |
-| sign-off in func, func_off and shift | SIGNOFF PASS | SIGNOFF PASS of `nopal_fde_eco`, 32 checks with `--release` | 1.3 | release-5 |
-| own checks on the final netlist and GDS | pass | views, drop in shift, antenna margin, utilization, scan 18 and its negative, isolation 8, reset 9, masks changed only Metal2 to Metal5 and Via1 to Via4, the reaching case before and after the round and without the fix | 1.3 | release-5 |
+| sign-off in func, func_off and shift | SIGNOFF PASS | SIGNOFF PASS of `nopal_fde_eco`, 32 checks with `--release` | 1.3 | release-6 |
+| own checks on the final netlist and GDS | pass | views, drop in shift, antenna margin, utilization, scan 18 and its negative, isolation 8, reset 9, masks changed only Metal2 to Metal5 and Via1 to Via4, the reaching case before and after the round and without the fix | 1.3 | release-6 |
 | random starts | every bench run passes | 96 of 96 (12 runs, seeds 1 to 8) | 1.3 | `make random-start` in CI |
-| metal density | the kit's minimum and maximum per layer | none above its maximum, Metal1 to Metal5 and TopMetal1 under their minimum, open for the chip's fill | 1.3 | release-5 |
+| metal density | the kit's minimum and maximum per layer | none above its maximum, Metal1 to Metal5 and TopMetal1 under their minimum, open for the chip's fill | 1.3 | release-6 |
 
 The IR limit is the specification's 2% at 1.25 times the workload's power,
 which is 1.6% at the workload's power, since the drop is proportional to the
@@ -65,9 +67,14 @@ current.
 
 ## Status
 
-The figures are those of release 1.3, commit `f6db8dd`, whose run release-5
+The figures are those of release 1.3, commit `9487519`, whose run release-6
 rebuilt route-13 unchanged from a clean clone, made the ECO round on it and
-signed the round off. The RTL, the testbench, the cases, the model, the
+signed the round off. Run release-5 signed the same round off from
+`f6db8dd` with the same figures, but CI failed on that commit in a fresh
+clone: `make eco-model` ran pytest on the repository's `pytest.ini` when
+`build/` lay inside the repository, and so tested the frozen model.
+`9487519` gives the patched copy its own `pytest.ini` and changes nothing
+else. The RTL, the testbench, the cases, the model, the
 constraints and every stage up to the release 1.2 layout are those of
 release 1.2; the change is the patch and the round in
 [eco/symmetric_range/](eco/symmetric_range).
@@ -119,7 +126,7 @@ Open:
 | 1.0 | `a69cb95` | release-2 (and release-1) | SIGNOFF PASS, 31 checks, own checks passed |
 | 1.1 | `9745ca8` | release-3 | SIGNOFF PASS, 31 checks, own checks passed |
 | 1.2 | `eba11b9` | release-4 | SIGNOFF PASS, 31 checks, own checks passed |
-| 1.3 | `f6db8dd` | release-5 | SIGNOFF PASS of `nopal_fde_eco`, 32 checks, own checks passed |
+| 1.3 | `9487519` | release-6 (release-5 on `f6db8dd`, where CI failed) | SIGNOFF PASS of `nopal_fde_eco`, 32 checks, own checks passed |
 
 A release is built again by `git checkout COMMIT && make signoff` in a clean
 clone. [doc/releases.rst](doc/releases.rst) describes what each release
