@@ -299,11 +299,10 @@ after the hold:
     next = fifo_pop ? fifo_data[fifo_read][15:0] : dec_data
     dec_data <= {next[15:1], next[0] | (next == 16'h8000)}
 
-Synthesis merges the FIFO read multiplexer and the hold into one gate level,
-so the register's input is the only point that a metal-only change can reach.
-The path from ``m_axis_tready`` (``dec_ready`` is a register in
-``nopal_out``), the path from the register to the port and the rxspec read
-path keep their release 1.2 logic.
+Release 1.3 wired this in metal on the base layers of release 1.2, and from
+release 1.4 it is part of the RTL at the same register stage. The path from
+``m_axis_tready`` (``dec_ready`` is a register in ``nopal_out``), the path
+from the register to the port and the rxspec read path do not pass it.
 
 
 .. include:: units/model.rst

@@ -342,6 +342,7 @@ module nopal_eq
   logic [1:0]  fifo_read;
   logic signed [16:0] decision_sum;
   logic signed [15:0] decision;
+  logic [15:0] dec_next;
 
   assign in_flight = 3'(drain_token[0]) + 3'(drain_token[1]);
   assign drain_read = draining && !store_valid && !y_rd_en && !pair_issue && !ptok[0]
@@ -351,6 +352,10 @@ module nopal_eq
   assign current_part = drain_return[0] ? rx_rdata[15:0] : rx_rdata[31:16];
   assign decision_sum = 17'($signed(previous_part)) + 17'($signed(current_part));
   assign decision = saturate16(18'(decision_sum));
+
+  // 0x8000 leaves as 0x8001, because the decoder's 15-bit magnitude has no -32768. Bit 0 is set
+  // after the hold, at the register stage where release 1.3 set it in metal.
+  assign dec_next = fifo_pop ? fifo_data[fifo_read][15:0] : dec_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -389,8 +394,8 @@ module nopal_eq
       end
       fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
       dec_valid <= fifo_pop;
+      dec_data <= {dec_next[15:1], dec_next[0] | (dec_next == 16'h8000)};
       if (fifo_pop) begin
-        dec_data <= fifo_data[fifo_read][15:0];
         dec_last <= fifo_data[fifo_read][16];
       end
     end

@@ -13,6 +13,8 @@ EQ_SHIFT = 10
 PRODUCT_BITS = 17
 BUS_BITS = 14
 LLR_BITS = 16
+# the decoder takes sign and magnitude with a 15-bit magnitude
+DECISION_FLOOR = -(1 << (LLR_BITS - 1)) + 1
 
 
 def interference_parts(word):
@@ -67,7 +69,10 @@ def decision_store(eng_re, eng_im):
 
 
 def decisions(store_re, store_im):
-    """LLR of bit m from a0(m) and a0(m+1): the real parts for even m, else the imaginary."""
+    """LLR of bit m from a0(m) and a0(m+1): the real parts for even m, else the imaginary.
+
+    A sum saturated at -32768 leaves as -32767.
+    """
     llr = np.zeros(PAIRS, dtype=np.int64)
     for m in range(PAIRS):
         following = (m + 1) % PAIRS
@@ -75,5 +80,5 @@ def decisions(store_re, store_im):
             total = int(store_re[m]) + int(store_re[following])
         else:
             total = int(store_im[m]) + int(store_im[following])
-        llr[m] = fixed.saturate(total, LLR_BITS)
+        llr[m] = max(fixed.saturate(total, LLR_BITS), DECISION_FLOOR)
     return llr
