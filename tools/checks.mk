@@ -59,11 +59,6 @@ reset-check-fault:
 	  grep -E '^FAIL |passed,' $(RESET_FAULT_DIR)/rtl.log; \
 	  if [ $$status -eq 0 ]; then echo "the reset check missed a register without reset"; exit 1; fi
 
-# the top-level bench on a netlist, four-state from X with the kit's cell models and no specify blocks
-# Verilator is not used here, because the kit's flops never capture in it
-NETLIST_BENCH_SIM = poppy sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps --top nopal_fde_tb --seed 1 \
-  --threads 2 --build-threads 2
-
 # layout figures, read by the open tools
 MEASURE_DEF ?= $(PNR_DIR)/4_place.def
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
