@@ -3,20 +3,14 @@ export PDK_ROOT
 
 SIGNOFF_CONFIG := signoff/nopal_fde.toml
 
-# release 1.3: the symmetric range of the decoder port, a metal-only change on the release 1.2 layout
-# The frozen sources build the release 1.2 layout unchanged. The change's RTL, model, bench and case
-# edits are a patch applied to a copy in the build folder, and its wiring is an ECO round on the
-# finished layout, whose outputs (6_1_eco) are signed off and handed over.
-ECO_NAME := symmetric_range
-ECO_DIR := eco/$(ECO_NAME)
-ECO_COPY := build/eco/$(ECO_NAME)
-ECO_CONFIG := signoff/nopal_fde_eco.toml
-PNR_ECO_EDITS ?= $(ECO_DIR)/edits.tcl
-PNR_ECO_PATHS ?= $(ECO_DIR)/paths.tcl
+# a later change after mask is an ECO round on the finished layout: PNR_ECO_EDITS names its edit
+# script, and the round's outputs (6_1_eco) are then signed off and handed over
+PNR_ECO_EDITS ?=
+PNR_ECO_PATHS ?=
 RELEASE_STEM ?= $(PNR_DIR)/$(if $(PNR_ECO_EDITS),6_1_eco,6_final)
 HANDOFF_STEM ?= $(RELEASE_STEM)
 
-.PHONY: all test model cases unit bench random-start lint signoff-quick signoff-quick-eco early ci signoff clean
+.PHONY: all test model cases unit bench random-start lint signoff-quick early ci signoff clean
 
 all: place
 
@@ -28,7 +22,6 @@ include tools/handoff.mk
 include tools/equiv.mk
 include tools/checks.mk
 include tools/drop.mk
-include $(ECO_DIR)/function.mk
 
 # reference model
 
@@ -60,47 +53,29 @@ random-start:
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/quick
 
-# the same groups of the change's configuration, on the patched copy
-signoff-quick-eco: eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/quick-eco
-
 early: $(PNR_DIR)/5_stitch.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_stitch.def
 
 # what every landing runs
 
-ci: tools-check model unit random-start signoff-quick eco-model eco-reach signoff-quick-eco place pnr-check stitch \
-  scan-sim equiv early
+ci: tools-check model unit random-start signoff-quick place pnr-check stitch scan-sim equiv early
 
 test: ci
 
 # release: the level rebuilt to GDS, its hand-off views, the whole sign-off run, then the project's own checks
 
-RELEASE_LAYOUT ?= synth place stitch finish $(if $(PNR_ECO_EDITS),eco eco-synth)
-RELEASE_CHECKS ?= signoff-run shift-drop handoff-check density antenna-margin utilization scan-sim isolation reset-check \
-  $(if $(PNR_ECO_EDITS),mask-diff scan-negative eco-reach eco-before eco-after eco-mutant)
+RELEASE_LAYOUT ?= synth place stitch finish $(if $(PNR_ECO_EDITS),eco)
+RELEASE_CHECKS ?= signoff-run shift-drop handoff-check density antenna-margin utilization scan-sim scan-negative \
+  isolation reset-check $(if $(PNR_ECO_EDITS),mask-diff)
 RELEASE_NETLIST ?= $(RELEASE_STEM).v
 # the routed layout is held to the same utilization range as the placed one
 RELEASE_DEF ?= $(RELEASE_STEM).def
-RELEASE_CONFIG ?= $(if $(PNR_ECO_EDITS),$(ECO_CONFIG),$(SIGNOFF_CONFIG))
+RELEASE_CONFIG ?= $(SIGNOFF_CONFIG)
 SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(RELEASE_CONFIG)))
 SIGNOFF_RUN_ARGS ?= --release
 SIGNOFF_ACCEPT ?= PASS
 
-.PHONY: release-layout release-checks signoff-run eco-synth
-
-# the patched RTL, synthesized in the copy for the equivalence check alone
-# A new synthesis draws the gates of every unit anew, and the proof of its multipliers against the
-# release 1.2 netlist stays undecided. The netlist that sign-off compares with the round is therefore
-# the release 1.2 netlist whose decision register takes its input cones from the patched synthesis.
-ECO_NETLIST := $(ECO_COPY)/netlist/$(DESIGN_TOP).v
-ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-
-eco-synth: eco-source
-	$(MAKE) synth DESIGN_JSON=$(ECO_COPY)/design.json SYNTH_DIR=$(ECO_COPY)/synth
-	@mkdir -p $(dir $(ECO_NETLIST))
-	python3 $(ECO_DIR)/splice.py --base $(SYNTH_NETLIST) --patched $(ECO_COPY)/synth/$(DESIGN_TOP).v \
-	  --liberty $(ECO_LIBERTY) --register 'u_eq/dec_data[' --prefix $(ECO_NAME) --out $(ECO_NETLIST)
+.PHONY: release-layout release-checks signoff-run
 
 release-layout:
 	$(MAKE) $(RELEASE_LAYOUT)
@@ -132,8 +107,7 @@ release-checks:
 	@failed=""; passed=""; open=""; for target in $(RELEASE_CHECKS); do \
 	  started=$$(date +%s); \
 	  if $(MAKE) $$target ISOLATION_NETLIST=$(RELEASE_NETLIST) RESET_NETLIST=$(RELEASE_NETLIST) SCAN_NETLIST=$(RELEASE_NETLIST) \
-	    MEASURE_DEF=$(RELEASE_DEF) SHIFT_DROP_DEF=$(RELEASE_DEF) SHIFT_DROP_NETLIST=$(RELEASE_NETLIST) \
-	    ECO_BEFORE_NETLIST=$(PNR_DIR)/6_final.v ECO_AFTER_NETLIST=$(RELEASE_NETLIST); then \
+	    MEASURE_DEF=$(RELEASE_DEF) SHIFT_DROP_DEF=$(RELEASE_DEF) SHIFT_DROP_NETLIST=$(RELEASE_NETLIST); then \
 	    if [ $$target = density ] && ! tail -n 1 $(DENSITY_REPORT) | grep -q '^PASS '; then \
 	      open=$$(tail -n 1 $(DENSITY_REPORT)); \
 	    else passed="$$passed $$target"; fi; \
@@ -184,7 +158,7 @@ density: $(DENSITY_GDS)
 	@$(DENSITY_PYTHON) scripts/density.py --gds $(DENSITY_GDS) --top $(DESIGN_TOP) --kit $(PDK_ROOT)/ihp-sg13g2 \
 	  --threads $(DENSITY_THREADS) > $(DENSITY_REPORT); status=$$?; cat $(DENSITY_REPORT); exit $$status
 
-# masks that the round changed, against the release 1.2 GDS
+# masks that an ECO round changed, against the GDS of the layout it started from
 # Only Metal1 to Metal5 and Via1 to Via4 may change, so that every other mask is reused. The
 # negative run compares two layers with Metal3 left off the allowed list and must fail.
 MASK_BEFORE ?= $(PNR_DIR)/6_final.gds
