@@ -185,3 +185,19 @@ mask-diff-negative: $(MASK_BEFORE) $(MASK_AFTER)
 
 clean:
 	rm -rf build/*
+
+# power by unit and kind from a sign-off run's instance file and activity
+POWER_TABLE_RUN ?= $(SIGNOFF_OUT)
+POWER_TABLE_NETLIST ?= $(RELEASE_NETLIST)
+POWER_TABLE_TITLE ?= Power of $(POWER_TABLE_RUN)
+POWER_TABLE_OUT ?= build/power/table.rst
+POWER_TABLE_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: power-table
+
+power-table:
+	@mkdir -p $(dir $(POWER_TABLE_OUT))
+	python3 scripts/power_table.py --instances $(POWER_TABLE_RUN)/power/instances.tsv \
+	  --activity $(POWER_TABLE_RUN)/activity/activity.tcl --netlist $(POWER_TABLE_NETLIST) \
+	  --liberty $(POWER_TABLE_LIBERTY) --title "$(POWER_TABLE_TITLE)" > $(POWER_TABLE_OUT)
+	@cat $(POWER_TABLE_OUT)
