@@ -65,7 +65,7 @@ test: ci
 # release: the level rebuilt to GDS, its hand-off views, the whole sign-off run, then the project's own checks
 
 RELEASE_LAYOUT ?= synth place stitch finish $(if $(PNR_ECO_EDITS),eco)
-RELEASE_CHECKS ?= signoff-run shift-drop handoff-check density antenna-margin utilization scan-sim scan-negative \
+RELEASE_CHECKS ?= signoff-run power-off shift-drop handoff-check density antenna-margin utilization scan-sim scan-negative \
   isolation reset-check $(if $(PNR_ECO_EDITS),mask-diff)
 RELEASE_NETLIST ?= $(RELEASE_STEM).v
 # the routed layout is held to the same utilization range as the placed one
@@ -201,3 +201,19 @@ power-table:
 	  --activity $(POWER_TABLE_RUN)/activity/activity.tcl --netlist $(POWER_TABLE_NETLIST) \
 	  --liberty $(POWER_TABLE_LIBERTY) --title "$(POWER_TABLE_TITLE)" > $(POWER_TABLE_OUT)
 	@cat $(POWER_TABLE_OUT)
+
+# power with VDD_IT off on the sbs run, held to 80% of release 1.3's 80.41 mW on the same run
+# (runs/budget-1.rst); sign-off measures it and this target holds the figure to that bar
+POWER_OFF_OUT ?= build/signoff/power_off
+POWER_OFF_LIMIT_MW ?= 64.33
+
+.PHONY: power-off
+
+power-off:
+	@mkdir -p $(POWER_OFF_OUT)
+	@signoff run $(SIGNOFF_CONFIG) --only power -D power_mode=func_off -D power_workload=test=sbs \
+	  --out $(POWER_OFF_OUT) > $(POWER_OFF_OUT).log 2>&1; status=$$?; grep -E '^(PASS|FAIL|ERROR) ' $(POWER_OFF_OUT).log; \
+	  test $$status -eq 0 && grep -q '^PASS  power ' $(POWER_OFF_OUT).log \
+	  && python3 -c 'import json, sys; power = json.load(open(sys.argv[1]))["figures"]["power_mw"]; \
+	    print(f"power with VDD_IT off {power:.2f} mW, bar {float(sys.argv[2]):.2f} mW"); sys.exit(power > float(sys.argv[2]))' \
+	    $(POWER_OFF_OUT)/report.json $(POWER_OFF_LIMIT_MW)

@@ -17,7 +17,7 @@ if {$region_off} {
   # with VDD_IT removed every clamp holds its output low
   set_case_analysis 0 [get_pins u_iso/*.u_and/B]
   # clk_it is stopped before VDD_IT is removed, so no region register is timed
-  set_case_analysis 0 [get_pins u_seq/*/u_icg/GATE]
+  set_case_analysis 0 [get_pins u_seq/u_it_gate/u_icg/GATE]
 
   set resets {}
   foreach pin [all_registers -async_pins] {

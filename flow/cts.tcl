@@ -41,6 +41,92 @@ foreach inst [$block getInsts] {
 }
 set gateway [lindex [[$block findRegion gateway_clamps] getBoundaries] 0]
 $gate setLocation [$gateway xMin] [$gateway yMin]
+
+# bank clock gates
+# The placer puts a bank's gate by its enable flop, since it leaves clock nets out. Each gate
+# moves to the middle of its registers, and a bank whose registers spread further than gate_span
+# in x or y is split by location, each part getting a copy of the gate on the same enable, clock
+# and test enable. The kit's only gate with a scan enable is of size 1, so a copy is cheaper than
+# a long wire from one gate to a spread tree.
+set gate_span 200.0
+
+proc gate_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc load_x {iterm} {
+  return [lindex [[$iterm getInst] getLocation] 0]
+}
+
+proc load_y {iterm} {
+  return [lindex [[$iterm getInst] getLocation] 1]
+}
+
+# split a bank in halves along its longer side until each part fits the span
+proc split_by_location {loads} {
+  set span [expr {round($::gate_span * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set xs [lmap iterm $loads {load_x $iterm}]
+  set ys [lmap iterm $loads {load_y $iterm}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] < 2 || ($width <= $span && $height <= $span)} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? "load_x" : "load_y"}]
+  set sorted [lsort -integer -command [list apply {{axis first second} {
+    expr {[$axis $first] - [$axis $second]}
+  }} $axis] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]]] \
+    [split_by_location [lrange $sorted $half end]]]
+}
+
+set bank_gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] && $inst ne $gate} {
+    lappend bank_gates $inst
+  }
+}
+set gate_lines {}
+foreach bank_gate $bank_gates {
+  set gated_net [[$bank_gate findITerm GCLK] getNet]
+  set parts [split_by_location [gate_loads $gated_net]]
+  set copy 0
+  foreach part $parts {
+    if {$copy == 0} {
+      set cell $bank_gate
+    } else {
+      set cell [odb::dbInst_create $block [$bank_gate getMaster] "[$bank_gate getName]_copy$copy"]
+      foreach pin {CLK GATE SCE} {
+        [$cell findITerm $pin] connect [[$bank_gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_copy$copy"]
+      [$cell findITerm GCLK] connect $net
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    set xs [lmap iterm $part {load_x $iterm}]
+    set ys [lmap iterm $part {load_y $iterm}]
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend gate_lines [format "%-48s %6d %9.1f %9.1f" [hier_name $cell] [llength $part] \
+      [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    incr copy
+  }
+}
+puts "bank clock gates: [llength $bank_gates], with their copies [llength $gate_lines]"
+puts "region members after the gate copies: [join_region]"
+global_connect
 detailed_placement
 
 # trees for clk, clk_it behind the gate, and hclk
@@ -138,6 +224,8 @@ detailed_placement
 estimate_parasitics -placement
 set report [open $reports/cts.txt w]
 puts $report "input $input_db"
+puts $report "\nbank clock gates and copies: sinks, place x and y (um)"
+puts $report [join $gate_lines \n]
 puts $report "\nsram clock pins on the register tree"
 puts $report [join $hung \n]
 puts $report "\nclock arrival after the tree, slow corner (ns)"

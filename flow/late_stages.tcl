@@ -87,8 +87,40 @@ proc pin_latency {pin corner} {
 }
 
 # latency of the register and macro clock pins, by clock and by domain (always-on or region)
+# register clock pins behind the banks' own gates, traced down through tree buffers and inverters
+proc gated_clock_pins {} {
+  set pins [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]] || [hier_name $inst] eq "u_seq/u_it_gate/u_icg"} {
+      continue
+    }
+    set pending [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$load getMaster] getName]]} {
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend pending [$output getNet]
+            }
+          }
+        } else {
+          dict set pins "[regsub -all {\\} [hier_name $load] {}]/[[$iterm getMTerm] getName]" 1
+        }
+      }
+    }
+  }
+  return $pins
+}
+
 proc clock_figures {corner} {
   set figures {}
+  set gated [gated_clock_pins]
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set groups [dict create]
@@ -104,6 +136,8 @@ proc clock_figures {corner} {
       set kind registers
       if {[string match */u_macro/* [get_full_name $pin]]} {
         set kind srams
+      } elseif {[dict exists $gated [regsub -all {\\} [get_full_name $pin] {}]]} {
+        set kind gated
       }
       dict lappend groups "$name $domain $kind" $arrival
     }

@@ -162,12 +162,26 @@ proc domain_array {domain_box count} {
   }
 }
 
+# a clock net that no bank gate drives: the clock port's, or the region gate's
+proc free_running {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      return [expr {[hier_name $inst] eq "u_seq/u_it_gate/u_icg"}]
+    }
+  }
+  return 1
+}
+
 # the domain's free-running clock and synchronized reset, as most of its flops have them
 proc domain_nets {in_region} {
   set clocks [dict create]
   set resets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [in_region $inst] != $in_region} {
+      continue
+    }
+    if {![free_running [[$inst findITerm CLK] getNet]]} {
       continue
     }
     dict incr clocks [[$inst findITerm CLK] getNet]
@@ -285,6 +299,66 @@ foreach point $region_points {
   lappend spares {*}[add_group [format {u_it\/spare_%d} [incr number]] {*}$point $clock $reset]
 }
 
+# hclk spare flop beside the register file
+# It stands at the free row place nearest the middle of the register file's hclk flops, with its
+# data input on a tie of its own, its reset on hresetn and its clock on hclk.
+set hclk_net [$block findNet hclk]
+set sum_x 0
+set sum_y 0
+set count 0
+foreach iterm [$hclk_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [string match u_regs/* [hier_name $inst]]} {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+}
+if {$count == 0} {
+  error "no register file flop on hclk"
+}
+set flop_master [$db findMaster sg13g2_sdfrbpq_1]
+set tie_master [$db findMaster sg13g2_tielo]
+set pair_width [expr {[$flop_master getWidth] + [$tie_master getWidth]}]
+lassign [snap [expr {$sum_x / $count}] [expr {$sum_y / $count}]] centre_x centre_y
+set best {}
+foreach span $row_spans {
+  lassign $span row_x0 row_y row_x1 orient
+  if {$row_y < [$fence yMax] || $row_x1 - $row_x0 < $pair_width} {
+    continue
+  }
+  set x [expr {min(max($centre_x, $row_x0), $row_x1 - $pair_width)}]
+  set x [lindex [snap $x $row_y] 0]
+  set box [list $x $row_y [expr {$x + $pair_width}] [expr {$row_y + [dbu $row_height]}]]
+  set free 1
+  foreach obstacle [concat $obstacles $keepouts] {
+    if {[overlaps $box $obstacle]} {
+      set free 0
+      break
+    }
+  }
+  set distance [expr {abs($x - $centre_x) + abs($row_y - $centre_y)}]
+  if {$free && [row_at $x $row_y [expr {$x + $pair_width}]] ne {} && ($best eq {} || $distance < [lindex $best 0])} {
+    set best [list $distance $x $row_y $orient]
+  }
+}
+if {$best eq {}} {
+  error "no free place for the hclk spare flop"
+}
+lassign $best distance x y orient
+set hclk_flop [place_spare spare_hclk_flop sg13g2_sdfrbpq_1 $x $y $orient]
+set hclk_tie [place_spare spare_hclk_tie sg13g2_tielo [expr {$x + [$flop_master getWidth]}] $y $orient]
+set hclk_tie_net [odb::dbNet_create $block spare_hclk_tie_net]
+[$hclk_tie findITerm L_LO] connect $hclk_tie_net
+[$hclk_flop findITerm D] connect $hclk_tie_net
+[$hclk_flop findITerm CLK] connect $hclk_net
+[$hclk_flop findITerm RESET_B] connect [$block findNet hresetn]
+lappend held $hclk_tie
+lappend held_nets $hclk_tie_net
+lappend spares $hclk_flop $hclk_tie
+set hclk_spare_at [list [um $x] [um $y] [um $distance]]
+
 # spare clamps of the clamp's kind, spread along the clamp band, with a tie of their own
 set clamp_y [lindex [snap 0 [expr {([$clamp_box yMin] + [$clamp_box yMax]) / 2}]] 1]
 set clamp_span [lindex [row_at [$clamp_box xMin] $clamp_y [$clamp_box xMax]] 3]
@@ -371,6 +445,7 @@ foreach {name in_region points planned} [list always-on 0 $always_on_points [$gr
     [expr {100 * [dict get $spare_area $in_region] / [dict get $cell_area $in_region]}] [reach $points $in_region]]
 }
 puts $report [format "group area um2 %.2f, width um %.2f, spare clamps %d" $group_area $group_width $spare_clamps]
+puts $report [format "hclk spare flop at %.2f %.2f, %.1f um from the middle of the register file's hclk flops" {*}$hclk_spare_at]
 puts $report [format "reach: farthest row point from its domain's nearest group, aimed at about %.0f um" $spare_reach]
 foreach point $always_on_points {
   puts $report [format "always-on group %9.2f %9.2f" [um [lindex $point 0]] [um [lindex $point 1]]]

@@ -26,7 +26,8 @@ proc output_net {inst pin} {
   return [$iterm getNet]
 }
 
-# clock root of a flop, traced back through buffers, inverters and the region clock gate
+# clock root of a flop, traced back through buffers, inverters and clock gates
+# Behind the region's clock gate a flop is on clk_it; the banks' own gates leave the domain as it is.
 proc clock_root {flop} {
   set net [[$flop findITerm CLK] getNet]
   set gated 0
@@ -38,7 +39,9 @@ proc clock_root {flop} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_slgcp* $master]} {
-      set gated 1
+      if {[hier_name $inst] eq "u_seq/u_it_gate/u_icg"} {
+        set gated 1
+      }
       set net [[$inst findITerm CLK] getNet]
     } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
       set net [[$inst findITerm A] getNet]
@@ -387,7 +390,7 @@ for {set number 0} {$number < $chain_count} {incr number} {
   set clocks [dict create]
   while {![string match scan_in* $source]} {
     incr length
-    if {[regexp {(^|/)spare_\d+_flop$} [plain_name $source]]} {
+    if {[regexp {(^|/)spare_(\d+|hclk)_flop$} [plain_name $source]]} {
       incr spares
     }
     dict set clocks [clock_root $source] 1
