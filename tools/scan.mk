@@ -33,7 +33,7 @@ $(PNR_DIR)/5_stitch.odb $(PNR_DIR)/5_stitch.v $(PNR_DIR)/5_stitch.chains: $(PNR_
 scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@mkdir -p $(dir $(SCAN_LOG))
 	@flops=$$(grep -cE '^ *sg13g2_sdf' $(SCAN_NETLIST)); \
-	  spare_flops=$$(grep -cE '^ *sg13g2_sdf[a-z0-9_]* +\\?(u_it/)?spare_[0-9]+_flop ' $(SCAN_NETLIST)); \
+	  spare_flops=$$(grep -cE '^ *sg13g2_sdf[a-z0-9_]* +\\?(u_it/)?spare_([0-9]+|hclk)_flop ' $(SCAN_NETLIST)); \
 	  poppy sim -nospecify --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) --timescale 1ns/1ps \
 	    --top scan_tb $(SCAN_MODELS) $(SCAN_NETLIST) tests/scan/scan_tb.sv \
 	    +chains=$(SCAN_CHAINS) +flops=$$flops +spare_flops=$$spare_flops > $(SCAN_LOG) 2>&1; status=$$?; \
