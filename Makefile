@@ -10,7 +10,7 @@ PNR_ECO_PATHS ?=
 RELEASE_STEM ?= $(PNR_DIR)/$(if $(PNR_ECO_EDITS),6_1_eco,6_final)
 HANDOFF_STEM ?= $(RELEASE_STEM)
 
-.PHONY: all test model cases unit bench random-start lint signoff-quick early ci signoff clean
+.PHONY: all test model cases unit bench random-start gating gating-negative lint signoff-quick early ci signoff clean
 
 all: place
 
@@ -48,6 +48,14 @@ bench:
 random-start:
 	$(MAKE) -C tests/random_start
 
+# every run with the clock-gating assertions bound in, and each assertion failing once on a mutated copy
+
+gating:
+	$(MAKE) -C tests/gating runs
+
+gating-negative:
+	$(MAKE) -C tests/gating negative
+
 # sign-off groups that need only the sources, then the early checks on the placed design
 
 signoff-quick:
@@ -58,7 +66,7 @@ early: $(PNR_DIR)/5_stitch.def
 
 # what every landing runs
 
-ci: tools-check model unit random-start signoff-quick place pnr-check stitch scan-sim equiv early
+ci: tools-check model unit random-start gating signoff-quick place pnr-check stitch scan-sim equiv early
 
 test: ci
 

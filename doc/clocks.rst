@@ -25,6 +25,130 @@ hclk       15.0        port, north edge           ``u_regs``              VDD
 logic are timed as single-clock paths with the real latency on both sides.
 
 
+Bank clock gates
+~~~~~~~~~~~~~~~~
+
+Below the two port clocks, banks of registers that are idle together are
+stopped by gates of their own. Each gate is an instance of
+``nopal_clock_gate`` (``sg13g2_slgcp_1``), named ``u_<bank>_gate``. Its
+enable is a flop ``<bank>_clock_on`` of the same clock, set one cycle ahead of the bank's first busy edge from the unit's trackers,
+start pulses or next state, and its test enable is ``scan_en``, so every gate
+is open throughout shift. An enable stays high until every register of the
+bank holds its idle value. Valid, start and done flags and every register
+with a reset stay on the free-running clock. Gates in the region take
+``clk_it`` and their enable flops reset on ``rst_it_n``. The timer propagates
+``clk`` and ``hclk`` through every gate, so no generated clock is declared.
+
+Where a gate's enable is exactly the bank's load condition, the gate replaces
+the bank's hold multiplexers. Elsewhere the multiplexers stay and the gate is
+a coarser window around every edge at which the bank can load. The engine's
+delay lines and multiplier stages have no multiplexers: they shift in every
+clocked cycle, and their windows are set so that no word of a transform in
+flight is lost.
+
+The plan below gives, for each bank, its flops in the RTL, the source of its
+enable, its busy window, the edge that returns it to idle, and its share of
+cycles with the gate open in the workload run (``make -C tests/gating runs``,
+60,765 cycles). The expected saving is the flops times the share of closed
+cycles times 4.8 uW, that is the clock pin's 0.021 pJ a cycle from the
+kit's Liberty at 133 MHz (2.8 uW) and the flop's share of the tree (about
+2.0 uW), as in runs/budget-1.rst. The engine's delay-line SRAMs are read and
+written only in their stage's window, and their saving is their 8.0 mW each
+in release 1.3 times the share of cycles with the enable low. Idle data that
+still switched is not counted, so the estimate is low for the engine, whose
+idle lines shifted the stale reads of the SRAMs.
+
+==================================  ==========================================  =========  ===========================================  ===============  =====  ========
+Gate                                Registers                                   Flops      Enable from                                  Busy edges       On, %  Saving,
+                                                                                                                                                                mW
+==================================  ==========================================  =========  ===========================================  ===============  =====  ========
+``u_fft/u_line1_gate``              stage 1 output register                     32         input, lead and output trackers              126 to 383       43.2   0.09
+``u_fft/u_multiply1_gate``          twiddle 1, multiplier 1                     221        lead and output trackers                     192 to 450       43.3   0.60
+``u_fft/u_line3_gate``              delay line of 32 words                      1,024      lead and output trackers                     196 to 482       46.9   2.61
+``u_fft/u_line4_gate``              delay line of 16 words                      512        lead and output trackers                     228 to 498       44.9   1.35
+``u_fft/u_multiply2_gate``          twiddle 2, multiplier 2                     219        lead and output trackers                     243 to 501       43.2   0.60
+``u_fft/u_line5_gate``              delay line of 8 words                       256        lead and output trackers                     247 to 509       43.8   0.69
+``u_fft/u_line6_gate``              delay line of 4 words                       128        lead and output trackers                     255 to 513       43.3   0.35
+``u_fft/u_multiply3_gate``          twiddle 3, multiplier 3                     217        lead and output trackers                     258 to 516       43.2   0.59
+``u_fft/u_line7_gate``              delay line of 2 words, stage 7 register     96         lead and output trackers                     262 to 519       43.2   0.26
+``u_fft/u_line8_gate``              delay line of 1 word                        32         lead and output trackers                     265 to 520       43.0   0.09
+``u_fft/u_output_gate``             engine output, engine-out word              116        lead and output trackers                     266 to 522       42.8   0.32
+``u_est/g_one.u_sweep_gate``        sweep and solve pipeline, reciprocal        1,030      start pulses, ``running``, due slots         2 to 539 (a)     3.5    4.77
+``u_est/u_product_gate``            pulse table, P Z products, ``x``            146        start pulses, ``streaming``, tokens, slots   1 to 263 (b)     13.9   0.60
+``u_est/u_capture_gate``            pilot capture word                          32         ``init_start``, ``capturing``                initialization   0.9    0.15
+``u_eq/u_weight_gate``              interference, weight product                336        pair issue and ``ptok`` tracker              2 to 262 (c)     20.6   1.28
+``u_eq/u_decision_gate``            decision words of the drain                 84         drain read token                             129 a drain (d)  0.0    0.40
+``u_out/g_entry[0..7]``             one output buffer entry each                8 x 18     next write pointer                           while current    (e)    0.63
+``u_in/u_sample_gate``              input sample register                       24         next state of ``s_axis_tready``              256 a block      11.4   0.10
+``u_it/u_det/u_pass_gate``          detector steps, branch and ACS metrics      427        ``det_start`` a cycle ahead, stage valids    1 to 265 (f)     20.9   1.57
+``u_it/u_det/u_llr_gate``           LLR pipeline, soft-mean tables              428        last step, LLR valids, soft-mean events      138 to 275 (f)   10.8   1.78
+``u_it/u_ic/u_cancel_gate``         canceller delay line and multiplier         242        ``ch_valid`` before the gateway register     816 to 1,075     10.3   1.01
+(no gate) ``u_fft/u_fftdl0``        write and read enables                      SRAM       input window, ``line1_clock_on``             0 to 381         42.8   4.58
+(no gate) ``u_fft/u_fftdl1``        write and read enables                      SRAM       ``line2_write_on``, ``line2_read_on``        129 to 446       42.9   4.57
+==================================  ==========================================  =========  ===========================================  ===============  =====  ========
+
+The engine's edges are counted from the first input word of each of its
+four transforms a block. The estimator's and equalizer's are counted from
+their start pulses and the region's from the first pass's ``det_start``:
+
+(a) after each sweep or solve start, once a frame; (b) after each
+``chan_start``, once a block, and through each sweep; (c) after the first
+pass's ``sweep_start``, and again from 1,361 to 1,621 for the second pass;
+(d) in symbol-by-symbol blocks only, so the gate stays closed in the
+workload; (e) an entry's gate is open while the write pointer rests on it,
+0.6% to 1.8% of the cycles for entries 1 to 7 and 92.4% for entry 0, where
+the pointer rests between blocks; (f) and again from 1,360 to 1,624 (pass
+gate) and 1,497 to 1,632 (LLR gate) for the second pass. The region's
+shares are of all ``clk`` cycles, of which ``clk_it`` runs 97%.
+
+Each gate's window holds these edges with up to three cycles to spare at
+either end. A bank returns to idle at the edge after its last busy edge: the
+engine's banks when the last word of a transform has left the line or
+register, the estimator's when its last due slot or token clears, the
+equalizer's weight bank when ``ptok[6]`` of the last pair is taken, the
+output entries at the take that moves the pointer on, and the region's banks
+at the last step of the backward pass or the last product. None of these
+banks holds a valid, start or done flag.
+
+The sum of the expected savings is 29.0 mW, against the 19.4 mW that the
+bar of 77.6 mW needs (9.1 mW from the engine's two SRAMs, 7.55 mW from the
+engine's flops, 5.5 mW from the estimator, 2.3 mW from the equalizer and the
+output buffer, 4.4 mW from the region and 0.1 mW from the input). The gates,
+their latches and their enable flops cost about 0.3 mW of it.
+
+No bank takes the exact form that drops its multiplexers. The delay lines
+and multiplier stages have none, since they shift in every clocked cycle.
+Every other gated bank loads on a condition that is not known a cycle
+ahead, or mixes registers with different load conditions, so its gate is a
+coarser window and its multiplexers stay. The gating assertions in
+``tests/gating`` hold each window against the loads of its bank.
+
+The banks below keep their multiplexers and stay on the free-running clock:
+
+==========================================  =====  =====================================================
+Bank                                        Flops  Reason
+==========================================  =====  =====================================================
+output register ``m_axis_*`` (``u_out``)    19     loads on the same-cycle ``m_axis_tready``
+rest of the input unit (``u_in``)           96     registers with a reset, loads on ``s_axis_tvalid``
+status snapshot on ``hclk`` (``u_regs``)    68     reloads on a synchronizer output in every cycle
+snapshot word on ``clk`` (``u_regs_clk``)   68     loads on a synchronizer output
+configuration copies on ``clk``             178    load on a synchronizer output, and have a reset
+configuration registers on ``hclk``         184    have a reset, so gating them would change the
+                                                   reset of the configuration (about 0.4 mW)
+configuration holding register (``hclk``)   37     loads on the first ``hclk`` edge after reset
+region gateway (``u_it``)                   100    loads in every cycle or on a same-cycle valid
+SRAM capture rows (SRAM wrappers)           388    load on ``read_pending``, a valid flag, and sit
+                                                   in wrappers that every unit shares
+equalizer ``store_data``                    32     loads on the engine's same-cycle valid
+engine soft-mean gateway (``u_fft``)        40     loads on ``sm_valid`` from the region
+flags, counters, trackers, state machines   all    valid, start and done flags and registers with
+                                                   a reset stay free-running
+==========================================  =====  =====================================================
+
+The flops of the gated banks are counted in the RTL, and those of the
+banks above in the synthesized netlist.
+
+
 Tree structure
 ~~~~~~~~~~~~~~
 

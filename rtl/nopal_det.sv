@@ -3,6 +3,7 @@ module nopal_det #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        busy_set,
   input  logic        det_start,
   input  logic        det_pass2,
@@ -62,13 +63,6 @@ module nopal_det #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (det_start) begin
-      pass2 <= det_pass2;
-      half <= det_half;
-    end
-  end
-
   logic       issue_backward;
   logic       issue_valid;
   logic [6:0] issue_symbol;
@@ -96,7 +90,42 @@ module nopal_det #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The pass gate opens on busy_set, a cycle ahead of det_start, and stays open until the
+  // last step has taken its ACS edge, so that the idle entries behind it are clocked too.
+  logic pass_clock_on;
+  logic pass_clk;
+  logic steps_in_flight;
+
+  always_comb begin
+    steps_in_flight = 1'b0;
+    for (int stage = 1; stage < LAST; stage++) begin
+      steps_in_flight |= stage_valid[stage];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_clock_on <= 1'b0;
+    end else begin
+      pass_clock_on <= busy_set || det_start || running || steps_in_flight;
+    end
+  end
+
+  nopal_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (pass_clock_on),
+    .test_enable (scan_en),
+    .gclk        (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    if (det_start) begin
+      pass2 <= det_pass2;
+      half <= det_half;
+    end
+  end
+
+  always_ff @(posedge pass_clk) begin
     stage_backward[1] <= issue_backward;
     stage_first[1] <= sequence_count == 9'd0 || sequence_count == 9'd130;
     stage_symbol[1] <= issue_symbol;
@@ -250,7 +279,7 @@ module nopal_det #(
     .SHIFT        (SHIFT),
     .EXTRA_STAGES (FRONT_EXTRA)
   ) u_front0 (
-    .clk           (clk),
+    .clk           (pass_clk),
     .use_soft_mean (pass2),
     .mu            (mu0),
     .soft_mean_re  (smean_rdata[7:0]),
@@ -267,7 +296,7 @@ module nopal_det #(
       .SHIFT      (SHIFT),
       .ROOT2      (1'b1)
     ) u_front1 (
-      .clk           (clk),
+      .clk           (pass_clk),
       .use_soft_mean (pass2),
       .mu            (mu1),
       .soft_mean_re  (smean_rdata[23:16]),
@@ -287,7 +316,7 @@ module nopal_det #(
     .PART_WIDTH     (PART_WIDTH),
     .GAMMA_WIDTH    (GAMMA_WIDTH)
   ) u_branch (
-    .clk      (clk),
+    .clk      (pass_clk),
     .even     (!stage_symbol[QUANTIZED][0]),
     .backward (stage_backward[QUANTIZED]),
     .q0_re    (q0_re),
@@ -305,7 +334,7 @@ module nopal_det #(
     .METRIC_WIDTH (METRIC_WIDTH),
     .GAMMA_WIDTH  (GAMMA_WIDTH)
   ) u_acs (
-    .clk      (clk),
+    .clk      (pass_clk),
     .clear    (stage_valid[QUANTIZED] && stage_first[QUANTIZED]),
     .step     (stage_valid[LAST]),
     .gamma    (gamma),
@@ -342,22 +371,49 @@ module nopal_det #(
   end
 
   // LLR of every step of the backward pass
+  logic               llr_step;
   logic               llr_out_valid;
   logic signed [15:0] llr_out;
+  logic               llr_active;
+  logic               soft_active;
+
+  assign llr_step = stage_valid[LAST] && stage_backward[LAST];
+
+  // The LLR gate opens a cycle ahead of each backward step, seen in the stage before the
+  // last, and stays open while an LLR or a soft-mean event is in flight.
+  logic llr_clock_on;
+  logic llr_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      llr_clock_on <= 1'b0;
+    end else begin
+      llr_clock_on <= (stage_valid[LAST-1] && stage_backward[LAST-1]) || llr_active || soft_active;
+    end
+  end
+
+  nopal_clock_gate u_llr_gate (
+    .clk         (clk),
+    .enable      (llr_clock_on),
+    .test_enable (scan_en),
+    .gclk        (llr_clk)
+  );
 
   nopal_det_llr #(
     .METRIC_WIDTH (METRIC_WIDTH),
     .GAMMA_WIDTH  (GAMMA_WIDTH)
   ) u_llr_calc (
     .clk       (clk),
+    .data_clk  (llr_clk),
     .rst_n     (rst_n),
-    .valid     (stage_valid[LAST] && stage_backward[LAST]),
+    .valid     (llr_step),
     .alpha     (alpha),
     .beta      (beta),
     .gamma     (state_gamma),
     .llr_scale (llr_scale),
     .llr_valid (llr_out_valid),
-    .llr       (llr_out)
+    .llr       (llr_out),
+    .active    (llr_active)
   );
 
   // pass 1: soft means into smean
@@ -365,6 +421,7 @@ module nopal_det #(
     .NUM_COMPONENTS (NUM_COMPONENTS)
   ) u_soft (
     .clk        (clk),
+    .data_clk   (llr_clk),
     .rst_n      (rst_n),
     .pass_start (det_start),
     .llr_valid  (llr_out_valid && !pass2),
@@ -372,7 +429,8 @@ module nopal_det #(
     .write_en   (smean_write),
     .write_addr (smean_write_addr),
     .write_data (smean_write_data),
-    .write_last (smean_write_last)
+    .write_last (smean_write_last),
+    .active     (soft_active)
   );
 
   // pass 2: LLRs into llr, symbols in reverse order

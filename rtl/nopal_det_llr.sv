@@ -3,6 +3,7 @@ module nopal_det_llr #(
   parameter int GAMMA_WIDTH = 10
 ) (
   input  logic                           clk,
+  input  logic                           data_clk,
   input  logic                           rst_n,
   input  logic                           valid,
   input  logic        [METRIC_WIDTH-1:0] alpha [4],
@@ -10,7 +11,8 @@ module nopal_det_llr #(
   input  logic signed [GAMMA_WIDTH-1:0]  gamma [4][2],
   input  logic        [7:0]              llr_scale,
   output logic                           llr_valid,
-  output logic signed [15:0]             llr
+  output logic signed [15:0]             llr,
+  output logic                           active
 );
 
   localparam int SUM_WIDTH = METRIC_WIDTH + 1;
@@ -27,12 +29,13 @@ module nopal_det_llr #(
   end
 
   assign llr_valid = valid_stage[6];
+  assign active = valid || (|valid_stage);
 
   // normalize to state 0; the differences are exact in 12 bits
   logic signed [METRIC_WIDTH-1:0] alpha_gamma [4][2];
   logic signed [METRIC_WIDTH-1:0] beta_norm [4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     for (int s = 0; s < 4; s++) begin
       for (int b = 0; b < 2; b++) begin
         alpha_gamma[s][b] <= alpha[s] - alpha[0] + METRIC_WIDTH'(gamma[s][b]);
@@ -44,7 +47,7 @@ module nopal_det_llr #(
   // total of every branch
   logic signed [SUM_WIDTH-1:0] total [4][2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     for (int s = 0; s < 4; s++) begin
       for (int b = 0; b < 2; b++) begin
         total[s][b] <= SUM_WIDTH'(alpha_gamma[s][b]) + SUM_WIDTH'(beta_norm[2 * b + (s >> 1)]);
@@ -56,7 +59,7 @@ module nopal_det_llr #(
   logic signed [SUM_WIDTH-1:0] pair_best [2][2];
   logic signed [SUM_WIDTH-1:0] best [2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     for (int b = 0; b < 2; b++) begin
       for (int p = 0; p < 2; p++) begin
         pair_best[b][p] <= (total[2 * p][b] > total[2 * p + 1][b]) ? total[2 * p][b] : total[2 * p + 1][b];
@@ -64,7 +67,7 @@ module nopal_det_llr #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     for (int b = 0; b < 2; b++) begin
       best[b] <= (pair_best[b][0] > pair_best[b][1]) ? pair_best[b][0] : pair_best[b][1];
     end
@@ -72,7 +75,7 @@ module nopal_det_llr #(
 
   logic signed [RAW_WIDTH-1:0] raw;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     raw <= RAW_WIDTH'(best[0]) - RAW_WIDTH'(best[1]);
   end
 
@@ -80,7 +83,7 @@ module nopal_det_llr #(
   logic signed [RAW_WIDTH+4:0] scaled_high;
   logic signed [RAW_WIDTH+4:0] scaled_low;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     scaled_high <= raw * $signed({1'b0, llr_scale[7:4]});
     scaled_low  <= raw * $signed({1'b0, llr_scale[3:0]});
   end
@@ -90,7 +93,7 @@ module nopal_det_llr #(
 
   assign scaled = (($bits(scaled))'(scaled_high) <<< 4) + ($bits(scaled))'(scaled_low) + 32;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     llr <= scaled[21:6];
   end
 

@@ -2,6 +2,7 @@ module nopal_det_soft #(
   parameter int NUM_COMPONENTS = 1
 ) (
   input  logic               clk,
+  input  logic               data_clk,
   input  logic               rst_n,
   input  logic               pass_start,
   input  logic               llr_valid,
@@ -9,7 +10,8 @@ module nopal_det_soft #(
   output logic               write_en,
   output logic [6:0]         write_addr,
   output logic [31:0]        write_data,
-  output logic               write_last
+  output logic               write_last,
+  output logic               active
 );
 
   localparam int KEPT = NUM_COMPONENTS;
@@ -30,7 +32,7 @@ module nopal_det_soft #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     index_negative <= llr[15];
     if (!llr[15]) begin
       index <= (llr > 16'sd127) ? 6'd63 : llr[6:1];
@@ -116,7 +118,7 @@ module nopal_det_soft #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (event_valid) begin
       part[0] <= new_part;
       part[1] <= part[0];
@@ -139,6 +141,7 @@ module nopal_det_soft #(
     assign write_data[7:0] = word[0] ? part[0] : part[1];
     assign write_data[15:8] = word[0] ? part[1] : part[0];
     assign write_data[31:16] = '0;
+    assign active = event_valid;
   end else begin : g_rho1
     // 127 tanh(L/2), the mean of one bit
     logic [6:0] bit_magnitude;
@@ -192,7 +195,7 @@ module nopal_det_soft #(
     assign live_mean = index_negative ? -$signed({1'b0, bit_magnitude}) : $signed({1'b0, bit_magnitude});
     assign new_mean = replay ? kept_mean[events[0]] : live_mean;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       if (event_valid) begin
         mean[0] <= new_mean;
         mean[1] <= mean[0];
@@ -229,7 +232,7 @@ module nopal_det_soft #(
     assign complement = 16'd16384 - outer;
     assign gated = 16'(middle[1]) * $signed({1'b0, gate}) + 16'sd64;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       outer <= mean[2] * mean[0];
       middle[0] <= mean[1];
       gate <= complement[14:8];
@@ -255,6 +258,7 @@ module nopal_det_soft #(
     assign write_data[15:8] = word_delay[2][0] ? bit_word[2] : bit_before[2];
     assign write_data[23:16] = word_delay[2][0] ? rho1_part : 8'sd0;
     assign write_data[31:24] = word_delay[2][0] ? 8'sd0 : rho1_part;
+    assign active = event_valid || word_ready || (|gate_valid[1:0]);
   end
 
 endmodule

@@ -5,6 +5,7 @@ module nopal_eq
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        eng_valid,
   input  logic        eng_first,
@@ -159,6 +160,27 @@ module nopal_eq
     end
   end
 
+  // weight product clock
+  // The enable is the OR of ptok[6:0] taken a cycle ahead, so every stage that holds a pair
+  // is clocked.
+  logic weight_clock_on;
+  logic weight_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_clock_on <= 1'b0;
+    end else begin
+      weight_clock_on <= pair_issue || ptok[5:0] != 6'd0;
+    end
+  end
+
+  nopal_clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (weight_clock_on),
+    .test_enable (scan_en),
+    .gclk        (weight_clk)
+  );
+
   // symbol-by-symbol drain reads
   logic       drain_read;
   logic [7:0] drain_count;
@@ -230,7 +252,7 @@ module nopal_eq
   // interference words arrive at least two cycles apart, as the pair reads need, so the
   // gateway register still holds the pair's word in the cycle after its issue. I(f') is
   // taken from it then and I(f'+128) one cycle later.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge weight_clk) begin
     upper_interference <= if_data_q[55:28];
     if (!pass2) begin
       interference <= 28'd0;
@@ -254,7 +276,7 @@ module nopal_eq
     .OUT_WIDTH (17),
     .SHIFT     (10)
   ) u_weight_mul (
-    .clk  (clk),
+    .clk  (weight_clk),
     .a_re (r_re),
     .a_im (r_im),
     .b_re (w_rd_data[15:0]),
@@ -263,7 +285,7 @@ module nopal_eq
     .p_im (product_im)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge weight_clk) begin
     first_re <= product_re;
     first_im <= product_im;
   end
@@ -284,7 +306,7 @@ module nopal_eq
       .OUT_WIDTH (17),
       .SHIFT     (10)
     ) u_weight_mul1 (
-      .clk  (clk),
+      .clk  (weight_clk),
       .a_re (r_re),
       .a_im (r_im),
       .b_re (w_rd_data[47:32]),
@@ -293,7 +315,7 @@ module nopal_eq
       .p_im (product1_im)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge weight_clk) begin
       first1_re <= product1_re;
       first1_im <= product1_im;
       second_re <= saturate16(18'(first1_re) + 18'(product1_re));
@@ -401,8 +423,29 @@ module nopal_eq
     end
   end
 
+  // decision clock
+  // The enable copies drain_token[1]. The loads keep their conditions, because a push also needs
+  // drain_return.
+  logic decision_clock_on;
+  logic decision_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decision_clock_on <= 1'b0;
+    end else begin
+      decision_clock_on <= drain_token[0];
+    end
+  end
+
+  nopal_clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (decision_clock_on),
+    .test_enable (scan_en),
+    .gclk        (decision_clk)
+  );
+
   // LLR of bit m = drain_return - 1: real parts for even m, imaginary for odd
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decision_clk) begin
     // the next bit needs one part of this word only
     if (drain_token[1]) begin
       previous_part <= drain_return[0] ? rx_rdata[31:16] : rx_rdata[15:0];

@@ -5,6 +5,7 @@ module nopal_est
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [127:0] cfg_pilot_bits,
   input  logic [15:0]  cfg_sigma2,
@@ -188,7 +189,26 @@ module nopal_est
   logic        park_write;
   logic [63:0] park_data;
 
-  always_ff @(posedge clk) begin
+  // capture gate, open from init_start until the last pilot word is taken
+  logic capture_clock_on;
+  logic capture_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_clock_on <= 1'b0;
+    end else begin
+      capture_clock_on <= init_start || capturing;
+    end
+  end
+
+  nopal_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_clock_on),
+    .test_enable (scan_en),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     capture_data <= {eng_im, eng_re};
   end
 
@@ -259,6 +279,27 @@ module nopal_est
       token <= {token[4:0], issue_read || streaming};
     end
   end
+
+  // the pulse table and the P Z products serve both the sweep and the channel pass, so their gate
+  // opens on any start and stays open while a read or a pipeline slot is in flight
+  logic pipeline_tail;
+  logic product_clock_on;
+  logic product_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_clock_on <= 1'b0;
+    end else begin
+      product_clock_on <= solve_start || sweep_start || chan_start || running || streaming || |token[5:0] || pipeline_tail;
+    end
+  end
+
+  nopal_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_clock_on),
+    .test_enable (scan_en),
+    .gclk        (product_clk)
+  );
 
   // memory addresses
   logic [7:0] read_address;
@@ -383,7 +424,7 @@ module nopal_est
   nopal_pulse_table #(
     .NUM_COMPONENTS (NUM_COMPONENTS)
   ) u_pulse (
-    .clk (clk),
+    .clk (product_clk),
     .bin (table_bin),
     .p0  (pulse0),
     .p1  (pulse1)
@@ -535,6 +576,27 @@ module nopal_est
       end
     end
 
+    assign pipeline_tail = |due;
+
+    // sweep gate, open from the start pulse until the last due slot has left
+    logic sweep_clock_on;
+    logic sweep_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sweep_clock_on <= 1'b0;
+      end else begin
+        sweep_clock_on <= solve_start || sweep_start || running || |due[28:1];
+      end
+    end
+
+    nopal_clock_gate u_sweep_gate (
+      .clk         (clk),
+      .enable      (sweep_clock_on),
+      .test_enable (scan_en),
+      .gclk        (sweep_clk)
+    );
+
     // H operands: Y and R of bin f' in one cycle, those of f'+128 held for two
     logic [31:0]        raw_y;
     logic [31:0]        raw_r;
@@ -552,7 +614,7 @@ module nopal_est
     assign load_y = due[4] ? held_y : raw_y;
     assign load_r = due[4] ? held_r : raw_r;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sweep_clk) begin
       if (due[3]) begin
         held_y <= raw_y;
         held_r <= raw_r;
@@ -560,7 +622,7 @@ module nopal_est
     end
 
     // real part from (R_re, -R_im), then the imaginary part from the swapped (R_im, R_re)
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sweep_clk) begin
       if (due[2] || due[4]) begin
         hu_y_re <= load_y[15:0];
         hu_y_im <= load_y[31:16];
@@ -579,7 +641,7 @@ module nopal_est
     logic signed [15:0] h_part;
     logic signed [15:0] h_real;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sweep_clk) begin
       hu_high <= hu_y_re * $signed(hu_r0[16:8]) + hu_y_im * $signed(hu_r1[16:8]);
       hu_low <= hu_y_re * $signed({1'b0, hu_r0[7:0]}) + hu_y_im * $signed({1'b0, hu_r1[7:0]});
     end
@@ -587,7 +649,7 @@ module nopal_est
     assign hu_sum = (34'(hu_high) <<< 8) + 34'(hu_low) + 34'sd64;
     assign h_next = saturate_wide(hu_sum >>> 7);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sweep_clk) begin
       h_part <= h_next;
       if (due[5]) begin
         h_real <= h_part;
@@ -611,7 +673,7 @@ module nopal_est
     logic signed [23:0] gu_im_high;
     logic signed [24:0] gu_im_low;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       gu_re_high <= gu_a_re * $signed(gu_b[15:8]);
       gu_re_low <= gu_a_re * $signed({1'b0, gu_b[7:0]});
       gu_im_high <= gu_a_im * $signed(gu_b[31:24]);
@@ -632,8 +694,12 @@ module nopal_est
     assign g_re_next = saturate16(gu_re_rounded[31:14]);
     assign g_im_next = saturate16(gu_im_rounded[31:14]);
 
+    // squaring selects the stream's operands when low, so it stays on the free-running clock
     always_ff @(posedge clk) begin
       squaring <= due[8] || due[9];
+    end
+
+    always_ff @(posedge sweep_clk) begin
       if (due[6]) begin
         g_select <= {h_part, h_real};
       end else if (due[7]) begin
@@ -644,7 +710,15 @@ module nopal_est
       if (due[8]) begin
         h_second <= g_select;
       end
-      if (stream_mode || due[8] || due[9]) begin
+    end
+
+    // a stream word is taken into x once, the cycle before it goes out on the channel bus
+    logic x_load;
+
+    assign x_load = (stream_mode && token[2]) || due[8] || due[9];
+
+    always_ff @(posedge product_clk) begin
+      if (x_load) begin
         x_re <= g_re_next;
         x_im <= g_im_next;
       end
@@ -679,7 +753,7 @@ module nopal_est
     assign config_word = solving ? cfg_delta : cfg_sigma2;
     assign denominator_sum = 33'(power) + 33'(due[12] && !solving ? denominator : 32'(config_value));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sweep_clk) begin
       config_value <= 27'(config_word[11:0]) << config_word[15:12];
       power <= 32'(gu_re) + 32'(gu_im);
       if (denominator_sum[32]) begin
@@ -693,7 +767,7 @@ module nopal_est
     logic [4:0]  recip_shift;
 
     nopal_est_recip u_recip (
-      .clk      (clk),
+      .clk      (sweep_clk),
       .value    (denominator),
       .mantissa (recip),
       .shift    (recip_shift)
@@ -706,7 +780,7 @@ module nopal_est
 
     assign line_in = due[10] || due[12] ? -17'(g_stash) : 17'(x_re);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sweep_clk) begin
       if (due[9] || due[11]) begin
         g_stash <= x_im;
       end
@@ -732,7 +806,7 @@ module nopal_est
     assign scale_shift = direct ? recip_shift : shift_held;
     assign wu_g = solving ? line[9] : line[10];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sweep_clk) begin
       if (hold_recip) begin
         recip_held <= recip[14:0];
         shift_held <= recip_shift;
@@ -752,7 +826,7 @@ module nopal_est
     assign amount = (solving ? RP_BASE : W_BASE) - $signed({2'b00, scale_shift});
     assign half = amount_positive ? 34'sd1 <<< half_place : 34'sd0;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sweep_clk) begin
       wu_high <= wu_g * $signed({1'b0, scale[15:8]});
       wu_low <= wu_g * $signed({1'b0, scale[7:0]});
       half_place <= 5'(amount - 7'sd1);
@@ -783,7 +857,7 @@ module nopal_est
     assign above = !aligned[33] && |aligned[32:15];
     assign below = aligned[33] && !(&aligned[32:15]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sweep_clk) begin
       if (above) begin
         w_out <= 16'sh7fff;
       end else if (below) begin
@@ -803,7 +877,7 @@ module nopal_est
     assign write_first = solving ? due[23] : due[24];
     assign write_second = solving ? due[25] : due[26];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sweep_clk) begin
       if (part_real) begin
         w_real <= w_out;
       end
@@ -832,14 +906,14 @@ module nopal_est
     logic signed [32:0] mu_product;
     logic signed [32:0] mu_real;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sweep_clk) begin
       mu_high <= w_out * $signed(line[13][16:8]);
       mu_low <= w_out * $signed({1'b0, line[13][7:0]});
     end
 
     assign mu_product = (33'(mu_high) <<< 8) + 33'(mu_low);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sweep_clk) begin
       if (due[24] || due[26]) begin
         mu_real <= mu_product;
       end
@@ -917,7 +991,7 @@ module nopal_est
       .OUT_WIDTH (16),
       .SHIFT     (7)
     ) u_h_mul (
-      .clk  (clk),
+      .clk  (product_clk),
       .a_re (h_a_re),
       .a_im (h_a_im),
       .b_re (h_b_re),
@@ -926,7 +1000,7 @@ module nopal_est
       .p_im (h_im)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       h_word <= {h_im, h_re};
     end
 
@@ -945,7 +1019,7 @@ module nopal_est
     assign z_re = stream_mode ? chest_rdata[15:0] : h_word[15:0];
     assign z_im = stream_mode ? chest_rdata[31:16] : h_word[31:16];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       pz_re_high <= pulse_q * $signed(z_re[15:8]);
       pz_re_low <= pulse_q * $signed({1'b0, z_re[7:0]});
       pz_im_high <= pulse_q * $signed(z_im[15:8]);
@@ -991,7 +1065,7 @@ module nopal_est
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       if (stage[1] && !stream_mode) begin
         slot_re[slot_in_count[2:1]][slot_in_count[0]] <= x_re;
         slot_nim[slot_in_count[2:1]][slot_in_count[0]] <= -17'(x_im);
@@ -1010,7 +1084,7 @@ module nopal_est
     logic signed [15:0] square_in_re;
     logic signed [15:0] square_in_im;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       square_re_high <= square_in_re * $signed(square_in_re[15:8]);
       square_re_low <= square_in_re * $signed({1'b0, square_in_re[7:0]});
       square_im_high <= square_in_im * $signed(square_in_im[15:8]);
@@ -1041,7 +1115,7 @@ module nopal_est
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       config_value <= 27'(config_word[11:0]) << config_word[15:12];
       if (solving) begin
         pair_base <= 32'(config_value);
@@ -1063,13 +1137,13 @@ module nopal_est
     logic [31:0] recip_value;
 
     nopal_est_recip u_recip (
-      .clk      (clk),
+      .clk      (product_clk),
       .value    (recip_value),
       .mantissa (recip),
       .shift    (recip_shift)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       recip_q <= recip;
       recip_shift_q <= recip_shift;
     end
@@ -1090,7 +1164,7 @@ module nopal_est
     logic signed [25:0] scaled_im_low;
     logic signed [6:0]  amount_1;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       scaled_re_high <= w_x_re * $signed({1'b0, scale[15:8]});
       scaled_re_low <= w_x_re * $signed({1'b0, scale[7:0]});
       scaled_im_high <= w_x_nim * $signed({1'b0, scale[15:8]});
@@ -1102,7 +1176,7 @@ module nopal_est
     logic signed [33:0] scaled_im;
     logic signed [6:0]  amount_2;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       scaled_re <= (34'(scaled_re_high) <<< 8) + 34'(scaled_re_low);
       scaled_im <= (34'(scaled_im_high) <<< 8) + 34'(scaled_im_low);
       amount_2 <= amount_1;
@@ -1122,7 +1196,7 @@ module nopal_est
     logic signed [33:0] aligned_re;
     logic signed [33:0] aligned_im;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       aligned_re <= align(scaled_re, amount_2);
       aligned_im <= align(scaled_im, amount_2);
     end
@@ -1135,7 +1209,7 @@ module nopal_est
     assign rounded_re = (aligned_re + 34'sd1) >>> 1;
     assign rounded_im = (aligned_im + 34'sd1) >>> 1;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       out_re <= saturate_wide(rounded_re);
       out_im <= saturate_wide(rounded_im);
     end
@@ -1155,7 +1229,7 @@ module nopal_est
     logic signed [15:0] mu_w_re;
     logic signed [15:0] mu_w_im;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       mu_re_high <= mu_w_re * $signed(mu_g_re[15:8]);
       mu_re_low <= mu_w_re * $signed({1'b0, mu_g_re[7:0]});
       mu_im_high <= mu_w_im * $signed(mu_g_nim[16:8]);
@@ -1176,7 +1250,7 @@ module nopal_est
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge capture_clk) begin
       if (capture_valid && !capture_index[0]) begin
         capture_even <= capture_data;
       end
@@ -1185,7 +1259,7 @@ module nopal_est
     // component 1 of the parked pilot spectrum, delayed like Z0 through the H multiplier
     logic [31:0] parked [4];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       parked[0] <= weights_rdata[63:32];
       parked[1] <= parked[0];
       parked[2] <= parked[1];
@@ -1203,7 +1277,7 @@ module nopal_est
     assign z1_re = solving ? parked[3][15:0] : z_re;
     assign z1_im = solving ? parked[3][31:16] : z_im;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       pz1_re_high <= pulse1 * $signed(z1_re[15:8]);
       pz1_re_low <= pulse1 * $signed({1'b0, z1_re[7:0]});
       pz1_im_high <= pulse1 * $signed(z1_im[15:8]);
@@ -1221,7 +1295,7 @@ module nopal_est
     assign pilot_re = 33'(pz_re) + 33'(pz1_re) - 33'sd8192;
     assign pilot_im = 33'(pz_im) + 33'(pz1_im) - 33'sd8192;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       if (solving) begin
         x_re <= saturate19(pilot_re[32:14]);
         x_im <= saturate19(pilot_im[32:14]);
@@ -1252,6 +1326,9 @@ module nopal_est
       end
     end
 
+    // the product gate serves this whole pipeline, which the sweep and the channel pass share
+    assign pipeline_tail = |stage || |due;
+
     // G0 and G1 of both bins; the store moves one place a pair and is read at place 7
     logic [31:0]  g0a;
     logic [31:0]  g1a;
@@ -1262,7 +1339,7 @@ module nopal_est
     assign g0b = store[0][95:64];
     assign g1b = store[0][127:96];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       if (pair_first) begin
         g0a <= {x_im, x_re};
         g1a <= {x1_im, x1_re};
@@ -1291,7 +1368,7 @@ module nopal_est
     // E = sum of |G|^2 + sigma^2
     logic [33:0] energy;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       if (due[3]) begin
         energy <= 34'(power) + 34'(config_value);
       end else if (due[4] || due[5] || due[6]) begin
@@ -1341,7 +1418,7 @@ module nopal_est
       .OUT_WIDTH (34),
       .SHIFT     (1)
     ) u_pair_mul (
-      .clk  (clk),
+      .clk  (product_clk),
       .a_re ({cm_a_re, 1'b0}),
       .a_im ({cm_a_im, 1'b0}),
       .b_re (cm_b_re),
@@ -1356,7 +1433,7 @@ module nopal_est
     logic signed [33:0] det_re;
     logic signed [33:0] det_im;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       if (due[4]) begin
         first_re <= cm_re;
         first_im <= cm_im;
@@ -1383,7 +1460,7 @@ module nopal_est
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       if (due[6]) begin
         det_shift[0] <= det_length > 6'd15 ? 5'(det_length - 6'd15) : 5'd0;
       end
@@ -1425,7 +1502,7 @@ module nopal_est
 
     assign mm_b = due[7] ? energy : 34'(recip);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       mm_low <= cfg_sigma2[11:0] * mm_b[16:0];
       mm_high <= cfg_sigma2[11:0] * mm_b[33:17];
       mm_product <= (46'(mm_high) << 17) + 46'(mm_low);
@@ -1448,7 +1525,7 @@ module nopal_est
 
     assign noise_length = product_length == 6'd0 ? 7'd0 : 7'(product_length) + 7'(cfg_sigma2[15:12]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       if (due[9]) begin
         noise_shift <= noise_length > 7'd31 ? 5'((noise_length - 7'd30) >> 1) : 5'd0;
         noise <= 61'(mm_product) << cfg_sigma2[15:12];
@@ -1462,7 +1539,7 @@ module nopal_est
 
     assign shift_next = noise_shift > det_shift[0] ? noise_shift : det_shift[0];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       if (due[10]) begin
         shift <= shift_next;
         shift_gap <= shift_next - det_shift[0];
@@ -1486,7 +1563,7 @@ module nopal_est
     logic [30:0] noise_scaled;
     logic [31:0] pair_denominator;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       if (due[11]) begin
         dm_re <= dn_re[0] >>> shift_gap;
         dm_im <= dn_im[0] >>> shift_gap;
@@ -1526,7 +1603,7 @@ module nopal_est
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       if (due[26]) begin
         q_re <= 32'(cm_re);
         q_im <= 32'(cm_im);
@@ -1543,7 +1620,7 @@ module nopal_est
     logic [15:0]        tn;
     logic signed [7:0]  amount;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       if (due[29]) begin
         qn_re <= 17'(q_re >>> unit_shift);
         qn_im <= 17'(q_im >>> unit_shift);
@@ -1587,7 +1664,7 @@ module nopal_est
       .OUT_WIDTH (35),
       .SHIFT     (1)
     ) u_weight_mul (
-      .clk  (clk),
+      .clk  (product_clk),
       .a_re ({c_word[15:0], 1'b0}),
       .a_im ({c_word[31:16], 1'b0}),
       .b_re (18'(qn_re)),
@@ -1602,7 +1679,7 @@ module nopal_est
     logic [3:0]        negate_delay;
     logic signed [7:0] amount_delay [5];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       own[0] <= own_word;
       for (int i = 1; i < 6; i++) begin
         own[i] <= own[i - 1];
@@ -1622,7 +1699,7 @@ module nopal_est
     logic signed [35:0] sum_re;
     logic signed [35:0] sum_im;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       sum_re <= (negate_delay[2] ? -36'(cq_re) : 36'(cq_re)) + 36'(scaled_re);
       sum_im <= (negate_delay[2] ? -36'(cq_im) : 36'(cq_im)) + 36'(scaled_im);
     end
@@ -1651,7 +1728,7 @@ module nopal_est
     logic signed [15:0] weight_im;
     logic [31:0]        weight_first;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       placed_re <= place(sum_re, amount_delay[3]);
       placed_im <= place(sum_im, amount_delay[3]);
     end
@@ -1659,7 +1736,7 @@ module nopal_est
     assign weight_rounded_re = (placed_re + 36'sd1) >>> 1;
     assign weight_rounded_im = (placed_im + 36'sd1) >>> 1;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       weight_re <= saturate36(weight_rounded_re);
       weight_im <= saturate36(weight_rounded_im);
       if (due[36] || due[38]) begin

@@ -170,6 +170,7 @@ module nopal_fde #(
   nopal_regs u_regs (
     .hclk               (hclk),
     .hresetn            (hresetn),
+    .scan_en            (scan_en),
     .hsel               (hsel),
     .haddr              (haddr),
     .htrans             (htrans),
@@ -209,6 +210,7 @@ module nopal_fde #(
   nopal_in u_in (
     .clk           (clk),
     .rst_n         (rst_sync_n),
+    .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
@@ -227,6 +229,7 @@ module nopal_fde #(
   nopal_seq u_seq (
     .clk                (clk),
     .rst_n              (rst_sync_n),
+    .scan_en            (scan_en),
     .test_rst_n         (rst_n),
     .scan_mode          (scan_mode),
     .cfg_run            (cfg_run),
@@ -290,6 +293,7 @@ module nopal_fde #(
   nopal_fft u_fft (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .rx_valid  (rx_valid),
     .rx_first  (rx_first),
     .rx_re     (rx_re),
@@ -323,6 +327,7 @@ module nopal_fde #(
   ) u_est (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .cfg_pilot_bits (cfg_pilot_bits),
     .cfg_sigma2     (cfg_sigma2),
     .cfg_delta      (cfg_delta),
@@ -360,6 +365,7 @@ module nopal_fde #(
   ) u_eq (
     .clk          (clk),
     .rst_n        (rst_sync_n),
+    .scan_en      (scan_en),
     .eng_valid    (eng_valid),
     .eng_first    (eng_first),
     .eng_index    (eng_index),
@@ -392,6 +398,7 @@ module nopal_fde #(
   nopal_out u_out (
     .clk           (clk),
     .rst_n         (rst_sync_n),
+    .scan_en       (scan_en),
     .push          (out_push),
     .push_sbs      (out_push_sbs),
     .flush         (out_flush),
@@ -416,6 +423,7 @@ module nopal_fde #(
   ) u_it (
     .clk_it      (clk_it),
     .rst_it_n    (rst_it_n),
+    .scan_en     (scan_en),
     .eo_valid    (eo_valid),
     .eo_first    (eo_first),
     .eo_kind     (eo_kind),

@@ -3,6 +3,7 @@ module nopal_fft
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        rx_valid,
   input  logic        rx_first,
@@ -229,6 +230,163 @@ module nopal_fft
     end
   end
 
+  // bank windows
+  // Each bank is clocked from a cycle ahead of the first word of a transform that reaches it to the
+  // edge that moves its last word on, with two cycles to spare at each end. In cycles after the
+  // first input word the windows are: line 1 reads 124 to 386, line 2 writes 127 to 386 and reads
+  // 189 to 449, multiplier 1 190 to 453, line 3 193 to 484, line 4 225 to 500, multiplier 2 241 to
+  // 503, line 5 244 to 511, line 6 252 to 515, multiplier 3 256 to 518, line 7 259 to 521, line 8
+  // 262 to 522 and the output 264 to 523. A window opens from the input or lead tracker and closes
+  // on the output tracker, so transforms 256 cycles apart are covered by both at once.
+  logic input_after_123;
+  logic input_after_126;
+  logic line1_on_next;
+  logic line2_write_on_next;
+  logic line2_read_on_next;
+
+  assign input_after_123 = in_pending && in_position >= 8'd123;
+  assign input_after_126 = in_pending && in_position >= 8'd126;
+  assign line1_on_next = input_after_123 || lead_pending || (out_valid && output_position <= 8'd118);
+  assign line2_write_on_next = input_after_126 || lead_pending || (out_valid && output_position <= 8'd118);
+  assign line2_read_on_next = (lead_pending && lead_position >= 8'd59) || (out_valid && output_position <= 8'd181);
+
+  // enables, each set a cycle ahead of its bank's first edge
+  logic line1_clock_on;
+  logic multiply1_clock_on;
+  logic line3_clock_on;
+  logic line4_clock_on;
+  logic multiply2_clock_on;
+  logic line5_clock_on;
+  logic line6_clock_on;
+  logic multiply3_clock_on;
+  logic line7_clock_on;
+  logic line8_clock_on;
+  logic output_clock_on;
+  logic line2_write_on;
+  logic line2_read_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line1_clock_on <= 1'b0;
+      multiply1_clock_on <= 1'b0;
+      line3_clock_on <= 1'b0;
+      line4_clock_on <= 1'b0;
+      multiply2_clock_on <= 1'b0;
+      line5_clock_on <= 1'b0;
+      line6_clock_on <= 1'b0;
+      multiply3_clock_on <= 1'b0;
+      line7_clock_on <= 1'b0;
+      line8_clock_on <= 1'b0;
+      output_clock_on <= 1'b0;
+      line2_write_on <= 1'b0;
+      line2_read_on <= 1'b0;
+    end else begin
+      line1_clock_on <= line1_on_next;
+      multiply1_clock_on <= (lead_pending && lead_position >= 8'd60) || (out_valid && output_position <= 8'd185);
+      line3_clock_on <= (lead_pending && lead_position >= 8'd63) || (out_valid && output_position <= 8'd216);
+      line4_clock_on <= (lead_pending && lead_position >= 8'd95) || (out_valid && output_position <= 8'd232);
+      multiply2_clock_on <= (lead_pending && lead_position >= 8'd111) || (out_valid && output_position <= 8'd235);
+      line5_clock_on <= (lead_pending && lead_position >= 8'd114) || (out_valid && output_position <= 8'd243);
+      line6_clock_on <= (lead_pending && lead_position >= 8'd122) || (out_valid && output_position <= 8'd247);
+      multiply3_clock_on <= (lead_pending && lead_position >= 8'd126) || (out_valid && output_position <= 8'd250);
+      line7_clock_on <= (lead_pending && lead_position >= 8'd129) || (out_valid && output_position <= 8'd253);
+      line8_clock_on <= (lead_pending && lead_position >= 8'd132) || (out_valid && output_position <= 8'd254);
+      output_clock_on <= (lead_pending && lead_position >= 8'd134) || out_valid;
+      line2_write_on <= line2_write_on_next;
+      line2_read_on <= line2_read_on_next;
+    end
+  end
+
+  // gates
+  logic line1_clk;
+  logic multiply1_clk;
+  logic line3_clk;
+  logic line4_clk;
+  logic multiply2_clk;
+  logic line5_clk;
+  logic line6_clk;
+  logic multiply3_clk;
+  logic line7_clk;
+  logic line8_clk;
+  logic output_clk;
+
+  nopal_clock_gate u_line1_gate (
+    .clk         (clk),
+    .enable      (line1_clock_on),
+    .test_enable (scan_en),
+    .gclk        (line1_clk)
+  );
+
+  nopal_clock_gate u_multiply1_gate (
+    .clk         (clk),
+    .enable      (multiply1_clock_on),
+    .test_enable (scan_en),
+    .gclk        (multiply1_clk)
+  );
+
+  nopal_clock_gate u_line3_gate (
+    .clk         (clk),
+    .enable      (line3_clock_on),
+    .test_enable (scan_en),
+    .gclk        (line3_clk)
+  );
+
+  nopal_clock_gate u_line4_gate (
+    .clk         (clk),
+    .enable      (line4_clock_on),
+    .test_enable (scan_en),
+    .gclk        (line4_clk)
+  );
+
+  nopal_clock_gate u_multiply2_gate (
+    .clk         (clk),
+    .enable      (multiply2_clock_on),
+    .test_enable (scan_en),
+    .gclk        (multiply2_clk)
+  );
+
+  nopal_clock_gate u_line5_gate (
+    .clk         (clk),
+    .enable      (line5_clock_on),
+    .test_enable (scan_en),
+    .gclk        (line5_clk)
+  );
+
+  nopal_clock_gate u_line6_gate (
+    .clk         (clk),
+    .enable      (line6_clock_on),
+    .test_enable (scan_en),
+    .gclk        (line6_clk)
+  );
+
+  nopal_clock_gate u_multiply3_gate (
+    .clk         (clk),
+    .enable      (multiply3_clock_on),
+    .test_enable (scan_en),
+    .gclk        (multiply3_clk)
+  );
+
+  nopal_clock_gate u_line7_gate (
+    .clk         (clk),
+    .enable      (line7_clock_on),
+    .test_enable (scan_en),
+    .gclk        (line7_clk)
+  );
+
+  nopal_clock_gate u_line8_gate (
+    .clk         (clk),
+    .enable      (line8_clock_on),
+    .test_enable (scan_en),
+    .gclk        (line8_clk)
+  );
+
+  nopal_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_clock_on),
+    .test_enable (scan_en),
+    .gclk        (output_clk)
+  );
+
   // delay-line addresses, shared by both memories
   logic [7:0] line_address;
 
@@ -249,12 +407,17 @@ module nopal_fft
   logic signed [15:0] store1_im;
   logic [31:0]        line1_rdata;
 
+  // written through the input window, so that a gap between words stores a zero as before
+  logic line1_write;
+
+  assign line1_write = in_first || in_pending || (lead_pending && lead_position <= 8'd127);
+
   nopal_sram_2p_256x32 u_fftdl0 (
     .clk     (clk),
-    .wr_en   (1'b1),
+    .wr_en   (line1_write),
     .wr_addr (line_address),
     .wdata   ({store1_im, store1_re}),
-    .rd_en   (1'b1),
+    .rd_en   (line1_clock_on),
     .rd_addr (line_address - 8'd126),
     .rdata   (line1_rdata)
   );
@@ -279,7 +442,7 @@ module nopal_fft
   logic signed [15:0] stage1_re_q;
   logic signed [15:0] stage1_im_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge line1_clk) begin
     stage1_re_q <= stage1_re;
     stage1_im_q <= stage1_im;
   end
@@ -295,10 +458,10 @@ module nopal_fft
 
   nopal_sram_2p_256x32 u_fftdl1 (
     .clk     (clk),
-    .wr_en   (1'b1),
+    .wr_en   (line2_write_on),
     .wr_addr (line_address),
     .wdata   ({store2_im, store2_re}),
-    .rd_en   (1'b1),
+    .rd_en   (line2_read_on),
     .rd_addr (line_address - 8'd62),
     .rdata   (line2_rdata)
   );
@@ -342,7 +505,7 @@ module nopal_fft
   logic signed [15:0] product1_im;
 
   nopal_fft_twiddle u_twiddle1 (
-    .clk      (clk),
+    .clk      (multiply1_clk),
     .exponent (exponent1),
     .inverse  (inverse[TWIDDLE1]),
     .w_re     (twiddle1_re),
@@ -355,7 +518,7 @@ module nopal_fft
     .OUT_WIDTH (16),
     .SHIFT     (14)
   ) u_multiply1 (
-    .clk  (clk),
+    .clk  (multiply1_clk),
     .a_re (stage2_re),
     .a_im (stage2_im),
     .b_re (twiddle1_re),
@@ -379,7 +542,7 @@ module nopal_fft
   nopal_fft_delay #(
     .DEPTH (32)
   ) u_line3 (
-    .clk (clk),
+    .clk (line3_clk),
     .d   ({store3_im, store3_re}),
     .q   (line3)
   );
@@ -401,7 +564,7 @@ module nopal_fft
   nopal_fft_delay #(
     .DEPTH (16)
   ) u_line4 (
-    .clk (clk),
+    .clk (line4_clk),
     .d   ({store4_im, store4_re}),
     .q   (line4)
   );
@@ -429,7 +592,7 @@ module nopal_fft
   nopal_fft_twiddle #(
     .STEP (2)
   ) u_twiddle2 (
-    .clk      (clk),
+    .clk      (multiply2_clk),
     .exponent (exponent2),
     .inverse  (inverse[TWIDDLE2]),
     .w_re     (twiddle2_re),
@@ -442,7 +605,7 @@ module nopal_fft
     .OUT_WIDTH (16),
     .SHIFT     (14)
   ) u_multiply2 (
-    .clk  (clk),
+    .clk  (multiply2_clk),
     .a_re (stage4_re),
     .a_im (stage4_im),
     .b_re (twiddle2_re),
@@ -466,7 +629,7 @@ module nopal_fft
   nopal_fft_delay #(
     .DEPTH (8)
   ) u_line5 (
-    .clk (clk),
+    .clk (line5_clk),
     .d   ({store5_im, store5_re}),
     .q   (line5)
   );
@@ -488,7 +651,7 @@ module nopal_fft
   nopal_fft_delay #(
     .DEPTH (4)
   ) u_line6 (
-    .clk (clk),
+    .clk (line6_clk),
     .d   ({store6_im, store6_re}),
     .q   (line6)
   );
@@ -516,7 +679,7 @@ module nopal_fft
   nopal_fft_twiddle #(
     .STEP (4)
   ) u_twiddle3 (
-    .clk      (clk),
+    .clk      (multiply3_clk),
     .exponent (exponent3),
     .inverse  (inverse[TWIDDLE3]),
     .w_re     (twiddle3_re),
@@ -529,7 +692,7 @@ module nopal_fft
     .OUT_WIDTH (16),
     .SHIFT     (14)
   ) u_multiply3 (
-    .clk  (clk),
+    .clk  (multiply3_clk),
     .a_re (stage6_re),
     .a_im (stage6_im),
     .b_re (twiddle3_re),
@@ -548,7 +711,7 @@ module nopal_fft
   nopal_fft_delay #(
     .DEPTH (2)
   ) u_line7 (
-    .clk (clk),
+    .clk (line7_clk),
     .d   ({store7_im, store7_re}),
     .q   (line7)
   );
@@ -570,7 +733,7 @@ module nopal_fft
   logic signed [15:0] stage7_re_q;
   logic signed [15:0] stage7_im_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge line7_clk) begin
     stage7_re_q <= stage7_re;
     stage7_im_q <= stage7_im;
   end
@@ -585,7 +748,7 @@ module nopal_fft
   nopal_fft_delay #(
     .DEPTH (1)
   ) u_line8 (
-    .clk (clk),
+    .clk (line8_clk),
     .d   ({store8_im, store8_re}),
     .q   (line8)
   );
@@ -604,7 +767,7 @@ module nopal_fft
     .store_im (store8_im)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     out_re <= stage8_re;
     out_im <= stage8_im;
   end
@@ -647,7 +810,7 @@ module nopal_fft
   assign to_region = (out_tag[1:0] == SOURCE_EQ && !out_tag[TAG_SBS]) || out_tag[1:0] == SOURCE_SM;
   assign kind = out_tag[1:0] == SOURCE_SM ? KIND_SPECTRA : (out_tag[TAG_PASS2] ? KIND_PASS2 : KIND_PASS1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     if (!out_index[0]) begin
       even_word <= narrow_word;
     end

@@ -3,6 +3,8 @@ module nopal_ic #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        ch_valid_next,
   input  logic        ch_valid,
   input  logic        ch_first,
   input  logic [55:0] ch_data,
@@ -62,11 +64,6 @@ module nopal_ic #(
   logic [4:0]  step_valid;
   logic [4:0]  step_upper;
 
-  always_ff @(posedge clk) begin
-    channel_delay[0] <= ch_data;
-    channel_delay[1] <= channel_delay[0];
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid <= '0;
@@ -75,6 +72,31 @@ module nopal_ic #(
       step_valid <= {step_valid[3:0], ch_valid};
       step_upper <= {step_upper[3:0], bin[0]};
     end
+  end
+
+  // The delay line and the multiplier run from the edge that takes a channel word until the
+  // product is in its output register. The gateway's ch_valid opens the gate a cycle ahead.
+  logic cancel_clock_on;
+  logic cancel_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cancel_clock_on <= 1'b0;
+    end else begin
+      cancel_clock_on <= ch_valid_next || ch_valid || (|step_valid[2:0]);
+    end
+  end
+
+  nopal_clock_gate u_cancel_gate (
+    .clk         (clk),
+    .enable      (cancel_clock_on),
+    .test_enable (scan_en),
+    .gclk        (cancel_clk)
+  );
+
+  always_ff @(posedge cancel_clk) begin
+    channel_delay[0] <= ch_data;
+    channel_delay[1] <= channel_delay[0];
   end
 
   logic signed [PRODUCT_WIDTH-1:0] product_re [NUM_COMPONENTS];
@@ -87,7 +109,7 @@ module nopal_ic #(
       .OUT_WIDTH (PRODUCT_WIDTH),
       .SHIFT     (12)
     ) u_cmul (
-      .clk  (clk),
+      .clk  (cancel_clk),
       .a_re (channel_delay[1][28*k +: 14]),
       .a_im (channel_delay[1][28*k+14 +: 14]),
       .b_re (smspec_rdata[32*k +: 14]),

@@ -1,6 +1,7 @@
 module nopal_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [23:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
@@ -49,6 +50,8 @@ module nopal_in (
   logic        write_buffer;
   logic        commit;
   logic        commit_pilot;
+  logic        sample_clock_on;
+  logic        sample_clk;
 
   // read stage
   logic        reading;
@@ -133,7 +136,24 @@ module nopal_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the sample register opens with a free buffer past the prefix, where ready is high; tvalid is
+  // not known a cycle ahead, so the register keeps its write select
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_clock_on <= 1'b0;
+    end else begin
+      sample_clock_on <= !next_hunting && next_position >= 9'(PREFIX_SAMPLES) && !next_full[next_write_select];
+    end
+  end
+
+  nopal_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_clock_on),
+    .test_enable (scan_en),
+    .gclk        (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     if (write_slot) begin
       write_sample <= s_axis_tdata;
     end

@@ -3,6 +3,7 @@ module nopal_it #(
 ) (
   input  logic        clk_it,
   input  logic        rst_it_n,
+  input  logic        scan_en,
   input  logic        eo_valid,
   input  logic        eo_first,
   input  logic [1:0]  eo_kind,
@@ -138,6 +139,7 @@ module nopal_it #(
   ) u_det (
     .clk             (clk_it),
     .rst_n           (rst_it_n),
+    .scan_en         (scan_en),
     .busy_set        (det_start),
     .det_start       (det_start_q),
     .det_pass2       (det_pass2_q),
@@ -166,6 +168,8 @@ module nopal_it #(
   ) u_ic (
     .clk            (clk_it),
     .rst_n          (rst_it_n),
+    .scan_en        (scan_en),
+    .ch_valid_next  (ch_valid),
     .ch_valid       (ch_valid_q),
     .ch_first       (ch_first_q),
     .ch_data        (ch_data_q),

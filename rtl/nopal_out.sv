@@ -4,6 +4,7 @@ module nopal_out #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        push,
   input  logic        push_sbs,
@@ -115,11 +116,43 @@ module nopal_out #(
     end
   end
 
-  // buffer
-  always_ff @(posedge clk) begin
-    if (take) begin
-      fifo[fifo_write] <= {head_sbs, block_end, take_data};
+  // buffer, one clock per entry
+  // An entry's clock runs while the write pointer rests on it, and entry_clock_on is a one-hot
+  // copy of that pointer, so it also selects the entry. The entry still loads on take only,
+  // because take follows the same-cycle valid of the drains.
+  logic [POINTER_WIDTH-1:0] write_next;
+  logic [FIFO_DEPTH-1:0]    entry_clock_on;
+
+  assign write_next = take ? fifo_write + POINTER_WIDTH'(1) : fifo_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_clock_on <= '0;
+    end else begin
+      for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+        entry_clock_on[entry] <= write_next == POINTER_WIDTH'(entry);
+      end
     end
+  end
+
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [17:0] word;
+
+    nopal_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_clock_on[entry]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (take && entry_clock_on[entry]) begin
+        word <= {head_sbs, block_end, take_data};
+      end
+    end
+
+    assign fifo[entry] = word;
   end
 
   assign fifo_nonempty = fifo_count != '0;
@@ -136,9 +169,7 @@ module nopal_out #(
       fifo_read <= '0;
       fifo_count <= '0;
     end else begin
-      if (take) begin
-        fifo_write <= fifo_write + POINTER_WIDTH'(1);
-      end
+      fifo_write <= write_next;
       if (pop) begin
         fifo_read <= fifo_read + POINTER_WIDTH'(1);
       end

@@ -1,6 +1,7 @@
 module nopal_regs (
   input  logic         hclk,
   input  logic         hresetn,
+  input  logic         scan_en,
   input  logic         hsel,
   input  logic [11:0]  haddr,
   input  logic [1:0]   htrans,

@@ -3,6 +3,7 @@ module nopal_seq #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        test_rst_n,
   input  logic        scan_mode,
 

@@ -4,7 +4,8 @@ Switched region
 The switched region (``u_it``, module ``nopal_it``) holds the SISO detector
 (``u_det``, ``nopal_det``) and the soft interference canceller (``u_ic``,
 ``nopal_ic``) with their five SRAMs. Every flop in it is clocked by
-``clk_it``. Everything that arrives from the always-on side is captured by a
+``clk_it``, directly or through one of the three data path clock gates
+described below. Everything that arrives from the always-on side is captured by a
 gateway register at the region's edge, and every bus that leaves the region
 comes straight from a register. The reference model is ``det.py`` and
 ``ic.py`` in ``model/nopal_model``, and the RTL matches it bit for bit for one
@@ -32,6 +33,7 @@ Port             Bits  Dir    Function
 ================ ===== ====== ==========================================================
 clk_it           1     in     region clock
 rst_it_n         1     in     region reset, asynchronous assertion
+scan_en          1     in     scan shift, opens the data path clock gates
 eo_*             60    in     engine-out bus: valid, first, kind, two values per word
 ch_*             58    in     channel bus: valid, first, G0 in 27:0 and G1 in 55:28
 det_start        1     in     start a detector pass, with det_pass2 and det_half
@@ -63,6 +65,39 @@ flags, counters, pass state and pipeline valid bits. After a reset every
 valid is low and every bus data field is zero, so nothing unknown reaches
 the clamps when they open. Data path flops have no reset, and the held copies of
 ``mu0``, ``mu1`` and ``llr_scale`` are unknown until the first ``det_start``.
+
+Clock gates
+~~~~~~~~~~~
+
+The data path registers of the detector pass, of the LLR and soft-mean
+stages, and of the canceller are clocked through three ``nopal_clock_gate``
+instances below ``clk_it``. Each gate's enable is a flop on ``clk_it`` that
+``rst_it_n`` clears, set one cycle ahead of the bank's first busy edge. The
+gates are open while ``scan_en`` is high. Valid flags, counters, the bus
+output registers and every other flop with a reset stay on ``clk_it``, and so
+do the SRAM wrappers and the gateway registers, which load on a command or a
+valid that the region sees only in the same cycle.
+
+================= =================================== ===================================== =====================================
+Gate              Registers                           Opens                                 Closes
+================= =================================== ===================================== =====================================
+``u_pass_gate``   pass and half, step pipeline data,  ``busy_set``, a cycle ahead of        after the last step's ACS edge
+                  front ends, branch metrics, ACS     ``det_start``
+``u_llr_gate``    LLR pipeline, soft-mean tables      a backward step in the stage before   once no LLR and no soft-mean event
+                  and word registers                  the last                              is in flight
+``u_cancel_gate`` delay line and multipliers          ``ch_valid`` at the gateway's input   when the last product is registered
+================= =================================== ===================================== =====================================
+
+Registers that load only on ``det_start``, ``clear`` or ``step``, or on a
+soft-mean event, keep their hold multiplexers, because the enables are wider
+than those loads. The other registers of the banks are plain pipelines whose
+contents matter only behind a valid flag, so they are left holding their last
+values between passes.
+
+With one component the banks hold 427, 428 and 242 flops. In the workload
+run ``clk_it`` has 59,121 edges, and the gates are open for 12,720
+(``u_pass_gate``), 6,576 (``u_llr_gate``) and 6,240 (``u_cancel_gate``) of
+them.
 
 Engine-out writes
 ~~~~~~~~~~~~~~~~~
@@ -315,6 +350,12 @@ Command                                             Result
 
 ``make unit`` runs the first of these, the bench's default target, as part
 of ``make test`` in CI.
+
+``tests/gating/region_checks.sv`` binds a checker to each clock gate. It
+reports an edge at which a bank loads while its gate is closed, and prints the
+gate's flop count and open cycles at the end of the run. Every assertion has a
+line in ``tests/gating/region_negative.txt``, a late or early enable that must
+make the workload run fail with that assertion.
 
 The same bench also passes in a four-state simulator, where no unknown value
 reaches a compared bus.

@@ -29,6 +29,7 @@ module tb_out;
   nopal_out dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .push          (push),
     .push_sbs      (push_sbs),
     .flush         (flush),

@@ -46,6 +46,7 @@ module tb_regs;
   nopal_regs dut (
     .hclk               (hclk),
     .hresetn            (hresetn),
+    .scan_en            (1'b0),
     .hsel               (hsel),
     .haddr              (haddr),
     .htrans             (htrans),

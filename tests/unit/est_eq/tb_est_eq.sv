@@ -59,6 +59,7 @@ module tb_est_eq #(
   nopal_est #(.NUM_COMPONENTS(NUM_COMPONENTS)) u_est (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .cfg_pilot_bits (cfg_pilot_bits),
     .cfg_sigma2     (cfg_sigma2),
     .cfg_delta      (cfg_delta),

@@ -35,6 +35,7 @@ module fft_tb #(
   nopal_fft dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .rx_valid  (rx_valid),
     .rx_first  (rx_first),
     .rx_re     (rx_re),

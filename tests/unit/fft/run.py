@@ -16,9 +16,14 @@ sys.path.insert(0, str(ROOT / "model"))
 from nopal_model import fft  # noqa: E402
 from nopal_model.fixed import from_unsigned  # noqa: E402
 
-KIT_SRAM = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
+KIT_SRAM = KIT / "sg13g2_sram/verilog"
+KIT_CELLS = KIT / "sg13g2_stdcell/verilog"
 SOURCES = [
+    KIT_CELLS / "sg13g2_udp.v",
+    KIT_CELLS / "sg13g2_stdcell.v",
     ROOT / "rtl/nopal_pkg.sv",
+    ROOT / "rtl/nopal_clock_gate.sv",
     ROOT / "rtl/nopal_cmul.sv",
     ROOT / "rtl/nopal_fft_butterfly.sv",
     ROOT / "rtl/nopal_fft_delay.sv",
@@ -210,7 +215,8 @@ def main():
 
     binary = build / "obj/Vfft_tb"
     subprocess.run(["verilator", "--binary", "--timing", "-j", "2", "--top-module", "fft_tb",
-                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "--Mdir", str(build / "obj"), "-o", "Vfft_tb",
+                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", "--timescale", "1ns/1ps",
+                    f"-I{KIT_CELLS}", "--Mdir", str(build / "obj"), "-o", "Vfft_tb",
                     *map(str, SOURCES)], check=True, stdout=subprocess.DEVNULL)
     subprocess.run([str(binary), f"+stimulus={stimulus}", f"+cycles={cycles}", f"+log={log}"],
                    check=True, stdout=subprocess.DEVNULL)

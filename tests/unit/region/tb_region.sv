@@ -43,6 +43,7 @@ module tb_region #(
   ) dut (
     .clk_it      (clk),
     .rst_it_n    (rst_n),
+    .scan_en     (1'b0),
     .eo_valid    (eo_valid),
     .eo_first    (eo_first),
     .eo_kind     (eo_kind),

@@ -1,0 +1,184 @@
+// path of a gate beside the checker's own instance
+function automatic string est_gate_path(input string checker_path, input string gate);
+  for (int i = checker_path.len() - 1; i >= 0; i--) begin
+    if (checker_path[i] == ".") begin
+      return {checker_path.substr(0, i), gate};
+    end
+  end
+  return gate;
+endfunction
+
+module est_capture_checks #(
+  parameter int NUM_COMPONENTS = 1
+) (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        capturing,
+  input logic        capture_valid,
+  input logic [15:0] eng_re,
+  input logic [15:0] eng_im,
+  input logic [31:0] capture_data,
+  input logic        capture_clock_on
+);
+
+  localparam int FLOPS = NUM_COMPONENTS == 1 ? 32 : 64;
+
+  string       gate;
+  int unsigned cycles = 0;
+  int unsigned on = 0;
+  logic [31:0] offered;
+
+  initial begin
+    gate = est_gate_path($sformatf("%m"), "u_capture_gate");
+  end
+
+  // the word on the engine bus at the edge that sets capture_valid
+  always @(posedge clk) begin
+    offered <= {eng_im, eng_re};
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      cycles <= cycles + 1;
+      on <= on + 32'(capture_clock_on);
+      if (capturing && !capture_clock_on) begin
+        $error("gating: %s closed while capturing the pilot spectrum", gate);
+      end
+      if (capture_valid && capture_data != offered) begin
+        $error("gating: %s missed a pilot word, held %h for %h", gate, capture_data, offered);
+      end
+    end
+  end
+
+  final begin
+    $display("GATE %s flops %0d on %0d of %0d", gate, FLOPS, on, cycles);
+  end
+
+endmodule
+
+module est_product_checks #(
+  parameter int NUM_COMPONENTS = 1
+) (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       running,
+  input logic       streaming,
+  input logic [5:0] token,
+  input logic       product_clock_on
+);
+
+  localparam int FLOPS = NUM_COMPONENTS == 1 ? 146 : 4736;
+
+  string       gate;
+  int unsigned cycles = 0;
+  int unsigned on = 0;
+  logic        slots;
+  logic        x_load;
+
+  initial begin
+    gate = est_gate_path($sformatf("%m"), "u_product_gate");
+  end
+
+  // pipeline slots and the load of x, read from the unit's own trackers
+  if (NUM_COMPONENTS == 1) begin : g_one
+    assign slots = |nopal_est.g_one.due;
+    assign x_load = nopal_est.g_one.x_load;
+  end else begin : g_two
+    assign slots = |nopal_est.g_two.stage || |nopal_est.g_two.due;
+    assign x_load = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      cycles <= cycles + 1;
+      on <= on + 32'(product_clock_on);
+      if ((running || streaming) && !product_clock_on) begin
+        $error("gating: %s closed while a sweep or the channel pass issues reads", gate);
+      end
+      if (!running && !streaming && (|token || slots) && !product_clock_on) begin
+        $error("gating: %s closed with reads or pipeline slots in flight", gate);
+      end
+      if (x_load && !product_clock_on) begin
+        $error("gating: %s closed at a load of x", gate);
+      end
+    end
+  end
+
+  final begin
+    $display("GATE %s flops %0d on %0d of %0d", gate, FLOPS, on, cycles);
+  end
+
+endmodule
+
+module est_sweep_checks #(
+  parameter int NUM_COMPONENTS = 1
+) (
+  input logic clk,
+  input logic rst_n,
+  input logic running
+);
+
+  localparam int FLOPS = 1030;
+
+  string gate;
+
+  initial begin
+    gate = est_gate_path($sformatf("%m"), "g_one.u_sweep_gate");
+  end
+
+  // the gate exists with one component only
+  if (NUM_COMPONENTS == 1) begin : g_one
+    int unsigned cycles = 0;
+    int unsigned on = 0;
+    logic        slots;
+    logic        clock_on;
+
+    assign slots = |nopal_est.g_one.due;
+    assign clock_on = nopal_est.g_one.sweep_clock_on;
+
+    // every load condition kept in the bank is a due slot, so the slot check covers them
+    always @(posedge clk) begin
+      if (rst_n) begin
+        cycles <= cycles + 1;
+        on <= on + 32'(clock_on);
+        if (running && !clock_on) begin
+          $error("gating: %s closed while the sweep issues reads", gate);
+        end
+        if (!running && slots && !clock_on) begin
+          $error("gating: %s closed with pair slots in flight", gate);
+        end
+      end
+    end
+
+    final begin
+      $display("GATE %s flops %0d on %0d of %0d", gate, FLOPS, on, cycles);
+    end
+  end
+
+endmodule
+
+bind nopal_est est_capture_checks #(.NUM_COMPONENTS(NUM_COMPONENTS)) u_capture_checks (
+  .clk              (clk),
+  .rst_n            (rst_n),
+  .capturing        (capturing),
+  .capture_valid    (capture_valid),
+  .eng_re           (eng_re),
+  .eng_im           (eng_im),
+  .capture_data     (capture_data),
+  .capture_clock_on (capture_clock_on)
+);
+
+bind nopal_est est_product_checks #(.NUM_COMPONENTS(NUM_COMPONENTS)) u_product_checks (
+  .clk              (clk),
+  .rst_n            (rst_n),
+  .running          (running),
+  .streaming        (streaming),
+  .token            (token),
+  .product_clock_on (product_clock_on)
+);
+
+bind nopal_est est_sweep_checks #(.NUM_COMPONENTS(NUM_COMPONENTS)) u_sweep_checks (
+  .clk     (clk),
+  .rst_n   (rst_n),
+  .running (running)
+);
