@@ -110,7 +110,9 @@ def gate_nets(netlist):
     for match in re.finditer(r"sg13g2_s?lgcp_\d+\s+(\S+)\s*\((.*?)\);", text, re.S):
         output = re.search(r"\.GCLK\s*\(\s*(\S+?)\s*\)", match.group(2))
         if output:
-            nets[output.group(1).replace("\\", "")] = match.group(1).replace("\\", "")
+            # tree buffers carry the net's name with "/" as "_", and copies of a gate count with it
+            net = output.group(1).replace("\\", "").replace("/", "_")
+            nets[net] = re.sub(r"/u_icg(_copy\d+)?$", "", match.group(1).replace("\\", ""))
     return nets
 
 
