@@ -1,6 +1,7 @@
 // Engine bank windows against a count of its own: every transform is followed from its first input
 // word, and each bank's enable must be high at every edge where a word of a transform in flight
-// passes through the bank. The edges are counted from the first input word.
+// passes through the bank, and low away from those edges. The edges are counted from the first
+// input word.
 module engine_checks (
   input logic clk,
   input logic rst_n,
@@ -36,6 +37,8 @@ module engine_checks (
   localparam int FIRST [ENABLES] = '{0, 126, 129, 191, 192, 196, 228, 243, 247, 255, 258, 262, 265, 266};
   localparam int LAST [ENABLES] = '{255, 383, 384, 446, 450, 482, 498, 501, 509, 513, 516, 519, 520, 522};
   localparam int SLOTS = 4;
+  // an enable may open and close this many edges around its busy edges
+  localparam int MARGIN = 4;
 
   logic [ENABLES-1:0] enable;
 
@@ -82,10 +85,17 @@ module engine_checks (
         next_slot = (next_slot + 1) % SLOTS;
       end
       for (int index = 0; index < ENABLES; index++) begin
+        bit near;
+
+        near = 0;
         for (int slot = 0; slot < SLOTS; slot++) begin
           if (age[slot] >= FIRST[index] && age[slot] <= LAST[index] && !enable[index]) begin
             $error("gating: engine %s closed at edge %0d of a transform", NAMES[index], age[slot]);
           end
+          near |= age[slot] >= FIRST[index] - MARGIN && age[slot] <= LAST[index] + MARGIN;
+        end
+        if (enable[index] && !near) begin
+          $error("gating: engine %s open outside its window", NAMES[index]);
         end
       end
       cycles++;

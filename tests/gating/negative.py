@@ -1,7 +1,8 @@
 """Each gating assertion fails once on a mutated copy of the RTL.
 
-A line of a *_negative.txt file reads: file|text|replacement|plusargs|expected log text.
-The text must occur exactly once in the file. The run must fail and print the expected text.
+A line of a *_negative.txt file reads: file|text|replacement|plusargs|expected log text, where
+a "|" inside a field is written "\\|". The text must occur exactly once in the file. The run must
+fail and print the expected text.
 """
 
 import argparse
@@ -21,7 +22,7 @@ def mutations(paths):
         for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
             if not line.strip() or line.startswith("#"):
                 continue
-            fields = line.split("|")
+            fields = [field.replace("\\|", "|") for field in re.split(r"(?<!\\)\|", line)]
             if len(fields) != 5:
                 sys.exit(f"{path}:{number}: expected five fields, found {len(fields)}")
             yield f"{pathlib.Path(path).stem}_{number}", fields
