@@ -220,14 +220,34 @@ foreach inst [$block getInsts] {
 }
 
 # pins
-set west_pins [get_ports {clk rst_n s_axis_* pctl_* scan_*}]
-set east_pins [get_ports {m_axis_*}]
-set north_pins [get_ports {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata* irq}]
-set west_low [expr {$boundary + $chest_height + 10}]
-set_io_pin_constraint -pin_names $west_pins -region left:$west_low-[expr {$y1 - 10}]
-set_io_pin_constraint -pin_names $east_pins -region right:[expr {$boundary + $channel}]-[expr {$boundary + $channel + $east_window}]
-set_io_pin_constraint -pin_names $north_pins -region top:[expr {$x0 + $upright_width}]-[expr {$x0 + $upright_width + $ahb_window}]
-place_pins -hor_layers Metal5 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
+# Every pin keeps the edge, order and position along the edge that it has in release 1.3's
+# abstract, so that the chip's routes to the block stay as they are; only the north and east
+# edges move out with the larger outline.
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set placed_pins {}
+set positions [open [file join [file dirname [info script]] pin_positions.tsv]]
+while {[gets $positions line] >= 0} {
+  if {[string match #* $line]} {
+    continue
+  }
+  lassign [split $line \t] name edge layer along size_along size_across
+  switch $edge {
+    west { set location [list [expr {$size_across / 2}] $along]; set size [list $size_across $size_along] }
+    east { set location [list [expr {$die_width - $size_across / 2}] $along]; set size [list $size_across $size_along] }
+    south { set location [list $along [expr {$size_across / 2}]]; set size [list $size_along $size_across] }
+    north { set location [list $along [expr {$die_height - $size_across / 2}]]; set size [list $size_along $size_across] }
+  }
+  place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+  lappend placed_pins $name
+}
+close $positions
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "POWER" && [$bterm getSigType] ne "GROUND" && [lsearch -exact $placed_pins [$bterm getName]] < 0} {
+    error "pin [$bterm getName] has no position in pin_positions.tsv"
+  }
+}
 
 # figures
 set gateway [expr {$x1 - max($region_row_east, $boundary_row_east)}]
