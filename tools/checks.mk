@@ -85,3 +85,10 @@ clock-skew: $(CLOCK_DEF)
 	  openroad -exit -no_init -no_splash scripts/clock_skew.tcl > $(PNR_DIR)/logs/clock_skew_$(CLOCK_CORNER).log 2>&1; \
 	  status=$$?; grep -v -E '^\[(INFO|WARNING)' $(PNR_DIR)/logs/clock_skew_$(CLOCK_CORNER).log | tail -40; \
 	  exit $$status
+
+# worst clock-gating checks of the final layout, by mode and corner
+.PHONY: gating-paths
+
+gating-paths: $(PNR_DIR)/6_final.odb
+	$(call pnr_stage,gating_paths,gating_paths)
+	@head -14 $(PNR_DIR)/reports/gating.txt
