@@ -210,8 +210,9 @@ power-table:
 	  --liberty $(POWER_TABLE_LIBERTY) --title "$(POWER_TABLE_TITLE)" > $(POWER_TABLE_OUT)
 	@cat $(POWER_TABLE_OUT)
 
-# power with VDD_IT off on the sbs run, held to 80% of release 1.3's 80.41 mW on the same run
-# (runs/budget-1.rst); sign-off measures it and this target holds the figure to that bar
+# power and static drop with VDD_IT off on the sbs run; sign-off measures both and holds the drop to
+# its limit, and this target holds the power to 80% of release 1.3's 80.41 mW on the same run
+# (runs/budget-1.rst)
 POWER_OFF_OUT ?= build/signoff/power_off
 POWER_OFF_LIMIT_MW ?= 64.33
 
@@ -219,9 +220,9 @@ POWER_OFF_LIMIT_MW ?= 64.33
 
 power-off:
 	@mkdir -p $(POWER_OFF_OUT)
-	@signoff run $(SIGNOFF_CONFIG) --only power -D power_mode=func_off -D power_workload=test=sbs \
+	@signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_mode=func_off -D power_workload=test=sbs \
 	  --out $(POWER_OFF_OUT) > $(POWER_OFF_OUT).log 2>&1; status=$$?; grep -E '^(PASS|FAIL|ERROR) ' $(POWER_OFF_OUT).log; \
-	  test $$status -eq 0 && grep -q '^PASS  power ' $(POWER_OFF_OUT).log \
+	  test $$status -eq 0 && grep -q '^PASS  power ' $(POWER_OFF_OUT).log && grep -q '^PASS  ir ' $(POWER_OFF_OUT).log \
 	  && python3 -c 'import json, sys; power = json.load(open(sys.argv[1]))["figures"]["power_mw"]; \
 	    print(f"power with VDD_IT off {power:.2f} mW, bar {float(sys.argv[2]):.2f} mW"); sys.exit(power > float(sys.argv[2]))' \
 	    $(POWER_OFF_OUT)/report.json $(POWER_OFF_LIMIT_MW)

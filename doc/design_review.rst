@@ -10,8 +10,9 @@ cases that their new assumptions admit. Rows F1 to F4 are findings of the
 review of release 1.0 that release 1.1 left open, and rows B1 to B5 come
 from the review of the plan of release 1.2 (spare cells, the drop in mode
 shift and those findings). Rows C1 to C4 come from the review of the plan of
-release 1.3, the symmetric range of the decoder port as a metal-only change.
-Each row
+release 1.3, the symmetric range of the decoder port as a metal-only change,
+and rows D1 to D4 from the review of the plan of release 1.4, power recovery
+by clock gating. Each row
 gives the failing case, its severity, the fix taken or the reason for none,
 and the test or run that covers it. Bench runs are named by their
 ``+test`` argument (``doc/testbench.rst``), model tests by their pytest file.
@@ -421,3 +422,63 @@ and the test or run that covers it. Bench runs are named by their
      - path groups of the round (``runs/symmetric-range-1.rst``): no path
        from ``m_axis_tready``, to the east port or from the rxspec SRAM
        through the fix; sign-off equiv and rtl on the round
+   * - D1
+     - Gated on its 1,024 input cycles, the engine stops 256 cycles into
+       each transform, its outputs at cycles 267 to 522 never come and the
+       workload run ends at the watchdog. The plan as first written
+       recovered about 16 to 17 mW against the 19.4 mW that the bar needs,
+       since the engine holds data for about 87% of a block and the
+       delay-line SRAMs were left running.
+     - serious
+     - A budget by unit and kind before any RTL (``runs/budget-1.rst``).
+       Each delay line and multiplier stage of the engine has a gate of its
+       own, opened from the lead tracker and closed from the output tracker
+       around its own busy edges, and the two delay-line SRAMs are written
+       and read only in their stages' windows. No SRAM clock is stopped. The
+       plan of gates expects 29.0 mW (``doc/clocks.rst``).
+     - ``make gating``: the engine's assertions hold each enable high at
+       every busy edge of every transform in flight and low away from its
+       window, in all 12 runs; ``make gating-negative`` (7 engine
+       mutations caught); bench ``workload`` bit-exact; ``tests/unit/fft``
+       with transforms at random spacing; sign-off ``power_mw`` (56.25 mW
+       in the run pre-1)
+   * - D2
+     - A gate cannot replace the hold multiplexer of a bank that loads on a
+       same-cycle handshake: in the ``stalls`` run the output register
+       would change under a stalled word, and a write-enabled gate on the
+       register file would freeze ``BLOCK_COUNT`` and ``STATUS``.
+     - serious
+     - No bank drops its multiplexers unless its enable is exactly its
+       load condition, and none does. The output register, the input FIFO
+       control, the status snapshots and every register behind a
+       synchronizer stay ungated. The output buffer's entries and the input
+       sample register keep their multiplexers under coarser gates. The
+       banks left ungated are listed with their reasons in the clock plan.
+     - ``make gating``: the output buffer's word never changes under a
+       stall and the input sample register changes only on an accepted
+       sample (runs ``stalls``, ``long_stall``, ``framing``), each seen
+       failing on a mutated copy; bench ``registers`` and ``stalls``
+       bit-exact
+   * - D3
+     - Closing a gate with its bank's last busy edge leaves a valid flag
+       set: ``eo_valid`` is never clocked back to 0, the detector counts a
+       valid in every cycle and the workload run fails.
+     - serious
+     - Every enable stays high until its bank holds its idle values, and
+       valid, start and done flags and every register with a reset stay on
+       the free-running clock, so no gated bank holds a flag.
+     - ``make gating``: ``eo_valid`` beside the engine's gated output bank
+       is high only after an output word to the region (negative run with
+       a held ``eo_valid``), and the output bank is open through edge 522
+       of each transform; bench ``workload`` bit-exact
+   * - D4
+     - The target with VDD_IT off was release 1.2's 80.74 mW on the
+       two-frame ``sbs`` case, while the locked case adds a third frame
+       after the block goes idle, so the ratio would measure the case's
+       change rather than the gating.
+     - serious
+     - Release 1.3's power in mode ``func_off`` was measured on the locked
+       ``sbs`` run on release 1.3's database, 80.41 mW, and the bar is 80% of
+       it, 64.33 mW.
+     - ``runs/budget-1.rst``; ``make power-off`` among the own checks of
+       ``make signoff``

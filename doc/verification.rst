@@ -42,12 +42,54 @@ Target                          Check                                       Run 
                                 netlist (``doc/integration.rst``)
 ``handoff-check-damaged``       the view check on a scaled arc and a        a few seconds
                                 dropped LEF pin, both of which must fail
+``gating``                      the twelve bench runs with the gating       about 3 minutes
+                                assertions bound in, and each gate's
+                                share of open cycles
+``gating-negative``             each gating assertion on a mutated copy     about 15 minutes
+                                of the RTL, every one of which must fail    with three jobs
+``gating-paths``                worst clock-gating checks of the final      about 2 minutes
+                                layout by mode and corner
+``power-off``                   power with VDD_IT off on the ``sbs`` run,   about 5 minutes
+                                held to ``POWER_OFF_LIMIT_MW``
 ==============================  ==========================================  =================
 
 Both netlist variables default to the synthesized netlist. For hand-off they
 are set to the routed netlist ``build/pnr/6_final.v``. The simulators used
 for each target are listed in ``tools/README.rst``.
 
+
+Clock-gating assertions
+-----------------------
+
+The files ``tests/gating/*_checks.sv`` hold one checker for each unit's
+gates and attach it to the RTL with ``bind``, so the locked testbench is
+not edited. ``make gating`` builds the bench with every checker bound in and
+runs the twelve runs of ``design.json``. A checker fails a run with a message
+starting with ``gating:`` when a gate is closed at an edge where its bank
+loads, shifts or holds a word in flight, when a handshake-loaded register
+changes while its word is stalled, or when a flag beside a gated bank is
+held without its setting condition. The engine's checker follows every
+transform from its first input word by a count of its own and also fails an
+enable that is open away from its window. At the end of the ``workload`` run
+each checker prints a ``GATE`` line with the gate's flops and its open
+cycles, which the target collects in ``build/gating/duty.txt``.
+
+Each line of ``tests/gating/*_negative.txt`` names a mutation of one RTL
+file, a bench run and the message that the run must then print.
+``make gating-negative`` applies each to a copy of the RTL in
+``build/gating/negative`` and passes only when every mutated run fails with
+its message.
+
+Power with VDD_IT off
+---------------------
+
+The power target in sign-off is taken on the ``workload`` run in mode
+``func``. ``make power-off`` runs the sign-off power check on the ``sbs``
+run in mode ``func_off`` (``-D power_mode=func_off -D
+power_workload=test=sbs``) in ``build/signoff/power_off`` and fails when the
+figure is above ``POWER_OFF_LIMIT_MW``, 64.33 mW, which is 80% of release
+1.3's figure on the same run (``runs/budget-1.rst``). With a limit of 1 mW
+it fails, as it must.
 
 Isolation run
 -------------
