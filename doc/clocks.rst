@@ -165,7 +165,14 @@ clk and clk_it    7,532  1,289         9        144,000
 hclk              353    64            4        6,500
 ================  =====  ============  =======  ===========
 
-The figures are those of the tree builder in route-13. The sinks are the
+Before the tree is built, each bank gate moves to the middle of its
+registers, and a bank whose registers spread over more than 200 um is split
+by location, each part driven by a copy of the gate on the same enable,
+clock and test enable, since the kit's only scan-enabled gate is of size 1.
+In route-14 the 28 bank gates became 130 gates, and the gated and ungated
+sinks of each domain reach the same mean insertion delay within 7 ps at
+either corner (``runs/route-14.rst``). The figures of the table are those of
+the tree builder in route-13. The sinks are the
 registers, the 76 spare flops included (60 on ``clk`` and 16 on ``clk_it``).
 The SRAM clock pins described below are hung on the leaves afterwards.
 

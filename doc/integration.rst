@@ -1,7 +1,7 @@
 Nopal-FDE integration notes
 ===========================
 
-``nopal_fde`` is delivered as a hard block of 2209.44 by 1712.34 um in IHP
+``nopal_fde`` is delivered as a hard block of 2213.76 by 1716.12 um in IHP
 SG13G2. It is one flat level with twelve SRAMs, clocked by ``clk`` (133 MHz)
 and ``hclk`` (66.7 MHz). The canceller and detector (``u_it``) sit in a band
 along the south edge on the switched supply VDD_IT, and the rest of the block
@@ -11,10 +11,71 @@ the control of the chip's power controller through ``pctl_req`` and
 ``pctl_ack``.
 
 Figures that depend on the layout name the run they come from. The layout of
-release 1.3 is route-13, built on the netlist of synth-6 for release 1.2 with
-spare cell groups for metal fixes, and changed in metal alone by the ECO round
-symmetric-range-1. Sign-off figures of route-13 are those of the working run
-full8, and those of the round come from the run eco-full1.
+release 1.4 is route-14, built on the netlist of synth-7. Its sign-off
+figures are those of the run record-1, a whole sign-off of route-14 in the
+working tree, and of release-7, ``make signoff`` of the release commit from a
+clean clone. Sections that still give route-13's figures say so. Those of
+release 1.3 are in ``runs/release-6.rst``.
+
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 is a new revision of every layer. It keeps every port, clock,
+mode and register of release 1.3, and every word and cycle on the ports: the
+locked testbench passes bit for bit on the RTL, the synthesized netlist and
+the final netlist. Banks of registers that are idle for part of each block
+are stopped by 28 clock gates of their own, and the engine's two delay-line
+SRAMs are written and read only while their stage holds data. The plan of
+gates is in the clock plan of the specification (``doc/clocks.rst``).
+
+=============================================  ===========  ===========  =========
+Power, typical corner                          Release 1.3  Release 1.4  Run
+=============================================  ===========  ===========  =========
+``workload`` run, mode ``func``                97.03 mW     55.49 mW     release-7
+``sbs`` run, mode ``func_off``, VDD_IT off     80.41 mW     37.79 mW     release-7
+=============================================  ===========  ===========  =========
+
+The outline grew with the netlist, which the floorplan sizes at 52% and
+1.3:1 as before. Every pin keeps its edge, its order and its position along
+the edge, so the west and south pins keep their coordinates and the north
+and east pins move out with their edges:
+
+==========================  ==============================================================
+Abstract                    Release 1.4 against release 1.3
+==========================  ==============================================================
+``SIZE``                    2213.76 by 1716.12 um (was 2209.44 by 1712.34), die area
+                            3,799,078 um2 (was 3,783,312)
+north pins                  at the same x, y moved up by 3.78 um
+east pins                   at the same y, x moved right by 4.32 um
+west and south pins         unchanged
+supply pins                 2 VDD and 2 VSS north and south, 4 VDD_IT south, at the
+                            positions of the new supply grid
+antenna figures             changed on every pin with the new routing
+==========================  ==============================================================
+
+Every view is replaced. The chip takes the GDS, LEF, netlist, SPEF at each
+corner, the six Liberty models and the three mode SDC views of release 1.4
+from ``make handoff`` at the release commit. The UPF is unchanged.
+
+The gates are ``sg13g2_slgcp_1`` cells (``nopal_clock_gate``), 28 in the RTL
+and 130 in the layout, since a bank whose registers spread is driven by
+copies of its gate on the same enable. Each has ``scan_en`` as its test
+enable, so every gate is open throughout shift, and the region's gate keeps
+``scan_mode``. In capture the gates follow their enable flops, which are on
+the scan chains like every other register. The chains are the sixteen of
+release 1.3 in the same domains: twelve on ``clk`` of 501 or 502 flops, three
+on ``clk_it`` of 515 or 516, and one on ``hclk`` of 354. The port budgets and
+the constraints are unchanged. The timing models hold ``scan_en`` at 0, as
+before, so the gates appear in them only through their clocks.
+
+The spare groups are those of release 1.2 in both domains, 60 always-on and
+16 region groups with four spare clamps, and one spare flop on ``hclk``
+(``spare_hclk_flop``, with its tie ``spare_hclk_tie``) now stands at the
+middle of the register file's ``hclk`` flops, clocked by ``hclk`` and reset by
+``hresetn`` as the register file's flops are, on the ``hclk`` chain. A metal fix in
+the register file uses it as the groups' flops are used
+(``runs/route-14.rst``).
 
 
 Changes in release 1.3
@@ -528,16 +589,18 @@ opens the clamps, the region clock gate and the reset bypasses.
 ====================================  ========  ================  ======
 Chains                                Clock     Domain            Length
 ====================================  ========  ================  ======
-0 to 11                               clk       always-on (VDD)   499
-12, 13                                clk_it    region (VDD_IT)   515
-14                                    clk_it    region (VDD_IT)   514
-15                                    hclk      always-on (VDD)   353
+0 to 11                               clk       always-on (VDD)   501, 502
+12, 13                                clk_it    region (VDD_IT)   516
+14                                    clk_it    region (VDD_IT)   515
+15                                    hclk      always-on (VDD)   354
 ====================================  ========  ================  ======
 
-The lengths are those of the chain table of route-13 (``5_stitch.chains`` and
-``reports/scan_chains.txt``). The chains hold 7,885 flops, 7,809 of the
-function and the 76 spare flops of the spare groups (60 on ``clk``, 16 on
-``clk_it``), and a full load takes 515 shifts.
+The lengths are those of the chain table of route-14 (``5_stitch.chains`` and
+``reports/scan_chains.txt``). The chains hold 7,916 flops, 7,839 of the
+function and 77 spare flops (60 on ``clk``, 16 on ``clk_it`` and the one on
+``hclk``), and a full load takes 516 shifts. The registers behind the bank
+gates sit on the chains of the clock above their gate, and every bank gate
+is open while ``scan_en`` is high.
 Chains 12 to 14 shift on ``clk_it``, which is ``clk`` through the region
 gate, and leave the region through clamps of their own, which hold
 ``scan_out[12]`` to ``scan_out[14]`` low while the region is off. Chain 15
@@ -782,28 +845,27 @@ after the sign-off command.
 ==================================  ================================  =========
 Sign-off figure                     Value                             Run
 ==================================  ================================  =========
-Verdict                             SIGNOFF PASS, 30 checks passed    full8
-Setup slack, slow corner            +0.657 ns (func), +0.657 ns       full8
-                                    (func_off), +36.06 ns (shift)
-Hold slack, worst                   +0.032 ns (func and shift,        full8
-                                    fast), +0.054 ns (func_off)
-Workload power, typical corner      97.0 mW                           full8
-DRC findings                        0                                 full8
-LVS                                 clean, 211,489 instances          full8
-Die area                            3,783,312 um2                     full8
+Verdict                             SIGNOFF PASS, 30 checks passed    record-1
+Setup slack, slow corner            +0.380 ns (func), +0.395 ns       record-1
+                                    (func_off), +34.73 ns (shift)
+Hold slack, worst                   +0.025 ns (func and shift,        record-1
+                                    fast), +0.025 ns (func_off)
+Workload power, typical corner      55.5 mW                           record-1
+Clock and sequential power          11.1 mW and 25.6 mW               record-1
+DRC findings                        0, with the kit's extra rules     record-1
+LVS                                 clean                             record-1
+Die area                            3,799,078 um2                     record-1
 ==================================  ================================  =========
 
-full8 is a whole run of the sign-off command on route-13
-(``signoff run signoff/nopal_fde.toml --out build/signoff/full8 --record``,
-35 minutes), made in the working tree and not as a release run. The checks
-frozen, levels, faults and record did not apply. The project's own checks
-passed on route-13: scan shift on the stitched netlist (18 passed, 76 of the
-7,885 flops spare), isolation on the final netlist (8 passed), the drop in
-shift (0.16% on VDD at most), the antenna margin (highest ratio 169.3), the
-read-back of the views and the utilization of the routed DEF (52.80%).
-Density on the GDS found no layer above its maximum and six layers under
-their minimum, open for the chip's fill. The release run of release 1.2 is
-recorded in ``runs/release-4.rst``.
+record-1 is a whole run of the sign-off command on route-14
+(``signoff run signoff/nopal_fde.toml --record -D layout_dir=build/pnr2``,
+61 minutes with the kit's extra DRC rules), made in the working tree and not
+as a release run. The checks frozen, levels, faults and record did not
+apply. The worst setup path runs from ``m_axis_tready`` into the output
+buffer's count, and the worst hold paths at the fast corner end at the data
+inputs of the detector's input SRAM and the input SRAM ``u_in1``. The release
+run of release 1.4 and the project's own checks on its outputs are recorded
+in ``runs/release-7.rst``.
 
 ECO rounds
 ----------
@@ -879,17 +941,13 @@ and from their tie net, takes the used inputs off the tie net, connects the
 spares, and sets dont_touch again. The round then sees no changed cell and
 routes metal-only.
 
-A round is signed off with a configuration of its own. For release 1.3 that
-is ``signoff/nopal_fde_eco.toml``, which includes the block's locked limits
-unchanged. Its design and bench are the patched copy in
-``build/eco/symmetric_range``, its ``[files]`` name the patched RTL's netlist
-and the round's DEF and GDS, and its ``[frozen]`` table starts from the
-release 1.2 DEF as make rebuilds it and keeps ports, pins, pin order,
-outline, placement, clock tree and ``base_layers`` (the same cells in the same
-places, fill included), with the top metal layers and top vias held.
-``make signoff`` runs the whole sign-off of this configuration with
-``--release``. ``runs/eco-rehearsal-1.rst`` records the rehearsal of such a
-fix, and ``runs/symmetric-range-1.rst`` the round of release 1.3.
+A round is signed off with a configuration of its own, which includes the
+block's locked limits unchanged and names the round's netlist, DEF and GDS.
+Release 1.3 was such a round, signed off with ``signoff/nopal_fde_eco.toml``
+at its own commit (``doc/releases.rst``), and ``runs/eco-rehearsal-1.rst``
+records the rehearsal of such a fix and ``runs/symmetric-range-1.rst`` the
+round of release 1.3. The main line keeps the round's stage and its mask
+comparison for later fixes and carries no round today.
 
 
 Files
@@ -905,8 +963,6 @@ Path                           Content
 ``views/``                     abstract and timing models of the release layout, generated
                                by ``make handoff``
 ``flow/eco.tcl``               ECO round on the routed layout, from a file of edits
-``eco/symmetric_range/``       the change of release 1.3: patch of the sources, edits and
-                               path reports of its round, the netlist splice
 ``flow/views.tcl``             views session: abstract, typical extraction, one mode's
                                constraints and timing model at one corner
 ``flow/views_check.tcl``       read-back check of the abstract and timing models against
@@ -914,8 +970,7 @@ Path                           Content
 ``flow/views_gds.py``          read-back check of the GDS against the abstract
 ``scripts/density.py``         metal density of a GDS against the kit's density rules
 ``tests/isolation/``           isolation testbench and its netlist preparation
-``signoff/``                   sign-off configurations (``nopal_fde`` for the release 1.2
-                               layout, ``nopal_fde_eco`` for the round) and locked limits
+``signoff/``                   sign-off configuration ``nopal_fde`` and its locked limits
 ``tools/``                     make includes, including the hand-off targets, and the tool notes
 ``build/pnr/``                 layout databases, final DEF, netlist, SPEF and GDS, and those
                                of an ECO round

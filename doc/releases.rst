@@ -4,11 +4,12 @@ Releases
 A release of ``nopal_fde`` is a commit from which ``make signoff`` in a
 clean clone with an empty build folder rebuilds the recorded layout, ends
 the release sign-off with SIGNOFF PASS and passes the project's own checks
-on the final netlist and GDS. Up to release 1.2 the sign-off is
-``signoff run signoff/nopal_fde.toml --release`` on ``6_final``; from
-release 1.3 it is ``signoff run signoff/nopal_fde_eco.toml --release`` on
-the ECO round ``6_1_eco``, which make builds on the unchanged release 1.2
-layout. A release is built again by ``git checkout COMMIT && make signoff``.
+on the final netlist and GDS. The sign-off is ``signoff run
+signoff/nopal_fde.toml --release`` on ``6_final`` for every release but 1.3,
+whose commit signs off ``signoff/nopal_fde_eco.toml`` on the ECO round
+``6_1_eco`` that make builds on the unchanged release 1.2 layout. A release
+is built again from its own commit, in a clean clone beside the locked files,
+by ``git checkout COMMIT && make signoff``.
 
 =======  =========  ======================  ==========  ==========================================
 Release  Commit     Run                     Layout      Verdict
@@ -19,6 +20,7 @@ Release  Commit     Run                     Layout      Verdict
 1.3      9487519    release-6 (release-5    route-13    SIGNOFF PASS of ``nopal_fde_eco``, 32
                     on f6db8dd, where CI    with the    checks, own checks passed
                     failed)                 round
+1.4      a879018    release-7               route-14    SIGNOFF PASS, 31 checks, own checks passed
 =======  =========  ======================  ==========  ==========================================
 
 The commits of releases 1.0 and 1.1 print density on the line
@@ -26,6 +28,71 @@ The commits of releases 1.0 and 1.1 print density on the line
 TopMetal1 are under the kit's minimum on both layouts. Their density step found no layer above its
 maximum and left those six layers open for the chip's fill. Later commits
 print density on a line of its own (``doc/integration.rst``).
+
+
+Release 1.4
+-----------
+
+Release 1.4 is a new revision of every layer with the function of release
+1.3 and at most 80% of its power on the same workloads. The symmetric range
+of the decoder port, which release 1.3 made in metal, is now in the RTL, the
+model and the cases (167f5e9): ``gen_cases`` regenerates every locked case
+byte for byte, the locked bench passes its twelve runs with four words
+floored, a full synthesis of that RTL is equivalent to it, which closes
+release 1.3's item on the spliced netlist, and the RTL without the range
+fails the ``sbs`` run with a decoder word of 0x8000. The main line no longer
+carries the change's patch, its make include or ``nopal_fde_eco``, and release
+1.3 rebuilds from its own commit.
+
+A budget of release 1.3's power by unit and kind came first
+(``runs/budget-1.rst``), with the power of release 1.3 with VDD_IT off on the
+locked ``sbs`` run, 80.41 mW, measured on the same database, so that the bar
+in ``func_off`` is 64.33 mW. The plan of gates in the clock plan expected
+29.0 mW from 28 gates against the 19.4 mW that the bar of 77.6 mW needs. The
+engine's delay lines and multiplier stages are each gated on their own
+window from the engine's trackers, and its two delay-line SRAMs are written
+and read only in those windows. The estimator, equalizer, output buffer,
+input unit and the region's detector and canceller have gates on their busy
+windows, the region's below its own gate. Flags and registers with a reset
+stay on the free-running clock, and no bank drops its hold multiplexers, since
+none has an enable that is exactly its load condition. Assertions bound to
+the RTL from ``tests/gating`` hold every gate's window in all twelve runs,
+and each is seen failing on a mutated copy (29 mutations).
+
+route-14 places the gates by their sinks as 130 cells, balances the tree
+over every sink of ``clk``, keeps every pin at its release 1.3 position on
+an outline 4.32 um wider and 3.78 um taller, and adds a spare flop on
+``hclk`` beside the register file. record-1 signed route-14 off in the
+working tree and wrote the record, and release-7 rebuilt it from a clean
+clone of the release commit and signed it off with ``--release``
+(``runs/release-7.rst``).
+
+These items stay listed with the release:
+
+- The always-on area bar of release 1.1 stays missed: 778,591 um2 at
+  scan-flop area against 658,488 um2 (``runs/synth-7.rst``). The gates, their
+  enable flops and decode add 6,702 um2 of it, since no bank dropped its
+  multiplexers.
+- Sign-off's register check proves 7,094 of 7,828 registers and 2,659 of
+  2,668 macro inputs against the RTL and rests the others, 743 of 26,206
+  compare points, on 64 random runs of 20,000 cycles without a difference.
+  Release 1.3's round left 760 registers and 5 macro inputs so; the
+  remaining macro inputs now include the data inputs of the engine's second
+  delay-line SRAM, whose write enable follows a window. The equivalence
+  check proves the synthesized netlist equal to the RTL in full.
+- The locked bench leaves alive mutants in the gates' enables whose only
+  effect is power, such as a window held open longer. The two that the
+  mutant check of sign-off reported each fail an assertion of
+  ``tests/gating`` (commit 45e71a4), which the bench does not bind.
+- The routed utilization is 53.00%, at the top of the range of 51% to 53%
+  that ``make utilization`` allows, against 52.80% in release 1.3, because
+  the outline follows the cell area at placement and the gate copies and the
+  tree through them come later.
+- The register file's configuration registers, the status snapshots and the
+  registers behind the crossings stay ungated (``doc/clocks.rst``).
+- Sign-off takes no drop in mode shift, and ``make shift-drop`` stands in.
+  Metal1 to Metal5 and TopMetal1 stay under the kit's minimum density, open
+  for the chip's fill.
 
 
 Release 1.3

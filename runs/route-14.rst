@@ -1,5 +1,5 @@
 route-14: the layout of release 1.4, with its clock tree through the bank gates
-==============================================================================
+===============================================================================
 
 route-14 is the layout of release 1.4. It was built by ``make place stitch
 finish`` in ``build/pnr2`` from the netlist of synth-7, with the flow of

@@ -11,14 +11,14 @@ worst hold slack at the fast corner (1.32 V, -40 C). Overflow is that of
 global placement. DRC counts the violations left by the detailed router, and
 sign-off DRC the findings of the DRC in a whole sign-off run of that layout
 (full1 on route-1, full3 on route-8, full4 on route-9, full5 on route-10,
-full6 on route-11, full7 on route-12, full8 on route-13 and eco-full1 on
-the round symmetric-range-1), whose other
+full6 on route-11, full7 on route-12, full8 on route-13, eco-full1 on
+the round symmetric-range-1 and record-1 on route-14), whose other
 results are in the records. Cells count every instance, macros included,
 apart from fill and decap cells, and area is that of cells and macros. The
 routed layouts route-1 to route-9 were each made by ``make finish`` in a
 folder of their own (``build/snap1`` to ``build/snap9``), route-10 in
 ``build/pnr-a``, route-11 in ``build/pnr`` (kept as ``build/pnr-route11``)
-and route-12 and route-13 in ``build/pnr``. The netlists of
+route-12 and route-13 in ``build/pnr`` and route-14 in ``build/pnr2``. The netlists of
 synth-3 and synth-4 are the same file, and so are those of synth-5 and of
 the synthesis repeated for route-9.
 
@@ -100,6 +100,14 @@ release-5          2026-12-22  f6db8dd, release 1.3  ECO round       +0.567     
                                clean clone beside
                                the locked files
 release-6          2026-12-22  9487519, release 1.3  ECO round       +0.567     0          +0.036     0.098     0        67,189    1,910,349  0
+                               clean clone beside
+                               the locked files
+synth-7            2026-12-22  RTL of be4380b,       synthesis       +0.16      0          not run    not run   not run  56,926    1,705,015  not run
+                               clock gates
+route-14           2026-12-22  synth-7, flow of      routed layout   +0.378     0          +0.026     0.098     0        68,038    1,925,629  0
+                               77656a0, pins of
+                               release 1.3
+release-7          2026-12-22  a879018, release 1.4  routed layout   +0.378     0          +0.026     0.098     0        68,038    1,925,629  0
                                clean clone beside
                                the locked files
 =================  ==========  ====================  ==============  =========  =========  =========  ========  =======  ========  =========  ============
@@ -185,3 +193,15 @@ The runs that decided something have a record of their own:
 - ``release-6.rst``: ``make signoff`` from a clean checkout of 9487519,
   release 1.3, with CI mended; the same round, figures and views as
   release-5.
+- ``budget-1.rst``: release 1.3's power by unit and kind with VDD_IT on and
+  off, before any gate, and the bars of release 1.4 taken from it.
+- ``synth-7.rst``: the gated netlist of release 1.4, its area by unit and
+  domain against synth-6, and the always-on bar that it still misses.
+- ``route-14.rst``: the release layout of release 1.4, with the pins of
+  release 1.3, the spare flop on ``hclk``, the tree through the bank gates
+  and the gating checks.
+- ``events-2.rst``: the timed events of the bench on the gated RTL, each in
+  the same step and cycle as before the gates.
+- ``release-7.rst``: ``make signoff`` from a clean checkout of a879018,
+  release 1.4, with the power tables before and after, gate by gate against
+  the plan.
