@@ -60,9 +60,10 @@ handoff: handoff-views handoff-check
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/manifest.txt
 
-$(HANDOFF_STEM).v $(HANDOFF_STEM)_slow.spef $(HANDOFF_STEM)_fast.spef: $(HANDOFF_STEM).odb ;
+$(HANDOFF_STEM).v: $(HANDOFF_STEM).odb ;
 
-$(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(HANDOFF_STEM).gds
+# the GDS and the parasitics handed over are those of the filled layout
+$(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(HANDOFF_STEM)_filled.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -74,18 +75,21 @@ $(HANDOFF_DIR)/$(DESIGN_TOP).upf: flow/nopal_fde.upf
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN_TOP)_slow_1p08V_125C.spef: $(HANDOFF_STEM)_slow.spef
+$(HANDOFF_DIR)/$(DESIGN_TOP)_slow_1p08V_125C.spef: $(HANDOFF_STEM)_filled_slow.spef
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN_TOP)_fast_1p32V_m40C.spef: $(HANDOFF_STEM)_fast.spef
+$(HANDOFF_DIR)/$(DESIGN_TOP)_typ_1p20V_25C.spef: $(HANDOFF_STEM)_filled_typ.spef
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP)_typ_1p20V_25C.spef &: $(HANDOFF_STEM).odb \
-                                                                          flow/settings.tcl flow/late_stages.tcl flow/views.tcl
+$(HANDOFF_DIR)/$(DESIGN_TOP)_fast_1p32V_m40C.spef: $(HANDOFF_STEM)_filled_fast.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_TOP).lef: $(HANDOFF_STEM).odb flow/settings.tcl flow/late_stages.tcl flow/views.tcl
 	$(call handoff_session,abstract,VIEWS_CORNER=typ_1p20V_25C VIEWS_ABSTRACT_ARGS="$(HANDOFF_ABSTRACT_ARGS)" \
-	  VIEWS_LEF=$(abspath $(HANDOFF_DIR))/$(DESIGN_TOP).lef.raw VIEWS_SPEF_OUT=$(abspath $(HANDOFF_DIR))/$(DESIGN_TOP)_typ_1p20V_25C.spef)
+	  VIEWS_LEF=$(abspath $(HANDOFF_DIR))/$(DESIGN_TOP).lef.raw)
 	$(call handoff_stamp,# $(HANDOFF_NOTE),$(HANDOFF_DIR)/$(DESIGN_TOP).lef)
 
 $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: constraints/$(DESIGN_TOP)_%.sdc $(HANDOFF_SDC_SOURCES) \
