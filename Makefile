@@ -9,6 +9,8 @@ PNR_ECO_EDITS ?=
 PNR_ECO_PATHS ?=
 RELEASE_STEM ?= $(PNR_DIR)/$(if $(PNR_ECO_EDITS),6_1_eco,6_final)
 HANDOFF_STEM ?= $(RELEASE_STEM)
+# the GDS that is signed off and handed over holds the fill
+RELEASE_GDS ?= $(RELEASE_STEM)_filled.gds
 
 .PHONY: all test model cases unit bench random-start gating gating-negative lint signoff-quick early ci signoff clean
 
@@ -22,6 +24,7 @@ include tools/handoff.mk
 include tools/equiv.mk
 include tools/checks.mk
 include tools/drop.mk
+include tools/filled.mk
 
 # reference model
 
@@ -72,9 +75,10 @@ test: ci
 
 # release: the level rebuilt to GDS, its hand-off views, the whole sign-off run, then the project's own checks
 
-RELEASE_LAYOUT ?= synth place stitch finish $(if $(PNR_ECO_EDITS),eco)
-RELEASE_CHECKS ?= signoff-run power-off shift-drop handoff-check density antenna-margin utilization scan-sim scan-negative \
-  isolation reset-check $(if $(PNR_ECO_EDITS),mask-diff)
+RELEASE_LAYOUT ?= synth place stitch finish $(if $(PNR_ECO_EDITS),eco) fill frozen-start
+RELEASE_CHECKS ?= signoff-run power-off shift-drop handoff-check fill-check fill-check-negative filled-timing filled-power \
+  filled-negative density antenna-margin utilization scan-sim scan-negative isolation reset-check \
+  $(if $(PNR_ECO_EDITS),mask-diff)
 RELEASE_NETLIST ?= $(RELEASE_STEM).v
 # the routed layout is held to the same utilization range as the placed one
 RELEASE_DEF ?= $(RELEASE_STEM).def
@@ -109,28 +113,101 @@ signoff:
 	$(MAKE) release-checks
 	@date -u +'%T signoff ended'
 
-# density that ends without PASS has layers under a minimum, which the chip's fill must raise,
-# so it is printed on a line of its own and kept off the passed list
 release-checks:
-	@failed=""; passed=""; open=""; for target in $(RELEASE_CHECKS); do \
+	@failed=""; passed=""; for target in $(RELEASE_CHECKS); do \
 	  started=$$(date +%s); \
 	  if $(MAKE) $$target ISOLATION_NETLIST=$(RELEASE_NETLIST) RESET_NETLIST=$(RELEASE_NETLIST) SCAN_NETLIST=$(RELEASE_NETLIST) \
 	    MEASURE_DEF=$(RELEASE_DEF) SHIFT_DROP_DEF=$(RELEASE_DEF) SHIFT_DROP_NETLIST=$(RELEASE_NETLIST); then \
-	    if [ $$target = density ] && ! tail -n 1 $(DENSITY_REPORT) | grep -q '^PASS '; then \
-	      open=$$(tail -n 1 $(DENSITY_REPORT)); \
-	    else passed="$$passed $$target"; fi; \
+	    passed="$$passed $$target"; \
 	  else failed="$$failed $$target"; fi; \
 	  echo "$$target took $$(($$(date +%s) - started)) s"; \
 	done; \
-	if [ -n "$$open" ]; then echo "$$open"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff passed:$$passed"
+
+# metal and Activ fill, drawn in the GDS alone
+# The fill reads the abstract for each layer's obstruction and the DEF for the clock nets. An ECO
+# round draws Metal1 to Metal5 again and takes the TopMetal1 and Activ fill over from the filled
+# GDS of the release it starts from, whose masks it keeps.
+FILL_LEF ?= $(HANDOFF_DIR)/$(DESIGN_TOP).lef
+FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FILL_THREADS ?= 8
+FILL_LAYERS ?= $(if $(PNR_ECO_EDITS),Metal1 Metal2 Metal3 Metal4 Metal5,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 Activ)
+FILL_COPY_FROM ?= $(if $(PNR_ECO_EDITS),$(PNR_DIR)/6_final_filled.gds)
+FILL_COPY_LAYERS ?= $(if $(PNR_ECO_EDITS),TopMetal1 Activ)
+
+.PHONY: fill fill-check fill-check-negative
+
+fill: $(RELEASE_GDS)
+
+# the DEF is written with the database, so that make -n and -j see where it comes from
+$(RELEASE_STEM).def: $(RELEASE_STEM).odb ;
+
+$(RELEASE_STEM)_fill.sum: $(RELEASE_STEM).gds $(RELEASE_STEM).def $(FILL_LEF) $(FILL_COPY_FROM) FORCE
+	@mkdir -p $(PNR_DIR)/reports
+	@(sha256sum $(RELEASE_STEM).gds $(RELEASE_STEM).def $(FILL_LEF) flow/fill.py $(FILL_COPY_FROM); \
+	  echo "layers $(FILL_LAYERS) copied $(FILL_COPY_LAYERS)") > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RELEASE_GDS): $(RELEASE_STEM)_fill.sum
+	rm -f $@
+	$(FILL_PYTHON) flow/fill.py --gds $(RELEASE_STEM).gds --top $(DESIGN_TOP) --lef $(FILL_LEF) --def $(RELEASE_STEM).def \
+	  --kit $(PDK_ROOT)/ihp-sg13g2 --out $@ --shapes $(RELEASE_STEM)_fill.tsv --threads $(FILL_THREADS) \
+	  --layers "$(FILL_LAYERS)" $(if $(FILL_COPY_LAYERS),--copy-from $(FILL_COPY_FROM) --copy-layers "$(FILL_COPY_LAYERS)") \
+	  > $(PNR_DIR)/reports/$(notdir $(RELEASE_STEM))_fill.txt 2>&1 || (tail -20 $(PNR_DIR)/reports/$(notdir $(RELEASE_STEM))_fill.txt; false)
+	@cat $(PNR_DIR)/reports/$(notdir $(RELEASE_STEM))_fill.txt
+	test -s $@
+
+$(RELEASE_STEM)_fill.tsv: $(RELEASE_GDS) ;
+
+# every fill shape inside its layer's obstruction in the abstract and outside the SRAMs
+FILL_CHECK = $(FILL_PYTHON) scripts/fill_check.py --top $(DESIGN_TOP) --lef $(FILL_LEF)
+
+fill-check: $(RELEASE_GDS)
+	@$(FILL_CHECK) --gds $(RELEASE_GDS) > $(PNR_DIR)/reports/fill_check.txt; status=$$?; \
+	  cat $(PNR_DIR)/reports/fill_check.txt; exit $$status
+
+# the check must fail on a copy with one Metal3 fill shape moved into the open ring at the west edge
+FILL_DAMAGED := $(PNR_DIR)/fill_damaged.gds
+
+fill-check-negative: $(RELEASE_GDS)
+	$(FILL_PYTHON) -c 'import sys, klayout.db as db; \
+	  layout = db.Layout(); layout.read(sys.argv[1]); top = layout.cell(sys.argv[2]); \
+	  shape = next(top.shapes(layout.find_layer(30, 22)).each()); \
+	  shape.box = shape.box.moved(-shape.box.left + 5000, 0); layout.write(sys.argv[3])' \
+	  $(RELEASE_GDS) $(DESIGN_TOP) $(FILL_DAMAGED)
+	@$(FILL_CHECK) --gds $(FILL_DAMAGED) > $(PNR_DIR)/reports/fill_check_negative.txt; status=$$?; \
+	  grep -E '^(FAIL|PASS)|outside' $(PNR_DIR)/reports/fill_check_negative.txt; rm -f $(FILL_DAMAGED); \
+	  test $$status -eq 1 && grep -q '^Metal3 fill at .* outside the obstruction' $(PNR_DIR)/reports/fill_check_negative.txt \
+	  && echo "the fill check failed on a shape moved outside the obstruction, as it must"
+
+# release 1.4's layout, built again from its own commit, is the start against which sign-off's
+# [frozen] table holds this release's database. Sign-off refuses a start that is the same file as
+# the final DEF, so the start is release 1.4's DEF read into a database by the open router.
+FROZEN_COMMIT := a879018
+FROZEN_DIR ?= build/release-1.4
+
+.PHONY: frozen-start
+
+frozen-start: $(FROZEN_DIR)/6_final.odb
+
+$(FROZEN_DIR)/6_final.def:
+	rm -rf $(FROZEN_DIR)/source
+	mkdir -p $(FROZEN_DIR)/source
+	git archive $(FROZEN_COMMIT) | tar -x -C $(FROZEN_DIR)/source
+	$(MAKE) -C $(FROZEN_DIR)/source synth place stitch finish > $(FROZEN_DIR)/build.log 2>&1 \
+	  || (tail -20 $(FROZEN_DIR)/build.log; false)
+	cp $(FROZEN_DIR)/source/build/pnr/6_final.def $@
+
+$(FROZEN_DIR)/6_final.odb: $(FROZEN_DIR)/6_final.def flow/start_db.tcl
+	START_DEF=$(abspath $<) START_DB=$(abspath $@) $(PNR_VIEWER) -exit -no_init -no_splash flow/start_db.tcl \
+	  > $(FROZEN_DIR)/start_db.log 2>&1 || (rm -f $@; tail -5 $(FROZEN_DIR)/start_db.log; false)
 
 # antenna margin of the final GDS
 # The kit's antenna deck passes a net whose driver only a higher metal joins, so a stricter copy is
 # derived here at run time: a diode counts only for the net's own ratio, and only where it is larger
 # than 0.16 um2. Its Ant.b limit is lowered to ANTENNA_FLOOR, so that every net from that ratio on is
 # reported, and the report is then held to ANTENNA_LIMIT, below the kit's 200.
-ANTENNA_GDS ?= $(RELEASE_STEM).gds
+ANTENNA_GDS ?= $(RELEASE_GDS)
 ANTENNA_DIR ?= build/antenna
 ANTENNA_FLOOR ?= 50
 ANTENNA_LIMIT ?= 180
@@ -151,10 +228,10 @@ antenna-margin: $(ANTENNA_GDS)
 	  --count-above 100 --count-above 150 --limit $(ANTENNA_LIMIT) > $(ANTENNA_DIR)/margin.txt; \
 	  status=$$?; cat $(ANTENNA_DIR)/margin.txt; exit $$status
 
-# metal density of the final GDS, which the sign-off DRC leaves out
-# exit code 1 only for a layer above a maximum, 2 when the GDS cannot be measured, and 0 with
-# every layer under a minimum listed as open
-DENSITY_GDS ?= $(RELEASE_STEM).gds
+# density of the final GDS by layer and window, with the abstract's obstruction of each layer
+# Sign-off judges density, so these are figures for the notes: the exit code is 2 only when the GDS
+# cannot be measured.
+DENSITY_GDS ?= $(RELEASE_GDS)
 DENSITY_REPORT ?= $(PNR_DIR)/reports/density.txt
 DENSITY_PYTHON ?= $(or $(PYTHON_EXE),python3)
 DENSITY_THREADS ?= 4
@@ -164,31 +241,41 @@ DENSITY_THREADS ?= 4
 density: $(DENSITY_GDS)
 	@mkdir -p $(dir $(DENSITY_REPORT))
 	@$(DENSITY_PYTHON) scripts/density.py --gds $(DENSITY_GDS) --top $(DESIGN_TOP) --kit $(PDK_ROOT)/ihp-sg13g2 \
-	  --threads $(DENSITY_THREADS) > $(DENSITY_REPORT); status=$$?; cat $(DENSITY_REPORT); exit $$status
+	  --lef $(FILL_LEF) --threads $(DENSITY_THREADS) > $(DENSITY_REPORT); status=$$?; cat $(DENSITY_REPORT); exit $$status
 
-# masks that an ECO round changed, against the GDS of the layout it started from
-# Only Metal1 to Metal5 and Via1 to Via4 may change, so that every other mask is reused. The
-# negative run compares two layers with Metal3 left off the allowed list and must fail.
-MASK_BEFORE ?= $(PNR_DIR)/6_final.gds
-MASK_AFTER ?= $(RELEASE_STEM).gds
-MASK_ALLOWED := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+# masks that an ECO round changed, against the filled GDS of the release it started from
+# Only Metal1 to Metal5 with their fill (datatype 22) and Via1 to Via4 may change, so that every
+# other mask is reused, the TopMetal1 and Activ fill included.
+MASK_BEFORE ?= $(PNR_DIR)/6_final_filled.gds
+MASK_AFTER ?= $(RELEASE_GDS)
+MASK_ALLOWED := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4 Metal1.22 Metal2.22 Metal3.22 Metal4.22 Metal5.22
 MASK_REPORT ?= $(PNR_DIR)/reports/masks.txt
 MASK_THREADS ?= 4
-MASK_DIFF = $(KLAYOUT) -b -r scripts/mask_diff.py -rd before=$(MASK_BEFORE) -rd after=$(MASK_AFTER) -rd top=$(DESIGN_TOP) \
+MASK_DIFF = $(KLAYOUT) -b -r scripts/mask_diff.py -rd before=$(MASK_BEFORE) -rd top=$(DESIGN_TOP) \
   -rd layermap=$(PNR_PLATFORM)/sg13g2.map -rd threads=$(MASK_THREADS)
 
 .PHONY: mask-diff mask-diff-negative
 
 mask-diff: $(MASK_BEFORE) $(MASK_AFTER)
 	@mkdir -p $(dir $(MASK_REPORT))
-	@$(MASK_DIFF) -rd allowed="$(MASK_ALLOWED)" > $(MASK_REPORT) 2>&1; status=$$?; cat $(MASK_REPORT); \
-	  test $$status -eq 0 && tail -n 1 $(MASK_REPORT) | grep -q '^PASS '
+	@$(MASK_DIFF) -rd after=$(MASK_AFTER) -rd allowed="$(MASK_ALLOWED)" > $(MASK_REPORT) 2>&1; status=$$?; \
+	  cat $(MASK_REPORT); test $$status -eq 0 && tail -n 1 $(MASK_REPORT) | grep -q '^PASS '
+
+# The negative run must fail on Metal3's fill, left off the allowed list. A round need not touch
+# that fill, so the run compares a copy of the round's GDS with one Metal3 fill shape moved.
+MASK_DAMAGED := $(PNR_DIR)/masks_damaged.gds
 
 mask-diff-negative: $(MASK_BEFORE) $(MASK_AFTER)
 	@mkdir -p $(dir $(MASK_REPORT))
-	@$(MASK_DIFF) -rd allowed="$(filter-out Metal3,$(MASK_ALLOWED))" -rd layers="Metal3 TopMetal1" \
-	  > $(MASK_REPORT:.txt=_negative.txt) 2>&1; status=$$?; cat $(MASK_REPORT:.txt=_negative.txt); \
-	  test $$status -eq 1 && grep -q '^FAIL masks outside the allowed list changed: Metal3$$' $(MASK_REPORT:.txt=_negative.txt) \
+	$(FILL_PYTHON) -c 'import sys, klayout.db as db; \
+	  layout = db.Layout(); layout.read(sys.argv[1]); top = layout.cell(sys.argv[2]); \
+	  shape = next(top.shapes(layout.find_layer(30, 22)).each()); \
+	  shape.box = shape.box.moved(-shape.box.left + 5000, 0); layout.write(sys.argv[3])' \
+	  $(MASK_AFTER) $(DESIGN_TOP) $(MASK_DAMAGED)
+	@$(MASK_DIFF) -rd after=$(MASK_DAMAGED) -rd allowed="$(filter-out Metal3.22,$(MASK_ALLOWED))" \
+	  -rd layers="Metal3.22 TopMetal1.22" > $(MASK_REPORT:.txt=_negative.txt) 2>&1; status=$$?; \
+	  cat $(MASK_REPORT:.txt=_negative.txt); rm -f $(MASK_DAMAGED); \
+	  test $$status -eq 1 && grep -q '^FAIL masks outside the allowed list changed: Metal3\.22$$' $(MASK_REPORT:.txt=_negative.txt) \
 	  && echo "the comparison failed on a changed mask outside its list, as it must"
 
 clean:
@@ -211,10 +298,10 @@ power-table:
 	@cat $(POWER_TABLE_OUT)
 
 # power and static drop with VDD_IT off on the sbs run; sign-off measures both and holds the drop to
-# its limit, and this target holds the power to 80% of release 1.3's 80.41 mW on the same run
-# (runs/budget-1.rst)
+# its limit, and this target holds the power to release 1.4's 37.79 mW on the same run and 5% for
+# the capacitance of the fill
 POWER_OFF_OUT ?= build/signoff/power_off
-POWER_OFF_LIMIT_MW ?= 64.33
+POWER_OFF_LIMIT_MW ?= 39.7
 
 .PHONY: power-off
 

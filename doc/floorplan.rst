@@ -543,6 +543,111 @@ and those outside it stay always-on. No always-on buffer may stay inside the
 fence.
 
 
+Fill
+~~~~
+
+The block is handed over filled. Fill is drawn by ``flow/fill.py`` into the
+top cell of the merged GDS, after the GDS is streamed and ahead of the views
+(``make fill``), and never into the database, so the routed DEF and database
+stay as the router left them and a later base-layer revision is filled by the
+same stage. The shapes are floating rectangles on the kit's fill datatype
+(22) of Metal1 to Metal5 and TopMetal1, and of Activ. TopMetal2 meets its
+minimum without fill and GatPoly meets its own (15%) with the cells alone,
+so neither gets any. Every shape also lies inside its layer's obstruction in
+the block's abstract, 0.5 um in from its edge, because the ring of 20.16 um
+along the die edge and the open strips of TopMetal2 belong to the chip's
+wires. The kit's figures that the stage types in are those of the kit's
+layout rules for SG13G2, sections 5.6 (Activ:Filler), 5.18 (Metal(n):Filler)
+and 5.23 (TopMetal1:Filler):
+
+=======================  ==========================  ==============================================
+Layer                    Kit's limits (um)           Shapes of the stage
+=======================  ==========================  ==============================================
+Metal1                   width 1 to 5, space 0.42,   4 by 2 um at a pitch of 4.6 um along each row,
+                         0.42 to Metal1              centred between the rails
+Metal2 to Metal5         as Metal1                   squares of 4 and 2 um, bars of 4 by 1 and 2 by 1
+                                                     um both ways, squares of 1 um, in passes of
+                                                     falling size, 0.45 um apart
+TopMetal1                width 5 to 10, space 3,     5 um squares at a pitch of 10 um
+                         3 to TopMetal1
+Activ                    width 1 to 5, space 0.42,   squares of 5, 2 and 1 um, 0.5 um apart, outside
+                         1.1 to Cont and GatPoly,    every cell and SRAM and 1.1 um in from the die
+                         1 to NWell                  edge
+=======================  ==========================  ==============================================
+
+Each pass of the metal layers fills the room that the one before it left,
+aligned to that room, so narrow room between parallel wires takes bars where
+squares would not fit. The stage works in tiles of 100 um on eight
+processes, and each tile's room stops 0.225 um short of the tile's edge, so
+shapes of neighbouring tiles stand the spacing apart.
+
+Keep-outs
+^^^^^^^^^
+
+The fill adds capacitance only where it stands near a wire, and the
+keep-outs bound that. The plate term of the coupling between two parallel
+edges of 0.45 um thick metal (Metal2 to Metal5, oxide of relative
+permittivity about 4.1) is 0.0163 fF/um divided by their spacing in um. A
+Metal2 wire of 0.2 um has 0.093 fF/um to the substrate by the technology
+LEF (0.0181 fF/um2 of area and 0.0447 fF/um of edge on each side), and a
+neighbour at the minimum spacing of 0.21 um adds 0.078 fF/um.
+
+====================  =========  ================================================================
+Keep-out              Distance   Reason
+====================  =========  ================================================================
+signal wires, pins    0.5 um     0.033 fF/um at most beside a wire, two fifths of a neighbour at
+and cell shapes                  the minimum spacing, and about a third of the wire's own edge
+                                 capacitance, which the fill partly takes over. The kit's
+                                 minimum is 0.42 um.
+supply wires          0.6 um     no timing weight; the margin keeps Metal1 fill between the rails
+                                 of a row
+clock wires, own      1.5 um     0.011 fF/um at most, a tenth of the wire's own capacitance, so
+layer                            the tree's skew and the gating checks stay as built
+clock wires, layers   0.5 um     no fill over or under a clock wire, whose area capacitance to a
+above and below                  plate beneath would be 0.0181 fF/um2
+SRAMs, Metal1 to      1.0 um     the SRAMs' own metal meets the windows, and fill inside them
+Metal4                           would stand beside wires that the block's views do not show
+abstract's            0.5 um     inside every layer's obstruction with room to spare
+obstruction
+====================  =========  ================================================================
+
+The fill is floating and joins no net, so the supply grid, the static drop
+and the antenna ratios are unchanged by it. Its effect on timing and power
+is measured by the project's own extraction with the fill loaded
+(``make fill-extract``, ``doc/integration.rst``).
+
+Density
+^^^^^^^
+
+Sign-off's DRC runs the kit's density rules on the filled GDS. ``make
+density`` gives the figures over the outline and in windows of 800 by 800
+um stepped by 400 um, with the obstruction of each layer:
+
+==========  ==========  ==========  ==============  ===============  ============
+Layer       Unfilled    Filled      Fill (um2)      Lowest window    Kit's limits
+                                                    (filled)
+==========  ==========  ==========  ==============  ===============  ============
+Activ       32.63%      36.37%      142,210         32.48%           35 to 55%,
+                                                                     windows 25 to
+                                                                     65%
+GatPoly     23.74%      23.74%      none            not judged       15% at least
+Metal1      25.38%      40.86%      587,944         37.75%           35 to 60%,
+                                                                     windows 25 to
+                                                                     75%
+Metal2      13.04%      35.41%      849,971         28.56%           as Metal1
+Metal3      15.09%      35.83%      787,857         28.48%           as Metal1
+Metal4      14.58%      41.79%      1,033,489       33.28%           as Metal1
+Metal5      9.64%       48.13%      1,462,101       36.20%           as Metal1
+TopMetal1   23.12%      31.87%      332,625         not judged       25 to 70%
+TopMetal2   33.64%      33.64%      none            not judged       25 to 70%
+==========  ==========  ==========  ==============  ===============  ============
+
+The figures are those of route-14 and its fill (``runs/fill-1.rst``).
+Metal2 is the tightest layer: the SRAMs and the ring take 27% of the outline
+from it, and its own pins and wires are spread over the rest, so its fill
+reaches 35.4% against the minimum of 35%.
+
+
 Floorplan check
 ~~~~~~~~~~~~~~~
 

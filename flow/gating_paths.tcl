@@ -1,11 +1,21 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/late_stages.tcl
 read_corner_libraries
-read_db $results/6_final.odb
+if {[info exists ::env(GATING_DATABASE)]} {
+  set database $::env(GATING_DATABASE)
+} else {
+  set database $results/6_final.odb
+}
+read_db $database
 set ::clock_tree_built 1
 read_modes
+if {[info exists ::env(GATING_SPEF_STEM)]} {
+  set spef_stem $::env(GATING_SPEF_STEM)
+} else {
+  set spef_stem $results/6_final
+}
 foreach corner $flow_corners {
-  read_spef -name $corner $results/6_final_$corner.spef
+  read_spef -name $corner ${spef_stem}_$corner.spef
 }
 define_flow_scenes 1
 
@@ -17,7 +27,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-set report [open $reports/gating.txt w]
+if {[info exists ::env(GATING_REPORT)]} {
+  set report_file $::env(GATING_REPORT)
+} else {
+  set report_file $reports/gating.txt
+}
+set report [open $report_file w]
 puts $report "clock-gating checks at [llength $gate_pins] gate enable pins, worst slack by mode and corner (ns)"
 puts $report [format "%-9s %-5s %-6s %8s  %s" mode corner check slack endpoint]
 set paths {}

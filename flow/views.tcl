@@ -23,15 +23,6 @@ if {[info exists ::env(VIEWS_LEF)]} {
   write_abstract_lef {*}$abstract_args $::env(VIEWS_LEF)
 }
 
-# typical parasitics
-# the layout stages keep only the scaled slow and fast files, so the nominal extraction is repeated
-# from the same layer figures
-if {[info exists ::env(VIEWS_SPEF_OUT)]} {
-  set_lef_layer_rc
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $::env(VIEWS_SPEF_OUT)
-}
-
 # one mode on the built tree
 # parasitics come first, because the port budgets are set against the mean clock arrival
 if {[info exists ::env(VIEWS_SPEF)]} {

@@ -15,19 +15,3 @@ nopal_fde,setup_slack_ns,0.380448
 nopal_fde,synth_cells,56914
 nopal_fde,timed_endpoints,50729
 nopal_fde,wire_length_um,2.8941e+06
-nopal_fde_eco,bench_cycles_per_block,2037
-nopal_fde_eco,bench_floor_words,4
-nopal_fde_eco,bench_loop_cycles,1081
-nopal_fde_eco,cell_area_um2,1.04816e+06
-nopal_fde_eco,core_area_um2,3.61588e+06
-nopal_fde_eco,die_area_um2,3.78331e+06
-nopal_fde_eco,excepted_endpoints,1792
-nopal_fde_eco,exceptions,23
-nopal_fde_eco,hold_slack_ns,0.031657
-nopal_fde_eco,max_delays_ns,57.5
-nopal_fde_eco,period_ns,7.5
-nopal_fde_eco,power_mw,97.0349
-nopal_fde_eco,setup_slack_ns,0.657308
-nopal_fde_eco,synth_cells,56341
-nopal_fde_eco,timed_endpoints,50097
-nopal_fde_eco,wire_length_um,2.90623e+06

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Metal density of a final GDS over its die outline, against the kit's density rules."""
+"""Density of a final GDS over its die outline and in the kit's windows, by layer, beside the kit's
+density rules, and the share of the outline that the block's abstract obstructs on each layer."""
 
 import argparse
 import json
@@ -10,18 +11,22 @@ from pathlib import Path
 import klayout.db as db
 
 METALS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
-WINDOWED = METALS[:5]
+FRONT = ("Activ", "GatPoly")
+LAYERS = FRONT + METALS
+WINDOWED = ("Activ",) + METALS[:5]
+
+# drawing, extra and fill datatypes that the kit's density deck counts on the front-end layers,
+# which the layer map does not name
+FRONT_NUMBERS = {"Activ": ((1, 0), [(1, 20)], (1, 22)), "GatPoly": ((5, 0), [], (5, 22))}
 
 # the layer map names no slit purpose, so slits are taken from datatype 24 as in the kit's density deck
 SLIT_DATATYPE = 24
 
-EPILOG = """exit codes:
-  0  every layer measured, none above a maximum; each layer below a minimum
-     is listed as open, since the chip's fill must raise it (see --strict),
-     and the last line then does not begin with PASS
-  1  a layer or window above a maximum, or with --strict below a minimum
-  2  the check could not run: GDS, top cell, outline, metal layer, kit map or
-     rule missing or unreadable
+EPILOG = """Sign-off judges density, so the report gives figures and no verdict.
+exit codes:
+  0  every layer measured
+  2  the GDS could not be measured: GDS, top cell, outline, layer, kit map,
+     rule or abstract missing or unreadable
 """
 
 
@@ -71,18 +76,55 @@ def rule(rules, key):
     return float(rules[key])
 
 
-def global_limits(rules, metal):
-    index = metal[-1]
-    if metal.startswith("TopMetal"):
-        return (rule(rules, f"TM{index}_c"), rule(rules, f"TM{index}_d"), f"TM{index}.c", f"TM{index}.d")
+def global_limits(rules, name):
+    """Global minimum and maximum of a layer (None where the kit sets none) and the rules' names."""
+    if name == "Activ":
+        return rule(rules, "AFil_g"), rule(rules, "AFil_g1"), "AFil.g, AFil.g1"
+    if name == "GatPoly":
+        return rule(rules, "GFil_g"), None, "GFil.g"
+    index = name[-1]
+    if name.startswith("TopMetal"):
+        return rule(rules, f"TM{index}_c"), rule(rules, f"TM{index}_d"), f"TM{index}.c, TM{index}.d"
     key = "M1" if index == "1" else "Mn"
-    return (rule(rules, f"{key}_j"), rule(rules, f"{key}_k"), f"M{index}.j", f"M{index}.k")
+    return rule(rules, f"{key}_j"), rule(rules, f"{key}_k"), f"M{index}.j, M{index}.k"
+
+
+def window_limits(rules, name):
+    if name == "Activ":
+        return rule(rules, "AFil_g2"), rule(rules, "AFil_g3"), "AFil.g2, AFil.g3"
+    index = name[-1]
+    return rule(rules, "MFil_h"), rule(rules, "MFil_k"), f"M{index}Fil.h, M{index}Fil.k"
+
+
+def read_obstructions(lef):
+    """Rectangles of the abstract's obstruction by layer, in um."""
+    boxes = {}
+    inside = False
+    layer = None
+    try:
+        lines = Path(lef).read_text().splitlines()
+    except OSError as error:
+        raise Unmeasurable(f"cannot read the abstract {lef}: {error.strerror}")
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["OBS"]:
+            inside = True
+        elif inside and words[:1] == ["END"]:
+            inside = False
+        elif inside and words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif inside and words[:1] == ["RECT"]:
+            boxes.setdefault(layer, []).append(tuple(float(value) for value in words[1:5]))
+    if not boxes:
+        raise Unmeasurable(f"the abstract {lef} has no obstruction")
+    return boxes
 
 
 def piece_areas(layout, top, layers, die, step, threads):
-    """Metal area of each piece of a step-wide tile grid, split where the edge-aligned windows begin.
+    """Area of each piece of a step-wide tile grid, split where the edge-aligned windows begin.
 
-    Returns {(x_low, y_low, x_high, y_high): area}, in database units.
+    Returns {(x_low, y_low, x_high, y_high): area}, in database units, of drawing, extra and fill
+    layers less slits.
     """
 
     class Receiver(db.TileOutputReceiver):
@@ -92,7 +134,7 @@ def piece_areas(layout, top, layers, die, step, threads):
         def put(self, ix, iy, tile, obj, dbu, clip):
             self.tiles.append((tile, obj))
 
-    drawing, fill, slit = layers
+    drawing, extra, fill, slit = layers
     processor = db.TilingProcessor()
     processor.dbu = layout.dbu
     processor.threads = threads
@@ -101,6 +143,9 @@ def piece_areas(layout, top, layers, die, step, threads):
     processor.tile_size(step * layout.dbu, step * layout.dbu)
     processor.input("drawing", layout, top.cell_index(), drawing)
     metal = "drawing"
+    for number, index in enumerate(extra):
+        processor.input(f"extra{number}", layout, top.cell_index(), index)
+        metal = f"({metal} + extra{number})"
     if fill is not None:
         processor.input("fill", layout, top.cell_index(), fill)
         metal = "(drawing + fill)"
@@ -121,7 +166,7 @@ def piece_areas(layout, top, layers, die, step, threads):
         metal.area(Box.new(box.left, y, x, box.top)), metal.area(Box.new(x, y, box.right, box.top))
       ])
     """)
-    processor.execute("metal density")
+    processor.execute("density")
 
     pieces = {}
     for tile, areas in receiver.tiles:
@@ -163,13 +208,14 @@ def measure(arguments):
     layer_map = read_layer_map(tech / "sg13g2.map")
     rules, rule_files = read_rules(tech / "drc", kit)
 
-    # layers of the kit's map
-    numbers = {}
+    # layers: drawing, extra layers counted with it, fill, slits
+    numbers = dict(FRONT_NUMBERS)
     for metal in METALS:
         if (metal, "NET") not in layer_map:
             raise Unmeasurable(f"the layer map names no drawing layer for {metal}")
         drawing = layer_map[(metal, "NET")]
-        numbers[metal] = (drawing, layer_map.get((metal, "FILL")), (drawing[0], SLIT_DATATYPE))
+        numbers[metal] = (drawing, [], layer_map.get((metal, "FILL")), (drawing[0], SLIT_DATATYPE))
+    numbers = {name: value if len(value) == 4 else value + (None,) for name, value in numbers.items()}
     if ("DIEAREA", "ALL") not in layer_map:
         raise Unmeasurable("the layer map names no die area layer")
     outline_layer = layer_map[("DIEAREA", "ALL")]
@@ -199,105 +245,100 @@ def measure(arguments):
     die = outline.bbox()
     if outline.count() != 1 or outline.area() != die.area():
         raise Unmeasurable(f"the die outline of {arguments.top} is not one rectangle")
+    die_area = die.area() * layout.dbu ** 2
 
     size = round(rule(rules, "MFil_h_w") / layout.dbu)
+    if round(rule(rules, "AFil_g_w") / layout.dbu) != size:
+        raise Unmeasurable("the kit's Activ and metal windows differ in size")
     step = size // 2
     print(f"{arguments.top} in {gds}")
     print(f"outline {die.width() * layout.dbu:.2f} by {die.height() * layout.dbu:.2f} um "
-          f"({die.area() * layout.dbu ** 2:.0f} um2), top cell's shape on {outline_layer[0]}/{outline_layer[1]}")
+          f"({die_area:.0f} um2), top cell's shape on {outline_layer[0]}/{outline_layer[1]}")
     print(f"rules from {', '.join(rule_files)}")
-    print("metal is drawing and fill less slits, SRAM macros included")
+    print("each layer is drawing and fill less slits, SRAM macros included; figures only, since sign-off judges density")
     print()
 
     results = {}
-    for metal in METALS:
-        drawing, fill, slit = numbers[metal]
+    for name in LAYERS:
+        drawing, extra, fill, slit = numbers[name]
         drawing_index = layer_index(drawing)
         if drawing_index is None or top.begin_shapes_rec(drawing_index).at_end():
-            raise Unmeasurable(f"no shapes of {metal} ({drawing[0]}/{drawing[1]}) under {arguments.top}")
-        indexes = (drawing_index, layer_index(fill), layer_index(slit))
-        pieces = piece_areas(layout, top, indexes, die, step, arguments.threads)
-        density = sum(pieces.values()) / die.area()
-        windows = window_densities(pieces, die, size, step) if metal in WINDOWED else []
-        results[metal] = (density, windows, indexes[1] is not None, indexes[2] is not None)
+            raise Unmeasurable(f"no shapes of {name} ({drawing[0]}/{drawing[1]}) under {arguments.top}")
+        extra_indexes = [index for index in (layer_index(number) for number in extra) if index is not None]
+        fill_index = layer_index(fill)
+        slit_index = layer_index(slit)
+        total = piece_areas(layout, top, (drawing_index, extra_indexes, fill_index, slit_index), die, step,
+                            arguments.threads)
+        filled = 0.0
+        if fill_index is not None:
+            filled = sum(piece_areas(layout, top, (fill_index, [], None, None), die, step, arguments.threads).values())
+        density = sum(total.values()) / die.area()
+        windows = window_densities(total, die, size, step) if name in WINDOWED else []
+        results[name] = (density, filled / die.area(), windows, slit_index is not None)
 
     # whole outline
-    below = {metal: [] for metal in METALS}
-    above = {metal: [] for metal in METALS}
-    header = ("layer", "GDS", "fill", "slits", "area (um2)", "density", "minimum", "maximum", "rules", "result")
-    rows = [header]
-    for metal in METALS:
-        density, windows, has_fill, has_slits = results[metal]
-        low, high, low_rule, high_rule = global_limits(rules, metal)
-        drawing = numbers[metal][0]
-        result = "ok"
+    under = []
+    over = []
+    rows = [("layer", "GDS", "fill (um2)", "total (um2)", "density", "minimum", "maximum", "rules", "against the rules")]
+    for name in LAYERS:
+        density, fill_share, windows, has_slits = results[name]
+        low, high, names = global_limits(rules, name)
+        drawing = numbers[name][0]
+        where = "within"
         if density < low:
-            result = "below minimum"
-            below[metal].append(f"{percent(density)} under the minimum {percent(low)} ({low_rule})")
-        if density > high:
-            result = "above maximum"
-            above[metal].append(f"{percent(density)} above the maximum {percent(high)} ({high_rule})")
-        rows.append((metal, f"{drawing[0]}/{drawing[1]}", "yes" if has_fill else "none", "yes" if has_slits else "none",
-                     f"{density * die.area() * layout.dbu ** 2:.0f}", percent(density), percent(low), percent(high),
-                     f"{low_rule}, {high_rule}", result))
+            where = "under the minimum"
+            under.append(name)
+        if high is not None and density > high:
+            where = "over the maximum"
+            over.append(name)
+        rows.append((name, f"{drawing[0]}/{drawing[1]}", f"{fill_share * die_area:.0f}", f"{density * die_area:.0f}",
+                     percent(density), percent(low), "none" if high is None else percent(high), names, where))
     print_table(rows)
     print()
 
     # windows
-    low = rule(rules, "MFil_h")
-    high = rule(rules, "MFil_k")
-    count = len(results[WINDOWED[0]][1])
+    count = len(results[WINDOWED[0]][2])
     print(f"windows of {size * layout.dbu:.0f} by {size * layout.dbu:.0f} um, step {step * layout.dbu:.0f} um, "
           f"from the lower-left and the upper-right corner: {count} windows")
     if count == 0:
-        print("no window fits the outline, so the windowed rules are not judged")
+        print("no window fits the outline")
     else:
-        rows = [("layer", "lowest", "at x, y (um)", "highest", "at x, y (um)", f"below {percent(low)}",
-                 f"above {percent(high)}", "rules", "result")]
-        for metal in WINDOWED:
-            windows = results[metal][1]
+        rows = [("layer", "lowest", "at x, y (um)", "highest", "at x, y (um)", "minimum", "maximum", "under", "over",
+                 "rules")]
+        for name in WINDOWED:
+            windows = results[name][2]
+            low, high, names = window_limits(rules, name)
             lowest = min(windows)
             highest = max(windows)
-            under = sum(1 for window in windows if window[0] < low)
-            over = sum(1 for window in windows if window[0] > high)
-            index = metal[-1]
-            result = "ok"
-            if under:
-                result = "below minimum"
-                below[metal].append(f"{under} of {count} windows under {percent(low)} (M{index}Fil.h)")
-            if over:
-                result = "above maximum"
-                above[metal].append(f"{over} of {count} windows above {percent(high)} (M{index}Fil.k)")
-            rows.append((metal, percent(lowest[0]), f"{lowest[1] * layout.dbu:.2f}, {lowest[2] * layout.dbu:.2f}",
+            below = sum(1 for window in windows if window[0] < low)
+            above = sum(1 for window in windows if window[0] > high)
+            if below and name not in under:
+                under.append(name)
+            if above and name not in over:
+                over.append(name)
+            rows.append((name, percent(lowest[0]), f"{lowest[1] * layout.dbu:.2f}, {lowest[2] * layout.dbu:.2f}",
                          percent(highest[0]), f"{highest[1] * layout.dbu:.2f}, {highest[2] * layout.dbu:.2f}",
-                         str(under), str(over), f"M{index}Fil.h, M{index}Fil.k", result))
+                         percent(low), percent(high), str(below), str(above), names))
         print_table(rows)
     print()
 
-    high_layers = [metal for metal in METALS if above[metal]]
-    low_layers = [metal for metal in METALS if below[metal]]
-    for metal in high_layers:
-        print(f"FAIL {metal} {', '.join(above[metal])}")
-    for metal in low_layers:
-        if arguments.strict:
-            print(f"FAIL {metal} {', '.join(below[metal])}")
-        else:
-            print(f"open: {metal} {', '.join(below[metal])}, left to the chip's fill")
+    # obstructions of the abstract
+    if arguments.lef:
+        boxes = read_obstructions(arguments.lef)
+        rows = [("layer", "obstructed (um2)", "of outline", "open (um2)")]
+        for name in METALS:
+            region = db.Region()
+            for box in boxes.get(name, []):
+                region.insert(db.DBox(*box).to_itype(layout.dbu))
+            area = region.merged().area() * layout.dbu ** 2
+            rows.append((name, f"{area:.0f}", percent(area / die_area), f"{die_area - area:.0f}"))
+        print(f"obstructions of the abstract {arguments.lef}")
+        print_table(rows)
+        print()
 
-    # last line, which make signoff reads
-    if high_layers:
-        return 1, f"FAIL density: {layers(high_layers)} above a maximum: {', '.join(high_layers)}"
-    if low_layers and arguments.strict:
-        return 1, f"FAIL density (strict): {layers(low_layers)} under a minimum: {', '.join(low_layers)}"
-    if low_layers:
-        return 0, (f"density: every layer measured, none above its maximum, {layers(low_layers)} under "
-                   f"{'its' if len(low_layers) == 1 else 'their'} minimum, open for the chip's fill: "
-                   f"{', '.join(low_layers)}")
-    return 0, "PASS density: every layer measured, each within its minimum and maximum"
-
-
-def layers(names):
-    return f"{len(names)} layer{'' if len(names) == 1 else 's'}"
+    return 0, (f"density measured on {len(LAYERS)} layers: {len(under)} under a minimum"
+               f"{' (' + ', '.join(under) + ')' if under else ''}, {len(over)} over a maximum"
+               f"{' (' + ', '.join(over) + ')' if over else ''}")
 
 
 def print_table(rows):
@@ -314,7 +355,7 @@ def main():
     parser.add_argument("--kit", default=os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2"),
                         help="kit folder (default $PDK_ROOT/ihp-sg13g2)")
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--strict", action="store_true", help="a layer below a minimum fails as well")
+    parser.add_argument("--lef", help="the block's abstract, for the obstruction of each layer")
     arguments = parser.parse_args()
     # a failure inside the layout reader or the tiling processor counts as not measured
     try:
