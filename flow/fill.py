@@ -328,7 +328,7 @@ def main():
             boxes = []
             if index is not None:
                 for shape in earlier_top.shapes(index).each():
-                    box = shape.bbox
+                    box = shape.bbox()
                     boxes.append((box.left, box.bottom, box.right, box.top))
             if not boxes:
                 sys.exit(f"error: {arguments.copy_from} holds no fill on {name}")
