@@ -11,9 +11,9 @@ review of release 1.0 that release 1.1 left open, and rows B1 to B5 come
 from the review of the plan of release 1.2 (spare cells, the drop in mode
 shift and those findings). Rows C1 to C4 come from the review of the plan of
 release 1.3, the symmetric range of the decoder port as a metal-only change,
-and rows D1 to D4 from the review of the plan of release 1.4, power recovery
-by clock gating. Each row
-gives the failing case, its severity, the fix taken or the reason for none,
+rows D1 to D4 from the review of the plan of release 1.4, power recovery
+by clock gating, and rows E1 to E5 from the review of the plan of release
+1.5, the filled block. Each row gives the failing case, its severity, the fix taken or the reason for none,
 and the test or run that covers it. Bench runs are named by their
 ``+test`` argument (``doc/testbench.rst``), model tests by their pytest file.
 
@@ -482,3 +482,63 @@ and the test or run that covers it. Bench runs are named by their
        it, 64.33 mW.
      - ``runs/budget-1.rst``; ``make power-off`` among the own checks of
        ``make signoff``
+   * - E1
+     - The kit's fill macros fill only the inside of a seal ring (layer
+       EdgeSeal), and the block's GDS has none, so every layer would stay as
+       empty as in release 1.4, and a seal ring added for them would sit
+       inside the chip's die.
+     - serious
+     - The project's own fill stage (``flow/fill.py``, ``make fill``), with
+       the kit's limits typed in: metal 35% to 60% over the block and 25% to
+       75% in every window of 800 um stepped by 400 um, TopMetal1 25% to
+       70%, Activ 35% to 55%, and the kit's fill datatypes.
+     - sign-off's drc with the kit's density rules on the filled GDS
+       (``runs/fill-1.rst``, record-3, release-8); ``make density``
+   * - E2
+     - Fill held in the database breaks the proof that route-14 is
+       unchanged: ``[frozen]`` compares wires, vias and fill on every layer
+       that it lists, so fill in the DEF fails every listed layer.
+     - serious
+     - Fill is drawn in the GDS alone, in the top cell. ``6_final.def`` and
+       the database stay route-14's byte for byte, and ``[frozen]`` lists
+       every layer against release 1.4's database built again from its own
+       commit (``make frozen-start``).
+     - sign-off's frozen check, 22 items (``runs/fill-1.rst``, release-8)
+   * - E3
+     - The abstract obstructs Metal1 to TopMetal1 only from 20.16 um inside
+       the outline, and TopMetal2 only between y = 35.68 and 1,669.68 um.
+       Fill drawn to the edge lies under chip wires that the block's
+       sign-off never sees.
+     - serious
+     - Each layer's fill stays 0.5 um inside its obstruction, TopMetal2 gets
+       none, and the integration notes say that the ring and the strips are
+       the chip's.
+     - ``make fill-check`` and ``make fill-check-negative`` (a Metal3 shape
+       moved into the ring fails), in ``make signoff``
+   * - E4
+     - Sign-off's extraction reads the DEF, which holds no fill, so
+       ``power_mw`` stays near 55.49 mW and passes the 58.3 mW goal with
+       the fill unmeasured, and the six Liberty models go to the chip
+       without the fill's capacitance on the binding port path
+       (``m_axis_tready`` to ``u_out/fifo_count[3]``, +0.380 ns) and on
+       every hold arc.
+     - serious
+     - The project's own extraction loads the same fill into a scratch copy
+       of the database and gives timing in every mode and corner, power in
+       ``func`` and ``func_off``, the hand-off SPEF and the six Liberty
+       models. The README gives the filled figures beside sign-off's.
+     - ``make fill-extract``, ``make filled-timing`` and ``make
+       filled-power`` in ``make signoff`` (``runs/filled-1.rst``,
+       release-8)
+   * - E5
+     - Fill streams to datatype 22, and the mask comparison allowed changes
+       on datatype 0 of Metal1 to Metal5 and Via1 to Via4 only, so redrawn
+       fill fails as Metal1.22 to Metal5.22. Fill held in the GDS alone is
+       invisible to the router, so new wires can land on old fill.
+     - serious
+     - A round starts from the unfilled database, routes, and draws the
+       Metal1 to Metal5 fill again with the same stage, taking the TopMetal1
+       and Activ fill over unchanged. The comparison allows the fill
+       datatype of Metal1 to Metal5 and holds TopMetal1 and TopMetal2,
+       drawing and fill, and the Activ fill.
+     - ``runs/eco-rehearsal-2.rst``; ``make mask-diff-negative``

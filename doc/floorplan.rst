@@ -577,9 +577,11 @@ Activ                    width 1 to 5, space 0.42,   squares of 5, 2 and 1 um, 0
 
 Each pass of the metal layers fills the room that the one before it left,
 aligned to that room, so narrow room between parallel wires takes bars where
-squares would not fit. The stage works in tiles of 100 um on eight
-processes, and each tile's room stops 0.225 um short of the tile's edge, so
-shapes of neighbouring tiles stand the spacing apart.
+squares would not fit. Every shape is placed with a halo of half the spacing
+around it, and the room grows by that halo, so shapes stand the spacing apart
+however a pass aligns them, also across the edges of the stage's tiles of
+100 um. The stage runs on eight processes, and gives the same bytes on any
+number of them.
 
 Keep-outs
 ^^^^^^^^^
@@ -627,25 +629,25 @@ um stepped by 400 um, with the obstruction of each layer:
 Layer       Unfilled    Filled      Fill (um2)      Lowest window    Kit's limits
                                                     (filled)
 ==========  ==========  ==========  ==============  ===============  ============
-Activ       32.63%      36.37%      142,210         32.48%           35 to 55%,
+Activ       32.63%      36.37%      142,373         32.48%           35 to 55%,
                                                                      windows 25 to
                                                                      65%
 GatPoly     23.74%      23.74%      none            not judged       15% at least
 Metal1      25.38%      40.86%      587,944         37.75%           35 to 60%,
                                                                      windows 25 to
                                                                      75%
-Metal2      13.04%      35.41%      849,971         28.56%           as Metal1
-Metal3      15.09%      35.83%      787,857         28.48%           as Metal1
-Metal4      14.58%      41.79%      1,033,489       33.28%           as Metal1
-Metal5      9.64%       48.13%      1,462,101       36.20%           as Metal1
+Metal2      13.04%      36.13%      877,375         29.64%           as Metal1
+Metal3      15.09%      35.99%      793,837         28.71%           as Metal1
+Metal4      14.58%      42.09%      1,045,100       33.67%           as Metal1
+Metal5      9.64%       48.36%      1,470,700       36.36%           as Metal1
 TopMetal1   23.12%      31.87%      332,625         not judged       25 to 70%
 TopMetal2   33.64%      33.64%      none            not judged       25 to 70%
 ==========  ==========  ==========  ==============  ===============  ============
 
 The figures are those of route-14 and its fill (``runs/fill-1.rst``).
-Metal2 is the tightest layer: the SRAMs and the ring take 27% of the outline
-from it, and its own pins and wires are spread over the rest, so its fill
-reaches 35.4% against the minimum of 35%.
+Metal2 and Metal3 are the tightest layers: the SRAMs and the ring take 27%
+of the outline from their fill, and their own pins and wires are spread over
+the rest, so they reach 36.13% and 35.99% against the minimum of 35%.
 
 
 Floorplan check

@@ -11,11 +11,79 @@ the control of the chip's power controller through ``pctl_req`` and
 ``pctl_ack``.
 
 Figures that depend on the layout name the run they come from. The layout of
-release 1.4 is route-14, built on the netlist of synth-7. Its sign-off
-figures are those of the run record-1, a whole sign-off of route-14 in the
-working tree, and of release-7, ``make signoff`` of the release commit from a
-clean clone. Sections that still give route-13's figures say so. Those of
-release 1.3 are in ``runs/release-6.rst``.
+releases 1.4 and 1.5 is route-14, built on the netlist of synth-7, and
+release 1.5 adds its fill (fill-1). Its sign-off figures are those of the
+run record-2, a whole sign-off of the filled layout in the working tree, and
+of release-8, ``make signoff`` of the release commit from a clean clone.
+Sections that still give an earlier layout's figures say so. Those of
+release 1.4 are in ``runs/release-7.rst`` and those of release 1.3 in
+``runs/release-6.rst``.
+
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 is release 1.4's layout, every cell, wire and via unchanged,
+handed over filled. Its database and ``6_final.def`` are route-14's byte for
+byte, and sign-off's frozen check holds every layer to release 1.4's
+database, built again from its own commit. The chip replaces only the GDS,
+the SPEF at each corner and the six timing models. The LEF, netlist, SDC
+views and UPF are unchanged.
+
+The GDS now holds fill in the block's top cell, on the kit's fill datatype
+(22): metal fill on Metal1 to Metal5 and TopMetal1, and Activ fill outside
+every cell. The Activ fill changes a front-end mask, so release 1.5 is a
+revision of Activ and of the metal masks, but not of GatPoly or any other
+front-end layer. TopMetal2 gets no fill. The block's own GDS now meets the
+kit's density rules, which sign-off checks:
+
+==========  =============  =============  ===============================
+Layer       Release 1.4    Release 1.5    Kit's rule over the block
+==========  =============  =============  ===============================
+Activ       32.63%         36.37%         35% to 55%
+Metal1      25.38%         40.86%         35% to 60%
+Metal2      13.04%         36.13%         35% to 60%
+Metal3      15.09%         35.99%         35% to 60%
+Metal4      14.58%         42.09%         35% to 60%
+Metal5      9.64%          48.36%         35% to 60%
+TopMetal1   23.12%         31.87%         25% to 70%
+TopMetal2   33.64%         33.64%         25% to 70%
+==========  =============  =============  ===============================
+
+Every window of 800 by 800 um is within 25% to 75% on Metal1 to Metal5, and
+within 25% to 65% on Activ (``make density``, fill-1). Each layer's fill
+stands inside that layer's obstruction in the abstract, 0.5 um in from its
+edge. The ring of 20.16 um inside the outline on Metal1 to TopMetal1, and
+the strips along the north and south edges that are open on TopMetal2, are
+the chip's. The chip's fill must keep out of each layer's obstruction, as
+its router does, and may fill the ring and the strips with the chip's
+wires. On the front-end layers the block is filled inside its outline, so
+the chip's Activ and GatPoly fill should keep out of the outline.
+
+The fill adds capacitance that sign-off's extraction does not see, because
+sign-off extracts the DEF. The project's own extraction with the fill loaded
+(``runs/filled-1.rst``) adds 5.4% to the wire capacitance and gives:
+
+=============================================  ===================  ===================
+Figure                                         Sign-off, unfilled   With the fill
+=============================================  ===================  ===================
+setup, ``func``, slow corner                   +0.380 ns            +0.363 ns
+setup, ``func_off``, slow corner               +0.395 ns            +0.378 ns
+hold, fast corner                              +0.025 ns            +0.039 ns
+clock-gating setup and hold                    +4.244, +0.214 ns    +4.153, +0.216 ns
+power, ``workload`` run, ``func``              55.49 mW             55.83 mW
+power, ``sbs`` run, ``func_off``               37.79 mW             38.06 mW
+=============================================  ===================  ===================
+
+The sign-off figures are those of release-8, and the filled ones those of
+the same release run's own checks. Without the fill the project's extraction
+gives +0.378 ns of setup in ``func``, 2 ps under sign-off's. The timing models and the SPEF of the
+hand-off are written from the filled extraction. The fill joins no net, so
+the static drop and the antenna ratios are those of release 1.4.
+
+An ECO round now starts from the unfilled database, routes, and draws the
+Metal1 to Metal5 fill again with the same stage, taking the TopMetal1 and
+Activ fill over from the release's filled GDS (ECO rounds, below).
 
 
 Changes in release 1.4
@@ -142,13 +210,14 @@ checksum of every view. The file names are set in ``tools/handoff.mk``.
 File                                 Content
 ===================================  ==========================================================
 nopal_fde.gds                        merged GDS of the final layout, standard cells and SRAMs
-                                     included
+                                     included, with the fill in the top cell
 nopal_fde.lef                        abstract: outline, pins as placed, supply taps as pins,
                                      obstructions
 nopal_fde.v                          final netlist, without filler cells
 nopal_fde_<mode>.sdc                 constraints of ``func``, ``func_off`` and ``shift``,
                                      resolved on the final netlist
-nopal_fde_<corner>.spef              parasitics of the final layout at each corner
+nopal_fde_<corner>.spef              parasitics of the final layout with its fill at each
+                                     corner
 nopal_fde_<state>_<corner>.lib       timing model for the power states ``func`` and
                                      ``func_off`` at each corner
 nopal_fde.upf                        power intent, a copy of ``flow/nopal_fde.upf``
@@ -202,11 +271,13 @@ Parasitics and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The layout is extracted once with the platform's nominal rules and the
-technology LEF's layer resistances, as the sign-off command extracts it. The slow
-corner takes that wire capacitance 12% up and the fast corner 12% down, and
-the typical corner takes it as extracted. The SDC files are written by the
-timer after it has read each mode's committed constraints on the routed
-design. They need no project script, and their port delays refer to a
+technology LEF's layer resistances, as the sign-off command extracts it, with
+the fill of the GDS loaded as floating metal into a scratch copy of the
+database (``make fill-extract``). The slow corner takes that wire capacitance
+12% up and the fast corner 12% down, and the typical corner takes it as
+extracted. The fill adds 5.4% to the wire capacitance
+(``runs/filled-1.rst``). The SDC files are written by the timer after it has
+read each mode's committed constraints on the routed design. They need no project script, and their port delays refer to a
 register clock pin near the mean clock arrival, as the committed constraints
 set them. They serve for timing the final netlist with its SPEF.
 
@@ -262,18 +333,19 @@ The setup and hold arcs of the models include the block's 5% derate but not
 its clock uncertainty, and the clock-to-output arcs carry no derate, so the
 chip applies its own derate and uncertainty on top of them.
 
-On the hand-off of route-13 the check compared 262 figures at each corner and
-power state, with the same extremes in ``func`` and ``func_off``:
+On the hand-off of route-14 with its fill (``make handoff-update`` for
+release 1.5) the check compared 262 figures at each corner and power state,
+with the same extremes in ``func`` and ``func_off``:
 
 ================  =====================  =====================  ========================
 Corner            Most optimistic (ps)   Most pessimistic (ps)  Ports
 ================  =====================  =====================  ========================
-slow_1p08V_125C   -0.8                   +2.7                   hold m_axis_tready,
-                                                                early m_axis_tdata[15]
-typ_1p20V_25C     -0.3                   +1.9                   setup s_axis_tuser,
-                                                                late hrdata[16]
-fast_1p32V_m40C   -0.3                   +1.9                   setup s_axis_tdata[10],
-                                                                setup hsize[1]
+slow_1p08V_125C   -0.8                   +2.9                   hold s_axis_tdata[7],
+                                                                late hrdata[1]
+typ_1p20V_25C     -0.2                   +2.4                   hold htrans[1],
+                                                                setup hready
+fast_1p32V_m40C   -0.3                   +2.3                   setup s_axis_tdata[20],
+                                                                setup hwrite
 ================  =====================  =====================  ========================
 
 In ``func`` 35 figures and in ``func_off`` 32 are under ``set_max_delay``
@@ -452,37 +524,37 @@ power (24 mV), the last column is what remains for the chip's grid.
 State     Net     Power   Current  Worst drop  Worst drop  Worst drop at    At 1.25 x    At 1.25 x    Left for the
                   (mW)    (mA)     (mV)        (%)         (um)             power (mV)   power (%)    chip (mV)
 ========  ======  ======  =======  ==========  ==========  ===============  ===========  ===========  ============
-func      VDD     79.9    66.6     6.78        0.57        987.4, 654.4     8.48         0.71         15.5
-func      VSS     97.0    80.8     5.86        0.49        2024.0, 1149.5   7.33         0.61         16.7
-func      VDD_IT  17.1    14.3     1.00        0.08        456.5, 245.2     1.25         0.10         22.8
-func_off  VDD     80.7    67.3     6.93        0.58        414.2, 783.0     8.66         0.72         15.3
-func_off  VSS     80.7    67.3     5.19        0.43        152.1, 1119.2    6.49         0.54         17.5
-func_off  VDD_IT  0.016   0.013    0.007       0.00        1088.2, 480.2    0.009        0.00         24.0
-shift     VDD     22.4    18.7     1.93        0.16        970.6, 654.4     2.41         0.20         21.6
-shift     VSS     28.7    23.9     1.69        0.14        151.2, 1118.9    2.12         0.18         21.9
-shift     VDD_IT  6.4     5.3      0.34        0.03        510.8, 268.7     0.43         0.04         23.6
+func      VDD     44.3    36.9     4.21        0.35        1200.8, 623.6    5.26         0.44         18.7
+func      VSS     55.5    46.3     3.72        0.31        147.4, 1118.9    4.65         0.39         19.4
+func      VDD_IT  11.2    9.3      0.66        0.05        1101.1, 351.5    0.82         0.07         23.2
+func_off  VDD     37.8    31.5     3.35        0.28        1016.6, 638.3    4.19         0.35         19.8
+func_off  VSS     37.8    31.5     2.91        0.24        147.4, 1118.9    3.64         0.30         20.4
+func_off  VDD_IT  0.018   0.015    0.005       0.00        1108.8, 480.1    0.006        0.00         24.0
+shift     VDD     21.8    18.2     1.96        0.16        not reported     2.45         0.20         21.6
+shift     VSS     28.4    23.7     1.85        0.15        not reported     2.31         0.19         21.7
+shift     VDD_IT  6.5     5.4      0.36        0.03        not reported     0.45         0.04         23.5
 ========  ======  ======  =======  ==========  ==========  ===============  ===========  ===========  ============
 
-The ``func`` figures are those of sign-off run full8 on route-13, at the
-workload's power of 97.0 mW (bench run ``workload``, the two-pass case, mode
-``func``, typical corner). The ``func_off`` figures come from a partial run of
-the sign-off command on the same layout (ir-func-off-13, with ``-D
-power_mode=func_off -D power_workload=test=sbs``), at the 80.7 mW of the
-symbol-by-symbol bench run ``sbs`` with VDD_IT off. VSS carries the current of
-both supplies. The drop on VDD is slightly higher with VDD_IT off, because the
-always-on logic then works faster, through symbol-by-symbol blocks.
+The ``func`` figures are those of the whole sign-off run record-2 on route-14
+with its fill, at the workload's power of 55.5 mW (bench run ``workload``,
+the two-pass case, mode ``func``, typical corner). The fill joins no net, and
+the drop is taken on the database, so they equal release 1.4's. The
+``func_off`` figures come from ``make power-off`` on the same layout
+(power-off-5, ``-D power_mode=func_off -D power_workload=test=sbs``), at the
+37.8 mW of the symbol-by-symbol bench run ``sbs`` with VDD_IT off. VSS
+carries the current of both supplies.
 
 Sign-off takes no drop in mode ``shift``, because the bench has no workload in
 that mode. The ``shift`` figures come from the project's own check ``make
-shift-drop`` on route-13 (``doc/verification.rst``, ``runs/shift-drop-1.rst``,
-``runs/route-13.rst``).
+shift-drop`` on route-14 in release-7 (``doc/verification.rst``,
+``runs/shift-drop-1.rst``), which gives the drop as a share of the supply
+and not its place.
 Its activity is that of a shift run of the final netlist with the delays of
 the typical corner, at 50 ns on both clocks, with a pseudo-random stream in
 every chain. Half of the scan flops toggle in each shift cycle, and every SRAM
 is clocked and reads or writes at random, because scan mode neither stops
-their clocks nor holds their enables. Shift draws 28.7 mW, under a third of
-the workload's power, so its drop is the lowest of the three states. The
-same check repeats the ``func`` row within 5 uV of sign-off's figures.
+their clocks nor holds their enables. Shift draws 28.4 mW, about half of
+the workload's power, so its drop is the lowest of the three states.
 
 
 Ports and budgets
@@ -651,93 +723,44 @@ all ones    ``A_BM`` and ``B_BM``, except ``A_BM`` of chest, which takes the
 Metal density and antennas
 --------------------------
 
-The sign-off DRC does not judge metal density. ``make density`` measures it on the final GDS with
-``scripts/density.py`` and writes ``reports/density.txt`` in the layout
-folder. ``DENSITY_GDS`` names another GDS. The metal of a layer is its
-drawing and fill shapes less its slits, SRAMs included, over the top cell's
-die outline. The layer numbers are read from the kit's layer map and the
-rule values from the kit's DRC rule files, which the kit's density deck reads
-as well. The windowed rules are judged on windows of 800 by 800 um stepped by
-400 um, laid once from the lower-left and once from the upper-right corner of
-the outline, so windows reach every edge (48 windows on this outline). The
-run takes about a minute on four threads.
+Sign-off's DRC runs the kit's density rules on the block's filled GDS. ``make
+density`` gives the figures for these notes with ``scripts/density.py`` and
+writes ``reports/density.txt`` in the layout folder. ``DENSITY_GDS`` names
+another GDS. A layer counts its drawing and fill shapes less its slits,
+SRAMs included, over the top cell's die outline, and Activ also its datatype
+20 as the kit's deck does. The layer numbers are read from the kit's layer
+map and the rule values from the kit's DRC rule files, which the kit's
+density deck reads as well. The windows are 800 by 800 um stepped by 400 um,
+laid once from the lower-left and once from the upper-right corner of the
+outline, so windows reach every edge (48 windows on this outline). The
+script also gives the share of the outline that the abstract obstructs on
+each layer. It judges nothing and ends with exit code 2 only when the GDS
+cannot be measured (a wrong top cell, a GDS without outline or layer, a
+missing kit file). It runs about two minutes on four threads.
 
-==========  ================================================================
-Exit code   Meaning
-==========  ================================================================
-0           every layer measured and none above a maximum, each layer below
-            a minimum listed as open
-1           a layer or a window above a maximum, or with ``--strict`` below a
-            minimum
-2           not measured: GDS, top cell, outline, metal layer or kit file
-            missing or unreadable
-==========  ================================================================
+=========  =========  ========  ==============  ==============  ============
+Layer      Density    Fill      Lowest window   Highest window  Obstructed
+                      (um2)
+=========  =========  ========  ==============  ==============  ============
+Activ      36.37%     142,373   32.48%          38.19%          not in the
+                                                                abstract
+GatPoly    23.74%     none      not judged      not judged      not in the
+                                                                abstract
+Metal1     40.86%     587,944   37.75%          47.88%          95.87%
+Metal2     36.13%     877,375   29.64%          48.38%          95.94%
+Metal3     35.99%     793,837   28.71%          47.32%          95.92%
+Metal4     42.09%     1,045,100 33.67%          49.91%          96.17%
+Metal5     48.36%     1,470,700 36.36%          54.06%          95.94%
+TopMetal1  31.87%     332,625   not judged      not judged      95.96%
+TopMetal2  33.64%     none      not judged      not judged      93.48%
+=========  =========  ========  ==============  ==============  ============
 
-A layer below a minimum does not fail ``make density``, because the chip's
-fill must raise it. Each such layer gets a line of its own that begins with
-``open:``, and the last line then names them instead of reporting a pass.
-``make signoff`` prints that line apart and leaves density off its list of
-passed checks. The last line is ``PASS density`` only when every layer is
-within its minimum and maximum. Given a wrong top cell name, or a GDS that
-holds only the outline, the script prints the cause and ends with exit code 2.
-With the maximum of Metal1 set to 20% and that of TopMetal2 to 30% in a
-copy of the script, it ended with exit code 1 on the GDS of route-12:
-
-.. code-block:: text
-
-   FAIL Metal1 25.27% above the maximum 20.00% (M1.k)
-   FAIL TopMetal2 33.79% above the maximum 30.00% (TM2.d)
-   FAIL density: 2 layers above a maximum: Metal1, TopMetal2
-
-=========  =======  =======  =======  =============  ===================
-Layer      Density  Minimum  Maximum  Rules          Result
-=========  =======  =======  =======  =============  ===================
-Metal1     25.32%   35%      60%      M1.j, M1.k     below minimum
-Metal2     13.20%   35%      60%      M2.j, M2.k     below minimum
-Metal3     15.05%   35%      60%      M3.j, M3.k     below minimum
-Metal4     14.74%   35%      60%      M4.j, M4.k     below minimum
-Metal5     9.63%    35%      60%      M5.j, M5.k     below minimum
-TopMetal1  23.17%   25%      70%      TM1.c, TM1.d   below minimum
-TopMetal2  33.71%   25%      70%      TM2.c, TM2.d   within limits
-=========  =======  =======  =======  =============  ===================
-
-=========  ==============  ===============  ====================  ===================
-Layer      Lowest window   Highest window   Windows below 25%     Rules
-=========  ==============  ===============  ====================  ===================
-Metal1     18.17%          30.66%           11 of 48              M1Fil.h, M1Fil.k
-Metal2     5.67%           20.14%           48 of 48              M2Fil.h, M2Fil.k
-Metal3     6.80%           23.63%           48 of 48              M3Fil.h, M3Fil.k
-Metal4     6.27%           23.49%           48 of 48              M4Fil.h, M4Fil.k
-Metal5     5.48%           16.68%           48 of 48              M5Fil.h, M5Fil.k
-=========  ==============  ===============  ====================  ===================
-
-The figures are those of ``make density`` on the GDS of route-13. No
-layer and no window is above a maximum (75% for a window), and six layers
-are left open:
-
-.. code-block:: text
-
-   open: Metal1 25.32% under the minimum 35.00% (M1.j), 11 of 48 windows under 25.00% (M1Fil.h), left to the chip's fill
-   ...
-   open: TopMetal1 23.17% under the minimum 25.00% (TM1.c), left to the chip's fill
-   density: every layer measured, none above its maximum, 6 layers under their minimum, open for the chip's fill: Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
-
-The kit's own density deck (``run_drc.py --density_only`` on four threads)
-was compared with the script on the GDS of route-10 and agreed on the top
-metals. Given a copy of that GDS that held only TopMetal1, TopMetal2 and the
-outline, it found the same areas as the script (910,215 and 1,331,239 um2)
-over the same outline and flagged TM1.c alone. On the whole GDS the deck had not finished after
-12 minutes, in the windowed rules of Metal2, and was stopped, so Metal1 to
-Metal5 were not compared. The script measures the metals only,
-and the kit's Activ and GatPoly density rules were not measured.
-
-The GDS holds no fill. Every window on Metal1 to Metal5 is judged by
-MnFil.h, and the global minimums are judged over the whole chip, so the chip
-must add metal fill over the block on Metal1 to Metal5 and TopMetal1, for
-example with the kit's fill scripts (``sg13g2_filler_Metal`` and
-``sg13g2_filler_TopMetal`` among its KLayout macros). The abstract obstructs
-the whole block, so the fill is drawn on the merged GDS. TopMetal2 meets its
-minimum without fill.
+The figures are those of ``make density`` on the filled GDS of route-14
+(fill-1, and again in release-8). Every layer and window is within the
+kit's limits, which ``doc/floorplan.rst`` lists with the fill's patterns and
+keep-outs. Without the fill, Activ and Metal1 to Metal5 and TopMetal1 were
+under their minimum, every window of Metal2 to Metal5 under 25%, and 8 of
+Metal1's (``runs/fill-1.rst``).
 
 The router repairs antennas against the rules of its own view, and the
 sign-off antenna check reads that view. The kit's KLayout antenna deck counts
@@ -753,8 +776,8 @@ on route-10 and route-13.
 =====================================  ======================================  ===========
 Antenna check                          Result                                  Run
 =====================================  ======================================  ===========
-sign-off antenna check                 0 nets break an antenna rule            full8
-``make antenna-margin``                highest ratio 169.3, 28 nets above      route-13
+sign-off antenna check                 0 nets break an antenna rule            record-2
+``make antenna-margin``                highest ratio 169.1, 29 nets above      release-7
                                        150, none at 180 or more
 =====================================  ======================================  ===========
 
@@ -810,11 +833,11 @@ Sign-off
 
 The block is judged by the sign-off command in the three modes at the slow
 and fast corners, with extracted parasitics and 5% OCV. ``make signoff``
-rebuilds the layout, runs the command whole and then the project's own
-checks. It passes only on the verdict SIGNOFF PASS and a pass of every own
-check, apart from the layers under a density minimum, which it lists as open
-for the chip's fill. The README gives the state of the last whole run, and the block
-is not signed off until that run passes.
+rebuilds the layout, fills it, builds release 1.4 again for the frozen
+check, runs the command whole and then the project's own checks. It passes
+only on the verdict SIGNOFF PASS and a pass of every own check. The README
+gives the state of the last whole run, and the block is not signed off until
+that run passes.
 
 =========================  =================================================================
 Judged by                  Items
@@ -825,7 +848,12 @@ sign-off command           function, equivalence, crossings, timing, electrical 
 ``make isolation``         power cycling of the region on the final netlist, no unknown
                            reaching always-on logic, first block after power-up exact
 ``make reset-check``       no control output unknown after reset
-``make density``           metal density of the final GDS against the kit's rules
+``make fill-check``        every fill shape inside its layer's obstruction, none in an
+                           SRAM or on TopMetal2, and the check failing on a moved shape
+``make filled-timing``     setup, hold and clock-gating slack with the fill's parasitics
+                           in every mode and corner
+``make filled-power``      power with the fill's parasitics in ``func`` and
+                           ``func_off``, under 58.3 and 39.7 mW
 ``make antenna-margin``    highest antenna ratio of the final GDS by a stricter copy of
                            the kit's deck, under 180
 ``make shift-drop``        static drop of each net in scan shift, from a shift simulation
@@ -837,35 +865,46 @@ floorplan check            supply of each cell against its domain
 =========================  =================================================================
 
 The sign-off command does not judge the UPF, the supply of each cell,
-missing clamps, behaviour and leakage with VDD_IT off, metal density, or the
-drop in mode shift.
+missing clamps, behaviour and leakage with VDD_IT off, timing and power with
+the fill, or the drop in mode shift. It judges density with the kit's rules
+since release 1.5, and ``make density`` gives the figures.
 These rest on the project's own checks above, which ``make signoff`` runs
 after the sign-off command.
 
 ==================================  ================================  =========
 Sign-off figure                     Value                             Run
 ==================================  ================================  =========
-Verdict                             SIGNOFF PASS, 30 checks passed    record-1
-Setup slack, slow corner            +0.380 ns (func), +0.395 ns       record-1
+Verdict                             30 checks passed, drc failed on   record-2
+                                    the first fill's spacing
+Setup slack, slow corner            +0.380 ns (func), +0.395 ns       record-2
                                     (func_off), +34.73 ns (shift)
-Hold slack, worst                   +0.025 ns (func and shift,        record-1
+Hold slack, worst                   +0.025 ns (func and shift,        record-2
                                     fast), +0.025 ns (func_off)
-Workload power, typical corner      55.5 mW                           record-1
-Clock and sequential power          11.1 mW and 25.6 mW               record-1
-DRC findings                        0, with the kit's extra rules     record-1
-LVS                                 clean                             record-1
-Die area                            3,799,078 um2                     record-1
+Workload power, typical corner      55.5 mW                           record-2
+Clock and sequential power          11.1 mW and 25.6 mW               record-2
+DRC findings                        0 on the corrected fill, with     record-3
+                                    the kit's density and extra rules
+LVS                                 clean, on the first filled GDS    record-2
+Frozen layout                       22 items, every layer of          record-2
+                                    release 1.4's database
+Die area                            3,799,078 um2                     record-2
 ==================================  ================================  =========
 
-record-1 is a whole run of the sign-off command on route-14
-(``signoff run signoff/nopal_fde.toml --record -D layout_dir=build/pnr2``,
-61 minutes with the kit's extra DRC rules), made in the working tree and not
-as a release run. The checks frozen, levels, faults and record did not
-apply. The worst setup path runs from ``m_axis_tready`` into the output
-buffer's count, and the worst hold paths at the fast corner end at the data
-inputs of the detector's input SRAM and the input SRAM ``u_in1``. The release
-run of release 1.4 and the project's own checks on its outputs are recorded
-in ``runs/release-7.rst``.
+record-2 is a whole run of the sign-off command on route-14 with its fill
+(``signoff run signoff/nopal_fde.toml --record``), made in the working tree
+with the configuration and fill that commit 2843958 then landed, with the
+kit's extra DRC rules, and not as a release run.
+The checks levels and faults did not apply. Its drc found 104 pairs of fill
+shapes closer than the kit's fill spacing on Metal2 to Metal5, in the kit's
+extra rules, and passed every other rule; the fill stage was corrected, and
+record-3 ran the drc check alone with ``--record`` on the corrected fill
+(``runs/fill-1.rst``). Its timing and power are those of the unfilled DEF, and ``runs/filled-1.rst`` gives them with the fill. The
+worst setup path runs from ``m_axis_tready`` into the output buffer's count,
+and the worst hold paths at the fast corner end at the data inputs of the
+detector's input SRAM and the input SRAM ``u_in1``. The release run of
+release 1.5 and the project's own checks on its outputs are recorded in
+``runs/release-8.rst``.
+
 
 ECO rounds
 ----------
@@ -910,6 +949,26 @@ the round and on the round's own extraction after it.
 The round fails when the detailed route leaves a violation or
 ``check_antennas`` finds a net. It then writes ``6_1_eco_failed.odb`` and
 ``6_1_eco_failed.def`` for inspection, and none of the files above.
+
+Fill and masks
+~~~~~~~~~~~~~~
+
+The fill lives in the GDS alone, so the router does not see it, and the
+round starts from the unfilled database as before. After the round's GDS is
+streamed, ``make fill`` with ``PNR_ECO_EDITS`` set draws the Metal1 to Metal5
+fill of ``6_1_eco_filled.gds`` again around the new wires, and takes the
+TopMetal1 and Activ fill over unchanged from ``6_final_filled.gds``, since
+the round changes neither layer. ``make mask-diff`` then compares the
+round's filled GDS with the release's and allows changes only on the
+drawing and fill datatypes of Metal1 to Metal5 and on Via1 to Via4, so
+TopMetal1 and TopMetal2, drawing and fill, the Activ fill and every
+front-end layer stay as released. ``make mask-diff-negative`` leaves
+Metal3's fill off the allowed list and must fail. The round's timing and
+power with the fill come from ``make fill-extract filled-timing
+filled-power`` on the round's stem, and its hand-off from ``make handoff``.
+``runs/eco-rehearsal-2.rst`` records a spare round rehearsed on a copy of the
+filled release layout, with drc (density rules included), lvs and the mask
+comparison.
 
 Metal fixes on spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -963,12 +1022,19 @@ Path                           Content
 ``views/``                     abstract and timing models of the release layout, generated
                                by ``make handoff``
 ``flow/eco.tcl``               ECO round on the routed layout, from a file of edits
-``flow/views.tcl``             views session: abstract, typical extraction, one mode's
-                               constraints and timing model at one corner
+``flow/views.tcl``             views session: abstract, one mode's constraints and timing
+                               model at one corner
+``flow/fill.py``               fill of a streamed GDS, drawn in its top cell
+``flow/fill_extract.tcl``      extraction of the final database with the fill loaded
+``flow/filled_timing.tcl``     timing before and after the fill in every mode and corner
+``scripts/fill_check.py``      every fill shape inside its layer's obstruction in the
+                               abstract and outside the SRAMs
+``scripts/filled_power.tcl``   power of the final netlist on a sign-off run's activity
 ``flow/views_check.tcl``       read-back check of the abstract and timing models against
                                flat timing of the final netlist
 ``flow/views_gds.py``          read-back check of the GDS against the abstract
-``scripts/density.py``         metal density of a GDS against the kit's density rules
+``scripts/density.py``         density of a GDS by layer and window beside the kit's rules,
+                               and the abstract's obstruction of each layer
 ``tests/isolation/``           isolation testbench and its netlist preparation
 ``signoff/``                   sign-off configuration ``nopal_fde`` and its locked limits
 ``tools/``                     make includes, including the hand-off targets, and the tool notes

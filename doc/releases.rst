@@ -30,6 +30,49 @@ maximum and left those six layers open for the chip's fill. Later commits
 print density on a line of its own (``doc/integration.rst``).
 
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's layout, route-14, handed over filled. Every
+cell, wire and via is unchanged: the database and ``6_final.def`` are
+route-14's byte for byte, and sign-off's frozen check holds every layer to
+release 1.4's database, which ``make frozen-start`` builds again from commit
+a879018. The fill is a stage of its own after the GDS is streamed
+(``make fill``, ``flow/fill.py``): metal fill on Metal1 to Metal5 and
+TopMetal1 and Activ fill outside every cell, drawn in the top cell of the
+GDS on the kit's fill datatypes, inside each layer's obstruction in the
+abstract and clear of clock wires, signal wires and SRAMs by keep-outs that
+``doc/floorplan.rst`` derives. The kit's fill macros fill only the inside of
+a seal ring, which a block has none of, so the stage types in the kit's
+figures. Sign-off's drc now runs the kit's density rules on the filled GDS,
+and every layer and window is within them. Metal3 is the tightest at 35.99%
+against its minimum of 35% (``runs/fill-1.rst``).
+
+Sign-off extracts the DEF, which holds no fill, so the project's own
+extraction loads the fill into a scratch copy of the database as floating
+metal, shown to be counted by the extractor, and adds 5.4% to the wire
+capacitance. With it every slack stays positive (setup +0.363 ns in
+``func``, hold +0.039 ns), and the workload draws 55.83 mW against the bar of
+58.3 mW and 38.06 mW with VDD_IT off against 39.7 mW (``runs/filled-1.rst``).
+The SPEF and the six timing models of the hand-off come from that
+extraction, and the LEF is unchanged.
+
+An ECO round now redraws the Metal1 to Metal5 fill after it routes and takes
+the TopMetal1 and Activ fill over from the release, and the mask comparison
+allows the fill datatype of Metal1 to Metal5 besides their drawing. A spare
+round was rehearsed on a copy of the filled layout (``runs/eco-rehearsal-2.rst``).
+
+These items stay listed with the release:
+
+- The items of release 1.4 that concern its layout and netlist stand
+  unchanged: the always-on area bar of release 1.1 missed, the register
+  check's compare points on random cycles, the utilization of 53.00% at the
+  top of its range, the ungated configuration registers and the drop in
+  mode shift by the project's own check.
+- Timing and power with the fill rest on the project's extraction, which
+  stands in for a fill-aware sign-off.
+
+
 Release 1.4
 -----------
 

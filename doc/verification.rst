@@ -2,14 +2,14 @@ Power, reset and layout checks
 ==============================
 
 Besides the testbench and sign-off, the project runs checks of its own: the
-isolation run on a netlist, the four-state reset check, three measurements of
-the layout (utilization with aspect ratio, clock skew with insertion delay,
-and metal density), the antenna margin of the final GDS, the static drop in
-scan shift and the read-back of the hand-off views. Each prints one line per
-item, starting with PASS or FAIL, and exits non-zero when an item fails or
-the check cannot run. The density check also prints a line starting with
-``open:`` for each layer under its minimum, which the chip's fill must raise,
-and then ends without PASS.
+isolation run on a netlist, the four-state reset check, measurements of the
+layout (utilization with aspect ratio, clock skew with insertion delay), the
+fill held to the abstract, timing and power with the fill's parasitics, the
+antenna margin of the final GDS, the static drop in scan shift and the
+read-back of the hand-off views. Each prints one line per item, starting
+with PASS or FAIL, and exits non-zero when an item fails or the check cannot
+run. ``make density`` gives figures only, since sign-off's drc judges
+density, and fails only when the GDS cannot be measured.
 
 ==============================  ==========================================  =================
 Target                          Check                                       Run time
@@ -26,8 +26,28 @@ Target                          Check                                       Run 
 ``utilization``                 utilization and aspect ratio of             about 1 second
                                 ``MEASURE_DEF``
 ``clock-skew``                  insertion delay and skew of ``CLOCK_DEF``   under a minute
-``density``                     metal density of ``DENSITY_GDS`` against    about a minute
-                                the kit's rules (``doc/integration.rst``)
+``density``                     density of ``DENSITY_GDS`` by layer and     about two minutes
+                                window beside the kit's rules, figures
+                                only (``doc/integration.rst``)
+``fill-check``                  every fill shape of ``RELEASE_GDS`` inside  about half a minute
+                                its layer's obstruction in the abstract,
+                                none in an SRAM or on TopMetal2
+``fill-check-negative``         the fill check on a copy with one Metal3    about a minute
+                                shape moved into the open ring, which must
+                                fail
+``fill-extract``                extraction of the final database with the   about a minute
+                                fill loaded as floating metal, and the
+                                capacitance of the nets beside the fill
+``filled-timing``               setup, hold, SRAM inputs, ports, clock      about a minute
+                                arrival and clock-gating checks in every
+                                mode and corner, before and after the fill,
+                                every slack at 0 ns or more
+``filled-power``                power of the ``workload`` run in ``func``   about 2 minutes
+                                and the ``sbs`` run in ``func_off`` with
+                                the fill, under 58.3 and 39.7 mW, and
+                                without it within 1% of sign-off
+``filled-negative``             each of the three filled checks on bad      about 2 minutes
+                                inputs, every one of which must fail
 ``antenna-margin``              highest cumulative antenna ratio of         about 13 minutes
                                 ``ANTENNA_GDS`` by a stricter copy of the
                                 kit's deck, held under 180
@@ -87,9 +107,10 @@ The power target in sign-off is taken on the ``workload`` run in mode
 ``func``. ``make power-off`` runs the sign-off power check on the ``sbs``
 run in mode ``func_off`` (``-D power_mode=func_off -D
 power_workload=test=sbs``) in ``build/signoff/power_off`` and fails when the
-figure is above ``POWER_OFF_LIMIT_MW``, 64.33 mW, which is 80% of release
-1.3's figure on the same run (``runs/budget-1.rst``). With a limit of 1 mW
-it fails, as it must.
+figure is above ``POWER_OFF_LIMIT_MW``, 39.7 mW, which is release 1.4's
+37.79 mW on the same run and 5% for the capacitance of the fill. With a
+limit of 1 mW it fails, as it must. ``make filled-power`` takes the same run
+with the fill's parasitics and holds it to the same bar.
 
 Isolation run
 -------------

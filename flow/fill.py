@@ -150,10 +150,14 @@ def grid(tile, name):
 
 
 def passes(tile, room, name):
-    """Squares placed in the room, clipped to the tile less half the spacing, in passes of falling size."""
+    """Shapes placed in the room, in passes of falling size, at least the spacing apart within the tile
+    and from the shapes of the tiles beside it."""
     shapes, space = PASSES[name]
-    space = um(space)
-    room = room & db.Region(tile.enlarged(-(space // 2), -(space // 2)))
+    halo = um(space) // 2
+
+    # Each shape is placed with a halo of half the spacing, and the room grows by that halo, so
+    # shapes keep their distance from wires and from each other however the placement aligns them.
+    room = room.sized(halo) & db.Region(tile)
     scratch = db.Layout()
     scratch.dbu = JOB.layout.dbu
     target = scratch.create_cell("fill")
@@ -164,8 +168,9 @@ def passes(tile, room, name):
         shape = scratch.create_cell(f"shape_{width}_{height}")
         shape.shapes(marker).insert(db.Box(0, 0, width, height))
         left = db.Region()
-        target.fill_region(room, shape.cell_index(), db.Box(0, 0, width, height), db.Vector(width + space, 0),
-                           db.Vector(0, height + space), None, left, db.Vector(space, space), None)
+        target.fill_region(room, shape.cell_index(), db.Box(-halo, -halo, width + halo, height + halo),
+                           db.Vector(width + 2 * halo, 0), db.Vector(0, height + 2 * halo), None, left,
+                           db.Vector(0, 0), None)
         room = left
     target.flatten(True)
     return db.Region(target.shapes(marker))

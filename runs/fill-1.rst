@@ -92,45 +92,65 @@ The fill
 --------
 
 ``make fill`` read the abstract that ``make handoff`` writes (the same bytes
-as ``views/nopal_fde.lef``) and the DEF's 1,812 clock nets:
+as ``views/nopal_fde.lef``) and the DEF's 1,812 clock nets. The third fill
+above met every density rule, but the whole sign-off run record-2, the first
+with the kit's extra rules on a filled GDS, found 104 pairs of fill shapes
+closer than the kit's fill spacing of 0.42 um (60 on Metal2, 20 on Metal3,
+19 on Metal4 and 5 on Metal5):
 
 .. code-block:: text
 
-   nopal_fde: 414 tiles of 100 um, 12 SRAMs, 1812 clock nets, prepared in 10 s, filled in 194 s
+   'M2Fil.b' edge-pair: (535.877,261.06;535.88,261.06)|(536.288,261.16;536.285,261.16)
+   'M2Fil.b' edge-pair: (1160.956,935.305;1162.89,935.305)|(1163.179,935.61;1161.245,935.61)
+
+Within one pass the placement aligns its shapes to each piece of the room
+separately, and spaces them only by their own boxes, so two pieces of room a
+narrow keep-out apart could take shapes 0.1 to 0.4 um apart. The stage now
+places each shape with a halo of half the spacing and grows the room by that
+halo, so every pair of shapes stands the spacing apart, also across tile
+edges, while the distance to the wires stays as before. A copy of the kit's
+fill spacing, width and separation rules run by KLayout on the GDS (in the
+build folder, not part of the flow) found the same 104 pairs on the first
+fill and none on the corrected one. The corrected fill:
+
+.. code-block:: text
+
+   nopal_fde: 414 tiles of 100 um, 12 SRAMs, 1812 clock nets, prepared in 16 s, filled in 180 s
    layer        shapes  fill (um2) of outline  pattern
    Metal1        73493      587944     15.48%  4.0 by 2.0 um at 4.6 by 3.78 um
-   Metal2       104738      849971     22.37%  4x4, 2x2, 4x1, 1x4, 2x1, 1x2, 1x1 um, 0.45 um apart
-   Metal3        97714      787857     20.74%  4x4, 2x2, 4x1, 1x4, 2x1, 1x2, 1x1 um, 0.45 um apart
-   Metal4       123179     1033489     27.20%  4x4, 2x2, 4x1, 1x4, 2x1, 1x2, 1x1 um, 0.45 um apart
-   Metal5       157101     1462101     38.49%  4x4, 2x2, 4x1, 1x4, 2x1, 1x2, 1x1 um, 0.45 um apart
+   Metal2       119332      877375     23.09%  4x4, 2x2, 4x1, 1x4, 2x1, 1x2, 1x1 um, 0.45 um apart
+   Metal3       103471      793837     20.90%  4x4, 2x2, 4x1, 1x4, 2x1, 1x2, 1x1 um, 0.45 um apart
+   Metal4       129380     1045100     27.51%  4x4, 2x2, 4x1, 1x4, 2x1, 1x2, 1x1 um, 0.45 um apart
+   Metal5       161260     1470700     38.71%  4x4, 2x2, 4x1, 1x4, 2x1, 1x2, 1x1 um, 0.45 um apart
    TopMetal1     13305      332625      8.76%  5.0 by 5.0 um at 10.0 by 10.0 um
-   Activ         13489      142210      3.74%  5x5, 2x2, 1x1 um, 0.5 um apart
+   Activ         13655      142373      3.75%  5x5, 2x2, 1x1 um, 0.5 um apart
 
-The stage took 3 min 39 s with make, on eight processes. The GDS grew from
-83,281,342 to 120,594,558 bytes, and ``6_final_filled.gds`` has the SHA-256
-``b9b6bed1cce247d4cd1ea0fb50c624d5212d23660eacb9ef153224b2e7ff2fff``. It is
+The stage took 3 min 49 s with make on eight processes, and 3 min 1 s alone
+on ten. Both wrote the same bytes: ``6_final_filled.gds`` has the SHA-256
+``aa301911418f668cd94b65bcdff68c4db0287a4523eae7bfa203ff8ec5ca35a2`` and
+122,570,686 bytes, against 83,281,342 for route-14's GDS. The GDS is
 written without time stamps, so the stage gives the same bytes again on the
 same layout. ``make density`` on it:
 
 .. code-block:: text
 
-   Activ      1/0    142210      1381750      36.37%   35.00%   55.00%   AFil.g, AFil.g1  within
+   Activ      1/0    142373      1381913      36.37%   35.00%   55.00%   AFil.g, AFil.g1  within
    GatPoly    5/0    0           901895       23.74%   15.00%   none     GFil.g           within
    Metal1     8/0    587944      1552174      40.86%   35.00%   60.00%   M1.j, M1.k       within
-   Metal2     10/0   849971      1345194      35.41%   35.00%   60.00%   M2.j, M2.k       within
-   Metal3     30/0   787857      1361300      35.83%   35.00%   60.00%   M3.j, M3.k       within
-   Metal4     50/0   1033489     1587491      41.79%   35.00%   60.00%   M4.j, M4.k       within
-   Metal5     67/0   1462101     1828469      48.13%   35.00%   60.00%   M5.j, M5.k       within
+   Metal2     10/0   877375      1372598      36.13%   35.00%   60.00%   M2.j, M2.k       within
+   Metal3     30/0   793837      1367280      35.99%   35.00%   60.00%   M3.j, M3.k       within
+   Metal4     50/0   1045100     1599102      42.09%   35.00%   60.00%   M4.j, M4.k       within
+   Metal5     67/0   1470700     1837068      48.36%   35.00%   60.00%   M5.j, M5.k       within
    TopMetal1  126/0  332625      1210951      31.87%   25.00%   70.00%   TM1.c, TM1.d     within
    TopMetal2  134/0  0           1277983      33.64%   25.00%   70.00%   TM2.c, TM2.d     within
 
    layer   lowest  at x, y (um)     highest  at x, y (um)     minimum  maximum  under  over  rules
-   Activ   32.48%  1413.76, 116.12  38.18%   0.00, 0.00       25.00%   65.00%   0      0     AFil.g2, AFil.g3
+   Activ   32.48%  1413.76, 116.12  38.19%   0.00, 0.00       25.00%   65.00%   0      0     AFil.g2, AFil.g3
    Metal1  37.75%  400.00, 0.00     47.88%   1413.76, 116.12  25.00%   75.00%   0      0     M1Fil.h, M1Fil.k
-   Metal2  28.56%  800.00, 516.12   47.72%   1413.76, 116.12  25.00%   75.00%   0      0     M2Fil.h, M2Fil.k
-   Metal3  28.48%  800.00, 516.12   47.03%   1413.76, 116.12  25.00%   75.00%   0      0     M3Fil.h, M3Fil.k
-   Metal4  33.28%  800.00, 516.12   49.62%   1413.76, 0.00    25.00%   75.00%   0      0     M4Fil.h, M4Fil.k
-   Metal5  36.20%  800.00, 516.12   53.76%   0.00, 916.12     25.00%   75.00%   0      0     M5Fil.h, M5Fil.k
+   Metal2  29.64%  800.00, 516.12   48.38%   1413.76, 116.12  25.00%   75.00%   0      0     M2Fil.h, M2Fil.k
+   Metal3  28.71%  800.00, 516.12   47.32%   1413.76, 116.12  25.00%   75.00%   0      0     M3Fil.h, M3Fil.k
+   Metal4  33.67%  800.00, 516.12   49.91%   1413.76, 0.00    25.00%   75.00%   0      0     M4Fil.h, M4Fil.k
+   Metal5  36.36%  800.00, 516.12   54.06%   0.00, 916.12     25.00%   75.00%   0      0     M5Fil.h, M5Fil.k
 
 Obstructions and frozen layout
 ------------------------------
@@ -145,10 +165,10 @@ abstract and out of the SRAMs on Metal1 to Metal4, and TopMetal2 to no fill:
    ...
    TopMetal1        13305        0        0
    TopMetal2            0
-   PASS fill check: 569530 fill shapes, each inside its layer's obstruction and outside the SRAMs
+   PASS fill check: 600241 fill shapes, each inside its layer's obstruction and outside the SRAMs
 
-``make fill-check-negative`` moves one Metal3 shape to x = 5 um, in the open
-ring, and the check fails on it:
+``make fill-check-negative`` moved one Metal3 shape of the first fill to x = 5
+um, in the open ring, and the check failed on it:
 
 .. code-block:: text
 
@@ -168,6 +188,8 @@ items in 165 s, with every layer listed.
 What was not run here
 ---------------------
 
-The density figures are the project's script. Sign-off's drc of the filled
-GDS, with the density rules and the kit's extra rules, is that of the whole
-run record-2. The timing and power with the fill are in ``filled-1.rst``.
+The density figures are the project's script. Sign-off's drc of the
+corrected fill, with the density rules and the kit's extra rules, is that of
+record-3 (``--record --only drc,lvs,frozen``), and the release run's drc
+leaves the extra rules out. The timing and power with the fill are in
+``filled-1.rst``.

@@ -12,8 +12,9 @@ global placement. DRC counts the violations left by the detailed router, and
 sign-off DRC the findings of the DRC in a whole sign-off run of that layout
 (full1 on route-1, full3 on route-8, full4 on route-9, full5 on route-10,
 full6 on route-11, full7 on route-12, full8 on route-13, eco-full1 on
-the round symmetric-range-1 and record-1 on route-14), whose other
-results are in the records. Cells count every instance, macros included,
+the round symmetric-range-1, record-1 on route-14 and record-2 on route-14
+with its fill), whose other results are in the records. The timing of
+filled-1 is the project's own, with the fill's parasitics. Cells count every instance, macros included,
 apart from fill and decap cells, and area is that of cells and macros. The
 routed layouts route-1 to route-9 were each made by ``make finish`` in a
 folder of their own (``build/snap1`` to ``build/snap9``), route-10 in
@@ -110,6 +111,14 @@ route-14           2026-12-22  synth-7, flow of      routed layout   +0.378     
 release-7          2026-12-22  a879018, release 1.4  routed layout   +0.378     0          +0.026     0.098     0        68,038    1,925,629  0
                                clean clone beside
                                the locked files
+fill-1             2026-12-23  route-14, corrected   filled GDS      +0.378     0          +0.026     0.098     0        68,038    1,925,629  104 on the
+                               fill stage                                                                                                     first fill
+                                                                                                                                              (record-2)
+filled-1           2026-12-23  route-14 with the     filled timing   +0.364     0          +0.038     0.098     0        68,038    1,925,629  not run
+                               fill of fill-1
+eco-rehearsal-2    2026-12-22  copy of route-14      ECO round       +0.378     0          +0.026     0.098     0        68,038    1,925,629  0
+                               with fill, two spare
+                               pairs
 =================  ==========  ====================  ==============  =========  =========  =========  ========  =======  ========  =========  ============
 
 Records
@@ -205,3 +214,12 @@ The runs that decided something have a record of their own:
 - ``release-7.rst``: ``make signoff`` from a clean checkout of a879018,
   release 1.4, with the power tables before and after, gate by gate against
   the plan.
+- ``fill-1.rst``: the density of route-14 before any fill, the baseline of
+  sign-off's drc with the density rules, three fills and the one taken, the
+  fill check and the frozen start built again from release 1.4's commit.
+- ``filled-1.rst``: how the extractor counts fill, and timing in every mode
+  and corner and power in ``func`` and ``func_off`` with the fill's
+  parasitics, before and after.
+- ``eco-rehearsal-2.rst``: a metal-only spare round on the filled layout,
+  the fill drawn again, the masks compared, and its drc (density rules
+  included), lvs, frozen, routing and antenna checks.
