@@ -493,7 +493,7 @@ and the test or run that covers it. Bench runs are named by their
        75% in every window of 800 um stepped by 400 um, TopMetal1 25% to
        70%, Activ 35% to 55%, and the kit's fill datatypes.
      - sign-off's drc with the kit's density rules on the filled GDS
-       (``runs/fill-1.rst``, record-3, release-8); ``make density``
+       (``runs/fill-1.rst``, drc-1, release-8); ``make density``
    * - E2
      - Fill held in the database breaks the proof that route-14 is
        unchanged: ``[frozen]`` compares wires, vias and fill on every layer
@@ -541,4 +541,6 @@ and the test or run that covers it. Bench runs are named by their
        and Activ fill over unchanged. The comparison allows the fill
        datatype of Metal1 to Metal5 and holds TopMetal1 and TopMetal2,
        drawing and fill, and the Activ fill.
-     - ``runs/eco-rehearsal-2.rst``; ``make mask-diff-negative``
+     - ``runs/eco-rehearsal-3.rst`` on the release's fill (and
+       ``runs/eco-rehearsal-2.rst`` on the first fill); ``make
+       mask-diff-negative``

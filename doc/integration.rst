@@ -466,15 +466,14 @@ VSS_south_0     VSS     south  780.16   8           TopMetal1
 VSS_south_1     VSS     south  1500.16  8           TopMetal1
 VDD_IT_south_0  VDD_IT  south  420.16   8           TopMetal1
 VDD_IT_south_1  VDD_IT  south  880.16   8           TopMetal1
-VDD_IT_south_2  VDD_IT  south  1300.16  8           TopMetal1
+VDD_IT_south_2  VDD_IT  south  1360.16  8           TopMetal1
 VDD_IT_south_3  VDD_IT  south  1780.16  8           TopMetal1
 ==============  ======  =====  =======  ==========  =========
 
-The x figures are the strap centre lines, from the final DEF of route-13. The
+The x figures are the strap centre lines, from the abstract of route-14. The
 taps follow the die width, so a new outline can move them. Against release
-1.1 the VSS taps at 700.16 um moved back to 780.16 um, where release 1.0 had
-them, and the east VDD_IT tap moved from 1760.16 to 1780.16 um, while the
-other taps stayed. The south VDD
+1.2 the third VDD_IT tap moved from 1300.16 to 1360.16 um with the grid of
+release 1.4, while the other taps stayed. The south VDD
 taps are wider because their straps are the only path from the south edge
 across the region to the always-on grid.
 
@@ -738,22 +737,22 @@ each layer. It judges nothing and ends with exit code 2 only when the GDS
 cannot be measured (a wrong top cell, a GDS without outline or layer, a
 missing kit file). It runs about two minutes on four threads.
 
-=========  =========  ========  ==============  ==============  ============
-Layer      Density    Fill      Lowest window   Highest window  Obstructed
+=========  =========  ==========  ==============  ==============  ============
+Layer      Density    Fill        Lowest window   Highest window  Obstructed
                       (um2)
-=========  =========  ========  ==============  ==============  ============
-Activ      36.37%     142,373   32.48%          38.19%          not in the
-                                                                abstract
-GatPoly    23.74%     none      not judged      not judged      not in the
-                                                                abstract
-Metal1     40.86%     587,944   37.75%          47.88%          95.87%
-Metal2     36.13%     877,375   29.64%          48.38%          95.94%
-Metal3     35.99%     793,837   28.71%          47.32%          95.92%
-Metal4     42.09%     1,045,100 33.67%          49.91%          96.17%
-Metal5     48.36%     1,470,700 36.36%          54.06%          95.94%
-TopMetal1  31.87%     332,625   not judged      not judged      95.96%
-TopMetal2  33.64%     none      not judged      not judged      93.48%
-=========  =========  ========  ==============  ==============  ============
+=========  =========  ==========  ==============  ==============  ============
+Activ      36.37%     142,373     32.48%          38.19%          not in the
+                                                                  abstract
+GatPoly    23.74%     none        not judged      not judged      not in the
+                                                                  abstract
+Metal1     40.86%     587,944     37.75%          47.88%          95.87%
+Metal2     36.13%     877,375     29.64%          48.38%          95.94%
+Metal3     35.99%     793,837     28.71%          47.32%          95.92%
+Metal4     42.09%     1,045,100   33.67%          49.91%          96.17%
+Metal5     48.36%     1,470,700   36.36%          54.06%          95.94%
+TopMetal1  31.87%     332,625     not judged      not judged      95.96%
+TopMetal2  33.64%     none        not judged      not judged      93.48%
+=========  =========  ==========  ==============  ==============  ============
 
 The figures are those of ``make density`` on the filled GDS of route-14
 (fill-1, and again in release-8). Every layer and window is within the
@@ -874,18 +873,21 @@ after the sign-off command.
 ==================================  ================================  =========
 Sign-off figure                     Value                             Run
 ==================================  ================================  =========
-Verdict                             30 checks passed, drc failed on   record-2
-                                    the first fill's spacing
+Verdict                             SIGNOFF PASS with ``--release``,  release-8
+                                    32 checks passed; record-2: 30
+                                    passed, drc failed on the first
+                                    fill's spacing
 Setup slack, slow corner            +0.380 ns (func), +0.395 ns       record-2
                                     (func_off), +34.73 ns (shift)
 Hold slack, worst                   +0.025 ns (func and shift,        record-2
                                     fast), +0.025 ns (func_off)
 Workload power, typical corner      55.5 mW                           record-2
 Clock and sequential power          11.1 mW and 25.6 mW               record-2
-DRC findings                        0 on the corrected fill, with     record-3
-                                    the kit's density and extra rules
-LVS                                 clean, on the first filled GDS    record-2
-Frozen layout                       22 items, every layer of          record-2
+DRC findings                        0 on the filled GDS, with the     release-8,
+                                    kit's density rules, and with     drc-1
+                                    its extra rules too
+LVS                                 clean, on the filled GDS          release-8
+Frozen layout                       22 items, every layer of          release-8
                                     release 1.4's database
 Die area                            3,799,078 um2                     record-2
 ==================================  ================================  =========
@@ -897,8 +899,8 @@ kit's extra DRC rules, and not as a release run.
 The checks levels and faults did not apply. Its drc found 104 pairs of fill
 shapes closer than the kit's fill spacing on Metal2 to Metal5, in the kit's
 extra rules, and passed every other rule; the fill stage was corrected, and
-record-3 ran the drc check alone with ``--record`` on the corrected fill
-(``runs/fill-1.rst``). Its timing and power are those of the unfilled DEF, and ``runs/filled-1.rst`` gives them with the fill. The
+drc-1 ran the drc check alone on the corrected fill, with the kit's
+density and extra rules, and passed (``runs/fill-1.rst``). Its timing and power are those of the unfilled DEF, and ``runs/filled-1.rst`` gives them with the fill. The
 worst setup path runs from ``m_axis_tready`` into the output buffer's count,
 and the worst hold paths at the fast corner end at the data inputs of the
 detector's input SRAM and the input SRAM ``u_in1``. The release run of
@@ -966,9 +968,10 @@ front-end layer stay as released. ``make mask-diff-negative`` leaves
 Metal3's fill off the allowed list and must fail. The round's timing and
 power with the fill come from ``make fill-extract filled-timing
 filled-power`` on the round's stem, and its hand-off from ``make handoff``.
-``runs/eco-rehearsal-2.rst`` records a spare round rehearsed on a copy of the
+``runs/eco-rehearsal-3.rst`` records a spare round rehearsed on a copy of the
 filled release layout, with drc (density rules included), lvs and the mask
-comparison.
+comparison, and ``runs/eco-rehearsal-2.rst`` the same round on the first
+fill.
 
 Metal fixes on spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -21,6 +21,8 @@ Release  Commit     Run                     Layout      Verdict
                     on f6db8dd, where CI    with the    checks, own checks passed
                     failed)                 round
 1.4      a879018    release-7               route-14    SIGNOFF PASS, 31 checks, own checks passed
+1.5      19385b0    release-8               route-14    SIGNOFF PASS, 32 checks with density and
+                                            filled      frozen, own checks passed
 =======  =========  ======================  ==========  ==========================================
 
 The commits of releases 1.0 and 1.1 print density on the line
@@ -60,7 +62,8 @@ extraction, and the LEF is unchanged.
 An ECO round now redraws the Metal1 to Metal5 fill after it routes and takes
 the TopMetal1 and Activ fill over from the release, and the mask comparison
 allows the fill datatype of Metal1 to Metal5 besides their drawing. A spare
-round was rehearsed on a copy of the filled layout (``runs/eco-rehearsal-2.rst``).
+round was rehearsed on a copy of the filled layout (``runs/eco-rehearsal-3.rst``,
+and ``runs/eco-rehearsal-2.rst`` on the first fill).
 
 These items stay listed with the release:
 

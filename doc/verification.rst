@@ -40,8 +40,8 @@ Target                          Check                                       Run 
                                 capacitance of the nets beside the fill
 ``filled-timing``               setup, hold, SRAM inputs, ports, clock      about a minute
                                 arrival and clock-gating checks in every
-                                mode and corner, before and after the fill,
-                                every slack at 0 ns or more
+                                mode and corner, before and after the
+                                fill, every slack at 0 ns or more
 ``filled-power``                power of the ``workload`` run in ``func``   about 2 minutes
                                 and the ``sbs`` run in ``func_off`` with
                                 the fill, under 58.3 and 39.7 mW, and

@@ -185,11 +185,27 @@ start became release 1.4's DEF read into a database by the open router
 (``flow/start_db.tcl``). ``--only frozen`` (frozen-1) then passed 22 of 22
 items in 165 s, with every layer listed.
 
+Sign-off's drc of the corrected fill
+------------------------------------
+
+drc-1 ran sign-off's drc check alone on the corrected fill, with the kit's
+density and extra rules, as a run without ``--release`` does (``signoff run
+signoff/nopal_fde.toml --record --only drc``). The check passed in 4,098 s.
+The run itself ended in FAIL, because ``--record`` with the drc check alone
+had no figure to record:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4098 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: the checks that ran gave no figure
+
+The record itself was written by record-2 (16 figures, the same values as
+record-1's), whose checks other than drc do not read the fill.
+
 What was not run here
 ---------------------
 
-The density figures are the project's script. Sign-off's drc of the
-corrected fill, with the density rules and the kit's extra rules, is that of
-record-3 (``--record --only drc,lvs,frozen``), and the release run's drc
-leaves the extra rules out. The timing and power with the fill are in
-``filled-1.rst``.
+The density figures are the project's script. The release run's drc leaves
+the kit's extra rules out, so drc-1 is the only run of them on the corrected
+fill. The timing and power with the fill are in ``filled-1.rst``.

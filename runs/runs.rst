@@ -119,6 +119,12 @@ filled-1           2026-12-23  route-14 with the     filled timing   +0.364     
 eco-rehearsal-2    2026-12-22  copy of route-14      ECO round       +0.378     0          +0.026     0.098     0        68,038    1,925,629  0
                                with fill, two spare
                                pairs
+release-8          2026-12-23  19385b0, release 1.5  filled GDS      +0.378     0          +0.026     0.098     0        68,038    1,925,629  0
+                               clean clone beside
+                               the locked files
+eco-rehearsal-3    2026-12-23  copy of route-14      ECO round       +0.378     0          +0.026     0.098     0        68,038    1,925,629  0
+                               with the corrected
+                               fill, the same pairs
 =================  ==========  ====================  ==============  =========  =========  =========  ========  =======  ========  =========  ============
 
 Records
@@ -222,4 +228,10 @@ The runs that decided something have a record of their own:
   parasitics, before and after.
 - ``eco-rehearsal-2.rst``: a metal-only spare round on the filled layout,
   the fill drawn again, the masks compared, and its drc (density rules
-  included), lvs, frozen, routing and antenna checks.
+  included), lvs, frozen, routing and antenna checks, and the fill stage's
+  failure when it took the TopMetal1 fill over.
+- ``eco-rehearsal-3.rst``: the same round on the corrected fill that
+  release 1.5 hands over.
+- ``release-8.rst``: ``make signoff`` from a clean checkout of 19385b0,
+  release 1.5, with route-14 and its fill rebuilt byte for byte, the frozen
+  start built from release 1.4's commit and every own check passing.

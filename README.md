@@ -46,7 +46,7 @@ own checks of release-8).
 | clk, slow corner with 5% OCV, setup | 7.5 ns | slack +0.380 ns (func), +0.395 ns (func_off), +34.73 ns (shift) at sign-off; +0.363, +0.378 and +31.31 ns with the fill | 1.5 | record-2; filled-1 |
 | hold, every mode and corner | 0 ns | slack +0.025 ns at sign-off (fast corner, every mode); +0.039 ns with the fill (SRAM data inputs) | 1.5 | record-2; filled-1 |
 | clock-gating checks | met in every mode and corner | worst setup +4.244 ns, worst hold +0.214 ns; +4.153 and +0.216 ns with the fill | 1.5 | route-14; filled-1 |
-| metal and Activ density, the kit's rules | every layer and window within the kit's minimum and maximum | drc with the density and extra rules passes; Metal3 35.99% the lowest against 35%, every window 28.71% or more | 1.5 | record-3; fill-1 (`make density`) |
+| metal and Activ density, the kit's rules | every layer and window within the kit's minimum and maximum | drc with the density and extra rules passes; Metal3 35.99% the lowest against 35%, every window 28.71% or more | 1.5 | drc-1; fill-1 (`make density`) |
 | layout unchanged from release 1.4 | every layer of route-14's database | frozen check, 22 items against release 1.4 built from its commit | 1.5 | record-2 |
 | throughput | at most 2,400 cycles a block | 2,037, as release 1.3 | 1.5 | bench `workload`, record-2 |
 | loop turn | at most 1,100 cycles | 1,081, as release 1.3 | 1.5 | bench `workload`, record-2 |
@@ -67,8 +67,8 @@ own checks of release-8).
 | antenna ratio, stricter copy of the kit's deck | under 180 (the kit's limit 200) | highest 169.1, none at 180 or more | 1.4 | `make antenna-margin` in release-7 |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 | 1.4 | route-14 |
 | supply taps | 2 VDD and 2 VSS north and south, 4 VDD_IT south | as specified | 1.4 | route-14 |
-| sign-off in func, func_off and shift | SIGNOFF PASS | whole run with `--record` and the kit's extra rules: 30 checks passed, drc failed on the first fill's spacing (record-2); drc of the corrected fill (record-3) | 1.5 | record-2, record-3 |
-| own checks on the final netlist and GDS | pass | see release-8 | 1.5 | release-8 |
+| sign-off in func, func_off and shift | SIGNOFF PASS | SIGNOFF PASS of `nopal_fde`, 32 checks with `--release`; the kit's extra rules on the same fill passed (drc-1) | 1.5 | release-8, drc-1 |
+| own checks on the final netlist and filled GDS | pass | power with VDD_IT off, drop in shift, views read back, fill check and its negative, timing and power with the fill and their negatives, antenna margin on the filled GDS, utilization, scan 18 and its negative, isolation 8, reset 9 and 9 | 1.5 | release-8 |
 
 The IR limit is the specification's 2% at 1.25 times the workload's power,
 which is 1.6% at the workload's power, since the drop is proportional to the
@@ -76,14 +76,16 @@ current.
 
 ## Status
 
-Release 1.5 is route-14, the layout of release 1.4, with its fill. The
-figures are those of record-2, a whole sign-off of the filled layout with
-`--record` and the kit's extra DRC rules, whose drc found fill shapes too
-close on Metal2 to Metal5, of record-3, its drc on the corrected fill, and
-of the project's own runs fill-1 and filled-1, all made in the working tree
-on the layout and fill of this commit.
-Release 1.4 stays the signed-off release until the release run of 1.5 passes,
-and every earlier release stays buildable from its own commit.
+Release 1.5 is route-14, the layout of release 1.4, with its fill, at commit
+`19385b0`. Its run release-8 rebuilt it from a clean clone, the filled GDS
+byte for byte, and signed it off with `--release` (32 checks, the density
+rules and the frozen table among them), and every own check passed
+(`runs/release-8.rst`). The other figures are those of record-2, a whole
+sign-off of the filled layout with `--record` and the kit's extra DRC
+rules, whose drc found fill shapes too close on Metal2 to Metal5, of drc-1,
+its drc on the corrected fill, and of the project's own runs fill-1 and
+filled-1, made in the working tree on the layout and fill of that commit.
+Every earlier release stays buildable from its own commit.
 
 Closed:
 
@@ -103,7 +105,7 @@ Closed:
   models of the hand-off are written from that extraction.
 - An ECO round draws the Metal1 to Metal5 fill again, and a spare round on
   the filled layout passed drc with the density rules, lvs and the mask
-  comparison (`runs/eco-rehearsal-2.rst`).
+  comparison (`runs/eco-rehearsal-3.rst`).
 
 Open:
 
@@ -137,11 +139,13 @@ Open:
 | 1.2 | `eba11b9` | release-4 | SIGNOFF PASS, 31 checks, own checks passed |
 | 1.3 | `9487519` | release-6 (release-5 on `f6db8dd`, where CI failed) | SIGNOFF PASS of `nopal_fde_eco`, 32 checks, own checks passed |
 | 1.4 | `a879018` | release-7 | SIGNOFF PASS of `nopal_fde`, 31 checks with `--release`, own checks passed |
+| 1.5 | `19385b0` | release-8 | SIGNOFF PASS of `nopal_fde`, 32 checks with `--release`, density rules and frozen table included, own checks passed |
 
 Each release is built again from its own commit, in a clean clone beside the
 locked files, with an empty `build/`:
 `git clone REPOSITORY nopal-fde && cd nopal-fde && git checkout COMMIT && make signoff`.
-Releases 1.0 to 1.2 and 1.4 sign off `nopal_fde` on `6_final`; release 1.3
+Releases 1.0 to 1.2 and 1.4 sign off `nopal_fde` on `6_final`, and release
+1.5 on `6_final` with its filled GDS; release 1.3
 makes its ECO round on the rebuilt release 1.2 layout and signs off
 `nopal_fde_eco`, both from its own commit. [doc/releases.rst](doc/releases.rst)
 describes what each release changed and the items that stay listed with it.
