@@ -44,8 +44,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.5,
-      "target_ns": 7.5
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "hclk",

@@ -1,6 +1,6 @@
 # clocks
-create_clock -name clk -period 7.5 [get_ports clk]
-set_clock_uncertainty -setup 0.225 [get_clocks clk]
+create_clock -name clk -period 6.667 [get_ports clk]
+set_clock_uncertainty -setup 0.200 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 create_clock -name hclk -period 15.0 [get_ports hclk]
@@ -65,23 +65,23 @@ set_output_delay {*}$clk_outside -min 0.0 $decoder_outputs
 
 # clk: power controller and test (west)
 # pctl_req is a level of an asynchronous handshake that the power controller synchronizes, so only its wire is bounded
-set_max_delay -ignore_clock_latency 7.5 -to [get_ports pctl_req]
+set_max_delay -ignore_clock_latency 6.667 -to [get_ports pctl_req]
 # the power controller samples pctl_req asynchronously, so it has no hold relation to clk
 set_false_path -hold -to [get_ports pctl_req]
 # the chains shift only with scan_en high, which these modes hold low, so the scan ports carry
 # no functional data and only their wires are bounded
-set_max_delay -ignore_clock_latency 7.5 -from [get_ports {scan_in[*]}]
+set_max_delay -ignore_clock_latency 6.667 -from [get_ports {scan_in[*]}]
 # scan data has no hold relation to clk while the chains are held
 set_false_path -hold -from [get_ports {scan_in[*]}]
 # the last flop of each chain reaches its scan output in every mode, but shifts only with scan_en high
-set_max_delay -ignore_clock_latency 7.5 -to [get_ports {scan_out[*]}]
+set_max_delay -ignore_clock_latency 6.667 -to [get_ports {scan_out[*]}]
 # the tester samples the scan outputs only while shifting
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # clk: asynchronous inputs (west)
 set_input_delay {*}$clk_outside 0.0 [get_ports {pctl_ack rst_n}]
 # pctl_ack and rst_n change at any time and pass a synchronizer, so only their wires into it are bounded
-set_max_delay -ignore_clock_latency 7.5 -from [get_ports {pctl_ack rst_n}]
+set_max_delay -ignore_clock_latency 6.667 -from [get_ports {pctl_ack rst_n}]
 # pctl_ack and rst_n have no hold relation to clk
 set_false_path -hold -from [get_ports {pctl_ack rst_n}]
 
@@ -96,9 +96,9 @@ set_output_delay {*}$hclk_outside -min 0.0 $ahb_outputs
 
 # crossings between clk and hclk
 # every crossing goes through a synchronized handshake, so the data only has to settle within one clk period
-set_max_delay -ignore_clock_latency 7.5 -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency 6.667 -from [get_clocks clk] -to [get_clocks hclk]
 # every crossing goes through a synchronized handshake, so the data only has to settle within one clk period
-set_max_delay -ignore_clock_latency 7.5 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 6.667 -from [get_clocks hclk] -to [get_clocks clk]
 # the receiving synchronizer samples asynchronously, so no hold relation exists
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # the receiving synchronizer samples asynchronously, so no hold relation exists

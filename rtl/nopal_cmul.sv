@@ -2,7 +2,8 @@ module nopal_cmul #(
   parameter int A_WIDTH = 16,
   parameter int B_WIDTH = 16,
   parameter int OUT_WIDTH = 16,
-  parameter int SHIFT = 15
+  parameter int SHIFT = 15,
+  parameter bit A_SUM_AHEAD = 1'b0
 ) (
   input  logic                        clk,
   input  logic signed [A_WIDTH-1:0]   a_re,
@@ -17,8 +18,9 @@ module nopal_cmul #(
   //   k1 = (a_re + a_im) b_re, k2 = a_re (b_im - b_re), k3 = a_im (b_re + b_im)
   //   re = k1 - k3, im = k1 + k2
   // Each pre-add widens its operands by one bit. The two on b are made ahead of the input
-  // registers, where the twiddle tables and the SRAMs leave time, and the one on a after them,
-  // so the paths from the butterflies into the multiplier stay as they were.
+  // registers, where the twiddle tables and the SRAMs leave time. The one on a is made ahead of
+  // them too where a comes from a register (A_SUM_AHEAD), so that k1 holds only its product, and
+  // after them where a comes from the butterflies, whose adders leave no time for it.
   // Each product is whole in its register stage: it has as many radix-4 rows as the two half
   // products that each partial sum of the four-product form added. Split at one bit position, k1
   // would feed two partial sums and be built with its own carry-propagate adder, which cost more
@@ -48,15 +50,22 @@ module nopal_cmul #(
     b_sum_q <= (B_WIDTH + 1)'(b_re) + (B_WIDTH + 1)'(b_im);
   end
 
+  logic signed [A_WIDTH:0] a_sum;
+
+  if (A_SUM_AHEAD) begin : g_sum_ahead
+    always_ff @(posedge clk) begin
+      a_sum <= (A_WIDTH + 1)'(a_re) + (A_WIDTH + 1)'(a_im);
+    end
+  end else begin : g_sum_after
+    assign a_sum = (A_WIDTH + 1)'(a_re_q) + (A_WIDTH + 1)'(a_im_q);
+  end
+
   // products, one each
   // |k1| <= 2^(A+B-1) at a_re = a_im = -2^(A-1), b_re = -2^(B-1); |k3| likewise at b_re = b_im = -2^(B-1);
   // |k2| < 2^(A+B-1), as |b_im - b_re| < 2^B
-  logic signed [A_WIDTH:0]    a_sum;
   logic signed [K1_WIDTH-1:0] k1;
   logic signed [K2_WIDTH-1:0] k2;
   logic signed [K3_WIDTH-1:0] k3;
-
-  assign a_sum = (A_WIDTH + 1)'(a_re_q) + (A_WIDTH + 1)'(a_im_q);
 
   always_ff @(posedge clk) begin
     k1 <= K1_WIDTH'(a_sum * b_re_q);

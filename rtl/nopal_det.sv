@@ -176,12 +176,13 @@ module nopal_det #(
   assign smean_front_read = issue_valid && pass2;
 
   nopal_sram_1p_256x32 u_smean (
-    .clk   (clk),
-    .en    (smean_write || sm_issue || smean_front_read),
-    .we    (smean_write),
-    .addr  ({1'b0, smean_write ? smean_write_addr : (sm_issue ? sm_symbol : issue_symbol)}),
-    .wdata (smean_write_data),
-    .rdata (smean_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .en          (smean_write || sm_issue || smean_front_read),
+    .we          (smean_write),
+    .addr        ({1'b0, smean_write ? smean_write_addr : (sm_issue ? sm_symbol : issue_symbol)}),
+    .wdata       (smean_write_data),
+    .rdata       (smean_rdata)
   );
 
   // the checks wait for rst_n low at a clock edge, because rst_n comes from flops
@@ -251,13 +252,14 @@ module nopal_det #(
   logic [63:0] detin_rdata;
 
   nopal_sram_1p_256x64 u_detin (
-    .clk   (clk),
-    .en    (detin_wr_en || stage_valid[2]),
-    .we    (detin_wr_en),
-    .addr  (detin_wr_en ? detin_wr_addr : {pass2, bitrev7(stage_symbol[2])}),
-    .wdata (detin_wr_data),
-    .wmask ({64{1'b1}}),
-    .rdata (detin_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .en          (detin_wr_en || stage_valid[2]),
+    .we          (detin_wr_en),
+    .addr        (detin_wr_en ? detin_wr_addr : {pass2, bitrev7(stage_symbol[2])}),
+    .wdata       (detin_wr_data),
+    .wmask       ({64{1'b1}}),
+    .rdata       (detin_rdata)
   );
 
   always_ff @(posedge clk) begin
@@ -352,12 +354,13 @@ module nopal_det #(
   assign fwdmet_read = stage_valid[FETCH] && stage_backward[FETCH];
 
   nopal_sram_1p_256x48 u_fwdmet (
-    .clk   (clk),
-    .en    (fwdmet_write || fwdmet_read),
-    .we    (fwdmet_write),
-    .addr  ({1'b0, fwdmet_write ? stage_symbol[LAST] : stage_symbol[FETCH]}),
-    .wdata ({metric[3], metric[2], metric[1], metric[0]}),
-    .rdata (fwdmet_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .en          (fwdmet_write || fwdmet_read),
+    .we          (fwdmet_write),
+    .addr        ({1'b0, fwdmet_write ? stage_symbol[LAST] : stage_symbol[FETCH]}),
+    .wdata       ({metric[3], metric[2], metric[1], metric[0]}),
+    .rdata       (fwdmet_rdata)
   );
 
   // beta and gamma of state (d(m-1), d(m-2)) sit at index 2 d(m-2) + d(m-1)
@@ -456,12 +459,13 @@ module nopal_det #(
   logic [15:0] llr_rdata;
 
   nopal_sram_1p_256x16 u_llr (
-    .clk   (clk),
-    .en    (llr_write || drain_read),
-    .we    (llr_write),
-    .addr  (llr_write ? {half, llr_write_symbol} : drain_addr),
-    .wdata (llr_out),
-    .rdata (llr_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .en          (llr_write || drain_read),
+    .we          (llr_write),
+    .addr        (llr_write ? {half, llr_write_symbol} : drain_addr),
+    .wdata       (llr_out),
+    .rdata       (llr_rdata)
   );
 
   nopal_det_drain u_drain (

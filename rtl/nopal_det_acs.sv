@@ -16,6 +16,8 @@ module nopal_det_acs #(
     logic [METRIC_WIDTH-1:0] candidate0;
     logic [METRIC_WIDTH-1:0] candidate1;
     logic [METRIC_WIDTH-1:0] difference;
+    logic                    pick1;
+    logic [METRIC_WIDTH-1:0] chosen;
 
     assign source0 = metric[2 * (i & 1)];
     assign source1 = metric[2 * (i & 1) + 1];
@@ -25,11 +27,16 @@ module nopal_det_acs #(
     assign candidate1 = source1 + METRIC_WIDTH'(gamma[i][1]);
     assign difference = source0 - source1 + METRIC_WIDTH'(delta[i]);
 
+    // both candidates are summed beside the compare and picked by an and-or select, because a
+    // multiplexer ahead of one shared adder puts the compare and an add in series in this loop
+    assign pick1 = difference[METRIC_WIDTH-1];
+    assign chosen = ({METRIC_WIDTH{pick1}} & candidate1) | ({METRIC_WIDTH{~pick1}} & candidate0);
+
     always_ff @(posedge clk) begin
       if (clear) begin
         metric[i] <= '0;
       end else if (step) begin
-        metric[i] <= difference[METRIC_WIDTH-1] ? candidate1 : candidate0;
+        metric[i] <= chosen;
       end
     end
   end

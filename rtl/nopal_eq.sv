@@ -214,12 +214,13 @@ module nopal_eq
   end
 
   nopal_sram_1p_256x32 u_rxspec (
-    .clk   (clk),
-    .en    (rx_en),
-    .we    (rx_we),
-    .addr  (rx_addr),
-    .wdata (store_data),
-    .rdata (rx_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .en          (rx_en),
+    .we          (rx_we),
+    .addr        (rx_addr),
+    .wdata       (store_data),
+    .rdata       (rx_rdata)
   );
 
   assign y_rd_data = rx_rdata;
@@ -271,10 +272,11 @@ module nopal_eq
   logic signed [16:0] first_im;
 
   nopal_cmul #(
-    .A_WIDTH   (16),
-    .B_WIDTH   (16),
-    .OUT_WIDTH (17),
-    .SHIFT     (10)
+    .A_WIDTH     (16),
+    .B_WIDTH     (16),
+    .OUT_WIDTH   (17),
+    .SHIFT       (10),
+    .A_SUM_AHEAD (1'b1)
   ) u_weight_mul (
     .clk  (weight_clk),
     .a_re (r_re),
@@ -301,10 +303,11 @@ module nopal_eq
     logic signed [16:0] first1_im;
 
     nopal_cmul #(
-      .A_WIDTH   (16),
-      .B_WIDTH   (16),
-      .OUT_WIDTH (17),
-      .SHIFT     (10)
+      .A_WIDTH     (16),
+      .B_WIDTH     (16),
+      .OUT_WIDTH   (17),
+      .SHIFT       (10),
+      .A_SUM_AHEAD (1'b1)
     ) u_weight_mul1 (
       .clk  (weight_clk),
       .a_re (r_re),

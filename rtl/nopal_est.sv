@@ -347,13 +347,14 @@ module nopal_est
   end
 
   nopal_sram_1p_256x64 u_chest (
-    .clk   (clk),
-    .en    (chest_en),
-    .we    (chest_we),
-    .addr  (chest_addr),
-    .wdata (chest_wdata),
-    .wmask (chest_wmask),
-    .rdata (chest_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .en          (chest_en),
+    .we          (chest_we),
+    .addr        (chest_addr),
+    .wdata       (chest_wdata),
+    .wmask       (chest_wmask),
+    .rdata       (chest_rdata)
   );
 
   // weights: W0 in 31:0, W1 in 63:32; the pilot spectrum is parked here during init
@@ -387,13 +388,14 @@ module nopal_est
   end
 
   nopal_sram_1p_256x64 u_weights (
-    .clk   (clk),
-    .en    (weights_en),
-    .we    (weights_we),
-    .addr  (weights_addr),
-    .wdata (weights_wdata),
-    .wmask ({64{1'b1}}),
-    .rdata (weights_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .en          (weights_en),
+    .we          (weights_we),
+    .addr        (weights_addr),
+    .wdata       (weights_wdata),
+    .wmask       ({64{1'b1}}),
+    .rdata       (weights_rdata)
   );
 
   assign w_rd_data = weights_rdata;
@@ -986,10 +988,11 @@ module nopal_est
     assign h_b_im = solving ? 16'sd0 : chest_rdata[63:48];
 
     nopal_cmul #(
-      .A_WIDTH   (16),
-      .B_WIDTH   (16),
-      .OUT_WIDTH (16),
-      .SHIFT     (7)
+      .A_WIDTH     (16),
+      .B_WIDTH     (16),
+      .OUT_WIDTH   (16),
+      .SHIFT       (7),
+      .A_SUM_AHEAD (1'b1)
     ) u_h_mul (
       .clk  (product_clk),
       .a_re (h_a_re),
@@ -1413,10 +1416,11 @@ module nopal_est
 
     // the shared multiplier rounds by 2^1, so a doubled operand gives the exact product
     nopal_cmul #(
-      .A_WIDTH   (17),
-      .B_WIDTH   (17),
-      .OUT_WIDTH (34),
-      .SHIFT     (1)
+      .A_WIDTH     (17),
+      .B_WIDTH     (17),
+      .OUT_WIDTH   (34),
+      .SHIFT       (1),
+      .A_SUM_AHEAD (1'b1)
     ) u_pair_mul (
       .clk  (product_clk),
       .a_re ({cm_a_re, 1'b0}),
@@ -1659,10 +1663,11 @@ module nopal_est
     logic signed [34:0] cq_im;
 
     nopal_cmul #(
-      .A_WIDTH   (17),
-      .B_WIDTH   (18),
-      .OUT_WIDTH (35),
-      .SHIFT     (1)
+      .A_WIDTH     (17),
+      .B_WIDTH     (18),
+      .OUT_WIDTH   (35),
+      .SHIFT       (1),
+      .A_SUM_AHEAD (1'b1)
     ) u_weight_mul (
       .clk  (product_clk),
       .a_re ({c_word[15:0], 1'b0}),

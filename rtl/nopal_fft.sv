@@ -413,13 +413,14 @@ module nopal_fft
   assign line1_write = in_first || in_pending || (lead_pending && lead_position <= 8'd127);
 
   nopal_sram_2p_256x32 u_fftdl0 (
-    .clk     (clk),
-    .wr_en   (line1_write),
-    .wr_addr (line_address),
-    .wdata   ({store1_im, store1_re}),
-    .rd_en   (line1_clock_on),
-    .rd_addr (line_address - 8'd126),
-    .rdata   (line1_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .wr_en       (line1_write),
+    .wr_addr     (line_address),
+    .wdata       ({store1_im, store1_re}),
+    .rd_en       (line1_clock_on),
+    .rd_addr     (line_address - 8'd126),
+    .rdata       (line1_rdata)
   );
 
   assign line1_re = line1_rdata[15:0];
@@ -457,13 +458,14 @@ module nopal_fft
   logic [31:0]        line2_rdata;
 
   nopal_sram_2p_256x32 u_fftdl1 (
-    .clk     (clk),
-    .wr_en   (line2_write_on),
-    .wr_addr (line_address),
-    .wdata   ({store2_im, store2_re}),
-    .rd_en   (line2_read_on),
-    .rd_addr (line_address - 8'd62),
-    .rdata   (line2_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .wr_en       (line2_write_on),
+    .wr_addr     (line_address),
+    .wdata       ({store2_im, store2_re}),
+    .rd_en       (line2_read_on),
+    .rd_addr     (line_address - 8'd62),
+    .rdata       (line2_rdata)
   );
 
   assign line2_re = line2_rdata[15:0];

@@ -37,13 +37,14 @@ module nopal_ic #(
   logic [63:0] smspec_rdata;
 
   nopal_sram_1p_256x64 u_smspec (
-    .clk   (clk),
-    .en    (smspec_wr_en || ch_valid),
-    .we    (smspec_wr_en),
-    .addr  (smspec_wr_en ? smspec_wr_addr : {1'b0, bitrev7(bin[7:1])}),
-    .wdata (smspec_wr_data),
-    .wmask ({64{1'b1}}),
-    .rdata (smspec_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .en          (smspec_wr_en || ch_valid),
+    .we          (smspec_wr_en),
+    .addr        (smspec_wr_en ? smspec_wr_addr : {1'b0, bitrev7(bin[7:1])}),
+    .wdata       (smspec_wr_data),
+    .wmask       ({64{1'b1}}),
+    .rdata       (smspec_rdata)
   );
 
   // the checks wait for rst_n low at a clock edge, because rst_n comes from flops
@@ -104,10 +105,11 @@ module nopal_ic #(
 
   for (genvar k = 0; k < NUM_COMPONENTS; k++) begin : g_component
     nopal_cmul #(
-      .A_WIDTH   (BUS_WIDTH),
-      .B_WIDTH   (BUS_WIDTH),
-      .OUT_WIDTH (PRODUCT_WIDTH),
-      .SHIFT     (12)
+      .A_WIDTH     (BUS_WIDTH),
+      .B_WIDTH     (BUS_WIDTH),
+      .OUT_WIDTH   (PRODUCT_WIDTH),
+      .SHIFT       (12),
+      .A_SUM_AHEAD (1'b1)
     ) u_cmul (
       .clk  (cancel_clk),
       .a_re (channel_delay[1][28*k +: 14]),

@@ -240,21 +240,23 @@ module nopal_in (
   end
 
   nopal_sram_1p_256x32 u_in0 (
-    .clk   (clk),
-    .en    (sram_en[0]),
-    .we    (sram_we[0]),
-    .addr  (sram_addr[0]),
-    .wdata ({8'd0, write_sample}),
-    .rdata (sram_rdata[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .en          (sram_en[0]),
+    .we          (sram_we[0]),
+    .addr        (sram_addr[0]),
+    .wdata       ({8'd0, write_sample}),
+    .rdata       (sram_rdata[0])
   );
 
   nopal_sram_1p_256x32 u_in1 (
-    .clk   (clk),
-    .en    (sram_en[1]),
-    .we    (sram_we[1]),
-    .addr  (sram_addr[1]),
-    .wdata ({8'd0, write_sample}),
-    .rdata (sram_rdata[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .en          (sram_en[1]),
+    .we          (sram_we[1]),
+    .addr        (sram_addr[1]),
+    .wdata       ({8'd0, write_sample}),
+    .rdata       (sram_rdata[1])
   );
 
   // the checks wait for rst_n low at a clock edge, because rst_n comes from flops

@@ -1,5 +1,6 @@
 module nopal_sram_1p_256x48 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        en,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -38,10 +39,19 @@ module nopal_sram_1p_256x48 (
     read_pending <= en & ~we;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rdata <= macro_rdata;
-    end
+  // the row is clocked only on a read's second cycle, so its D pins take the macro's outputs
+  // without a hold multiplexer in the read path
+  logic capture_clk;
+
+  nopal_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (test_enable),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    rdata <= macro_rdata;
   end
 
 endmodule

@@ -1,5 +1,6 @@
 module nopal_sram_1p_256x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        en,
   input  logic        we,
   input  logic [7:0]  addr,

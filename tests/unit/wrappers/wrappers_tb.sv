@@ -33,40 +33,44 @@ module wrappers_tb;
   logic [63:0] rdata64;
 
   nopal_sram_1p_256x16 u_sram16 (
-    .clk   (clk),
-    .en    (en),
-    .we    (we),
-    .addr  (addr),
-    .wdata (wdata[15:0]),
-    .rdata (rdata16)
+    .clk         (clk),
+    .test_enable (1'b0),
+    .en          (en),
+    .we          (we),
+    .addr        (addr),
+    .wdata       (wdata[15:0]),
+    .rdata       (rdata16)
   );
 
   nopal_sram_1p_256x32 u_sram32 (
-    .clk   (clk),
-    .en    (en),
-    .we    (we),
-    .addr  (addr),
-    .wdata (wdata[31:0]),
-    .rdata (rdata32)
+    .clk         (clk),
+    .test_enable (1'b0),
+    .en          (en),
+    .we          (we),
+    .addr        (addr),
+    .wdata       (wdata[31:0]),
+    .rdata       (rdata32)
   );
 
   nopal_sram_1p_256x48 u_sram48 (
-    .clk   (clk),
-    .en    (en),
-    .we    (we),
-    .addr  (addr),
-    .wdata (wdata[47:0]),
-    .rdata (rdata48)
+    .clk         (clk),
+    .test_enable (1'b0),
+    .en          (en),
+    .we          (we),
+    .addr        (addr),
+    .wdata       (wdata[47:0]),
+    .rdata       (rdata48)
   );
 
   nopal_sram_1p_256x64 u_sram64 (
-    .clk   (clk),
-    .en    (en),
-    .we    (we),
-    .addr  (addr),
-    .wdata (wdata),
-    .wmask (wmask),
-    .rdata (rdata64)
+    .clk         (clk),
+    .test_enable (1'b0),
+    .en          (en),
+    .we          (we),
+    .addr        (addr),
+    .wdata       (wdata),
+    .wmask       (wmask),
+    .rdata       (rdata64)
   );
 
   // two-port memory
@@ -78,13 +82,14 @@ module wrappers_tb;
   logic [31:0] rdata2p;
 
   nopal_sram_2p_256x32 u_sram2p (
-    .clk     (clk),
-    .wr_en   (wr_en),
-    .wr_addr (wr_addr),
-    .wdata   (wr_data),
-    .rd_en   (rd_en),
-    .rd_addr (rd_addr),
-    .rdata   (rdata2p)
+    .clk         (clk),
+    .test_enable (1'b0),
+    .wr_en       (wr_en),
+    .wr_addr     (wr_addr),
+    .wdata       (wr_data),
+    .rd_en       (rd_en),
+    .rd_addr     (rd_addr),
+    .rdata       (rdata2p)
   );
 
   // reference contents and the two-stage read pipeline
