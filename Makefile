@@ -36,7 +36,7 @@ cases:
 
 # unit benches
 
-UNITS := wrappers fft est_eq region control pulse_table
+UNITS := wrappers fft est_eq region control pulse_table ports
 
 unit:
 	for unit in $(UNITS); do $(MAKE) -C tests/unit/$$unit || exit 1; done

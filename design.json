@@ -24,9 +24,11 @@
     "rtl/nopal_fft_twiddle.sv",
     "rtl/nopal_ic.sv",
     "rtl/nopal_in.sv",
+    "rtl/nopal_in_slice.sv",
     "rtl/nopal_iso.sv",
     "rtl/nopal_it.sv",
     "rtl/nopal_out.sv",
+    "rtl/nopal_out_slice.sv",
     "rtl/nopal_pulse_table.sv",
     "rtl/nopal_regs.sv",
     "rtl/nopal_regs_clk.sv",

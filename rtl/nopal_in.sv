@@ -22,6 +22,13 @@ module nopal_in (
 
   import nopal_pkg::*;
 
+  // registered port
+  logic        word_valid;
+  logic [23:0] word_data;
+  logic        word_last;
+  logic        word_user;
+  logic        word_ready;
+
   // stream framing
   logic        hunting;
   logic [8:0]  position;
@@ -68,8 +75,25 @@ module nopal_in (
   logic [31:0] sram_rdata [2];
   logic [31:0] sample_word;
 
-  assign accept = s_axis_tvalid & s_axis_tready;
-  assign first_sample = s_axis_tuser | (position == 9'd0);
+  // The port enters through a skid buffer, so the framing and write logic below see its words a
+  // cycle late and never s_axis_tvalid itself.
+  nopal_in_slice u_slice (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .word_valid    (word_valid),
+    .word_data     (word_data),
+    .word_last     (word_last),
+    .word_user     (word_user),
+    .word_ready    (word_ready)
+  );
+
+  assign accept = word_valid & word_ready;
+  assign first_sample = word_user | (position == 9'd0);
   assign last_sample = position == 9'(INPUT_SAMPLES - 1);
 
   // framing rules: tuser starts a pilot block wherever it comes, tlast must close sample 287
@@ -79,14 +103,14 @@ module nopal_in (
     frame_error = 1'b0;
     block_good = 1'b0;
     if (accept) begin
-      if (s_axis_tuser) begin
+      if (word_user) begin
         frame_error = !hunting && position != 9'd0;
-        next_hunting = s_axis_tlast;
+        next_hunting = word_last;
         next_position = 9'd1;
       end else if (hunting) begin
-        next_hunting = !s_axis_tlast;
+        next_hunting = !word_last;
         next_position = 9'd0;
-      end else if (s_axis_tlast) begin
+      end else if (word_last) begin
         frame_error = !last_sample;
         block_good = last_sample;
         next_position = 9'd0;
@@ -101,7 +125,7 @@ module nopal_in (
   end
 
   // samples 32..287 of a block in step
-  assign write_slot = accept & ~s_axis_tuser & ~hunting & (position >= 9'(PREFIX_SAMPLES));
+  assign write_slot = accept & ~word_user & ~hunting & (position >= 9'(PREFIX_SAMPLES));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -112,8 +136,8 @@ module nopal_in (
     end else begin
       hunting <= next_hunting;
       position <= next_position;
-      if (accept && (s_axis_tuser || (!hunting && position == 9'd0))) begin
-        pilot_mark <= s_axis_tuser;
+      if (accept && (word_user || (!hunting && position == 9'd0))) begin
+        pilot_mark <= word_user;
       end
       input_error <= frame_error;
     end
@@ -136,8 +160,8 @@ module nopal_in (
     end
   end
 
-  // the sample register opens with a free buffer past the prefix, where ready is high; tvalid is
-  // not known a cycle ahead, so the register keeps its write select
+  // the sample register opens with a free buffer past the prefix, where ready is high; word_valid
+  // is not known a cycle ahead, so the register keeps its write select
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_clock_on <= 1'b0;
@@ -155,7 +179,7 @@ module nopal_in (
 
   always_ff @(posedge sample_clk) begin
     if (write_slot) begin
-      write_sample <= s_axis_tdata;
+      write_sample <= word_data;
     end
   end
 
@@ -193,9 +217,9 @@ module nopal_in (
   // ready for the next sample unless it would land in a full buffer; prefix samples are always taken
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s_axis_tready <= 1'b0;
+      word_ready <= 1'b0;
     end else begin
-      s_axis_tready <= next_hunting || next_position < 9'(PREFIX_SAMPLES) || !next_full[next_write_select];
+      word_ready <= next_hunting || next_position < 9'(PREFIX_SAMPLES) || !next_full[next_write_select];
     end
   end
 

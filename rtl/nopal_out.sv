@@ -55,7 +55,7 @@ module nopal_out #(
   logic [COUNT_WIDTH-1:0]   count_hold;
   logic [COUNT_WIDTH-1:0]   count_pop;
   logic                     fifo_nonempty;
-  logic                     load;
+  logic                     slice_ready;
   logic                     pop;
 
   assign head_valid = queue_count != 3'd0;
@@ -159,9 +159,8 @@ module nopal_out #(
   assign count_hold = fifo_count + COUNT_WIDTH'(take);
   assign count_pop = count_hold - COUNT_WIDTH'(1);
 
-  // m_axis_tready reaches the flops through the load term and one mux level only
-  assign load = ~m_axis_tvalid | m_axis_tready;
-  assign pop = load & fifo_nonempty;
+  // the buffer pops into the port slice, whose ready is a flop, so m_axis_tready ends there
+  assign pop = slice_ready & fifo_nonempty;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -177,26 +176,22 @@ module nopal_out #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      m_axis_tvalid <= 1'b0;
-      m_axis_tdata <= '0;
-      m_axis_tlast <= 1'b0;
-      m_axis_tuser <= 1'b0;
-    end else begin
-      if (load) begin
-        m_axis_tvalid <= fifo_nonempty;
-      end
-      // data moves only with a word, so an empty buffer never reaches the port
-      if (pop) begin
-        m_axis_tdata <= fifo[fifo_read][15:0];
-        m_axis_tlast <= fifo[fifo_read][16];
-        m_axis_tuser <= fifo[fifo_read][17];
-      end
-    end
-  end
+  nopal_out_slice u_slice (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .word_valid    (fifo_nonempty),
+    .word          (fifo[fifo_read]),
+    .word_ready    (slice_ready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser)
+  );
 
-  // credit for the words still on their way once ready falls; the count ignores this cycle's pop
+  // credit for the words still on their way once ready falls
+  // The count covers the buffer alone and ignores this cycle's pop, so the two words held in the
+  // slice take no credit and the bound on the buffer is the same as without it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       llr_ready <= 1'b0;

@@ -1,8 +1,8 @@
 module input_checks (
   input logic        clk,
   input logic        rst_n,
-  input logic        s_axis_tvalid,
-  input logic        s_axis_tready,
+  input logic        word_valid,
+  input logic        word_ready,
   input logic        write_slot,
   input logic        sample_clock_on,
   input logic [23:0] write_sample
@@ -52,7 +52,7 @@ module input_checks (
     end
     sample_before = write_sample;
     slot_before = write_slot;
-    stalled_before = s_axis_tvalid & ~s_axis_tready;
+    stalled_before = word_valid & ~word_ready;
   end
 
   final begin

@@ -12,9 +12,9 @@ VERILATOR_FLAGS := --binary --timing -j 2 --timescale 1ns/1ps -Wall -Wno-DECLFIL
   -Wno-PINCONNECTEMPTY --assert -Wno-fatal
 
 REGS_FILES := $(RTL)/nopal_regs_pkg.sv $(RTL)/nopal_regs_clk.sv $(RTL)/nopal_regs.sv
-OUT_FILES := $(RTL)/nopal_pkg.sv $(RTL)/nopal_out.sv
-SEQ_FILES := $(RTL)/nopal_pkg.sv $(RTL)/nopal_seq_power.sv $(RTL)/nopal_seq.sv $(RTL)/nopal_out.sv
-IN_FILES := $(RTL)/nopal_pkg.sv $(RTL)/nopal_in.sv
+OUT_FILES := $(RTL)/nopal_pkg.sv $(RTL)/nopal_out_slice.sv $(RTL)/nopal_out.sv
+SEQ_FILES := $(RTL)/nopal_pkg.sv $(RTL)/nopal_seq_power.sv $(RTL)/nopal_seq.sv $(RTL)/nopal_out_slice.sv $(RTL)/nopal_out.sv
+IN_FILES := $(RTL)/nopal_pkg.sv $(RTL)/nopal_in_slice.sv $(RTL)/nopal_in.sv
 
 TESTS := regs out power in
 
