@@ -52,9 +52,9 @@ RESET_FAULT_DIR := $(RESET_DIR)/fault
 
 reset-check-fault:
 	@mkdir -p $(RESET_FAULT_DIR)
-	grep -v 'm_axis_tlast <= 1.b0;' rtl/nopal_out.sv > $(RESET_FAULT_DIR)/nopal_out.sv
-	test $$(diff rtl/nopal_out.sv $(RESET_FAULT_DIR)/nopal_out.sv | grep -c '^<') -eq 1
-	$(RESET_POPPY) $(CHECK_MODELS) $(subst rtl/nopal_out.sv,$(RESET_FAULT_DIR)/nopal_out.sv,$(DESIGN_FILES)) \
+	grep -v 'm_axis_tlast <= 1.b0;' rtl/nopal_out_slice.sv > $(RESET_FAULT_DIR)/nopal_out_slice.sv
+	test $$(diff rtl/nopal_out_slice.sv $(RESET_FAULT_DIR)/nopal_out_slice.sv | grep -c '^<') -eq 1
+	$(RESET_POPPY) $(CHECK_MODELS) $(subst rtl/nopal_out_slice.sv,$(RESET_FAULT_DIR)/nopal_out_slice.sv,$(DESIGN_FILES)) \
 	  tests/reset/reset_tb.sv > $(RESET_FAULT_DIR)/rtl.log 2>&1; status=$$?; \
 	  grep -E '^FAIL |passed,' $(RESET_FAULT_DIR)/rtl.log; \
 	  if [ $$status -eq 0 ]; then echo "the reset check missed a register without reset"; exit 1; fi
