@@ -1,7 +1,7 @@
 Clock plan
 ----------
 
-The block has two clock inputs. ``clk`` (7.5 ns) runs the data path, the
+The block has two clock inputs. ``clk`` (6.667 ns, 150 MHz) runs the data path, the
 sequencer and the region, and ``hclk`` (15 ns) runs the AHB-Lite registers in
 ``u_regs``. The region clock ``clk_it`` is ``clk`` behind the test-enabled
 gate ``u_seq/u_it_gate/u_icg`` (``sg13g2_slgcp_1``), whose enable is
@@ -13,9 +13,9 @@ section.
 =========  ==========  =========================  ======================  =========
 Clock      Period, ns  Source                     Sinks                   Domain
 =========  ==========  =========================  ======================  =========
-clk        7.5         port, west edge            always-on registers,    VDD
+clk        6.667       port, west edge            always-on registers,    VDD
                                                   7 always-on SRAMs
-clk_it     7.5         ``u_seq/u_it_gate/u_icg``  region registers,       VDD_IT
+clk_it     6.667       ``u_seq/u_it_gate/u_icg``  region registers,       VDD_IT
                                                   5 region SRAMs
 hclk       15.0        port, north edge           ``u_regs``              VDD
 =========  ==========  =========================  ======================  =========
@@ -196,20 +196,53 @@ assignment is repeated before each legalization.
 SRAM clock pins
 ~~~~~~~~~~~~~~~
 
-Every SRAM wrapper captures read data in a row of flops at the macro pins.
-The SRAM clock pins are disconnected before the tree is built and hung
-afterwards on the nearest leaf of their own tree, so each SRAM is clocked
-with its capture flops and no SRAM forms a macro tree of its own, clocked
-apart from the registers. The pins of ``u_fft/u_fftdl0`` and
-``u_fft/u_fftdl1`` (ports A and B) count as two sinks each. The leaf chosen for each pin is listed in
-``build/pnr/reports/cts.txt``.
+Every SRAM wrapper captures its read data in a row of flops at the macro
+pins. The row is clocked through the wrapper's own gate ``u_capture_gate``,
+whose enable is ``read_pending``, so the flops load on a read's second cycle
+only and their D pins take the macro outputs directly, with no hold
+multiplexer. The placement stage moves each capture flop out from its
+output pin, past the macro's halo, and removes the buffers and inverter pairs
+that timing-driven placement had put on those nets (568 cells in the first
+layout at 6.667 ns).
 
-The SRAM inputs need about 1 ns of hold at the slow corner, and hold repair
-adds delay cells on their address and data nets. In route-13 the worst hold
-endpoint before repair was the data input ``A_DIN[5]`` of
-``u_it/u_ic/u_smspec`` (-0.670 ns at the slow corner in ``func``). With the
-region off, in ``func_off``, the worst hold slack before repair was
--0.633 ns.
+The read path leaves little of the cycle. At the slow corner the macros
+answer 5.0 to 5.57 ns after their clock by the kit's Liberty, and the
+slowest, the two-port 256x32 (``fftdl0``, ``fftdl1``) and the 256x48
+(``fwdmet``), take 5.57 ns, 5.85 ns with the 5% late derate. The budget of
+that path with the macro and its row clocked together is:
+
+==============================================  ===========
+Item                                            ns
+==============================================  ===========
+period                                          6.667
+setup uncertainty                               -0.200
+scan flop setup at D                            -0.35
+macro clock to output, 5.57 ns with 5% OCV      -5.85
+wire from the pin to the flop beside it         -0.03
+clock OCV on the branches the two do not share  -0.08
+margin                                          0.16
+==============================================  ===========
+
+The tree therefore clocks each SRAM 0.40 ns (``macro_clock_lead`` in
+``flow/cts.tcl``) ahead of the mean clock of its capture row, which lifts the
+margin of the slowest macros to about 0.55 ns. The lead comes off the paths
+into the macro. Their address and data setup is negative and their enable
+setup is 0.32 to 0.85 ns, and the first layout at 6.667 ns had 3.3 ns of
+slack or more on every one of them, so they keep well over 2 ns. Hold into
+the macro inputs gains the lead. Hold of the read data into the capture row
+loses it, and the fastest macro answers 1.83 ns after its clock at the fast
+corner, so that check keeps more than 1.2 ns.
+
+The SRAM clock pins are disconnected before the tree is built, and hung
+afterwards on the nearest leaf of their own tree. Each pin then moves up its
+tree. The candidates are the tree nets with room under the fanout limit
+whose driver lies within 700 um of the pin and is clocked ahead of the goal,
+and the four whose driver is nearest the goal are each timed with their wire
+to the pin. The pin stays on the net that comes closest. The pins of
+``u_fft/u_fftdl0`` and ``u_fft/u_fftdl1`` (ports A and B) count as two sinks
+each, and both ports take the lead of the read port's row. The chosen nets,
+the capture row's mean clock, the macro's clock and the lead of each pin are
+listed in ``build/pnr/reports/cts.txt``.
 
 
 Measured skew and insertion delay

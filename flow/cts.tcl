@@ -218,6 +218,105 @@ foreach {iterm root} $sram_clocks {
 set ::clock_tree_built 1
 read_modes
 
+# sram clock lead
+# Each SRAM answers late in the cycle, so its clock pin moves up its tree to the net that clocks it
+# closest to macro_clock_lead ahead of the mean clock of its capture row. Candidates are the nets
+# with room under the fanout limit whose driver lies within macro_clock_reach of the pin, and the
+# few whose driver is nearest the goal are timed with their wire. The lead is derived in
+# doc/clocks.rst.
+set macro_clock_lead 0.40
+set macro_clock_reach 700.0
+set macro_clock_trials 4
+
+proc tree_nets {root} {
+  set nets [list $root]
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+set leads {}
+foreach {iterm root} $sram_clocks {
+  set macro [$iterm getInst]
+  set prefix [string range [hier_name $macro] 0 end-7]
+  set capture_arrivals {}
+  foreach pin [get_pins -hierarchical -quiet "${prefix}rdata*/CLK"] {
+    set arrival [pin_latency $pin slow]
+    if {$arrival ne ""} {
+      lappend capture_arrivals $arrival
+    }
+  }
+  if {[llength $capture_arrivals] == 0} {
+    error "no clocked capture flop found for [hier_name $macro]"
+  }
+  set capture [expr {[tcl::mathop::+ {*}$capture_arrivals] / [llength $capture_arrivals]}]
+  set goal [expr {$capture - $macro_clock_lead}]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set candidates {}
+  foreach net [tree_nets $root] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [net_loads $net] >= $fanout_limit} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $macro_clock_reach * $dbu} {
+      continue
+    }
+    set arrival [pin_latency [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slow]
+    if {$arrival ne "" && $arrival < $goal} {
+      lappend candidates [list [expr {$goal - $arrival}] $net]
+    }
+  }
+
+  # the nearest candidates by driver arrival are tried in turn, each timed with its wire to the pin
+  set pin [get_pins "[hier_name $macro]/[[$iterm getMTerm] getName]"]
+  set best [$iterm getNet]
+  set best_error [expr {abs([pin_latency $pin slow] - $goal)}]
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$macro_clock_trials - 1}]] {
+    set previous [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [lindex $candidate 1]
+    estimate_parasitics -placement
+    set error [expr {abs([pin_latency $pin slow] - $goal)}]
+    if {$error < $best_error} {
+      set best [lindex $candidate 1]
+      set best_error $error
+    }
+    $iterm disconnect
+    $iterm connect $previous
+  }
+  if {$best ne [$iterm getNet]} {
+    $iterm disconnect
+    $iterm connect $best
+  }
+  estimate_parasitics -placement
+  lappend leads $iterm $capture
+}
+estimate_parasitics -placement
+set lead_lines {}
+foreach {iterm capture} $leads {
+  set pin "[hier_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+  set arrival [pin_latency [get_pins $pin] slow]
+  lappend lead_lines [format "%-36s %-6s %8.3f %8.3f %8.3f" [hier_name [$iterm getInst]] [[$iterm getMTerm] getName] \
+    $capture $arrival [expr {$capture - $arrival}]]
+}
+
 global_connect
 puts "region members after the tree: [join_region]"
 detailed_placement
@@ -228,6 +327,8 @@ puts $report "\nbank clock gates and copies: sinks, place x and y (um)"
 puts $report [join $gate_lines \n]
 puts $report "\nsram clock pins on the register tree"
 puts $report [join $hung \n]
+puts $report "\nsram clock lead at the slow corner: capture row mean, macro clock pin, lead (ns)"
+puts $report [join $lead_lines \n]
 puts $report "\nclock arrival after the tree, slow corner (ns)"
 write_clock_figures $report slow
 puts $report "\nclock arrival after the tree, fast corner (ns)"

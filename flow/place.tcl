@@ -42,6 +42,102 @@ puts "region members after global placement: [join_region]"
 # spare groups stand in the placed design from here on, so the tree, the chains and the outline hold them
 source [file dirname [info script]]/spares.tcl
 
+# capture rows beside their macros
+# A macro's read data arrive late in the cycle, so each capture flop is moved out from its output
+# pin, past the macro's halo, and the buffers and inverter pairs that timing-driven placement
+# strung on those nets are taken out. Detailed placement then legalizes the rows.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set capture_buffers 0
+set capture_moves {}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach macro $macros {
+  set box [$macro getBBox]
+  foreach pin [$macro getITerms] {
+    if {![regexp {^[AB]_DOUT\[} [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$pin getNet]
+    set chain {}
+    set inversions 0
+    set flop NULL
+    while {$flop eq "NULL"} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      set load [[lindex $loads 0] getInst]
+      set master_name [[$load getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master_name -> kind]} {
+        lappend chain $load
+        if {$kind eq "inv"} {
+          incr inversions
+        }
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} {
+            set net [$output getNet]
+          }
+        }
+      } elseif {[[$load getMaster] isSequential]} {
+        set flop $load
+        set data [lindex $loads 0]
+      } else {
+        break
+      }
+    }
+    # outputs that no reader uses at this component count have no capture flop
+    if {$flop eq "NULL" && [llength $chain] == 0 && [llength $loads] == 0} {
+      continue
+    }
+    if {$flop eq "NULL" || $inversions % 2} {
+      error "no capture flop found behind [hier_name $macro]/[[$pin getMTerm] getName]"
+    }
+    if {[llength $chain]} {
+      $data disconnect
+      $data connect [$pin getNet]
+      foreach inst $chain {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+          }
+        }
+        odb::dbInst_destroy $inst
+        foreach chain_net $nets {
+          odb::dbNet_destroy $chain_net
+        }
+      }
+      incr capture_buffers [llength $chain]
+    }
+    lassign [$pin getAvgXY] found x y
+    set halo [expr {round(($macro_well_halo + 1.0) * $dbu)}]
+    set width [[$flop getMaster] getWidth]
+    set height [[$flop getMaster] getHeight]
+    set edges [list [list [expr {$y - [$box yMin]}] south] [list [expr {[$box yMax] - $y}] north] \
+      [list [expr {$x - [$box xMin]}] west] [list [expr {[$box xMax] - $x}] east]]
+    switch [lindex [lsort -integer -index 0 $edges] 0 1] {
+      south { set x [expr {$x - $width / 2}]; set y [expr {[$box yMin] - $halo - $height}] }
+      north { set x [expr {$x - $width / 2}]; set y [expr {[$box yMax] + $halo}] }
+      west { set x [expr {[$box xMin] - $halo - $width}]; set y [expr {$y - $height / 2}] }
+      east { set x [expr {[$box xMax] + $halo}]; set y [expr {$y - $height / 2}] }
+    }
+    $flop setLocation $x $y
+    $flop setPlacementStatus PLACED
+    lappend capture_moves [hier_name $flop]
+  }
+}
+puts "capture flops moved to their macro pins: [llength $capture_moves], buffers and inverters taken out: $capture_buffers"
+
 # electrical repair
 estimate_parasitics -placement
 repair_design
