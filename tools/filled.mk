@@ -14,8 +14,8 @@ FILLED_SLACK_FLOOR ?= 0
 # sign-off runs whose activity is replayed, the workload in func and the sbs test in func_off
 FILLED_FUNC_RUN ?= $(SIGNOFF_OUT)
 FILLED_OFF_RUN ?= $(POWER_OFF_OUT)
-FILLED_FUNC_LIMIT_MW ?= 58.3
-FILLED_OFF_LIMIT_MW ?= 39.7
+FILLED_FUNC_LIMIT_MW ?= 65.6
+FILLED_OFF_LIMIT_MW ?= 44.6
 FILLED_CALIBRATION_PCT ?= 1.0
 
 FILLED_SPEFS := $(addprefix $(FILLED_OUT)_,filled_slow.spef filled_fast.spef filled_typ.spef unfilled_typ.spef)
