@@ -59,6 +59,17 @@ gating:
 gating-negative:
 	$(MAKE) -C tests/gating negative
 
+# every run with the schedule checks and the loop-turn monitor bound in, and each check failing once on a
+# mutated copy
+
+.PHONY: schedule schedule-negative
+
+schedule:
+	$(MAKE) -C tests/schedule runs
+
+schedule-negative:
+	$(MAKE) -C tests/schedule negative
+
 # sign-off groups that need only the sources, then the early checks on the placed design
 
 signoff-quick:
@@ -75,7 +86,7 @@ test: ci
 
 # release: the level rebuilt to GDS, its hand-off views, the whole sign-off run, then the project's own checks
 
-RELEASE_LAYOUT ?= synth place stitch finish $(if $(PNR_ECO_EDITS),eco) fill frozen-start
+RELEASE_LAYOUT ?= synth place stitch finish $(if $(PNR_ECO_EDITS),eco) fill
 RELEASE_CHECKS ?= signoff-run power-off shift-drop handoff-check fill-check fill-check-negative filled-timing filled-power \
   filled-negative density antenna-margin utilization scan-sim scan-negative isolation reset-check \
   $(if $(PNR_ECO_EDITS),mask-diff)
@@ -180,28 +191,6 @@ fill-check-negative: $(RELEASE_GDS)
 	  test $$status -eq 1 && grep -q '^Metal3 fill at .* outside the obstruction' $(PNR_DIR)/reports/fill_check_negative.txt \
 	  && echo "the fill check failed on a shape moved outside the obstruction, as it must"
 
-# release 1.4's layout, built again from its own commit, is the start against which sign-off's
-# [frozen] table holds this release's database. Sign-off refuses a start that is the same file as
-# the final DEF, so the start is release 1.4's DEF read into a database by the open router.
-FROZEN_COMMIT := a879018
-FROZEN_DIR ?= build/release-1.4
-
-.PHONY: frozen-start
-
-frozen-start: $(FROZEN_DIR)/6_final.odb
-
-$(FROZEN_DIR)/6_final.def:
-	rm -rf $(FROZEN_DIR)/source
-	mkdir -p $(FROZEN_DIR)/source
-	git archive $(FROZEN_COMMIT) | tar -x -C $(FROZEN_DIR)/source
-	$(MAKE) -C $(FROZEN_DIR)/source synth place stitch finish > $(FROZEN_DIR)/build.log 2>&1 \
-	  || (tail -20 $(FROZEN_DIR)/build.log; false)
-	cp $(FROZEN_DIR)/source/build/pnr/6_final.def $@
-
-$(FROZEN_DIR)/6_final.odb: $(FROZEN_DIR)/6_final.def flow/start_db.tcl
-	START_DEF=$(abspath $<) START_DB=$(abspath $@) $(PNR_VIEWER) -exit -no_init -no_splash flow/start_db.tcl \
-	  > $(FROZEN_DIR)/start_db.log 2>&1 || (rm -f $@; tail -5 $(FROZEN_DIR)/start_db.log; false)
-
 # antenna margin of the final GDS
 # The kit's antenna deck passes a net whose driver only a higher metal joins, so a stricter copy is
 # derived here at run time: a diode counts only for the net's own ratio, and only where it is larger
@@ -298,10 +287,10 @@ power-table:
 	@cat $(POWER_TABLE_OUT)
 
 # power and static drop with VDD_IT off on the sbs run; sign-off measures both and holds the drop to
-# its limit, and this target holds the power to release 1.4's 37.79 mW on the same run and 5% for
-# the capacitance of the fill
+# its limit, and this target holds the power to release 1.4's 37.79 mW on the same run scaled to
+# 150 MHz (42.5 mW) and 5% for the added stages and sizing
 POWER_OFF_OUT ?= build/signoff/power_off
-POWER_OFF_LIMIT_MW ?= 39.7
+POWER_OFF_LIMIT_MW ?= 44.6
 
 .PHONY: power-off
 

@@ -30,6 +30,12 @@ package nopal_pkg;
   localparam logic [1:0] KIND_PASS2 = 2'd1;
   localparam logic [1:0] KIND_SPECTRA = 2'd2;
 
+  // registers from the engine's output to the memory writes it feeds
+  // detin and smspec: the engine-out bus register and the region's gateway
+  localparam int ENGINE_OUT_REGISTERS = 2;
+  // rxspec: the equalizer's store register
+  localparam int RXSPEC_STORE_REGISTERS = 1;
+
   function automatic logic [6:0] bitrev7(input logic [6:0] value);
     for (int i = 0; i < 7; i++) begin
       bitrev7[i] = value[6 - i];

@@ -1,6 +1,4 @@
-module nopal_seq #(
-  parameter int WRITE_DELAY = 3
-) (
+module nopal_seq (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -74,6 +72,11 @@ module nopal_seq #(
 );
 
   import nopal_pkg::*;
+
+  // the longest register path behind the engine and the write; a register added on the way must be
+  // counted in nopal_pkg, or a memory is taken as complete before its last write
+  localparam int WRITE_DELAY = (ENGINE_OUT_REGISTERS > RXSPEC_STORE_REGISTERS ? ENGINE_OUT_REGISTERS
+                                                                               : RXSPEC_STORE_REGISTERS) + 1;
 
   typedef enum logic [3:0] {
     F_IDLE,

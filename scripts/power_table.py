@@ -135,7 +135,7 @@ def main():
     parser.add_argument("--activity", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", required=True)
-    parser.add_argument("--period-ns", type=float, default=7.5)
+    parser.add_argument("--period-ns", type=float, default=6.667)
     parser.add_argument("--title", required=True)
     arguments = parser.parse_args()
 

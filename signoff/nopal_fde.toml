@@ -19,14 +19,6 @@ synth = "$synth_dir/nopal_fde.v"
 def = "$layout_dir/6_final.def"
 gds = "$layout_dir/6_final_filled.gds"
 
-# the fill is drawn in the GDS alone, so the database is release 1.4's on every layer
-[frozen]
-start = "build/release-1.4/6_final.odb"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
-  "TopVia2", "TopMetal2"]
-reason = "release 1.5 is release 1.4's layout with fill added to its GDS"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/nopal_fde_func.sdc"]

@@ -45,7 +45,7 @@ $(LOGS)/%.events: $(OBJ)/nopal_events FORCE
 	@mkdir -p $(LOGS)
 	@rm -f $@ $@.part
 	@cd $(TREE) && timeout $(TIMEOUT) $(OBJ)/nopal_events +test=$(firstword $(subst -, ,$*)) \
-	  +seed=$(lastword $(subst -, ,$*)) +period_ns=7.5 +events=$@.part > $(LOGS)/$*.log 2>&1; \
+	  +seed=$(lastword $(subst -, ,$*)) +period_ns=6.667 +events=$@.part > $(LOGS)/$*.log 2>&1; \
 	  status=$$?; grep -E '^(BENCH|EVENTS)' $(LOGS)/$*.log | sed 's/^/$*: /'; \
 	  if [ $$status -ne 0 ]; then echo "$*: simulator exit status $$status"; exit 1; fi; \
 	  grep -v '^- ' $(LOGS)/$*.log | grep -B1 '^EVENTS' | head -1 | grep -q '^BENCH PASS$$' \

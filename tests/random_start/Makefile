@@ -20,7 +20,7 @@ test: build
 	  while read -r plusargs; do \
 	    name=$$(echo $$plusargs | tr -d + | tr ' ' ,); \
 	    log=$(OUT)/logs/$$name-seed$$seed.log; \
-	    timeout $(TIMEOUT) $(BENCH) +verilator+rand+reset+2 +verilator+seed+$$seed $$plusargs +period_ns=7.5 \
+	    timeout $(TIMEOUT) $(BENCH) +verilator+rand+reset+2 +verilator+seed+$$seed $$plusargs +period_ns=6.667 \
 	      < /dev/null > $$log 2>&1; \
 	    status=$$?; seed_total=$$((seed_total + 1)); \
 	    if [ $$status -ne 0 ] || grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log \

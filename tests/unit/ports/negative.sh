@@ -10,6 +10,7 @@ edits=(
   "nopal_out_slice.sv#if (word_valid && word_ready) begin#if (word_valid) begin"
   "nopal_out_slice.sv#assign word_ready = ~skid_valid;#assign word_ready = ~skid_valid | m_axis_tready;"
   "nopal_out_slice.sv#assign load = ~m_axis_tvalid | m_axis_tready;#assign load = 1'b1;"
+  "nopal_out_slice.sv#assign load = ~m_axis_tvalid | m_axis_tready;#assign load = m_axis_tready;"
   "nopal_out_slice.sv#(skid_valid || !word_valid) ? skid_word#skid_valid ? skid_word"
   "nopal_in_slice.sv#skid_valid <= skid_held | (skid_open & s_axis_tvalid);#skid_valid <= 1'b0;"
   "nopal_in_slice.sv#if (s_axis_tready) begin#if (1'b1) begin"
