@@ -19,7 +19,7 @@ the first clock edge after its release.
 ================  ====  =====  ======  ===========  ==============================================
 Port              Dir   Width  Clock   Reset value  Meaning
 ================  ====  =====  ======  ===========  ==============================================
-clk               in    1                           main clock, 133 MHz
+clk               in    1                           main clock, 150 MHz
 rst_n             in    1      async                reset of the ``clk`` domain, active low
 s_axis_tdata      in    24     clk                  sample, I in 11:0 and Q in 23:12, signed
 s_axis_tvalid     in    1      clk                  sample valid
@@ -67,10 +67,19 @@ is handed to the schedule only after its block has ended correctly with
 ``s_axis_tlast`` on sample 288. ``s_axis_tuser`` on the first sample marks
 the block as a pilot.
 
-``s_axis_tready`` falls only when the next sample would be written into a
-buffer that is still full. Prefix samples are always taken. With both buffers
-full, the stream stops at sample 33 of the next block and resumes as soon as
-the older buffer has been read into the engine.
+The port enters through a two-entry register slice (``nopal_in_slice``).
+``s_axis_tready`` comes from a flop of the slice, and every port input goes
+into a flop of the slice before the framing logic sees it, so a sample is
+written into its buffer two cycles after the transfer (one cycle up to
+release 1.5). The slice takes a second sample while the framing logic holds
+the first, which keeps the port at one sample per cycle.
+
+The framing logic stalls the slice only when the next sample would be
+written into a buffer that is still full. Prefix samples are always taken.
+With both buffers full, the framing logic stops at sample 33 of the next
+block, the slice takes samples 33 and 34, and ``s_axis_tready`` falls after
+sample 34. The stream resumes as soon as the older buffer has been read into
+the engine.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -100,8 +109,14 @@ pilot.
 Decoder output
 --------------
 
-Every output word comes straight from a flop. A word stays on the port until
-the decoder takes it. Each block leaves as exactly 128 words, in the order in
+Every output word comes straight from a flop. The port register belongs to a
+two-entry register slice (``nopal_out_slice``) between the output buffer and
+the pins, and ``m_axis_tready`` loads only the slice's own enable and its
+skid flag, so the port needs no logic of the output buffer in the cycle. The
+buffer sees the slice's ready from a flop. A word reaches the port two
+cycles after the output buffer has taken it from the detector or the
+equalizer, as in release 1.5, while the decoder is ready. A word stays on
+the port until the decoder takes it. Each block leaves as exactly 128 words, in the order in
 which the blocks arrived, with ``m_axis_tlast`` on the 128th. Pilot blocks
 produce no output. ``m_axis_tuser`` is 0 for a block detected iteratively
 (LLRs of detector pass 2) and 1 for a symbol-by-symbol block, whose words

@@ -36,7 +36,8 @@ set scan_twins {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
-set growth_factor 1.06
+# the layout stages grew the scanned cells by 9.4% at 6.667 ns in route-16 (6% at 7.5 ns)
+set growth_factor 1.09
 set placed_utilization_range_low 0.51
 set placed_utilization_range_high 0.53
 set core_margin 20.0
