@@ -20,6 +20,11 @@ foreach mode $flow_modes {
 set_mode func
 
 set limit $::env(CLASS_ENDPOINTS)
+# endpoints up to this slack are listed, the failing ones by default
+set slack_limit 0.0
+if {[info exists ::env(CLASS_SLACK_MAX)]} {
+  set slack_limit $::env(CLASS_SLACK_MAX)
+}
 
 # path classes, in the order in which they are tried
 proc on_path {pins pattern} {
@@ -75,8 +80,8 @@ proc unit_of {name} {
 set report [open $::env(CLASS_REPORT) w]
 foreach scene {class_func class_func_off class_shift} {
   set ends [find_timing_paths -path_delay max -scenes $scene -group_path_count $limit -endpoint_path_count 1 \
-              -slack_max 0.0 -sort_by_slack]
-  puts $report "scene $scene failing endpoints [llength $ends]"
+              -slack_max $slack_limit -sort_by_slack]
+  puts $report "scene $scene endpoints under [format %.3f $slack_limit] ns: [llength $ends]"
   foreach path_end $ends {
     set from [get_full_name [get_property $path_end startpoint]]
     set to [get_full_name [get_property $path_end endpoint]]

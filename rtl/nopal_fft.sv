@@ -515,10 +515,11 @@ module nopal_fft
   );
 
   nopal_cmul #(
-    .A_WIDTH   (16),
-    .B_WIDTH   (16),
-    .OUT_WIDTH (16),
-    .SHIFT     (14)
+    .A_WIDTH       (16),
+    .B_WIDTH       (16),
+    .OUT_WIDTH     (16),
+    .SHIFT         (14),
+    .FOUR_PRODUCTS (1'b1)
   ) u_multiply1 (
     .clk  (multiply1_clk),
     .a_re (stage2_re),
@@ -602,10 +603,11 @@ module nopal_fft
   );
 
   nopal_cmul #(
-    .A_WIDTH   (16),
-    .B_WIDTH   (16),
-    .OUT_WIDTH (16),
-    .SHIFT     (14)
+    .A_WIDTH       (16),
+    .B_WIDTH       (16),
+    .OUT_WIDTH     (16),
+    .SHIFT         (14),
+    .FOUR_PRODUCTS (1'b1)
   ) u_multiply2 (
     .clk  (multiply2_clk),
     .a_re (stage4_re),
@@ -689,10 +691,11 @@ module nopal_fft
   );
 
   nopal_cmul #(
-    .A_WIDTH   (16),
-    .B_WIDTH   (16),
-    .OUT_WIDTH (16),
-    .SHIFT     (14)
+    .A_WIDTH       (16),
+    .B_WIDTH       (16),
+    .OUT_WIDTH     (16),
+    .SHIFT         (14),
+    .FOUR_PRODUCTS (1'b1)
   ) u_multiply3 (
     .clk  (multiply3_clk),
     .a_re (stage6_re),
