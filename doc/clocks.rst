@@ -123,13 +123,22 @@ ahead, or mixes registers with different load conditions, so its gate is a
 coarser window and its multiplexers stay. The gating assertions in
 ``tests/gating`` hold each window against the loads of its bank.
 
+From release 1.6 the SRAM capture rows (376 flops in the netlist) are gated
+too, each by its wrapper's ``u_capture_gate`` on ``read_pending``, which is
+exactly their load condition, so that their D pins take the macro outputs
+directly (see SRAM clock pins below).
+
 The banks below keep their multiplexers and stay on the free-running clock:
 
 ==========================================  =====  =====================================================
 Bank                                        Flops  Reason
 ==========================================  =====  =====================================================
-output register ``m_axis_*`` (``u_out``)    19     loads on the same-cycle ``m_axis_tready``
-rest of the input unit (``u_in``)           96     registers with a reset, loads on ``s_axis_tvalid``
+decoder port slice (``u_out/u_slice``)      38     port register and skid entry, with a reset;
+                                                   the port register loads on the same-cycle
+                                                   ``m_axis_tready``
+sample port slice (``u_in/u_slice``)        55     registers with a reset, loading on the port's
+                                                   same-cycle handshake
+rest of the input unit (``u_in``)           71     registers with a reset
 status snapshot on ``hclk`` (``u_regs``)    68     reloads on a synchronizer output in every cycle
 snapshot word on ``clk`` (``u_regs_clk``)   68     loads on a synchronizer output
 configuration copies on ``clk``             178    load on a synchronizer output, and have a reset
@@ -137,8 +146,6 @@ configuration registers on ``hclk``         184    have a reset, so gating them 
                                                    reset of the configuration (about 0.4 mW)
 configuration holding register (``hclk``)   37     loads on the first ``hclk`` edge after reset
 region gateway (``u_it``)                   100    loads in every cycle or on a same-cycle valid
-SRAM capture rows (SRAM wrappers)           388    load on ``read_pending``, a valid flag, and sit
-                                                   in wrappers that every unit shares
 equalizer ``store_data``                    32     loads on the engine's same-cycle valid
 engine soft-mean gateway (``u_fft``)        40     loads on ``sm_valid`` from the region
 flags, counters, trackers, state machines   all    valid, start and done flags and registers with

@@ -6,14 +6,16 @@ again later against the specification, by working concrete cases through it.
 Rows S5 and L1 to L3 come from a review of the landed design after the
 sign-off run full4, S5 from its mutation check and L1 to L3 from its layout.
 Rows A1 to A5 come from working the area changes of release 1.1 through the
-cases that their new assumptions admit. Rows F1 to F4 are findings of the
+cases that their new assumptions admit. Rows K1 to K4 are findings of the
 review of release 1.0 that release 1.1 left open, and rows B1 to B5 come
 from the review of the plan of release 1.2 (spare cells, the drop in mode
 shift and those findings). Rows C1 to C4 come from the review of the plan of
 release 1.3, the symmetric range of the decoder port as a metal-only change,
 rows D1 to D4 from the review of the plan of release 1.4, power recovery
-by clock gating, and rows E1 to E5 from the review of the plan of release
-1.5, the filled block. Each row gives the failing case, its severity, the fix taken or the reason for none,
+by clock gating, rows E1 to E5 from the review of the plan of release
+1.5, the filled block, and rows F1 to F4 from the review of the plan of
+release 1.6, the 150 MHz grade (rows K1 to K4 were named F1 to F4 up to
+release 1.5). Each row gives the failing case, its severity, the fix taken or the reason for none,
 and the test or run that covers it. Bench runs are named by their
 ``+test`` argument (``doc/testbench.rst``), model tests by their pytest file.
 
@@ -285,7 +287,7 @@ and the test or run that covers it. Bench runs are named by their
        release 1.0 and release 1.1 are compared.
      - ``make -C tests/events record`` and ``compare`` (112 events in the
        same steps and cycles)
-   * - F1
+   * - K1
      - A clone of the landed repository has no tags, while the release table
        named release tags and said that release 1.0 stays buildable from its
        tag.
@@ -295,7 +297,7 @@ and the test or run that covers it. Bench runs are named by their
        ``runs/``.
      - ``git tag -l`` in a fresh clone prints nothing, and no document
        names a tag
-   * - F2
+   * - K2
      - With every variable drawn at random (seeds 2, 3, 4 and 8), checks of
        six units fire at the first ``clk`` edge. ``rst_n`` is low from time
        zero, so the simulator sees no falling edge, and the synchronizer's
@@ -307,7 +309,7 @@ and the test or run that covers it. Bench runs are named by their
        netlist is byte-identical (sha256 8da9391f...).
      - ``make random-start`` in ``make ci`` (twelve runs, seeds 1 to 8);
        ``runs/random-start-1.rst``
-   * - F3
+   * - K3
      - The stricter antenna deck with its limit lowered to 50 found a
        highest cumulative ratio of 199.7 on route-10, right at the router's
        own limit of 200.
@@ -316,7 +318,7 @@ and the test or run that covers it. Bench runs are named by their
        diode and is routed again. The router's ratio equals the deck's
        (169.3 on both in route-13).
      - ``make antenna-margin`` in ``make signoff`` (no net at 180 or more)
-   * - F4
+   * - K4
      - ``make signoff`` listed density as passed while Metal1 to Metal5
        and TopMetal1 are under the kit's minimum.
      - minor
@@ -544,3 +546,61 @@ and the test or run that covers it. Bench runs are named by their
      - ``runs/eco-rehearsal-3.rst`` on the release's fill (and
        ``runs/eco-rehearsal-2.rst`` on the first fill); ``make
        mask-diff-negative``
+   * - F1
+     - At 6.667 ns the slowest SRAMs (two-port 256x32, 256x48) answer in
+       5.57 ns, 5.85 ns with OCV, and every wrapper captures read data
+       through an enable multiplexer. Read paths that had 0.56 to 0.90 ns
+       at 7.5 ns lose 0.808 ns each, and the region's macros were clocked
+       24 ps after their flops.
+     - serious
+     - The capture rows are clocked through a gate on exactly
+       ``read_pending`` and take the macro outputs at their D pins;
+       placement moves them to the macro pins and takes out the buffers
+       on the read data; the tree clocks each macro 0.40 ns ahead of its
+       row, derived in ``doc/clocks.rst`` from the read budget of the
+       slowest macros, the enable setup and the fast-corner hold.
+     - ``runs/period-1.rst`` (fwdmet -0.267 ns on release 1.5 at the new
+       period), ``runs/route-15.rst``, ``runs/route-16.rst`` (leads 0.33 to
+       0.48 ns), the lead table in ``build/pnr/reports/cts.txt`` and
+       sign-off's slack in the release run
+   * - F2
+     - One stage more in the estimator's Yp Rp or P Z product moves the H
+       write at ``due[7]`` into slot 0 of the next pair, where the sweep's
+       read wins the single chest port and the write is dropped without an
+       error, so G, W and mu are wrong for the whole frame.
+     - serious
+     - No fix of release 1.6 adds a stage to the estimator, so the writes
+       keep slots 3 and 2. A check bound into the locked bench fails on any
+       chest write that meets a stream or sweep read, and the sweep's done
+       cycle (539), the release of rxspec (511), the H and Rp write slots
+       and the last Rp write (536) are measured again on the ``workload``
+       run and given in ``doc/units/est_eq.rst``.
+     - ``make schedule`` (12 runs) and ``make schedule-negative`` (the
+       write moved to ``due[8]`` fails the check)
+   * - F3
+     - LOOP_CYCLES ends at detin half 1 complete, a fixed ``WRITE_DELAY``
+       of 3 after the engine's index 255, so a register added on the
+       engine-out path would lengthen the true loop unseen and start the
+       detector and the channel pass a cycle before the last write.
+     - serious
+     - ``WRITE_DELAY`` is derived from the package constants that count the
+       registers between the engine and each write. Checks bound into the
+       bench hold each memory full at its completion flag and every detin
+       and smspec read to a word written in its block, and the monitor
+       measures every row of the loop-turn table, the two write rows
+       included (3 cycles each, LOOP_CYCLES 1,081).
+     - ``make schedule`` and ``make schedule-negative`` (an uncounted
+       register, smspec and detin half 1 a cycle early, and each reader
+       started without its input, each failing); ``doc/units/schedule.rst``
+   * - F4
+     - Release 1.5 routed at 53.00%, the top of the own range, so any added
+       flop or larger cell at 6.667 ns would take its outline above the
+       range.
+     - moderate
+     - The outline is planned from the new netlist at 52% and 1.3:1 with a
+       growth factor measured at the new period (9.4% in route-16, factor
+       1.09), the pins keep their edges and order, and the integration
+       notes give the new outline, pins and LEF. Cell area per unit is
+       counted at each synthesis.
+     - ``runs/route-16.rst``; ``make utilization`` in ``make signoff``;
+       ``make counts``; the release run

@@ -581,11 +581,11 @@ them:
 ==========================  ========================================================
 Ports                       Constraint
 ==========================  ========================================================
-``pctl_req``                a level of the power handshake, maximum delay 7.5 ns to
+``pctl_req``                a level of the power handshake, maximum delay 6.667 ns to
                             the port without clock latency, no hold check
-``pctl_ack`` and ``rst_n``  asynchronous, maximum delay 7.5 ns from the port
+``pctl_ack`` and ``rst_n``  asynchronous, maximum delay 6.667 ns from the port
                             without clock latency, no hold check
-``scan_in``, ``scan_out``   in ``func`` and ``func_off``, maximum delay 7.5 ns
+``scan_in``, ``scan_out``   in ``func`` and ``func_off``, maximum delay 6.667 ns
                             without clock latency and no hold check, since the
                             chains shift only with ``scan_en`` high
 ==========================  ========================================================
@@ -595,7 +595,7 @@ The block has three timing sources that are asynchronous to each other:
 =======================  ===========================================================
 Source                   Relation to the block
 =======================  ===========================================================
-``clk``                  data path, sequencer and region, 7.5 ns
+``clk``                  data path, sequencer and region, 6.667 ns
 ``hclk``                 AHB-Lite slave and registers, 15 ns, with no phase or
                          frequency relation to ``clk``
 power controller         any clock or none. ``pctl_ack`` is synchronized into
@@ -613,7 +613,7 @@ Clocks
 =========  ==========  ======  ===================================================
 Clock      Period, ns  Edge    Use
 =========  ==========  ======  ===================================================
-``clk``    7.5         west    data path, sequencer, and the region through the
+``clk``    6.667       west    data path, sequencer, and the region through the
                                gate ``u_seq/u_it_gate/u_icg`` (``clk_it``)
 ``hclk``   15.0        north   AHB-Lite slave and registers, asynchronous to ``clk``
 shift      50.0                both clock ports in scan shift

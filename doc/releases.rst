@@ -8,8 +8,11 @@ on the final netlist and GDS. The sign-off is ``signoff run
 signoff/nopal_fde.toml --release`` on ``6_final`` for every release but 1.3,
 whose commit signs off ``signoff/nopal_fde_eco.toml`` on the ECO round
 ``6_1_eco`` that make builds on the unchanged release 1.2 layout. A release
-is built again from its own commit, in a clean clone beside the locked files,
-by ``git checkout COMMIT && make signoff``.
+signs off against the limits of its own commit, which ``signoff/`` holds, so
+an earlier release is built again from its own commit by ``git checkout
+COMMIT && make signoff`` in a clean clone that has no later limits beside it.
+Release 1.5 and earlier are signed off at 7.5 ns by their own limits, and
+release 1.6 at 6.667 ns.
 
 =======  =========  ======================  ==========  ==========================================
 Release  Commit     Run                     Layout      Verdict
@@ -31,6 +34,43 @@ TopMetal1 are under the kit's minimum on both layouts. Their density step found 
 maximum and left those six layers open for the chip's fill. Later commits
 print density on a line of its own (``doc/integration.rst``).
 
+
+Release 1.6
+-----------
+
+Release 1.6 is a 150 MHz grade of the block on a new revision of every
+layer: ``clk`` at 6.667 ns at the slow corner with 5% OCV and a setup
+uncertainty of 0.200 ns, which carries 8.0 Msymbol/s at one block per 2,400
+cycles. The function on the locked bench is release 1.5's, bit-exact, and
+every other target stands as before. Release 1.5's layout timed at the new
+period failed 144 endpoints by up to 0.430 ns (``runs/period-1.rst``), and
+the fixes took no cycle from the loop turn:
+
+- Each SRAM wrapper clocks its capture row through a gate enabled exactly
+  on ``read_pending``, so the macro outputs reach flop D pins directly.
+  Placement moves the capture flops to the macro pins and takes out the
+  buffers that timing-driven placement had put on the read data, and the
+  clock tree clocks every SRAM about 0.4 ns ahead of its capture row
+  (``doc/clocks.rst``).
+- Both ports enter and leave through two-entry register slices, so
+  ``m_axis_tready`` and ``s_axis_tvalid`` load only the slices' flops. A
+  sample reaches its buffer one cycle later than before, and a word reaches
+  the decoder port as before.
+- The canceller's, equalizer's and estimator's complex multipliers form
+  their a pre-add ahead of the input registers, and the engine's three
+  multipliers form four exact products, since the butterflies leave no time
+  for the pre-add there (``runs/route-17.rst``).
+- The detector's add-compare-select sums both candidates beside the compare
+  and picks one by an and-or select, at the same cycle count.
+
+The sequencer's write allowance is now derived from the registers between
+the engine and the memory writes, and checks bound into the locked bench
+(``make schedule``) hold the chest write slots and the completion of detin
+and smspec, each seen failing on a mutated copy. The loop turn reads 1,081
+cycles and the block 2,037 cycles, as before. The outline grew with the
+growth that the layout stages add at the shorter period, to 2244.96 by
+1742.58 um, and the pins keep their edges, order and coordinates along each
+edge. The layout is route-18 (``runs/route-18.rst``).
 
 Release 1.5
 -----------

@@ -119,9 +119,18 @@ has at least 7 free places, so the 6 words that the region can still send
 after ``llr_ready`` falls always fit. The word count that sets them ignores
 the current cycle's read, so ``m_axis_tready`` does not reach them.
 
-The output register loads when it is empty or the decoder takes its word.
-``m_axis_tready`` reaches the output flops and the buffer pointers through
-that load term and one multiplexer.
+The buffer pops into a two-entry register slice (``nopal_out_slice``): the
+port register and a skid entry that copies every word the slice takes. The
+slice's ready to the buffer is the inverse of its skid flag, a flop. The
+port register loads when it is empty or the decoder takes its word, and
+``m_axis_tready`` reaches only that load term and the skid flag, so the
+buffer's count and pointers are out of the port's path. The two words held
+in the slice are outside the buffer's count and take no credit.
+
+The sample port enters through a similar slice (``nopal_in_slice``), whose
+``s_axis_tready`` and both word registers are flops. ``s_axis_tvalid``
+meets one AND-OR term before the slice's three valid and ready flops, and the
+framing logic of ``u_in`` works on the slice's registered word.
 
 Clamp bank
 ~~~~~~~~~~
@@ -134,15 +143,20 @@ bus with its valid (57), the LLR bus with valid and last (18) and ``busy``
 Parameters and test
 ~~~~~~~~~~~~~~~~~~~
 
-====================================  =====  =====================================================
-Parameter                             Value  Meaning
-====================================  =====  =====================================================
-``nopal_seq`` WRITE_DELAY             3      cycles from a last engine word to its memory complete
-``nopal_seq_power`` RESET_CYCLES      8      region clock cycles in reset at power-up
-``nopal_seq_power`` RELEASE_CYCLES    4      cycles from reset release to the clamps opening
-``nopal_out`` FIFO_DEPTH              8      output buffer words
-``nopal_out`` ROUND_TRIP              6      words that may arrive after ``llr_ready`` falls
-====================================  =====  =====================================================
+======================================  =====  =====================================================
+Parameter                               Value  Meaning
+======================================  =====  =====================================================
+``nopal_pkg`` ENGINE_OUT_REGISTERS      2      registers from the engine's output to the detin and
+                                               smspec writes (engine-out bus, region gateway)
+``nopal_pkg`` RXSPEC_STORE_REGISTERS    1      registers from the engine's output to the rxspec
+                                               write (the equalizer's store register)
+``nopal_seq`` WRITE_DELAY               3      cycles from a last engine word to its memory
+                                               complete, the larger of the two above plus the write
+``nopal_seq_power`` RESET_CYCLES        8      region clock cycles in reset at power-up
+``nopal_seq_power`` RELEASE_CYCLES      4      cycles from reset release to the clamps opening
+``nopal_out`` FIFO_DEPTH                8      output buffer words
+``nopal_out`` ROUND_TRIP                6      words that may arrive after ``llr_ready`` falls
+======================================  =====  =====================================================
 
 ``make -C tests/unit/control`` builds four Verilator testbenches.
 

@@ -131,6 +131,22 @@ The first rxspec read is issued one cycle after ``sweep_start`` and the last
 with one component and 561 with two. The received transform of the next
 block may write rxspec from cycle 511 on.
 
+Chest is single-port, and its port takes the stream, the sweep's reads,
+``h_write`` and ``rp_write`` in that order of priority, so a write that meets
+a read in its cycle is dropped. The sweep reads in slots 0 and 1 of each
+pair and writes H at ``due[7]`` and ``due[10]``, which fall in slots 3 and 2.
+The slot-3 write has no cycle to spare: one more stage in the Yp Rp product
+would move it onto the next pair's first read and lose every H of the frame.
+Initialization writes Rp at ``due[23]`` and ``due[25]`` (slots 3 and 1),
+which is safe because initialization reads weights, not chest. A change of
+the product latency must therefore move the writes by four cycles or to a
+free slot. ``make schedule`` binds a check into the locked bench that no
+chest write meets a stream or sweep read, and measures the figures above on
+the ``workload`` run (done at 539, rxspec free from 511, the last Rp write
+536 cycles after the last pilot output and ``init_done`` high from the cycle
+after). ``make schedule-negative`` moves the H write from ``due[7]`` to
+``due[8]`` and sees the check fail.
+
 Two-component pair solution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -3,7 +3,7 @@
 HERE := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 ROOT := $(abspath $(HERE)/../..)
 BUILD ?= $(ROOT)/build/schedule
-CHECKS := $(sort $(wildcard $(HERE)/*_checks.sv)) $(HERE)/schedule_monitor.sv
+CHECKS := $(sort $(wildcard $(HERE)/*_checks.sv)) $(HERE)/schedule_monitor.sv $(HERE)/latency_monitor.sv
 NEGATIVES := $(sort $(wildcard $(HERE)/*_negative.txt))
 RTL := $(addprefix $(ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["files"]))'))
 TIMEOUT := 120

@@ -2,7 +2,7 @@
 
 Nopal-FDE is the frequency-domain equalizer and iterative detector of an
 airborne telemetry modem for SOQPSK-TG, built as one flat block in IHP SG13G2
-at 133 MHz. It removes the cyclic prefix of each 128-symbol block, transforms
+at 150 MHz (133 MHz up to release 1.5). It removes the cyclic prefix of each 128-symbol block, transforms
 the block with a shared 256-point engine, equalizes it per bin pair against a
 channel estimate made once per frame from a pilot block, and detects it in two
 passes of a max-log SISO detector with soft interference cancellation between
@@ -16,13 +16,17 @@ block, and the engine's delay-line SRAMs run only while their stage holds
 data, which brings the workload's power from 97.03 mW to 55.49 mW. Release
 1.5 hands the same layout over filled: metal and Activ fill in the GDS alone
 bring every layer within the kit's density rules, which sign-off now checks,
-and timing, power and the timing models are taken with the fill.
+and timing, power and the timing models are taken with the fill. Release
+1.6 is a 150 MHz grade of the same function on a new revision of every layer
+(8.0 Msymbol/s): the SRAMs are clocked ahead of capture rows at their pins,
+both ports have register slices, and the multipliers and the detector's
+add-compare-select are rebalanced within their cycles.
 
-<img src="doc/layout.png" alt="Layout of route-14" width="450">
+<img src="doc/layout.png" alt="Layout of route-18" width="450">
 
-The picture shows the routed cells of route-14, the layout of releases 1.4
-and 1.5, coloured by unit, with the spare cell groups in magenta; the fill is
-not drawn. The switched region is the band along the
+The picture shows the routed cells of route-18, the layout of release 1.6,
+coloured by unit, with the spare cell groups in magenta; the fill is not
+drawn. The switched region is the band along the
 south edge, the SRAMs stand on the edges and along the region boundary, and
 [doc/floorplan.rst](doc/floorplan.rst) describes the floorplan and how
 `make pnr-picture` draws the picture.
@@ -75,6 +79,14 @@ which is 1.6% at the workload's power, since the drop is proportional to the
 current.
 
 ## Status
+
+Release 1.6 is route-18 at the release commit named in the release table of
+[doc/releases.rst](doc/releases.rst). In the working tree its layout passed
+sign-off's groups other than drc, lvs and the netlist checks in run record-3
+(setup +0.2445 ns, hold +0.0030 ns at 6.667 ns, workload power 62.55 mW,
+recorded in `runs/signoff.csv`), and its whole sign-off is the release run
+of that commit (`runs/`). The table below gives release 1.5's figures until
+that run is recorded.
 
 Release 1.5 is route-14, the layout of release 1.4, with its fill, at commit
 `19385b0`. Its run release-8 rebuilt it from a clean clone, the filled GDS
