@@ -36,8 +36,9 @@ set scan_twins {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
-# the layout stages grew the scanned cells by 9.4% at 6.667 ns in route-16 (6% at 7.5 ns)
-set growth_factor 1.09
+# at 6.667 ns placement grew the scanned cells by 3.3% and the finished layout by 8.7% (route-18),
+# and 1.06 puts both inside the utilization range with the same margin
+set growth_factor 1.06
 set placed_utilization_range_low 0.51
 set placed_utilization_range_high 0.53
 set core_margin 20.0
