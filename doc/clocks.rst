@@ -232,7 +232,9 @@ margin                                          0.16
 
 The tree therefore clocks each SRAM 0.40 ns (``macro_clock_lead`` in
 ``flow/cts.tcl``) ahead of the mean clock of its capture row, which lifts the
-margin of the slowest macros to about 0.55 ns. The lead comes off the paths
+margin of the slowest macros to about 0.55 ns. The tree's own nets set the
+steps, and in route-19 the leads came out between 0.24 ns (llr) and
+0.43 ns (rxspec) at the slow corner. The lead comes off the paths
 into the macro. Their address and data setup is negative and their enable
 setup is 0.32 to 0.85 ns, and the first layout at 6.667 ns had 3.3 ns of
 slack or more on every one of them, so they keep well over 2 ns. Hold into
@@ -245,7 +247,9 @@ afterwards on the nearest leaf of their own tree. Each pin then moves up its
 tree. The candidates are the tree nets with room under the fanout limit
 whose driver lies within 700 um of the pin and is clocked ahead of the goal,
 and the four whose driver is nearest the goal are each timed with their wire
-to the pin. The pin stays on the net that comes closest. The pins of
+to the pin. The pin stays on the net that comes closest. A net behind a tree
+inverter carries the falling edge and has no rising arrival, so it is never
+a candidate. The pins of
 ``u_fft/u_fftdl0`` and ``u_fft/u_fftdl1`` (ports A and B) count as two sinks
 each, and both ports take the lead of the read port's row. The chosen nets,
 the capture row's mean clock, the macro's clock and the lead of each pin are

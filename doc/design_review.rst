@@ -598,9 +598,12 @@ and the test or run that covers it. Bench runs are named by their
        range.
      - moderate
      - The outline is planned from the new netlist at 52% and 1.3:1 with a
-       growth factor measured at the new period (9.4% in route-16, factor
-       1.09), the pins keep their edges and order, and the integration
-       notes give the new outline, pins and LEF. Cell area per unit is
-       counted at each synthesis.
-     - ``runs/route-16.rst``; ``make utilization`` in ``make signoff``;
-       ``make counts``; the release run
+       growth factor set from the growth measured at the new period
+       (3.3% at placement, 8.7% after routing in route-18), which keeps
+       1.06 as the factor that puts both inside 51% to 53%. A factor of
+       1.09 taken from the routed growth alone put the placed design at
+       50.47% and failed the floorplan check. The pins keep their edges
+       and order, and the integration notes give the new outline, pins
+       and LEF. Cell area per unit is counted at each synthesis.
+     - ``runs/route-18.rst``, ``runs/synth-8.rst``; ``make pnr-check`` in
+       CI; ``make utilization`` in ``make signoff``; the release run

@@ -86,6 +86,19 @@ groups of release 1.2, and sign-off holds the die area to the
 specification's window of 3,720,000 to 3,840,000 um2.
 
 
+Release 1.6 keeps the rule and the factor of 1.06. At 6.667 ns placement
+grows the scanned cells by 3.3% and the finished layout by 8.7%
+(route-18), against 3.6% and 8.9% at 7.5 ns, so a factor between 1.051 and
+1.071 keeps both designs inside 51% to 53%, and 1.06 leaves the same margin
+at either end. A factor of 1.09, taken from the routed growth alone,
+placed route-18 at 50.47% and failed the floorplan check. On the netlist of
+synth-8 (863,658 um2 of cells and 115,846 um2 of scan growth, 60 always-on
+and 14 region spare groups of 13,739 um2 with the spare clamps) the core
+is 3,679,358 um2, 2187.36 by 1682.10 um, and the die 2227.68 by 1727.46 um
+(3,848,228 um2, 1.290:1). route-19 holds 51.28% after placement and 52.92%
+after routing.
+
+
 Switched region
 ~~~~~~~~~~~~~~~
 

@@ -1,8 +1,8 @@
 Nopal-FDE integration notes
 ===========================
 
-``nopal_fde`` is delivered as a hard block of 2213.76 by 1716.12 um in IHP
-SG13G2. It is one flat level with twelve SRAMs, clocked by ``clk`` (133 MHz)
+``nopal_fde`` is delivered as a hard block of 2227.68 by 1727.46 um in IHP
+SG13G2. It is one flat level with twelve SRAMs, clocked by ``clk`` (150 MHz)
 and ``hclk`` (66.7 MHz). The canceller and detector (``u_it``) sit in a band
 along the south edge on the switched supply VDD_IT, and the rest of the block
 is on VDD. Both supplies are 1.2 V and share VSS. The block holds no power
@@ -11,14 +11,97 @@ the control of the chip's power controller through ``pctl_req`` and
 ``pctl_ack``.
 
 Figures that depend on the layout name the run they come from. The layout of
-releases 1.4 and 1.5 is route-14, built on the netlist of synth-7, and
-release 1.5 adds its fill (fill-1). Its sign-off figures are those of the
+release 1.6 is route-19 (``runs/route-19.rst``), and its sign-off figures
+are those of record-4 in the working tree and of the release run of release
+1.6. The layout of releases 1.4 and 1.5 is route-14, built on the netlist of
+synth-7, and release 1.5 adds its fill (fill-1). Its sign-off figures are those of the
 run record-2, a whole sign-off of the filled layout in the working tree, and
 of release-8, ``make signoff`` of the release commit from a clean clone.
 Sections that still give an earlier layout's figures say so. Those of
 release 1.4 are in ``runs/release-7.rst`` and those of release 1.3 in
 ``runs/release-6.rst``.
 
+
+Changes in release 1.6
+----------------------
+
+Release 1.6 is a faster grade of the block on a new revision of every
+layer: ``clk`` runs at 150 MHz (6.667 ns) at the slow corner, 1.08 V and
+125 C, with 5% OCV and a setup uncertainty of 0.200 ns, and carries
+8.0 Msymbol/s at one block per 2,400 cycles. The function, ports, modes,
+power states, region and scan are those of release 1.5, and the block is
+handed over filled as before. Every view is replaced, and the chip must
+take the new outline, pin coordinates and supply taps.
+
+=============================================  ===================  ===================
+Figure                                         Release 1.5          Release 1.6
+=============================================  ===================  ===================
+``clk`` period, setup uncertainty              7.5 ns, 0.225 ns     6.667 ns, 0.200 ns
+one-period bounds in the SDC (``pctl_req``,    7.5 ns               6.667 ns
+``pctl_ack``, ``rst_n``, scan ports, the
+``clk`` to ``hclk`` crossings)
+setup slack at sign-off, ``func``              +0.380 ns            +0.118 ns
+hold slack at sign-off, fast corner            +0.025 ns            +0.061 ns
+``SIZE``                                       2213.76 by 1716.12   2227.68 by 1727.46
+die area                                       3,799,078 um2        3,848,228 um2
+power, ``workload`` run, ``func``, typical     55.49 mW             61.41 mW
+energy per block, same run                     847.7 nJ             834.0 nJ
+static drop at the workload's power            0.35% VDD,           0.39% VDD,
+                                               0.31% VSS            0.36% VSS,
+                                                                    0.06% VDD_IT
+first decoder word after a data block's last   3,492 cycles         3,493 cycles
+sample, least in the ``workload`` run          (26.2 us)            (23.3 us)
+=============================================  ===================  ===================
+
+The release 1.6 figures of timing, power and drop are those of record-4
+on route-19 (``runs/route-19.rst``, ``runs/energy-1.rst``). The port budgets
+stay in ns: the samples keep 3.0 ns outside the block and 3.667 ns inside,
+and the decoder port 4.9 ns outside and 1.767 ns inside.
+
+The decoder port leaves through a two-entry register slice. Its outputs come
+straight from the port register as before, and ``m_axis_tready`` loads only
+that register's enable and the slice's skid flag, so the path from
+``m_axis_tready`` no longer reaches the output buffer. The port stays
+AXI4-Stream under backpressure, and a word reaches the port two cycles after
+the output buffer has taken it, as before. The sample port enters through a
+register slice too, so ``s_axis_tready`` now comes from a flop and a sample
+is written into its buffer two cycles after its transfer, one more than
+before. With both input buffers full the port takes samples 33 and 34 of the
+next block before ``s_axis_tready`` falls (``doc/interface.rst``). Through
+both slices a data block's first decoder word leaves one cycle later than
+in release 1.5, with the decoder always ready.
+
+The outline follows the netlist at 52% and 1.3:1, with the growth factor of
+1.06 checked against the growth of the layout stages at the shorter period
+(``doc/floorplan.rst``). Every signal pin
+keeps its edge, its order and its coordinate along the edge, so the west and
+south pins keep their coordinates and the north and east pins move out with
+their edges:
+
+==========================  ==============================================================
+Abstract                    Release 1.6 against release 1.5
+==========================  ==============================================================
+``SIZE``                    2227.68 by 1727.46 um (was 2213.76 by 1716.12), die area
+                            3,848,228 um2 (was 3,799,078)
+north pins                  at the same x, y moved up by 11.34 um
+east pins                   at the same y, x moved right by 13.92 um
+west and south signal pins  unchanged
+supply taps                 VDD_IT_south_1 at x = 900.16 um (was 880.16), the
+                            others unchanged
+switched region             464.94 um high along the south edge (was 468.72)
+antenna figures             changed on every pin with the new routing
+==========================  ==============================================================
+
+Each SRAM is clocked about 0.4 ns ahead of the flops that capture its read
+data (0.24 to 0.43 ns at the slow corner in route-19, ``doc/clocks.rst``).
+This is inside the block and needs nothing from the chip, but the timing
+models carry it in the internal paths only, and the clock tree's insertion
+delay at the ports is that of the registers, as before.
+
+The six timing models are written from the filled extraction of route-19 at
+6.667 ns, and the SDC views carry the new period and bounds. The chip's own
+constraints must carry the exceptions of the port table below at the new
+period.
 
 Changes in release 1.5
 ----------------------
@@ -465,7 +548,7 @@ VDD_south_1     VDD     south  1480.16  24          TopMetal1
 VSS_south_0     VSS     south  780.16   8           TopMetal1
 VSS_south_1     VSS     south  1500.16  8           TopMetal1
 VDD_IT_south_0  VDD_IT  south  420.16   8           TopMetal1
-VDD_IT_south_1  VDD_IT  south  880.16   8           TopMetal1
+VDD_IT_south_1  VDD_IT  south  900.16   8           TopMetal1
 VDD_IT_south_2  VDD_IT  south  1360.16  8           TopMetal1
 VDD_IT_south_3  VDD_IT  south  1780.16  8           TopMetal1
 ==============  ======  =====  =======  ==========  =========

@@ -258,7 +258,7 @@ foreach {iterm root} $sram_clocks {
   set capture_arrivals {}
   foreach pin [get_pins -hierarchical -quiet "${prefix}rdata*/CLK"] {
     set arrival [pin_latency $pin slow]
-    if {$arrival ne ""} {
+    if {[string is double -strict $arrival]} {
       lappend capture_arrivals $arrival
     }
   }
@@ -278,8 +278,10 @@ foreach {iterm root} $sram_clocks {
     if {abs($x - $pin_x) + abs($y - $pin_y) > $macro_clock_reach * $dbu} {
       continue
     }
+    # the output of a tree inverter carries the falling edge, has no rising arrival ("---") and is
+    # passed over, so a macro is hung only on a net of the clock's own phase
     set arrival [pin_latency [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slow]
-    if {$arrival ne "" && $arrival < $goal} {
+    if {[string is double -strict $arrival] && $arrival < $goal} {
       lappend candidates [list [expr {$goal - $arrival}] $net]
     }
   }

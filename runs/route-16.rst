@@ -45,8 +45,9 @@ slack,electrical`` on the final DEF) passed: 63 of 63 slack items and 28 of
 The routed utilization of 52.91% lies 0.09 points under the top of the own
 range. The layout stages grew the standard cells by 9.4% over the scanned
 netlist at 6.667 ns, against 6% allowed by the outline's growth factor, so
-the factor goes to 1.09 for the release build, which gives a larger outline
-at about 52%.
+route-17 and route-18 were built with a factor of 1.09. That took the placed
+design under the range (``runs/route-18.rst``), and the factor went back to
+1.06.
 
 Not run on route-16: the whole sign-off, the fill and the own checks, since
 the port slices and the schedule checks were not yet in its RTL.

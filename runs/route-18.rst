@@ -3,7 +3,9 @@ route-18: the layout of release 1.6
 
 route-18 is route-17 with the engine's multipliers in the four-product form
 (commit 1c82095), built by ``make synth place stitch finish`` in
-``build/pnr``. It is the layout of release 1.6.
+``build/pnr``. It was the first candidate for release 1.6, and its views,
+record (record-3) and layout picture went into commit c030d91. The floorplan
+check then failed on it (below), so the release is route-19.
 
 The netlist has 58,097 cells, 7,981 registers and 1,725,558 um2, 1.2% more
 area than release 1.5's synthesis at 7.5 ns (1,705,015 um2). The synthesis
@@ -58,3 +60,19 @@ the timer's. The trace turns the dot of a generate block name
 counted with the ungated ones: the netlist has 6,456 flops behind gates,
 and the tables of the flow show 4,127 of them as gated. The arrival figures
 of each group are right for the flops counted in it.
+
+The outline failed the floorplan check. With the growth factor at 1.09 the
+placed design holds 50.47% of the core, under the 51% that ``make
+pnr-check`` (in CI) allows before the clock tree, while the routed one holds
+51.87%:
+
+.. code-block:: text
+
+   FAIL utilization: 50.5% of the core, allowed 51 to 53% before the clock tree
+
+The release run of c030d91 was stopped in its routing stage, and CI on the
+same commit in its first steps. At 6.667 ns placement grows the scanned
+cells by 3.3% and the finished layout by 8.7%. A factor between 1.051 and
+1.071 puts both designs inside 51% to 53%, and 1.06 leaves the same margin
+on each side, so the factor went back to 1.06 (commit fc9d586) and the
+layout was built again as route-19.

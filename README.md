@@ -22,9 +22,9 @@ and timing, power and the timing models are taken with the fill. Release
 both ports have register slices, and the multipliers and the detector's
 add-compare-select are rebalanced within their cycles.
 
-<img src="doc/layout.png" alt="Layout of route-18" width="450">
+<img src="doc/layout.png" alt="Layout of route-19" width="450">
 
-The picture shows the routed cells of route-18, the layout of release 1.6,
+The picture shows the routed cells of route-19, the layout of release 1.6,
 coloured by unit, with the spare cell groups in magenta; the fill is not
 drawn. The switched region is the band along the
 south edge, the SRAMs stand on the edges and along the region boundary, and
@@ -80,10 +80,10 @@ current.
 
 ## Status
 
-Release 1.6 is route-18 at the release commit named in the release table of
+Release 1.6 is route-19 at the release commit named in the release table of
 [doc/releases.rst](doc/releases.rst). In the working tree its layout passed
-sign-off's groups other than drc, lvs and the netlist checks in run record-3
-(setup +0.2445 ns, hold +0.0030 ns at 6.667 ns, workload power 62.55 mW,
+sign-off's groups other than drc, lvs and the netlist checks in run record-4
+(setup +0.118 ns, hold +0.061 ns at 6.667 ns, workload power 61.41 mW,
 recorded in `runs/signoff.csv`), and its whole sign-off is the release run
 of that commit (`runs/`). The table below gives release 1.5's figures until
 that run is recorded.
@@ -191,6 +191,7 @@ result. Only its verdict SIGNOFF PASS counts as signed off.
 | `make bench` | every run of the top-level testbench |
 | `make random-start` | every bench run from random starts, seeds 1 to 8 |
 | `make gating gating-negative` | every bench run with the clock-gating assertions bound in, and each assertion on a mutated copy of the RTL (must fail) |
+| `make schedule schedule-negative` | every bench run with the schedule checks and the loop-turn and latency monitors bound in, and each check on a mutated copy of the RTL (must fail) |
 | `make synth counts` | synthesis, cells per unit and domain |
 | `make place stitch finish` | layout to the final database, netlist, SPEF and GDS |
 | `make pnr-check utilization clock-skew gating-paths` | floorplan, utilization, clock and clock-gating checks |
@@ -198,12 +199,11 @@ result. Only its verdict SIGNOFF PASS counts as signed off.
 | `make equiv early` | equivalence with the RTL, early sign-off |
 | `make handoff` | GDS, LEF, Liberty per power state and corner, netlist, SPEF, SDC, UPF, read back |
 | `make fill fill-check` | the fill of the final GDS, and every fill shape held to its layer's obstruction |
-| `make frozen-start` | release 1.4 built again from its commit, the start of sign-off's frozen check |
 | `make fill-extract filled-timing filled-power` | extraction with the fill, timing in every mode and corner and power in func and func_off with it |
 | `make density` | density of the filled GDS by layer and window, with the abstract's obstructions (figures only) |
 | `make antenna-margin` | highest antenna ratio of the final GDS by a stricter copy of the kit's deck |
 | `make shift-drop` | static drop of each net in scan shift, from a shift simulation with delays |
-| `make power-off` | power and static drop with VDD_IT off on the `sbs` run, held to 39.7 mW |
+| `make power-off` | power and static drop with VDD_IT off on the `sbs` run, held to 44.6 mW |
 | `make power-table` | power of a sign-off run by unit and kind (`POWER_TABLE_RUN=DIR`) |
 | `make eco` | an ECO round on the routed database from `PNR_ECO_EDITS=FILE`, with its own GDS and reports |
 | `make mask-diff` | the masks that a round changed, against the filled GDS of the release |
