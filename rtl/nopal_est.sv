@@ -636,19 +636,23 @@ module nopal_est
       end
     end
 
-    logic signed [25:0] hu_high;
+    logic signed [24:0] hu_re_high;
+    logic signed [24:0] hu_im_high;
     logic signed [25:0] hu_low;
     logic signed [33:0] hu_sum;
     logic signed [15:0] h_next;
     logic signed [15:0] h_part;
     logic signed [15:0] h_real;
 
+    // The two upper products are registered apart and summed with the rest in the next stage,
+    // because their sum after the products was the slowest path of the block at 6.667 ns.
     always_ff @(posedge sweep_clk) begin
-      hu_high <= hu_y_re * $signed(hu_r0[16:8]) + hu_y_im * $signed(hu_r1[16:8]);
+      hu_re_high <= hu_y_re * $signed(hu_r0[16:8]);
+      hu_im_high <= hu_y_im * $signed(hu_r1[16:8]);
       hu_low <= hu_y_re * $signed({1'b0, hu_r0[7:0]}) + hu_y_im * $signed({1'b0, hu_r1[7:0]});
     end
 
-    assign hu_sum = (34'(hu_high) <<< 8) + 34'(hu_low) + 34'sd64;
+    assign hu_sum = ((34'(hu_re_high) + 34'(hu_im_high)) <<< 8) + 34'(hu_low) + 34'sd64;
     assign h_next = saturate_wide(hu_sum >>> 7);
 
     always_ff @(posedge sweep_clk) begin
