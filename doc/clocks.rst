@@ -233,8 +233,8 @@ margin                                          0.16
 The tree therefore clocks each SRAM 0.40 ns (``macro_clock_lead`` in
 ``flow/cts.tcl``) ahead of the mean clock of its capture row, which lifts the
 margin of the slowest macros to about 0.55 ns. The tree's own nets set the
-steps, and in route-19 the leads came out between 0.24 ns (llr) and
-0.43 ns (rxspec) at the slow corner. The lead comes off the paths
+steps, and in route-20 the leads came out between 0.28 ns (llr) and
+0.41 ns (in1, fftdl1 and detin) at the slow corner. The lead comes off the paths
 into the macro. Their address and data setup is negative and their enable
 setup is 0.32 to 0.85 ns, and the first layout at 6.667 ns had 3.3 ns of
 slack or more on every one of them, so they keep well over 2 ns. Hold into
@@ -260,29 +260,35 @@ Measured skew and insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Figures are the latest rising arrival at the clock pins, from the extracted
-routed layout of route-13 (``reports/finish.txt``), with the slow corner
-(1.08 V, 125 C) at 1.12 times and the fast corner (1.32 V, -40 C) at 0.88
-times the nominal wire capacitance. The spread is the latest minus the
-earliest arrival in each group. The register counts include the spare
-flops.
+routed layout of route-20, the layout of release 1.6 (``reports/finish.txt``),
+with the slow corner (1.08 V, 125 C) at 1.12 times and the fast corner
+(1.32 V, -40 C) at 0.88 times the nominal wire capacitance. The spread is
+the latest minus the earliest arrival in each group. The register counts
+include the spare flops. The flow's trace of the bank gates counts a flop
+whose name holds a generate block (``g_one.``, ``g_four.``) with the ungated
+registers, so the two register rows of each domain are split by name and
+not exactly by gate; their arrivals are right for the flops in each row.
 
-=======  =========  =========  =====  =========  =========  =========  =========
-Clock    Domain     Pins       Count  Mean slow  Spread     Mean fast  Spread
-                                      (ns)       slow (ns)  (ns)       fast (ns)
-=======  =========  =========  =====  =========  =========  =========  =========
-clk      always-on  registers  5,988  1.827      0.104      0.767      0.060
-clk      always-on  SRAMs      9      1.845      0.069      0.775      0.029
-clk_it   region     registers  1,544  1.856      0.062      0.778      0.042
-clk_it   region     SRAMs      5      1.865      0.022      0.784      0.019
-hclk     always-on  registers  353    0.684      0.020      0.289      0.013
-=======  =========  =========  =====  =========  =========  =========  =========
+=======  =========  =================  =====  =========  =========  =========  =========
+Clock    Domain     Pins               Count  Mean slow  Spread     Mean fast  Spread
+                                              (ns)       slow (ns)  (ns)       fast (ns)
+=======  =========  =================  =====  =========  =========  =========  =========
+clk      always-on  registers          3,086  1.958      0.157      0.827      0.078
+clk      always-on  gated registers    3,080  1.971      0.165      0.822      0.075
+clk      always-on  SRAMs              9      1.518      0.116      0.646      0.052
+clk_it   region     registers          515    2.038      0.091      0.866      0.060
+clk_it   region     gated registers    1,047  2.059      0.280      0.870      0.128
+clk_it   region     SRAMs              5      1.623      0.124      0.699      0.053
+hclk     always-on  registers          354    0.504      0.019      0.221      0.013
+=======  =========  =================  =====  =========  =========  =========  =========
 
-Over all ``clk`` and ``clk_it`` registers the arrival spans 1.770 to
-1.880 ns at the slow corner (0.110 ns). The tree builder was limited to
-0.15 ns of skew (its own estimate of the tree was 0.066 ns), so it does not
-skew the tree on purpose. On the same layout sign-off run full8 gives a mean
-arrival at the port registers of 1.733 ns on ``clk`` and 0.647 ns on ``hclk``
-at the slow corner in ``func``, and a clock skew figure of 0.097 ns.
+The SRAMs are clocked about 0.44 ns ahead of the registers on average, the
+lead described above. Over all ``clk`` and ``clk_it`` registers the mean
+arrivals lie within 0.10 ns of each other at the slow corner. The tree
+builder was limited to 0.15 ns of skew, so it does not skew the tree on
+purpose; the macro lead is made after it. In release 1.5 (route-14) the
+registers were clocked at 2.01 ns on average, and the tree of release 1.6
+uses inverters on its upper levels, which shortens it.
 
 A skew report that counts the gate's own clock pin as a sink shows about
 1.1 ns on ``clk``. The gate is clocked at 0.61 ns, ahead of the registers,
@@ -305,13 +311,13 @@ clamps and on the always-on registers that the clamps drive.
 Registers                           Count  Mean slow  Mean fast
                                            (ns)       (ns)
 ==================================  =====  =========  =========
-always-on, launching into u_it      224    1.848      0.775
-region edge registers (u_it/\*_q)   93     1.856      0.775
-region, launching into the clamps   110    1.856      0.769
-always-on, behind the clamps        301    1.822      0.766
+always-on, launching into u_it      225    2.003      0.853
+region edge registers (u_it/\*_q)   93     2.038      0.874
+region, launching into the clamps   110    2.039      0.877
+always-on, behind the clamps        308    1.972      0.817
 ==================================  =====  =========  =========
 
-In route-13 the crossings see at most 0.04 ns of mean skew in either
+In route-20 the crossings see at most 0.07 ns of mean skew in either
 direction, so neither setup nor hold at the boundary depends on the region
 tree.
 

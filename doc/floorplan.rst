@@ -92,10 +92,10 @@ grows the scanned cells by 3.3% and the finished layout by 8.7%
 1.071 keeps both designs inside 51% to 53%, and 1.06 leaves the same margin
 at either end. A factor of 1.09, taken from the routed growth alone,
 placed route-18 at 50.47% and failed the floorplan check. On the netlist of
-synth-8 (863,658 um2 of cells and 115,846 um2 of scan growth, 60 always-on
+synth-9 (864,868 um2 of cells and 116,194 um2 of scan growth, 60 always-on
 and 14 region spare groups of 13,739 um2 with the spare clamps) the core
-is 3,679,358 um2, 2187.36 by 1682.10 um, and the die 2227.68 by 1727.46 um
-(3,848,228 um2, 1.290:1). route-19 holds 51.28% after placement and 52.92%
+is 3,680,973 um2, 2188.32 by 1682.10 um, and the die 2228.64 by 1727.46 um
+(3,849,886 um2, 1.290:1). route-20 holds 51.29% after placement and 52.68%
 after routing.
 
 

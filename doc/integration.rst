@@ -1,7 +1,7 @@
 Nopal-FDE integration notes
 ===========================
 
-``nopal_fde`` is delivered as a hard block of 2227.68 by 1727.46 um in IHP
+``nopal_fde`` is delivered as a hard block of 2228.64 by 1727.46 um in IHP
 SG13G2. It is one flat level with twelve SRAMs, clocked by ``clk`` (150 MHz)
 and ``hclk`` (66.7 MHz). The canceller and detector (``u_it``) sit in a band
 along the south edge on the switched supply VDD_IT, and the rest of the block
@@ -11,8 +11,8 @@ the control of the chip's power controller through ``pctl_req`` and
 ``pctl_ack``.
 
 Figures that depend on the layout name the run they come from. The layout of
-release 1.6 is route-19 (``runs/route-19.rst``), and its sign-off figures
-are those of record-4 in the working tree and of the release run of release
+release 1.6 is route-20 (``runs/route-20.rst``), and its sign-off figures
+are those of record-5 in the working tree and of the release run of release
 1.6. The layout of releases 1.4 and 1.5 is route-14, built on the netlist of
 synth-7, and release 1.5 adds its fill (fill-1). Its sign-off figures are those of the
 run record-2, a whole sign-off of the filled layout in the working tree, and
@@ -40,21 +40,21 @@ Figure                                         Release 1.5          Release 1.6
 one-period bounds in the SDC (``pctl_req``,    7.5 ns               6.667 ns
 ``pctl_ack``, ``rst_n``, scan ports, the
 ``clk`` to ``hclk`` crossings)
-setup slack at sign-off, ``func``              +0.380 ns            +0.118 ns
-hold slack at sign-off, fast corner            +0.025 ns            +0.061 ns
-``SIZE``                                       2213.76 by 1716.12   2227.68 by 1727.46
-die area                                       3,799,078 um2        3,848,228 um2
-power, ``workload`` run, ``func``, typical     55.49 mW             61.41 mW
-energy per block, same run                     847.7 nJ             834.0 nJ
-static drop at the workload's power            0.35% VDD,           0.39% VDD,
-                                               0.31% VSS            0.36% VSS,
+setup slack at sign-off, ``func``              +0.380 ns            +0.295 ns
+hold slack at sign-off, fast corner            +0.025 ns            +0.045 ns
+``SIZE``                                       2213.76 by 1716.12   2228.64 by 1727.46
+die area                                       3,799,078 um2        3,849,886 um2
+power, ``workload`` run, ``func``, typical     55.49 mW             61.65 mW
+energy per block, same run                     847.7 nJ             837.2 nJ
+static drop at the workload's power            0.35% VDD,           0.38% VDD,
+                                               0.31% VSS            0.35% VSS,
                                                                     0.06% VDD_IT
 first decoder word after a data block's last   3,492 cycles         3,493 cycles
 sample, least in the ``workload`` run          (26.2 us)            (23.3 us)
 =============================================  ===================  ===================
 
 The release 1.6 figures of timing, power and drop are those of record-4
-on route-19 (``runs/route-19.rst``, ``runs/energy-1.rst``). The port budgets
+on route-20 (``runs/route-20.rst``, ``runs/energy-1.rst``). The port budgets
 stay in ns: the samples keep 3.0 ns outside the block and 3.667 ns inside,
 and the decoder port 4.9 ns outside and 1.767 ns inside.
 
@@ -81,10 +81,10 @@ their edges:
 ==========================  ==============================================================
 Abstract                    Release 1.6 against release 1.5
 ==========================  ==============================================================
-``SIZE``                    2227.68 by 1727.46 um (was 2213.76 by 1716.12), die area
-                            3,848,228 um2 (was 3,799,078)
+``SIZE``                    2228.64 by 1727.46 um (was 2213.76 by 1716.12), die area
+                            3,849,886 um2 (was 3,799,078)
 north pins                  at the same x, y moved up by 11.34 um
-east pins                   at the same y, x moved right by 13.92 um
+east pins                   at the same y, x moved right by 14.88 um
 west and south signal pins  unchanged
 supply taps                 VDD_IT_south_1 at x = 900.16 um (was 880.16), the
                             others unchanged
@@ -93,12 +93,12 @@ antenna figures             changed on every pin with the new routing
 ==========================  ==============================================================
 
 Each SRAM is clocked about 0.4 ns ahead of the flops that capture its read
-data (0.24 to 0.43 ns at the slow corner in route-19, ``doc/clocks.rst``).
+data (0.28 to 0.41 ns at the slow corner in route-20, ``doc/clocks.rst``).
 This is inside the block and needs nothing from the chip, but the timing
 models carry it in the internal paths only, and the clock tree's insertion
 delay at the ports is that of the registers, as before.
 
-The six timing models are written from the filled extraction of route-19 at
+The six timing models are written from the filled extraction of route-20 at
 6.667 ns, and the SDC views carry the new period and bounds. The chip's own
 constraints must carry the exceptions of the port table below at the new
 period.

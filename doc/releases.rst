@@ -68,9 +68,9 @@ the engine and the memory writes, and checks bound into the locked bench
 (``make schedule``) hold the chest write slots and the completion of detin
 and smspec, each seen failing on a mutated copy. The loop turn reads 1,081
 cycles and the block 2,037 cycles, as before. The outline grew with the
-new netlist to 2227.68 by 1727.46 um, and the pins keep their edges, order
-and coordinates along each edge. The layout is route-19
-(``runs/route-19.rst``).
+new netlist to 2228.64 by 1727.46 um, and the pins keep their edges, order
+and coordinates along each edge. The layout is route-20
+(``runs/route-20.rst``).
 
 Release 1.5
 -----------

@@ -8,7 +8,9 @@ transforms the block, equalizes it against a channel estimate made once per
 frame from the pilot block, and detects it in two passes of a max-log SISO
 detector with soft interference cancellation between the passes. The LLRs of
 the second pass go to the LDPC decoder. The block is one flat level,
-``nopal_fde``, in IHP SG13G2 at 133 MHz (7.5 ns). The canceller and the
+``nopal_fde``, in IHP SG13G2 at 150 MHz (6.667 ns) from release 1.6, and
+at 133 MHz (7.5 ns) up to release 1.5. At one block of 128 symbols per
+2,400 cycles it carries 8.0 Msymbol/s at 150 MHz. The canceller and the
 detector sit in a region on the switched rail VDD_IT. With that rail off, the
 block sends the equalizer's symbol-by-symbol decisions instead.
 
@@ -239,7 +241,9 @@ whole block              33,000   56,327   57,100
 
 The plan's figures for the engine, estimator and equalizer are its lower
 bounds at two components, and its totals those at one. The floorplan is sized
-from the netlist, not from these figures.
+from the netlist, not from these figures. The netlist of release 1.6
+(synth-8) has 48,144 always-on and 9,941 switched cells (58,085), with 2.4%
+more cell area than release 1.5's (``runs/synth-8.rst``).
 
 
 Units and their interfaces

@@ -53,7 +53,9 @@ phase that it then withdraws.
 Clocks and resets
 -----------------
 
-``clk`` toggles at ``+period_ns`` (7.5 ns by default). ``hclk`` has a period
+``clk`` toggles at ``+period_ns``, 7.5 ns by default. Sign-off and ``make
+schedule`` run it at the period of ``design.json``, 6.667 ns from release
+1.6, and the results are the same at either period. ``hclk`` has a period
 of 15.013 to 15.065 ns, set by the seed, and a random phase of 0.5 to 14.5 ns,
 so the two clocks pass through every relative phase during a run. The
 ``registers`` run stretches ``clk`` to 20 ns after its access checks, because

@@ -44,7 +44,7 @@ Target                          Check                                       Run 
                                 fill, every slack at 0 ns or more
 ``filled-power``                power of the ``workload`` run in ``func``   about 2 minutes
                                 and the ``sbs`` run in ``func_off`` with
-                                the fill, under 58.3 and 39.7 mW, and
+                                the fill, under 65.6 and 44.6 mW, and
                                 without it within 1% of sign-off
 ``filled-negative``             each of the three filled checks on bad      about 2 minutes
                                 inputs, every one of which must fail
@@ -53,6 +53,10 @@ Target                          Check                                       Run 
                                 kit's deck, held under 180
 ``random-start``                the twelve bench runs from random starts,   about a minute
                                 seeds 1 to 8
+``schedule``                    the twelve bench runs with the schedule     about 2 minutes
+                                checks and monitors bound in
+``schedule-negative``           each schedule check on a mutated copy of    about 10 minutes
+                                the RTL, every one of which must fail
 ``shift-drop``                  static drop of each net in scan shift,      3 to 4 minutes
                                 beside the drop of the functional workload
 ``shift-drop-negative``         the drop check on a DEF without one VDD     about 10 minutes
@@ -100,6 +104,31 @@ file, a bench run and the message that the run must then print.
 ``build/gating/negative`` and passes only when every mutated run fails with
 its message.
 
+Schedule checks
+---------------
+
+``make schedule`` binds the files ``tests/schedule/*_checks.sv`` and the
+monitors ``schedule_monitor.sv`` and ``latency_monitor.sv`` into the locked
+bench in the same way and runs the twelve runs of ``design.json``. A check
+fails a run with a message starting with ``schedule:`` when a chest write
+meets a stream or sweep read in its cycle, when the sequencer takes detin,
+smspec, rxspec or the decisions as complete while a word of the block is
+unwritten, or when a detin or smspec read finds a word that its block has not
+written. The monitors measure every row of the loop-turn table, the sweep's
+and the initialization's slots and cycles, and the latency from a data
+block's last sample to its decoder words on the ``workload`` run, and the
+target writes them into ``build/schedule/figures.txt``. ``make
+schedule-negative`` applies the mutations of ``tests/schedule/*_negative.txt``
+and passes only when each mutated run fails with its message.
+
+The port slices have a unit bench of their own (``tests/unit/ports``) with
+random valid and ready, long stalls and resets, and ``negative.sh`` there
+shows it failing on ten mutations of the two slices. One of them, the load
+term of the decoder slice held to ``m_axis_tready`` alone, survives the
+locked bench: with it an empty port waits for ``m_axis_tready`` before it
+shows the next word, which AXI4-Stream forbids, but every word still arrives
+in order, and the bench's sink checks only the words.
+
 Power with VDD_IT off
 ---------------------
 
@@ -107,8 +136,9 @@ The power target in sign-off is taken on the ``workload`` run in mode
 ``func``. ``make power-off`` runs the sign-off power check on the ``sbs``
 run in mode ``func_off`` (``-D power_mode=func_off -D
 power_workload=test=sbs``) in ``build/signoff/power_off`` and fails when the
-figure is above ``POWER_OFF_LIMIT_MW``, 39.7 mW, which is release 1.4's
-37.79 mW on the same run and 5% for the capacitance of the fill. With a
+figure is above ``POWER_OFF_LIMIT_MW``, 44.6 mW, which is release 1.4's
+37.79 mW on the same run at 150 MHz (42.5 mW) and 5% for the stages and
+sizing of the shorter period. With a
 limit of 1 mW it fails, as it must. ``make filled-power`` takes the same run
 with the fill's parasitics and holds it to the same bar.
 

@@ -3,8 +3,9 @@ route-19: the layout of release 1.6
 
 route-19 is the netlist of synth-8 laid out with the growth factor back at
 1.06 (commit fc9d586) and the tree stage of the release commit, built by
-``make place stitch finish`` in ``build/pnr``. It is the layout of release
-1.6.
+``make place stitch finish`` in ``build/pnr``. It was the second candidate
+for release 1.6 (commit bc62aca), and its own filled timing failed (below),
+so the release is route-20.
 
 The floorplan made a core of 2187.36 by 1682.10 um and a die of 2227.68 by
 1727.46 um (3,848,228 um2), 13.92 um wider and 11.34 um taller than release
@@ -51,3 +52,23 @@ on the final DEF, every item passed). The layout routed with no overflow
 and no violation. The worst setup paths in the flow's own timing are six
 endpoints of the estimator's one-component product ``g_one.hu_high``, from
 ``g_one.hu_r0[10]`` (+0.015 to +0.141 ns), where sign-off reads more.
+
+The project's filled timing (``make filled-timing``) failed on it. The
+project's extraction, which matched sign-off within 2 ps on release 1.5,
+read this path at +0.015 ns where sign-off read +0.118 ns, and the fill took
+another 0.046 ns:
+
+.. code-block:: text
+
+   mode      check  corner   before    after  change  failing  worst path after
+   func      setup  slow     0.015   -0.031  -0.046        1  u_est/g_one.hu_r0[10] -> u_est/g_one.hu_high[23]
+   FAIL func setup slow slack -0.031 ns after the fill, under 0.000 ns
+
+Hold kept +0.063 ns and every SRAM input and clock-gating check stayed
+positive with the fill. The release run of bc62aca was stopped in its layout
+stages, and CI in its unit benches.
+
+``g_one.hu_high`` is the sum of two 16 by 9 products, formed in one stage
+with the next stage (``g_one.h_part``, +0.875 ns) waiting for it. Commit
+78b495b registers the two upper products apart and adds them in the next
+stage with the lower sum, at the same cycle and bit-exact.

@@ -125,6 +125,25 @@ release-8          2026-12-23  19385b0, release 1.5  filled GDS      +0.378     
 eco-rehearsal-3    2026-12-23  copy of route-14      ECO round       +0.378     0          +0.026     0.098     0        68,038    1,925,629  0
                                with the corrected
                                fill, the same pairs
+period-1           2026-12-23  route-14 timed with   timing only     -0.430     -16.932    not run    not run   not run  68,038    1,925,629  not run
+                               the constraints of
+                               7f65a49 (6.667 ns)
+route-15           2026-12-23  RTL and flow of       routed layout   -0.040     -0.087     +0.031     0.097     0        68,135    1,930,271  not run
+                               7f65a49
+route-16           2026-12-23  RTL of 7f65a49, flow  routed layout   +0.114     0          +0.035     0.097     0        66,968    1,920,471  not run
+                               of 141e086
+route-17           2026-12-23  RTL and flow of       routed layout   +0.013     0          +0.059     0.098     0        67,743    1,930,838  not run
+                               eef62fe (factor
+                               1.09)
+synth-8            2026-12-23  RTL of 1c82095        synthesis       -0.02      0          not run    not run   not run  58,097    1,725,558  not run
+route-18           2026-12-23  synth-8, flow of      routed layout   +0.140     0          -0.0003    not kept  0        not kept  1,941,926  not run
+                               1c82095 (factor
+                               1.09)
+route-19           2026-12-23  synth-8, flow of      routed layout   +0.015     0          +0.063     0.098     0        69,956    1,948,041  not run
+                               bc62aca
+synth-9            2026-12-23  RTL of 78b495b        synthesis       -0.08      0          not run    not run   not run  58,131    1,726,769  not run
+route-20           2026-12-23  synth-9, flow of      routed layout   +0.237     0          +0.049     0.099     0        68,899    1,940,219  see below
+                               78b495b, release 1.6
 =================  ==========  ====================  ==============  =========  =========  =========  ========  =======  ========  =========  ============
 
 Records
@@ -235,3 +254,23 @@ The runs that decided something have a record of their own:
 - ``release-8.rst``: ``make signoff`` from a clean checkout of 19385b0,
   release 1.5, with route-14 and its fill rebuilt byte for byte, the frozen
   start built from release 1.4's commit and every own check passing.
+- ``period-1.rst``: release 1.5's layout timed at 6.667 ns, its failing
+  endpoints sorted by path class, synthesis at the new period, and the fixes
+  with their cost on the loop.
+- ``route-15.rst``: the first layout at 6.667 ns, with the decoder port and
+  the fwdmet read path failing, and why the read path still lost.
+- ``route-16.rst``: capture rows moved to their macro pins and every SRAM
+  clocked ahead of its row, with the first try of the clock lead.
+- ``route-17.rst``: the whole RTL of the grade on a larger outline, with the
+  engine's k1 products at +0.013 ns.
+- ``synth-8.rst``: the netlists of the grade (synth-8, and synth-9 of
+  release 1.6) by unit and domain against release 1.5's.
+- ``route-18.rst``: the engine in the four-product form, the thin hold into
+  the smean SRAM, and the outline that placed under the range.
+- ``route-19.rst``: the second candidate, with the tree stage's guard
+  against inverted clock nets, whose filled timing failed on the
+  estimator's H product.
+- ``route-20.rst``: the layout of release 1.6.
+- ``energy-1.rst``: power and energy per block by unit, release 1.5 against
+  release 1.6.
+

@@ -38,3 +38,35 @@ port path of ``m_axis_tdata``, against +0.16 ns for release 1.5 at 7.5 ns.
 The register check's set of kept registers is unchanged in kind: every
 register is kept, and the 376 SRAM capture flops and the estimator's 32
 capture flops stand behind their clock gates.
+
+synth-9
+-------
+
+synth-9 is the synthesis of commit 78b495b, in which the estimator's two
+upper H products are registered apart (``runs/route-19.rst``). It is the
+netlist of route-20, the layout of release 1.6, and differs from synth-8
+by the synthesizer's choices across the block, since every unit is mapped
+again:
+
+=============  ======  ======  ==========  ==========  ===========  ===========  ======
+Unit           Cells   Cells   Registers   Registers   Cell area    Cell area    Change
+               1.5     1.6     1.5         1.6         1.5 (um2)    1.6 (um2)    from 1.5
+=============  ======  ======  ==========  ==========  ===========  ===========  ======
+u_eq           6,044   5,923   654         671         83,036       83,223       +0.2%
+u_est          14,692  14,733  1,513       1,537       197,221      199,142      +1.0%
+u_fft          20,962  22,291  3,010       3,046       317,253      333,095      +5.0%
+u_in           540     646     121         176         9,445        12,622       +33.6%
+u_iso          158     159     0           0           1,399        1,477        +5.6%
+u_out          884     952     206         225         16,140       17,645       +9.3%
+u_regs         2,506   2,516   630         630         47,213       47,230       0.0%
+u_seq          804     797     172         172         14,063       14,034       -0.2%
+u_it           10,273  10,050  1,531       1,546       156,583      155,630      -0.6%
+VDD            46,641  48,069  6,308       6,459       686,246      708,953      +3.3%
+VDD_IT         10,273  10,050  1,531       1,546       156,583      155,630      -0.6%
+total          56,914  58,119  7,839       8,005       842,829      864,583      +2.6%
+=============  ======  ======  ==========  ==========  ===========  ===========  ======
+
+The estimator gained the 24 flops of the split product. The cell area grew
+by 2.6% over release 1.5's, within the 14% that the die ceiling leaves.
+Synthesis estimates a miss of 0.08 ns, again on the port path of
+``m_axis_tdata``.

@@ -22,9 +22,9 @@ and timing, power and the timing models are taken with the fill. Release
 both ports have register slices, and the multipliers and the detector's
 add-compare-select are rebalanced within their cycles.
 
-<img src="doc/layout.png" alt="Layout of route-19" width="450">
+<img src="doc/layout.png" alt="Layout of route-20" width="450">
 
-The picture shows the routed cells of route-19, the layout of release 1.6,
+The picture shows the routed cells of route-20, the layout of release 1.6,
 coloured by unit, with the spare cell groups in magenta; the fill is not
 drawn. The switched region is the band along the
 south edge, the SRAMs stand on the edges and along the region boundary, and
@@ -80,10 +80,10 @@ current.
 
 ## Status
 
-Release 1.6 is route-19 at the release commit named in the release table of
+Release 1.6 is route-20 at the release commit named in the release table of
 [doc/releases.rst](doc/releases.rst). In the working tree its layout passed
-sign-off's groups other than drc, lvs and the netlist checks in run record-4
-(setup +0.118 ns, hold +0.061 ns at 6.667 ns, workload power 61.41 mW,
+sign-off's groups other than drc, lvs and the netlist checks in run record-5
+(setup +0.295 ns, hold +0.045 ns at 6.667 ns, workload power 61.65 mW,
 recorded in `runs/signoff.csv`), and its whole sign-off is the release run
 of that commit (`runs/`). The table below gives release 1.5's figures until
 that run is recorded.
