@@ -113,6 +113,8 @@ filled-power: $(FILLED_SPEFS)
 # list, a slack floor above the fast hold slack with an empty gating report, power bars and a
 # calibration limit set too low, and an empty power report
 FILLED_NEGATIVE := $(FILLED_REPORTS)/negative
+# the floor lies above every hold slack that a layout can keep, so the check must fail on it
+FILLED_NEGATIVE_FLOOR := 1.0
 
 filled-negative: $(FILLED_SPEFS)
 	$(call filled_inputs,$(FILLED_STEM).def $(FILLED_REPORTS)/gating_before.txt $(FILLED_REPORTS)/gating_after.txt \
@@ -145,10 +147,10 @@ filled-negative: $(FILLED_SPEFS)
 	  && missed="$$missed empty"; \
 	grep '^FAIL ' $(FILLED_NEGATIVE)/empty.txt; \
 	grep -q '^FAIL .* holds no fill' $(FILLED_NEGATIVE)/empty.txt || missed="$$missed empty"; \
-	$(call filled_timing_session,$(FILLED_NEGATIVE)/timing.txt,0.05,negative_timing,$(FILLED_NEGATIVE)/empty.tsv) \
+	$(call filled_timing_session,$(FILLED_NEGATIVE)/timing.txt,$(FILLED_NEGATIVE_FLOOR),negative_timing,$(FILLED_NEGATIVE)/empty.tsv) \
 	  && missed="$$missed timing"; \
 	grep '^FAIL ' $(FILLED_NEGATIVE)/timing.txt | head -4; \
-	grep -q '^FAIL .* hold fast slack .* under 0.050 ns' $(FILLED_NEGATIVE)/timing.txt || missed="$$missed timing"; \
+	grep -q '^FAIL .* hold fast slack .* under $(FILLED_NEGATIVE_FLOOR)0* ns' $(FILLED_NEGATIVE)/timing.txt || missed="$$missed timing"; \
 	grep -q '^FAIL no clock-gating check read' $(FILLED_NEGATIVE)/timing.txt || missed="$$missed gating-report"; \
 	python3 scripts/filled_power.py \
 	  --run func $(FILLED_REPORTS)/power_func_unfilled.txt $(FILLED_REPORTS)/power_func_filled.txt $(FILLED_FUNC_RUN)/report.json 50 \
