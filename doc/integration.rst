@@ -103,6 +103,11 @@ The six timing models are written from the filled extraction of route-20 at
 constraints must carry the exceptions of the port table below at the new
 period.
 
+The ECO stage, its fill and the mask comparison are those of release 1.5
+(ECO rounds, below). No round has been rehearsed on route-20, so the
+rehearsals of release 1.5 (``runs/eco-rehearsal-3.rst``) stand for the
+stage, not for this layout.
+
 Changes in release 1.5
 ----------------------
 

@@ -26,6 +26,9 @@ Release  Commit     Run                     Layout      Verdict
 1.4      a879018    release-7               route-14    SIGNOFF PASS, 31 checks, own checks passed
 1.5      19385b0    release-8               route-14    SIGNOFF PASS, 32 checks with density and
                                             filled      frozen, own checks passed
+1.6      22e6be8    release-10, not yet     route-20    not yet signed off; release-9 on 3e48939
+                    recorded                filled      gave SIGNOFF PASS, 31 checks, and every
+                                                        own check but filled-negative
 =======  =========  ======================  ==========  ==========================================
 
 The commits of releases 1.0 and 1.1 print density on the line
@@ -71,6 +74,39 @@ cycles and the block 2,037 cycles, as before. The outline grew with the
 new netlist to 2228.64 by 1727.46 um, and the pins keep their edges, order
 and coordinates along each edge. The layout is route-20
 (``runs/route-20.rst``).
+
+Run record-5 wrote the recorded figures in the working tree, and run
+release-9 rebuilt route-20 from a clean clone of 3e48939, its filled GDS
+byte for byte, and signed it off with ``--release``: setup +0.295 ns and
+hold +0.045 ns at sign-off, +0.148 ns and +0.075 ns with the fill, and the
+workload at 61.65 mW against the goal of 65.6 mW (``runs/release-9.rst``).
+drc-2 ran the kit's extra rules on the same fill. One own check failed in
+release-9: the timing case of ``filled-negative`` sets a slack floor of
+0.05 ns that must lie above the hold slack, and route-20 keeps +0.075 ns
+with the fill, so that bad input passed. Commit 22e6be8 sets the floor at
+1.0 ns and changes nothing else, and release 1.6 is its commit once its
+``make signoff`` (run release-10) passes.
+
+These items stay listed with the release:
+
+- The general draw of the mutant check caught 27 of 30 (90%) against 28 of
+  30 in release 1.5. The new survivor, the decoder slice's load term held to
+  ``m_axis_tready``, breaks the AXI4-Stream rule that a valid word must not
+  wait for ready but loses no word, so the locked bench does not see it. The
+  ports unit bench fails on it.
+- The project's extraction reads the worst setup path about 0.1 ns below
+  sign-off's on route-18 to route-20, where it matched within 2 ps on
+  release 1.5, and the cause is not found. The own filled check, which uses
+  that extraction, is the stricter of the two and holds the release.
+- The flow's clock tables count the flops whose names carry a generate
+  block with the ungated registers (``doc/clocks.rst``).
+- No ECO round has been rehearsed on route-20.
+- The items of release 1.5 that concern the register check, the always-on
+  area bar, the drop in mode shift and the ungated configuration registers
+  stand unchanged: 683 of 26,704 compare points rest on random cycles, and
+  the always-on area with registers at scan-flop area is 804,122 um2
+  against 658,488 um2.
+
 
 Release 1.5
 -----------

@@ -14,14 +14,14 @@ Placed timing with ideal clocks was +0.045 ns, the worst path from
 ``m_axis_tready`` to ``u_out/fifo_read[2]``. The layout routed with no
 overflow and no violation. Its own timing after routing:
 
-=========  ======  =====  ==========  ==========  =======
-Mode       Check   Corner WNS (ns)    TNS (ns)    Failing
-=========  ======  =====  ==========  ==========  =======
-func       setup   slow   -0.040      -0.087      5
-func       hold    fast   +0.031      0           0
-func_off   setup   slow   -0.040      -0.040      1
-shift      setup   slow   +32.526     0           0
-=========  ======  =====  ==========  ==========  =======
+=========  ======  ======  ==========  ==========  =======
+Mode       Check   Corner  WNS (ns)    TNS (ns)    Failing
+=========  ======  ======  ==========  ==========  =======
+func       setup   slow    -0.040      -0.087      5
+func       hold    fast    +0.031      0           0
+func_off   setup   slow    -0.040      -0.040      1
+shift      setup   slow    +32.526     0           0
+=========  ======  ======  ==========  ==========  =======
 
 The failing endpoints (``flow/path_classes.tcl`` on the final database):
 

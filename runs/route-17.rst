@@ -14,15 +14,15 @@ floorplan made a core of 2195.04 by 1689.66 um and a die of 2235.36 by
 utilization is 52.06% (``make utilization``), the middle of the own range.
 Every SRAM clock pin came out 0.299 to 0.428 ns ahead of its capture row.
 
-=========  ======  =====  ==========  =======
-Mode       Check   Corner WNS (ns)    Failing
-=========  ======  =====  ==========  =======
-func       setup   slow   +0.013      0
-func       hold    fast   +0.059      0
-func_off   setup   slow   +0.013      0
-func_off   hold    fast   +0.083      0
-shift      setup   slow   +32.558     0
-=========  ======  =====  ==========  =======
+=========  ======  ======  ==========  =======
+Mode       Check   Corner  WNS (ns)    Failing
+=========  ======  ======  ==========  =======
+func       setup   slow    +0.013      0
+func       hold    fast    +0.059      0
+func_off   setup   slow    +0.013      0
+func_off   hold    fast    +0.083      0
+shift      setup   slow    +32.558     0
+=========  ======  ======  ==========  =======
 
 The layout routed with no overflow and no violation. Every mode met, but
 with 13 ps on the paths that decide the grade. ``flow/path_classes.tcl``

@@ -28,15 +28,15 @@ its capture row at the slow corner (``build/pnr/reports/cts.txt``):
    u_it/u_det/u_fwdmet/u_macro          A_CLK     2.482    2.105    0.378
    u_it/u_det/u_llr/u_macro             A_CLK     2.459    2.110    0.350
 
-=========  ======  =====  ============  ============  ============
-Mode       Check   Corner route-17      route-18      route-18,
-                          (flow, ns)    (flow, ns)    sign-off (ns)
-=========  ======  =====  ============  ============  ============
-func       setup   slow   +0.013        +0.140        +0.2445
-func       hold    fast   +0.059        -0.0003       +0.0030
-func_off   setup   slow   +0.013        +0.140        in the above
-shift      setup   slow   +32.558       +32.462       in the above
-=========  ======  =====  ============  ============  ============
+=========  ======  ======  ============  ============  ============
+Mode       Check   Corner  route-17      route-18      route-18,
+                           (flow, ns)    (flow, ns)    sign-off (ns)
+=========  ======  ======  ============  ============  ============
+func       setup   slow    +0.013        +0.140        +0.2445
+func       hold    fast    +0.059        -0.0003       +0.0030
+func_off   setup   slow    +0.013        +0.140        in the above
+shift      setup   slow    +32.558       +32.462       in the above
+=========  ======  ======  ============  ============  ============
 
 Sign-off's figures are those of run slack-18 (``--only slack,electrical`` on
 the final DEF, 63 and 28 items passed). The layout routed with no overflow

@@ -37,15 +37,15 @@ at the slow corner, with the registers of
 each domain within 0.19 ns and the gateway registers within 0.03 ns of each
 other on average.
 
-=========  ======  =====  ============  ============  ============
-Mode       Check   Corner route-18      route-19      route-19,
-                          (flow, ns)    (flow, ns)    sign-off (ns)
-=========  ======  =====  ============  ============  ============
-func       setup   slow   +0.140        +0.015        +0.118
-func       hold    fast   -0.0003       +0.063        +0.061
-func_off   setup   slow   +0.140        +0.015        in the above
-shift      setup   slow   +32.462       +31.996       in the above
-=========  ======  =====  ============  ============  ============
+=========  ======  ======  ============  ============  ============
+Mode       Check   Corner  route-18      route-19      route-19,
+                           (flow, ns)    (flow, ns)    sign-off (ns)
+=========  ======  ======  ============  ============  ============
+func       setup   slow    +0.140        +0.015        +0.118
+func       hold    fast    -0.0003       +0.063        +0.061
+func_off   setup   slow    +0.140        +0.015        in the above
+shift      setup   slow    +32.462       +31.996       in the above
+=========  ======  ======  ============  ============  ============
 
 Sign-off's figures are those of run slack-19 (``--only slack,electrical``
 on the final DEF, every item passed). The layout routed with no overflow

@@ -27,16 +27,16 @@ capture row at the slow corner:
    u_it/u_det/u_fwdmet/u_macro          A_CLK     2.057    1.669    0.388
    u_it/u_det/u_llr/u_macro             A_CLK     2.034    1.750    0.284
 
-=========  ======  =====  ============  ============
-Mode       Check   Corner route-19      route-20
-                          (flow, ns)    (flow, ns)
-=========  ======  =====  ============  ============
-func       setup   slow   +0.015        +0.237
-func       hold    fast   +0.063        +0.063
-func_off   setup   slow   +0.015        +0.237
-shift      setup   slow   +31.996       +32.854
-shift      hold    fast   +0.063        +0.049
-=========  ======  =====  ============  ============
+=========  ======  ======  ============  ============
+Mode       Check   Corner  route-19      route-20
+                           (flow, ns)    (flow, ns)
+=========  ======  ======  ============  ============
+func       setup   slow    +0.015        +0.237
+func       hold    fast    +0.063        +0.063
+func_off   setup   slow    +0.015        +0.237
+shift      setup   slow    +31.996       +32.854
+shift      hold    fast    +0.063        +0.049
+=========  ======  ======  ============  ============
 
 The layout routed with no overflow and no violation. With the H products
 apart, the estimator's worst path (``g_one.hu_r1[9]`` into

@@ -12,14 +12,15 @@ global placement. DRC counts the violations left by the detailed router, and
 sign-off DRC the findings of the DRC in a whole sign-off run of that layout
 (full1 on route-1, full3 on route-8, full4 on route-9, full5 on route-10,
 full6 on route-11, full7 on route-12, full8 on route-13, eco-full1 on
-the round symmetric-range-1, record-1 on route-14 and record-2 on route-14
-with its fill), whose other results are in the records. The timing of
+the round symmetric-range-1, record-1 on route-14, record-2 on route-14
+with its fill, and drc-2 and release-9 on route-20 with its fill), whose
+other results are in the records. The timing of
 filled-1 is the project's own, with the fill's parasitics. Cells count every instance, macros included,
 apart from fill and decap cells, and area is that of cells and macros. The
 routed layouts route-1 to route-9 were each made by ``make finish`` in a
 folder of their own (``build/snap1`` to ``build/snap9``), route-10 in
 ``build/pnr-a``, route-11 in ``build/pnr`` (kept as ``build/pnr-route11``)
-route-12 and route-13 in ``build/pnr`` and route-14 in ``build/pnr2``. The netlists of
+route-12 and route-13 in ``build/pnr``, route-14 in ``build/pnr2``, route-15 and route-16 in a separate checkout of 7f65a49 (route-16 with the flow files of 141e086), and route-17 to route-20 in ``build/pnr``. The netlists of
 synth-3 and synth-4 are the same file, and so are those of synth-5 and of
 the synthesis repeated for route-9.
 
@@ -142,8 +143,11 @@ route-18           2026-12-23  synth-8, flow of      routed layout   +0.140     
 route-19           2026-12-23  synth-8, flow of      routed layout   +0.015     0          +0.063     0.098     0        69,956    1,948,041  not run
                                bc62aca
 synth-9            2026-12-23  RTL of 78b495b        synthesis       -0.08      0          not run    not run   not run  58,131    1,726,769  not run
-route-20           2026-12-23  synth-9, flow of      routed layout   +0.237     0          +0.049     0.099     0        68,899    1,940,219  see below
-                               78b495b, release 1.6
+route-20           2026-12-23  synth-9, flow of      routed layout   +0.237     0          +0.049     0.099     0        68,899    1,940,219  0 (drc-2,
+                               78b495b, release 1.6                                                                                           release-9)
+release-9          2026-12-23  3e48939, release 1.6  filled GDS      +0.237     0          +0.049     0.099     0        68,899    1,940,219  0
+                               clean clone beside
+                               the locked files
 =================  ==========  ====================  ==============  =========  =========  =========  ========  =======  ========  =========  ============
 
 Records
@@ -273,4 +277,7 @@ The runs that decided something have a record of their own:
 - ``route-20.rst``: the layout of release 1.6.
 - ``energy-1.rst``: power and energy per block by unit, release 1.5 against
   release 1.6.
+- ``release-9.rst``: ``make signoff`` from a clean checkout of 3e48939,
+  release 1.6, with route-20 and its fill rebuilt byte for byte, and every
+  own check passing.
 

@@ -35,44 +35,47 @@ south edge, the SRAMs stand on the edges and along the region boundary, and
 
 Each figure comes from the release and the run named beside it. The runs are
 recorded in [runs/](runs/runs.rst), and `runs/signoff.csv` holds the recorded
-figures of the sign-off runs. record-2 is the whole sign-off run of the
-filled layout in the working tree that wrote those figures, and release-8 is
-`make signoff` of the release commit from a clean clone, which rebuilds
-route-14, fills it and signs it off with `--release`. Sign-off extracts the
-DEF, which holds no fill, so the rows of timing and power give the
-project's own figures with the fill beside sign-off's (filled-1, and the
-own checks of release-8).
+figures of the sign-off runs. record-5 is the sign-off run of route-20 in the
+working tree that wrote those figures (every group but drc, lvs and the
+netlist checks), and release-9 is `make signoff` of the release commit from
+a clean clone, which rebuilds route-20, fills it and signs it off with
+`--release`. Sign-off extracts the DEF, which holds no fill, so the rows of
+timing and power give the project's own figures with the fill beside
+sign-off's (the own checks of release-9). Rows that release 1.6 did not
+change name the release that measured them.
 
 | Target | Specification | Measured | Release | Run |
 |---|---|---|---|---|
-| power, `workload` run, mode func, typical corner | at most 58.3 mW, release 1.4's 55.49 mW and 5% for the fill | 55.49 mW at sign-off, 55.83 mW with the fill | 1.5 | record-2; filled-1 |
-| power with VDD_IT off, `sbs` run, mode func_off | at most 39.7 mW, release 1.4's 37.79 mW and 5% | 37.79 mW (`make power-off`), 38.06 mW with the fill | 1.5 | filled-1 |
-| clk, slow corner with 5% OCV, setup | 7.5 ns | slack +0.380 ns (func), +0.395 ns (func_off), +34.73 ns (shift) at sign-off; +0.363, +0.378 and +31.31 ns with the fill | 1.5 | record-2; filled-1 |
-| hold, every mode and corner | 0 ns | slack +0.025 ns at sign-off (fast corner, every mode); +0.039 ns with the fill (SRAM data inputs) | 1.5 | record-2; filled-1 |
-| clock-gating checks | met in every mode and corner | worst setup +4.244 ns, worst hold +0.214 ns; +4.153 and +0.216 ns with the fill | 1.5 | route-14; filled-1 |
-| metal and Activ density, the kit's rules | every layer and window within the kit's minimum and maximum | drc with the density and extra rules passes; Metal3 35.99% the lowest against 35%, every window 28.71% or more | 1.5 | drc-1; fill-1 (`make density`) |
-| layout unchanged from release 1.4 | every layer of route-14's database | frozen check, 22 items against release 1.4 built from its commit | 1.5 | record-2 |
-| throughput | at most 2,400 cycles a block | 2,037, as release 1.3 | 1.5 | bench `workload`, record-2 |
-| loop turn | at most 1,100 cycles | 1,081, as release 1.3 | 1.5 | bench `workload`, record-2 |
-| decoder port range | every word in -32,767 to +32,767 | no word at 0x8000 in any of the 12 runs; 4 decisions floored to 0x8001 in `sbs` | 1.5 | record-2 (`bench_floor_words` 4) |
-| function against release 1.4 | bit-exact on the locked bench | 12 of 12 runs on the RTL, the synthesized and the final netlist, the RTL and netlists unchanged | 1.5 | record-2 |
-| timed bench events | in the same schedule step as before | 112 of 112, same step and cycle as the ungated RTL | 1.4 | events-2 |
-| cells, always-on and switched | about 22,000 and 11,000 | 46,641 and 10,273 (56,914) | 1.4 | synth-7 |
-| always-on area, registers at scan-flop area | at most 80% of synth-5's 823,110 um2 | 778,591 um2 (94.6%), missed | 1.4 | synth-7 |
-| switched area, same count | not above synth-5's 190,392 um2 | 179,060 um2 | 1.4 | synth-7 |
-| cell ceiling of the limits | 66,000, netlist up to 1.5 times | 56,914 | 1.5 | record-2 |
+| clk, slow corner with 5% OCV, setup | 6.667 ns (150 MHz), uncertainty 0.200 ns | slack +0.295 ns at sign-off (func and func_off); +0.148 ns (func and func_off, slow corner) with the fill | 1.6 | record-5, release-9 |
+| hold, every mode and corner | 0 ns, uncertainty 0.05 ns | slack +0.045 ns at sign-off (fast corner); +0.075 ns (fast corner) with the fill | 1.6 | record-5, release-9 |
+| clock-gating checks | met in every mode and corner | worst setup +2.868 ns, worst hold +0.231 ns with the fill | 1.6 | release-9 (`make filled-timing`) |
+| SRAMs clocked ahead of their capture rows | a lead derived from the read path (0.40 ns) | 0.28 to 0.41 ns at the slow corner | 1.6 | route-20 |
+| power, `workload` run, mode func, typical corner | at most 65.6 mW, release 1.5's 55.49 mW at 150 MHz and 5% | 61.65 mW at sign-off (61.92 mW with the fill); 837.2 nJ a block against 847.7 nJ | 1.6 | record-5; release-9; energy-1 |
+| power with VDD_IT off, `sbs` run, mode func_off | at most 44.6 mW, release 1.4's 37.79 mW at 150 MHz and 5% | 42.27 mW (`make power-off`), 42.50 mW with the fill | 1.6 | release-9 |
+| throughput | at most 2,400 cycles a block, 8.0 Msymbol/s at 150 MHz | 2,037 cycles, as before | 1.6 | bench `workload`, record-5 |
+| loop turn | at most 1,100 cycles | 1,081, each stage as in release 1.5, measured row by row | 1.6 | `make schedule`, record-5 |
+| function against release 1.5 | bit-exact on the locked bench | 12 of 12 runs on the RTL, the synthesized and the final netlist | 1.6 | release-9 |
+| schedule checks | chest writes clear of reads, memories full when taken, no early read | 12 of 12 runs pass, 7 of 7 mutations fail | 1.6 | `make schedule schedule-negative` |
+| decoder port range | every word in -32,767 to +32,767 | no word at 0x8000 in any of the 12 runs; 4 decisions floored to 0x8001 in `sbs` | 1.6 | record-5 (`bench_floor_words` 4) |
+| latency, last sample of a data block to its first decoder word | none given | 3,493 cycles (23.3 us), one cycle more than release 1.5 | 1.6 | `make schedule` |
+| metal and Activ density, the kit's rules | every layer and window within the kit's minimum and maximum | drc with the density rules passes, and drc-2 passed the kit's extra rules on the same fill; Metal3 36.03% the lowest against 35%, every window 28.39% or more | 1.6 | release-9, drc-2 (`make density`) |
+| cells, always-on and switched | about 22,000 and 11,000 | 48,069 and 10,050 (58,119) | 1.6 | synth-9 |
+| cell area against release 1.5 | at most 14% more, the die ceiling | +2.6% (864,583 um2) | 1.6 | synth-9 |
+| always-on area, registers at scan-flop area | at most 80% of synth-5's 823,110 um2 | 804,122 um2 (97.7%), missed | 1.6 | synth-9 |
+| cell ceiling of the limits | 66,000 | 58,119 | 1.6 | record-5 |
 | Laurent components | planned 2, accepted 1 to 3 | 1 built (2 gives 105,963 cells) | 1.1 | synth-6 RTL at 2 components, synthesized only |
-| spare cells for metal fixes | 1% to 2% of each domain's cells, a group within about 200 um of every row, and a spare flop on `hclk` by the register file | 60 always-on and 16 region groups and 4 spare clamps, 1.39% and 1.70% at insertion, reach 190 and 206 um; `spare_hclk_flop` at the register file's centroid | 1.4 | route-14 |
-| outline | 1.3:1 at 52% with the spares, die 3,550,000 to 3,840,000 um2 | 1.290:1, 51.4% placed, 53.00% routed, 3,799,078 um2 | 1.4 | route-14, record-2 |
-| pins | on release 1.3's edges in the same order | 175 of 175 on the same edge, in the same order, at the same position along it | 1.4 | route-14 |
-| static IR drop at the workload's power | 1.6% per rail | 0.35% VDD, 0.31% VSS, 0.05% VDD_IT | 1.5 | record-2 |
-| same, VDD_IT off (`sbs` run) | 1.6% per rail | 0.28% VDD, 0.24% VSS, VDD_IT off | 1.5 | `make power-off` (power-off-5) |
-| same, mode shift (own check) | 1.6% per rail | 0.16% VDD, 0.15% VSS, 0.03% VDD_IT (28.4 mW) | 1.4 | `make shift-drop` in release-7 |
-| antenna ratio, stricter copy of the kit's deck | under 180 (the kit's limit 200) | highest 169.1, none at 180 or more | 1.4 | `make antenna-margin` in release-7 |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 | 1.4 | route-14 |
-| supply taps | 2 VDD and 2 VSS north and south, 4 VDD_IT south | as specified | 1.4 | route-14 |
-| sign-off in func, func_off and shift | SIGNOFF PASS | SIGNOFF PASS of `nopal_fde`, 32 checks with `--release`; the kit's extra rules on the same fill passed (drc-1) | 1.5 | release-8, drc-1 |
-| own checks on the final netlist and filled GDS | pass | power with VDD_IT off, drop in shift, views read back, fill check and its negative, timing and power with the fill and their negatives, antenna margin on the filled GDS, utilization, scan 18 and its negative, isolation 8, reset 9 and 9 | 1.5 | release-8 |
+| spare cells for metal fixes | 1% to 2% of each domain's cells, a group within about 200 um of every row, and a spare flop on `hclk` by the register file | 60 always-on and 16 region groups and 4 spare clamps, 1.35% and 1.70%, reach 186 and 208 um; `spare_hclk_flop` at the register file's centroid | 1.6 | route-20 |
+| outline | 1.3:1 at 52% of the new netlist, die 3,550,000 to 4,100,000 um2 | 1.290:1, 51.29% placed, 52.68% routed, 3,849,886 um2 | 1.6 | route-20, record-5 |
+| pins | on release 1.5's edges in the same order | 175 of 175 on the same edge, in the same order, at the same coordinate along it | 1.6 | route-20 |
+| static IR drop at the workload's power | 1.6% per rail | 0.38% VDD, 0.35% VSS, 0.06% VDD_IT | 1.6 | record-5 |
+| same, VDD_IT off (`sbs` run) | 1.6% per rail | 0.33% VDD, 0.27% VSS, VDD_IT off | 1.6 | `make power-off` in release-9 |
+| same, mode shift (own check) | 1.6% per rail | 0.17% VDD, 0.15% VSS, 0.03% VDD_IT (28.6 mW) | 1.6 | `make shift-drop` in release-9 |
+| antenna ratio, stricter copy of the kit's deck | under 180 (the kit's limit 200) | highest 168.9, none at 180 or more | 1.6 | `make antenna-margin` in release-9 |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 | 1.6 | route-20 |
+| supply taps | 2 VDD and 2 VSS north and south, 4 VDD_IT south | as specified | 1.6 | route-20 |
+| sign-off in func, func_off and shift | SIGNOFF PASS | SIGNOFF PASS of `nopal_fde`, 31 checks with `--release` and the density rules (release-9 on `3e48939`); the kit's extra rules on the same fill passed (drc-2) | 1.6 | release-9 |
+| own checks on the final netlist and filled GDS | pass | every own check passed in release-9 but `filled-negative`, whose timing case set a floor of 0.05 ns that no longer lay above the layout's hold slack (fixed in `22e6be8`, whose `make signoff` is release-10): power with VDD_IT off, drop in shift, views read back, fill check and its negative, timing and power with the fill, density figures, antenna margin, utilization, scan 18 and its negative, isolation 8, reset check | 1.6 | release-9 |
+| CI | within about 20 minutes | passed in 20 min 47 s, run beside the release run and the extra-rules drc | 1.6 | .ci/run on the release commit |
 
 The IR limit is the specification's 2% at 1.25 times the workload's power,
 which is 1.6% at the workload's power, since the drop is proportional to the
@@ -80,65 +83,63 @@ current.
 
 ## Status
 
-Release 1.6 is route-20 at the release commit named in the release table of
-[doc/releases.rst](doc/releases.rst). In the working tree its layout passed
-sign-off's groups other than drc, lvs and the netlist checks in run record-5
-(setup +0.295 ns, hold +0.045 ns at 6.667 ns, workload power 61.65 mW,
-recorded in `runs/signoff.csv`), and its whole sign-off is the release run
-of that commit (`runs/`). The table below gives release 1.5's figures until
-that run is recorded.
-
-Release 1.5 is route-14, the layout of release 1.4, with its fill, at commit
-`19385b0`. Its run release-8 rebuilt it from a clean clone, the filled GDS
-byte for byte, and signed it off with `--release` (32 checks, the density
-rules and the frozen table among them), and every own check passed
-(`runs/release-8.rst`). The other figures are those of record-2, a whole
-sign-off of the filled layout with `--record` and the kit's extra DRC
-rules, whose drc found fill shapes too close on Metal2 to Metal5, of drc-1,
-its drc on the corrected fill, and of the project's own runs fill-1 and
-filled-1, made in the working tree on the layout and fill of that commit.
-Every earlier release stays buildable from its own commit.
+Release 1.6 is route-20, a 150 MHz grade of release 1.5's function on a
+new revision of every layer, and it is not yet signed off. Run release-9,
+`make signoff` of `3e48939` from a clean clone, rebuilt route-20 and its
+filled GDS byte for byte and gave SIGNOFF PASS with `--release` (31 checks,
+the density rules among them), and every own check passed but
+`filled-negative`: its timing case sets a slack floor of 0.05 ns that must
+lie above the hold slack, and route-20 keeps +0.075 ns with the fill
+(`runs/release-9.rst`). Commit `22e6be8` puts that floor at 1.0 ns and
+changes nothing else; its `make signoff` is run release-10, and release 1.6
+is signed off when that run passes. Until then release 1.5 (`19385b0`,
+133 MHz) is the signed-off release; it stays buildable from its own commit
+and signs off against its own limits. record-5 wrote the recorded figures
+in the working tree and drc-2 ran the kit's extra rules on the same fill.
 
 Closed:
 
-- The block's own GDS is filled and meets the kit's density rules in
-  sign-off's drc, Activ among them: every layer within its minimum and
-  maximum and every window within 25% to 75% (Activ 25% to 65%). The fill
-  stays inside each layer's obstruction in the abstract, out of the SRAMs and
-  away from clock wires, and `make fill-check` holds it there
-  (`runs/fill-1.rst`).
-- The database and DEF are release 1.4's byte for byte, and sign-off's
-  frozen check proves every layer against release 1.4 built again from its
-  own commit.
-- With the fill's parasitics every slack stays positive in every mode and
-  corner (setup +0.363 ns, hold +0.039 ns), the clock-gating checks hold,
-  and the workload draws 55.83 mW and 38.06 mW with VDD_IT off, within the
-  bars of 58.3 and 39.7 mW (`runs/filled-1.rst`). The SPEF and the six timing
-  models of the hand-off are written from that extraction.
-- An ECO round draws the Metal1 to Metal5 fill again, and a spare round on
-  the filled layout passed drc with the density rules, lvs and the mask
-  comparison (`runs/eco-rehearsal-3.rst`).
+- `clk` at 6.667 ns in func, func_off and shift: setup +0.295 ns and hold
+  +0.045 ns at sign-off, +0.148 ns and +0.075 ns with the fill in every mode
+  and corner, with no stage added on the loop (1,081 cycles, 2,037 a block).
+- Every SRAM's read data go straight into flops at its pins, clocked 0.28 to
+  0.41 ns after the macro, the lead derived in
+  [doc/clocks.rst](doc/clocks.rst).
+- Both ports pass register slices, and `m_axis_tready` reaches only the
+  decoder slice's flops.
+- The chest write slots and the completion of detin and smspec are held by
+  checks bound into the locked bench, each seen failing on a mutated copy
+  (`make schedule-negative`).
+- The workload draws 61.65 mW (61.92 mW with the fill) against 65.6 mW,
+  and 42.27 mW with VDD_IT off (42.50 mW) against 44.6 mW; the energy per
+  block is 1.2% below release 1.5's.
+- The outline is planned from the new netlist (2228.64 by 1727.46 um), and
+  every pin keeps its edge, order and coordinate along the edge.
 
 Open:
 
 - Timing and power with the fill rest on the project's own extraction,
-  since sign-off extracts the DEF, which holds no fill. The project's check
-  stands in for a fill-aware sign-off.
-- The always-on area bar of release 1.1 is missed. Always-on area, with
-  every register at its scan flop's area, is 778,591 um2 against the 658,488
-  um2 that 80% of synth-5's figure allows (`runs/synth-7.rst`).
-- Sign-off's register check proves most registers against the RTL and rests
-  600 of 26,206 compare points on random cycles (record-2), all of them
-  product registers of the complex multipliers and of the estimator.
-- The routed utilization is 53.00%, at the top of the range of 51% to 53%
-  that the own check allows.
+  since sign-off extracts the DEF, which holds no fill. That extraction
+  reads the worst setup path about 0.1 ns below sign-off's on route-18 to
+  route-20, where it matched within 2 ps on release 1.5, and the cause is
+  not found; the own check is the stricter and holds the release.
+- The general draw of sign-off's mutant check caught 90% against release
+  1.5's 93.3%: the new survivor, the decoder slice's load term held to
+  `m_axis_tready`, loses no word, so the locked bench cannot see it. The
+  ports unit bench fails on it.
+- The always-on area bar of release 1.1 is missed: 804,122 um2 with every
+  register at its scan flop's area against 658,488 um2 (`runs/synth-8.rst`).
+- Sign-off's register check rests 683 of 26,704 compare points on random
+  cycles (release-9), all in product registers of the multipliers and the
+  estimator.
+- The placed design holds 51.29% of the core, 0.29 points over the floor of
+  the own range, and the routed one 52.68%.
 - Metal3 and Metal2 meet their density minimum of 35% by about a point
-  (35.99% and 36.13%), since the SRAMs and the ring take 27% of the outline
-  from their fill.
-- Sign-off takes no drop in mode shift, so the project's own check stands
-  in for it (`make shift-drop`).
-- The register file's configuration registers stay ungated (about 0.4 mW,
-  `doc/clocks.rst`).
+  (36.03% and 36.21%).
+- Sign-off takes no drop in mode shift, so `make shift-drop` stands in. The
+  register file's configuration registers stay ungated. No ECO round has
+  been rehearsed on route-20.
+- Release 1.6 waits for release-10, the `make signoff` of `22e6be8`.
 - The further items of each release are listed in
   [doc/releases.rst](doc/releases.rst). No item stands in a pending list.
 
@@ -152,12 +153,15 @@ Open:
 | 1.3 | `9487519` | release-6 (release-5 on `f6db8dd`, where CI failed) | SIGNOFF PASS of `nopal_fde_eco`, 32 checks, own checks passed |
 | 1.4 | `a879018` | release-7 | SIGNOFF PASS of `nopal_fde`, 31 checks with `--release`, own checks passed |
 | 1.5 | `19385b0` | release-8 | SIGNOFF PASS of `nopal_fde`, 32 checks with `--release`, density rules and frozen table included, own checks passed |
+| 1.6 | `22e6be8` | release-10, not yet recorded (release-9 on `3e48939`: SIGNOFF PASS, 31 checks, every own check but `filled-negative`) | not yet signed off |
 
-Each release is built again from its own commit, in a clean clone beside the
-locked files, with an empty `build/`:
+Each release is built again from its own commit, with an empty `build/`:
 `git clone REPOSITORY nopal-fde && cd nopal-fde && git checkout COMMIT && make signoff`.
-Releases 1.0 to 1.2 and 1.4 sign off `nopal_fde` on `6_final`, and release
-1.5 on `6_final` with its filled GDS; release 1.3
+A release signs off against the limits of its own commit, so an earlier
+release is built in a clone that has no later limits beside it: releases
+1.0 to 1.5 at 7.5 ns and release 1.6 at 6.667 ns.
+Releases 1.0 to 1.2 and 1.4 sign off `nopal_fde` on `6_final`, and releases
+1.5 and 1.6 on `6_final` with its filled GDS; release 1.3
 makes its ECO round on the rebuilt release 1.2 layout and signs off
 `nopal_fde_eco`, both from its own commit. [doc/releases.rst](doc/releases.rst)
 describes what each release changed and the items that stay listed with it.
