@@ -515,7 +515,8 @@ released before the clamps open. The clamps open 15 ``clk`` cycles after
 route-13, with the rail on at cycle 1,517 and the clamps open at cycle 1,532.
 REGION_STATE reads 0 in the off step, 1 from the wait for ``pctl_ack`` to the
 release, 2 when on and 3 from the drain to the wait for off. POWER_UP_DONE is
-raised on entering the on step and POWER_DOWN_DONE on returning to off.
+raised on entering the on step and POWER_DOWN_DONE on returning to off from
+the wait for off.
 
 VDD_IT must not fall while ``pctl_req`` is high. If ``pctl_ack`` falls in any
 step from clock on to reset, the sequencer goes to off at once, with the

@@ -7,7 +7,10 @@ AXI4-Stream master on the east edge, software reaches the registers through an
 AHB-Lite slave on the north edge, and a request and acknowledge pair connects
 the block to the chip's power controller. Everything except the AHB-Lite
 slave runs on ``clk``. The AHB-Lite slave and the registers run on ``hclk``,
-which is asynchronous to ``clk``.
+which is asynchronous to ``clk``. ``hclk`` must run faster than a quarter of
+``clk`` (37.5 MHz with ``clk`` at 150 MHz) and at most at 66.7 MHz, the
+frequency at which it is timed. The delays and ages given for the crossings
+below are those at 66.7 MHz.
 
 
 Ports
@@ -99,11 +102,18 @@ first of a block
 
 After a reset of ``clk`` the input discards samples in the same way until
 the first ``s_axis_tlast`` or ``s_axis_tuser``, without raising an error.
+Data blocks taken before the first pilot after a reset of ``clk`` leave with
+undefined words.
 
 A frame mark (``s_axis_tuser``) in mid-block therefore costs the damaged
 block and nothing else. The pilot that follows is processed as usual, and
 the frame count (``FRAME_ERROR``) reports the missing data block at that
 pilot.
+
+FRAME_ERROR is raised once a frame, when a pilot starts after another number
+of data blocks or when a data block beyond FRAME_BLOCKS starts. Blocks
+dropped by a framing error do not count, and no frame is compared before the
+first pilot after a reset of ``clk``.
 
 
 Decoder output
@@ -168,10 +178,11 @@ Reset                   Effect
                         restarts with the software's settings. Initialization must be commanded
                         again (``INIT_DONE`` reads 0 until then). No interrupt is raised.
 ``hresetn`` alone       Registers return to their reset values and pending interrupts are
-                        cleared. The reset values are then sent to the ``clk`` domain, so
-                        ``RUN`` and ``REGION_ON`` read as 0 there: blocks in flight complete, no
-                        new block starts, and the region is powered down. The ``clk`` domain
-                        keeps running throughout.
+                        cleared. The reset values are then sent to the ``clk`` domain, except
+                        for a register that software writes again first, whose new value is
+                        sent instead. With ``RUN`` and ``REGION_ON`` at 0 there, blocks in
+                        flight complete, no new block starts, and the region is powered down.
+                        The ``clk`` domain keeps running throughout.
 ======================  =============================================================================
 
 ``s_axis_tready`` is low while ``rst_n`` is asserted. The AHB-Lite slave
@@ -186,7 +197,8 @@ The registers are 32 bits wide at word addresses. Every transfer completes
 with zero wait states and an OKAY response. A write of a size other than 32
 bits is ignored. A read of any size returns the whole word. Bits 1:0 of
 ``haddr`` are ignored. An address that is not in the table reads as 0 and
-ignores writes.
+ignores writes. Bits that the table does not list read as 0 and ignore
+writes.
 
 =======  ==============  ======  ===========  =====================================================
 Address  Name            Access  Reset        Fields
@@ -205,8 +217,9 @@ Address  Name            Access  Reset        Fields
 0x020    LLR_SCALE       RW      0            7:0 LLR scale of the detector
 0x024    MU0             RO      0            15:0 own-symbol gain of component 0
 0x028    MU1             RO      0            15:0 own-symbol gain of component 1
-0x02C    BLOCK_COUNT     RO      0            15:0 blocks taken from the input, pilots included,
-                                              wrapping
+0x02C    BLOCK_COUNT     RO      0            15:0 blocks taken from the input buffers by the
+                                              schedule since the ``clk`` reset, pilots
+                                              included, wrapping
 0x030    LOOP_CYCLES     RO      0            15:0 longest loop turn since the ``clk`` reset,
                                               saturating
 0x040    PILOT_BITS0     RW      0            pilot bits 31:0
@@ -216,14 +229,18 @@ Address  Name            Access  Reset        Fields
 =======  ==============  ======  ===========  =====================================================
 
 REGION_STATE is 0 for off, 1 for powering up, 2 for on and 3 for powering
-down. BUSY is 1 while any block, drain or initialization is in flight.
-CONFIG_PENDING is 1 from a write to a configuration register until the
-``clk`` domain holds the written value. It also reads 1 from a few ``hclk``
+down. BUSY is 1 while any block, drain or initialization is in flight. A
+block stops being in flight when its 128th word enters the output buffer, up
+to ten words before it leaves the port. CONFIG_PENDING is 1 from a write to a
+configuration register until the ``clk`` domain holds the written value. It
+is kept in the ``hclk`` domain and reads 1 in the first read after the
+write. It also reads 1 from a few ``hclk``
 cycles after ``rst_n`` falls until every configuration register has been sent
 again after the release. LOOP_CYCLES counts ``clk`` cycles from the start of
 a block's soft-mean transform to the completion of its pass-2 detector input.
 
-``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, registered in ``hclk``.
+``irq`` is high while a bit is set in both IRQ_STATUS and IRQ_ENABLE,
+registered in ``hclk``.
 
 Crossing to ``clk``
 ~~~~~~~~~~~~~~~~~~~
@@ -237,7 +254,7 @@ always last, so a CTRL write that sets RUN or INIT takes effect after every
 parameter written before it. Software waits for CONFIG_PENDING to read 0
 before relying on a new value.
 
-Status fields (STATUS, MU0, MU1, BLOCK_COUNT, LOOP_CYCLES) are snapshots
+Status fields (STATUS bits 3:0, MU0, MU1, BLOCK_COUNT, LOOP_CYCLES) are snapshots
 taken in the ``clk`` domain and renewed continuously. A value read is at most
 about 250 ns old, and the fields of one snapshot belong to the same ``clk``
 cycle. No snapshot is taken while ``rst_n`` is asserted, and the fields keep
@@ -264,7 +281,9 @@ write to a configuration register while the       The unit sees the old or the n
                                                   changes these with RUN at 0 and BUSY at 0.
 event and write-one-to-clear of the same          The event wins and the bit stays set.
 IRQ_STATUS bit in one cycle
-second INIT before the first has landed           The two merge into one initialization.
+second INIT before the first has landed           One or two initializations follow, each raising
+                                                  INIT_DONE. The last one uses every word written
+                                                  before the second INIT.
 INIT while blocks are in flight                   Initialization starts once every block in flight
                                                   has left and the output is empty. No block starts
                                                   in between.
@@ -301,7 +320,8 @@ acknowledged, the clamps close, the region clock stops and the region reset
 is asserted in the first cycle after the synchronizer has seen the fall, and
 ``pctl_req`` falls in the same cycle. ACK_FALL is raised, iterative blocks in
 flight are completed with zero words, and later blocks go symbol-by-symbol.
-The region stays off until REGION_ON has been written 0 and then 1 again.
+It raises ACK_FALL, not POWER_DOWN_DONE. The region stays off until REGION_ON
+has been written 0 and then 1 again. A reset of ``clk`` also ends the hold.
 
 In scan mode (``scan_mode`` high) the clamps are open, the region clock gate
 is open, the region reset follows ``rst_n``, ``pctl_req`` is held high and

@@ -16,7 +16,8 @@ block sends the equalizer's symbol-by-symbol decisions instead.
 
 The reference model in ``model/`` is part of this specification. Where this
 text and the model disagree on an arithmetic detail, the model is right and the
-text is corrected.
+text is corrected. Framing and everything seen at the ports follow the
+interface document.
 
 
 Block format
