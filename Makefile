@@ -59,6 +59,17 @@ gating:
 gating-negative:
 	$(MAKE) -C tests/gating negative
 
+# losses of the switched region at chosen cycles of a stream, at both sizes, and the bench failing
+# once on a damaged expected word
+
+.PHONY: loss loss-negative
+
+loss:
+	$(MAKE) -C tests/loss
+
+loss-negative:
+	$(MAKE) -C tests/loss negative
+
 # every run with the schedule checks and the loop-turn monitor bound in, and each check failing once on a
 # mutated copy
 
@@ -80,7 +91,7 @@ early: $(PNR_DIR)/5_stitch.def
 
 # what every landing runs
 
-ci: tools-check model unit random-start gating signoff-quick place pnr-check stitch scan-sim equiv early
+ci: tools-check model unit random-start gating loss signoff-quick place pnr-check stitch scan-sim equiv early
 
 test: ci
 

@@ -523,7 +523,8 @@ step from clock on to reset, the sequencer goes to off at once, with the
 region clock stopped, the clamps closed, the region reset asserted and
 ``pctl_req`` low at the same edge. It raises ACK_FALL, completes the
 iterative blocks in flight with zero words, and stays off until REGION_ON has
-been written 0 and then 1 again. A reset of ``clk`` takes the sequencer to
+been written 0 and then 1 again and the equalizer sweep of the block that the
+loss cut short has ended. A reset of ``clk`` takes the sequencer to
 off as well, so the controller then removes VDD_IT. The synchronized
 ``pctl_ack`` reads high for the first two cycles after that reset, so a new
 request waits for a real low from the controller. The input and output

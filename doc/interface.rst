@@ -321,7 +321,9 @@ is asserted in the first cycle after the synchronizer has seen the fall, and
 ``pctl_req`` falls in the same cycle. ACK_FALL is raised, iterative blocks in
 flight are completed with zero words, and later blocks go symbol-by-symbol.
 It raises ACK_FALL, not POWER_DOWN_DONE. The region stays off until REGION_ON
-has been written 0 and then 1 again. A reset of ``clk`` also ends the hold.
+has been written 0 and then 1 again, and not before the equalizer has ended
+the sweep of the block that the loss cut short and the engine has been idle
+for 256 cycles. A reset of ``clk`` also ends the hold.
 
 In scan mode (``scan_mode`` high) the clamps are open, the region clock gate
 is open, the region reset follows ``rst_n``, ``pctl_req`` is held high and

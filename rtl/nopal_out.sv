@@ -80,7 +80,8 @@ module nopal_out #(
 
   assign block_end = take & (fill_count == 7'd127);
 
-  // a flush voids every iterative block already queued, the one being filled included
+  // a flush voids every iterative block queued, the one being filled and one pushed in the same cycle
+  // included
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_sbs <= '0;
@@ -94,7 +95,7 @@ module nopal_out #(
       end
       if (push) begin
         queue_sbs[queue_write] <= push_sbs;
-        queue_void[queue_write] <= 1'b0;
+        queue_void[queue_write] <= flush & ~push_sbs;
         queue_write <= queue_write + 2'd1;
       end
       if (block_end) begin

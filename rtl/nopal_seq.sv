@@ -111,6 +111,7 @@ module nopal_seq (
   logic region_lost;
   logic gate_enable;
   logic iterative_outstanding;
+  logic aborting;
 
   // output blocks in flight
   logic [2:0] pushed;
@@ -146,6 +147,8 @@ module nopal_seq (
   logic det_finished;
   logic flush_interference;
   logic flush_phase;
+  logic pass2_sweep_start;
+  logic pass2_sweep_open;
 
   // frames, init and measurement
   logic        init_pending;
@@ -165,6 +168,7 @@ module nopal_seq (
     .scan_mode             (scan_mode),
     .request               (cfg_region_on),
     .iterative_outstanding (iterative_outstanding),
+    .aborting              (aborting),
     .region_on             (region_on),
     .region_lost           (region_lost),
     .gate_enable           (gate_enable),
@@ -243,6 +247,10 @@ module nopal_seq (
 
   // detector operation: started, busy seen, busy gone
   assign det_finished = det_active & det_busy_seen & ~region_busy;
+
+  // a pass-2 sweep started at this edge, or one still taking interference words
+  assign pass2_sweep_start = front == F_SM && smspec_done;
+  assign pass2_sweep_open = front == F_PASS2 && eq_sweep_active && !eq_input_end;
 
   // a block is iterative only with the region fully on and no power-down asked for
   assign decide = front == F_RX && rxspec_done && !front_pilot;
@@ -464,7 +472,7 @@ module nopal_seq (
         end
 
         F_SM: begin
-          if (smspec_done) begin
+          if (pass2_sweep_start) begin
             est_chan_start <= 1'b1;
             eq_sweep_start <= 1'b1;
             eq_sweep_pass2 <= 1'b1;
@@ -537,7 +545,10 @@ module nopal_seq (
         default: ;
       endcase
 
-      // a lost region: iterative work stops, the output stage finishes those blocks with zeros
+      // A lost region: iterative work stops, and the output stage finishes those blocks with zeros.
+      // The states are those before the edge, so a step taken at this edge is caught here too: a
+      // pass-2 sweep started now is flushed, and one whose input has just ended is not, or the flush
+      // would outlive it.
       if (region_lost) begin
         back <= B_IDLE;
         det_active <= 1'b0;
@@ -545,7 +556,7 @@ module nopal_seq (
         if (front_iterative && (front == F_PASS1 || front == F_DET1 || front == F_SM || front == F_PASS2)) begin
           front <= F_ABORT;
         end
-        if (eq_sweep_active && front == F_PASS2) begin
+        if (pass2_sweep_start || pass2_sweep_open) begin
           flush_interference <= 1'b1;
         end
       end
@@ -553,6 +564,9 @@ module nopal_seq (
   end
 
   assign out_flush = region_lost;
+
+  // the region stays off until the work that a loss cut short has ended
+  assign aborting = region_lost || front == F_ABORT;
 
   // the equalizer still expects one interference word per bin pair
   assign if_flush = flush_interference & flush_phase;

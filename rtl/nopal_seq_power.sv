@@ -9,6 +9,7 @@ module nopal_seq_power #(
 
   input  logic       request,
   input  logic       iterative_outstanding,
+  input  logic       aborting,
   output logic       region_on,
   output logic       region_lost,
 
@@ -78,7 +79,7 @@ module nopal_seq_power #(
       next_state = OFF;
     end else begin
       case (state)
-        OFF: if (request && !hold_off && !ack) next_state = UP_WAIT_ACK;
+        OFF: if (request && !hold_off && !aborting && !ack) next_state = UP_WAIT_ACK;
         UP_WAIT_ACK: if (ack) next_state = UP_CLOCK;
         UP_CLOCK: if (timer_done) next_state = UP_RELEASE;
         UP_RELEASE: if (timer_done) next_state = ON;

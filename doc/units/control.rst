@@ -168,8 +168,9 @@ regs       first transfer after ``hresetn``, write then read, every configuratio
            one INIT pulse, ``rst_n`` alone during writes and shorter than an ``hclk`` period,
            ``hresetn`` alone, both resets overlapping, and that the ``clk`` side never holds a
            value that software did not write
-out        12 blocks of both modes against a source with a round trip of 6, decoder stalls of
-           several kinds including one longer than two blocks, a flush in mid-block, no word
+out        20 blocks of both modes against a source with a round trip of 6, decoder stalls of
+           several kinds including one longer than two blocks, a flush in mid-block, a flush in
+           the cycle of the next push (of either mode) and one cycle before and after it, no word
            lost or repeated, output held while stalled
 power      sequencer and output stage against a power controller with a 400-cycle rail delay
            and stage models: power-up and power-down in mid-stream, a request withdrawn during
@@ -178,3 +179,7 @@ power      sequencer and output stage against a power controller with a 400-cycl
 in         prefix removal, pilot flags, three kinds of framing error, reset in mid-block and
            data against the stream
 =========  ======================================================================================
+
+``make -C tests/unit/control negative`` runs ``out`` once for each flush case with the block
+pushed at the flush expected as the other kind (voided or filled). It passes only when every
+run fails with a message of the bench.

@@ -18,7 +18,7 @@ IN_FILES := $(RTL)/nopal_pkg.sv $(RTL)/nopal_in_slice.sv $(RTL)/nopal_in.sv
 
 TESTS := regs out power in
 
-.PHONY: all $(TESTS) clean
+.PHONY: all $(TESTS) negative clean
 all: $(TESTS)
 
 define unit_test
@@ -35,6 +35,23 @@ $(eval $(call unit_test,regs,$(REGS_FILES)))
 $(eval $(call unit_test,out,$(OUT_FILES)))
 $(eval $(call unit_test,power,$(SEQ_FILES)))
 $(eval $(call unit_test,in,$(IN_FILES)))
+
+# each flush case of tb_out with its second block of the other kind
+OUT_NEGATIVES := $(foreach case,0 1 2 3,+corrupt_kind=$(case))
+
+# a run on a corrupted expectation passes only when the bench fails with a message of its own
+define negative_runs
+	for flag in $(2); do \
+	  if (cd $(BUILD)/$(1) && ./Vtb_$(1) $$flag) > $(BUILD)/$(1)/negative.log 2>&1; then \
+	    echo "tb_$(1) $$flag: passed"; exit 1; \
+	  fi; \
+	  grep -q -E "^FAIL|0 passed, 1 failed" $(BUILD)/$(1)/negative.log || { echo "tb_$(1) $$flag: no failure reported"; exit 1; }; \
+	  echo "tb_$(1) $$flag: $$(grep -m1 -E '^FAIL|0 passed, 1 failed' $(BUILD)/$(1)/negative.log)"; \
+	done
+endef
+
+negative: $(BUILD)/out/Vtb_out
+	$(call negative_runs,out,$(OUT_NEGATIVES))
 
 clean:
 	rm -rf $(BUILD)

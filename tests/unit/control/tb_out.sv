@@ -1,7 +1,7 @@
 module tb_out;
 
   localparam int ROUND_TRIP = 6;
-  localparam int BLOCKS = 12;
+  localparam int BLOCKS = 20;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -49,8 +49,10 @@ module tb_out;
     .m_axis_tuser  (m_axis_tuser)
   );
 
-  // block plan: mode and whether a flush hits it
-  logic [BLOCKS-1:0] block_sbs = 12'b0100_1101_0010;
+  // block plan: mode, a flush while the block is filled, and a block voided before its first word
+  logic [BLOCKS-1:0] block_sbs = 20'b0000_1000_0100_1101_0010;
+  logic [BLOCKS-1:0] block_cut = 20'b0101_0101_0010_0000_0000;
+  logic [BLOCKS-1:0] block_void = 20'b1000_0010_1000_0000_0000;
   int flush_block = 9;
   int flush_after = 50;
 
@@ -143,13 +145,13 @@ module tb_out;
             $display("FAIL block %0d word %0d tlast %b", sink_block, sink_word, m_axis_tlast);
             errors++;
           end
-          if (sink_block == flush_block && (m_axis_tdata == 16'd0 || sink_zeros)) begin
+          if (block_cut[sink_block] && (m_axis_tdata == 16'd0 || sink_zeros)) begin
             sink_zeros <= 1'b1;
             if (m_axis_tdata != 16'd0) begin
               $display("FAIL block %0d word %0d not zero after the flush", sink_block, sink_word);
               errors++;
             end
-          end else if (sink_block > flush_block && !block_sbs[sink_block] && flush_block >= 0) begin
+          end else if (block_void[sink_block]) begin
             if (m_axis_tdata != 16'd0) begin
               $display("FAIL voided block %0d word %0d = %h", sink_block, sink_word, m_axis_tdata);
               errors++;
@@ -224,7 +226,54 @@ module tb_out;
     end
   endtask
 
+  // The region is lost while block is filled, and block + 1 is pushed offset cycles after the
+  // flush (-1 for the cycle before it). Once block has left, the region is back for the blocks
+  // that still take words from it.
+  task automatic flush_case(input int block, input int offset);
+    clamped = 1'b0;
+    push_block(block);
+    wait (blocks_done == block);
+    @(negedge clk);
+    source_block = block;
+    source_word = 0;
+    llr_active = 1'b1;
+    wait (source_word == flush_after);
+    @(negedge clk);
+    pushed[block + 1] = 1'b1;
+    push_sbs = block_sbs[block + 1];
+    for (int step = -1; step <= 1; step++) begin
+      push = step == offset;
+      flush = step == 0;
+      if (step == 0) begin
+        clamped = 1'b1;
+        llr_active = 1'b0;
+      end
+      @(negedge clk);
+    end
+    push = 1'b0;
+    flush = 1'b0;
+
+    wait (blocks_done == block + 1);
+    @(negedge clk);
+    clamped = 1'b0;
+    source_block = block + 1;
+    source_word = 0;
+    if (block_sbs[block + 1]) begin
+      dec_active = 1'b1;
+    end else if (!block_void[block + 1]) begin
+      llr_active = 1'b1;
+    end
+    wait (blocks_done == block + 2);
+  endtask
+
   initial begin
+    int corrupt_case;
+
+    // a corrupted plan, to see the bench fail: the second block of one flush case changes its kind
+    if ($value$plusargs("corrupt_kind=%d", corrupt_case)) begin
+      block_void[13 + 2 * corrupt_case] = !block_void[13 + 2 * corrupt_case];
+    end
+
     #20;
     @(negedge clk);
     rst_n = 1'b1;
@@ -237,8 +286,15 @@ module tb_out;
     stall_mode = 3;
     run_blocks(6, 7);
     stall_mode = 2;
-    run_blocks(8, BLOCKS - 1);
+    run_blocks(8, 11);
+
+    // flushes against the push of the next block: in the same cycle (iterative, then
+    // symbol-by-symbol), the cycle before it and the cycle after it
     stall_mode = 1;
+    flush_case(12, 0);
+    flush_case(14, 0);
+    flush_case(16, 1);
+    flush_case(18, -1);
 
     repeat (2000) @(posedge clk);
     if (sink_block != BLOCKS) begin
