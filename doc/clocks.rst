@@ -75,7 +75,6 @@ Gate                                Registers                                   
 ``u_fft/u_output_gate``             engine output, engine-out word              116        lead and output trackers                     266 to 522       42.8   0.32
 ``u_est/g_one.u_sweep_gate``        sweep and solve pipeline, reciprocal        1,030      start pulses, ``running``, due slots         2 to 539 (a)     3.5    4.77
 ``u_est/u_product_gate``            pulse table, P Z products, ``x``            146        start pulses, ``streaming``, tokens, slots   1 to 263 (b)     13.9   0.60
-``u_est/u_capture_gate``            pilot capture word                          32         ``init_start``, ``capturing``                initialization   0.9    0.15
 ``u_eq/u_weight_gate``              interference, weight product                336        pair issue and ``ptok`` tracker              2 to 262 (c)     20.6   1.28
 ``u_eq/u_decision_gate``            decision words of the drain                 84         drain read token                             129 a drain (d)  0.0    0.40
 ``u_out/g_entry[0..7]``             one output buffer entry each                8 x 18     next write pointer                           while current    (e)    0.63

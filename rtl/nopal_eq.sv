@@ -77,7 +77,8 @@ module nopal_eq
     end
   end
 
-  // engine results into rxspec: spectra by engine index, decisions by symbol
+  // engine results into rxspec: spectra by engine index (received blocks, and the pilot pattern in
+  // init), decisions by symbol
   logic        store_valid;
   logic [7:0]  store_addr;
   logic [31:0] store_data;
@@ -88,7 +89,7 @@ module nopal_eq
       store_addr <= 8'd0;
     end else begin
       store_valid <= 1'b0;
-      if (eng_valid && eng_tag[1:0] == SOURCE_RX) begin
+      if (eng_valid && (eng_tag[1:0] == SOURCE_RX || eng_tag[1:0] == SOURCE_PILOT)) begin
         store_valid <= 1'b1;
         store_addr <= eng_index;
       end else if (eng_valid && eng_tag[1:0] == SOURCE_EQ && eng_tag[TAG_SBS] && !eng_index[0]) begin

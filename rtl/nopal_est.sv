@@ -56,6 +56,27 @@ module nopal_est
   localparam logic signed [6:0]  RP_BASE = 7'sd27;
   localparam logic signed [6:0]  W_BASE = 7'sd23;
 
+  // configuration words held for the whole operation that reads them
+  logic [127:0] init_pilot_bits;
+  logic [15:0]  init_delta;
+  logic [15:0]  sweep_sigma2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_pilot_bits <= '0;
+      init_delta <= '0;
+      sweep_sigma2 <= '0;
+    end else begin
+      if (init_start) begin
+        init_pilot_bits <= cfg_pilot_bits;
+        init_delta <= cfg_delta;
+      end
+      if (sweep_start) begin
+        sweep_sigma2 <= cfg_sigma2;
+      end
+    end
+  end
+
   // pilot feed
   logic       feeding;
   logic [7:0] feed_count;
@@ -65,7 +86,7 @@ module nopal_est
   logic       even_bit;
   logic       odd_bit;
 
-  assign current_bit = cfg_pilot_bits[feed_count[7:1]];
+  assign current_bit = init_pilot_bits[feed_count[7:1]];
   assign even_bit = feed_count[1] ? previous_bit : current_bit;
   assign odd_bit = feed_count[1] ? current_bit : previous_bit;
 
@@ -152,12 +173,11 @@ module nopal_est
     end
   end
 
-  // pilot spectrum capture into weights
+  // The pilot spectrum is stored in rxspec like a received block, since rxspec holds nothing while
+  // no block is in flight. Only its words are counted here, to start the solve.
   logic        capturing;
   logic [7:0]  capture_count;
   logic        capture_valid;
-  logic [7:0]  capture_index;
-  logic [31:0] capture_data;
   logic        solve_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -165,11 +185,9 @@ module nopal_est
       capturing <= 1'b0;
       capture_count <= 8'd0;
       capture_valid <= 1'b0;
-      capture_index <= 8'd0;
       solve_start <= 1'b0;
     end else begin
       capture_valid <= capturing && eng_valid && eng_tag[1:0] == SOURCE_PILOT;
-      capture_index <= eng_index;
       solve_start <= 1'b0;
       if (init_start) begin
         capturing <= 1'b1;
@@ -183,37 +201,6 @@ module nopal_est
       end
     end
   end
-
-  // with two components the odd output joins its even one in one word
-  logic [31:0] capture_even;
-  logic        park_write;
-  logic [63:0] park_data;
-
-  // capture gate, open from init_start until the last pilot word is taken
-  logic capture_clock_on;
-  logic capture_clk;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      capture_clock_on <= 1'b0;
-    end else begin
-      capture_clock_on <= init_start || capturing;
-    end
-  end
-
-  nopal_clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (capture_clock_on),
-    .test_enable (scan_en),
-    .gclk        (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    capture_data <= {eng_im, eng_re};
-  end
-
-  assign park_write = capture_valid && capture_index[0] == (NUM_COMPONENTS == 2);
-  assign park_data = NUM_COMPONENTS == 2 ? {capture_data, capture_even} : {32'd0, capture_data};
 
   // sweep control: a pair every four cycles, reads in the first two
   logic       running;
@@ -238,6 +225,12 @@ module nopal_est
         if (issue_count == 9'd511) begin
           running <= 1'b0;
         end
+      end
+
+      // blocks of the frame in progress go on after an initialization, so their channel passes
+      // must not take the solve's operands
+      if (chan_start) begin
+        solving <= 1'b0;
       end
     end
   end
@@ -357,7 +350,7 @@ module nopal_est
     .rdata       (chest_rdata)
   );
 
-  // weights: W0 in 31:0, W1 in 63:32; the pilot spectrum is parked here during init
+  // weights: W0 in 31:0, W1 in 63:32
   logic        weights_en;
   logic        weights_we;
   logic [7:0]  weights_addr;
@@ -372,15 +365,7 @@ module nopal_est
     weights_we = 1'b0;
     weights_addr = w_rd_addr;
     weights_wdata = weight_data;
-    if (park_write) begin
-      weights_en = 1'b1;
-      weights_we = 1'b1;
-      weights_addr = {capture_index[7:1], 1'b0};
-      weights_wdata = park_data;
-    end else if (issue_read && solving) begin
-      weights_en = 1'b1;
-      weights_addr = read_address;
-    end else if (weight_write) begin
+    if (weight_write) begin
       weights_en = 1'b1;
       weights_we = 1'b1;
       weights_addr = weight_address;
@@ -400,9 +385,17 @@ module nopal_est
 
   assign w_rd_data = weights_rdata;
 
-  // received pilot spectrum
-  assign y_rd_en = issue_read && !solving;
-  assign y_rd_addr = read_address;
+  // rxspec: the received pilot spectrum in a sweep, the pilot's own spectrum in init
+  // With two components the solve needs both bins of a pair at once, so the odd bin is read in the
+  // cycle ahead of the pair's two reads and held.
+  logic       odd_read;
+  logic [6:0] odd_pair;
+
+  assign odd_read = NUM_COMPONENTS == 2
+                    && (solve_start || (running && solving && issue_count[1:0] == 2'd3 && issue_count[8:2] != 7'd127));
+  assign odd_pair = solve_start ? 7'd0 : issue_count[8:2] + 7'd1;
+  assign y_rd_en = issue_read || odd_read;
+  assign y_rd_addr = odd_read ? {odd_pair, 1'b1} : read_address;
 
   // pulse table, registered inside
   logic [7:0]         table_count;
@@ -555,7 +548,6 @@ module nopal_est
     // every product of a bin is taken in two halves, so each multiplier below
     // is busy in all four cycles of a pair
     assign before_bit = 1'b0;
-    assign capture_even = 32'd0;
     assign table_request = stream_mode ? token[0] : token[5];
     assign x1_re = 16'sd0;
     assign x1_im = 16'sd0;
@@ -611,7 +603,7 @@ module nopal_est
     logic signed [16:0] hu_r0;
     logic signed [16:0] hu_r1;
 
-    assign raw_y = solving ? weights_rdata[31:0] : y_rd_data;
+    assign raw_y = y_rd_data;
     assign raw_r = solving ? {16'd0, UNITY} : chest_rdata[63:32];
     assign load_y = due[4] ? held_y : raw_y;
     assign load_r = due[4] ? held_r : raw_r;
@@ -756,7 +748,7 @@ module nopal_est
     logic [31:0] denominator;
     logic [32:0] denominator_sum;
 
-    assign config_word = solving ? cfg_delta : cfg_sigma2;
+    assign config_word = solving ? init_delta : sweep_sigma2;
     assign denominator_sum = 33'(power) + 33'(due[12] && !solving ? denominator : 32'(config_value));
 
     always_ff @(posedge sweep_clk) begin
@@ -978,7 +970,7 @@ module nopal_est
       end
     end
 
-    // H = Yp Rp; during init the parked pilot spectrum passes through at unity
+    // H = Yp Rp; during init the pilot spectrum passes through at unity
     logic signed [15:0] h_a_re;
     logic signed [15:0] h_a_im;
     logic signed [15:0] h_b_re;
@@ -986,8 +978,8 @@ module nopal_est
     logic signed [15:0] h_re;
     logic signed [15:0] h_im;
 
-    assign h_a_re = solving ? weights_rdata[15:0] : y_rd_data[15:0];
-    assign h_a_im = solving ? weights_rdata[31:16] : y_rd_data[31:16];
+    assign h_a_re = y_rd_data[15:0];
+    assign h_a_im = y_rd_data[31:16];
     assign h_b_re = solving ? UNITY : chest_rdata[47:32];
     assign h_b_im = solving ? 16'sd0 : chest_rdata[63:48];
 
@@ -1109,7 +1101,7 @@ module nopal_est
     logic [31:0] denominator;
     logic        power_second;
 
-    assign config_word = solving ? cfg_delta : cfg_sigma2;
+    assign config_word = solving ? init_delta : sweep_sigma2;
     assign denominator_sum = 33'(power) + 33'(pair_base);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -1257,17 +1249,23 @@ module nopal_est
       end
     end
 
-    always_ff @(posedge capture_clk) begin
-      if (capture_valid && !capture_index[0]) begin
-        capture_even <= capture_data;
+    // component 1 of the pilot spectrum, the odd bin read ahead of its pair, delayed like Z0 through
+    // the H multiplier
+    logic [1:0]  odd_token;
+    logic [31:0] parked [4];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        odd_token <= 2'd0;
+      end else begin
+        odd_token <= {odd_token[0], odd_read};
       end
     end
 
-    // component 1 of the parked pilot spectrum, delayed like Z0 through the H multiplier
-    logic [31:0] parked [4];
-
     always_ff @(posedge product_clk) begin
-      parked[0] <= weights_rdata[63:32];
+      if (odd_token[1]) begin
+        parked[0] <= y_rd_data;
+      end
       parked[1] <= parked[0];
       parked[2] <= parked[1];
       parked[3] <= parked[2];
@@ -1511,8 +1509,8 @@ module nopal_est
     assign mm_b = due[7] ? energy : 34'(recip);
 
     always_ff @(posedge product_clk) begin
-      mm_low <= cfg_sigma2[11:0] * mm_b[16:0];
-      mm_high <= cfg_sigma2[11:0] * mm_b[33:17];
+      mm_low <= sweep_sigma2[11:0] * mm_b[16:0];
+      mm_high <= sweep_sigma2[11:0] * mm_b[33:17];
       mm_product <= (46'(mm_high) << 17) + 46'(mm_low);
     end
 
@@ -1531,12 +1529,12 @@ module nopal_est
       end
     end
 
-    assign noise_length = product_length == 6'd0 ? 7'd0 : 7'(product_length) + 7'(cfg_sigma2[15:12]);
+    assign noise_length = product_length == 6'd0 ? 7'd0 : 7'(product_length) + 7'(sweep_sigma2[15:12]);
 
     always_ff @(posedge product_clk) begin
       if (due[9]) begin
         noise_shift <= noise_length > 7'd31 ? 5'((noise_length - 7'd30) >> 1) : 5'd0;
-        noise <= 61'(mm_product) << cfg_sigma2[15:12];
+        noise <= 61'(mm_product) << sweep_sigma2[15:12];
       end
     end
 
@@ -1615,7 +1613,7 @@ module nopal_est
       if (due[26]) begin
         q_re <= 32'(cm_re);
         q_im <= 32'(cm_im);
-        t_full <= (43'(mm_product) << cfg_sigma2[15:12]) >> det_shift[4];
+        t_full <= (43'(mm_product) << sweep_sigma2[15:12]) >> det_shift[4];
         k_held <= recip_shift;
       end
       if (due[27]) begin

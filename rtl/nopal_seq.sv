@@ -580,7 +580,7 @@ module nopal_seq (
   logic        pass2_pending;
   bit          reset_seen = 1'b0;
 
-  assign rxspec_write = eng_valid & ((source == SOURCE_RX) | ((source == SOURCE_EQ) & eng_tag[TAG_SBS]));
+  assign rxspec_write = eng_valid & ((source == SOURCE_RX) | (source == SOURCE_PILOT) | ((source == SOURCE_EQ) & eng_tag[TAG_SBS]));
   assign pass2_pending = back == B_DETIN || back == B_DET
                          || (front_iterative && (front == F_PASS1 || front == F_DET1 || front == F_SM || front == F_PASS2));
 

@@ -91,11 +91,14 @@ pilot port: 256 consecutive words with ``pl_first`` on the first, rho0(m) at
 position 2m and, at position 2m + 1, rho1(m) at 16384 per unit with two
 components or zero with one. Each part is registered as a level (on, sign
 and, with two components, whether it is a rho1 part), and its value of 0,
-11585 or 16384 with the sign is decoded behind the registers. The engine's
-output with source pilot is parked in the weights memory at the even engine
-indices, with the odd output (Bp1) in bits 63:32 of the same word when there
-are two components. After the last of the 256 outputs the estimator reads
-each parked word twice, for bins f' and f'+128, and computes
+11585 or 16384 with the sign is decoded behind the registers. The pilot bits
+and DELTA are taken at ``init_start`` and SIGMA2 at ``sweep_start``, and each
+operation uses those copies throughout. The engine's output with source
+pilot is stored in rxspec at its engine index, as a received block is, since
+rxspec holds no block while an initialization runs. After the last of the
+256 outputs the estimator reads each even word twice, for bins f' and
+f'+128, and with two components the odd word (Bp1) of the pair once, in the
+cycle ahead of the pair, and computes
 
 - Xp(f) = round(sum_k Pk(f) Bpk(f') / 2^14), saturated, with one rounding of
   the sum,
@@ -104,8 +107,9 @@ each parked word twice, for bins f' and f'+128, and computes
 
 writing Rp into chest with the upper mask. ``init_done`` rises with the last
 write, 536 cycles after the last pilot output, and ``init_done_ev`` pulses in
-the same cycle. Initialization overwrites the weights and leaves H undefined,
-so it must be followed by a pilot sweep.
+the same cycle. Initialization writes Rp alone, so the weights, H and mu of
+the frame in progress are kept, and the new Rp is used from the next pilot
+sweep on.
 
 Pilot sweep
 ~~~~~~~~~~~
@@ -284,7 +288,7 @@ scaling        one 17 x 16  conj(G) r, one part a cycle
 mu             one 16 x 17  each W part times its own G part
 =============  ===========  ======================================================
 
-In init the H multiplier passes the parked spectrum at unity, so X reaches
+In init the H multiplier passes the pilot spectrum at unity, so X reaches
 the squares at the same time as G does in a sweep. The channel stream uses
 the P Z multiplier alone, one bin a cycle. The parts Re G and -Im G of both
 bins enter a 14-place delay line one a cycle. The scaling takes each part 11
@@ -337,9 +341,22 @@ and a drain with a stalling reader, and compares every memory word and output
 bit for bit, once with one component and once with two. ``make run`` also
 runs ``check_pair_weights.py``, which holds the two-component weights of the
 model to the floating-point solution as stated above. The bench also holds every latency of the table above to its value and fails
-on any other. ``make fail-check``
-confirms that the bench fails on one altered weight at each size and on
-latencies expected one cycle later, and that the accuracy check rejects
-zero-forcing weights. ``make run`` is the bench's default target, which
-``make unit`` runs as part of ``make test`` in CI. ``make fail-check`` is not
-part of it.
+on any other.
+
+The bench writes the configuration while the units use it. New pilot bits are
+written during the pilot feed of the first initialization and a new SIGMA2 in
+mid-sweep. Two more initializations follow the sweep, with DELTA and the
+pilot bits written during the feed in one and during the solve in the other,
+and the frame's channel stream and both passes come after them. Every result must follow the values at ``init_start`` or
+``sweep_start``, and both initializations must leave W0, W1 and H as the
+sweep wrote them. For each change the bench also counts the words that the
+new value would alter and fails if there are none.
+
+``make fail-check`` confirms that the bench fails on one altered weight at
+each size and on latencies expected one cycle later, and that the accuracy
+check rejects zero-forcing weights. It also runs the bench with each of the
+checks above expecting the values written later, or one altered word of W0,
+W1 or H across an initialization. Each of these runs must fail with
+mismatches of the check that it aims at.
+``make run`` is the bench's default target, which ``make unit`` runs as part
+of ``make test`` in CI. ``make fail-check`` is not part of it.

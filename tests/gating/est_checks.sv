@@ -8,54 +8,6 @@ function automatic string est_gate_path(input string checker_path, input string 
   return gate;
 endfunction
 
-module est_capture_checks #(
-  parameter int NUM_COMPONENTS = 1
-) (
-  input logic        clk,
-  input logic        rst_n,
-  input logic        capturing,
-  input logic        capture_valid,
-  input logic [15:0] eng_re,
-  input logic [15:0] eng_im,
-  input logic [31:0] capture_data,
-  input logic        capture_clock_on
-);
-
-  localparam int FLOPS = NUM_COMPONENTS == 1 ? 32 : 64;
-
-  string       gate;
-  int unsigned cycles = 0;
-  int unsigned on = 0;
-  logic [31:0] offered;
-
-  initial begin
-    gate = est_gate_path($sformatf("%m"), "u_capture_gate");
-  end
-
-  // the word on the engine bus at the edge that sets capture_valid
-  always @(posedge clk) begin
-    offered <= {eng_im, eng_re};
-  end
-
-  always @(posedge clk) begin
-    if (rst_n) begin
-      cycles <= cycles + 1;
-      on <= on + 32'(capture_clock_on);
-      if (capturing && !capture_clock_on) begin
-        $error("gating: %s closed while capturing the pilot spectrum", gate);
-      end
-      if (capture_valid && capture_data != offered) begin
-        $error("gating: %s missed a pilot word, held %h for %h", gate, capture_data, offered);
-      end
-    end
-  end
-
-  final begin
-    $display("GATE %s flops %0d on %0d of %0d", gate, FLOPS, on, cycles);
-  end
-
-endmodule
-
 module est_product_checks #(
   parameter int NUM_COMPONENTS = 1
 ) (
@@ -156,17 +108,6 @@ module est_sweep_checks #(
   end
 
 endmodule
-
-bind nopal_est est_capture_checks #(.NUM_COMPONENTS(NUM_COMPONENTS)) u_capture_checks (
-  .clk              (clk),
-  .rst_n            (rst_n),
-  .capturing        (capturing),
-  .capture_valid    (capture_valid),
-  .eng_re           (eng_re),
-  .eng_im           (eng_im),
-  .capture_data     (capture_data),
-  .capture_clock_on (capture_clock_on)
-);
 
 bind nopal_est est_product_checks #(.NUM_COMPONENTS(NUM_COMPONENTS)) u_product_checks (
   .clk              (clk),

@@ -1,7 +1,10 @@
 """Vectors for the estimator and equalizer bench, from the reference model.
 
 Writes hex files into the output folder.
-With --corrupt one expected weight is altered, so the bench must fail.
+With --corrupt one expected weight is altered, so the bench must fail. With
+--corrupt sigma2, delta-early, delta-late or pilot-bits the expectation of that
+operation is taken from the value that the bench writes while it runs, in
+place of the value at its start.
 """
 
 import argparse
@@ -33,7 +36,8 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--noise", type=float, default=20.0)
-    parser.add_argument("--corrupt", action="store_true")
+    parser.add_argument("--corrupt", nargs="?", const="weight",
+                        choices=("weight", "sigma2", "delta-early", "delta-late", "pilot-bits"))
     parser.add_argument("--components", type=int, choices=(1, 2), default=1)
     args = parser.parse_args()
     folder = pathlib.Path(args.folder)
@@ -48,13 +52,36 @@ def main():
     write(folder, "pilot_bits.hex", [modem.bits_to_word(bits)], 32)
     write(folder, "config.hex", [sigma2, delta], 4)
 
+    # configuration written while an operation runs: SIGMA2 in the sweep, then DELTA at the start
+    # of the early and late initializations and the DELTA written in each
+    sigma2_new = est.config_word(4096.0 * (2.0 * args.noise) ** 2 / 128.0)
+    deltas = [est.config_word(4096.0 * value) for value in (0.05, 0.5, 0.02, 0.2)]
+    write(folder, "changes.hex", [sigma2_new] + deltas, 4)
+
+    # The new pilot differs in bits 64 to 125 only. Bits 126 and 127 are taken at init_start, so a
+    # feed that follows the register from a change before symbol 64 on is this pilot's feed.
+    bits_new = bits.copy()
+    bits_new[64:126] ^= 1
+    write(folder, "pilot_bits_new.hex", [modem.bits_to_word(bits_new)], 32)
+
     # init
-    feed_re, feed_im = est.pilot_feed(bits, count)
-    write(folder, "pilot_feed.hex", [word32(r, i) for r, i in zip(feed_re, feed_im)], 8)
+    feed = [word32(r, i) for r, i in zip(*est.pilot_feed(bits, count))]
+    feed_new = [word32(r, i) for r, i in zip(*est.pilot_feed(bits_new, count))]
+    write(folder, "pilot_feed.hex", feed_new if args.corrupt == "pilot-bits" else feed, 8)
+    write(folder, "pilot_feed_new.hex", feed_new, 8)
     pilot_re, pilot_im = pilot_engine_output(bits, count)
     write(folder, "pilot_out.hex", [word32(r, i) for r, i in zip(pilot_re, pilot_im)], 8)
     rp_re, rp_im = est.init_reciprocal(pilot_re, pilot_im, tables, delta, count)
     write(folder, "rp.hex", [word32(r, i) for r, i in zip(rp_re, rp_im)], 8)
+
+    # Rp of the early and the late initialization, for DELTA at init_start and as written later
+    early, early_new, late, late_new = (
+        [word32(r, i) for r, i in zip(*est.init_reciprocal(pilot_re, pilot_im, tables, word, count))] for word in deltas
+    )
+    write(folder, "rp_early.hex", early_new if args.corrupt == "delta-early" else early, 8)
+    write(folder, "rp_early_new.hex", early_new, 8)
+    write(folder, "rp_late.hex", late_new if args.corrupt == "delta-late" else late, 8)
+    write(folder, "rp_late_new.hex", late_new, 8)
 
     # pilot sweep
     y_re, y_im = received_spectrum(bits, tables, args.noise, rng, count)
@@ -63,12 +90,19 @@ def main():
     h_re, h_im = sweep["h"]
     w_re, w_im = sweep["w"]
     write(folder, "h.hex", [word32(r, i) for r, i in zip(h_re, h_im)], 8)
-    weights = [word32(w_re[0][a], w_im[0][a]) for a in range(256)]
-    if count == 2:
-        weights = [word | (word32(w_re[1][a], w_im[1][a]) << 32) for a, word in enumerate(weights)]
-    if args.corrupt:
+
+    def weight_words(w_re, w_im):
+        words = [word32(w_re[0][a], w_im[0][a]) for a in range(256)]
+        if count == 2:
+            words = [word | (word32(w_re[1][a], w_im[1][a]) << 32) for a, word in enumerate(words)]
+        return words
+
+    weights = weight_words(w_re, w_im)
+    weights_new = weight_words(*est.pilot_sweep(y_re, y_im, rp_re, rp_im, tables, sigma2_new, count)["w"])
+    if args.corrupt == "weight":
         weights[77] ^= 1 << (32 * (count - 1))
-    write(folder, "w.hex", weights, 16)
+    write(folder, "w.hex", weights_new if args.corrupt == "sigma2" else weights, 16)
+    write(folder, "w_sigma2.hex", weights_new, 16)
     write(folder, "mu.hex", sweep["mu"], 4)
     write(folder, "chan.hex", est.channel_stream(h_re, h_im, tables, count), 14)
 

@@ -141,6 +141,14 @@ module tb_est_eq #(
   logic [31:0]  eq2_expected [256];
   logic [31:0]  sbs_out [256];
   logic [15:0]  llr_expected [128];
+  logic [15:0]  changes [5];
+  logic [127:0] pilot_bits_new [1];
+  logic [31:0]  pilot_feed_new [256];
+  logic [31:0]  rp_early [256];
+  logic [31:0]  rp_early_new [256];
+  logic [31:0]  rp_late [256];
+  logic [31:0]  rp_late_new [256];
+  logic [63:0]  w_sigma2 [256];
 
   string folder;
   int    errors = 0;
@@ -160,10 +168,13 @@ module tb_est_eq #(
     end
   endtask
 
+  int mismatches [string];
+
   task automatic check(input string what, input int index, input logic [63:0] got, input logic [63:0] want);
     if (got !== want) begin
       errors++;
-      if (errors < 20) begin
+      mismatches[what] = mismatches.exists(what) ? mismatches[what] + 1 : 1;
+      if (mismatches[what] <= 4) begin
         $display("MISMATCH %s[%0d]: got %h, want %h", what, index, got, want);
       end
     end
@@ -227,12 +238,25 @@ module tb_est_eq #(
     end
   end
 
+  // cycle of the last write of each Rp and weight word
+  int rp_written [256];
+  int w_written [256];
+
+  always @(posedge clk) begin
+    if (u_est.u_chest.u_macro.en && u_est.u_chest.u_macro.we && u_est.u_chest.u_macro.wmask[63:32] != 32'd0) begin
+      rp_written[u_est.u_chest.u_macro.addr] <= cycle;
+    end
+    if (u_est.u_weights.u_macro.en && u_est.u_weights.u_macro.we) begin
+      w_written[u_est.u_weights.u_macro.addr] <= cycle;
+    end
+  end
+
   int   feed_count = 0;
 
   always @(posedge clk) begin
     if (pl_valid) begin
-      check("pilot_feed", feed_count, {32'd0, pl_im, pl_re}, {32'd0, pilot_feed[feed_count]});
-      if ((feed_count == 0) != pl_first) begin
+      check("pilot_feed", feed_count, {32'd0, pl_im, pl_re}, {32'd0, pilot_feed[feed_count % 256]});
+      if ((feed_count % 256 == 0) != pl_first) begin
         errors++;
         $display("MISMATCH pl_first at %0d", feed_count);
       end
@@ -240,16 +264,109 @@ module tb_est_eq #(
     end
   end
 
+  // W and H of the frame, taken after the pilot sweep
+  logic [63:0] w_kept [256];
+  logic [31:0] h_kept [256];
+
+  // a memory write this many cycles after a configuration write comes from work started after it
+  localparam int PIPELINE = 64;
+
+  // One initialization. DELTA and PILOT_BITS are written again during the pilot feed, or in the
+  // solve when late is set, and Rp must follow the values at init_start.
+  task automatic initialize(input string name, input logic [15:0] delta_start, input logic [15:0] delta_new, input bit late,
+                            input bit keeps, input logic [31:0] rp_want [256], input logic [31:0] rp_new [256]);
+    int first_feed;
+    int init_cycle;
+    int start;
+    int change_cycle;
+    int change_feed;
+    int rp_altered;
+    int feed_altered;
+
+    first_feed = feed_count;
+    @(posedge clk);
+    cfg_delta <= delta_start;
+    init_start <= 1'b1;
+    init_cycle = cycle;
+    @(posedge clk);
+    init_start <= 1'b0;
+    if (!late) begin
+      repeat (100) @(posedge clk);
+      cfg_pilot_bits <= pilot_bits_new[0];
+      cfg_delta <= delta_new;
+      change_cycle = cycle;
+      change_feed = feed_count - first_feed;
+      repeat (170) @(posedge clk);
+    end else begin
+      repeat (270) @(posedge clk);
+    end
+    drive_engine({2'b00, SOURCE_PILOT}, pilot_out);
+    start = cycle;
+    if (late) begin
+      repeat (250) @(posedge clk);
+      cfg_pilot_bits <= pilot_bits_new[0];
+      cfg_delta <= delta_new;
+      change_cycle = cycle;
+      change_feed = 256;
+    end
+    while (!init_done_ev) @(posedge clk);
+    $display("%s: %0d cycles from the last pilot word to init_done", name, cycle - start);
+    check_latency({name, " done"}, cycle - start, 536);
+    if (feed_count != first_feed + 256) begin
+      errors++;
+      $display("MISMATCH pilot feed count %0d", feed_count - first_feed);
+    end
+    for (int a = 0; a < 256; a++) begin
+      check({name, " rp"}, a, {32'd0, u_est.u_chest.u_macro.memory[a][63:32]}, {32'd0, rp_want[a]});
+      if (keeps) begin
+        check({name, " h kept"}, a, {32'd0, u_est.u_chest.u_macro.memory[a][31:0]}, {32'd0, h_kept[a]});
+        check({name, " w0 kept"}, a, {32'd0, u_est.u_weights.u_macro.memory[a][31:0]}, {32'd0, w_kept[a][31:0]});
+        check({name, " w1 kept"}, a, {32'd0, u_est.u_weights.u_macro.memory[a][63:32]}, {32'd0, w_kept[a][63:32]});
+      end
+    end
+
+    // the values written later must differ where they could still act
+    rp_altered = 0;
+    feed_altered = 0;
+    for (int a = 0; a < 256; a++) begin
+      if (rp_written[a] > change_cycle + PIPELINE && rp_new[a] != rp_want[a]) begin
+        rp_altered++;
+      end
+      if (a >= change_feed && pilot_feed_new[a] != pilot_feed[a]) begin
+        feed_altered++;
+      end
+    end
+    if (late) begin
+      $display("%s: DELTA and PILOT_BITS written %0d cycles after the last pilot word; the new DELTA alters %0d Rp words written after it",
+               name, change_cycle - start, rp_altered);
+    end else if (delta_new != delta_start) begin
+      $display("%s: DELTA and PILOT_BITS written %0d cycles after init_start; the new DELTA alters %0d Rp words, the new bits %0d feed words",
+               name, change_cycle - init_cycle, rp_altered, feed_altered);
+    end else begin
+      $display("%s: PILOT_BITS written %0d cycles after init_start; the new bits alter %0d feed words",
+               name, change_cycle - init_cycle, feed_altered);
+    end
+    if ((delta_new != delta_start && rp_altered == 0) || (!late && feed_altered == 0)) begin
+      errors++;
+      $display("MISMATCH %s: the values written alter nothing", name);
+    end
+    cfg_pilot_bits <= pilot_bits_file[0];
+    cfg_delta <= config_file[1];
+  endtask
+
   initial begin
     int start;
-    int done_cycle;
     int if_cycle;
     int llr_count;
+    int change_cycle;
+    int altered;
+    string corrupt = "";
 
     if (!$value$plusargs("vectors=%s", folder)) begin
       folder = ".";
     end
     void'($value$plusargs("latency_skew=%d", latency_skew));
+    void'($value$plusargs("corrupt=%s", corrupt));
     $readmemh({folder, "/pilot_bits.hex"}, pilot_bits_file);
     $readmemh({folder, "/config.hex"}, config_file);
     $readmemh({folder, "/pilot_feed.hex"}, pilot_feed);
@@ -266,6 +383,14 @@ module tb_est_eq #(
     $readmemh({folder, "/eq2.hex"}, eq2_expected);
     $readmemh({folder, "/sbs_out.hex"}, sbs_out);
     $readmemh({folder, "/llr.hex"}, llr_expected);
+    $readmemh({folder, "/changes.hex"}, changes);
+    $readmemh({folder, "/pilot_bits_new.hex"}, pilot_bits_new);
+    $readmemh({folder, "/pilot_feed_new.hex"}, pilot_feed_new);
+    $readmemh({folder, "/rp_early.hex"}, rp_early);
+    $readmemh({folder, "/rp_early_new.hex"}, rp_early_new);
+    $readmemh({folder, "/rp_late.hex"}, rp_late);
+    $readmemh({folder, "/rp_late_new.hex"}, rp_late_new);
+    $readmemh({folder, "/w_sigma2.hex"}, w_sigma2);
     cfg_pilot_bits = pilot_bits_file[0];
     cfg_sigma2 = config_file[0];
     cfg_delta = config_file[1];
@@ -274,25 +399,8 @@ module tb_est_eq #(
     rst_n <= 1'b1;
     repeat (4) @(posedge clk);
 
-    // initialization
-    @(posedge clk);
-    init_start <= 1'b1;
-    @(posedge clk);
-    init_start <= 1'b0;
-    repeat (270) @(posedge clk);
-    drive_engine({2'b00, SOURCE_PILOT}, pilot_out);
-    start = cycle;
-    while (!init_done_ev) @(posedge clk);
-    done_cycle = cycle;
-    $display("init: %0d cycles from the last pilot word to init_done", done_cycle - start);
-    check_latency("init_done", done_cycle - start, 536);
-    if (feed_count != 256) begin
-      errors++;
-      $display("MISMATCH pilot feed count %0d", feed_count);
-    end
-    for (int a = 0; a < 256; a++) begin
-      check("rp", a, {32'd0, u_est.u_chest.u_macro.memory[a][63:32]}, {32'd0, rp_expected[a]});
-    end
+    // initialization, with new pilot bits written in the feed
+    initialize("init", config_file[1], config_file[1], 1'b0, 1'b0, rp_expected, rp_expected);
 
     // pilot sweep
     drive_engine({2'b00, SOURCE_RX}, y_pilot);
@@ -302,6 +410,9 @@ module tb_est_eq #(
     est_sweep_start <= 1'b1;
     @(posedge clk);
     est_sweep_start <= 1'b0;
+    repeat (200) @(posedge clk);
+    cfg_sigma2 <= changes[0];
+    change_cycle = cycle;
     while (!sweep_done) @(posedge clk);
     $display("pilot sweep: sweep_done %0d cycles after sweep_start, last rxspec read at %0d", cycle - start, last_y_read - start);
     check_latency("sweep_done", cycle - start, NUM_COMPONENTS == 2 ? 561 : 539);
@@ -316,6 +427,36 @@ module tb_est_eq #(
     @(posedge clk);
     check("mu0", 0, {48'd0, mu0}, {48'd0, mu_expected[0]});
     check("mu1", 0, {48'd0, mu1}, {48'd0, mu_expected[1]});
+
+    // SIGMA2 written in mid-sweep must not reach the weights
+    altered = 0;
+    for (int a = 0; a < 256; a++) begin
+      if (w_written[a] > change_cycle + PIPELINE && w_sigma2[a] != w_expected[a]) begin
+        altered++;
+      end
+    end
+    $display("pilot sweep: SIGMA2 written %0d cycles after sweep_start; the new value alters %0d weight words written after it",
+             change_cycle - start, altered);
+    if (altered == 0) begin
+      errors++;
+      $display("MISMATCH pilot sweep: the SIGMA2 written alters nothing");
+    end
+    cfg_sigma2 <= config_file[0];
+    for (int a = 0; a < 256; a++) begin
+      w_kept[a] = u_est.u_weights.u_macro.memory[a];
+      h_kept[a] = u_est.u_chest.u_macro.memory[a][31:0];
+    end
+    case (corrupt)
+      "w0_kept": w_kept[201][0] ^= 1'b1;
+      "w1_kept": w_kept[201][32] ^= 1'b1;
+      "h_kept": h_kept[200][0] ^= 1'b1;
+      default: ;
+    endcase
+
+    // initializations in the frame change Rp alone, whenever DELTA and PILOT_BITS are written, and
+    // the frame's channel stream and both passes follow them
+    initialize("init early", changes[1], changes[2], 1'b0, 1'b1, rp_early, rp_early_new);
+    initialize("init late", changes[3], changes[4], 1'b1, 1'b1, rp_late, rp_late_new);
 
     // channel stream
     repeat (3) @(posedge clk);
@@ -413,6 +554,9 @@ module tb_est_eq #(
     end
 
     if (errors != 0) begin
+      foreach (mismatches[what]) begin
+        $display("MISMATCH %s: %0d words", what, mismatches[what]);
+      end
       $fatal(1, "FAIL: %0d mismatches", errors);
     end
     $display("PASS");
