@@ -98,10 +98,13 @@ no ``s_axis_tlast`` on sample 288               samples are discarded up to and 
                                                 ``s_axis_tlast``, or up to the next ``s_axis_tuser``
 ``s_axis_tuser`` on a sample other than the     that sample starts a new pilot block
 first of a block
+``s_axis_tuser`` and ``s_axis_tlast`` on one     a pilot block that ends at its first sample, so the
+sample                                          next sample starts a new block
 ==============================================  =====================================================
 
 After a reset of ``clk`` the input discards samples in the same way until
-the first ``s_axis_tlast`` or ``s_axis_tuser``, without raising an error.
+the first ``s_axis_tlast`` or ``s_axis_tuser``, without raising an error. A
+sample with both ends the hunt as a block of one sample, with the error.
 Data blocks taken before the first pilot after a reset of ``clk`` leave with
 undefined words.
 

@@ -96,7 +96,8 @@ module nopal_in (
   assign first_sample = word_user | (position == 9'd0);
   assign last_sample = position == 9'(INPUT_SAMPLES - 1);
 
-  // framing rules: tuser starts a pilot block wherever it comes, tlast must close sample 287
+  // framing rules: tuser starts a pilot block wherever it comes, tlast must close sample 287, and a
+  // sample with both is a pilot block that ends at its first sample
   always_comb begin
     next_hunting = hunting;
     next_position = position;
@@ -104,9 +105,9 @@ module nopal_in (
     block_good = 1'b0;
     if (accept) begin
       if (word_user) begin
-        frame_error = !hunting && position != 9'd0;
-        next_hunting = word_last;
-        next_position = 9'd1;
+        frame_error = word_last || (!hunting && position != 9'd0);
+        next_hunting = 1'b0;
+        next_position = word_last ? 9'd0 : 9'd1;
       end else if (hunting) begin
         next_hunting = !word_last;
         next_position = 9'd0;

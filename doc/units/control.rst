@@ -176,10 +176,13 @@ power      sequencer and output stage against a power controller with a 400-cycl
            and stage models: power-up and power-down in mid-stream, a request withdrawn during
            power-up, ``rst_n`` with the region on, a lost acknowledge during a pass-2 sweep, the
            order of clock, reset, clamps and request, and scan mode
-in         prefix removal, pilot flags, three kinds of framing error, reset in mid-block and
-           data against the stream
+in         prefix removal, pilot flags, three kinds of framing error, reset in mid-block, a
+           sample with both ``s_axis_tuser`` and ``s_axis_tlast`` at a block boundary, in
+           mid-block and in the hunt after a reset, a second framing error one to four cycles
+           after it, and data against the stream
 =========  ======================================================================================
 
 ``make -C tests/unit/control negative`` runs ``out`` once for each flush case with the block
-pushed at the flush expected as the other kind (voided or filled). It passes only when every
-run fails with a message of the bench.
+pushed at the flush expected as the other kind (voided or filled), and ``in`` once for each
+of the cases with both marks with one input error more or the other pilot flag expected for
+the data block after it. It passes only when every run fails with a message of the bench.

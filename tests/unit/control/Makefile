@@ -36,8 +36,10 @@ $(eval $(call unit_test,out,$(OUT_FILES)))
 $(eval $(call unit_test,power,$(SEQ_FILES)))
 $(eval $(call unit_test,in,$(IN_FILES)))
 
-# each flush case of tb_out with its second block of the other kind
+# each flush case of tb_out with its second block of the other kind, and each framing case of
+# tb_in with one input error more or the other pilot flag for its data block
 OUT_NEGATIVES := $(foreach case,0 1 2 3,+corrupt_kind=$(case))
+IN_NEGATIVES := $(foreach case,0 1 2 3 4 5 6,+corrupt_errors=$(case) +corrupt_pilot=$(case))
 
 # a run on a corrupted expectation passes only when the bench fails with a message of its own
 define negative_runs
@@ -50,8 +52,9 @@ define negative_runs
 	done
 endef
 
-negative: $(BUILD)/out/Vtb_out
+negative: $(BUILD)/out/Vtb_out $(BUILD)/in/Vtb_in
 	$(call negative_runs,out,$(OUT_NEGATIVES))
+	$(call negative_runs,in,$(IN_NEGATIVES))
 
 clean:
 	rm -rf $(BUILD)

@@ -82,6 +82,29 @@ module tb_in;
     send_block(block, pilot, 288, 287, -1);
   endtask
 
+  // one sample, gap cycles after the one before it; tvalid stays high for the caller to drop
+  task automatic send_sample(input logic [23:0] data, input logic user, input logic last, input int gap);
+    for (int idle = 1; idle < gap; idle++) begin
+      s_axis_tvalid = 1'b0;
+      @(negedge clk);
+    end
+    s_axis_tvalid = 1'b1;
+    s_axis_tdata = data;
+    s_axis_tuser = user;
+    s_axis_tlast = last;
+    @(posedge clk);
+    while (!s_axis_tready) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+  endtask
+
+  task automatic end_samples();
+    s_axis_tvalid = 1'b0;
+    s_axis_tuser = 1'b0;
+    s_axis_tlast = 1'b0;
+  endtask
+
   always_ff @(posedge clk) begin
     if (input_error) begin
       error_pulses++;
@@ -180,12 +203,54 @@ module tb_in;
     good_block(9, 1'b1);
     good_block(10, 1'b0);
 
+    // tuser with tlast: a pilot block that ends at its first sample, so an error and a new block on
+    // the next sample
+    framing_case = 0;
+    error_base = error_pulses;
+    send_sample(sample(97, 0), 1'b1, 1'b1, 1);
+    end_samples();
+    data_block(11);
+    check_case(1, "tuser with tlast at a block boundary");
+
+    framing_case = 1;
+    error_base = error_pulses;
+    send_block(95, 1'b0, 100, -1, -1);
+    send_sample(sample(97, 1), 1'b1, 1'b1, 1);
+    end_samples();
+    data_block(12);
+    check_case(1, "tuser with tlast in mid-block");
+
+    framing_case = 2;
+    wait (expected_blocks.size() == 0 && rx_word < 0);
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    error_base = error_pulses;
+    send_block(96, 1'b0, 50, -1, -1);
+    send_sample(sample(97, 2), 1'b1, 1'b1, 1);
+    end_samples();
+    data_block(13);
+    check_case(1, "tuser with tlast in the hunt after a reset");
+
+    // a second error 1 to 4 cycles after the first, another one-sample pilot or a data block that
+    // ends at its first sample
+    for (int gap = 1; gap <= 4; gap++) begin
+      framing_case = 2 + gap;
+      error_base = error_pulses;
+      send_sample(sample(97, 3), 1'b1, 1'b1, 1);
+      send_sample(sample(97, 4), gap % 2 == 1, 1'b1, gap);
+      end_samples();
+      data_block(13 + gap);
+      check_case(2, $sformatf("second framing error %0d cycles after tuser with tlast", gap));
+    end
+
     repeat (2000) @(posedge clk);
     if (expected_blocks.size() != 0 || rx_word >= 0) begin
       $display("FAIL %0d blocks never read", expected_blocks.size());
       errors++;
     end
-    check_errors(3, "end");
+    check_errors(14, "end");
     if (errors == 0) begin
       $display("tb_in: 1 passed, 0 failed");
     end else begin
@@ -200,6 +265,49 @@ module tb_in;
       $display("FAIL %s: %0d input errors, expected %0d", when, error_pulses, expected);
       errors++;
     end
+  endtask
+
+  // framing cases with a data block after them; corrupt_errors and corrupt_pilot spoil the
+  // expectation of one case, to see the bench fail
+  int framing_case = -1;
+  int error_base = 0;
+  int corrupt_errors = -1;
+  int corrupt_pilot = -1;
+
+  initial begin
+    void'($value$plusargs("corrupt_errors=%d", corrupt_errors));
+    void'($value$plusargs("corrupt_pilot=%d", corrupt_pilot));
+  end
+
+  task automatic data_block(input int block);
+    expected_blocks.push_back(block);
+    expected_pilots.push_back(framing_case == corrupt_pilot);
+    send_block(block, 1'b0, 288, 287, -1);
+  endtask
+
+  // every case ends with its data block read; one that never comes is dropped from the queue, so
+  // the cases after it stand on their own
+  task automatic check_case(input int expected, input string when);
+    int waited;
+
+    repeat (4) @(posedge clk);
+    expected += int'(framing_case == corrupt_errors);
+    if (error_pulses - error_base != expected) begin
+      $display("FAIL %s: %0d input errors, expected %0d", when, error_pulses - error_base, expected);
+      errors++;
+    end
+    waited = 0;
+    while ((expected_blocks.size() != 0 || rx_word >= 0) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (expected_blocks.size() != 0) begin
+      $display("FAIL %s: block %0d not taken", when, expected_blocks[0]);
+      errors++;
+      expected_blocks.delete();
+      expected_pilots.delete();
+    end
+    @(negedge clk);
   endtask
 
   initial begin
