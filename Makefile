@@ -3,10 +3,15 @@ export PDK_ROOT
 
 SIGNOFF_CONFIG := signoff/nopal_fde.toml
 
-# a later change after mask is an ECO round on the finished layout: PNR_ECO_EDITS names its edit
-# script, and the round's outputs (6_1_eco) are then signed off and handed over
-PNR_ECO_EDITS ?=
+# An ECO round on the finished layout: PNR_ECO_EDITS names its edit script, and the round's
+# outputs (6_1_eco) are then signed off and handed over. A round after mask keeps every mask but
+# Metal1 to Metal5 and their vias. This revision's round closes setup before any mask exists
+# (PNR_ECO_NEW_MASKS set), so it may change every layer, draws the whole fill and has no earlier GDS
+# to be compared with.
+PNR_ECO_EDITS ?= flow/eco_margin.tcl
+PNR_ECO_NEW_MASKS ?= yes
 PNR_ECO_PATHS ?=
+ECO_KEEPS_MASKS := $(if $(PNR_ECO_EDITS),$(if $(PNR_ECO_NEW_MASKS),,yes))
 RELEASE_STEM ?= $(PNR_DIR)/$(if $(PNR_ECO_EDITS),6_1_eco,6_final)
 HANDOFF_STEM ?= $(RELEASE_STEM)
 # the GDS that is signed off and handed over holds the fill
@@ -100,7 +105,7 @@ test: ci
 RELEASE_LAYOUT ?= synth place stitch finish $(if $(PNR_ECO_EDITS),eco) fill
 RELEASE_CHECKS ?= signoff-run power-off shift-drop handoff-check fill-check fill-check-negative filled-timing filled-power \
   filled-negative density antenna-margin utilization scan-sim scan-negative isolation reset-check \
-  $(if $(PNR_ECO_EDITS),mask-diff)
+  $(if $(ECO_KEEPS_MASKS),mask-diff)
 RELEASE_NETLIST ?= $(RELEASE_STEM).v
 # the routed layout is held to the same utilization range as the placed one
 RELEASE_DEF ?= $(RELEASE_STEM).def
@@ -153,9 +158,9 @@ release-checks:
 FILL_LEF ?= $(HANDOFF_DIR)/$(DESIGN_TOP).lef
 FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FILL_THREADS ?= 8
-FILL_LAYERS ?= $(if $(PNR_ECO_EDITS),Metal1 Metal2 Metal3 Metal4 Metal5,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 Activ)
-FILL_COPY_FROM ?= $(if $(PNR_ECO_EDITS),$(PNR_DIR)/6_final_filled.gds)
-FILL_COPY_LAYERS ?= $(if $(PNR_ECO_EDITS),TopMetal1 Activ)
+FILL_LAYERS ?= $(if $(ECO_KEEPS_MASKS),Metal1 Metal2 Metal3 Metal4 Metal5,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 Activ)
+FILL_COPY_FROM ?= $(if $(ECO_KEEPS_MASKS),$(PNR_DIR)/6_final_filled.gds)
+FILL_COPY_LAYERS ?= $(if $(ECO_KEEPS_MASKS),TopMetal1 Activ)
 
 .PHONY: fill fill-check fill-check-negative
 

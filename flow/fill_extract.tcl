@@ -140,24 +140,71 @@ proc extract_caps {path} {
   return [spef_caps $path]
 }
 
+# name map of a SPEF file, number to name
+proc spef_name_map {path} {
+  set names [dict create]
+  set file [open $path]
+  set in_map 0
+  while {[gets $file line] >= 0} {
+    if {$line eq "*NAME_MAP"} {
+      set in_map 1
+    } elseif {$in_map && [regexp {^\*([0-9]+) (\S+)$} $line -> number name]} {
+      dict set names *$number $name
+    } elseif {$in_map && $line ne ""} {
+      break
+    }
+  }
+  close $file
+  return $names
+}
+
+proc resolve_names {line names} {
+  set resolved ""
+  set start 0
+  foreach match [regexp -all -indices -inline {\*[0-9]+} $line] {
+    lassign $match first last
+    set key [string range $line $first $last]
+    append resolved [string range $line $start [expr {$first - 1}]]
+    if {[dict exists $names $key]} {
+      append resolved [dict get $names $key]
+    } else {
+      append resolved $key
+    }
+    set start [expr {$last + 1}]
+  }
+  return $resolved[string range $line $start end]
+}
+
 # unfilled extraction
-# it must repeat the flow's own extraction of the layout, whose slow file differs only in its unit
+# It must repeat the flow's own extraction of the layout. The flow's slow file differs only in its
+# unit, and after an ECO round in the numbers of its name map, because the round numbers the cells
+# that it added in the order in which it made them. Lines are compared with the numbers resolved.
 set_lef_layer_rc
 set unfilled_spef ${stem}_unfilled_typ.spef
 set unfilled [extract_caps $unfilled_spef]
-set same 1
+set my_names [spef_name_map $unfilled_spef]
+set flow_names [spef_name_map $::env(FILL_FLOW_SPEF)]
+set same [expr {[lsort [dict values $my_names]] eq [lsort [dict values $flow_names]]}]
 set mine [open $unfilled_spef]
 set flow [open $::env(FILL_FLOW_SPEF)]
-while {1} {
+set in_map 0
+while {$same} {
   set ended [expr {[gets $mine line] < 0}]
   set flow_ended [expr {[gets $flow flow_line] < 0}]
   if {$ended || $flow_ended} {
-    set same [expr {$same && $ended && $flow_ended}]
+    set same [expr {$ended && $flow_ended}]
     break
   }
-  if {$line ne $flow_line && ![string match {\*C_UNIT *} $line]} {
+  if {$line eq "*NAME_MAP"} {
+    set in_map 1
+  } elseif {$in_map && ($line eq "" || [string match {\*[0-9]*} $line])} {
+    continue
+  } else {
+    set in_map 0
+  }
+  if {$line ne $flow_line && ![string match {\*C_UNIT *} $line]
+      && [resolve_names $line $my_names] ne [resolve_names $flow_line $flow_names]} {
     set same 0
-    break
   }
 }
 close $mine

@@ -14,10 +14,11 @@ power_workload = "test=workload"
 mode = "$power_mode"
 workload = "$power_workload"
 
+# the layout after its ECO round, which closes setup for the fill (PNR_ECO_EDITS in the Makefile)
 [files]
 synth = "$synth_dir/nopal_fde.v"
-def = "$layout_dir/6_final.def"
-gds = "$layout_dir/6_final_filled.gds"
+def = "$layout_dir/6_1_eco.def"
+gds = "$layout_dir/6_1_eco_filled.gds"
 
 [[mode]]
 name = "func"
