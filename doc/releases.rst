@@ -26,9 +26,10 @@ Release  Commit     Run                     Layout      Verdict
 1.4      a879018    release-7               route-14    SIGNOFF PASS, 31 checks, own checks passed
 1.5      19385b0    release-8               route-14    SIGNOFF PASS, 32 checks with density and
                                             filled      frozen, own checks passed
-1.6      22e6be8    release-10, not yet     route-20    not yet signed off; release-9 on 3e48939
-                    recorded                filled      gave SIGNOFF PASS, 31 checks, and every
-                                                        own check but filled-negative
+1.6      22e6be8    release-10 (release-9   route-20    SIGNOFF PASS, 31 checks with density,
+                    on 3e48939, where       filled      own checks passed
+                    filled-negative
+                    failed)
 =======  =========  ======================  ==========  ==========================================
 
 The commits of releases 1.0 and 1.1 print density on the line
@@ -84,8 +85,10 @@ drc-2 ran the kit's extra rules on the same fill. One own check failed in
 release-9: the timing case of ``filled-negative`` sets a slack floor of
 0.05 ns that must lie above the hold slack, and route-20 keeps +0.075 ns
 with the fill, so that bad input passed. Commit 22e6be8 sets the floor at
-1.0 ns and changes nothing else, and release 1.6 is its commit once its
-``make signoff`` (run release-10) passes.
+1.0 ns and changes nothing else. Its ``make signoff``, run release-10,
+rebuilt the same layout byte for byte, gave SIGNOFF PASS with ``--release``
+and passed every own check, so release 1.6 is 22e6be8
+(``runs/release-10.rst``).
 
 These items stay listed with the release:
 

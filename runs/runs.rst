@@ -13,7 +13,7 @@ sign-off DRC the findings of the DRC in a whole sign-off run of that layout
 (full1 on route-1, full3 on route-8, full4 on route-9, full5 on route-10,
 full6 on route-11, full7 on route-12, full8 on route-13, eco-full1 on
 the round symmetric-range-1, record-1 on route-14, record-2 on route-14
-with its fill, and drc-2 and release-9 on route-20 with its fill), whose
+with its fill, and drc-2, release-9 and release-10 on route-20 with its fill), whose
 other results are in the records. The timing of
 filled-1 is the project's own, with the fill's parasitics. Cells count every instance, macros included,
 apart from fill and decap cells, and area is that of cells and macros. The
@@ -144,8 +144,10 @@ route-19           2026-12-23  synth-8, flow of      routed layout   +0.015     
                                bc62aca
 synth-9            2026-12-23  RTL of 78b495b        synthesis       -0.08      0          not run    not run   not run  58,131    1,726,769  not run
 route-20           2026-12-23  synth-9, flow of      routed layout   +0.237     0          +0.049     0.099     0        68,899    1,940,219  0 (drc-2,
-                               78b495b, release 1.6                                                                                           release-9)
+                               78b495b, release 1.6                                                                                           release-9,
+                                                                                                                                              release-10)
 release-9          2026-12-23  3e48939, release 1.6  filled GDS      +0.237     0          +0.049     0.099     0        68,899    1,940,219  0
+release-10         2026-12-23  22e6be8, release 1.6  filled GDS      +0.237     0          +0.049     0.099     0        68,899    1,940,219  0
                                clean clone beside
                                the locked files
 =================  ==========  ====================  ==============  =========  =========  =========  ========  =======  ========  =========  ============
@@ -279,5 +281,7 @@ The runs that decided something have a record of their own:
   release 1.6.
 - ``release-9.rst``: ``make signoff`` from a clean checkout of 3e48939,
   release 1.6, with route-20 and its fill rebuilt byte for byte, and every
-  own check passing.
+  own check but ``filled-negative`` passing.
+- ``release-10.rst``: ``make signoff`` from a clean checkout of 22e6be8,
+  which signs off release 1.6 with every own check passing.
 

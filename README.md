@@ -73,8 +73,8 @@ change name the release that measured them.
 | antenna ratio, stricter copy of the kit's deck | under 180 (the kit's limit 200) | highest 168.9, none at 180 or more | 1.6 | `make antenna-margin` in release-9 |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 | 1.6 | route-20 |
 | supply taps | 2 VDD and 2 VSS north and south, 4 VDD_IT south | as specified | 1.6 | route-20 |
-| sign-off in func, func_off and shift | SIGNOFF PASS | SIGNOFF PASS of `nopal_fde`, 31 checks with `--release` and the density rules (release-9 on `3e48939`); the kit's extra rules on the same fill passed (drc-2) | 1.6 | release-9 |
-| own checks on the final netlist and filled GDS | pass | every own check passed in release-9 but `filled-negative`, whose timing case set a floor of 0.05 ns that no longer lay above the layout's hold slack (fixed in `22e6be8`, whose `make signoff` is release-10): power with VDD_IT off, drop in shift, views read back, fill check and its negative, timing and power with the fill, density figures, antenna margin, utilization, scan 18 and its negative, isolation 8, reset check | 1.6 | release-9 |
+| sign-off in func, func_off and shift | SIGNOFF PASS | SIGNOFF PASS of `nopal_fde`, 31 checks with `--release` and the density rules (release-10 on `22e6be8`, and release-9 on `3e48939`); the kit's extra rules on the same fill passed (drc-2) | 1.6 | release-10 |
+| own checks on the final netlist and filled GDS | pass | every own check passed in release-10: power with VDD_IT off, drop in shift, views read back, fill check and its negative, timing and power with the fill and their negatives, density figures, antenna margin, utilization, scan 18 and its negative, isolation 8, reset check | 1.6 | release-10 |
 | CI | within about 20 minutes | passed in 20 min 47 s, run beside the release run and the extra-rules drc | 1.6 | .ci/run on the release commit |
 
 The IR limit is the specification's 2% at 1.25 times the workload's power,
@@ -84,18 +84,16 @@ current.
 ## Status
 
 Release 1.6 is route-20, a 150 MHz grade of release 1.5's function on a
-new revision of every layer, and it is not yet signed off. Run release-9,
-`make signoff` of `3e48939` from a clean clone, rebuilt route-20 and its
-filled GDS byte for byte and gave SIGNOFF PASS with `--release` (31 checks,
-the density rules among them), and every own check passed but
-`filled-negative`: its timing case sets a slack floor of 0.05 ns that must
-lie above the hold slack, and route-20 keeps +0.075 ns with the fill
-(`runs/release-9.rst`). Commit `22e6be8` puts that floor at 1.0 ns and
-changes nothing else; its `make signoff` is run release-10, and release 1.6
-is signed off when that run passes. Until then release 1.5 (`19385b0`,
-133 MHz) is the signed-off release; it stays buildable from its own commit
-and signs off against its own limits. record-5 wrote the recorded figures
-in the working tree and drc-2 ran the kit's extra rules on the same fill.
+new revision of every layer, and it is signed off. Run release-10, `make
+signoff` of `22e6be8` from a clean clone, rebuilt route-20 and its filled
+GDS byte for byte, gave SIGNOFF PASS with `--release` (31 checks, the
+density rules among them) and passed every own check
+(`runs/release-10.rst`). Run release-9 on `3e48939` had passed all but
+`filled-negative`, whose timing case set a slack floor of 0.05 ns under
+route-20's hold with the fill; `22e6be8` puts it at 1.0 ns and changes
+nothing else. record-5 wrote the recorded figures in the working tree and
+drc-2 ran the kit's extra rules on the same fill. Every earlier release
+stays buildable from its own commit and signs off against its own limits.
 
 Closed:
 
@@ -139,7 +137,6 @@ Open:
 - Sign-off takes no drop in mode shift, so `make shift-drop` stands in. The
   register file's configuration registers stay ungated. No ECO round has
   been rehearsed on route-20.
-- Release 1.6 waits for release-10, the `make signoff` of `22e6be8`.
 - The further items of each release are listed in
   [doc/releases.rst](doc/releases.rst). No item stands in a pending list.
 
@@ -153,7 +150,7 @@ Open:
 | 1.3 | `9487519` | release-6 (release-5 on `f6db8dd`, where CI failed) | SIGNOFF PASS of `nopal_fde_eco`, 32 checks, own checks passed |
 | 1.4 | `a879018` | release-7 | SIGNOFF PASS of `nopal_fde`, 31 checks with `--release`, own checks passed |
 | 1.5 | `19385b0` | release-8 | SIGNOFF PASS of `nopal_fde`, 32 checks with `--release`, density rules and frozen table included, own checks passed |
-| 1.6 | `22e6be8` | release-10, not yet recorded (release-9 on `3e48939`: SIGNOFF PASS, 31 checks, every own check but `filled-negative`) | not yet signed off |
+| 1.6 | `22e6be8` | release-10 (release-9 on `3e48939`, where `filled-negative` failed) | SIGNOFF PASS of `nopal_fde`, 31 checks with `--release`, density rules included, own checks passed |
 
 Each release is built again from its own commit, with an empty `build/`:
 `git clone REPOSITORY nopal-fde && cd nopal-fde && git checkout COMMIT && make signoff`.
