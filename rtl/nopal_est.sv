@@ -57,23 +57,42 @@ module nopal_est
   localparam logic signed [6:0]  W_BASE = 7'sd23;
 
   // configuration words held for the whole operation that reads them
+  // Each bank loads only at its start pulse, so its gate passes that one edge.
   logic [127:0] init_pilot_bits;
   logic [15:0]  init_delta;
   logic [15:0]  sweep_sigma2;
+  logic         init_config_clk;
+  logic         sweep_config_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  nopal_clock_gate u_init_config_gate (
+    .clk         (clk),
+    .enable      (init_start),
+    .test_enable (scan_en),
+    .gclk        (init_config_clk)
+  );
+
+  nopal_clock_gate u_sweep_config_gate (
+    .clk         (clk),
+    .enable      (sweep_start),
+    .test_enable (scan_en),
+    .gclk        (sweep_config_clk)
+  );
+
+  always_ff @(posedge init_config_clk or negedge rst_n) begin
     if (!rst_n) begin
       init_pilot_bits <= '0;
       init_delta <= '0;
+    end else begin
+      init_pilot_bits <= cfg_pilot_bits;
+      init_delta <= cfg_delta;
+    end
+  end
+
+  always_ff @(posedge sweep_config_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sweep_sigma2 <= '0;
     end else begin
-      if (init_start) begin
-        init_pilot_bits <= cfg_pilot_bits;
-        init_delta <= cfg_delta;
-      end
-      if (sweep_start) begin
-        sweep_sigma2 <= cfg_sigma2;
-      end
+      sweep_sigma2 <= cfg_sigma2;
     end
   end
 

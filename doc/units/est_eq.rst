@@ -92,8 +92,9 @@ position 2m and, at position 2m + 1, rho1(m) at 16384 per unit with two
 components or zero with one. Each part is registered as a level (on, sign
 and, with two components, whether it is a rho1 part), and its value of 0,
 11585 or 16384 with the sign is decoded behind the registers. The pilot bits
-and DELTA are taken at ``init_start`` and SIGMA2 at ``sweep_start``, and each
-operation uses those copies throughout. The engine's output with source
+and DELTA are taken at ``init_start`` and SIGMA2 at ``sweep_start``, into
+banks whose clock gates pass only the edge of that pulse, and each operation
+uses those copies throughout. The engine's output with source
 pilot is stored in rxspec at its engine index, as a received block is, since
 rxspec holds no block while an initialization runs. After the last of the
 256 outputs the estimator reads each even word twice, for bins f' and

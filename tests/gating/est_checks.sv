@@ -8,6 +8,66 @@ function automatic string est_gate_path(input string checker_path, input string 
   return gate;
 endfunction
 
+module est_config_checks (
+  input logic         clk,
+  input logic         rst_n,
+  input logic         init_start,
+  input logic         sweep_start,
+  input logic [127:0] cfg_pilot_bits,
+  input logic [15:0]  cfg_delta,
+  input logic [15:0]  cfg_sigma2,
+  input logic [127:0] init_pilot_bits,
+  input logic [15:0]  init_delta,
+  input logic [15:0]  sweep_sigma2
+);
+
+  string        init_gate;
+  string        sweep_gate;
+  int unsigned  cycles = 0;
+  int unsigned  init_on = 0;
+  int unsigned  sweep_on = 0;
+  logic [127:0] pilot_taken = '0;
+  logic [15:0]  delta_taken = '0;
+  logic [15:0]  sigma2_taken = '0;
+
+  initial begin
+    init_gate = est_gate_path($sformatf("%m"), "u_init_config_gate");
+    sweep_gate = est_gate_path($sformatf("%m"), "u_sweep_config_gate");
+  end
+
+  // the words at each start, against the banks a cycle later
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pilot_taken <= '0;
+      delta_taken <= '0;
+      sigma2_taken <= '0;
+    end else begin
+      cycles <= cycles + 1;
+      init_on <= init_on + 32'(init_start);
+      sweep_on <= sweep_on + 32'(sweep_start);
+      if (init_pilot_bits != pilot_taken || init_delta != delta_taken) begin
+        $error("gating: %s missed an initialization's words, held %h for %h", init_gate, init_delta, delta_taken);
+      end
+      if (sweep_sigma2 != sigma2_taken) begin
+        $error("gating: %s missed a sweep's SIGMA2, held %h for %h", sweep_gate, sweep_sigma2, sigma2_taken);
+      end
+      if (init_start) begin
+        pilot_taken <= cfg_pilot_bits;
+        delta_taken <= cfg_delta;
+      end
+      if (sweep_start) begin
+        sigma2_taken <= cfg_sigma2;
+      end
+    end
+  end
+
+  final begin
+    $display("GATE %s flops %0d on %0d of %0d", init_gate, 144, init_on, cycles);
+    $display("GATE %s flops %0d on %0d of %0d", sweep_gate, 16, sweep_on, cycles);
+  end
+
+endmodule
+
 module est_product_checks #(
   parameter int NUM_COMPONENTS = 1
 ) (
@@ -108,6 +168,19 @@ module est_sweep_checks #(
   end
 
 endmodule
+
+bind nopal_est est_config_checks u_config_checks (
+  .clk             (clk),
+  .rst_n           (rst_n),
+  .init_start      (init_start),
+  .sweep_start     (sweep_start),
+  .cfg_pilot_bits  (cfg_pilot_bits),
+  .cfg_delta       (cfg_delta),
+  .cfg_sigma2      (cfg_sigma2),
+  .init_pilot_bits (init_pilot_bits),
+  .init_delta      (init_delta),
+  .sweep_sigma2    (sweep_sigma2)
+);
 
 bind nopal_est est_product_checks #(.NUM_COMPONENTS(NUM_COMPONENTS)) u_product_checks (
   .clk              (clk),
