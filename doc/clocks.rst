@@ -75,6 +75,8 @@ Gate                                Registers                                   
 ``u_fft/u_output_gate``             engine output, engine-out word              116        lead and output trackers                     266 to 522       42.8   0.32
 ``u_est/g_one.u_sweep_gate``        sweep and solve pipeline, reciprocal        1,030      start pulses, ``running``, due slots         2 to 539 (a)     3.5    4.77
 ``u_est/u_product_gate``            pulse table, P Z products, ``x``            146        start pulses, ``streaming``, tokens, slots   1 to 263 (b)     13.9   0.60
+``u_est/u_init_config_gate``        pilot bits and DELTA held for init          144        ``init_start``                               initialization   0.0    (g)
+``u_est/u_sweep_config_gate``       SIGMA2 held for a sweep                     16         ``sweep_start``                              once a frame     0.0    (g)
 ``u_eq/u_weight_gate``              interference, weight product                336        pair issue and ``ptok`` tracker              2 to 262 (c)     20.6   1.28
 ``u_eq/u_decision_gate``            decision words of the drain                 84         drain read token                             129 a drain (d)  0.0    0.40
 ``u_out/g_entry[0..7]``             one output buffer entry each                8 x 18     next write pointer                           while current    (e)    0.63
@@ -97,7 +99,11 @@ pass's ``sweep_start``, and again from 1,361 to 1,621 for the second pass;
 workload; (e) an entry's gate is open while the write pointer rests on it,
 0.6% to 1.8% of the cycles for entries 1 to 7 and 92.4% for entry 0, where
 the pointer rests between blocks; (f) and again from 1,360 to 1,624 (pass
-gate) and 1,497 to 1,632 (LLR gate) for the second pass. The region's
+gate) and 1,497 to 1,632 (LLR gate) for the second pass; (g) added in
+release 1.7 for the configuration words that the estimator holds for an
+operation, whose flops load at the start pulse alone. Clocked every cycle
+on route-22 they drew 1.36 mW (0.94 mW of the estimator's flops and
+0.42 mW of clock tree, ``runs/route-22.rst``). The region's
 shares are of all ``clk`` cycles, of which ``clk_it`` runs 97%.
 
 Each gate's window holds these edges with up to three cycles to spare at
@@ -233,7 +239,8 @@ The tree therefore clocks each SRAM 0.40 ns (``macro_clock_lead`` in
 ``flow/cts.tcl``) ahead of the mean clock of its capture row, which lifts the
 margin of the slowest macros to about 0.55 ns. The tree's own nets set the
 steps, and in route-20 the leads came out between 0.28 ns (llr) and
-0.41 ns (in1, fftdl1 and detin) at the slow corner. The lead comes off the paths
+0.41 ns (in1, fftdl1 and detin) at the slow corner, and in route-23, the
+layout of release 1.7, between 0.19 ns (fftdl0) and 0.38 ns (fwdmet). The lead comes off the paths
 into the macro. Their address and data setup is negative and their enable
 setup is 0.32 to 0.85 ns, and the first layout at 6.667 ns had 3.3 ns of
 slack or more on every one of them, so they keep well over 2 ns. Hold into
@@ -267,6 +274,10 @@ include the spare flops. The flow's trace of the bank gates counts a flop
 whose name holds a generate block (``g_one.``, ``g_four.``) with the ungated
 registers, so the two register rows of each domain are split by name and
 not exactly by gate; their arrivals are right for the flops in each row.
+The tree of route-23, the layout of release 1.7, is built by the same stage:
+the flow's report gives mean register arrivals of 1.94 ns on the always-on
+tree and 2.02 to 2.05 ns in the region at the slow corner, within 0.02 ns of
+route-20's, and SRAM means of 1.58 and 1.55 ns.
 
 =======  =========  =================  =====  =========  =========  =========  =========
 Clock    Domain     Pins               Count  Mean slow  Spread     Mean fast  Spread

@@ -96,7 +96,10 @@ synth-9 (864,868 um2 of cells and 116,194 um2 of scan growth, 60 always-on
 and 14 region spare groups of 13,739 um2 with the spare clamps) the core
 is 3,680,973 um2, 2188.32 by 1682.10 um, and the die 2228.64 by 1727.46 um
 (3,849,886 um2, 1.290:1). route-20 holds 51.29% after placement and 52.68%
-after routing.
+after routing. Release 1.7's netlist (synth-11, 868,352 um2 of cells and the
+same scan growth, 61 and 14 spare groups) gives a core of 2191.68 by
+1685.88 um and a die of 2232.00 by 1731.24 um (3,864,128 um2, 1.289:1), and
+route-23 holds 51.3% after placement and 52.76% after its ECO round.
 
 
 Switched region

@@ -1,7 +1,7 @@
 Nopal-FDE integration notes
 ===========================
 
-``nopal_fde`` is delivered as a hard block of 2228.64 by 1727.46 um in IHP
+``nopal_fde`` is delivered as a hard block of 2232.00 by 1731.24 um in IHP
 SG13G2. It is one flat level with twelve SRAMs, clocked by ``clk`` (150 MHz)
 and ``hclk`` (66.7 MHz). The canceller and detector (``u_it``) sit in a band
 along the south edge on the switched supply VDD_IT, and the rest of the block
@@ -11,15 +11,82 @@ the control of the chip's power controller through ``pctl_req`` and
 ``pctl_ack``.
 
 Figures that depend on the layout name the run they come from. The layout of
-release 1.6 is route-20 (``runs/route-20.rst``), and its sign-off figures
-are those of record-5 in the working tree and of the release run of release
-1.6. The layout of releases 1.4 and 1.5 is route-14, built on the netlist of
+release 1.7 is route-23 with its ECO round (``runs/route-23.rst``), and its
+sign-off figures are those of record-7 in the working tree and of the
+release run of release 1.7. The layout of release 1.6 is route-20
+(``runs/route-20.rst``), signed off by record-5 and release-10. The layout of releases 1.4 and 1.5 is route-14, built on the netlist of
 synth-7, and release 1.5 adds its fill (fill-1). Its sign-off figures are those of the
 run record-2, a whole sign-off of the filled layout in the working tree, and
 of release-8, ``make signoff`` of the release commit from a clean clone.
 Sections that still give an earlier layout's figures say so. Those of
 release 1.4 are in ``runs/release-7.rst`` and those of release 1.3 in
 ``runs/release-6.rst``.
+
+
+Changes in release 1.7
+----------------------
+
+Release 1.7 mends seven function faults at the ports, on a new revision of
+every layer at the same grade (150 MHz). The ports, registers, modes and
+power states are those of release 1.6, and the locked bench passes bit for
+bit. What the chip sees changes in four cases:
+
+- A fall of ``pctl_ack`` in the cycle in which a block was pushed to the
+  output stage or a pass-2 sweep started no longer stops the stream until
+  ``rst_n``, and after a fall the region powers up again only once the
+  equalizer has ended the sweep of the block that the loss cut short and the
+  engine has been idle for 256 cycles. With REGION_ON written 0 and 1 at
+  once and a controller that acknowledges within a few cycles, the region
+  is back about 93 cycles after the fall, against about 47.
+- An initialization written while a frame is in progress changes Rp alone:
+  the rest of the frame keeps its weights and mu, where release 1.6
+  overwrote the weights.
+- SIGMA2 is taken when a pilot sweep starts and DELTA and PILOT_BITS when an
+  initialization starts, as the interface document says. Release 1.6 used
+  a word that landed during the operation from that cycle on.
+- A sample with ``s_axis_tuser`` and ``s_axis_tlast`` is a pilot block of
+  one sample: INPUT_ERROR is raised once and the next sample starts a new
+  block, where release 1.6 discarded the next block.
+
+=============================================  ===================  ===================
+Figure                                         Release 1.6          Release 1.7
+=============================================  ===================  ===================
+setup slack at sign-off, ``func``              +0.295 ns            +0.375 ns
+hold slack at sign-off, fast corner            +0.045 ns            +0.063 ns
+``SIZE``                                       2228.64 by 1727.46   2232.00 by 1731.24
+die area                                       3,849,886 um2        3,864,128 um2
+power, ``workload`` run, ``func``, typical     61.65 mW             61.17 mW
+energy per block, same run                     837.2 nJ             830.7 nJ
+static drop at the workload's power            0.38% VDD,           0.38% VDD,
+                                               0.35% VSS,           0.33% VSS,
+                                               0.06% VDD_IT         0.06% VDD_IT
+=============================================  ===================  ===================
+
+The release 1.7 figures are those of record-7 on route-23 after its ECO
+round. The netlist grew by 0.5% in cell area, mostly the 160 flops that hold
+the configuration words behind two clock gates of their own, so the outline
+grew with it at 52% and 1.3:1:
+
+==========================  ==============================================================
+Abstract                    Release 1.7 against release 1.6
+==========================  ==============================================================
+``SIZE``                    2232.00 by 1731.24 um (was 2228.64 by 1727.46), die area
+                            3,864,128 um2 (was 3,849,886)
+north pins                  at the same x, y moved up by 3.78 um
+east pins                   at the same y, x moved right by 3.36 um
+west and south signal pins  unchanged
+supply taps                 VDD_IT_south_0 at x = 480.16 um (was 420.16), the others
+                            unchanged
+switched region             461.16 um high along the south edge (was 464.94)
+antenna figures             changed on every pin with the new routing
+==========================  ==============================================================
+
+The layout now ends with an ECO round on the routed database, which
+repairs setup on the routed extraction to a margin of 0.2 ns for the fill
+that is drawn after it (``runs/route-22.rst``); on route-23 it resized one
+cell. The six timing models are
+written from the filled extraction of the round's layout. The ECO stage for
+a change after mask, with the mask comparison, stays as before.
 
 
 Changes in release 1.6

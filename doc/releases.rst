@@ -5,14 +5,15 @@ A release of ``nopal_fde`` is a commit from which ``make signoff`` in a
 clean clone with an empty build folder rebuilds the recorded layout, ends
 the release sign-off with SIGNOFF PASS and passes the project's own checks
 on the final netlist and GDS. The sign-off is ``signoff run
-signoff/nopal_fde.toml --release`` on ``6_final`` for every release but 1.3,
-whose commit signs off ``signoff/nopal_fde_eco.toml`` on the ECO round
-``6_1_eco`` that make builds on the unchanged release 1.2 layout. A release
+signoff/nopal_fde.toml --release`` on ``6_final`` for releases 1.0 to 1.6
+but 1.3, whose commit signs off ``signoff/nopal_fde_eco.toml`` on the ECO
+round ``6_1_eco`` that make builds on the unchanged release 1.2 layout, and
+on the layout's own ECO round ``6_1_eco`` from release 1.7 on. A release
 signs off against the limits of its own commit, which ``signoff/`` holds, so
 an earlier release is built again from its own commit by ``git checkout
 COMMIT && make signoff`` in a clean clone that has no later limits beside it.
 Release 1.5 and earlier are signed off at 7.5 ns by their own limits, and
-release 1.6 at 6.667 ns.
+releases 1.6 and 1.7 at 6.667 ns.
 
 =======  =========  ======================  ==========  ==========================================
 Release  Commit     Run                     Layout      Verdict
@@ -37,6 +38,58 @@ The commits of releases 1.0 and 1.1 print density on the line
 TopMetal1 are under the kit's minimum on both layouts. Their density step found no layer above its
 maximum and left those six layers open for the chip's fill. Later commits
 print density on a line of its own (``doc/integration.rst``).
+
+
+Release 1.7
+-----------
+
+Release 1.7 mends seven function faults at the ports that release 1.6
+shows against the interface document and the specification, at the same
+grade of 150 MHz on a new revision of every layer. The function on the
+locked bench is release 1.6's, bit for bit, and every target stands as
+before (``runs/faults-1.rst``):
+
+- A fall of ``pctl_ack`` whose synchronized edge met the push of an
+  iterative block to the output stage, or the start of a pass-2 sweep, hung
+  the stream until ``rst_n``, and one answered at once with REGION_ON 0 and
+  1 let the region come back while the sequencer was still aborting. The
+  output stage now voids a block pushed in the flush cycle, the sequencer
+  flushes a pass-2 sweep started at the loss edge, and power-up waits for
+  the abort to end. ``make loss`` aims falls at these cycles and sweeps them
+  across a frame at one and two components.
+- An initialization in a frame in progress overwrote the weights, since the
+  estimator parked the pilot spectrum in the weights memory; it is now
+  stored in rxspec, and the solve flag no longer outlives the solve.
+- SIGMA2, DELTA and PILOT_BITS were read during the operations; they are now
+  held from the start of each.
+- A sample with ``s_axis_tuser`` and ``s_axis_tlast`` started a hunt that
+  discarded the next block; it is now a block of one sample.
+
+The documents were corrected in twelve statements of the interface and the
+specification, without a change of the design. The netlist grew by 1.1% in
+cell area (57,970 cells), with the 160 held configuration flops behind two
+clock gates of their own, and the layout is route-23 on an outline of
+2232.00 by 1731.24 um, with every pin on its edge in its order. The fill
+took up to 0.14 ns from paths of the engine's twiddle multipliers, so the
+layout now ends with an ECO round that repairs setup to a margin of 0.2 ns
+on the routed extraction (``runs/route-22.rst``, ``runs/route-23.rst``).
+record-7 gives setup +0.375 ns and hold +0.063 ns at sign-off, +0.372 ns and
++0.077 ns with the fill, and the workload at 61.17 mW against the goal of
+65.6 mW (release 1.6: 61.65 mW). Release 1.7
+is the commit that holds this text once its ``make signoff`` (run
+release-11) passes.
+
+These items stay listed with the release:
+
+- Branch coverage on the locked bench reads 98.65% against 98.73% in
+  release 1.6, since no run of the locked bench sends a sample with both
+  frame marks; the input's unit bench covers that branch.
+- The items of release 1.6 stand: the mutant score of the general draw
+  (90%), the project's extraction reading setup below sign-off's, the
+  flow's clock tables and generate-block names, the register check's random
+  points, the always-on area bar (809,964 um2 at scan-flop area), the drop
+  in mode shift by an own check and the ungated configuration registers.
+- The ECO round for a change after mask has not been rehearsed on route-23.
 
 
 Release 1.6

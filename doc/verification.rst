@@ -129,6 +129,24 @@ locked bench: with it an empty port waits for ``m_axis_tready`` before it
 shows the next word, which AXI4-Stream forbids, but every word still arrives
 in order, and the bench's sink checks only the words.
 
+Losses of the switched region
+-----------------------------
+
+``make loss`` (``tests/loss``) builds ``nopal_fde`` at one and at two
+components with the locked bench's source, sink, AHB master and power model
+and a bench of its own, and drops ``pctl_ack`` while ``pctl_req`` is high
+in trials of three frames each. Three runs aim the fall at the cycle in
+which the sequencer pushes a data block to the output stage, starts a
+pass-2 sweep, or is 196 cycles into one (and 60 cycles into the next
+block's, answered 150 cycles later), each a few cycles either side, and two
+runs sweep the fall every 25 cycles across a frame, answered once the
+blocks have left or at once with REGION_ON 0 and 1. Every block must leave
+as 128 words, iterative, symbol-by-symbol or zeros as the interface allows
+at its point in time, the next frame must leave bit-exact, and a hang, a
+time-out or an assertion fails the trial. ``tests/loss/README.rst`` gives
+the rules of each run. ``make loss-negative`` shows the bench failing on a
+damaged iterative and a damaged symbol-by-symbol expected word.
+
 Power with VDD_IT off
 ---------------------
 

@@ -20,7 +20,7 @@ apart from fill and decap cells, and area is that of cells and macros. The
 routed layouts route-1 to route-9 were each made by ``make finish`` in a
 folder of their own (``build/snap1`` to ``build/snap9``), route-10 in
 ``build/pnr-a``, route-11 in ``build/pnr`` (kept as ``build/pnr-route11``)
-route-12 and route-13 in ``build/pnr``, route-14 in ``build/pnr2``, route-15 and route-16 in a separate checkout of 7f65a49 (route-16 with the flow files of 141e086), and route-17 to route-20 in ``build/pnr``. The netlists of
+route-12 and route-13 in ``build/pnr``, route-14 in ``build/pnr2``, route-15 and route-16 in a separate checkout of 7f65a49 (route-16 with the flow files of 141e086), and route-17 to route-23 in ``build/pnr``. The netlists of
 synth-3 and synth-4 are the same file, and so are those of synth-5 and of
 the synthesis repeated for route-9.
 
@@ -147,9 +147,24 @@ route-20           2026-12-23  synth-9, flow of      routed layout   +0.237     
                                78b495b, release 1.6                                                                                           release-9,
                                                                                                                                               release-10)
 release-9          2026-12-23  3e48939, release 1.6  filled GDS      +0.237     0          +0.049     0.099     0        68,899    1,940,219  0
+                               clean clone beside
+                               the locked files
 release-10         2026-12-23  22e6be8, release 1.6  filled GDS      +0.237     0          +0.049     0.099     0        68,899    1,940,219  0
                                clean clone beside
                                the locked files
+route-21           2026-12-23  working tree of       routed layout   +0.104     0          +0.081     not kept  0        not kept  not kept   not run
+                               9efe421 with the
+                               first mends
+synth-10           2026-12-23  RTL of e8b4daf        synthesis       -0.12      0          not run    not run   not run  58,506    1,736,502  not run
+route-22           2026-12-23  synth-10, flow of     routed layout   +0.071     0          +0.039     0.099     0        not kept  not kept   not run
+                               e8b4daf
+route-22 ECO       2026-12-24  route-22, round of    ECO round       +0.182     0          +0.067     0.099     0        70,075    1,957,909  not run
+                               2ea1a99
+record-6           2026-12-24  route-22 ECO          sign-off        +0.277     0          +0.058     0.099     0        70,075    1,957,909  not run
+synth-11           2026-12-24  RTL of 565cfaf        synthesis       -0.05      0          not run    not run   not run  57,982    1,730,261  not run
+route-23           2026-12-24  synth-11, flow of     ECO round       +0.409     0          +0.067     0.099     0        69,137    1,949,485  see
+                               2ea1a99, release 1.7                                                                                           release-11
+record-7           2026-12-24  route-23              sign-off        +0.375     0          +0.063     0.099     0        69,137    1,949,485  not run
 =================  ==========  ====================  ==============  =========  =========  =========  ========  =======  ========  =========  ============
 
 Records
@@ -284,4 +299,11 @@ The runs that decided something have a record of their own:
   own check but ``filled-negative`` passing.
 - ``release-10.rst``: ``make signoff`` from a clean checkout of 22e6be8,
   which signs off release 1.6 with every own check passing.
+- ``faults-1.rst``: the function faults at the ports of release 1.6, each
+  test before and after the mends.
+- ``route-21.rst``: the first layout of the mends.
+- ``route-22.rst``: the mended netlist, the fill's loss on the engine's
+  twiddle paths, the ECO round that closes setup for it, and record-6.
+- ``route-23.rst``: the layout of release 1.7, with the configuration banks
+  gated.
 

@@ -250,7 +250,7 @@ module sweep_monitor (
         last_rp_write = cycle;
       end
       if (init_done && !init_seen) begin
-        $display("SCHEDULE init solve_start=%0d weights_read_slots=%s rp_write_slots=%s last_rp_write=%0d init_done=%0d at=%0d",
+        $display("SCHEDULE init solve_start=%0d solve_read_slots=%s rp_write_slots=%s last_rp_write=%0d init_done=%0d at=%0d",
                  solve_cycle - pilot_last, slots(read_slots), slots(rp_slots), last_rp_write - pilot_last,
                  cycle - pilot_last, pilot_last);
       end

@@ -20,11 +20,17 @@ and timing, power and the timing models are taken with the fill. Release
 1.6 is a 150 MHz grade of the same function on a new revision of every layer
 (8.0 Msymbol/s): the SRAMs are clocked ahead of capture rows at their pins,
 both ports have register slices, and the multipliers and the detector's
-add-compare-select are rebalanced within their cycles.
+add-compare-select are rebalanced within their cycles. Release 1.7 mends
+seven function faults at the ports (hangs after a lost region, an
+initialization that overwrote the frame's weights, configuration read during
+an operation, and a sample with both frame marks), on a new revision of
+every layer whose layout ends with an ECO round that closes setup for the
+fill.
 
-<img src="doc/layout.png" alt="Layout of route-20" width="450">
+<img src="doc/layout.png" alt="Layout of route-23" width="450">
 
-The picture shows the routed cells of route-20, the layout of release 1.6,
+The picture shows the routed cells of route-23 after its ECO round, the
+layout of release 1.7,
 coloured by unit, with the spare cell groups in magenta; the fill is not
 drawn. The switched region is the band along the
 south edge, the SRAMs stand on the edges and along the region boundary, and
@@ -35,44 +41,46 @@ south edge, the SRAMs stand on the edges and along the region boundary, and
 
 Each figure comes from the release and the run named beside it. The runs are
 recorded in [runs/](runs/runs.rst), and `runs/signoff.csv` holds the recorded
-figures of the sign-off runs. record-5 is the sign-off run of route-20 in the
-working tree that wrote those figures (every group but drc, lvs and the
-netlist checks), and release-9 is `make signoff` of the release commit from
-a clean clone, which rebuilds route-20, fills it and signs it off with
-`--release`. Sign-off extracts the DEF, which holds no fill, so the rows of
-timing and power give the project's own figures with the fill beside
-sign-off's (the own checks of release-9). Rows that release 1.6 did not
-change name the release that measured them.
+figures of the sign-off runs. record-7 is the sign-off run of route-23
+after its ECO round in the working tree that wrote those figures (every
+group but rtl, drc and lvs), route-23 names the project's own checks run on
+the same layout in the working tree, and release-11 is `make signoff` of the
+release commit from a clean clone, which rebuilds the layout, fills it and
+signs it off with `--release`. Sign-off extracts the DEF, which holds no
+fill, so the rows of timing and power give the project's own figures with
+the fill beside sign-off's. Rows that release 1.7 did not change name the
+release that measured them.
 
 | Target | Specification | Measured | Release | Run |
 |---|---|---|---|---|
-| clk, slow corner with 5% OCV, setup | 6.667 ns (150 MHz), uncertainty 0.200 ns | slack +0.295 ns at sign-off (func and func_off); +0.148 ns (func and func_off, slow corner) with the fill | 1.6 | record-5, release-9 |
-| hold, every mode and corner | 0 ns, uncertainty 0.05 ns | slack +0.045 ns at sign-off (fast corner); +0.075 ns (fast corner) with the fill | 1.6 | record-5, release-9 |
-| clock-gating checks | met in every mode and corner | worst setup +2.868 ns, worst hold +0.231 ns with the fill | 1.6 | release-9 (`make filled-timing`) |
-| SRAMs clocked ahead of their capture rows | a lead derived from the read path (0.40 ns) | 0.28 to 0.41 ns at the slow corner | 1.6 | route-20 |
-| power, `workload` run, mode func, typical corner | at most 65.6 mW, release 1.5's 55.49 mW at 150 MHz and 5% | 61.65 mW at sign-off (61.92 mW with the fill); 837.2 nJ a block against 847.7 nJ | 1.6 | record-5; release-9; energy-1 |
-| power with VDD_IT off, `sbs` run, mode func_off | at most 44.6 mW, release 1.4's 37.79 mW at 150 MHz and 5% | 42.27 mW (`make power-off`), 42.50 mW with the fill | 1.6 | release-9 |
+| clk, slow corner with 5% OCV, setup | 6.667 ns (150 MHz), uncertainty 0.200 ns | slack +0.375 ns at sign-off (func), +0.394 ns (func_off); +0.396 ns (func) and +0.372 ns (func_off) with the fill | 1.7 | record-7, route-23 |
+| hold, every mode and corner | 0 ns, uncertainty 0.05 ns | slack +0.063 ns at sign-off (fast corner); +0.077 ns (fast corner) with the fill | 1.7 | record-7, route-23 |
+| clock-gating checks | met in every mode and corner | worst setup +2.971 ns, worst hold +0.224 ns with the fill | 1.7 | route-23 (`make filled-timing`) |
+| SRAMs clocked ahead of their capture rows | a lead derived from the read path (0.40 ns) | 0.19 to 0.38 ns at the slow corner | 1.7 | route-23 |
+| power, `workload` run, mode func, typical corner | at most 65.6 mW, release 1.5's 55.49 mW at 150 MHz and 5% | 61.17 mW at sign-off (61.44 mW with the fill); 830.7 nJ a block against 837.2 nJ in release 1.6 | 1.7 | record-7; route-23 |
+| power with VDD_IT off, `sbs` run, mode func_off | at most 44.6 mW, release 1.4's 37.79 mW at 150 MHz and 5% | 42.01 mW (`make power-off`), 42.24 mW with the fill | 1.7 | route-23 |
 | throughput | at most 2,400 cycles a block, 8.0 Msymbol/s at 150 MHz | 2,037 cycles, as before | 1.6 | bench `workload`, record-5 |
 | loop turn | at most 1,100 cycles | 1,081, each stage as in release 1.5, measured row by row | 1.6 | `make schedule`, record-5 |
-| function against release 1.5 | bit-exact on the locked bench | 12 of 12 runs on the RTL, the synthesized and the final netlist | 1.6 | release-9 |
-| schedule checks | chest writes clear of reads, memories full when taken, no early read | 12 of 12 runs pass, 7 of 7 mutations fail | 1.6 | `make schedule schedule-negative` |
-| decoder port range | every word in -32,767 to +32,767 | no word at 0x8000 in any of the 12 runs; 4 decisions floored to 0x8001 in `sbs` | 1.6 | record-5 (`bench_floor_words` 4) |
-| latency, last sample of a data block to its first decoder word | none given | 3,493 cycles (23.3 us), one cycle more than release 1.5 | 1.6 | `make schedule` |
+| function against release 1.6 | bit-exact on the locked bench | 12 of 12 runs on the RTL, the synthesized and the final netlist | 1.7 | record-7 |
+| function faults of release 1.6 at the ports | the interface document | `make loss` 10 of 10 runs at one and two components; `tb_out`, `tb_in` and the estimator bench pass, each failing on release 1.6's RTL | 1.7 | faults-1 |
+| schedule checks | chest writes clear of reads, memories full when taken, no early read | 12 of 12 runs pass, 7 of 7 mutations fail | 1.7 | `make schedule schedule-negative` |
+| decoder port range | every word in -32,767 to +32,767 | no word at 0x8000 in any of the 12 runs; 4 decisions floored to 0x8001 in `sbs` | 1.7 | record-7 (`bench_floor_words` 4) |
+| latency, last sample of a data block to its first decoder word | none given | 3,493 cycles (23.3 us), as release 1.6 | 1.7 | `make schedule` |
 | metal and Activ density, the kit's rules | every layer and window within the kit's minimum and maximum | drc with the density rules passes, and drc-2 passed the kit's extra rules on the same fill; Metal3 36.03% the lowest against 35%, every window 28.39% or more | 1.6 | release-9, drc-2 (`make density`) |
-| cells, always-on and switched | about 22,000 and 11,000 | 48,069 and 10,050 (58,119) | 1.6 | synth-9 |
-| cell area against release 1.5 | at most 14% more, the die ceiling | +2.6% (864,583 um2) | 1.6 | synth-9 |
-| always-on area, registers at scan-flop area | at most 80% of synth-5's 823,110 um2 | 804,122 um2 (97.7%), missed | 1.6 | synth-9 |
-| cell ceiling of the limits | 66,000 | 58,119 | 1.6 | record-5 |
+| cells, always-on and switched | about 22,000 and 11,000 | 47,984 and 9,986 (57,970) | 1.7 | synth-11 |
+| cell area against release 1.5 | at most 14% more, the die ceiling | +3.0% (868,074 um2), +0.5% against release 1.6 | 1.7 | synth-11 |
+| always-on area, registers at scan-flop area | at most 80% of synth-5's 823,110 um2 | 809,964 um2 (98.4%), missed | 1.7 | synth-11 |
+| cell ceiling of the limits | 66,000 | 57,970 | 1.7 | record-7 |
 | Laurent components | planned 2, accepted 1 to 3 | 1 built (2 gives 105,963 cells) | 1.1 | synth-6 RTL at 2 components, synthesized only |
-| spare cells for metal fixes | 1% to 2% of each domain's cells, a group within about 200 um of every row, and a spare flop on `hclk` by the register file | 60 always-on and 16 region groups and 4 spare clamps, 1.35% and 1.70%, reach 186 and 208 um; `spare_hclk_flop` at the register file's centroid | 1.6 | route-20 |
-| outline | 1.3:1 at 52% of the new netlist, die 3,550,000 to 4,100,000 um2 | 1.290:1, 51.29% placed, 52.68% routed, 3,849,886 um2 | 1.6 | route-20, record-5 |
-| pins | on release 1.5's edges in the same order | 175 of 175 on the same edge, in the same order, at the same coordinate along it | 1.6 | route-20 |
-| static IR drop at the workload's power | 1.6% per rail | 0.38% VDD, 0.35% VSS, 0.06% VDD_IT | 1.6 | record-5 |
+| spare cells for metal fixes | 1% to 2% of each domain's cells, a group within about 200 um of every row, and a spare flop on `hclk` by the register file | 66 always-on and 16 region groups and 4 spare clamps, 1.47% and 1.70%, reach 182 and 209 um; `spare_hclk_flop` at the register file's centroid | 1.7 | route-23 |
+| outline | 1.3:1 at 52% of the new netlist, die 3,550,000 to 4,100,000 um2 | 1.289:1, 51.3% placed, 52.76% routed, 3,864,128 um2 | 1.7 | route-23, record-7 |
+| pins | on release 1.6's edges in the same order | 175 of 175 on the same edge, in the same order, at the same coordinate along it | 1.7 | route-23 |
+| static IR drop at the workload's power | 1.6% per rail | 0.38% VDD, 0.33% VSS, 0.06% VDD_IT | 1.7 | record-7 |
 | same, VDD_IT off (`sbs` run) | 1.6% per rail | 0.33% VDD, 0.27% VSS, VDD_IT off | 1.6 | `make power-off` in release-9 |
 | same, mode shift (own check) | 1.6% per rail | 0.17% VDD, 0.15% VSS, 0.03% VDD_IT (28.6 mW) | 1.6 | `make shift-drop` in release-9 |
 | antenna ratio, stricter copy of the kit's deck | under 180 (the kit's limit 200) | highest 168.9, none at 180 or more | 1.6 | `make antenna-margin` in release-9 |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 | 1.6 | route-20 |
-| supply taps | 2 VDD and 2 VSS north and south, 4 VDD_IT south | as specified | 1.6 | route-20 |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 | 1.7 | route-23 |
+| supply taps | 2 VDD and 2 VSS north and south, 4 VDD_IT south | as specified | 1.7 | route-23 |
 | sign-off in func, func_off and shift | SIGNOFF PASS | SIGNOFF PASS of `nopal_fde`, 31 checks with `--release` and the density rules (release-10 on `22e6be8`, and release-9 on `3e48939`); the kit's extra rules on the same fill passed (drc-2) | 1.6 | release-10 |
 | own checks on the final netlist and filled GDS | pass | every own check passed in release-10: power with VDD_IT off, drop in shift, views read back, fill check and its negative, timing and power with the fill and their negatives, density figures, antenna margin, utilization, scan 18 and its negative, isolation 8, reset check | 1.6 | release-10 |
 | CI | within about 20 minutes | passed in 20 min 47 s, run beside the release run and the extra-rules drc | 1.6 | .ci/run on the release commit |
@@ -83,60 +91,66 @@ current.
 
 ## Status
 
-Release 1.6 is route-20, a 150 MHz grade of release 1.5's function on a
-new revision of every layer, and it is signed off. Run release-10, `make
-signoff` of `22e6be8` from a clean clone, rebuilt route-20 and its filled
-GDS byte for byte, gave SIGNOFF PASS with `--release` (31 checks, the
-density rules among them) and passed every own check
-(`runs/release-10.rst`). Run release-9 on `3e48939` had passed all but
-`filled-negative`, whose timing case set a slack floor of 0.05 ns under
-route-20's hold with the fill; `22e6be8` puts it at 1.0 ns and changes
-nothing else. record-5 wrote the recorded figures in the working tree and
-drc-2 ran the kit's extra rules on the same fill. Every earlier release
-stays buildable from its own commit and signs off against its own limits.
+Release 1.7 is route-23 after its ECO round: release 1.6's 150 MHz grade
+with seven function faults at the ports mended, on a new revision of every
+layer. record-7 signed it off in the working tree for every group but rtl,
+drc and lvs (setup +0.375 ns, hold +0.063 ns, 61.17 mW), and the own checks
+of timing and power with the fill and with VDD_IT off, and the views read
+back, pass there on the same layout. The release commit's `make signoff`
+from a clean clone is run release-11, and release 1.7 is signed off when
+that run passes. Until then release 1.6 (`22e6be8`, signed off by
+release-10) is the signed-off release; every release stays buildable from
+its own commit and signs off against its own limits.
 
 Closed:
 
-- `clk` at 6.667 ns in func, func_off and shift: setup +0.295 ns and hold
-  +0.045 ns at sign-off, +0.148 ns and +0.075 ns with the fill in every mode
-  and corner, with no stage added on the loop (1,081 cycles, 2,037 a block).
-- Every SRAM's read data go straight into flops at its pins, clocked 0.28 to
-  0.41 ns after the macro, the lead derived in
-  [doc/clocks.rst](doc/clocks.rst).
-- Both ports pass register slices, and `m_axis_tready` reaches only the
-  decoder slice's flops.
-- The chest write slots and the completion of detin and smspec are held by
-  checks bound into the locked bench, each seen failing on a mutated copy
-  (`make schedule-negative`).
-- The workload draws 61.65 mW (61.92 mW with the fill) against 65.6 mW,
-  and 42.27 mW with VDD_IT off (42.50 mW) against 44.6 mW; the energy per
-  block is 1.2% below release 1.5's.
-- The outline is planned from the new netlist (2228.64 by 1727.46 um), and
-  every pin keeps its edge, order and coordinate along the edge.
+- A fall of `pctl_ack` no longer stops the stream: the output stage voids a
+  block pushed in the flush cycle, the sequencer flushes a pass-2 sweep
+  started at the loss edge, and power-up waits for the abort to end. `make
+  loss` aims falls at those cycles and sweeps them across a frame at one and
+  two components; 8 of its 10 runs fail on release 1.6's RTL and all pass
+  now (`runs/faults-1.rst`).
+- An initialization in a frame in progress changes Rp alone, since the
+  pilot spectrum now waits in rxspec; SIGMA2, DELTA and PILOT_BITS are held
+  from the start of the operation that reads them; a sample with both
+  frame marks is a block of one sample. Each has a unit-bench test that
+  fails on release 1.6's RTL.
+- Twelve statements of the interface document and the specification were
+  made true of the design.
+- `clk` at 6.667 ns in func, func_off and shift, with setup +0.372 ns and
+  hold +0.077 ns with the fill. The layout ends with an ECO round that
+  repairs setup to a margin of 0.2 ns for the fill, which took up to
+  0.14 ns from route-22's engine paths (`runs/route-22.rst`,
+  `runs/route-23.rst`); the loop turn reads 1,081 cycles and the block
+  2,037, as before.
+- The configuration words that the estimator holds load through clock
+  gates of their own; the workload draws 61.17 mW, below release 1.6.
 
 Open:
 
 - Timing and power with the fill rest on the project's own extraction,
   since sign-off extracts the DEF, which holds no fill. That extraction
-  reads the worst setup path about 0.1 ns below sign-off's on route-18 to
-  route-20, where it matched within 2 ps on release 1.5, and the cause is
-  not found; the own check is the stricter and holds the release.
+  reads the worst setup path about 0.1 ns below sign-off's since route-18,
+  where it matched within 2 ps on release 1.5, and the cause is not found;
+  the own check is the stricter and holds the release.
+- Branch coverage on the locked bench reads 98.65% (98.73% in release
+  1.6), since no run of the locked bench sends a sample with both frame
+  marks; `tb_in` covers that branch.
 - The general draw of sign-off's mutant check caught 90% against release
-  1.5's 93.3%: the new survivor, the decoder slice's load term held to
-  `m_axis_tready`, loses no word, so the locked bench cannot see it. The
-  ports unit bench fails on it.
-- The always-on area bar of release 1.1 is missed: 804,122 um2 with every
-  register at its scan flop's area against 658,488 um2 (`runs/synth-8.rst`).
-- Sign-off's register check rests 683 of 26,704 compare points on random
-  cycles (release-9), all in product registers of the multipliers and the
-  estimator.
-- The placed design holds 51.29% of the core, 0.29 points over the floor of
-  the own range, and the routed one 52.68%.
-- Metal3 and Metal2 meet their density minimum of 35% by about a point
-  (36.03% and 36.21%).
+  1.5's 93.3%: the survivor added in release 1.6, the decoder slice's load
+  term held to `m_axis_tready`, loses no word, so the locked bench cannot
+  see it. The ports unit bench fails on it.
+- The always-on area bar of release 1.1 is missed: 809,964 um2 with every
+  register at its scan flop's area against 658,488 um2.
+- Sign-off's register check rests some compare points of the multipliers'
+  and the estimator's product registers on random cycles (683 of 26,704 in
+  release-10).
+- Metal3 and Metal2 met their density minimum of 35% by about a point on
+  route-20; route-23's figures come with release-11.
 - Sign-off takes no drop in mode shift, so `make shift-drop` stands in. The
-  register file's configuration registers stay ungated. No ECO round has
-  been rehearsed on route-20.
+  register file's configuration registers stay ungated. The ECO round for a
+  change after mask has not been rehearsed on route-23.
+- Release 1.7 waits for release-11, the `make signoff` of its commit.
 - The further items of each release are listed in
   [doc/releases.rst](doc/releases.rst). No item stands in a pending list.
 
@@ -156,9 +170,10 @@ Each release is built again from its own commit, with an empty `build/`:
 `git clone REPOSITORY nopal-fde && cd nopal-fde && git checkout COMMIT && make signoff`.
 A release signs off against the limits of its own commit, so an earlier
 release is built in a clone that has no later limits beside it: releases
-1.0 to 1.5 at 7.5 ns and release 1.6 at 6.667 ns.
-Releases 1.0 to 1.2 and 1.4 sign off `nopal_fde` on `6_final`, and releases
-1.5 and 1.6 on `6_final` with its filled GDS; release 1.3
+1.0 to 1.5 at 7.5 ns and releases 1.6 and 1.7 at 6.667 ns.
+Releases 1.0 to 1.2 and 1.4 sign off `nopal_fde` on `6_final`, releases
+1.5 and 1.6 on `6_final` with its filled GDS, and release 1.7 on its own ECO
+round `6_1_eco` with its filled GDS; release 1.3
 makes its ECO round on the rebuilt release 1.2 layout and signs off
 `nopal_fde_eco`, both from its own commit. [doc/releases.rst](doc/releases.rst)
 describes what each release changed and the items that stay listed with it.
@@ -169,7 +184,7 @@ describes what each release changed and the items that stay listed with it.
 testbenches (among them the complex multiplier's corner operands, the
 engine with transforms at random spacing, and the estimator and equalizer
 bench), the bench runs from random starts, the bench runs with the
-clock-gating assertions bound in, the sign-off command's lock, design,
+clock-gating assertions bound in, the losses of the switched region, the sign-off command's lock, design,
 bench, mutant and coverage checks, synthesis, the layout through placement
 and scan stitching, the floorplan check, the scan shift simulation,
 equivalence of the stitched netlist with the RTL, and the early sign-off of
@@ -192,6 +207,7 @@ result. Only its verdict SIGNOFF PASS counts as signed off.
 | `make bench` | every run of the top-level testbench |
 | `make random-start` | every bench run from random starts, seeds 1 to 8 |
 | `make gating gating-negative` | every bench run with the clock-gating assertions bound in, and each assertion on a mutated copy of the RTL (must fail) |
+| `make loss loss-negative` | losses of the switched region aimed at chosen cycles and swept across a frame, at one and two components, and the bench on a damaged expected word (must fail) |
 | `make schedule schedule-negative` | every bench run with the schedule checks and the loop-turn and latency monitors bound in, and each check on a mutated copy of the RTL (must fail) |
 | `make synth counts` | synthesis, cells per unit and domain |
 | `make place stitch finish` | layout to the final database, netlist, SPEF and GDS |
@@ -206,8 +222,8 @@ result. Only its verdict SIGNOFF PASS counts as signed off.
 | `make shift-drop` | static drop of each net in scan shift, from a shift simulation with delays |
 | `make power-off` | power and static drop with VDD_IT off on the `sbs` run, held to 44.6 mW |
 | `make power-table` | power of a sign-off run by unit and kind (`POWER_TABLE_RUN=DIR`) |
-| `make eco` | an ECO round on the routed database from `PNR_ECO_EDITS=FILE`, with its own GDS and reports |
-| `make mask-diff` | the masks that a round changed, against the filled GDS of the release |
+| `make eco` | the layout's ECO round on the routed database (`flow/eco_margin.tcl`, or `PNR_ECO_EDITS=FILE`), with its own GDS and reports |
+| `make mask-diff` | the masks that a round after mask changed (`PNR_ECO_NEW_MASKS=`), against the filled GDS of the release |
 | `make -C tests/events record compare BEFORE=DIR AFTER=DIR` | schedule step of every timed bench event, compared between two trees |
 | `make signoff` | the layout from a clean checkout, its fill and views, the release sign-off of `nopal_fde` and the own checks |
 
