@@ -31,6 +31,10 @@ Release  Commit     Run                     Layout      Verdict
                     on 3e48939, where       filled      own checks passed
                     filled-negative
                     failed)
+1.7      1d4b02c    release-11              route-23    SIGNOFF PASS, 31 checks with density,
+                                            with its    own checks passed
+                                            ECO round,
+                                            filled
 =======  =========  ======================  ==========  ==========================================
 
 The commits of releases 1.0 and 1.1 print density on the line
@@ -75,9 +79,10 @@ layout now ends with an ECO round that repairs setup to a margin of 0.2 ns
 on the routed extraction (``runs/route-22.rst``, ``runs/route-23.rst``).
 record-7 gives setup +0.375 ns and hold +0.063 ns at sign-off, +0.372 ns and
 +0.077 ns with the fill, and the workload at 61.17 mW against the goal of
-65.6 mW (release 1.6: 61.65 mW). Release 1.7
-is the commit that holds this text once its ``make signoff`` (run
-release-11) passes.
+65.6 mW (release 1.6: 61.65 mW). Release 1.7 is commit 1d4b02c: its
+``make signoff``, run release-11, rebuilt the layout byte for byte, gave
+SIGNOFF PASS with ``--release`` and passed every own check
+(``runs/release-11.rst``).
 
 These items stay listed with the release:
 

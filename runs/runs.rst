@@ -13,7 +13,7 @@ sign-off DRC the findings of the DRC in a whole sign-off run of that layout
 (full1 on route-1, full3 on route-8, full4 on route-9, full5 on route-10,
 full6 on route-11, full7 on route-12, full8 on route-13, eco-full1 on
 the round symmetric-range-1, record-1 on route-14, record-2 on route-14
-with its fill, and drc-2, release-9 and release-10 on route-20 with its fill), whose
+with its fill, drc-2, release-9 and release-10 on route-20 with its fill, and release-11 on route-23 with its fill), whose
 other results are in the records. The timing of
 filled-1 is the project's own, with the fill's parasitics. Cells count every instance, macros included,
 apart from fill and decap cells, and area is that of cells and macros. The
@@ -162,9 +162,12 @@ route-22 ECO       2026-12-24  route-22, round of    ECO round       +0.182     
                                2ea1a99
 record-6           2026-12-24  route-22 ECO          sign-off        +0.277     0          +0.058     0.099     0        70,075    1,957,909  not run
 synth-11           2026-12-24  RTL of 565cfaf        synthesis       -0.05      0          not run    not run   not run  57,982    1,730,261  not run
-route-23           2026-12-24  synth-11, flow of     ECO round       +0.409     0          +0.067     0.099     0        69,137    1,949,485  see
-                               2ea1a99, release 1.7                                                                                           release-11
+route-23           2026-12-24  synth-11, flow of     ECO round       +0.409     0          +0.067     0.099     0        69,137    1,949,485  0 (release-11)
+                               2ea1a99, release 1.7
 record-7           2026-12-24  route-23              sign-off        +0.375     0          +0.063     0.099     0        69,137    1,949,485  not run
+release-11         2026-12-24  1d4b02c, release 1.7  filled GDS      +0.409     0          +0.067     0.099     0        69,137    1,949,485  0
+                               clean clone beside
+                               the locked files
 =================  ==========  ====================  ==============  =========  =========  =========  ========  =======  ========  =========  ============
 
 Records
@@ -305,5 +308,7 @@ The runs that decided something have a record of their own:
 - ``route-22.rst``: the mended netlist, the fill's loss on the engine's
   twiddle paths, the ECO round that closes setup for it, and record-6.
 - ``route-23.rst``: the layout of release 1.7, with the configuration banks
-  gated.
+  gated, and record-7.
+- ``release-11.rst``: ``make signoff`` from a clean checkout of 1d4b02c,
+  which signs off release 1.7 with every own check passing.
 

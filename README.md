@@ -66,7 +66,7 @@ release that measured them.
 | schedule checks | chest writes clear of reads, memories full when taken, no early read | 12 of 12 runs pass, 7 of 7 mutations fail | 1.7 | `make schedule schedule-negative` |
 | decoder port range | every word in -32,767 to +32,767 | no word at 0x8000 in any of the 12 runs; 4 decisions floored to 0x8001 in `sbs` | 1.7 | record-7 (`bench_floor_words` 4) |
 | latency, last sample of a data block to its first decoder word | none given | 3,493 cycles (23.3 us), as release 1.6 | 1.7 | `make schedule` |
-| metal and Activ density, the kit's rules | every layer and window within the kit's minimum and maximum | drc with the density rules passes, and drc-2 passed the kit's extra rules on the same fill; Metal3 36.03% the lowest against 35%, every window 28.39% or more | 1.6 | release-9, drc-2 (`make density`) |
+| metal and Activ density, the kit's rules | every layer and window within the kit's minimum and maximum | drc with the density rules passes; Metal3 35.61% the lowest against 35%, every window 26.85% or more; the kit's extra rules not run on this fill (drc-2 passed them on release 1.6's) | 1.7 | release-11 (`make density`) |
 | cells, always-on and switched | about 22,000 and 11,000 | 47,984 and 9,986 (57,970) | 1.7 | synth-11 |
 | cell area against release 1.5 | at most 14% more, the die ceiling | +3.0% (868,074 um2), +0.5% against release 1.6 | 1.7 | synth-11 |
 | always-on area, registers at scan-flop area | at most 80% of synth-5's 823,110 um2 | 809,964 um2 (98.4%), missed | 1.7 | synth-11 |
@@ -76,14 +76,14 @@ release that measured them.
 | outline | 1.3:1 at 52% of the new netlist, die 3,550,000 to 4,100,000 um2 | 1.289:1, 51.3% placed, 52.76% routed, 3,864,128 um2 | 1.7 | route-23, record-7 |
 | pins | on release 1.6's edges in the same order | 175 of 175 on the same edge, in the same order, at the same coordinate along it | 1.7 | route-23 |
 | static IR drop at the workload's power | 1.6% per rail | 0.38% VDD, 0.33% VSS, 0.06% VDD_IT | 1.7 | record-7 |
-| same, VDD_IT off (`sbs` run) | 1.6% per rail | 0.33% VDD, 0.27% VSS, VDD_IT off | 1.6 | `make power-off` in release-9 |
-| same, mode shift (own check) | 1.6% per rail | 0.17% VDD, 0.15% VSS, 0.03% VDD_IT (28.6 mW) | 1.6 | `make shift-drop` in release-9 |
-| antenna ratio, stricter copy of the kit's deck | under 180 (the kit's limit 200) | highest 168.9, none at 180 or more | 1.6 | `make antenna-margin` in release-9 |
+| same, VDD_IT off (`sbs` run) | 1.6% per rail | 0.32% VDD, 0.25% VSS, VDD_IT off | 1.7 | `make power-off` in release-11 |
+| same, mode shift (own check) | 1.6% per rail | 0.17% VDD, 0.15% VSS, 0.03% VDD_IT | 1.7 | `make shift-drop` in release-11 |
+| antenna ratio, stricter copy of the kit's deck | under 180 (the kit's limit 200) | highest 169.9, none at 180 or more | 1.7 | `make antenna-margin` in release-11 |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 | 1.7 | route-23 |
 | supply taps | 2 VDD and 2 VSS north and south, 4 VDD_IT south | as specified | 1.7 | route-23 |
-| sign-off in func, func_off and shift | SIGNOFF PASS | SIGNOFF PASS of `nopal_fde`, 31 checks with `--release` and the density rules (release-10 on `22e6be8`, and release-9 on `3e48939`); the kit's extra rules on the same fill passed (drc-2) | 1.6 | release-10 |
-| own checks on the final netlist and filled GDS | pass | every own check passed in release-10: power with VDD_IT off, drop in shift, views read back, fill check and its negative, timing and power with the fill and their negatives, density figures, antenna margin, utilization, scan 18 and its negative, isolation 8, reset check | 1.6 | release-10 |
-| CI | within about 20 minutes | passed in 20 min 47 s, run beside the release run and the extra-rules drc | 1.6 | .ci/run on the release commit |
+| sign-off in func, func_off and shift | SIGNOFF PASS | SIGNOFF PASS of `nopal_fde`, 31 checks with `--release` and the density rules (release-11 on `1d4b02c`) | 1.7 | release-11 |
+| own checks on the final netlist and filled GDS | pass | every own check passed in release-11: power with VDD_IT off, drop in shift, views read back, fill check and its negative, timing and power with the fill and their negatives, density figures, antenna margin, utilization, scan 18 and its negative, isolation 8, reset check | 1.7 | release-11 |
+| CI | within about 20 minutes | passed in 12 min 37 s (757 s), run alone | 1.7 | .ci/run on the release commit |
 
 The IR limit is the specification's 2% at 1.25 times the workload's power,
 which is 1.6% at the workload's power, since the drop is proportional to the
@@ -93,14 +93,14 @@ current.
 
 Release 1.7 is route-23 after its ECO round: release 1.6's 150 MHz grade
 with seven function faults at the ports mended, on a new revision of every
-layer. record-7 signed it off in the working tree for every group but rtl,
-drc and lvs (setup +0.375 ns, hold +0.063 ns, 61.17 mW), and the own checks
-of timing and power with the fill and with VDD_IT off, and the views read
-back, pass there on the same layout. The release commit's `make signoff`
-from a clean clone is run release-11, and release 1.7 is signed off when
-that run passes. Until then release 1.6 (`22e6be8`, signed off by
-release-10) is the signed-off release; every release stays buildable from
-its own commit and signs off against its own limits.
+layer, and it is signed off. Run release-11, `make signoff` of `1d4b02c`
+from a clean clone, rebuilt the layout byte for byte, gave SIGNOFF PASS
+with `--release` (31 checks, the density rules among them; setup
++0.375 ns, hold +0.063 ns, 61.17 mW) and passed every own check
+(`runs/release-11.rst`). record-7 wrote the recorded figures in the working
+tree. Every earlier release stays buildable from its own commit and signs
+off against its own limits; release 1.6 is `22e6be8`, signed off by
+release-10.
 
 Closed:
 
@@ -143,14 +143,13 @@ Open:
 - The always-on area bar of release 1.1 is missed: 809,964 um2 with every
   register at its scan flop's area against 658,488 um2.
 - Sign-off's register check rests some compare points of the multipliers'
-  and the estimator's product registers on random cycles (683 of 26,704 in
-  release-10).
-- Metal3 and Metal2 met their density minimum of 35% by about a point on
-  route-20; route-23's figures come with release-11.
+  and the estimator's product registers on random cycles (684 of 8,113
+  registers' next states in release-11).
+- Metal3 and Metal2 meet their density minimum of 35% by 0.61 and 0.85
+  points, and the kit's extra rules were not run on route-23's fill.
 - Sign-off takes no drop in mode shift, so `make shift-drop` stands in. The
   register file's configuration registers stay ungated. The ECO round for a
   change after mask has not been rehearsed on route-23.
-- Release 1.7 waits for release-11, the `make signoff` of its commit.
 - The further items of each release are listed in
   [doc/releases.rst](doc/releases.rst). No item stands in a pending list.
 
@@ -165,6 +164,7 @@ Open:
 | 1.4 | `a879018` | release-7 | SIGNOFF PASS of `nopal_fde`, 31 checks with `--release`, own checks passed |
 | 1.5 | `19385b0` | release-8 | SIGNOFF PASS of `nopal_fde`, 32 checks with `--release`, density rules and frozen table included, own checks passed |
 | 1.6 | `22e6be8` | release-10 (release-9 on `3e48939`, where `filled-negative` failed) | SIGNOFF PASS of `nopal_fde`, 31 checks with `--release`, density rules included, own checks passed |
+| 1.7 | `1d4b02c` | release-11 | SIGNOFF PASS of `nopal_fde` on its ECO round, 31 checks with `--release`, density rules included, own checks passed |
 
 Each release is built again from its own commit, with an empty `build/`:
 `git clone REPOSITORY nopal-fde && cd nopal-fde && git checkout COMMIT && make signoff`.
